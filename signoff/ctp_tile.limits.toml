@@ -1,0 +1,24 @@
+# ctp_tile limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clk: 150 MHz in operation, 25 MHz in scan shift
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 6.666
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
