@@ -1,0 +1,152 @@
+=========================
+ulexite-ctp design review
+=========================
+
+Before design work the plan was reviewed by engineers who had no part in it
+and worked concrete cases through it. Rows R1 to R12 are the faults of that
+review and rows S1 to S4 those of a second review of the fixed plan. Every
+fault was fixed in the plan. A test is a run of the top-level testbench
+(+test=NAME), and a run is a flow run recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The frame counter started at reset release and the words carried no
+       frame mark. With the hub 256 cycles out of phase, one frame held cells
+       of two hub frames, so the halves of an elastic event fell into two
+       summaries and the veto was missed.
+     - high
+     - smp_sof marks the hub's first word. The port drops words until it,
+       starts its counters there, and counts and ignores a later mark that is
+       out of place.
+     - test align
+   * - R2
+     - 128 sample words every 4 cycles fill the frame, so a configuration
+       word while running displaced a sample word and flagged fits in two
+       frames.
+     - high
+     - A configuration word takes one of the three free cycles between two
+       sample words.
+     - test midconfig
+   * - R3
+     - At 2 engines per tile a cell sends two words per frame, but the ring
+       was addressed by frame and held one. Every second word counted as an
+       error and half the samples were lost.
+     - high
+     - The ring is indexed by the 512-cycle word period, and the window of a
+       frame is its two newest periods at either engine count.
+     - extra bench two_engines (workload at 2 engines per tile)
+   * - R4
+     - Metal1 and Metal5 are both horizontal, so a tile grid of Metal5 straps
+       never crossed the rails and left the cells without supply.
+     - high
+     - The tile's supply pins are vertical TopMetal1 straps tied to the rails
+       by via stacks, with Metal5 over the SRAM column. The top continues
+       TopMetal1 at the same pitch, and the tile's straps are symmetric for
+       mirroring.
+     - run tile grid check (check_power_grid on the tile grid alone, and the
+       tile's grid and ir sign-off checks)
+   * - R5
+     - A sample SRAM in a 0.84 mm spine left 28 um on each side, about 114
+       vertical tracks for about 285 wires that had to pass each pair.
+     - high
+     - The spine is about 1.0 mm wide with 95 um corridors. The sample SRAMs
+       sit at its north end, and only the unpacker's write bus passes a pair.
+     - run top global route (overflow beside the SRAM pairs)
+   * - R6
+     - With the SRAM pairs level with the tile middles, the centre region was
+       0.56 to 0.63 mm2, and the 4,864 map flops alone filled over 80% of it.
+     - high
+     - The SRAMs move to the north end, which leaves a logic region of about
+       1.1 mm2 below them.
+     - run top placement (spine logic utilization against 68%)
+   * - R7
+     - sum_valid pulsed every frame. After reset or a change of the run bit
+       the snapshot bank was unwritten or stale, and with zero thresholds an
+       empty detector raised every pair flag.
+     - medium
+     - Each bank has a complete bit, set when all 128 records of its frame
+       are written, and sum_valid requires it. A flagged record is never a
+       hit.
+     - test runstop
+   * - R8
+     - A broadcast coefficient read made 16 SRAMs answer in one cycle through
+       ports without back-pressure, and a read with the FIFO full had nowhere
+       to go.
+     - medium
+     - A read addresses one engine or register, and one read may be
+       outstanding. Its answer waits in a one-entry register that takes a
+       FIFO entry ahead of fit records. A further read is rejected and
+       counted.
+     - tests backpressure and errors
+   * - R9
+     - With fit_ready taken through a pin register, the output stage advanced
+       a cycle late and presented an accepted record twice.
+     - medium
+     - fit_ready drives the output register's enable and the FIFO pop in the
+       same cycle, within its 2.7 ns budget.
+     - test backpressure
+   * - R10
+     - A divider in the bin-update loop made the turnaround about 10 cycles,
+       so three iterations took 68 cycles of a 64-cycle slot.
+     - medium
+     - The bin decision is a sign test and parallel compares in one stage.
+       The divider computes only the final time and overlaps the next slot.
+     - test bins
+   * - R11
+     - Hits were decided with the thresholds in force at each record, so a
+       write in mid-frame split a frame between two threshold sets.
+     - low
+     - Threshold writes go to shadow registers, which are copied to the
+       active set at a frame's first record.
+     - test thresholds
+   * - R12
+     - With the phi wrap every cell of a fully hit ring has a hit west
+       neighbour, so a full ring 7 with ring 6 empty counted no cluster.
+     - low
+     - A fully hit ring whose previous ring has no hit adds one, and so does
+       ring 0 when fully hit.
+     - test cluster
+   * - S1
+     - A fit moved one bin per iteration and at most twice, so from the
+       middle bin it reached only bins 1 to 5. Pulses in bins 0, 6 and 7 were
+       fitted with the wrong template.
+     - medium
+     - Every fit starts at bin 3 and moves by the rounded quotient 8B/A, up to
+       4 steps, decided by four parallel compares, so every bin can be
+       reached.
+     - test bins
+   * - S2
+     - The network read the live pair threshold at the snapshot, which comes
+       a frame after the records. A pair threshold written in between decided
+       a frame whose ring thresholds came from the earlier set.
+     - low
+     - Each bank keeps the pair threshold copied at its frame's first record,
+       and the network uses that of the snapshot bank.
+     - test thresholds
+   * - S3
+     - Nothing marked a read as outstanding while its answer travelled
+       through a tile. A register read 4 cycles after a coefficient read
+       reached the answer register while the first answer was still on its
+       way, and one answer was lost.
+     - medium
+     - A read-busy bit is set when a read is accepted and cleared when its
+       answer enters the FIFO. A read that arrives while it is set is
+       rejected and counts ERR_READ.
+     - test errors
+   * - S4
+     - The port dropped every word until the first smp_sof, configuration
+       included, so coefficients and thresholds sent before the hub started
+       its frames were lost without a trace.
+     - medium
+     - Configuration words are accepted from the first accepting cycle after
+       reset. Coefficient accesses reach the SRAMs, because the engines are
+       idle until alignment.
+     - test midconfig

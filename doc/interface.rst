@@ -1,0 +1,679 @@
+=====================
+ulexite-ctp interface
+=====================
+
+ctp_top has three buses on its south edge: the sample input from the hub, the
+fit record stream and the summary output. The sample input also carries the
+configuration packets, and their answers return on the fit record stream.
+Every port is synchronous to clk. The schedule and the arithmetic behind the
+results are given in *ulexite-ctp specification*.
+
+
+Ports of ctp_top
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 50 20
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Budget (func)
+   * - clk
+     - in
+     - 1
+     - clock, shared with the hub
+     -
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset, active low
+     - input 2.7 ns
+   * - smp_valid
+     - in
+     - 1
+     - a word is present
+     - input 2.7 ns
+   * - smp_sof
+     - in
+     - 1
+     - first word of a hub frame
+     - input 2.7 ns
+   * - smp_type
+     - in
+     - 2
+     - word type
+     - input 2.7 ns
+   * - smp_cell
+     - in
+     - 7
+     - cell of a sample word
+     - input 2.7 ns
+   * - smp_data
+     - in
+     - 128
+     - eight sample lanes, or a configuration packet
+     - input 2.7 ns
+   * - fit_valid
+     - out
+     - 1
+     - a record is offered
+     - output 2.7 ns
+   * - fit_ready
+     - in
+     - 1
+     - the receiver takes the record
+     - input 2.7 ns
+   * - fit_data
+     - out
+     - 64
+     - fit record or read-back answer
+     - output 2.7 ns
+   * - sum_valid
+     - out
+     - 1
+     - a summary is present
+     - output 3.0 ns
+   * - sum_data
+     - out
+     - 64
+     - summary of one frame
+     - output 3.0 ns
+   * - scan_en
+     - in
+     - 1
+     - shift mode when high
+     - input 2.7 ns
+   * - scan_in
+     - in
+     - 16
+     - scan chain inputs
+     - input 2.7 ns
+   * - scan_out
+     - out
+     - 16
+     - scan chain outputs, 0 until scan insertion
+     - output 2.7 ns
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the port registers, with a sg13g2_buf_4 driver and a 10 fF load. The
+minimum delay outside is 0 for hold. In shift mode every port has 40% of the
+40 ns period. Each data port has its register at the pin. fit_ready is the
+exception, because it drives the output register's enable and the FIFO pop in
+the same cycle.
+
+
+Cycles, periods and frames
+==========================
+
+Cycle numbers count cycles of clk at the pins. The word that aligns the block
+(see Sample port) is presented in cycle 0 of word period 0. Word period p
+starts 512p cycles later and frame f starts FRAME_CYCLES * f cycles later
+(512 at 4 engines per tile, 1024 at 2). The period cycle and the frame cycle
+are the positions within the period and the frame.
+
+The hub sends one sample word per cell and word period, 128 in all, one every
+4 cycles. The order of the cells within a period is free.
+
+
+Sample port
+===========
+
+Sample word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - smp_valid
+     - 1 when a word is present, otherwise every other input is ignored
+   * - smp_sof
+     - 1 on the first word of a hub frame
+   * - smp_type
+     - 0 samples of template family 0, 1 samples of family 1, 2 configuration
+       packet, 3 reserved
+   * - smp_cell
+     - cell number 16 * ring + phi (sample words only)
+   * - smp_data[16k+15:16k]
+     - lane k, k = 0 to 7, lane 0 is the oldest sample
+
+A lane holds the 12-bit unsigned ADC code in bits 11:0. Bits 15:12 are
+ignored.
+
+Alignment
+---------
+
+After reset the port drops every sample word (type 0, 1 or 3) until the first
+word with smp_valid, smp_sof and a type of 0 or 1. That word is accepted and
+is cycle 0 of word period 0. The period and frame counters then run freely.
+
+A later word of type 0 or 1 with smp_sof set outside period cycle 0 counts
+ERR_ALIGN. Its smp_sof is then ignored and the word is handled as if smp_sof
+were 0, so it can still be accepted. smp_sof at period cycle 0 is normal, and
+smp_sof on a word of type 2 or 3 has no effect. The hub realigns the block
+only through rst_n.
+
+Word checks
+-----------
+
+Once aligned, a sample word of type 0 or 1 passes these checks in order. The
+first that applies decides the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - less than 4 cycles after the previous accepted sample word
+     - dropped, ERR_SPACING
+   * - the cell already has an accepted word in this word period
+     - dropped, ERR_DUPLICATE (the first word wins)
+   * - otherwise
+     - accepted and written into the sample ring
+
+A type 3 word counts ERR_TYPE and is dropped. It is not a sample word for the
+spacing check. Only accepted words count as the previous word for spacing.
+A cell without an accepted word in a period makes every window that uses that
+period incomplete, so those fits are flagged.
+
+
+Configuration
+=============
+
+A configuration packet is a word with smp_type 2. smp_cell and smp_sof are
+ignored. It may be presented in any cycle, and the hub uses the cycles between
+sample words. Configuration words are accepted from the first accepting cycle
+after reset, also before the first smp_sof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of smp_data
+     - Field
+   * - 0
+     - write (1) or read (0)
+   * - 1
+     - broadcast, for coefficient writes to every engine
+   * - 2
+     - target, 0 register, 1 coefficient SRAM
+   * - 3
+     - ignored
+   * - 7:4
+     - engine, 4g + e at 4 engines per tile (2g + e at 2, where engines 8 to
+       15 do not exist)
+   * - 15:8
+     - register address, or coefficient word address {family, bin[2:0], i[3:0]}
+   * - 23:16
+     - tag, returned in the answer
+   * - 71:24
+     - data, 48 bits (registers use the low bits)
+   * - 127:72
+     - ignored
+
+The coefficient word format is given in *ulexite-ctp specification*, section
+Fit engine. A register write presented in cycle t takes effect in one of the
+cycles t+1 to t+8. Packets take effect in the order they arrive, and the delay
+of an answer is not fixed.
+
+Request outcomes
+----------------
+
+A request is checked in the order of this table. The first row that applies
+decides it, and a rejected request counts exactly one error counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Condition
+     - Outcome
+   * - coefficient write or read
+     - engines not idle
+     - rejected, no effect, ERR_COEF_BUSY, no busy bit set
+   * - read of either target
+     - broadcast set
+     - rejected, ERR_READ
+   * - read of either target
+     - a read is outstanding
+     - rejected, ERR_READ
+   * - coefficient read
+     - the engine does not exist
+     - rejected, ERR_READ
+   * - register read
+     - none
+     - answered with the register value, zero-extended to 48 bits
+   * - register write
+     - none
+     - written (the broadcast bit has no effect)
+   * - coefficient read
+     - none
+     - answered with the 48-bit word of the addressed engine
+   * - coefficient write
+     - broadcast clear, the engine does not exist
+     - no effect, no error
+   * - coefficient write
+     - broadcast clear
+     - written into the addressed engine's SRAM
+   * - coefficient write
+     - broadcast set
+     - written at the same address into all engines of all tiles
+
+The engines are idle when the run bit was clear at the last two frame
+boundaries, and also before the first smp_sof. STATUS bit 1 shows it.
+A register address outside the map reads 0, and a write to it does nothing.
+
+One read may be outstanding. The read-busy bit is set when a read is accepted
+and cleared when its answer enters the FIFO.
+
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 run
+   * - 0x01 to 0x08
+     - RING_THRESHOLD 0 to 7
+     - RW
+     - 0x3FFFF
+     - 18-bit hit threshold of ring 0 to 7, read back from the shadow
+   * - 0x09
+     - PAIR_THRESHOLD
+     - RW
+     - 0xFFFFF
+     - 20-bit threshold of the sector pairs, read back from the shadow
+   * - 0x0A
+     - STATUS
+     - RO
+     - see below
+     - block state, writes are ignored
+   * - 0x10 to 0x16
+     - error counters
+     - RW1C
+     - 0
+     - 16 bits each, see below
+
+Unused bits read 0. Threshold writes reach the active set only at a frame's
+copy (see Ordering).
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS bits
+     - Meaning
+   * - 0
+     - aligned (the first smp_sof has been seen)
+   * - 1
+     - engines idle
+   * - 2
+     - bank 0 complete
+   * - 3
+     - bank 1 complete
+   * - 23:8
+     - number of the current frame, low 16 bits
+
+Frames are numbered from the frame of the first smp_sof, which is frame 0.
+
+Error counters
+--------------
+
+Each counter saturates at 0xFFFF. Any write to a counter clears it, whatever
+the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Counts
+   * - 0x10
+     - ERR_ALIGN
+     - sample words with smp_sof outside period cycle 0 once aligned
+   * - 0x11
+     - ERR_SPACING
+     - sample words dropped for spacing
+   * - 0x12
+     - ERR_DUPLICATE
+     - sample words dropped as duplicates
+   * - 0x13
+     - ERR_TYPE
+     - type 3 words once aligned
+   * - 0x14
+     - ERR_COEF_BUSY
+     - coefficient accesses while the engines are not idle
+   * - 0x15
+     - ERR_READ
+     - rejected reads (broadcast, while a read is outstanding, or of an
+       engine that does not exist)
+   * - 0x16
+     - ERR_FIFO_DROP
+     - fit records dropped at the full FIFO
+
+
+Output records
+==============
+
+The fit stream carries two record types, told apart by bits 63:62. Types 2
+and 3 are not used.
+
+Fit record
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - type, 0
+   * - 61:55
+     - cell
+   * - 54
+     - frame parity, f mod 2
+   * - 53
+     - family of the window
+   * - 52
+     - flag_window
+   * - 51
+     - flag_amp
+   * - 50:48
+     - final bin
+   * - 47:46
+     - iterations, 0 to 3
+   * - 45:36
+     - time, signed, in 1/64 sample
+   * - 35:18
+     - energy
+   * - 17:6
+     - pedestal
+   * - 5:0
+     - 0
+
+The values of the fields, and their fixed values in flagged records, are given
+in *ulexite-ctp specification*, section Fit engine. Records leave in the order
+of their slot starts, as that document's section Frame schedule gives.
+
+Read-back answer
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - type, 1
+   * - 61:56
+     - 0
+   * - 55:48
+     - tag of the request
+   * - 47:0
+     - data
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - veto, OR of the pair flags
+   * - 62:47
+     - pair flags, bit 47+j is pair j
+   * - 46:40
+     - cluster count
+   * - 39:15
+     - total hit energy, 25 bits
+   * - 14:0
+     - frame number f, low 15 bits
+
+The rules for these fields are in *ulexite-ctp specification*, section Cluster
+network.
+
+
+Fit stream
+==========
+
+fit_valid, fit_ready and fit_data form a valid/ready stream. A record is
+transferred in every cycle in which fit_valid and fit_ready are both high.
+While fit_valid is high and fit_ready is low, fit_valid stays high and fit_data
+holds its value. fit_valid does not wait for fit_ready. The value of fit_data
+while fit_valid is low is not specified.
+
+fit_valid and fit_data come from an output register fed by a FIFO of 16
+entries (FIFO_DEPTH). The output register loads the oldest entry when it is
+empty or when its record is transferred. Every record admitted to the FIFO
+leaves exactly once, in the order of admission. The delay from the map write
+to the port is not fixed.
+
+FIFO admission
+--------------
+
+Fit records arrive at the FIFO at most once every 4 cycles. An answer waits in
+a one-entry answer register until the FIFO takes it. The free entries are
+counted at the start of a cycle, before that cycle's pop. In each cycle:
+
+#. If a fit record arrives, it is written when the free entries are more than
+   1 with an answer pending, or more than 0 without one. Otherwise it is
+   dropped and counts ERR_FIFO_DROP. The map is written in both cases.
+#. If no fit record arrives and an answer is pending, the answer is written
+   when an entry is free.
+
+An answer therefore always finds an entry ahead of later fit records and is
+never dropped.
+
+
+Summary output
+==============
+
+sum_valid is high for exactly one cycle per frame whose map bank is complete,
+in the cycle given in *ulexite-ctp specification*, section Frame schedule.
+There is no back-pressure. sum_data changes only in a cycle with sum_valid
+high and holds its value between pulses. Reset sets it to 0. No summary is
+sent for a frame that was not fitted or whose bank is incomplete.
+
+
+Reset at the ports
+==================
+
+Let L be the first cycle in which rst_n is low at the pin and R the first cycle
+in which it is high again. rst_n must be low for at least 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Behaviour at the ports
+   * - L to L+3
+     - results from before the reset may still leave, and words presented
+       here may or may not be handled before the reset takes hold
+   * - L+4 to R+1
+     - fit_valid and sum_valid are low and sum_data is 0, words at the sample
+       port are ignored
+   * - R+2 on
+     - configuration words are accepted, sample words are dropped until the
+       next aligning smp_sof
+
+No record or summary that started before the reset leaves after R. The
+registers return to their reset values and the error counters to 0. The
+reset pipeline behind these cycles is described in *ulexite-ctp
+specification*, section Reset.
+
+
+Ordering
+========
+
+These are the cases where requests meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Sample write against window read on a sample SRAM
+     - The write of an accepted word takes the two cycles after acceptance.
+       Window reads use the other cycles, and both always fit. Reads and
+       writes never touch the same ring slot.
+   * - Configuration word beside sample words
+     - A configuration word can take any cycle and is not a sample word for
+       spacing. It never displaces a sample word.
+   * - Configuration against running fits
+     - Coefficient accesses are rejected while the engines are not idle.
+       Register accesses are accepted at any time.
+   * - Configuration before the first smp_sof
+     - Accepted. Coefficient accesses reach the SRAMs, because the engines
+       are idle.
+   * - Read-back answer against fit record at the FIFO
+     - The admission rule of section Fit stream decides.
+   * - FIFO full
+     - The fit record is dropped and counted. The map is still written, so the
+       summary is not affected.
+   * - Read while a read is outstanding
+     - Rejected, ERR_READ. The outstanding read is still answered.
+   * - Broadcast read
+     - Rejected, ERR_READ.
+   * - Two sample words of one cell in one period
+     - The first wins, the second counts ERR_DUPLICATE.
+   * - smp_sof outside period cycle 0
+     - Counted in ERR_ALIGN and ignored.
+   * - Sample words closer than 4 cycles
+     - The later word is dropped and counts ERR_SPACING.
+   * - Type 3 word
+     - Dropped, ERR_TYPE.
+   * - Threshold write against a frame's copy
+     - The copy happens in the map-write cycle of the frame's first record.
+       A write presented 8 or more cycles before it is used by that frame. A
+       write presented in that cycle or later is not. Between the two, either
+       outcome is allowed, but the frame uses one whole set.
+   * - Run bit against a frame boundary
+     - Fit frame f is fitted when run was set in cycle 0 of frame f+1. A write
+       of CONTROL presented 8 or more cycles before that cycle counts, one
+       presented in it or later does not, and between the two either outcome
+       is allowed. A frame already being fitted always finishes.
+   * - Write then read of one register or coefficient word
+     - The read returns the written value, because packets take effect in
+       order.
+   * - Error event against a clearing write in one cycle
+     - The order is free. The counter ends at 0 or 1.
+
+
+Tile ports (ctp_tile)
+=====================
+
+You need this section only to integrate or verify the hardened tile on its
+own. Every port is registered inside the tile at its pin and on the top side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 68
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk
+     - in
+     - 1
+     - clock
+   * - rst_n
+     - in
+     - 1
+     - stage 2 of the top's reset pipeline, registered once in the tile
+   * - scan_en
+     - in
+     - 1
+     - shift mode when high
+   * - scan_in
+     - in
+     - 4
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 4
+     - scan chain outputs, 0 until scan insertion
+   * - win_valid
+     - in
+     - 1
+     - a window word or a tag transfer
+   * - win_engine
+     - in
+     - 2
+     - engine e
+   * - win_index
+     - in
+     - 2
+     - window word j, 0 to 3, for a data transfer
+   * - win_tag
+     - in
+     - 1
+     - 1 for a tag transfer, which starts the slot
+   * - win_data
+     - in
+     - 64
+     - four lanes of 16 bits (sample in bits 11:0), or the tag in bits 9:0
+   * - cfg_valid
+     - in
+     - 1
+     - a coefficient access
+   * - cfg_write
+     - in
+     - 1
+     - write (1) or read (0)
+   * - cfg_broadcast
+     - in
+     - 1
+     - write all engines of this tile
+   * - cfg_engine
+     - in
+     - 2
+     - engine e
+   * - cfg_addr
+     - in
+     - 8
+     - coefficient word address
+   * - cfg_data
+     - in
+     - 48
+     - coefficient word
+   * - cfg_tag
+     - in
+     - 8
+     - tag of a read
+   * - rec_valid
+     - out
+     - 1
+     - a record is present
+   * - rec_data
+     - out
+     - 64
+     - fit record or read-back answer
+
+For each slot the top sends the four window words (win_tag 0, win_index j) in
+any cycles before the tag, then one tag transfer on the top side in cycle S-8.
+The tag is win_data[9:0] = {complete, parity, family, cell[6:0]}. The engine
+reads its first coefficient in cycle S, and the record leaves on rec_valid in
+cycle S+96. The engines of a tile are 16 cycles apart, so their records never
+collide. The cfg port carries only coefficient accesses that the top has
+accepted, so they arrive only while the engines are idle. A read is answered
+on rec_data as a read-back answer with the request's tag. The tile takes its
+cell numbers from the tags and needs no index of its own.
+
+The budgets of the tile ports are derived in *ulexite-ctp specification*,
+section Tile port budgets.
