@@ -1,0 +1,250 @@
+// Configuration decoder and registers
+
+module ctp_cfg_regs
+  import ctp_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  input  logic                                  cfg_word_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [71:0]                           cfg_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic                                  err_align,
+  input  logic                                  err_spacing,
+  input  logic                                  err_duplicate,
+  input  logic                                  err_type,
+  input  logic                                  fifo_drop,
+
+  input  logic                                  aligned,
+  input  logic                                  engines_idle,
+  input  logic [15:0]                           frame_number,
+  input  logic [1:0]                            bank_complete,
+  input  logic [RINGS*RING_THRESHOLD_BITS-1:0]  ring_shadow,
+  input  logic [PAIR_THRESHOLD_BITS-1:0]        pair_shadow,
+
+  output logic                                  run,
+  output logic                                  threshold_write,
+  output logic [3:0]                            threshold_index,
+  output logic [PAIR_THRESHOLD_BITS-1:0]        threshold_data,
+
+  output logic                                  answer_valid,
+  output logic [63:0]                           answer_data,
+  input  logic                                  answer_taken,
+
+  output logic [TILES-1:0]                      tile_cfg_valid,
+  output logic [TILES-1:0]                      tile_cfg_write,
+  output logic [TILES-1:0]                      tile_cfg_broadcast,
+  output logic [TILES*2-1:0]                    tile_cfg_engine,
+  output logic [TILES*8-1:0]                    tile_cfg_addr,
+  output logic [TILES*48-1:0]                   tile_cfg_data,
+  output logic [TILES*8-1:0]                    tile_cfg_tag
+);
+
+  localparam int ERRORS = 7;
+  localparam logic [7:0] ERROR_ADDR [ERRORS] = '{
+    REG_ERR_ALIGN, REG_ERR_SPACING, REG_ERR_DUPLICATE, REG_ERR_TYPE,
+    REG_ERR_COEF_BUSY, REG_ERR_READ, REG_ERR_FIFO_DROP
+  };
+  localparam int LOCAL_BITS = $clog2(ENGINES_PER_TILE);
+
+  // Fields of the word
+  logic        word_write;
+  logic        word_broadcast;
+  logic        word_coef;
+  logic [3:0]  word_engine;
+  logic [7:0]  word_addr;
+  logic [7:0]  word_tag;
+  logic [47:0] word_data;
+
+  assign word_write = cfg_word[0];
+  assign word_broadcast = cfg_word[1];
+  assign word_coef = cfg_word[2];
+  assign word_engine = cfg_word[7:4];
+  assign word_addr = cfg_word[15:8];
+  assign word_tag = cfg_word[23:16];
+  assign word_data = cfg_word[71:24];
+
+  logic [1:0] word_tile;
+  logic [1:0] word_local;
+  logic       engine_exists;
+
+  assign word_tile = 2'(word_engine >> LOCAL_BITS);
+  assign word_local = 2'(word_engine & 4'(ENGINES_PER_TILE - 1));
+  assign engine_exists = 32'(word_engine) < ENGINES;
+
+  // Accept or reject
+  logic read_busy;
+  logic register_access;
+  logic coef_access;
+  logic coef_busy;
+  logic read_request;
+  logic read_reject;
+  logic read_accept;
+  logic register_write;
+  logic register_read;
+  logic coef_write;
+  logic coef_read;
+
+  assign register_access = cfg_word_valid & ~word_coef;
+  assign coef_access = cfg_word_valid & word_coef;
+  assign coef_busy = coef_access & ~engines_idle;
+  assign read_request = cfg_word_valid & ~word_write & ~coef_busy;
+
+  // A read of an engine that does not exist (2 engines per tile) would
+  // never be answered and would hold read_busy, so it is rejected.
+  assign read_reject = read_request & (word_broadcast | read_busy | (word_coef & ~engine_exists));
+  assign read_accept = read_request & ~read_reject;
+  assign register_write = register_access & word_write;
+  assign register_read = register_access & read_accept;
+  assign coef_write = coef_access & engines_idle & word_write & (word_broadcast | engine_exists);
+  assign coef_read = coef_access & read_accept;
+
+  // Control register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+    end else if (register_write && word_addr == REG_CONTROL) begin
+      run <= word_data[0];
+    end
+  end
+
+  // Threshold writes to the shadows in the map
+  assign threshold_write = register_write
+                           && word_addr >= REG_RING_THRESHOLD
+                           && word_addr <= REG_PAIR_THRESHOLD;
+  assign threshold_index = 4'(word_addr - REG_RING_THRESHOLD);
+  assign threshold_data = word_data[PAIR_THRESHOLD_BITS-1:0];
+
+  // Error counters
+  logic [ERRORS-1:0]   error_event;
+  logic [ERRORS-1:0]   error_clear;
+  logic [ERR_BITS-1:0] error_count [ERRORS];
+
+  // Bit order follows ERROR_ADDR
+  assign error_event = {fifo_drop, read_reject, coef_busy, err_type, err_duplicate, err_spacing, err_align};
+
+  always_comb begin
+    for (int i = 0; i < ERRORS; i++) begin
+      error_clear[i] = register_write && word_addr == ERROR_ADDR[i];
+    end
+  end
+
+  // Clear wins over an event in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ERRORS; i++) begin
+      if (!rst_n || error_clear[i]) begin
+        error_count[i] <= '0;
+      end else if (error_event[i] && error_count[i] != '1) begin
+        error_count[i] <= error_count[i] + 1'b1;
+      end
+    end
+  end
+
+  // Register read value
+  logic [47:0] read_value;
+  logic [23:0] status;
+
+  assign status = {frame_number, 4'd0, bank_complete, engines_idle, aligned};
+
+  always_comb begin
+    read_value = '0;
+    if (word_addr == REG_CONTROL) begin
+      read_value = 48'(run);
+    end
+    for (int ring = 0; ring < RINGS; ring++) begin
+      if (word_addr == REG_RING_THRESHOLD + 8'(ring)) begin
+        read_value = 48'(ring_shadow[ring*RING_THRESHOLD_BITS +: RING_THRESHOLD_BITS]);
+      end
+    end
+    if (word_addr == REG_PAIR_THRESHOLD) begin
+      read_value = 48'(pair_shadow);
+    end
+    if (word_addr == REG_STATUS) begin
+      read_value = 48'(status);
+    end
+    for (int i = 0; i < ERRORS; i++) begin
+      if (word_addr == ERROR_ADDR[i]) begin
+        read_value = 48'(error_count[i]);
+      end
+    end
+  end
+
+  // Register answer, loaded into the answer register of the FIFO
+  assign answer_valid = register_read;
+  assign answer_data = {REC_ANSWER, 6'd0, word_tag, read_value};
+
+  // Read busy until the answer enters the FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_busy <= 1'b0;
+    end else if (read_accept) begin
+      read_busy <= 1'b1;
+    end else if (answer_taken) begin
+      read_busy <= 1'b0;
+    end
+  end
+
+  // Tile configuration ports
+  logic [TILES-1:0] tile_select;
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_select[tile] = (coef_write && (word_broadcast || word_tile == 2'(tile)))
+                          || (coef_read && word_tile == 2'(tile));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_cfg_valid <= '0;
+    end else begin
+      tile_cfg_valid <= tile_select;
+    end
+  end
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_port
+    logic        gated_clk;
+    logic        write_q;
+    logic        broadcast_q;
+    logic [1:0]  engine_q;
+    logic [7:0]  addr_q;
+    logic [47:0] data_q;
+    logic [7:0]  tag_q;
+
+    ctp_clock_gate u_gate (
+      .clk(clk),
+      .enable(tile_select[tile] | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        write_q <= 1'b0;
+        broadcast_q <= 1'b0;
+        engine_q <= '0;
+        addr_q <= '0;
+        data_q <= '0;
+        tag_q <= '0;
+      end else begin
+        write_q <= word_write;
+        broadcast_q <= word_broadcast;
+        engine_q <= word_local;
+        addr_q <= word_addr;
+        data_q <= word_data;
+        tag_q <= word_tag;
+      end
+    end
+
+    assign tile_cfg_write[tile] = write_q;
+    assign tile_cfg_broadcast[tile] = broadcast_q;
+    assign tile_cfg_engine[tile*2 +: 2] = engine_q;
+    assign tile_cfg_addr[tile*8 +: 8] = addr_q;
+    assign tile_cfg_data[tile*48 +: 48] = data_q;
+    assign tile_cfg_tag[tile*8 +: 8] = tag_q;
+  end
+
+endmodule

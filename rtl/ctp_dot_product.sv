@@ -1,0 +1,77 @@
+// Dot products A, B and P
+
+module ctp_dot_product
+  import ctp_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        read_valid,
+  input  logic                        read_first,
+  input  logic                        read_decide,
+  input  logic [3*COEF_BITS-1:0]      coef_word,
+  input  logic [SAMPLE_BITS-1:0]      sample,
+  output logic signed [ACC_BITS-1:0]  sum_a,
+  output logic signed [ACC_BITS-1:0]  sum_b,
+  output logic [ACC_BITS-1:9]         sum_p_high,
+  output logic                        sums_valid
+);
+
+  localparam int PRODUCT_BITS = COEF_BITS + SAMPLE_BITS;
+  localparam int DEPTH = 4;
+
+  logic [DEPTH-1:0]                 valid_pipe;
+  logic [DEPTH-1:0]                 first_pipe;
+  logic [DEPTH-1:0]                 decide_pipe;
+  logic signed [PRODUCT_BITS-1:0]   product [3];
+  logic signed [ACC_BITS-1:0]       sum [3];
+  logic                             sum_clk;
+
+  // Track reads through capture, multiply and accumulate
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+      first_pipe <= '0;
+      decide_pipe <= '0;
+      sums_valid <= 1'b0;
+    end else begin
+      valid_pipe <= {valid_pipe[DEPTH-2:0], read_valid};
+      first_pipe <= {first_pipe[DEPTH-2:0], read_valid & read_first};
+      decide_pipe <= {decide_pipe[DEPTH-2:0], read_valid & read_decide};
+      sums_valid <= decide_pipe[DEPTH-1];
+    end
+  end
+
+  // Multiply each coefficient by the sample
+  for (genvar k = 0; k < 3; k++) begin : g_lane
+    ctp_multiplier u_multiplier (
+      .clk(clk),
+      .coef(coef_word[k*COEF_BITS +: COEF_BITS]),
+      .sample(sample),
+      .product(product[k])
+    );
+  end
+
+  // Accumulate while products arrive
+  ctp_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(valid_pipe[DEPTH-1]),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  for (genvar k = 0; k < 3; k++) begin : g_sum
+    always_ff @(posedge sum_clk) begin
+      if (first_pipe[DEPTH-1]) begin
+        sum[k] <= ACC_BITS'(product[k]);
+      end else begin
+        sum[k] <= sum[k] + ACC_BITS'(product[k]);
+      end
+    end
+  end
+
+  assign sum_a = sum[0];
+  assign sum_b = sum[1];
+  assign sum_p_high = sum[2][ACC_BITS-1:9];
+
+endmodule
