@@ -110,14 +110,12 @@ the spine's south edge, and none are on the other edges.
 Port budgets
 ============
 
-The budgets of the ports are listed with the ports in *ulexite-ctp
-interface*, section Ports of ctp_top. They are delays outside the block,
-counted from the mean clock arrival at the port registers, and they assume a
-sg13g2_buf_4 driver and a 10 fF load. fit_ready has no pin register, but the
-hub must still deliver it within 2.7 ns, because inside the block it goes
-straight to the output register's enable and the FIFO pop. The summary leaves
-3.0 ns outside the block, more than the other buses, because it runs on to
-the trigger serializers across the hub.
+The port budgets, with the driver and load that they assume, are listed with
+the ports in *ulexite-ctp interface*, section Ports of ctp_top. fit_ready has
+no pin register, but the hub must still deliver it within 2.7 ns, because
+inside the block it goes straight to the output register's enable and the FIFO
+pop. The summary leaves 3.0 ns outside the block, more than the other buses,
+because it runs on to the trigger serializers across the hub.
 
 The tile ports are internal to the block. Their budgets are derived in
 *ulexite-ctp specification*, section Tile port budgets.

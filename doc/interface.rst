@@ -453,8 +453,8 @@ Fit stream
 fit_valid, fit_ready and fit_data form a valid/ready stream. A record is
 transferred in every cycle in which fit_valid and fit_ready are both high.
 While fit_valid is high and fit_ready is low, fit_valid stays high and fit_data
-holds its value. fit_valid does not wait for fit_ready. The value of fit_data
-while fit_valid is low is not specified.
+holds its value. fit_valid does not wait for fit_ready. While fit_valid is
+low, fit_data holds the last record offered, or 0 after reset.
 
 fit_valid and fit_data come from an output register fed by a FIFO of 16
 entries (FIFO_DEPTH). The output register loads the oldest entry when it is
@@ -482,11 +482,11 @@ never dropped.
 Summary output
 ==============
 
-sum_valid is high for exactly one cycle per frame whose map bank is complete,
-in the cycle given in *ulexite-ctp specification*, section Frame schedule.
-There is no back-pressure. sum_data changes only in a cycle with sum_valid
-high and holds its value between pulses. Reset sets it to 0. No summary is
-sent for a frame that was not fitted or whose bank is incomplete.
+sum_valid is high for exactly one cycle per fit frame whose map bank is
+complete, in the cycle given in *ulexite-ctp specification*, section Frame
+schedule. There is no back-pressure. sum_data changes only in a cycle with
+sum_valid high and holds its value between pulses. Reset sets it to 0. No
+summary is sent for a frame that was not fitted or whose bank is incomplete.
 
 
 Reset at the ports
@@ -504,8 +504,8 @@ in which it is high again. rst_n must be low for at least 4 cycles.
      - results from before the reset may still leave, and words presented
        here may or may not be handled before the reset takes hold
    * - L+4 to R+1
-     - fit_valid and sum_valid are low and sum_data is 0, words at the sample
-       port are ignored
+     - fit_valid and sum_valid are low, fit_data and sum_data are 0, and
+       words at the sample port are ignored
    * - R+2 on
      - configuration words are accepted, sample words are dropped until the
        next aligning smp_sof

@@ -110,10 +110,10 @@ Data flow
 #. **Fit engines.** Each engine owns a fixed 64-cycle slot per cell, reads
    its coefficients from its own SRAM and runs up to three iterations. The
    engine writes one record per slot.
-#. **Record merge.** The engines start their slots at least 4 cycles apart,
-   so records reach the top at most one every 4 cycles and never collide. A tile sends records
-   on rec_valid and rec_data without back-pressure. The top writes each fit
-   record into the cell map and offers it to the output FIFO.
+#. **Record merge.** The engines start their slots at least 4 cycles apart, so
+   records reach the top at most one every 4 cycles and never collide. A tile
+   sends records on rec_valid and rec_data without back-pressure. The top
+   writes each fit record into the cell map and offers it to the output FIFO.
 #. **Cell map and network.** The map holds energy and hit for every cell in
    two banks by frame parity. At a fixed cycle after the last record of a
    frame the network takes a snapshot of that frame's bank and computes the
@@ -185,7 +185,7 @@ CELLS_PER_ENGINE - 1.
      - 48 + 64k + 16e + 4g
      - 48 to 556
      - 48 to 1036
-   * - Position in the output stream
+   * - Order among the fit records
      - ascending S
      - 16k + 4e + g
      - 8k + 4e + g
@@ -214,10 +214,10 @@ Events of one fit
    * - Record written into the cell map
      - S+98
 
-The first window reads of a frame, at cycle 16 + 4g, come after the last write of the
-previous period has drained. A word at period cycle 511 is written by cycle 3
-of the next period. At 2 engines the last reads (cycle 1019 for tile 3) and
-the last flag sample (cycle 1004) end before cycle 0 of frame f+2, where
+The first window reads of a frame, at cycle 16 + 4g, come after the last write
+of the previous period has drained. A word at period cycle 511 is written by
+cycle 3 of the next period. At 2 engines the last reads (cycle 1019 for tile 3)
+and the last flag sample (cycle 1004) end before cycle 0 of frame f+2, where
 period 2f+4 starts to clear and rewrite ring slot 2f mod 4. The writes of frame
 f+1 go to other ring slots, so window reads never meet the writes beside them.
 
@@ -288,10 +288,10 @@ Every fit starts at START_BIN (3). After each iteration the engine decides in
 one stage, without a division:
 
 #. If A <= 0 the fit stops with flag_amp, and the bin does not move.
-#. Otherwise n is the number of k in {1, 3, 5, 7} for which 16 * abs(B) > k * A.
-   The four compares run in parallel. The move m is +n when B > 0, -n when
-   B < 0, and 0 when n is 0. This is the rounded quotient 8B/A, up to 4 steps,
-   so every bin from 0 to 7 can be reached from bin 3.
+#. Otherwise n is the number of k in {1, 3, 5, 7} for which 16 * abs(B) > k *
+   A. The four compares run in parallel. The move m is +n when B > 0, -n when B
+   < 0, and 0 when n is 0. This is the rounded quotient 8B/A, up to 4 steps, so
+   every bin from 0 to 7 can be reached from bin 3.
 #. The new bin is clamp(b + m, 0, 7). If it equals b, the fit stops.
 #. After iteration 1 or 2 the fit repeats at the new bin. After iteration 3 it
    stops, and the results use A, B and P of iteration 3 at bin b.
@@ -575,7 +575,7 @@ the south edge of the spine, facing the hub.
    * - spine (top logic and sample SRAMs)
      - 1000 x 2000
      - centre, full height
-     - -
+     - part of the top
 
 The plain channels between partitions are at most 20 um, so the width is
 1130 + 20 + 1000 + 20 + 1130 = 3300 um and the height is 990 + 20 + 990 =
@@ -642,9 +642,11 @@ average of about 20 um2 in the tile.
      - pending
      - pending
 
-The 20 SRAMs take 1.51 mm2 of the 6.6 mm2 die. The block's estimate is
-4 x 26,000 + 30,000 = 134,000 cells. The outline stays under 7 mm2. If trial
-synthesis puts it over that, ENGINES_PER_TILE goes to 2.
+The top's estimate sits at the starting utilization, because the map's flops
+are large, and the top placement run checks it. The 20 SRAMs take 1.51 mm2 of
+the 6.6 mm2 die. The block's estimate is 4 x 26,000 + 30,000 = 134,000
+cells. The outline stays under 7 mm2. If trial synthesis puts it over that,
+ENGINES_PER_TILE goes to 2.
 
 
 Power grid
@@ -708,4 +710,4 @@ holds the tile's insertion delay (1.0 ns), the clock to output of its port
 register (0.42 ns) and one buffer stage to the pin (0.25 ns), 1.67 ns in all
 plus 5% OCV, which leaves about 0.7 ns. Both sides therefore keep at least
 0.3 ns of margin when the levels are timed flat. The tile budgets are the
-project's own and are not part of the locked limits.
+project's own and are not among the sign-off limits.
