@@ -20,7 +20,6 @@ module ctp_cell_map
   output logic [PAIR_THRESHOLD_BITS-1:0]        pair_shadow,
 
   input  logic                                  aligned,
-  input  logic                                  frame_start,
   input  logic [10:0]                           frame_cycle,
   input  logic [15:0]                           frame_number,
 
@@ -36,25 +35,23 @@ module ctp_cell_map
   localparam int SNAPSHOT_FRAME_CYCLE = SNAPSHOT_CYCLE - FRAME_CYCLES;
 
   // Record fields
-  logic                   write_bank;
-  logic [6:0]             write_cell;
-  logic [2:0]             write_ring;
-  logic                   write_flagged;
-  logic [ENERGY_BITS-1:0] write_energy;
+  logic       write_bank;
+  logic [2:0] write_ring;
+  logic       write_flagged;
 
-  assign write_cell = record_cell;
   assign write_bank = record_parity;
+  assign write_ring = record_cell[6:4];
   assign write_flagged = |record_flags;
-  assign write_energy = record_energy;
-  assign write_ring = write_cell[6:4];
 
   // Record counts and complete bits
+  // The clear of bank f mod 2 is enabled in the last internal cycle of
+  // frame f, which is port cycle 0 of frame f+1 because frame_cycle lags.
   logic [7:0] bank_count [2];
   logic       first_record;
-  logic       clear_bank;
+  logic       clear_due;
 
   assign first_record = record_valid && bank_count[write_bank] == '0;
-  assign clear_bank = ~frame_number[0];
+  assign clear_due = aligned && frame_cycle == 11'(FRAME_CYCLES - 1);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_count
     assign bank_complete[bank] = bank_count[bank] == 8'(CELLS);
@@ -62,7 +59,7 @@ module ctp_cell_map
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_count[bank] <= '0;
-      end else if (aligned && frame_start && clear_bank == 1'(bank)) begin
+      end else if (clear_due && frame_number[0] == 1'(bank)) begin
         bank_count[bank] <= '0;
       end else if (record_valid && write_bank == 1'(bank) && !bank_complete[bank]) begin
         bank_count[bank] <= bank_count[bank] + 1'b1;
@@ -129,6 +126,7 @@ module ctp_cell_map
     end
   end
 
+  // Pair threshold of each bank
   logic [2*PAIR_THRESHOLD_BITS-1:0] bank_pair_threshold;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_pair_threshold
@@ -168,10 +166,10 @@ module ctp_cell_map
     end
   end
 
-  assign hit = !write_flagged && write_energy >= threshold;
+  assign hit = !write_flagged && record_energy >= threshold;
 
   // Store the energy only for hits, since the network sums hit energies alone.
-  assign entry_data = {hit, hit ? write_energy : ENERGY_BITS'(0)};
+  assign entry_data = {hit, hit ? record_energy : ENERGY_BITS'(0)};
 
   // Bank entries, one clock gate each
   // Entries have no reset. The network reads a bank only when all of its
@@ -185,7 +183,7 @@ module ctp_cell_map
 
       ctp_clock_gate u_gate (
         .clk(clk),
-        .enable(record_valid && write_bank == 1'(bank) && write_cell == 7'(index)),
+        .enable(record_valid && write_bank == 1'(bank) && record_cell == 7'(index)),
         .scan_en(scan_en),
         .gated_clk(gated_clk)
       );
@@ -203,35 +201,45 @@ module ctp_cell_map
   // so the compare runs two cycles ahead. snapshot_due is then high in
   // port cycle SNAPSHOT_CYCLE after the start of frame f+1, which is frame
   // cycle SNAPSHOT_FRAME_CYCLE of frame f+2 (internal frame_cycle one less).
-  logic snapshot_due;
-  logic snapshot_bank;
+  logic             snapshot_due;
+  logic [RINGS-1:0] snapshot_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_due <= 1'b0;
-      snapshot_bank <= 1'b0;
       snapshot_frame <= '0;
     end else begin
       snapshot_due <= aligned && frame_cycle == 11'(SNAPSHOT_FRAME_CYCLE - 2);
-      snapshot_bank <= frame_number[0];
       snapshot_frame <= 15'(frame_number - 16'd2);
     end
   end
 
-  // Snapshot bank read
-  logic [CELLS*ENTRY_BITS-1:0] read_entries;
-
-  assign read_entries = snapshot_bank ? entries[CELLS*ENTRY_BITS +: CELLS*ENTRY_BITS] : entries[0 +: CELLS*ENTRY_BITS];
-
-  always_comb begin
-    for (int index = 0; index < CELLS; index++) begin
-      snapshot_hit[index] = read_entries[index*ENTRY_BITS + ENERGY_BITS];
-      snapshot_energy[index*ENERGY_BITS +: ENERGY_BITS] = read_entries[index*ENTRY_BITS +: ENERGY_BITS];
+  // Keep one bank select flop per ring. A single flop would drive the
+  // 2,432 select pins of the bank read across the whole map.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_bank <= '0;
+    end else begin
+      snapshot_bank <= {RINGS{frame_number[0]}};
     end
   end
 
-  assign snapshot_pair_threshold = snapshot_bank ? bank_pair_threshold[PAIR_THRESHOLD_BITS +: PAIR_THRESHOLD_BITS]
-                                                 : bank_pair_threshold[0 +: PAIR_THRESHOLD_BITS];
-  assign snapshot_valid = snapshot_due & bank_complete[snapshot_bank];
+  // Snapshot bank read
+  always_comb begin
+    for (int index = 0; index < CELLS; index++) begin
+      logic [ENTRY_BITS-1:0] value;
+      if (snapshot_bank[index / COLUMNS]) begin
+        value = entries[(CELLS + index)*ENTRY_BITS +: ENTRY_BITS];
+      end else begin
+        value = entries[index*ENTRY_BITS +: ENTRY_BITS];
+      end
+      snapshot_hit[index] = value[ENERGY_BITS];
+      snapshot_energy[index*ENERGY_BITS +: ENERGY_BITS] = value[ENERGY_BITS-1:0];
+    end
+  end
+
+  assign snapshot_pair_threshold = snapshot_bank[0] ? bank_pair_threshold[PAIR_THRESHOLD_BITS +: PAIR_THRESHOLD_BITS]
+                                                    : bank_pair_threshold[0 +: PAIR_THRESHOLD_BITS];
+  assign snapshot_valid = snapshot_due & bank_complete[snapshot_bank[0]];
 
 endmodule

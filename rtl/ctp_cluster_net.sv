@@ -37,7 +37,7 @@ module ctp_cluster_net
     end
   end
 
-  // Stage 1: patterns per ring, full rings, sector sums
+  // Stage 1 patterns, full rings and sector sums
   logic                       pattern [RINGS][COLUMNS];
   logic [RINGS-1:0]           full;
   logic [RINGS-1:0]           any;
@@ -102,7 +102,7 @@ module ctp_cluster_net
     stage1_sector <= sector_next;
   end
 
-  // Stage 2: cluster count, sector compares, sums of four sectors
+  // Stage 2 count, sector compares and quad sums
   logic [COUNT_BITS-1:0]  count_next;
   logic [BANDS*SECTORS-1:0] reach_next;
   logic [QUAD_BITS-1:0]   quad_next [8];
@@ -146,7 +146,7 @@ module ctp_cluster_net
     stage2_quad <= quad_next;
   end
 
-  // Stage 3: pair flags, four partial totals
+  // Stage 3 pair flags and partial totals
   logic [PAIRS-1:0]       pair_next;
   logic [QUAD_BITS:0]     half_next [4];
 
@@ -183,7 +183,7 @@ module ctp_cluster_net
     stage3_half <= half_next;
   end
 
-  // Stage 4: veto, two partial totals
+  // Stage 4 veto and partial totals
   logic [QUAD_BITS+1:0] part_next [2];
 
   always_comb begin

@@ -93,7 +93,7 @@ module ctp_out_fifo
   end
 
   // Output register and pop
-  // fit_ready is not registered: it enables the output register and pops
+  // fit_ready is not registered. It enables the output register and pops
   // the FIFO in the same cycle, so keep this logic to a gate or two.
   logic load;
   logic pop;

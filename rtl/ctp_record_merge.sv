@@ -45,6 +45,8 @@ module ctp_record_merge
 
   assign any_valid = |port_valid;
 
+  // A record at the tile port in cycle S + REC_LATENCY is valid here two
+  // cycles later, which is its map-write cycle.
   logic merged_valid;
 
   always_ff @(posedge clk) begin

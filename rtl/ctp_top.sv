@@ -24,7 +24,7 @@ module ctp_top
   output logic [15:0]  scan_out
 );
 
-  // Scan chains are stitched after synthesis.
+  // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
   // Reset
@@ -47,7 +47,9 @@ module ctp_top
   logic          err_duplicate;
   logic          err_type;
   logic          aligned;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic          frame_start;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0]   frame_cycle;
   logic [15:0]   frame_number;
   logic          engines_idle;
@@ -138,6 +140,7 @@ module ctp_top
   );
 
   // Tiles
+  // Chain j of tile g takes scan_in[4g+j] until the chains are stitched.
   logic [TILES-1:0]    rec_valid;
   logic [TILES*64-1:0] rec_data;
 
@@ -270,7 +273,6 @@ module ctp_top
     .ring_shadow(ring_shadow),
     .pair_shadow(pair_shadow),
     .aligned(aligned),
-    .frame_start(frame_start),
     .frame_cycle(frame_cycle),
     .frame_number(frame_number),
     .bank_complete(bank_complete),
