@@ -1,6 +1,6 @@
 # Synthesis with gatesyn
 
-# Read the settings that tools.mk exports
+# Read the settings that the level's make file passes
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -12,7 +12,7 @@ set reports [setting SYNTH_REPORTS [file dirname $netlist]]
 file mkdir $reports
 puts "synth: $top into $netlist"
 
-# Libraries, standard cells first so that they set the units
+# Read the libraries, standard cells first so that they set the units
 foreach lib [setting SYNTH_LIBS] {
     read_liberty $lib
 }
@@ -34,6 +34,9 @@ set_design_rules -same_polarity
 foreach box [setting SYNTH_BLACKBOX] {
     read_rtl -blackbox $box
 }
+foreach reset [setting SYNTH_RESET] {
+    set_reset_inputs $reset
+}
 foreach define [setting SYNTH_DEFINES] {
     read_rtl -define $define
 }
@@ -47,7 +50,7 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# Constraints
+# Read the constraints
 set sdc_dir [setting SYNTH_SDC_DIR]
 if {$sdc_dir ne ""} {
     read_sdc -read_dir $sdc_dir [setting SYNTH_SDC]
@@ -55,10 +58,10 @@ if {$sdc_dir ne ""} {
     read_sdc [setting SYNTH_SDC]
 }
 
-# Build
+# Build the netlist
 synthesize -effort [setting SYNTH_EFFORT medium]
 
-# Reports
+# Write the reports and the netlist
 report_results > $reports/results.txt
 report_cell_usage -flat > $reports/cells.txt
 report_design_area > $reports/area.txt

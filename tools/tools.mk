@@ -1,20 +1,19 @@
 # Tool commands
 
-# Repository root
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-# Threads per job
+# Threads for one job
 THREADS ?= 4
 
-# Synthesis
+# Synthesis, driven by the SYNTH_* variables that tools/synth.tcl reads
 SYNTH ?= gatesyn
 SYNTH_SCRIPT ?= $(ROOT)/tools/synth.tcl
 
-# Layout (OpenROAD Tcl scripts)
+# Layout, for every flow/*.tcl script; the log file follows PNR_LOG
 PNR ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
-PNR_LOG = -log
+PNR_LOG ?= -log
 
-# Pictures and DEF readers that need the open tool
+# The open layout tool, for pictures
 OPENROAD ?= openroad -exit -no_init -no_splash
 
 # Simulation
@@ -22,7 +21,7 @@ SIM ?= poppy
 SIM_RUN ?= $(SIM) sim
 SIM_VERILATE ?= $(SIM) verilate
 
-# Equivalence
+# Equivalence, with a job file
 EQUIV ?= eqcheck
 EQUIV_RUN ?= $(EQUIV) --config
 
