@@ -32,17 +32,17 @@ module ctp_fit_result
   logic [9:0]                 slot_tag;
   logic [2:0]                 slot_bin;
   logic [1:0]                 slot_iterations;
-  logic signed [ACC_BITS-1:0] final_a;
-  logic signed [ACC_BITS-1:0] final_b;
-  logic [ACC_BITS-1:9]        final_p;
+  logic [ACC_BITS-1:0]        final_a;
+  logic [ACC_BITS-1:0]        final_magnitude;
+  logic                       final_negative;
+  logic [ROUND_BITS-1:0]      energy_round;
+  logic [ROUND_BITS-1:0]      pedestal_round;
   logic                       final_clk;
   logic                       record_clk;
   logic [7:0]                 quotient;
 
   logic                       complete;
   logic                       positive;
-  logic [ROUND_BITS-1:0]      energy_round;
-  logic [ROUND_BITS-1:0]      pedestal_round;
   logic [ENERGY_BITS-1:0]     energy;
   logic [PEDESTAL_BITS-1:0]   pedestal;
   logic [TIME_BITS-1:0]       offset;
@@ -76,9 +76,8 @@ module ctp_fit_result
     end
   end
 
-  // Capture the final sums
-  // The low bits of P fall below the rounding point and are not kept. These
-  // and the divider registers have no reset. They are read only for a
+  // Capture the final sums, magnitude of B and rounded sums
+  // These and the divider registers have no reset. They are read only for a
   // record with a complete window, whose sums are loaded first.
   ctp_clock_gate u_final_gate (
     .clk(clk),
@@ -89,8 +88,10 @@ module ctp_fit_result
 
   always_ff @(posedge final_clk) begin
     final_a <= sum_a;
-    final_b <= sum_b;
-    final_p <= sum_p_high;
+    final_magnitude <= sum_b[ACC_BITS-1] ? ACC_BITS'(-sum_b) : ACC_BITS'(sum_b);
+    final_negative <= sum_b[ACC_BITS-1];
+    energy_round <= sum_a[ACC_BITS-1:10] + ROUND_BITS'(sum_a[9]);
+    pedestal_round <= sum_p_high[ACC_BITS-1:10] + ROUND_BITS'(sum_p_high[9]);
   end
 
   // Divide for the time offset
@@ -99,16 +100,14 @@ module ctp_fit_result
     .scan_en(scan_en),
     .load(active && count == DIVIDE),
     .step(active && count > DIVIDE && count <= DIVIDE_LAST),
-    .sum_a(final_a),
-    .sum_b(final_b),
+    .dividend(final_magnitude),
+    .divisor(final_a),
     .quotient(quotient)
   );
 
-  // Round and clamp energy and pedestal
+  // Clamp energy and pedestal
   assign complete = slot_tag[9];
   assign positive = !final_a[ACC_BITS-1] && final_a != '0;
-  assign energy_round = final_a[ACC_BITS-1:10] + ROUND_BITS'(final_a[9]);
-  assign pedestal_round = final_p[ACC_BITS-1:10] + ROUND_BITS'(final_p[9]);
 
   always_comb begin
     if (!complete || !positive) begin
@@ -131,7 +130,7 @@ module ctp_fit_result
   end
 
   // Add the offset to the bin time
-  assign offset = final_b[ACC_BITS-1] ? -TIME_BITS'(quotient) : TIME_BITS'(quotient);
+  assign offset = final_negative ? -TIME_BITS'(quotient) : TIME_BITS'(quotient);
   assign fit_time = (!complete || !positive) ? '0 : TIME_BITS'({slot_bin, 3'b000}) + offset;
 
   // Record register

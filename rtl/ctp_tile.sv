@@ -191,8 +191,11 @@ module ctp_tile
     end
   end
 
+  // Bit 63 is zero in both record types and has no register
   always_ff @(posedge clk) begin
-    rec_data <= merged_data;
+    rec_data[62:0] <= merged_data[62:0];
   end
+
+  assign rec_data[63] = 1'b0;
 
 endmodule

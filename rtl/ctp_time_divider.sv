@@ -3,31 +3,29 @@
 module ctp_time_divider
   import ctp_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       scan_en,
-  input  logic                       load,
-  input  logic                       step,
-  input  logic signed [ACC_BITS-1:0] sum_a,
-  input  logic signed [ACC_BITS-1:0] sum_b,
-  output logic [7:0]                 quotient
+  input  logic                clk,
+  input  logic                scan_en,
+  input  logic                load,
+  input  logic                step,
+  input  logic [ACC_BITS-1:0] dividend,
+  input  logic [ACC_BITS-1:0] divisor,
+  output logic [7:0]          quotient
 );
 
-  // One quotient bit per step, nine steps from 2^8 down to 2^0. Bit 8 set
-  // means 64*|B|/A is at least 256, which saturates the offset at 255.
+  // The quotient is floor(64*|B|/A). Comparing |B| against 4*A, then 2*A and
+  // so on, gives the same nine bits as 64*|B| against 256*A and needs no
+  // constant low bits. Bit 8 set means the result saturates at 255.
   localparam int QUOTIENT_BITS = 9;
-  localparam int SCALE_BITS = 6;
-  localparam int REMAINDER_BITS = ACC_BITS + QUOTIENT_BITS - 1;
+  localparam int REMAINDER_BITS = ACC_BITS + 2;
 
-  logic [REMAINDER_BITS-1:0]   remainder;
-  logic [QUOTIENT_BITS-1:0]    bits;
-  logic [REMAINDER_BITS-1:0]   divisor;
-  logic [REMAINDER_BITS:0]     difference;
-  logic [ACC_BITS-1:0]         magnitude;
-  logic                        divider_clk;
+  logic [REMAINDER_BITS-1:0] remainder;
+  logic [QUOTIENT_BITS-1:0]  bits;
+  logic [REMAINDER_BITS-1:0] scaled_divisor;
+  logic [REMAINDER_BITS:0]   difference;
+  logic                      divider_clk;
 
-  assign magnitude = sum_b[ACC_BITS-1] ? ACC_BITS'(-sum_b) : ACC_BITS'(sum_b);
-  assign divisor = {sum_a, (QUOTIENT_BITS - 1)'(0)};
-  assign difference = {1'b0, remainder} - {1'b0, divisor};
+  assign scaled_divisor = {divisor, 2'b00};
+  assign difference = {1'b0, remainder} - {1'b0, scaled_divisor};
 
   // Restoring division steps
   ctp_clock_gate u_gate (
@@ -39,7 +37,7 @@ module ctp_time_divider
 
   always_ff @(posedge divider_clk) begin
     if (load) begin
-      remainder <= REMAINDER_BITS'({magnitude, SCALE_BITS'(0)});
+      remainder <= REMAINDER_BITS'(dividend);
       bits <= '0;
     end else if (!difference[REMAINDER_BITS]) begin
       remainder <= {difference[REMAINDER_BITS-2:0], 1'b0};

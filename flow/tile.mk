@@ -1,0 +1,100 @@
+# ctp_tile stages
+
+TILE_BUILD ?= $(BUILD)/ctp_tile
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Sources, package first and the clock gate wrapper last
+TILE_RTL = $(addprefix $(ROOT)/rtl/, \
+	ctp_pkg.sv \
+	ctp_tile.sv \
+	ctp_fit_engine.sv \
+	ctp_window_buffer.sv \
+	ctp_sram_coef.sv \
+	ctp_dot_product.sv \
+	ctp_multiplier.sv \
+	ctp_bin_decision.sv \
+	ctp_fit_control.sv \
+	ctp_fit_result.sv \
+	ctp_time_divider.sv \
+	ctp_clock_gate.sv)
+TILE_SDC = $(ROOT)/constraints/ctp_tile_func.sdc
+TILE_NETLIST = $(TILE_BUILD)/synth/ctp_tile.v
+
+# Synthesis
+TILE_SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/$(TILE_SRAM)_slow_1p08V_125C.lib
+TILE_SYNTH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TILE_SRAM).lef
+TILE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* \
+	sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp
+TILE_SYNTH_ENV = SYNTH_TOP=ctp_tile SYNTH_NETLIST=$(TILE_NETLIST) SYNTH_REPORTS=$(TILE_BUILD)/synth \
+	SYNTH_LIBS="$(TILE_SYNTH_LIBS)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SYNTH_LEFS="$(TILE_SYNTH_LEFS)" SYNTH_DONT_USE="$(TILE_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_RESET=rst_n
+
+# Layout
+TILE_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	MACROS=$(TILE_SRAM) TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC)
+TILE_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/tile/settings.tcl $(ROOT)/flow/common/scan_twins.tcl
+TILE_CORNERS = slow typ fast
+
+.PHONY: tile tile-synth tile-floorplan tile-scan tile-grid tile-place tile-views tile-picture clean-tile
+
+tile: tile-views tile-picture
+
+tile-synth: $(TILE_NETLIST)
+tile-floorplan: $(TILE_BUILD)/floorplan.odb
+tile-scan: $(TILE_BUILD)/scan.odb
+tile-grid: $(TILE_BUILD)/grid.odb
+tile-place: $(TILE_BUILD)/placed.def
+tile-views: $(TILE_VIEWS)/ctp_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/ctp_tile_$(corner).lib)
+tile-picture: $(TILE_BUILD)/placed.png
+
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT)
+	@$(STAGE) --name tile-synth --stamp $@.stamp --log $(TILE_BUILD)/synth.log \
+		--inputs "$^ $(TILE_SYNTH_LIBS)" --outputs "$@" -- \
+		env $(TILE_SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT)
+	@$(ROOT)/scripts/count_cells $(TILE_BUILD)/synth/cells.txt
+
+$(TILE_BUILD)/floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) $(ROOT)/flow/tile/floorplan.tcl \
+		$(ROOT)/flow/tile/pins.tcl $(TILE_COMMON)
+	@$(STAGE) --name tile-floorplan --stamp $@.stamp --log $(TILE_BUILD)/floorplan.log \
+		--inputs "$^" --outputs "$@ $(TILE_BUILD)/floorplan.def" -- \
+		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/floorplan.tcl
+
+$(TILE_BUILD)/scan.odb: $(TILE_BUILD)/floorplan.odb $(ROOT)/flow/tile/scan.tcl \
+		$(ROOT)/flow/common/scan_swap.tcl $(TILE_COMMON)
+	@$(STAGE) --name tile-scan --stamp $@.stamp --log $(TILE_BUILD)/scan.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/scan.tcl
+
+$(TILE_BUILD)/grid.odb: $(TILE_BUILD)/scan.odb $(ROOT)/flow/tile/grid.tcl $(TILE_COMMON)
+	@$(STAGE) --name tile-grid --stamp $@.stamp --log $(TILE_BUILD)/grid.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/grid.tcl
+
+$(TILE_BUILD)/placed.def: $(TILE_BUILD)/grid.odb $(TILE_SDC) $(ROOT)/flow/tile/place.tcl \
+		$(ROOT)/flow/common/scan_stitch.tcl $(TILE_COMMON)
+	@$(STAGE) --name tile-place --stamp $@.stamp --log $(TILE_BUILD)/place.log \
+		--inputs "$^" --outputs "$@ $(TILE_BUILD)/placed.odb" -- \
+		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/place.tcl
+	@cat $(TILE_BUILD)/reports/placed_summary.txt
+
+# Views: the abstract and each corner's timing model in a session of its own
+$(TILE_VIEWS)/ctp_tile.lef: $(TILE_BUILD)/placed.def $(ROOT)/flow/tile/views.tcl $(TILE_COMMON)
+	@$(STAGE) --name tile-abstract --stamp $@.stamp --log $(TILE_BUILD)/views_lef.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TILE_ENV) VIEW=lef $(PNR) $(ROOT)/flow/tile/views.tcl
+
+$(TILE_VIEWS)/ctp_tile_%.lib: $(TILE_BUILD)/placed.def $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(TILE_COMMON)
+	@$(STAGE) --name tile-timing-$* --stamp $@.stamp --log $(TILE_BUILD)/views_$*.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TILE_ENV) VIEW=$* $(PNR) $(ROOT)/flow/tile/views.tcl
+
+$(TILE_BUILD)/placed.png: $(TILE_BUILD)/placed.def $(ROOT)/flow/common/picture.tcl
+	@$(STAGE) --name tile-picture --stamp $@.stamp --log $(TILE_BUILD)/picture.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TILE_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(ROOT)/flow/common/picture.tcl
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
