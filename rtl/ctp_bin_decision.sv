@@ -14,8 +14,10 @@ module ctp_bin_decision
   output logic [2:0]                 next_bin
 );
 
-  // The sums stay in the accumulators for eight cycles after sums_valid, so
-  // stage 2 reads sum_a directly instead of keeping a copy.
+  // After reads 0..15 the stages run in slot cycles 20, 21 and 22, and the
+  // controller registers the next address in 23 for the read at 24 (44..47
+  // and 48 for the second iteration). The sums stay in the accumulators for
+  // eight cycles after sums_valid, so stage 2 reads sum_a directly.
   localparam int WIDE = ACC_BITS + 4;
 
   logic             stage1_valid;

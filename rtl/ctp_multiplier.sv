@@ -13,19 +13,21 @@ module ctp_multiplier
   localparam int PARTIAL_BITS = COEF_BITS + HALF;
   localparam int PRODUCT_BITS = COEF_BITS + SAMPLE_BITS;
 
-  logic signed [HALF:0]           sample_low;
-  logic signed [HALF:0]           sample_high;
+  logic signed [PARTIAL_BITS-1:0] coef_wide;
+  logic signed [PARTIAL_BITS-1:0] sample_low;
+  logic signed [PARTIAL_BITS-1:0] sample_high;
   logic signed [PARTIAL_BITS-1:0] partial_low;
   logic signed [PARTIAL_BITS-1:0] partial_high;
 
   // Split the sample into two unsigned halves
-  assign sample_low = {1'b0, sample[HALF-1:0]};
-  assign sample_high = {1'b0, sample[SAMPLE_BITS-1:HALF]};
+  assign coef_wide = PARTIAL_BITS'(coef);
+  assign sample_low = PARTIAL_BITS'(sample[HALF-1:0]);
+  assign sample_high = PARTIAL_BITS'(sample[SAMPLE_BITS-1:HALF]);
 
   // Stage 1: partial products
   always_ff @(posedge clk) begin
-    partial_low <= PARTIAL_BITS'(coef * sample_low);
-    partial_high <= PARTIAL_BITS'(coef * sample_high);
+    partial_low <= coef_wide * sample_low;
+    partial_high <= coef_wide * sample_high;
   end
 
   // Stage 2: combine
