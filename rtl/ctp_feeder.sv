@@ -89,7 +89,17 @@ module ctp_feeder
   logic                   data_clk;
 
   // Window schedule
-  assign phase = frame_cycle - CYCLE_BITS'(WINDOW_START);
+  // The phase is registered from the frame cycle one ahead, to keep the
+  // arrival lookup at window start off the frame counter's path. It runs one
+  // ahead only in the cycle of the first sof, where no window can open.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= frame_cycle - CYCLE_BITS'(WINDOW_START - 1);
+    end
+  end
+
   assign window = phase[CYCLE_BITS-1:4];
   assign position = phase[3:0];
   assign engine = window[1:0];

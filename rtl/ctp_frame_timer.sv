@@ -44,6 +44,17 @@ module ctp_frame_timer
     end
   end
 
+  // Flag period cycle 0 a cycle ahead
+  // The first sof needs no clear, because reset has cleared every arrival
+  // bit and none is set before alignment.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_start <= 1'b0;
+    end else begin
+      period_start <= running && cycle[8:0] == 9'd511;
+    end
+  end
+
   // Sample run at each frame boundary
   // The first sof is skipped, because no frame before frame 0 exists to fit.
   always_ff @(posedge clk) begin
@@ -64,7 +75,6 @@ module ctp_frame_timer
 
   assign aligned = running | start;
   assign frame_start = (running && cycle == '0) || start;
-  assign period_start = aligned && period_cycle == 9'd0;
   assign frame_cycle = 11'(cycle);
   assign frame_number = number;
   assign run_active = run_history[0];

@@ -37,8 +37,6 @@ module ctp_sample_port
   output logic         err_type
 );
 
-  localparam logic [2:0] SPACING_CLEAR = 3'd4;
-
   logic         pin_valid;
   logic         pin_sof;
   logic [1:0]   pin_type;
@@ -56,8 +54,7 @@ module ctp_sample_port
   logic         held_seen;
   logic         held_misplaced;
   logic         held_reserved;
-  logic         write_hold;
-  logic [2:0]   spacing;
+  logic [2:0]   recent;
   logic         too_close;
   logic         data_load;
   logic         data_clk;
@@ -88,7 +85,9 @@ module ctp_sample_port
 
   // Look up the arrival bit
   // The slot of period cycle 0 is cleared at the end of this cycle, so its
-  // stale bit is masked here.
+  // stale bit is masked here. The lookup misses a bit that the word in the
+  // decision stage is setting, but that word is one cycle older, so the
+  // spacing rule drops this one before the duplicate rule is asked.
   assign lookup_cell = pin_cell;
   assign lookup_slot = period_slot;
   assign seen = lookup_seen & (period_cycle != 9'd0);
@@ -115,28 +114,22 @@ module ctp_sample_port
   end
 
   // Apply spacing, then duplicate
-  assign too_close = spacing != SPACING_CLEAR;
+  // recent[i] is set when a word was accepted i+1 cycles ago.
+  assign too_close = |recent;
   assign accept = held_candidate & ~too_close & ~held_seen;
 
-  // Count cycles since the last accepted word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spacing <= SPACING_CLEAR;
-      write_hold <= 1'b0;
+      recent <= 3'b000;
     end else begin
-      write_hold <= accept;
-      if (accept) begin
-        spacing <= 3'd1;
-      end else if (too_close) begin
-        spacing <= spacing + 3'd1;
-      end
+      recent <= {recent[1:0], accept};
     end
   end
 
   // Hold the data for the two writes
   // Any word that would load here while a write is pending lies within the
   // spacing limit and is dropped, so skipping its data loses nothing.
-  assign data_load = candidate & ~accept & ~write_hold;
+  assign data_load = candidate & ~accept & ~recent[0];
 
   ctp_clock_gate u_data_gate (
     .clk(clk),

@@ -66,6 +66,13 @@ module ctp_unpacker
           arrival_bits[c] <= 1'b0;
         end else if (slot_set[s] && cell_hit[c]) begin
           arrival_bits[c] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge slot_clk[s]) begin
+      for (int c = 0; c < CELLS; c++) begin
+        if (slot_set[s] && cell_hit[c]) begin
           family_bits[c] <= accept_family;
         end
       end
