@@ -15,8 +15,10 @@ module ctp_record_merge
 );
 
   // Port registers on the top side
+  // Bit 63 is 0 in both record types and the tile drives it as a constant,
+  // so it is not registered here and reads as 0.
   logic [TILES-1:0]    port_valid;
-  logic [TILES*64-1:0] port_data;
+  logic [TILES*63-1:0] port_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -27,7 +29,9 @@ module ctp_record_merge
   end
 
   always_ff @(posedge clk) begin
-    port_data <= rec_data;
+    for (int tile = 0; tile < TILES; tile++) begin
+      port_data[tile*63 +: 63] <= rec_data[tile*64 +: 63];
+    end
   end
 
   // Merge the four streams
@@ -39,7 +43,7 @@ module ctp_record_merge
   always_comb begin
     any_data = '0;
     for (int tile = 0; tile < TILES; tile++) begin
-      any_data = any_data | ({64{port_valid[tile]}} & port_data[tile*64 +: 64]);
+      any_data = any_data | {1'b0, {63{port_valid[tile]}} & port_data[tile*63 +: 63]};
     end
   end
 
