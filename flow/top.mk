@@ -1,0 +1,78 @@
+# ctp_top stages
+
+TOP_BUILD ?= $(BUILD)/ctp_top
+TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_TILE_LEF ?= $(BUILD)/ctp_tile/views/ctp_tile.lef
+TOP_TILE_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_slow.lib
+
+# Sources, package first; the tile stays in the list and is a black box by name
+TOP_RTL = $(ROOT)/rtl/ctp_pkg.sv $(sort $(filter-out %/ctp_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)))
+TOP_SDC = $(ROOT)/constraints/ctp_top_func.sdc
+TOP_NETLIST = $(TOP_BUILD)/synth.v
+
+# Synthesis, with the tile's slow timing view
+TOP_SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(TOP_TILE_LIB)
+TOP_SYNTH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(TOP_TILE_LEF)
+TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* \
+	sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp
+TOP_SYNTH_ENV = SYNTH_TOP=ctp_top SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(TOP_BUILD)/synth \
+	SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SYNTH_LEFS="$(TOP_SYNTH_LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_BLACKBOX=ctp_tile SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_RESET=rst_n
+
+# Layout
+TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	MACROS=$(TOP_SRAM) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
+TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+
+.PHONY: top top-synth top-floorplan top-pdn top-place top-route top-picture clean-top
+
+top: top-route top-picture
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/placed.def
+top-route: $(TOP_BUILD)/groute.odb
+top-picture: $(TOP_BUILD)/placed.png
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+	@$(STAGE) --name top-synth --stamp $@.stamp --log $(TOP_BUILD)/synth.log \
+		--inputs "$(sort $^ $(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS))" --outputs "$@" -- \
+		env $(TOP_SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT)
+	@$(ROOT)/scripts/count_cells $(TOP_BUILD)/synth/cells.txt
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ROOT)/flow/top/floorplan.tcl \
+		$(ROOT)/flow/top/pins.tcl $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/scan_twins.tcl \
+		$(TOP_COMMON)
+	@$(STAGE) --name top-floorplan --stamp $@.stamp --log $(TOP_BUILD)/floorplan.log \
+		--inputs "$^" --outputs "$@ $(TOP_BUILD)/floorplan.def" -- \
+		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/floorplan.tcl
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(ROOT)/flow/top/pdn.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-pdn --stamp $@.stamp --log $(TOP_BUILD)/pdn.log \
+		--inputs "$^" --outputs "$@ $(TOP_BUILD)/pdn.def" -- \
+		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/pdn.tcl
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-place --stamp $@.stamp --log $(TOP_BUILD)/place.log \
+		--inputs "$^" --outputs "$@ $(TOP_BUILD)/placed.odb" -- \
+		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/place.tcl
+	@grep "^place: " $(TOP_BUILD)/place.log
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/route.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-route --stamp $@.stamp --log $(TOP_BUILD)/route.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/route.tcl
+	@grep "^route: " $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
+	@$(STAGE) --name top-picture --stamp $@.stamp --log $(TOP_BUILD)/picture.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(ROOT)/flow/top/picture.tcl
+
+clean-top:
+	rm -rf $(TOP_BUILD)

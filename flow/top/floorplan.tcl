@@ -1,0 +1,169 @@
+# ctp_top floorplan
+
+source [file dirname [info script]]/setup.tcl
+set out $::env(TOP_BUILD)
+
+read_verilog $::env(TOP_NETLIST)
+link_design ctp_top
+read_sdc $::env(TOP_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+# Partition and macro sizes
+set tile_master [$db findMaster ctp_tile]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set sram_master [$db findMaster $sram]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set site [[$db findMaster sg13g2_inv_1] getSite]
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+puts "floorplan: ctp_tile $tile_width x $tile_height um, $sram $sram_width x $sram_height um"
+
+# Find the centres of a net's TopMetal1 pin shapes on a master
+proc strap_centres {master net} {
+  set centres {}
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        set ::strap_width [um [expr {[$box xMax] - [$box xMin]}]]
+      }
+    }
+  }
+  lsort -integer -unique $centres
+}
+
+# Tile strap pitch, which the die must keep
+set vdd_straps [strap_centres $tile_master VDD]
+set vss_straps [strap_centres $tile_master VSS]
+set pitch [um [expr {[lindex $vdd_straps 1] - [lindex $vdd_straps 0]}]]
+set tile_dbu [$tile_master getWidth]
+foreach net {VDD VSS} centres [list $vdd_straps $vss_straps] {
+  set mirrored [lsort -integer [lmap x $centres { expr {$tile_dbu - $x} }]]
+  if {$mirrored ne $centres} {
+    error "floorplan: $net straps of ctp_tile are not symmetric about its centre line"
+  }
+}
+puts "floorplan: tile straps $::strap_width um wide at a pitch of $pitch um"
+
+# Die from the tiles, the spine and the strap pitch
+set channel [expr {5 * $row_height}]
+set corridor 95.0
+set spine_least [expr {$sram_width + 2 * $corridor}]
+set east_column [expr {ceil(($tile_width + 2 * $channel + $spine_least) / $pitch) * $pitch}]
+set die_width [expr {ceil(($east_column + $tile_width) / $site_width) * $site_width}]
+set die_height [expr {2 * $tile_height + $channel}]
+set spine_left [expr {ceil(($tile_width + $channel) / $site_width) * $site_width}]
+set spine_right [expr {floor(($east_column - $channel) / $site_width) * $site_width}]
+set spine_width [expr {$spine_right - $spine_left}]
+puts [format "floorplan: die %.2f x %.2f um, spine %.2f to %.2f um (%.2f wide), channels %.2f um" \
+  $die_width $die_height $spine_left $spine_right $spine_width $channel]
+
+# Die, with rows in the spine only
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+
+# Keep the outer rows free so that no rail reaches past the die edge
+set spine_sites [expr {round($spine_width / $site_width)}]
+set rows [$block getRows]
+foreach row $rows {
+  set name [$row getName]
+  set y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$row eq [lindex $rows 0] || $row eq [lindex $rows end]} continue
+  odb::dbRow_create $block $name $site [ord::microns_to_dbu $spine_left] $y $orient HORIZONTAL \
+    $spine_sites [$site getWidth]
+}
+
+# Tracks on the cells' grid
+make_kit_tracks
+set_routing_layers -signal Metal2-Metal5
+
+# Place tiles with their pin edge towards the spine
+set tile_places {
+  0 {west north R0}
+  1 {east north MY}
+  2 {west south R0}
+  3 {east south MY}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ctp_tile"} continue
+  regexp {(\d+)$} [$inst getName] -> index
+  lassign [dict get $tile_places $index] side row orient
+  set x [expr {$side eq "west" ? 0.0 : $east_column}]
+  set y [expr {$row eq "south" ? 0.0 : $tile_height + $channel}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# Stack the sample SRAMs at the north end of the spine
+set valley [expr {30 * $row_height}]
+set back_gap [expr {2 * $row_height}]
+set sram_x [expr {round(($spine_left + ($spine_width - $sram_width) / 2) / $site_width) * $site_width}]
+set top_row [expr {floor($die_height / $row_height) * $row_height}]
+set sram_rows [list \
+  [expr {$top_row - $sram_height}] R0 \
+  [expr {$top_row - 2 * $sram_height - $valley}] MX \
+  [expr {$top_row - 3 * $sram_height - $valley - $back_gap}] R0 \
+  [expr {$top_row - 4 * $sram_height - 2 * $valley - $back_gap}] MX]
+set srams [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  $inst getName
+}]]
+foreach name $srams {y orient} $sram_rows {
+  set y [expr {floor($y / $row_height) * $row_height}]
+  place_macro -macro_name $name -location [list $sram_x $y] -orientation $orient -exact
+}
+puts [format "floorplan: SRAM valleys %.2f um, corridors %.2f and %.2f um" $valley \
+  [expr {$sram_x - $spine_left}] [expr {$spine_right - $sram_x - $sram_width}]]
+
+# Report macro places
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %-40s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Clear the rows around the SRAMs, a gcell wide at their ends
+cut_rows -halo_width_x 10.0 -halo_width_y $row_height
+
+# Pins
+source [file dirname [info script]]/pins.tcl
+
+# Keep the port registers in a band along the pin edge
+proc is_register {inst} {
+  string match "sg13g2_*df*" [[$inst getMaster] getName]
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} { lappend port_registers $inst }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set pin_xs [lmap bterm [$block getBTerms] { [[lindex [$bterm getBPins] 0] getBBox] xMin }]
+set band_left [expr {max([ord::microns_to_dbu $spine_left], [tcl::mathfunc::min {*}$pin_xs] - [ord::microns_to_dbu 20.0])}]
+set band_right [expr {min([ord::microns_to_dbu $spine_right], [tcl::mathfunc::max {*}$pin_xs] + [ord::microns_to_dbu 20.0])}]
+set band_top [ord::microns_to_dbu [expr {16 * $row_height}]]
+set pin_band [odb::dbRegion_create $block port_registers]
+odb::dbBox_create $pin_band $band_left [ord::microns_to_dbu $row_height] $band_right $band_top
+foreach inst $port_registers { $pin_band addInst $inst }
+puts [format "floorplan: %d port registers held in x %.2f-%.2f um, y up to %.2f um" \
+  [llength $port_registers] [um $band_left] [um $band_right] [um $band_top]]
+
+# Swap the flops for their scan twins before the grid is built
+source $::env(ROOT)/flow/common/scan_swap.tcl
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
+puts "floorplan: done"

@@ -1,0 +1,88 @@
+# ctp_top placement
+
+source [file dirname [info script]]/setup.tcl
+set out $::env(TOP_BUILD)
+
+read_db $out/pdn.odb
+read_sdc $::env(TOP_SDC)
+source $rc_script
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*}
+set_routing_layers -signal Metal2-Metal5
+
+set block [ord::get_db_block]
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+# Buffer the ports, and scan_en by hand since case analysis holds it
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports scan_en]] \
+  -buffer_name scan_en_port -net_name scan_en_port
+
+# Global placement
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+puts "place: global placement done"
+
+# Give each tied pin its own tie cell, placed at its load
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# Repair slew, load and fanout, scan enable included
+estimate_parasitics -placement
+repair_design -case_ports
+puts "place: repair_design done"
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement
+puts "place: detailed placement done"
+
+# Check the supply nets with every cell in place
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/place_$net.rpt
+  puts "place: check_power_grid passed on $net"
+}
+
+# Timing with ideal clocks
+estimate_parasitics -placement
+puts [format "place: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns before the clock tree" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+report_checks -path_delay max -group_path_count 5 -format full -fields {fanout capacitance} -digits 3 \
+  > $out/place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 3 > $out/place_ends.rpt
+
+# Utilization of the spine logic region below the SRAM stack
+set lowest_sram [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  [$inst getBBox] yMin
+}]]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $lowest_sram} {
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  }
+}
+set row_total 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_total [expr {$row_total + [um [$box dx]] * [um [$box dy]]}]
+}
+set cell_area 0.0
+set cell_total 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set area [expr {[um [$box dx]] * [um [$box dy]]}]
+  set cell_total [expr {$cell_total + $area}]
+  if {[$box yMax] <= $lowest_sram} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "place: logic region %.0f um2 of rows, %.0f um2 of cells, utilization %.1f%% (target 68%%)" \
+  $row_area $cell_area [expr {100.0 * $cell_area / $row_area}]]
+puts [format "place: whole spine %.0f um2 of rows, %.0f um2 of cells in %d instances, utilization %.1f%%" \
+  $row_total $cell_total [llength [$block getInsts]] [expr {100.0 * $cell_total / $row_total}]]
+
+write_db $out/placed.odb
+write_def $out/placed.def
+puts "place: done"
