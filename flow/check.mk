@@ -1,0 +1,33 @@
+# Floorplan and scan checks
+
+CHECK_BUILD ?= $(BUILD)/check_floorplan
+CHECK_SCRIPT = $(ROOT)/scripts/check_floorplan.tcl
+CHECK_TILE_DEF ?= $(TILE_BUILD)/placed.def
+CHECK_TOP_DEF ?= $(TOP_BUILD)/placed.def
+
+# The placed layouts as the flow left them, which these targets never rebuild
+CHECK_TILE = env ROOT=$(ROOT) MACROS=$(TILE_SRAM) CHECK_LEVEL=tile CHECK_DEF=$(CHECK_TILE_DEF) \
+	$(OPENROAD) $(CHECK_SCRIPT)
+CHECK_TOP = env ROOT=$(ROOT) MACROS=$(TOP_SRAM) TILE_LEF=$(TOP_TILE_LEF) CHECK_LEVEL=top CHECK_DEF=$(CHECK_TOP_DEF) \
+	$(OPENROAD) $(CHECK_SCRIPT)
+
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-cases
+
+check-floorplan-tile:
+	$(CHECK_TILE)
+
+check-floorplan-top:
+	$(CHECK_TOP)
+
+# Run the top even when the tile fails
+check-floorplan:
+	@status=0; \
+	$(CHECK_TILE) || status=1; \
+	$(CHECK_TOP) || status=1; \
+	exit $$status
+
+# Bad inputs written from the placed layouts, each of which must fail its check
+check-floorplan-cases:
+	env OPENROAD="$(OPENROAD)" ROOT=$(ROOT) CHECK_BUILD=$(CHECK_BUILD) TILE_DEF=$(CHECK_TILE_DEF) \
+		TOP_DEF=$(CHECK_TOP_DEF) TILE_LEF=$(TOP_TILE_LEF) TILE_SRAM=$(TILE_SRAM) TOP_SRAM=$(TOP_SRAM) \
+		$(ROOT)/tests/cases/floorplan/run_cases.sh

@@ -1,0 +1,11 @@
+# Continuous integration
+
+# Stages that CI builds at full size, as far as each level goes
+CI_FLOW ?= tile-place tile-views tile-picture top-route top-picture
+
+.PHONY: ci ci-flow
+
+ci:
+	$(ROOT)/scripts/ci.sh
+
+ci-flow: $(CI_FLOW)

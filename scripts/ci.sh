@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+root=$(pwd)
+status=0
+summary=()
+
+# Run one step, record its verdict and go on
+step() {
+  local name=$1
+  shift
+  echo "== ${name}: $*"
+  local start=$(date +%s)
+  if "$@"; then
+    summary+=("PASS ${name} ($(( $(date +%s) - start )) s)")
+  else
+    summary+=("FAIL ${name} ($(( $(date +%s) - start )) s)")
+    status=1
+  fi
+}
+
+# Require a sign-off verdict that is not a failure
+signoff_step() {
+  local name=$1
+  shift
+  local log=build/ci/${name}.log
+  mkdir -p build/ci
+  signoff run "$@" 2>&1 | tee "${log}"
+  local rc=${PIPESTATUS[0]}
+  local verdict=$(tail -n 1 "${log}")
+  echo "${name}: ${verdict}"
+  [ "${rc}" -eq 0 ] && [[ "${verdict}" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+}
+
+# Check the sources and the testbench
+for level in ctp_tile ctp_top; do
+  step "${level}-function" signoff_step "${level}-function" signoff/${level}.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_${level}_function
+done
+
+# Build both levels through placement
+step flow make -j 2 ci-flow
+
+# Check constraints and taps on the placed layouts
+for level in ctp_tile ctp_top; do
+  step "${level}-early" signoff_step "${level}-early" signoff/${level}.toml \
+    --early build/${level}/placed.def --out build/signoff/ci_${level}_early
+done
+
+# Accept failures of the project's own checks only where signoff/pending lists them
+own_step() {
+  local name=$1
+  shift
+  local log=build/ci/${name}.log
+  mkdir -p build/ci
+  "$@" 2>&1 | tee "${log}"
+  local rc=${PIPESTATUS[0]}
+  local failed=$(grep -E '^FAIL ' "${log}" | sed -E 's/^FAIL +([a-z]+) +(.*[a-zA-Z0-9-])  +.*$/\1 \2/' | tr ' ' '_' | sed "s|^|${name}/|")
+  local unlisted=0
+  for key in ${failed}; do
+    if grep -q "^${key}[[:space:]]" signoff/pending; then
+      echo "listed in signoff/pending: ${key}"
+    else
+      echo "not listed in signoff/pending: ${key}"
+      unlisted=1
+    fi
+  done
+  if [ "${rc}" -ne 0 ] && [ -z "${failed}" ]; then
+    echo "${name} failed without a FAIL line"
+    return 1
+  fi
+  return ${unlisted}
+}
+
+# Hold the placed layouts to the floorplan and scan targets
+step floorplan own_step floorplan make -k check-floorplan
+
+echo "== summary"
+printf '%s\n' "${summary[@]}"
+exit ${status}
