@@ -21,3 +21,5 @@ help:
 
 -include $(ROOT)/flow/tile.mk
 -include $(ROOT)/flow/top.mk
+-include $(ROOT)/flow/check.mk
+-include $(ROOT)/flow/ci.mk
