@@ -80,8 +80,14 @@ variant at 2 engines with the define CTP_ENGINES_PER_TILE=2.
      - 250
      - 125
    * - Choice after trial synthesis
-     - pending
-     - pending
+     - chosen
+     - not used
+
+Trial synthesis at 4 engines gave 26,243 cells per tile and 38,219 at the
+top, 143,191 in all, against the planned 134,000 (see Sizes). At 2 engines the
+tiles would hold about half their logic, about 90,000 cells in all, and the
+block would deliver 125 fit records per 1000 cycles, half of the 250 that the
+sustained workload must show. ENGINES_PER_TILE is therefore 4.
 
 The value 3 is not used. 32 cells over 3 engines gives 11 slots to some
 engines, so the frame would be 704 cycles. That is not a whole number of
@@ -639,8 +645,10 @@ average of about 20 um2 in the tile.
        pin-edge keep-out
      - spine 1000 x 2000 um = 2.0 mm2
    * - Trial synthesis
-     - pending
-     - pending
+     - 26,243 cells (4,714 flops), 0.437 mm2 of cells, placed in a tile of
+       1107.84 x 990.36 um at 71.2% of the rows
+     - 38,219 cells (10,464 flops), 0.778 mm2 of cells, placed at 59.5% of the
+       logic region below the SRAM pairs
 
 The top's estimate sits at the starting utilization, because the map's flops
 are large, and the top placement run checks it. The 20 SRAMs take 1.51 mm2 of
