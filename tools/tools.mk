@@ -20,6 +20,7 @@ OPENROAD ?= openroad -exit -no_init -no_splash
 SIM ?= poppy
 SIM_RUN ?= $(SIM) sim
 SIM_VERILATE ?= $(SIM) verilate
+SIM_RANDOM_START ?= --two-state=random:1 --two-state-module ctp_top
 
 # Equivalence, with a job file
 EQUIV ?= eqcheck
