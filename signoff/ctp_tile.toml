@@ -41,8 +41,25 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# finding R3: the same bench built at 2 engines per tile runs the sustained workload
+[[extra_bench]]
+top = "ctp_tb"
+files = ["rtl/ctp_cell_map.sv", "rtl/ctp_cfg_regs.sv", "rtl/ctp_cluster_net.sv", "rtl/ctp_feeder.sv", "rtl/ctp_frame_timer.sv", "rtl/ctp_ingest.sv", "rtl/ctp_out_fifo.sv", "rtl/ctp_record_merge.sv", "rtl/ctp_reset_pipe.sv", "rtl/ctp_sample_port.sv", "rtl/ctp_sram_sample.sv", "rtl/ctp_summary.sv", "rtl/ctp_top.sv", "rtl/ctp_unpacker.sv", "model/ctp_model_pkg.sv", "tb/ctp_tb.sv"]
+plusargs = ["+test=workload +seed=2"]
+defines = ["CTP_ENGINES_PER_TILE=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL declares the ports and ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[63]"]
+reason = "records leave the tile as type 0 or 1 only, so bit 63 of rec_data is always 0 (interface, Fit record and Read-back answer)"
+
+[[allow]]
+what = "unread_input"
+names = ["win_data[12]", "win_data[13]", "win_data[14]", "win_data[15]", "win_data[28]", "win_data[29]", "win_data[30]", "win_data[31]", "win_data[44]", "win_data[45]", "win_data[46]", "win_data[47]", "win_data[60]", "win_data[61]", "win_data[62]", "win_data[63]"]
+reason = "each window lane carries a 12-bit sample in its bits 11:0 and the engines ignore bits 15:12 (interface, Sample word and Tile ports)"
