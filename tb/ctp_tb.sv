@@ -987,11 +987,6 @@ module ctp_tb;
     return base + frame * PERIODS_PER_FRAME + PERIODS_PER_FRAME - 1;
   endfunction
 
-  function automatic int engine_of(int cell_index);
-    return ENGINES_PER_TILE * (cell_index / CELLS_PER_TILE)
-           + (cell_index % CELLS_PER_TILE) / CELLS_PER_ENGINE;
-  endfunction
-
   function automatic ctp_frame find_frame(int number);
     foreach (model.frames[i]) begin
       if (model.frames[i].number == number) begin
@@ -1172,13 +1167,17 @@ module ctp_tb;
       expect_coefficient((e + 1) % ENGINES, 8'hA5, pattern[3]);
     end
 
-    // every address bit on one engine
-    for (int b = 0; b < 8; b++) begin
-      write_coefficient(ENGINES - 1, 1 << b, 48'(b + 1) << (5 * b));
-    end
-    wait_config_sent();
-    for (int b = 0; b < 8; b++) begin
-      expect_coefficient(ENGINES - 1, 1 << b, 48'(b + 1) << (5 * b));
+    // every address bit on the engines of tile 0 and on the last engine
+    for (int n = 0; n <= ENGINES_PER_TILE; n++) begin
+      int engine;
+      engine = (n == ENGINES_PER_TILE) ? ENGINES - 1 : n;
+      for (int b = 0; b < 8; b++) begin
+        write_coefficient(engine, 1 << b, (48'(b + 1) << (5 * b)) ^ 48'(engine));
+      end
+      wait_config_sent();
+      for (int b = 0; b < 8; b++) begin
+        expect_coefficient(engine, 1 << b, (48'(b + 1) << (5 * b)) ^ 48'(engine));
+      end
     end
 
     say("running block, status and shadows");
@@ -1249,9 +1248,9 @@ module ctp_tb;
     overrides[at].cell_number = 7'd100;
     wait_frame(3, 20);
     intend(align_error_count == 1, "one misplaced sof");
-    intend(outcome_count[WORD_SPACING] == 2, "two spacing violations");
-    intend(outcome_count[WORD_TYPE] == 2, "two type 3 words");
-    intend(outcome_count[WORD_DUPLICATE] == 1, "one duplicate");
+    intend(outcome_count[int'(WORD_SPACING)] == 2, "two spacing violations");
+    intend(outcome_count[int'(WORD_TYPE)] == 2, "two type 3 words");
+    intend(outcome_count[int'(WORD_DUPLICATE)] == 1, "one duplicate");
     expect_errors(1, 2, 1, 2, 0, 0, 0);
 
     say("coefficient access while running, broadcast read");
@@ -1264,7 +1263,7 @@ module ctp_tb;
     wait_config_sent();
     wait_cycles(40);
     check(answers_seen == seen, "a rejected read was answered");
-    intend(config_count[CFG_COEF_BUSY] == 4, "four coefficient accesses while running");
+    intend(config_count[int'(CFG_COEF_BUSY)] == 4, "four coefficient accesses while running");
     expect_errors(1, 2, 1, 2, 4, 1, 0);
 
     say("FIFO full with fit_ready low, then read while busy");
@@ -1281,7 +1280,7 @@ module ctp_tb;
     wait_cycles(4);
     send_config(config_packet(0, 0, 0, 0, REG_CONTROL, next_tag(), '0));
     wait_config_sent();
-    intend(config_count[CFG_READ_REJECTED] == 2, "second read rejected while the first waits");
+    intend(config_count[int'(CFG_READ_REJECTED)] == 2, "second read rejected while the first waits");
     wait_cycles(30);
     ready_mode = READY_HIGH;
     wait_cycles(60);
@@ -1447,9 +1446,11 @@ module ctp_tb;
     int three_family1;
     int newer;
     int skipped;
+    int extreme_frames [2];
     ctp_frame frame;
 
     say("bin moves and result limits");
+    extreme_frames = '{6, 9};
     default_thresholds(ring, pair);
     noise_amplitude = 0;
 
@@ -1475,7 +1476,7 @@ module ctp_tb;
       endcase
     end
 
-    // frames 1 and 3 hold 16 cases per engine, so every engine sees every case
+    // frames 1 and 3 give each engine 16 cases in all, so every engine sees every case
     for (int f = 1; f <= 3; f += 2) begin
       newer = window_period(0, f);
       for (int g = 0; g < TILES; g++) begin
@@ -1491,19 +1492,22 @@ module ctp_tb;
       end
     end
 
-    // frame 6 clamps energy, pedestal and time on every engine with extreme family 1 templates
-    newer = window_period(0, 6);
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      int base;
-      base = CELLS_PER_TILE * (engine / ENGINES_PER_TILE) + CELLS_PER_ENGINE * (engine % ENGINES_PER_TILE);
-      for (int i = 0; i < SAMPLES; i++) begin
-        window[i] = (i < 8) ? 12'd4095 : 12'd0;
+    // frames 6 and 9 use extreme family 1 templates on every engine, so that the final
+    // division and the clamps see operands near the top of their range
+    foreach (extreme_frames[n]) begin
+      newer = window_period(0, extreme_frames[n]);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        int base;
+        base = CELLS_PER_TILE * (engine / ENGINES_PER_TILE) + CELLS_PER_ENGINE * (engine % ENGINES_PER_TILE);
+        for (int i = 0; i < SAMPLES; i++) begin
+          window[i] = (i < 8) ? 12'd4095 : 12'd0;
+        end
+        set_window(base + 2, newer, window, 1);
+        for (int i = 0; i < SAMPLES; i++) begin
+          window[i] = (i < 8) ? 12'd0 : 12'd4095;
+        end
+        set_window(base + 5, newer, window, 1);
       end
-      set_window(base + 2, newer, window, 1);
-      for (int i = 0; i < SAMPLES; i++) begin
-        window[i] = (i < 8) ? 12'd0 : 12'd4095;
-      end
-      set_window(base + 5, newer, window, 1);
     end
 
     start_block(ring, pair, 1);
@@ -1512,7 +1516,8 @@ module ctp_tb;
     skipped = 77;
     overrides[hub_cycle(3, skipped)] = idle_word();
 
-    // stop after frame 3, rewrite family 1 while the engines are idle, fit frame 6
+    // Stop after frame 3 and rewrite family 1 while the engines are idle. Bin 3 sends an
+    // older-heavy window to bin 7 and a newer-heavy one to bin 0.
     wait_frame(4, 100);
     set_run(0);
     wait_frame(6, 20);
@@ -1523,7 +1528,18 @@ module ctp_tb;
     end
     wait_config_sent();
     set_run(1);
-    wait_frame(8, SNAPSHOT_CYCLE - FRAME_CYCLES + SUMMARY_LATENCY + 8);
+
+    // fit frame 6 alone, then frame 9 with offsets of about two samples that need no clamp
+    wait_frame(7, 100);
+    set_run(0);
+    wait_frame(9, 20);
+    for (int i = 0; i < SAMPLES; i++) begin
+      broadcast_coefficient({1'b1, 3'd7, 4'(i)}, coef_word(16384, 32767, 16384));
+      broadcast_coefficient({1'b1, 3'd0, 4'(i)}, coef_word(16384, -32768, -16384));
+    end
+    wait_config_sent();
+    set_run(1);
+    wait_frame(11, SNAPSHOT_CYCLE - FRAME_CYCLES + SUMMARY_LATENCY + 8);
 
     // the aimed cases came out as meant
     frame = find_frame(3);
@@ -1549,8 +1565,22 @@ module ctp_tb;
     end else begin
       bench_fail("frame 6 not fitted");
     end
-    check(summary_index(1) >= 0 && summary_index(3) >= 0 && summary_index(6) >= 0,
-          "summaries of frames 1, 3 and 6 missing");
+    frame = find_frame(9);
+    if (frame != null) begin
+      foreach (frame.records[i]) begin
+        fit = frame.records[i].fit;
+        if (fit.cell_number % CELLS_PER_ENGINE == 2) begin
+          intend(fit.fit_time == 56 + 127, "positive offset of just under two samples");
+        end
+        if (fit.cell_number % CELLS_PER_ENGINE == 5) begin
+          intend(fit.fit_time == -128, "negative offset of two samples");
+        end
+      end
+    end else begin
+      bench_fail("frame 9 not fitted");
+    end
+    check(summary_index(1) >= 0 && summary_index(3) >= 0 && summary_index(6) >= 0
+          && summary_index(9) >= 0, "summaries of frames 1, 3, 6 and 9 missing");
     expect_errors(0, 0, 0, 0, 0, 0, 0);
   endtask
 
@@ -1855,6 +1885,7 @@ module ctp_tb;
     int offsets [3];
     logic [47:0] value;
     int seen;
+    int unaligned;
 
     say("reset in mid-traffic");
     default_thresholds(ring, pair);
@@ -1896,10 +1927,12 @@ module ctp_tb;
       expect_errors(0, 0, 0, 0, 0, 0, 0);
 
       // the block waits for the hub's next sof
+      unaligned = outcome_count[int'(WORD_UNALIGNED)];
       set_thresholds(ring, pair);
       set_run(1);
       wait_until(hub_cycle(hub_period_at(cycle) + 1, 0) + 2);
       check(model.aligned(), "block did not align again");
+      intend(outcome_count[int'(WORD_UNALIGNED)] > unaligned, "sample words before the sof");
       wait_frame(2, offsets[n]);
     end
     wait_frame(3, SNAPSHOT_CYCLE - FRAME_CYCLES + SUMMARY_LATENCY + 8);
