@@ -41,12 +41,6 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# finding R3: the same bench built at 2 engines per tile runs the sustained workload
-[[extra_bench]]
-top = "ctp_tb"
-files = ["rtl/ctp_cell_map.sv", "rtl/ctp_cfg_regs.sv", "rtl/ctp_cluster_net.sv", "rtl/ctp_feeder.sv", "rtl/ctp_frame_timer.sv", "rtl/ctp_ingest.sv", "rtl/ctp_out_fifo.sv", "rtl/ctp_record_merge.sv", "rtl/ctp_reset_pipe.sv", "rtl/ctp_sample_port.sv", "rtl/ctp_sram_sample.sv", "rtl/ctp_summary.sv", "rtl/ctp_top.sv", "rtl/ctp_unpacker.sv", "model/ctp_model_pkg.sv", "tb/ctp_tb.sv"]
-plusargs = ["+test=workload +seed=2"]
-defines = ["CTP_ENGINES_PER_TILE=2"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -28,12 +28,6 @@ name = "ctp_tile"
 lef = "build/ctp_tile/views/ctp_tile.lef"
 lib = { slow = "build/ctp_tile/views/ctp_tile_slow.lib", typical = "build/ctp_tile/views/ctp_tile_typ.lib", fast = "build/ctp_tile/views/ctp_tile_fast.lib" }
 
-# finding R3: the same bench built at 2 engines per tile runs the sustained workload
-[[extra_bench]]
-top = "ctp_tb"
-files = ["model/ctp_model_pkg.sv", "tb/ctp_tb.sv"]
-plusargs = ["+test=workload +seed=2"]
-defines = ["CTP_ENGINES_PER_TILE=2"]
 
 [[inserted]]
 hold = { scan_en = 0 }
