@@ -36,19 +36,27 @@ TILE_SYNTH_ENV = SYNTH_TOP=ctp_tile SYNTH_NETLIST=$(TILE_NETLIST) SYNTH_REPORTS=
 TILE_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TILE_SRAM) TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC)
 TILE_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/tile/settings.tcl $(ROOT)/flow/common/scan_twins.tcl
+TILE_TIMING = $(ROOT)/flow/tile/timing.tcl
 TILE_CORNERS = slow typ fast
+TILE_FINAL = $(TILE_BUILD)/final.def $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.v
 
-.PHONY: tile tile-synth tile-floorplan tile-scan tile-grid tile-place tile-views tile-picture clean-tile
+.PHONY: tile tile-synth tile-floorplan tile-scan tile-grid tile-place tile-cts tile-groute tile-route tile-gds \
+	tile-views tile-picture tile-layout-picture tile-scan-sim tile-scan-sim-broken clean-tile
 
-tile: tile-views tile-picture
+tile: tile-gds tile-views tile-picture tile-layout-picture
 
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-scan: $(TILE_BUILD)/scan.odb
 tile-grid: $(TILE_BUILD)/grid.odb
 tile-place: $(TILE_BUILD)/placed.def
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-groute: $(TILE_BUILD)/groute.odb
+tile-route: $(TILE_BUILD)/final.def
+tile-gds: $(TILE_BUILD)/final.gds
 tile-views: $(TILE_VIEWS)/ctp_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/ctp_tile_$(corner).lib)
 tile-picture: $(TILE_BUILD)/placed.png
+tile-layout-picture: $(TILE_BUILD)/final.png
 
 $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT)
 	@$(STAGE) --name tile-synth --stamp $@.stamp --log $(TILE_BUILD)/synth.log \
@@ -80,13 +88,42 @@ $(TILE_BUILD)/placed.def: $(TILE_BUILD)/grid.odb $(TILE_SDC) $(ROOT)/flow/tile/p
 		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/place.tcl
 	@cat $(TILE_BUILD)/reports/placed_summary.txt
 
-# Views: the abstract and each corner's timing model in a session of its own
-$(TILE_VIEWS)/ctp_tile.lef: $(TILE_BUILD)/placed.def $(ROOT)/flow/tile/views.tcl $(TILE_COMMON)
+# Clock tree, timing repair at both corners and legalization
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/placed.def $(TILE_SDC) $(ROOT)/flow/tile/cts.tcl $(TILE_TIMING) $(TILE_COMMON)
+	@$(STAGE) --name tile-cts --stamp $@.stamp --log $(TILE_BUILD)/cts.log \
+		--inputs "$^" --outputs "$@ $(TILE_BUILD)/cts.def" -- \
+		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/cts.tcl
+	@cat $(TILE_BUILD)/reports/cts_summary.txt
+
+# Global route, repair on its wires and antennas
+$(TILE_BUILD)/groute.odb: $(TILE_BUILD)/cts.odb $(TILE_SDC) $(ROOT)/flow/tile/groute.tcl $(TILE_TIMING) $(TILE_COMMON)
+	@$(STAGE) --name tile-groute --stamp $@.stamp --log $(TILE_BUILD)/groute.log \
+		--inputs "$^" --outputs "$@ $(TILE_BUILD)/groute.def" -- \
+		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/groute.tcl
+	@grep "GRT-9010\|GRT-9038\] Overflow:" $(TILE_BUILD)/groute.log | tail -2
+	@cat $(TILE_BUILD)/reports/groute_summary.txt
+
+# Fill, detailed route and the final netlist
+$(TILE_FINAL) &: $(TILE_BUILD)/groute.odb $(TILE_SDC) $(ROOT)/flow/tile/route.tcl $(TILE_TIMING) $(TILE_COMMON)
+	@$(STAGE) --name tile-route --stamp $(TILE_BUILD)/final.def.stamp --log $(TILE_BUILD)/route.log \
+		--inputs "$^" --outputs "$(TILE_FINAL)" -- \
+		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/route.tcl
+	@cat $(TILE_BUILD)/reports/route_summary.txt
+
+# GDS, with the layouts of the kit's cells and of the SRAMs
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def $(ROOT)/flow/tile/gds.py
+	@$(STAGE) --name tile-gds --stamp $@.stamp --log $(TILE_BUILD)/gds.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TILE_ENV) GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/tile/gds.py
+	@cat $(TILE_BUILD)/gds.log
+
+# Views of the routed tile: the abstract and each corner's timing model in a session of its own
+$(TILE_VIEWS)/ctp_tile.lef: $(TILE_BUILD)/final.def $(ROOT)/flow/tile/views.tcl $(TILE_COMMON)
 	@$(STAGE) --name tile-abstract --stamp $@.stamp --log $(TILE_BUILD)/views_lef.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) VIEW=lef $(PNR) $(ROOT)/flow/tile/views.tcl
 
-$(TILE_VIEWS)/ctp_tile_%.lib: $(TILE_BUILD)/placed.def $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(TILE_COMMON)
+$(TILE_VIEWS)/ctp_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(TILE_COMMON)
 	@$(STAGE) --name tile-timing-$* --stamp $@.stamp --log $(TILE_BUILD)/views_$*.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) VIEW=$* $(PNR) $(ROOT)/flow/tile/views.tcl
@@ -95,6 +132,21 @@ $(TILE_BUILD)/placed.png: $(TILE_BUILD)/placed.def $(ROOT)/flow/common/picture.t
 	@$(STAGE) --name tile-picture --stamp $@.stamp --log $(TILE_BUILD)/picture.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(ROOT)/flow/common/picture.tcl
+
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final.gds $(ROOT)/flow/tile/picture.py
+	@$(STAGE) --name tile-layout-picture --stamp $@.stamp --log $(TILE_BUILD)/layout_picture.log \
+		--inputs "$^" --outputs "$@" -- \
+		env PICTURE_GDS=$< PICTURE=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/tile/picture.py
+	@cat $(TILE_BUILD)/layout_picture.log
+
+# Scan shift through every chain of the final netlist, and the same test on a copy with one chain broken
+TILE_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(TILE_BUILD)/final.v --chains $(TILE_BUILD)/reports/scan_chains.txt
+
+tile-scan-sim: $(TILE_BUILD)/final.v
+	@ICARUS=$(ICARUS) VVP=$(VVP) $(TILE_SCAN_SIM) --work $(TILE_BUILD)/scan_sim
+
+tile-scan-sim-broken: $(TILE_BUILD)/final.v
+	@ICARUS=$(ICARUS) VVP=$(VVP) $(TILE_SCAN_SIM) --work $(TILE_BUILD)/scan_sim_broken --break --expect fail
 
 clean-tile:
 	rm -rf $(TILE_BUILD)

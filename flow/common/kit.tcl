@@ -32,6 +32,18 @@ proc read_kit_libs {corner} {
     }
 }
 
+# Read several corners into one session, each with its cells and SRAMs
+proc read_kit_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $::corner_names $corner] cells memories
+        read_liberty -corner $corner $::kit_dir/lib/sg13g2_stdcell_$cells.lib
+        foreach macro $::macros {
+            read_liberty -corner $corner $::sram_dir/lib/${macro}_$memories.lib
+        }
+    }
+}
+
 # Set the tracks on the cells' pin grid
 proc make_kit_tracks {} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -31,7 +31,9 @@ proc port_net {name} {
     return $net
 }
 
-# Cut the serpentine into equal chains, scan_in[j] to scan_out[j]
+# Cut the serpentine into equal chains, scan_in[j] to scan_out[j], and list their lengths for the shift test
+file mkdir $reports
+set chain_list [open $reports/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
     set previous [port_net "scan_in\[$chain\]"]
@@ -56,4 +58,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
     puts "scan: chain $chain scan_in\[$chain\] -> [llength $members] flops -> scan_out\[$chain\]"
+    puts $chain_list "$chain [llength $members]"
 }
+close $chain_list

@@ -19,7 +19,8 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains along the placement
 source $::env(ROOT)/flow/common/scan_stitch.tcl
 
-# Repair slew, load and fanout, scan_en and the chains included
+# Buffer every port, then repair slew, load and fanout, scan_en and the chains included
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

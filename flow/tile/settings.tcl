@@ -2,7 +2,7 @@
 
 # Floorplan
 # Leave tile_width empty to size the tile from the netlist at the starting utilization.
-set tile_height 990.36
+set tile_height 1028.16
 set tile_width ""
 set logic_utilization 0.68
 set core_margin {4.8 3.78}
@@ -32,3 +32,26 @@ set place_density 0.72
 set routing_layers Metal2-Metal5
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may be larger.
+set cts_cluster_size 8
+# At 200 um between buffers the tree had 14 levels and 2.0 ns of latency at the slow corner, against 1.4 ns here.
+set cts_buffer_distance 400.0
+set cts_max_skew 0.10
+
+# Timing repair
+set setup_margin 0.0
+set hold_margin 0.05
+# The SRAMs' hold checks read worse at sign-off than in the flow, so their clock pins carry 0.05 ns more.
+set sram_hold_uncertainty 0.10
+set rebuffer_chain_length 4
+
+# Global route
+# Metal2 at 0.65 left 36 edges over the adjusted capacity in the upper engine valley (near x 430, y 750).
+set route_adjustments {Metal2 0.60 Metal3 0.50 Metal4-Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed route and fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

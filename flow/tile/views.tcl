@@ -7,9 +7,9 @@ set view $::env(VIEW)
 set_thread_count $::env(THREADS)
 file mkdir $views
 
-read_db $build/placed.odb
+read_db $build/final.odb
 
-# Write the abstract, every layer in use closed over the tile until it is routed
+# Write the abstract, every layer in use closed over the tile
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views/ctp_tile.lef
 
@@ -45,10 +45,12 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_sdc $filtered
-source $rc_script
+set_propagated_clock [all_clocks]
 
-# Write the timing model of this corner
-estimate_parasitics -placement
+# Write the timing model of this corner on the extracted wires
+set_extraction_rules_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing
 write_timing_model -library_name ctp_tile_$view $views/ctp_tile_$view.lib
 puts "views: $views/ctp_tile_$view.lib"
