@@ -7,19 +7,32 @@ include $(ROOT)/tools/tools.mk
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BUILD ?= $(ROOT)/build
+
+# Python with KLayout's module, for the GDS merge and layout pictures
+KLAYOUT_PYTHON ?= python3
+
+# Icarus Verilog, for the scan shift test
+ICARUS ?= iverilog
+VVP ?= vvp
 STAGE = $(ROOT)/scripts/run_stage
 
 .PHONY: all help
 all: tile top
 
 help:
-	@echo "make tile            tile from synthesis to placement, views and picture"
-	@echo "make tile-STAGE      one tile stage: synth floorplan scan grid place views picture"
-	@echo "make top             top level through global route"
-	@echo "make top-STAGE       one top stage: synth floorplan pdn place route picture"
+	@echo "make tile            tile from synthesis to GDS, views and pictures"
+	@echo "make tile-STAGE      one tile stage: synth floorplan scan grid place cts groute route gds"
+	@echo "                     views picture layout-picture scan-sim scan-sim-broken"
+	@echo "make top             top level from synthesis to GDS and pictures"
+	@echo "make top-STAGE       one top stage: synth floorplan pdn place cts route droute final gds picture"
+	@echo "                     layout-picture flat-timing"
+	@echo "make signoff         both levels to GDS, the sign-off command and the own checks"
+	@echo "make ci              the checks that CI runs"
 	@echo "make clean-tile      remove the tile's build folder"
 
 -include $(ROOT)/flow/tile.mk
 -include $(ROOT)/flow/top.mk
 -include $(ROOT)/flow/check.mk
 -include $(ROOT)/flow/ci.mk
+-include $(ROOT)/flow/verify.mk
+-include $(ROOT)/flow/signoff.mk

@@ -43,7 +43,8 @@ set cts_max_skew 0.10
 # Timing repair
 set setup_margin 0.0
 set hold_margin 0.05
-# The SRAMs' hold checks read worse at sign-off than in the flow, so their clock pins carry 0.05 ns more.
+# Hold into the SRAMs is repaired to 0.1 ns of slack, not 0.05, because this kit's SRAMs have needed that at sign-off.
+# Their clock pins carry 0.10 ns of hold uncertainty in the flow, in place of the SDC's 0.05.
 set sram_hold_uncertainty 0.10
 set rebuffer_chain_length 4
 
