@@ -2,8 +2,8 @@
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-# Threads for one job
-THREADS ?= 4
+# Threads for one job, pinned: layout runs repeat exactly only at a fixed thread count
+THREADS ?= 8
 
 # Synthesis, driven by the SYNTH_* variables that tools/synth.tcl reads
 SYNTH ?= gatesyn
