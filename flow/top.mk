@@ -4,6 +4,9 @@ TOP_BUILD ?= $(BUILD)/ctp_top
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_TILE_LEF ?= $(BUILD)/ctp_tile/views/ctp_tile.lef
 TOP_TILE_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_slow.lib
+TOP_TILE_FAST_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_fast.lib
+TOP_TILE_GDS ?= $(BUILD)/ctp_tile/final.gds
+TOP_VIEWS = $(TOP_BUILD)/views
 
 # Sources, package first; the tile stays in the list and is a black box by name
 TOP_RTL = $(ROOT)/rtl/ctp_pkg.sv $(sort $(filter-out %/ctp_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)))
@@ -25,19 +28,26 @@ TOP_SYNTH_ENV = SYNTH_TOP=ctp_top SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(T
 # Layout
 TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TOP_SRAM) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
-TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB)
+TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-route top-picture clean-top
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-droute top-final top-gds \
+	top-views top-picture top-layout-picture clean-top
 
-top: top-route top-picture
+top: top-gds top-views top-picture top-layout-picture
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/placed.def
+top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/groute.odb
+top-droute: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final.def
+top-gds: $(TOP_BUILD)/final.gds
+top-views: $(TOP_VIEWS)/ctp_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/ctp_top_$(corner).lib)
 top-picture: $(TOP_BUILD)/placed.png
+top-layout-picture: $(TOP_BUILD)/final.png
 
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 	@$(STAGE) --name top-synth --stamp $@.stamp --log $(TOP_BUILD)/synth.log \
@@ -57,22 +67,85 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(ROOT)/flow/top/pdn.tcl $(TOP_
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/pdn.def" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/pdn.tcl
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(TOP_COMMON)
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(ROOT)/flow/top/scan.tcl \
+		$(ROOT)/flow/common/scan_twins.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-place --stamp $@.stamp --log $(TOP_BUILD)/place.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/placed.odb" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/place.tcl
 	@grep "^place: " $(TOP_BUILD)/place.log
 
-$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/route.tcl $(TOP_COMMON)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/cts.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-cts --stamp $@.stamp --log $(TOP_BUILD)/cts.log \
+		--inputs "$^" --outputs "$@ $(TOP_BUILD)/cts.def" -- \
+		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/cts.tcl
+	@grep "^cts: " $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(ROOT)/flow/top/route.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-route --stamp $@.stamp --log $(TOP_BUILD)/route.log \
-		--inputs "$^" --outputs "$@" -- \
+		--inputs "$^" --outputs "$@ $(TOP_BUILD)/groute.def $(TOP_BUILD)/groute.guide" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/route.tcl
 	@grep "^route: " $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/groute.odb $(ROOT)/flow/top/droute.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-droute --stamp $@.stamp --log $(TOP_BUILD)/droute.log \
+		--inputs "$^" --outputs "$@ $(TOP_BUILD)/routed.def" -- \
+		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/droute.tcl
+	@grep "^droute: " $(TOP_BUILD)/droute.log
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/routed.odb $(ROOT)/flow/top/final.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-final --stamp $@.stamp --log $(TOP_BUILD)/final.log \
+		--inputs "$^" --outputs "$@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v" -- \
+		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/final.tcl
+	@grep "^final: " $(TOP_BUILD)/final.log
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(ROOT)/flow/top/gds.py $(TOP_TILE_LEF) $(TOP_TILE_GDS)
+	@$(STAGE) --name top-gds --stamp $@.stamp --log $(TOP_BUILD)/gds.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TOP_ENV) TILE_GDS=$(TOP_TILE_GDS) GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/top/gds.py
+	@cat $(TOP_BUILD)/gds.log
+
+# Abstract and one timing model per corner, each in a session of its own
+$(TOP_VIEWS)/ctp_top.lef: $(TOP_BUILD)/final.def $(ROOT)/flow/top/views.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-abstract --stamp $@.stamp --log $(TOP_BUILD)/views_lef.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TOP_ENV) VIEW=lef $(PNR) $(ROOT)/flow/top/views.tcl
+
+$(TOP_VIEWS)/ctp_top_%.lib: $(TOP_BUILD)/final.def $(TOP_SDC) $(ROOT)/flow/top/views.tcl $(TOP_COMMON) \
+		$(dir $(TOP_TILE_LIB))ctp_tile_%.lib
+	@$(STAGE) --name top-timing-$* --stamp $@.stamp --log $(TOP_BUILD)/views_$*.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TOP_ENV) VIEW=$* $(PNR) $(ROOT)/flow/top/views.tcl
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
 	@$(STAGE) --name top-picture --stamp $@.stamp --log $(TOP_BUILD)/picture.log \
 		--inputs "$^" --outputs "$@" -- \
-		env $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) $(ROOT)/flow/top/picture.tcl
+		env $(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) $(ROOT)/flow/top/picture.tcl
+
+# A small picture of the final layout, for the README
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
+	@$(STAGE) --name top-layout-picture --stamp $@.stamp --log $(TOP_BUILD)/layout_picture.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) $(ROOT)/flow/top/picture.tcl
+	@cat $(TOP_BUILD)/layout_picture.log
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# Flat timing of the top with its tiles, from the sign-off runs' netlists and parasitics
+TOP_FLAT_RUN ?= $(BUILD)/signoff/ctp_top
+TILE_FLAT_RUN ?= $(BUILD)/signoff/ctp_tile
+STA ?= sta -exit -no_init -no_splash -threads $(THREADS)
+
+.PHONY: top-flat-timing
+top-flat-timing:
+	@mkdir -p $(TOP_BUILD)/flat; status=0; \
+	for corner in slow fast; do \
+		echo "flat: timing at the $$corner corner"; \
+		env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLAT_CORNER=$$corner \
+			FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) FLAT_REPORTS=$(TOP_BUILD)/flat \
+			$(STA) $(ROOT)/scripts/flat_timing.tcl > $(TOP_BUILD)/flat/$$corner.log 2>&1 || status=1; \
+		grep "^flat: " $(TOP_BUILD)/flat/$$corner.log; \
+	done; \
+	exit $$status

@@ -52,7 +52,10 @@ puts "floorplan: tile straps $::strap_width um wide at a pitch of $pitch um"
 
 # Die from the tiles, the spine and the strap pitch
 set channel [expr {5 * $row_height}]
-set corridor 95.0
+
+# The routes past the SRAM pairs overflowed corridors of 134 um, so each corridor is planned at 145 um and
+# comes out wider once the east tiles are set on the strap pitch.
+set corridor 145.0
 set spine_least [expr {$sram_width + 2 * $corridor}]
 set east_column [expr {ceil(($tile_width + 2 * $channel + $spine_least) / $pitch) * $pitch}]
 set die_width [expr {ceil(($east_column + $tile_width) / $site_width) * $site_width}]
@@ -102,9 +105,13 @@ foreach inst [$block getInsts] {
 }
 
 # Stack the sample SRAMs at the north end of the spine
-set valley [expr {30 * $row_height}]
+set valley [expr {36 * $row_height}]
 set back_gap [expr {2 * $row_height}]
-set sram_x [expr {round(($spine_left + ($spine_width - $sram_width) / 2) / $site_width) * $site_width}]
+
+# Start the stack on an edge of the global router's 7.2 um gcells, since a gcell that an SRAM edge splits counts as
+# partly blocked and overflowed at the pairs' corners
+set gcell 7.2
+set sram_x [expr {round(($spine_left + ($spine_width - $sram_width) / 2) / $gcell) * $gcell}]
 set top_row [expr {floor($die_height / $row_height) * $row_height}]
 set sram_rows [list \
   [expr {$top_row - $sram_height}] R0 \
@@ -131,35 +138,11 @@ foreach inst [$block getInsts] {
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# Clear the rows around the SRAMs, a gcell wide at their ends
-cut_rows -halo_width_x 10.0 -halo_width_y $row_height
+# Clear the rows around the SRAMs, 30 um at their ends, so that the routes that hug the stack have tracks free of pins
+cut_rows -halo_width_x 30.0 -halo_width_y $row_height
 
 # Pins
 source [file dirname [info script]]/pins.tcl
-
-# Keep the port registers in a band along the pin edge
-proc is_register {inst} {
-  string match "sg13g2_*df*" [[$inst getMaster] getName]
-}
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[is_register $inst]} { lappend port_registers $inst }
-  }
-}
-set port_registers [lsort -unique $port_registers]
-set pin_xs [lmap bterm [$block getBTerms] { [[lindex [$bterm getBPins] 0] getBBox] xMin }]
-set band_left [expr {max([ord::microns_to_dbu $spine_left], [tcl::mathfunc::min {*}$pin_xs] - [ord::microns_to_dbu 20.0])}]
-set band_right [expr {min([ord::microns_to_dbu $spine_right], [tcl::mathfunc::max {*}$pin_xs] + [ord::microns_to_dbu 20.0])}]
-set band_top [ord::microns_to_dbu [expr {16 * $row_height}]]
-set pin_band [odb::dbRegion_create $block port_registers]
-odb::dbBox_create $pin_band $band_left [ord::microns_to_dbu $row_height] $band_right $band_top
-foreach inst $port_registers { $pin_band addInst $inst }
-puts [format "floorplan: %d port registers held in x %.2f-%.2f um, y up to %.2f um" \
-  [llength $port_registers] [um $band_left] [um $band_right] [um $band_top]]
 
 # Swap the flops for their scan twins before the grid is built
 source $::env(ROOT)/flow/common/scan_swap.tcl

@@ -86,7 +86,8 @@ add_pdn_stripe -grid top -layer Metal5 -width 2.0 -pitch $metal5_pitch -offset $
   -spacing [expr {$row_height - 2.0}] -number_of_straps $metal5_count -starts_with POWER
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $pitch -offset $offset \
   -spacing $spacing -starts_with $first -extend_to_boundary
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# Keep each rail's via stack one cut wide, so that it blocks few Metal2 and Metal4 tracks of the routes across it
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 1
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}
 
 # SRAM grids: Metal5 across the Metal4 supply pins, so that VDD! and VDDARRAY! each get a VDD strap in either orientation

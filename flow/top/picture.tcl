@@ -3,7 +3,7 @@
 source $::env(ROOT)/flow/common/kit.tcl
 read_kit_lefs
 read_lef $::env(TILE_LEF)
-read_def $::env(TOP_BUILD)/placed.def
+read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 $::env(TOP_BUILD)/placed.png
-puts "picture: $::env(TOP_BUILD)/placed.png"
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+puts "picture: $::env(PICTURE), [file size $::env(PICTURE)] bytes"

@@ -21,6 +21,9 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports sc
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 puts "place: global placement done"
 
+# Stitch the scan chains by location
+source [file dirname [info script]]/scan.tcl
+
 # Give each tied pin its own tie cell, placed at its load
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -8,6 +8,19 @@ set sram [lindex $macros 0]
 read_kit_lefs
 read_lef $::env(TILE_LEF)
 
-# Read the slow corner
-read_kit_libs slow
-read_liberty $::env(TILE_LIB)
+# Read the slow corner, or each corner that the stage names in top_corners, with the tile's view of it
+if {![info exists top_corners]} {
+  read_kit_libs slow
+  read_liberty $::env(TILE_LIB)
+} else {
+  set tile_libs [dict create slow $::env(TILE_LIB) fast $::env(TILE_FAST_LIB)]
+  define_corners {*}$top_corners
+  foreach corner $top_corners {
+    lassign [dict get $corner_names $corner] cells memories
+    read_liberty -corner $corner $kit_dir/lib/sg13g2_stdcell_$cells.lib
+    foreach macro $macros {
+      read_liberty -corner $corner $sram_dir/lib/${macro}_$memories.lib
+    }
+    read_liberty -corner $corner [dict get $tile_libs $corner]
+  }
+}
