@@ -1,7 +1,7 @@
 # Continuous integration
 
 # Stages that CI builds at full size, as far as each level goes
-CI_FLOW ?= tile-place tile-views tile-picture top-route top-picture
+CI_FLOW ?= tile-route tile-views top-final
 
 .PHONY: ci ci-flow
 

@@ -37,11 +37,17 @@ signoff_step() {
 # Check the sources and the testbench
 for level in ctp_tile ctp_top; do
   step "${level}-function" signoff_step "${level}-function" signoff/${level}.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_${level}_function
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_${level}_function
 done
 
-# Build both levels through placement
-step flow make -j 2 ci-flow
+# Build both levels at full size through detailed routing
+step flow make ci-flow
+
+# Judge the routed layouts: constraints, macros, supplies, routes, router rules and slack
+for level in ctp_tile ctp_top; do
+  step "${level}-layout" signoff_step "${level}-layout" signoff/${level}.toml \
+    --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci_${level}_layout
+done
 
 # Check constraints and taps on the placed layouts
 for level in ctp_tile ctp_top; do
@@ -76,6 +82,9 @@ own_step() {
 
 # Hold the placed layouts to the floorplan and scan targets
 step floorplan own_step floorplan make -k check-floorplan
+
+# Prove the last netlists equal to the RTL
+step equivalence make equiv
 
 echo "== summary"
 printf '%s\n' "${summary[@]}"

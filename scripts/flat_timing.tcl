@@ -44,6 +44,14 @@ foreach tile {u_tile_0 u_tile_1 u_tile_2 u_tile_3} {
 }
 puts "flat: parasitics of the top and of four tiles read"
 
+# Find the worst slack of the paths that cross a tile's edge
+set boundary [get_pins -of_objects [get_cells {u_tile_0 u_tile_1 u_tile_2 u_tile_3}]]
+proc crossing_slack {pins delay} {
+  set paths [find_timing_paths -through $pins -path_delay $delay]
+  if {![llength $paths]} { return "none" }
+  format %.3f [get_property [lindex $paths 0] slack]
+}
+
 # Time both modes, setup and hold, and fail on negative slack
 set failed 0
 foreach mode {func shift} {
@@ -54,6 +62,7 @@ foreach mode {func shift} {
   set hold [worst_slack -min]
   puts [format "flat: %s %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $mode $corner \
     $setup [total_negative_slack -max] $hold]
+  puts "flat: $mode $corner across the tiles' edges setup [crossing_slack $boundary max] ns, hold [crossing_slack $boundary min] ns"
   report_checks -path_delay max -group_path_count 10 -format full -fields {fanout capacitance} -digits 3 \
     > $report_dir/${mode}_${corner}_setup.rpt
   report_checks -path_delay min -group_path_count 10 -format full -digits 3 > $report_dir/${mode}_${corner}_hold.rpt
