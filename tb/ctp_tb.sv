@@ -770,6 +770,16 @@ module ctp_tb;
       end
     end
 
+    // unknown controls after reset, which only four states can show
+    if (cycle > unchecked_until) begin
+      if ($isunknown(sum_valid) || (sum_valid === 1'b1 && $isunknown(sum_data))) begin
+        fail($sformatf("unknown summary output: sum_valid %b sum_data %h", sum_valid, sum_data));
+      end
+      if ($isunknown(fit_valid) || (fit_valid === 1'b1 && $isunknown(fit_data))) begin
+        fail($sformatf("unknown fit output: fit_valid %b fit_data %h", fit_valid, fit_data));
+      end
+    end
+
     // fit stream, checked PORT_LAG cycles late
     collect_expected();
     sample.valid = fit_valid;
@@ -1019,8 +1029,14 @@ module ctp_tb;
     pair = 2500;
   endfunction
 
-  // Random pulses in about a third of the cells of every period.
+  // Random pulses in about a third of the cells of every period. A word without a
+  // pulse takes a random family, so that the family bits of neighbouring cells differ.
   function automatic void plan_workload(int first, int last);
+    for (int p = first; p <= last && p < PLAN_PERIODS; p++) begin
+      for (int c = 0; c < CELLS; c++) begin
+        stream_family[c][p] = mix(c, p, 11) % 2 == 1;
+      end
+    end
     for (int p = first; p <= last && p < PLAN_PERIODS; p++) begin
       for (int c = 0; c < CELLS; c++) begin
         if (random_range(0, 99) < 30) begin

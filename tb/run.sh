@@ -30,6 +30,7 @@ sources+=(
   "$root/tb/ctp_tb.sv"
 )
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 printf '%s\n' +define+FUNCTIONAL "${sources[@]}" > "$build/sources.f"
 
 # Build one variant of the bench with Verilator
