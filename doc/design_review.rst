@@ -42,7 +42,8 @@ fault was fixed in the plan. A test is a run of the top-level testbench
      - high
      - The ring is indexed by the 512-cycle word period, and the window of a
        frame is its two newest periods at either engine count.
-     - extra bench two_engines (workload at 2 engines per tile)
+     - two-engine build of the testbench, which tb/run.sh runs with the
+       workload at 2 engines per tile
    * - R4
      - Metal1 and Metal5 are both horizontal, so a tile grid of Metal5 straps
        never crossed the rails and left the cells without supply.
@@ -51,22 +52,29 @@ fault was fixed in the plan. A test is a run of the top-level testbench
        by via stacks, with Metal5 over the SRAM column. The top continues
        TopMetal1 at the same pitch, and the tile's straps are symmetric for
        mirroring.
-     - run tile grid check (check_power_grid on the tile grid alone, and the
-       tile's grid and ir sign-off checks)
+     - run tile grid check: check_power_grid on the tile grid alone passed on
+       VDD and VSS, and the grid and ir checks of the tile's sign-off run
+       passed (drop 0.048%)
    * - R5
      - A sample SRAM in a 0.84 mm spine left 28 um on each side, about 114
        vertical tracks for about 285 wires that had to pass each pair.
      - high
      - The spine is about 1.0 mm wide with 95 um corridors. The sample SRAMs
        sit at its north end, and only the unpacker's write bus passes a pair.
-     - run top global route (overflow beside the SRAM pairs)
+       The global route showed that 95 um is too narrow, so the built spine is
+       1093.92 um wide.
+     - run top global route: overflow 0, 0 beside the SRAM pairs. It was
+       1,091, with 142 horizontal and 47 vertical tracks beside the pairs,
+       and was cleared by wider corridors (151.68 and 157.76 um), valleys of
+       36 rows and zone adjustments of the router's layer capacity
    * - R6
      - With the SRAM pairs level with the tile middles, the centre region was
        0.56 to 0.63 mm2, and the 4,864 map flops alone filled over 80% of it.
      - high
      - The SRAMs move to the north end, which leaves a logic region of about
        1.1 mm2 below them.
-     - run top placement (spine logic utilization against 68%)
+     - run top placement: the spine's logic region below the SRAM stack is
+       placed at 56.9% against 68%
    * - R7
      - sum_valid pulsed every frame. After reset or a change of the run bit
        the snapshot bank was unwritten or stale, and with zero thresholds an

@@ -3,19 +3,20 @@ ulexite-ctp integration notes
 =============================
 
 ulexite-ctp is delivered as one hard block, ctp_top, which contains four
-instances of the hardened tile ctp_tile. The block is a rectangle of about
-3300 x 2000 um with its long side to the south. The link hub abuts that edge,
-and every signal pin of the block lies there, in the order given in
-*ulexite-ctp pin order*. The block draws its supply from its own TopMetal1
-straps and uses no TopMetal2.
+instances of the hardened tile ctp_tile. The block is a rectangle of
+3267.84 x 2075.22 um (6.78 mm2) with its long side to the south. The link hub
+abuts that edge, and every signal pin of the block lies there, in the order
+given in *ulexite-ctp pin order*. The block draws its supply from its own
+TopMetal1 straps and uses no TopMetal2.
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view of both levels from the repository. You
-integrate ctp_top. The views of ctp_tile are needed only to time the two
-levels flat or to check the tile on its own.
+The Makefile builds every view of both levels from the repository, and
+``make handoff`` collects them under ``build/handoff/``. You integrate
+ctp_top. The views of ctp_tile are needed only to time the two levels flat or
+to check the tile on its own.
 
 .. list-table::
    :header-rows: 1
@@ -39,12 +40,17 @@ levels flat or to check the tile on its own.
      - func and shift modes
      - func and shift modes
    * - Liberty
-     - slow_1p08V_125C and fast_1p32V_m40C
-     - slow_1p08V_125C and fast_1p32V_m40C
+     - slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+     - slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+
+Each Liberty view is written from the routed layout in a session that loads
+its corner alone, from constraints without a driving cell, so you attach your
+own drivers to the inputs.
 
 The kit characterizes the SRAM macros at a fast corner of 1.32 V and -55 C,
 not -40 C. The block's fast-corner figures for paths into and out of the SRAMs
-rest on that model.
+rest on that model, and every figure for a path through an SRAM rests on the
+kit's Liberty models of the macros.
 
 
 Clock
@@ -54,7 +60,29 @@ The block has one clock, clk, which it shares with the hub. It runs at
 150 MHz (6.666 ns) in operation and at 25 MHz (40 ns) in scan shift. There is
 no other clock and no asynchronous input. The block's clock tree balances the
 top registers against the tiles' clock pins plus their internal insertion
-delay. Its insertion delay at each corner is given in the block's Liberty.
+delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay from clk to the port registers (mean)
+     - Skew at the port registers
+   * - slow_1p08V_125C
+     - 2.08 ns
+     - 0.186 ns
+   * - typ_1p20V_25C
+     - 1.34 ns
+     - 0.130 ns
+   * - fast_1p32V_m40C
+     - 0.93 ns
+     - 0.101 ns
+
+These figures come from the top's timing and layout run. The port budgets in
+*ulexite-ctp interface* count from this mean arrival. The hub's registers that
+talk to the block should therefore see clk at about the same time as the
+block's port registers, which means that clk reaches the block's pin earlier
+by the insertion delay.
 
 
 Reset
@@ -73,38 +101,92 @@ Scan
 ====
 
 Scan is full and mux-based, with 16 chains from scan_in[15:0] to
-scan_out[15:0]. Each chain runs through one chain of a tile and then through a
+scan_out[15:0]. Chain 4t+j runs through chain j of tile t and then through a
 segment of top flops. You shift with scan_en high and clk at 25 MHz, and you
 capture with scan_en low at the functional period. scan_en must be low in
 operation. While it is high the SRAMs are disabled and the clock gates are
-open. The chain lengths are pending scan insertion.
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops in the tile
+     - Flops in the top
+     - Length
+   * - 0, 1, 2
+     - 1,196
+     - 655
+     - 1,851
+   * - 3
+     - 1,193
+     - 655
+     - 1,848
+   * - 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - 1,196
+     - 654
+     - 1,850
+   * - 7, 11, 15
+     - 1,193
+     - 654
+     - 1,847
+
+A full load of every chain therefore takes 1,851 shift cycles.
 
 
 Power
 =====
 
 The block's supply pins are its vertical TopMetal1 straps over the whole die.
-TopMetal2 belongs to the chip, and the block has no shape on it. You feed the
-block where the chip's horizontal TopMetal2 straps cross its TopMetal1
-straps, through TopVia2 at the crossings. The recommended TopMetal2 pitch is
-pending the grid design.
+They are 4.0 um wide, and each net repeats every 100 um. VDD straps are
+centred on x = 33.76 + 100k um (33 straps) and VSS straps on
+x = 83.76 + 100k um (32 straps), and each runs the full height of the block.
+TopMetal2 belongs to the chip, and the block has no shape on it.
 
-The block's static IR target is 3% per rail, shared between the tile and the
-top, and it is measured from these feed points. The chip's own drop up to the
-feed points adds to it and is the chip's to budget.
+You feed the block where the chip's horizontal TopMetal2 straps cross its
+TopMetal1 straps, through TopVia2 at the crossings. The recommended TopMetal2
+grid over the block is:
 
-The kit requires 5 um between TopMetal2 lines where one of them is wider than
-5 um and they run side by side for more than 50 um (TM2.bR). That holds for
-power straps and rings too. Because the block has no TopMetal2, you must
-check this rule on the chip's straps over the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Direction
+     - horizontal (east to west)
+   * - Pitch per net
+     - 200 um
+   * - VDD straps
+     - y = 100 + 200k um
+   * - VSS straps
+     - y = 200 + 200k um, 100 um above each VDD strap
+   * - Width
+     - 10 um
+
+That grid gives 10 rows of crossings per net over the block, 330 VDD feed
+points and 320 VSS feed points. Neighbouring TopMetal2 lines are then 90 um
+apart. The kit requires 5 um between TopMetal2 lines where one of them is
+wider than 5 um and they run side by side for more than 50 um (TM2.bR), and
+that holds for power straps and rings too. Any width up to 95 um at this pitch
+keeps that spacing. Because the block has no TopMetal2, you must check the
+rule on the chip's own straps over the block.
+
+The block's static IR target is 3% per rail, shared as 1.5% for the tile and
+1.5% for the top, and both budgets assume that the block is fed at these
+crossings. The chip's own drop up to the feed points adds to it and is the
+chip's to budget. In the tile's sign-off run the tile's drop is 0.048%. In the
+top's timing and layout run the top's drop is 0.52% with every TopMetal1 pin
+fed, and its drop with feeds only at the crossings above has not been
+measured yet. Both figures use the workload's power at the typical corner, in
+which the SRAMs' share rests on their Liberty models.
 
 
 Placement beside the hub
 ========================
 
 The hub abuts the south edge of the block. All pins of the three buses, the
-clock, the reset and the scan ports are on that edge, within the 1000 um of
-the spine's south edge, and none are on the other edges.
+clock, the reset and the scan ports are on that edge, between x = 1161.60 um
+and x = 2106.24 um, and none are on the other edges.
 
 
 Port budgets

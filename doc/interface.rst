@@ -94,7 +94,8 @@ Ports of ctp_top
    * - scan_out
      - out
      - 16
-     - scan chain outputs, 0 until scan insertion
+     - scan chain outputs (tied to 0 in the RTL, driven by the chains after
+       scan insertion)
      - output 2.7 ns
 
 A budget is the delay outside the block, counted from the mean clock arrival
@@ -607,7 +608,8 @@ own. Every port is registered inside the tile at its pin and on the top side.
    * - scan_out
      - out
      - 4
-     - scan chain outputs, 0 until scan insertion
+     - scan chain outputs (tied to 0 in the RTL, driven by the chains after
+       scan insertion)
    * - win_valid
      - in
      - 1

@@ -9,9 +9,18 @@ sample lanes 0 to 7. Each bus starts with its controls and then runs LSB
 first. The clock, reset and scan pins follow at the east end. There are 305
 pins.
 
+The die is 3267.84 x 2075.22 um, and its south edge is the line y = 0. Every
+signal pin is a Metal2 rectangle 0.20 um wide and 1.00 um deep, which touches
+the south edge and is centred at y = 0.50 um. The pins are placed on a pitch of
+2.88 um. Between the summary and the fit records, between the fit records and
+the samples and between the samples and the clock there are 8 empty pitches,
+so the first pin of the next group lies 25.92 um east of the last pin of the
+group before it. All pins lie between x = 1161.60 um and x = 2106.24 um,
+inside the spine's south edge (x = 1086.72 um to 2180.64 um).
+
 The position is the x coordinate of the pin centre, in um from the die's west
-edge. For a range it is the position of the first pin. The positions, the pin
-layer and the pitch are recorded here once the floorplan places the pins.
+edge, as the top's floorplan placed it and the routed layout keeps it. For a
+range it gives the first and the last pin.
 
 .. list-table::
    :header-rows: 1
@@ -24,92 +33,96 @@ layer and the pitch are recorded here once the floorplan places the pins.
    * - 1
      - sum_valid
      - summary
-     - pending
+     - 1161.60
    * - 2 to 65
      - sum_data[0] to sum_data[63]
      - summary
-     - pending
+     - 1164.48 to 1345.92
    * - 66
      - fit_valid
      - fit records
-     - pending
+     - 1371.84
    * - 67
      - fit_ready
      - fit records
-     - pending
+     - 1374.72
    * - 68 to 131
      - fit_data[0] to fit_data[63]
      - fit records
-     - pending
+     - 1377.60 to 1559.04
    * - 132
      - smp_valid
      - samples
-     - pending
+     - 1584.96
    * - 133
      - smp_sof
      - samples
-     - pending
+     - 1587.84
    * - 134 to 135
      - smp_type[0] to smp_type[1]
      - samples
-     - pending
+     - 1590.72 to 1593.60
    * - 136 to 142
      - smp_cell[0] to smp_cell[6]
      - samples
-     - pending
+     - 1596.48 to 1613.76
    * - 143 to 158
      - smp_data[0] to smp_data[15]
      - samples, lane 0
-     - pending
+     - 1616.64 to 1659.84
    * - 159 to 174
      - smp_data[16] to smp_data[31]
      - samples, lane 1
-     - pending
+     - 1662.72 to 1705.92
    * - 175 to 190
      - smp_data[32] to smp_data[47]
      - samples, lane 2
-     - pending
+     - 1708.80 to 1752.00
    * - 191 to 206
      - smp_data[48] to smp_data[63]
      - samples, lane 3
-     - pending
+     - 1754.88 to 1798.08
    * - 207 to 222
      - smp_data[64] to smp_data[79]
      - samples, lane 4
-     - pending
+     - 1800.96 to 1844.16
    * - 223 to 238
      - smp_data[80] to smp_data[95]
      - samples, lane 5
-     - pending
+     - 1847.04 to 1890.24
    * - 239 to 254
      - smp_data[96] to smp_data[111]
      - samples, lane 6
-     - pending
+     - 1893.12 to 1936.32
    * - 255 to 270
      - smp_data[112] to smp_data[127]
      - samples, lane 7
-     - pending
+     - 1939.20 to 1982.40
    * - 271
      - clk
      - clock
-     - pending
+     - 2008.32
    * - 272
      - rst_n
      - reset
-     - pending
+     - 2011.20
    * - 273
      - scan_en
      - scan
-     - pending
+     - 2014.08
    * - 274 to 289
      - scan_in[0] to scan_in[15]
      - scan
-     - pending
+     - 2016.96 to 2060.16
    * - 290 to 305
      - scan_out[0] to scan_out[15]
      - scan
-     - pending
+     - 2063.04 to 2106.24
 
 The pins within a range are placed in ascending bit order toward the east, so
 smp_data[0] is the westmost pin of lane 0 and smp_data[127] the eastmost of
-lane 7. The ranges follow each other without other pins between them.
+lane 7. The ranges follow each other on the pitch without other pins or gaps
+between them, apart from the three gaps given above.
+
+The supply pins are not on the south edge. They are the block's vertical
+TopMetal1 straps, described in *ulexite-ctp integration notes*, section Power.

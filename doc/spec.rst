@@ -84,7 +84,8 @@ variant at 2 engines with the define CTP_ENGINES_PER_TILE=2.
      - not used
 
 Trial synthesis at 4 engines gave 26,243 cells per tile and 38,219 at the
-top, 143,191 in all, against the planned 134,000 (see Sizes). At 2 engines the
+top, 143,191 in all, against the planned 134,000. The netlists that were laid
+out hold 143,147 (see Sizes). At 2 engines the
 tiles would hold about half their logic, about 90,000 cells in all, and the
 block would deliver 125 fit records per 1000 cycles, half of the 250 that the
 sustained workload must show. ENGINES_PER_TILE is therefore 4.
@@ -505,6 +506,51 @@ Both modes use a setup uncertainty of 0.2 ns, a hold uncertainty of 0.05 ns
 and 5% OCV. Setup and hold are signed off at slow_1p08V_125C, and hold also at
 fast_1p32V_m40C.
 
+Clock tree
+----------
+
+Each level has its own tree. No tree cell drives more than 8 loads, because
+the kit's fanout limit also holds on clock nets. The tile's tree is built with
+400 um between buffers, which kept its insertion delay about 0.7 ns below that
+of a 200 um tree. The top's tree counts each tile's clk pin with the insertion
+delay of the tile's timing view, so it reaches the tile pins early by that
+delay and the registers of both levels see the clock at about the same time.
+Only the root of the top's tree has wide spacing, because spaced lower levels
+overflowed the corridors beside the SRAM stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Clock sinks
+     - 4,785
+     - 10,476 (flops, SRAMs and the four tile clk pins)
+   * - Tree buffers and levels
+     - 956, 10 to 12 levels
+     - 3,000, 8 to 19 levels
+   * - Latency at the placed tree, slow corner
+     - 1.14 to 1.26 ns
+     - 0.83 ns (tile clk pins) to 2.10 ns
+   * - Mean arrival at the port registers, slow, typical, fast
+     - 1.21, 0.77, 0.52 ns
+     - 2.08, 1.34, 0.93 ns
+   * - Skew, slow corner
+     - 0.148 ns
+     - 0.349 ns
+   * - Skew at the port registers, slow corner (limit 0.5 ns)
+     - 0.090 ns
+     - 0.186 ns
+   * - Largest clock slew, typical corner (limit 150 ps)
+     - 62 ps
+     - 69 ps
+
+The latency ranges come from the clock tree stage of each level. The other
+figures come from the tile's sign-off run and the top's timing and layout
+run. The top's tree reaches the tile clk pins about 1.3 ns before the top's
+own registers.
+
 Scan
 ----
 
@@ -513,7 +559,42 @@ scan_out[3:0]) and the top has 16 (scan_in[15:0] and scan_out[15:0]). Top chain
 4t+j runs through chain j of tile t and then through a segment of top flops,
 so the 16 chains are about equal in length. The scan ports are declared in the
 RTL and the outputs are tied to 0 until scan insertion, so the tile's LEF and
-its RTL agree.
+its RTL agree. The chains are stitched by location after a first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tile flops
+     - Top flops
+     - Length
+   * - tile chains 0, 1, 2
+     - 1,196
+     - 0
+     - 1,196
+   * - tile chain 3
+     - 1,193
+     - 0
+     - 1,193
+   * - top chains 0 to 2
+     - 1,196
+     - 655
+     - 1,851
+   * - top chain 3
+     - 1,193
+     - 655
+     - 1,848
+   * - top chains 4t to 4t+2, t = 1 to 3
+     - 1,196
+     - 654
+     - 1,850
+   * - top chains 4t+3, t = 1 to 3
+     - 1,193
+     - 654
+     - 1,847
+
+The tile holds 4,781 scan flops and the top 10,468. A shift at 25 MHz
+therefore takes 1,851 cycles, or 74 us, to load every chain.
 
 Clock gates and SRAM wrappers
 -----------------------------
@@ -534,9 +615,10 @@ placed at the macro's pins and nothing else lies on that path.
 Floorplan
 =========
 
-The die is a rectangle of about 3300 x 2000 um (6.6 mm2, ratio 1.65) with its
-long side to the south. The outline is fixed at RTL freeze. Every top pin is on
-the south edge of the spine, facing the hub.
+The die is a rectangle of 3267.84 x 2075.22 um (6.78 mm2, ratio 1.575) with
+its long side to the south. It is built from the tile's outline and the spine
+between the two tile columns. Every top pin is on the south edge of the spine,
+facing the hub.
 
 ::
 
@@ -560,32 +642,90 @@ the south edge of the spine, facing the hub.
 
    * - Partition
      - Size (um)
-     - Position
+     - Lower-left corner (um)
      - Orientation
    * - tile 0
-     - 1130 x 990
-     - north-west
+     - 1067.52 x 1028.16
+     - (0, 1047.06)
      - R0
    * - tile 1
-     - 1130 x 990
-     - north-east
+     - 1067.52 x 1028.16
+     - (2200.00, 1047.06)
      - MY
    * - tile 2
-     - 1130 x 990
-     - south-west
+     - 1067.52 x 1028.16
+     - (0, 0)
      - R0
    * - tile 3
-     - 1130 x 990
-     - south-east
+     - 1067.52 x 1028.16
+     - (2200.00, 0)
      - MY
    * - spine (top logic and sample SRAMs)
-     - 1000 x 2000
-     - centre, full height
+     - 1093.92 x 2075.22
+     - (1086.72, 0)
      - part of the top
 
-The plain channels between partitions are at most 20 um, so the width is
-1130 + 20 + 1000 + 20 + 1130 = 3300 um and the height is 990 + 20 + 990 =
-2000 um.
+Tile outline
+------------
+
+The tile's height is fixed at 270 rows of 3.78 um, which with a margin of one
+row at the top and bottom gives 1028.16 um. Its width follows from the
+synthesized netlist, so that the logic fills the rows beside the SRAM column
+at the starting utilization of 68%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Logic cells after synthesis
+     - 439,999 um2
+   * - Growth when every flop becomes its scan twin
+     - 69,397 um2
+   * - Logic region at 68%
+     - (439,999 + 69,397) / 0.68 = 749,112 um2
+   * - SRAM column with halos, less the valley rows
+     - 330,119 um2
+   * - Core width
+     - (749,112 + 330,119) / 1020.60 = 1057.45 um, rounded up to 1057.92 um
+       on the 0.96 um grid
+   * - Tile width
+     - 1057.92 + 2 x 4.80 = 1067.52 um
+
+Die
+---
+
+The channel between the two tile rows is 5 rows (18.90 um). The spine must
+hold a sample SRAM (784.48 um) and a corridor of at least 145 um on each side,
+so it needs at least 1074.48 um. The east tiles start at the next multiple of
+the 100 um strap pitch after the west tile, two channels and that spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value (um)
+   * - West edge of the east tiles
+     - ceil((1067.52 + 2 x 18.90 + 1074.48) / 100) x 100
+     - 2200.00
+   * - Die width
+     - 2200.00 + 1067.52, rounded up to the 0.48 um site
+     - 3267.84
+   * - Die height
+     - 2 x 1028.16 + 18.90
+     - 2075.22
+   * - Spine
+     - 1086.72 to 2180.64, on the site grid inside the channels
+     - 1093.92 wide
+   * - Channels beside the spine
+     - west and east
+     - 19.20 and 19.36
+
+Because the east tiles start on the strap pitch and the tile's straps are
+symmetric about its centre line, the mirrored tiles keep their straps on the
+die's pitch. The die is 6.78 mm2, under the limit of 7 mm2, and its ratio is
+1.575:1.
 
 SRAM placement
 --------------
@@ -594,33 +734,102 @@ Both macros have all signal pins on Metal2 along one long edge, which is the
 south edge in R0, and their supply pins on Metal4. Every macro faces its logic.
 
 In the spine the four sample SRAMs form two facing pairs at the north end,
-away from the pin edge. SRAM 0 (R0) faces SRAM 1 (MX) across a valley that
-holds feeders 0 and 1, and SRAM 2 (R0) faces SRAM 3 (MX) across a valley that
-holds feeders 2 and 3. A sample SRAM is 784.48 um wide, so a 1000 um spine
-leaves about 108 um on each side. That is a vertical routing corridor of about
-95 um plus the macro halo. A corridor gives about 390 vertical tracks on Metal2
-and Metal4 (pitch 0.48 um), because nothing but a few Metal4 tracks crosses a
-macro. Only the unpacker's write bus passes a pair, in the corridors. Below the
-pairs the spine holds, from north to south, the record merge, the two map
-banks and the cluster network near the die centre, then the configuration
-decoder, the unpacker, the output FIFO, the summary stage and the pin
-registers.
+away from the pin edge. The stack starts at x = 1238.40 um, on an edge of the
+global router's 7.2 um grid. A routing cell that an SRAM edge splits counts
+as partly blocked, and such cells overflowed at the corners of the pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample SRAM
+     - Lower-left corner (um)
+     - Orientation
+     - Pins face
+   * - u_ingest.g_tile[0].u_sram
+     - (1238.40, 1954.26)
+     - R0
+     - south, valley 0
+   * - u_ingest.g_tile[1].u_sram
+     - (1238.40, 1701.00)
+     - MX
+     - north, valley 0
+   * - u_ingest.g_tile[2].u_sram
+     - (1238.40, 1572.48)
+     - R0
+     - south, valley 1
+   * - u_ingest.g_tile[3].u_sram
+     - (1238.40, 1319.22)
+     - MX
+     - north, valley 1
+
+The valley of each pair is planned at 36 rows (136.08 um) and holds its two
+feeders. After the macros are set on the rows, 134.48 um lie between the
+facing edges, and the backs of SRAMs 1 and 2 are 9.74 um apart. The corridors
+beside the stack are 151.68 um on the west and 157.76 um on the east. They
+carry the unpacker's write bus past the pairs and the wires between the
+feeders and the tiles. Below
+the stack, which ends at y = 1319.22 um, the spine holds from north to south
+the record merge, the two map banks and the cluster network near the die
+centre, then the configuration decoder, the unpacker, the output FIFO, the
+summary stage and the pin registers.
+
+The plan's corridors were 95 um. With corridors of 134 um and valleys of
+30 rows, the top's global route overflowed by 1,091 tracks, 142 horizontal
+and 47 vertical of them beside the SRAM pairs. About 420 nets
+crossed each valley mouth against about 315 tracks. They were the read data
+of SRAMs 2 and 3 on the way to the feeders and the arrival and family bits
+with their multiplexers, which the placer had put in the valleys and
+corridors. The west corridor carried 277 nets against about 286 vertical
+tracks, because a TopMetal1 strap's via stack blocks more than half of the
+tracks of the routing cell in which it stands. The corridors were therefore
+planned at 145 um, the valleys widened to 36 rows, and the router's layer
+capacity adjusted by zone, with more Metal2 and Metal3 kept in the corridors
+and valleys than over the spine's logic (finding R5). The top's global route now has no overflow.
 
 In a tile the four coefficient SRAMs form a column along the tile's outer edge
-(west in R0), away from the tile's pins, which face the spine (east in R0).
-The column holds two facing pairs. SRAMs 0 (R0) and 1 (MX) face across valley
-0 with engines 0 and 1, and SRAMs 2 (R0) and 3 (MX) face across valley 1 with
-engines 2 and 3. Each engine lies along the pin edge of its own SRAM, so the
-192 coefficient bits that a tile reads per cycle never cross the tile. The
-window, configuration and record logic lies along the tile's pin edge. In the
-mirrored tiles the column is at the east edge and the macros are MY and R180.
+(west in R0) at x = 4.80 um, away from the tile's pins, which face the spine
+(east in R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient SRAM
+     - Lower-left corner (um)
+     - Orientation
+     - Pins face
+   * - g_engine[0].u_engine.u_sram
+     - (4.80, 3.78)
+     - MX
+     - north, valley 0
+   * - g_engine[1].u_engine.u_sram
+     - (4.80, 385.14)
+     - R0
+     - south, valley 0
+   * - g_engine[2].u_engine.u_sram
+     - (4.80, 524.16)
+     - MX
+     - north, valley 1
+   * - g_engine[3].u_engine.u_sram
+     - (4.80, 905.52)
+     - R0
+     - south, valley 1
+
+Engines 0 and 1 lie in valley 0 and engines 2 and 3 in valley 1, each along
+the pin edge of its own SRAM, so the 192 coefficient bits that a tile reads
+per cycle never cross the tile. Each valley is 262.58 um high, and the backs
+of SRAMs 1 and 2 are 20 um apart in the middle of the tile. The window,
+configuration and record logic lies along the tile's pin edge. The tile's
+signal pins are on Metal3 on the east edge, at a pitch of 2.52 um with 12.6 um
+between groups, in a column centred on the tile's height (clk at y = 798.84 um,
+rec_data[63] at y = 229.32 um). In the mirrored tiles the column is at the
+east edge and the macros are MY and R180.
 
 Sizes
 -----
 
-The cell counts below are estimates. Each scan flop is taken at 63.5 um2
-(sg13g2_sdfrbpq_1) and every other cell at about 11 um2, which gives an
-average of about 20 um2 in the tile.
+The planned figures are the estimates made before synthesis, with each scan
+flop at 63.5 um2 (sg13g2_sdfrbpq_1) and every other cell at about 11 um2. The
+built figures come from the synthesis and layout runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -631,54 +840,109 @@ average of about 20 um2 in the tile.
    * - SRAMs
      - 4 x 596.48 x 118.78 um = 0.283 mm2
      - 4 x 784.48 x 118.78 um = 0.373 mm2
-   * - Planned cells
+   * - Planned cells (estimate)
      - 26,000, about 4,500 of them flops
      - 30,000, about 8,000 of them flops (4,864 in the map)
-   * - Cell area
-     - 0.52 mm2
-     - 0.75 mm2
+   * - Synthesized cells
+     - 26,226 (4,781 flops, 41 clock gates), 0.440 mm2
+     - 38,243 (10,468 flops, 305 clock gates), 0.779 mm2
    * - Logic region
-     - 0.52 / 0.68 = 0.765 mm2 at 68% starting utilization
-     - about 1000 x 1100 um = 1.1 mm2 below the SRAM pairs, about 68%
-   * - SRAMs plus logic
-     - 1.048 mm2 of 1.119 mm2 (1130 x 990 um), the rest for halos and the
-       pin-edge keep-out
-     - spine 1000 x 2000 um = 2.0 mm2
-   * - Trial synthesis
-     - 26,243 cells (4,714 flops), 0.437 mm2 of cells, placed in a tile of
-       1107.84 x 990.36 um at 71.2% of the rows
-     - 38,219 cells (10,464 flops), 0.778 mm2 of cells, placed at 59.5% of the
-       logic region below the SRAM pairs
+     - 0.749 mm2 of rows beside the SRAM column
+     - 1.407 mm2 of rows below the SRAM stack
+   * - Placed
+     - 0.535 mm2 of cells, 71.4% of the logic region
+     - 0.800 mm2 of cells, 56.9% of the logic region (56.3% of the whole
+       spine)
+   * - Routed
+     - 30,891 cells, 0.548 mm2, 73.2% of the rows
+     - 50,884 cells, 1.050 mm2
+   * - Outline
+     - 1067.52 x 1028.16 um = 1.098 mm2
+     - spine 1093.92 x 2075.22 um = 2.270 mm2
 
-The top's estimate sits at the starting utilization, because the map's flops
-are large, and the top placement run checks it. The 20 SRAMs take 1.51 mm2 of
-the 6.6 mm2 die. The block's estimate is 4 x 26,000 + 30,000 = 134,000
-cells. The outline stays under 7 mm2. If trial synthesis puts it over that,
-ENGINES_PER_TILE goes to 2.
+Placement raises the tile from 68% to 71.4% with the port buffers and the
+timing repair, and the clock tree, hold buffers and routing
+repair bring it to 73.2%. The top's logic region stays below 68% because its
+height follows the tiles. The block holds 4 x 26,226 + 38,243 = 143,147
+synthesized cells against the planned 134,000, and the 20 SRAMs take 1.51 mm2
+of the 6.78 mm2 die.
 
 
 Power grid
 ==========
 
 Metal1 and Metal5 both run horizontally, so TopMetal1 is the only vertical
-layer of the grid. The standard cells take their supply from Metal1 rails.
+layer of the grid. The standard cells take their supply from Metal1 rails
+0.44 um wide.
 
-In the tile, vertical TopMetal1 straps are tied to the rails by via stacks.
-Metal5 straps run over the SRAM column, cross the macros' Metal4 supply pins
-(VDD!, VDDARRAY! and VSS!) and join the TopMetal1 straps. The TopMetal1 straps
-are the tile's supply pins. They are placed symmetrically about the tile's
-vertical centre line, so a mirrored tile keeps them at the same places and
-both orientations land on the die's strap pitch.
+.. list-table::
+   :header-rows: 1
 
-The top draws TopMetal1 straps at the same pitch over the whole die, where they
-coincide with the tiles' pins, and Metal5 straps in the spine. The block uses
-no TopMetal2, which belongs to the chip. The strap pitch and width are pending
-the grid design.
+   * - Layer
+     - Tile
+     - Top
+   * - Metal1
+     - rails on every row
+     - rails on every row of the spine
+   * - Metal5
+     - straps 2.0 um wide at a 10 um pitch over each SRAM
+     - 24 pairs of straps 2.0 um wide on row centres, every 14 rows
+       (52.92 um) from y = 32.13 um to 20 um below the SRAM stack, and
+       straps 3.0 um wide at a 40 um pitch over each sample SRAM
+   * - TopMetal1
+     - straps 4.0 um wide at a 100 um pitch per net, VDD on x = 533.76 +
+       100k um (11 straps) and VSS 50 um from each VDD (10 straps)
+     - straps 4.0 um wide at a 100 um pitch per net over the whole die, VDD on
+       x = 33.76 + 100k um (33 straps) and VSS on x = 83.76 + 100k um
+       (32 straps)
+   * - Vias
+     - stacks from Metal1 to TopMetal1 where a rail crosses a strap, Metal4
+       to Metal5 at the SRAM pins, Metal5 to TopMetal1
+     - stacks from Metal1 to TopMetal1 one cut wide, Metal4 to Metal5 at the
+       SRAM pins, Metal5 to TopMetal1
+
+In the tile, VDD lies on the vertical centre line (x = 533.76 um) and the
+straps repeat every 50 um, alternating VDD and VSS. The pattern is symmetric
+about that line, so a mirrored tile keeps VDD on VDD. The TopMetal1 straps are
+the tile's supply pins. The Metal5 straps cross the SRAMs' Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!) and join the TopMetal1 straps above them.
+
+The top draws its TopMetal1 straps over the tiles on the tiles' own pin
+shapes, 22 VDD and 20 VSS columns, and continues them at the same pitch
+across the channels and the spine. The via stacks in the spine are one cut
+wide, so that each blocks few of the Metal2 to Metal4 tracks of the routes
+that cross it. The Metal5 straps over the sample SRAMs give VDD! and VDDARRAY!
+each a VDD strap in either orientation. One pair of the spine's Metal5 straps
+lies in the channel between the tile rows. The block draws no TopMetal2, which
+belongs to the chip.
 
 The static IR drop target is 3% per rail, shared as 1.5% in the tile and 1.5%
 in the top. A tile's current reaches its TopMetal1 pins through the top's
 grid, so a cell in a tile sees the top's drop at the tile pin plus the tile's
 own drop. The two are in series and add, so each level gets half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD drop
+     - VSS drop
+     - Power
+   * - the tile's sign-off run
+     - 0.042% (0.51 mV)
+     - 0.048% (0.57 mV)
+     - 22.6 mW
+   * - the top's timing and layout run
+     - 0.47% (5.68 mV)
+     - 0.52% (6.22 mV)
+     - 32.2 mW
+
+Both drops are static, with the power of the sustained workload at the typical
+corner, and the SRAMs' share of that power rests on their Liberty models. The
+top's run feeds every TopMetal1 pin shape with an ideal supply. The chip will
+feed the block only where its TopMetal2 straps cross the TopMetal1 straps
+(see *ulexite-ctp integration notes*, section Power), and the top's drop with
+those feed points has not been measured yet.
 
 
 Tile port budgets
@@ -686,36 +950,44 @@ Tile port budgets
 
 Every tile port is registered on both sides of the boundary. The tile is
 closed against an input delay and an output delay of 4.0 ns at its ports,
-relative to its clk pin. The longest tile wire in this floorplan runs from the
-feeder valley of SRAM pair 2/3 to the middle of a southern tile's pin edge, and
-is about 1.2 mm long. The figures below are slow-corner estimates from the
-kit's Liberty and the router's signal-wire RC.
+counted from the mean clock arrival at its port registers. The longest tile
+wire in this floorplan runs from the feeder valley of SRAM pair 2/3 to the
+middle of a southern tile's pin edge, and is about 1.2 mm long. The wire and
+register figures below are slow-corner estimates from the kit's Liberty and
+the router's signal-wire RC. The clock figure is taken from the built trees.
 
 .. list-table::
    :header-rows: 1
 
    * - Input path (top register to tile port)
      - ns
-   * - Clock arrival at the top register after the tile's clk pin (the top's
-       tree balances it against the tile's insertion delay, estimate)
-     - 1.0
+   * - Clock arrival at the top register after the mean arrival at the tile's
+       port registers (top registers at 2.08 ns, tile clk pins reached about
+       1.3 ns earlier, tile insertion 1.21 ns)
+     - 0.1
    * - Clock to output of the top register (sg13g2_sdfrbpq_1 into 20 fF)
      - 0.42
    * - 1.2 mm of wire, four sg13g2_buf_4 stages of 300 um at 0.25 ns
      - 1.0
    * - 5% OCV on the above
-     - 0.12
+     - 0.08
    * - Arrival at the tile port
-     - 2.54
+     - 1.6
    * - Budget
      - 4.0
    * - Margin
-     - 1.46
+     - 2.4
 
 The period less the setup uncertainty is 6.666 - 0.2 = 6.466 ns, so the tile
 keeps 2.466 ns for its own side of each port path. On the output side that
-holds the tile's insertion delay (1.0 ns), the clock to output of its port
-register (0.42 ns) and one buffer stage to the pin (0.25 ns), 1.67 ns in all
-plus 5% OCV, which leaves about 0.7 ns. Both sides therefore keep at least
-0.3 ns of margin when the levels are timed flat. The tile budgets are the
-project's own and are not among the sign-off limits.
+holds the clock to output of its port register (0.42 ns) and one buffer stage
+to the pin (0.25 ns), 0.70 ns with 5% OCV, which leaves about 1.7 ns. In the
+tile's sign-off run the worst output keeps 1.395 ns at the slow corner.
+
+The top's flat timing run times both levels together with the parasitics of
+the routed top and of the four routed tiles. Across the tiles' edges it gives
++1.102 ns of setup slack at the slow corner and +0.161 ns of hold slack at the
+fast corner, well above the 0.3 ns that the budgets must leave. The whole flat
+run gives +0.220 ns of setup slack at the slow corner and +0.057 ns of hold
+slack at the fast corner. The tile budgets are the project's own and are not
+among the sign-off limits.
