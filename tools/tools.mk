@@ -21,6 +21,8 @@ SIM ?= poppy
 SIM_RUN ?= $(SIM) sim
 SIM_VERILATE ?= $(SIM) verilate
 SIM_RANDOM_START ?= --two-state=random:1 --two-state-module ctp_top
+SIM_NO_SPECIFY ?= -nospecify
+SIM_THREADS ?= --threads 4
 
 # Equivalence, with a job file
 EQUIV ?= eqcheck
