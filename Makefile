@@ -11,9 +11,6 @@ BUILD ?= $(ROOT)/build
 # Python with KLayout's module, for the GDS merge and layout pictures
 KLAYOUT_PYTHON ?= python3
 
-# Icarus Verilog, for the scan shift test
-ICARUS ?= iverilog
-VVP ?= vvp
 STAGE = $(ROOT)/scripts/run_stage
 
 .PHONY: all help
@@ -25,8 +22,9 @@ help:
 	@echo "                     views picture layout-picture scan-sim scan-sim-broken"
 	@echo "make top             top level from synthesis to GDS and pictures"
 	@echo "make top-STAGE       one top stage: synth floorplan pdn place cts route droute final gds picture"
-	@echo "                     layout-picture flat-timing"
+	@echo "                     layout-picture flat-timing scan-sim scan-sim-broken"
 	@echo "make signoff         both levels to GDS, the sign-off command and the own checks"
+	@echo "make handoff         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels"
 	@echo "make ci              the checks that CI runs"
 	@echo "make clean-tile      remove the tile's build folder"
 

@@ -140,13 +140,15 @@ $(TILE_BUILD)/final.png: $(TILE_BUILD)/final.gds $(ROOT)/flow/tile/picture.py
 	@cat $(TILE_BUILD)/layout_picture.log
 
 # Scan shift through every chain of the final netlist, and the same test on a copy with one chain broken
-TILE_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(TILE_BUILD)/final.v --chains $(TILE_BUILD)/reports/scan_chains.txt
+SCAN_SIM_ENV = SIM_RUN="$(SIM_RUN) $(SIM_NO_SPECIFY) $(SIM_THREADS)" CELL_MODELS=$(CELL_MODELS) SRAM_MODELS=$(SRAM_MODELS)
+TILE_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(TILE_BUILD)/final.v --chains $(TILE_BUILD)/reports/scan_chains.txt \
+	--bench $(ROOT)/tests/scan/ctp_tile_scan_tb.v
 
 tile-scan-sim: $(TILE_BUILD)/final.v
-	@ICARUS=$(ICARUS) VVP=$(VVP) $(TILE_SCAN_SIM) --work $(TILE_BUILD)/scan_sim
+	@$(SCAN_SIM_ENV) $(TILE_SCAN_SIM) --work $(TILE_BUILD)/scan_sim
 
 tile-scan-sim-broken: $(TILE_BUILD)/final.v
-	@ICARUS=$(ICARUS) VVP=$(VVP) $(TILE_SCAN_SIM) --work $(TILE_BUILD)/scan_sim_broken --break --expect fail
+	@$(SCAN_SIM_ENV) $(TILE_SCAN_SIM) --work $(TILE_BUILD)/scan_sim_broken --break --expect fail
 
 clean-tile:
 	rm -rf $(TILE_BUILD)

@@ -149,3 +149,15 @@ top-flat-timing:
 		grep "^flat: " $(TOP_BUILD)/flat/$$corner.log; \
 	done; \
 	exit $$status
+
+# Scan shift through every chain of the final netlist with the tiles' netlist, and the same test with one chain broken
+TOP_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(TOP_BUILD)/final.v --chains $(TOP_BUILD)/place.log \
+	--macro $(TILE_BUILD)/final.v --macro-chains $(TILE_BUILD)/reports/scan_chains.txt \
+	--bench $(ROOT)/tests/scan/ctp_top_scan_tb.v
+
+.PHONY: top-scan-sim top-scan-sim-broken
+top-scan-sim: $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v
+	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(TOP_BUILD)/scan_sim
+
+top-scan-sim-broken: $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v
+	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(TOP_BUILD)/scan_sim_broken --break --expect fail
