@@ -25,3 +25,24 @@ check-topmetal2-cases: tile-gds
 	@mkdir -p $(BUILD)/check_topmetal2
 	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/topmetal2/add_strap.py $(BUILD)/ctp_tile/final.gds $(BUILD)/check_topmetal2/strap.gds
 	! $(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/check_topmetal2/strap.gds
+
+# Hand-off views of both levels, with the parasitics of their sign-off runs
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SPEF = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+handoff: tile-gds tile-views top-gds top-views
+	@for level in ctp_tile ctp_top; do \
+		build=$(BUILD)/$$level; out=$(HANDOFF)/$$level; \
+		rm -rf $$out; mkdir -p $$out; \
+		cp $$build/final.gds $$out/$$level.gds; \
+		cp $$build/final.v $$out/$$level.v; \
+		cp $$build/views/$$level.lef $$out/; \
+		for corner in $(HANDOFF_CORNERS); do cp $$build/views/$${level}_$$corner.lib $$out/; done; \
+		for mode in func shift; do cp $(ROOT)/constraints/$${level}_$$mode.sdc $$out/; done; \
+		for corner in $(HANDOFF_SPEF); do \
+			spef=$(BUILD)/signoff/$$level/parasitics/$$corner.spef; \
+			if [ ! -f $$spef ]; then echo "handoff: $$spef is missing, run the sign-off of $$level first"; exit 1; fi; \
+			cp $$spef $$out/$${level}_$$corner.spef; \
+		done; \
+		echo "handoff: $$out"; ls $$out; \
+	done
