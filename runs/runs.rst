@@ -99,6 +99,82 @@ named in the last column gives the cause, the fix and the report lines.
      - not run
      - 809,729
      - `Top placement <top_placement.rst>`__
+   * - route-5
+     - ctp_tile
+     - GDS
+     - +0.330
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 548,493
+     - `Tile clock tree, routing and sign-off <tile_route.rst>`__
+   * - signoff-4
+     - ctp_tile
+     - whole sign-off of route-5, SIGNOFF PASS
+     - +0.220
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 548,493
+     - `Tile clock tree, routing and sign-off <tile_route.rst>`__
+   * - route-top-1
+     - ctp_top
+     - GDS
+     - +0.430
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - 1,050,020
+     - `Top clock tree, routing and sign-off <top_route.rst>`__
+   * - signoff-top-1
+     - ctp_top
+     - whole sign-off of route-top-1, FAIL on the tile's verdict only
+     - +0.319
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 1,050,020
+     - `Top clock tree, routing and sign-off <top_route.rst>`__
+   * - flat-1
+     - both
+     - flat timing of route-top-1 with four copies of route-5
+     - +0.220
+     - 0
+     - +0.057 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - this page
 
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
+
+Route-5 and route-top-1 are the builds of commit 99bd161 at 8 threads, and
+signoff-4 and signoff-top-1 the sign-off command's whole runs on them
+(``make signoff-tile``, ``make signoff-top``). Their report excerpts are
+signoff_ctp_tile.txt and signoff_ctp_top.txt, written by
+scripts/signoff_excerpt.py, and ctp_top_routed.png is the picture of
+``make top-layout-picture``.
+
+Flat-1 is ``make top-flat-timing`` on the netlists and parasitics of
+signoff-4 and signoff-top-1, in both modes at both corners. Its worst paths
+across the tiles' edges had +1.102 ns of setup at slow and +0.161 ns of hold
+at fast:
+
+.. code-block:: text
+
+   flat: func slow setup WNS 0.220 ns, TNS 0.000 ns, hold WNS 0.202 ns
+   flat: func slow across the tiles' edges setup 1.102 ns, hold 0.552 ns
+   flat: func fast setup WNS 2.517 ns, TNS 0.000 ns, hold WNS 0.057 ns
+   flat: func fast across the tiles' edges setup 2.798 ns, hold 0.161 ns
+   flat: shift slow setup WNS 20.723 ns, TNS 0.000 ns, hold WNS 0.202 ns
+   flat: shift fast setup WNS 22.551 ns, TNS 0.000 ns, hold WNS 0.057 ns
+
+Scan-1 is ``make tile-scan-sim`` and ``make top-scan-sim`` with their broken
+cases on the final netlists of route-5 and route-top-1, and latency-1 is
+``make summary-latency`` on the same netlists. Both are described in
+`Verification <verification.rst>`__.

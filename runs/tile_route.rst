@@ -123,7 +123,22 @@ LVS clean. The open item is the record of the run's figures, which a run with
 --record writes. The SRAM figures rest on the kit's SRAM Liberty models, whose
 fast corner is characterized at -55 C.
 
-The scan shift simulation (make tile-scan-sim) returned a 128-bit pattern
-through all four chains (1,196, 1,196, 1,196 and 1,193 flops) at 25 MHz with
-the kit's cell models and no timing. A copy with one scan input tied low
-failed on chain 0.
+The run was repeated as signoff-3 with --record on a rebuild at 8 threads,
+which gave the same layout (30,891 cells, 548,493 um2) and the same figures.
+It wrote the tile's rows of runs/signoff.csv, and its one failure was the
+pending row of the record, which then had nothing under it and was removed.
+The next whole run, signoff-4, compared its figures with that record and
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctp_tile: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The excerpt of its report is in signoff_ctp_tile.txt.
+
+The scan shift simulation (make tile-scan-sim) runs in the team's simulator
+with the kit's cell models and no timing checks. It shifts a different random
+pattern into each of the four chains (1,196, 1,196, 1,196 and 1,193 flops) for
+twice the longest chain plus 64 cycles at 25 MHz, and compares every bit that
+comes out after the chain's length. A copy with one scan input tied low
+(make tile-scan-sim-broken) failed on chain 0 with 638 of 1,261 bits wrong.
