@@ -1902,12 +1902,17 @@ module ctp_tb;
     logic [47:0] value;
     int seen;
     int unaligned;
+    ctp_frame frame;
 
     say("reset in mid-traffic");
     default_thresholds(ring, pair);
     plan_workload(0, PLAN_PERIODS - 1);
     start_block(ring, pair, 1, 4);
-    wait_frame(2, 300);
+
+    // Run past period 3 first, so that every ring slot holds arrivals when the first reset
+    // comes. Frame 0 after realignment takes ring slot 3 as its older period, and only the
+    // reset has cleared that slot by then.
+    wait_frame(4, 300);
 
     lengths = '{4, 5, 23};
     offsets = '{150, 500, 300};
@@ -1950,6 +1955,12 @@ module ctp_tb;
       check(model.aligned(), "block did not align again");
       intend(outcome_count[int'(WORD_UNALIGNED)] > unaligned, "sample words before the sof");
       wait_frame(2, offsets[n]);
+
+      // make sure frame 0 after the first reset was fitted
+      if (n == 0) begin
+        frame = find_frame(0);
+        intend(frame != null && frame.records.size() == CELLS, "frame 0 fitted after the reset");
+      end
     end
     wait_frame(3, SNAPSHOT_CYCLE - FRAME_CYCLES + SUMMARY_LATENCY + 8);
     check(summary_index(1) >= 0, "no summary after the last reset");
@@ -2265,6 +2276,9 @@ module ctp_tb;
     end
     if (test_name == "cluster") begin
       watchdog_cycles = 20000;
+    end
+    if (test_name == "reset") begin
+      watchdog_cycles = 11000;
     end
 
     // end the run even if the clock stops
