@@ -14,7 +14,8 @@ signoff-top: signoff-tile top-gds
 	$(SIGNOFF) run $(ROOT)/signoff/ctp_top.toml -j $(THREADS)
 
 # Targets of the specification that the sign-off command does not measure
-signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing equiv
+signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing \
+	top-flat-timing-late-scan-en equiv
 
 check-topmetal2: tile-gds top-gds
 	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/ctp_tile/final.gds

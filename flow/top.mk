@@ -150,6 +150,21 @@ top-flat-timing:
 	done; \
 	exit $$status
 
+# Show the scan enable check failing on a scan_en that arrives late in the shift period
+.PHONY: top-flat-timing-late-scan-en
+top-flat-timing-late-scan-en:
+	@mkdir -p $(TOP_BUILD)/flat_late_scan_en
+	@if env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLAT_CORNER=slow \
+			FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) FLAT_REPORTS=$(TOP_BUILD)/flat_late_scan_en \
+			FLAT_EXTRA_SDC=$(ROOT)/tests/cases/flat/late_scan_en.sdc \
+			$(STA) $(ROOT)/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_late_scan_en/slow.log 2>&1; then \
+		grep "^flat: " $(TOP_BUILD)/flat_late_scan_en/slow.log; \
+		echo "flat: passed with a late scan_en, so the check is FAILED"; exit 1; \
+	fi; \
+	grep "^flat: " $(TOP_BUILD)/flat_late_scan_en/slow.log; \
+	grep -q "^flat: scan_en does not meet the shift period" $(TOP_BUILD)/flat_late_scan_en/slow.log; \
+	echo "flat: failed on the late scan_en as it must"
+
 # Scan shift through every chain of the final netlist with the tiles' netlist, and the same test with one chain broken
 TOP_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(TOP_BUILD)/final.v --chains $(TOP_BUILD)/place.log \
 	--macro $(TILE_BUILD)/final.v --macro-chains $(TILE_BUILD)/reports/scan_chains.txt \

@@ -84,6 +84,14 @@ shift), so that path is never timed with scan_en switching. The repair
 session alone therefore drops the setup check from scan_en and keeps its hold
 check. No sign-off constraint carries this exception.
 
+Because a tester changes scan_en at the shift rate, flat timing (make
+top-flat-timing) times scan_en itself in shift mode with its case analysis
+removed. Its paths to the 30,061 scan mux selects of the top and the four
+tiles meet the 40 ns period with 15.338 ns to spare at the slow corner and
+hold with 0.162 ns at the fast corner (run flat-1). With scan_en arriving 39 ns
+into the period (make top-flat-timing-late-scan-en) the check fails at
+-5.515 ns, as it must.
+
 Structure
 ---------
 

@@ -69,8 +69,32 @@ foreach mode {func shift} {
   if {$setup < 0 || $hold < 0} { incr failed }
 }
 
+# Time scan_en itself in shift mode, which both modes hold constant and the flow's setup repair leaves out.
+# A tester changes it at the shift rate, so its paths to every scan mux must meet the shift period.
+read_sdc $root/constraints/ctp_top_shift.sdc
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  puts "flat: extra constraints $::env(FLAT_EXTRA_SDC)"
+  read_sdc $::env(FLAT_EXTRA_SDC)
+}
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+proc slack_from {port delay} {
+  set paths [find_timing_paths -from $port -path_delay $delay]
+  if {![llength $paths]} { return "none" }
+  format %.3f [get_property [lindex $paths 0] slack]
+}
+set scan_enable_setup [slack_from [get_ports scan_en] max]
+set scan_enable_hold [slack_from [get_ports scan_en] min]
+set endpoints [llength [get_pins -hierarchical -filter "direction == input && name == SCE"]]
+puts "flat: shift $corner from scan_en to the scan mux selects ($endpoints SCE pins) setup $scan_enable_setup ns, hold $scan_enable_hold ns"
+report_checks -from [get_ports scan_en] -path_delay max -format full -digits 3 > $report_dir/scan_en_${corner}_setup.rpt
+if {$scan_enable_setup eq "none" || $scan_enable_hold eq "none" || $scan_enable_setup < 0 || $scan_enable_hold < 0} {
+  puts "flat: scan_en does not meet the shift period"
+  incr failed
+}
+
 if {$failed} {
-  puts "flat: FAIL, negative slack in $failed of 2 modes at the $corner corner"
+  puts "flat: FAIL, negative slack in $failed checks at the $corner corner"
   exit 1
 }
 puts "flat: PASS at the $corner corner"
