@@ -2,10 +2,9 @@
 ulexite-ctp design review
 =========================
 
-Before design work the plan was reviewed by engineers who had no part in it
-and worked concrete cases through it. Rows R1 to R12 are the faults of that
-review and rows S1 to S4 those of a second review of the fixed plan. Every
-fault was fixed in the plan. A test is a run of the top-level testbench
+Rows R1 to R12 are the findings of the design review of the plan, each a
+concrete case worked through it, and rows S1 to S4 those of a second review
+of the fixed plan. Every finding was fixed in the design. A test is a run of the top-level testbench
 (+test=NAME), and a run is a flow run recorded in runs/.
 
 .. list-table::

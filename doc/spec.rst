@@ -991,3 +991,12 @@ fast corner, well above the 0.3 ns that the budgets must leave. The whole flat
 run gives +0.220 ns of setup slack at the slow corner and +0.057 ns of hold
 slack at the fast corner. The tile budgets are the project's own and are not
 among the sign-off limits.
+
+RTL freeze
+----------
+
+The RTL (rtl/) is frozen at commit 117e320, which both levels were routed and
+signed off from. The outline is fixed with it at 3267.84 x 2075.22 um, as
+derived under Die, with tiles of 1067.52 x 1028.16 um. A later change to the
+function is made as an ECO on the routed database, with its RTL change as a
+patch, so that the frozen sources still rebuild the signed-off layout.

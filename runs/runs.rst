@@ -139,6 +139,26 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,050,020
      - `Top clock tree, routing and sign-off <top_route.rst>`__
+   * - signoff-5
+     - ctp_tile
+     - whole sign-off of route-5 with the final testbench, SIGNOFF PASS
+     - +0.220
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 548,493
+     - `Tile clock tree, routing and sign-off <tile_route.rst>`__
+   * - signoff-top-2
+     - ctp_top
+     - whole sign-off of route-top-1 on signoff-5, SIGNOFF PASS
+     - +0.319
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 1,050,020
+     - `Top clock tree, routing and sign-off <top_route.rst>`__
    * - flat-1
      - both
      - flat timing of route-top-1 with four copies of route-5
@@ -155,13 +175,19 @@ scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
 
 Route-5 and route-top-1 are the builds of commit 99bd161 at 8 threads, and
 signoff-4 and signoff-top-1 the sign-off command's whole runs on them
-(``make signoff-tile``, ``make signoff-top``). Their report excerpts are
-signoff_ctp_tile.txt and signoff_ctp_top.txt, written by
-scripts/signoff_excerpt.py, and ctp_top_routed.png is the picture of
-``make top-layout-picture``.
+(``make signoff-tile``, ``make signoff-top``). Signoff-5 and signoff-top-2
+repeated them at commit 06f0882, with the reset test extended, and are the
+runs on record. The clean build of commit 9648715 in CI gave layouts whose
+DEF files are identical to those of route-5 and route-top-1. The report
+excerpts of signoff-5 and signoff-top-2 are signoff_ctp_tile.txt and
+signoff_ctp_top.txt, written by scripts/signoff_excerpt.py, and
+ctp_top_routed.png is the picture of ``make top-layout-picture``.
 
 Flat-1 is ``make top-flat-timing`` on the netlists and parasitics of
-signoff-4 and signoff-top-1, in both modes at both corners. Its worst paths
+signoff-4 and signoff-top-1, in both modes at both corners. It gave the same
+figures when repeated on those of signoff-5 and signoff-top-2, and that
+repeat added the two lines on scan_en, which the flow's setup repair leaves
+out (see the tile's record). Its worst paths
 across the tiles' edges had +1.102 ns of setup at slow and +0.161 ns of hold
 at fast:
 
@@ -173,6 +199,8 @@ at fast:
    flat: func fast across the tiles' edges setup 2.798 ns, hold 0.161 ns
    flat: shift slow setup WNS 20.723 ns, TNS 0.000 ns, hold WNS 0.202 ns
    flat: shift fast setup WNS 22.551 ns, TNS 0.000 ns, hold WNS 0.057 ns
+   flat: shift slow from scan_en to the scan mux selects (30061 SCE pins) setup 15.338 ns, hold 0.445 ns
+   flat: shift fast from scan_en to the scan mux selects (30061 SCE pins) setup 20.483 ns, hold 0.162 ns
 
 Scan-1 is ``make tile-scan-sim`` and ``make top-scan-sim`` with their broken
 cases on the final netlists of route-5 and route-top-1, and latency-1 is

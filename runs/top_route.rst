@@ -124,6 +124,19 @@ drop was computed with the supplies fed at the 330 VDD and 320 VSS points
 where the chip's TopMetal2 straps, 200 um apart for each net, cross the top's
 TopMetal1 straps. The excerpt of the report is in signoff_ctp_top.txt.
 
+After the tile's record was written and its run passed (signoff-4, then
+signoff-5 with the extended reset test), the whole run was repeated as
+signoff-top-2 with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The tile's abstract has no antenna data, so the sign-off's antenna check can
+miss a long wire into a tile pin. As a one-off probe outside make, a
+stricter copy of the kit's antenna deck, made at run time, was run over the
+top's GDS with the tiles merged in (26 minutes). It reported no violation.
+
 The sign-off command reads the tiles through their Liberty views, not flat.
 Flat timing of the top with the four routed tiles (make top-flat-timing) is
 recorded in the README's status table.

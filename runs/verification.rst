@@ -3,10 +3,9 @@ Function verification
 
 This record gives the function side of the sign-off runs of both levels: the
 testbench on the RTL, coverage, mutants, the testbench on the synthesized and
-final netlists, and the two equivalence proofs. The tile's figures come from
-its whole sign-off run, which already ran the reset test as changed below. The
-top's whole run came before that change, so its bench, mutants and netlist
-runs were repeated on their own with the new testbench.
+final netlists, and the two equivalence proofs. The figures come from the
+whole sign-off runs signoff-5 (tile) and signoff-top-2 (top), which ran the
+reset test as changed below, and from the separate runs named in the tables.
 
 Sign-off groups
 ---------------
@@ -19,9 +18,9 @@ Sign-off groups
      - ctp_top
    * - bench
      - 11 of 11 runs pass, 250 fits per 1,000 cycles, summary latency 5
-       cycles, 5.2 s of simulation
+       cycles, 3.9 s of simulation
      - 11 of 11 runs pass, 250 fits per 1,000 cycles, summary latency 5
-       cycles, 3.8 s of simulation
+       cycles, 3.7 s of simulation
    * - coverage
      - lines 242 of 242, branches 80 of 80
      - lines 684 of 684, branches 220 of 220
@@ -46,10 +45,8 @@ Sign-off groups
        15 compare points (u_cluster_net.stage2_count among them) without a
        difference in the random runs
 
-Both proofs hold scan_en at 0 and leave scan_out out. The tile's whole run
-gave SIGNOFF PASS. The top's whole run failed one item, levels, because it
-read the tile's previous report, which had failed on its record row. All of
-the top's function groups passed.
+Both proofs hold scan_en at 0 and leave scan_out out. Both whole runs gave
+SIGNOFF PASS.
 
 Survivors
 ---------
