@@ -15,7 +15,7 @@ signoff-top: signoff-tile top-gds
 
 # Targets of the specification that the sign-off command does not measure
 signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing \
-	top-flat-timing-late-scan-en equiv
+	top-flat-timing-late-scan-en four-state-broken equiv equiv-tile-broken
 
 check-topmetal2: tile-gds top-gds
 	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/ctp_tile/final.gds

@@ -16,7 +16,7 @@ VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 endif
 VERIFY_NETLISTS = --top-netlist $(VERIFY_TOP_NETLIST) --tile-netlist $(VERIFY_TILE_NETLIST)
 
-.PHONY: bench netlist-sim four-state summary-latency equiv equiv-tile equiv-top
+.PHONY: bench netlist-sim four-state four-state-broken summary-latency equiv equiv-tile equiv-top equiv-tile-broken
 
 # Every testbench run on the RTL, and the workload at 2 engines per tile (finding R3)
 bench:
@@ -31,6 +31,17 @@ netlist-sim:
 four-state:
 	$(VERIFY_ENV) $(ROOT)/scripts/four_state.sh $(VERIFY_NETLISTS) \
 		--build $(VERIFY_BUILD)/four_state_$(NETLIST_STAGE)
+
+# Show the four-state run failing on a copy whose sum_valid register never leaves its first state
+BREAK_CELL = $(ROOT)/tests/cases/netlist/break_cell.py
+four-state-broken:
+	@mkdir -p $(VERIFY_BUILD)/four_state_broken
+	python3 $(BREAK_CELL) hold $(VERIFY_TOP_NETLIST) $(VERIFY_BUILD)/four_state_broken/ctp_top.v '\u_summary.sum_valid$$_SDFF_PP0_'
+	@if $(VERIFY_ENV) $(ROOT)/scripts/four_state.sh --top-netlist $(VERIFY_BUILD)/four_state_broken/ctp_top.v \
+			--tile-netlist $(VERIFY_TILE_NETLIST) --build $(VERIFY_BUILD)/four_state_broken/run; then \
+		echo "four_state: passed on the broken copy, so the check is FAILED"; exit 1; \
+	fi
+	@echo "four_state: failed on the broken copy as it must"
 
 # Summary latency of the sustained workload on the netlists
 summary-latency:
@@ -60,3 +71,15 @@ equiv-top:
 		--netlist $(EQUIV_TOP_NETLIST) --folder $(EQUIV_BUILD)/top --box ctp_tile \
 		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib" -- $(TOP_RTL)
 	cd $$(readlink -f $(EQUIV_BUILD)/top) && $(EQUIV_RUN) job.yaml
+
+# Show the proof failing on a copy of the tile with one NAND turned into a NOR
+equiv-tile-broken:
+	@mkdir -p $(EQUIV_BUILD)/tile_broken_netlist
+	python3 $(BREAK_CELL) gate $(EQUIV_TILE_NETLIST) $(EQUIV_BUILD)/tile_broken_netlist/ctp_tile.v
+	SYNTH="$(SYNTH)" THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_JOB) --top ctp_tile \
+		--netlist $(EQUIV_BUILD)/tile_broken_netlist/ctp_tile.v --folder $(EQUIV_BUILD)/tile_broken \
+		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TILE_SRAM)_slow_1p08V_125C.lib" -- $(TILE_RTL)
+	@if cd $$(readlink -f $(EQUIV_BUILD)/tile_broken) && $(EQUIV_RUN) job.yaml > run.log 2>&1; then \
+		tail -3 run.log; echo "equiv: the broken copy was proved equal, so the check is FAILED"; exit 1; \
+	fi; \
+	tail -3 run.log | cut -c1-300; echo "equiv: the broken copy was not proved equal, as it must not be"

@@ -206,3 +206,54 @@ Scan-1 is ``make tile-scan-sim`` and ``make top-scan-sim`` with their broken
 cases on the final netlists of route-5 and route-top-1, and latency-1 is
 ``make summary-latency`` on the same netlists. Both are described in
 `Verification <verification.rst>`__.
+
+Project checks
+--------------
+
+The sign-off command leaves these targets to the project. Each row was run on
+the layouts of route-5 and route-top-1, and each check was also seen to fail
+on the bad case named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+     - Bad case
+   * - Tile utilization, keep-outs, pin sides and order, macro orientation,
+       channels, routing layers, scan chains
+     - ``make check-floorplan``
+     - every item passes, tile rows at 71.4% (67.5 to 72.0%), 305 top pins
+       in the hub's order, channels 18.9 to 19.4 um
+     - tests/cases/floorplan
+   * - No TopMetal2 or TopVia2 shape
+     - ``make check-topmetal2``
+     - 0 shapes in either GDS
+     - ``make check-topmetal2-cases``
+   * - Static IR drop against 1.5% per level and 3% per rail
+     - sign-off ir group of each level
+     - tile 0.048%, top 0.518%, 0.57% in all
+     - none, measured by the sign-off command
+   * - Scan shift through every chain at 25 MHz
+     - ``make tile-scan-sim``, ``make top-scan-sim``
+     - 4 and 16 chains return their patterns
+     - ``make tile-scan-sim-broken``, ``make top-scan-sim-broken``
+   * - No unknown control output after reset (finding R7)
+     - ``make four-state``
+     - pass, run held clear and then set
+     - ``make four-state-broken``: sum_valid's register fed from its own
+       output stays unknown, and the run fails from cycle 7
+   * - Summary latency on the final netlists
+     - ``make summary-latency``
+     - 5 cycles (limit 6)
+     - none
+   * - Flat timing, both modes, slow and fast, and scan_en at the shift rate
+     - ``make top-flat-timing``
+     - flat-1, every check met
+     - ``make top-flat-timing-late-scan-en``
+   * - Equivalence of the final netlists with the RTL
+     - ``make equiv``
+     - both levels equivalent
+     - ``make equiv-tile-broken``: one NAND of the tile turned into a NOR
+       is found not equivalent

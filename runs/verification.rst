@@ -174,3 +174,9 @@ Project checks
 The bench at 2 engines per tile runs only the workload. The mutants checks
 draw from the RTL at 4 engines, and the sign-off's own proof decided none of
 the four survivors.
+
+Both netlist checks were also run on broken copies. ``make four-state-broken``
+feeds the sum_valid register of the top's final netlist from its own output,
+and the four-state run fails from cycle 7 on an unknown sum_valid.
+``make equiv-tile-broken`` turns one NAND of the tile's final netlist into a
+NOR, and the proof ends not equivalent and names that cell.
