@@ -103,7 +103,9 @@ Scan
 Scan is full and mux-based, with 16 chains from scan_in[15:0] to
 scan_out[15:0]. Chain 4t+j runs through chain j of tile t and then through a
 segment of top flops. You shift with scan_en high and clk at 25 MHz, and you
-capture with scan_en low at the functional period. scan_en must be low in
+capture with scan_en low. After scan_en changes, leave at least one shift
+period (40 ns) before the next clock edge, because scan_en is timed at the
+shift rate and not at the functional period. scan_en must be low in
 operation. While it is high the SRAMs are disabled and the clock gates are
 open.
 
@@ -174,10 +176,11 @@ rule on the chip's own straps over the block.
 The block's static IR target is 3% per rail, shared as 1.5% for the tile and
 1.5% for the top, and both budgets assume that the block is fed at these
 crossings. The chip's own drop up to the feed points adds to it and is the
-chip's to budget. In the tile's sign-off run the tile's drop is 0.048%. In the
-top's timing and layout run the top's drop is 0.52% with every TopMetal1 pin
-fed, and its drop with feeds only at the crossings above has not been
-measured yet. Both figures use the workload's power at the typical corner, in
+chip's to budget. In the tile's sign-off run the tile's drop is 0.048%, fed
+over all its TopMetal1 pins, which the top's straps join. In the top's
+sign-off run, fed only at the crossings above, the top's drop is 0.48% on VDD
+and 0.52% on VSS, so the two levels together stay under 0.6%. Both figures
+use the workload's power at the typical corner (123.0 mW for the block), in
 which the SRAMs' share rests on their Liberty models.
 
 

@@ -932,17 +932,17 @@ own drop. The two are in series and add, so each level gets half.
      - 0.042% (0.51 mV)
      - 0.048% (0.57 mV)
      - 22.6 mW
-   * - the top's timing and layout run
-     - 0.47% (5.68 mV)
+   * - the top's sign-off run
+     - 0.48% (5.81 mV)
      - 0.52% (6.22 mV)
-     - 32.2 mW
+     - 123.0 mW, each tile at 22.7 mW
 
 Both drops are static, with the power of the sustained workload at the typical
 corner, and the SRAMs' share of that power rests on their Liberty models. The
-top's run feeds every TopMetal1 pin shape with an ideal supply. The chip will
-feed the block only where its TopMetal2 straps cross the TopMetal1 straps
-(see *ulexite-ctp integration notes*, section Power), and the top's drop with
-those feed points has not been measured yet.
+tile's run feeds every TopMetal1 pin shape of the tile with an ideal supply.
+The top's run feeds the block only where the chip's TopMetal2 straps cross the
+top's TopMetal1 straps (see *ulexite-ctp integration notes*, section Power),
+330 points for VDD and 320 for VSS.
 
 
 Tile port budgets
