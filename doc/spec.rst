@@ -931,7 +931,7 @@ own drop. The two are in series and add, so each level gets half.
    * - the tile's sign-off run
      - 0.042% (0.51 mV)
      - 0.048% (0.57 mV)
-     - 22.6 mW
+     - 22.7 mW
    * - the top's sign-off run
      - 0.48% (5.81 mV)
      - 0.52% (6.22 mV)

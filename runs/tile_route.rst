@@ -126,7 +126,7 @@ The whole run on route-5 (18 minutes) gave:
 
 with setup +0.220 ns at slow, hold +0.034 ns at fast (win_data[41] into its
 port register), clock latency 1.21 ns at slow and 0.52 ns at fast, skew
-0.148 ns, port skew 0.090 ns, clock slew 62 ps, IR drop 0.05%, 22.6 mW, DRC and
+0.148 ns, port skew 0.090 ns, clock slew 62 ps, IR drop 0.05%, 22.7 mW, DRC and
 LVS clean. The open item is the record of the run's figures, which a run with
 --record writes. The SRAM figures rest on the kit's SRAM Liberty models, whose
 fast corner is characterized at -55 C.
