@@ -257,3 +257,10 @@ on the bad case named.
      - both levels equivalent
      - ``make equiv-tile-broken``: one NAND of the tile turned into a NOR
        is found not equivalent
+
+``make signoff`` on a clean clone of commit 5aa2f1c, with an empty HOME,
+rebuilt both levels, ran the sign-off command on each and then the project's
+checks above in 55.7 minutes. It gave SIGNOFF PASS for ctp_tile (28 passed)
+and ctp_top (30 passed), with the lock check not applicable because that
+clone had no locked limits to compare with, and every project check and bad
+case ended as expected.
