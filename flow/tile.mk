@@ -111,19 +111,23 @@ $(TILE_FINAL) &: $(TILE_BUILD)/groute.odb $(TILE_SDC) $(ROOT)/flow/tile/route.tc
 	@cat $(TILE_BUILD)/reports/route_summary.txt
 
 # GDS, with the layouts of the kit's cells and of the SRAMs
-$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def $(ROOT)/flow/tile/gds.py
+TILE_GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TILE_SRAM).lef
+TILE_GDS_LAYOUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TILE_SRAM).gds
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def $(ROOT)/flow/common/gds.py
 	@$(STAGE) --name tile-gds --stamp $@.stamp --log $(TILE_BUILD)/gds.log \
 		--inputs "$^" --outputs "$@" -- \
-		env $(TILE_ENV) GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/tile/gds.py
+		env PLATFORM_DIR=$(PLATFORM_DIR) GDS_TOP=ctp_tile GDS_LEFS="$(TILE_GDS_LEFS)" GDS_LAYOUTS="$(TILE_GDS_LAYOUTS)" \
+		GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/common/gds.py
 	@cat $(TILE_BUILD)/gds.log
 
 # Views of the routed tile: the abstract and each corner's timing model in a session of its own
-$(TILE_VIEWS)/ctp_tile.lef: $(TILE_BUILD)/final.def $(ROOT)/flow/tile/views.tcl $(TILE_COMMON)
+$(TILE_VIEWS)/ctp_tile.lef: $(TILE_BUILD)/final.def $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/views.tcl $(TILE_COMMON)
 	@$(STAGE) --name tile-abstract --stamp $@.stamp --log $(TILE_BUILD)/views_lef.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) VIEW=lef $(PNR) $(ROOT)/flow/tile/views.tcl
 
-$(TILE_VIEWS)/ctp_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(TILE_COMMON)
+$(TILE_VIEWS)/ctp_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/views.tcl $(TILE_COMMON)
 	@$(STAGE) --name tile-timing-$* --stamp $@.stamp --log $(TILE_BUILD)/views_$*.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) VIEW=$* $(PNR) $(ROOT)/flow/tile/views.tcl

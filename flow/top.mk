@@ -98,19 +98,24 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/routed.odb $(ROOT)/flow/top/final.tcl $(TOP
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/final.tcl
 	@grep "^final: " $(TOP_BUILD)/final.log
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(ROOT)/flow/top/gds.py $(TOP_TILE_LEF) $(TOP_TILE_GDS)
+TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef \
+	$(TOP_TILE_LEF)
+TOP_GDS_LAYOUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(TOP_TILE_GDS)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(ROOT)/flow/common/gds.py $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 	@$(STAGE) --name top-gds --stamp $@.stamp --log $(TOP_BUILD)/gds.log \
 		--inputs "$^" --outputs "$@" -- \
-		env $(TOP_ENV) TILE_GDS=$(TOP_TILE_GDS) GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/top/gds.py
+		env PLATFORM_DIR=$(PLATFORM_DIR) GDS_TOP=ctp_top GDS_LEFS="$(TOP_GDS_LEFS)" GDS_LAYOUTS="$(TOP_GDS_LAYOUTS)" \
+		GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/common/gds.py
 	@cat $(TOP_BUILD)/gds.log
 
 # Abstract and one timing model per corner, each in a session of its own
-$(TOP_VIEWS)/ctp_top.lef: $(TOP_BUILD)/final.def $(ROOT)/flow/top/views.tcl $(TOP_COMMON)
+$(TOP_VIEWS)/ctp_top.lef: $(TOP_BUILD)/final.def $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-abstract --stamp $@.stamp --log $(TOP_BUILD)/views_lef.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TOP_ENV) VIEW=lef $(PNR) $(ROOT)/flow/top/views.tcl
 
-$(TOP_VIEWS)/ctp_top_%.lib: $(TOP_BUILD)/final.def $(TOP_SDC) $(ROOT)/flow/top/views.tcl $(TOP_COMMON) \
+$(TOP_VIEWS)/ctp_top_%.lib: $(TOP_BUILD)/final.def $(TOP_SDC) $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON) \
 		$(dir $(TOP_TILE_LIB))ctp_tile_%.lib
 	@$(STAGE) --name top-timing-$* --stamp $@.stamp --log $(TOP_BUILD)/views_$*.log \
 		--inputs "$^" --outputs "$@" -- \

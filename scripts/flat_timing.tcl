@@ -44,10 +44,10 @@ foreach tile {u_tile_0 u_tile_1 u_tile_2 u_tile_3} {
 }
 puts "flat: parasitics of the top and of four tiles read"
 
-# Find the worst slack of the paths that cross a tile's edge
+# Find the worst slack of the paths that the options select, such as those that cross a tile's edge
 set boundary [get_pins -of_objects [get_cells {u_tile_0 u_tile_1 u_tile_2 u_tile_3}]]
-proc crossing_slack {pins delay} {
-  set paths [find_timing_paths -through $pins -path_delay $delay]
+proc worst_path_slack {delay args} {
+  set paths [find_timing_paths {*}$args -path_delay $delay]
   if {![llength $paths]} { return "none" }
   format %.3f [get_property [lindex $paths 0] slack]
 }
@@ -62,7 +62,7 @@ foreach mode {func shift} {
   set hold [worst_slack -min]
   puts [format "flat: %s %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $mode $corner \
     $setup [total_negative_slack -max] $hold]
-  puts "flat: $mode $corner across the tiles' edges setup [crossing_slack $boundary max] ns, hold [crossing_slack $boundary min] ns"
+  puts "flat: $mode $corner across the tiles' edges setup [worst_path_slack max -through $boundary] ns, hold [worst_path_slack min -through $boundary] ns"
   report_checks -path_delay max -group_path_count 10 -format full -fields {fanout capacitance} -digits 3 \
     > $report_dir/${mode}_${corner}_setup.rpt
   report_checks -path_delay min -group_path_count 10 -format full -digits 3 > $report_dir/${mode}_${corner}_hold.rpt
@@ -78,13 +78,8 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
 }
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-proc slack_from {port delay} {
-  set paths [find_timing_paths -from $port -path_delay $delay]
-  if {![llength $paths]} { return "none" }
-  format %.3f [get_property [lindex $paths 0] slack]
-}
-set scan_enable_setup [slack_from [get_ports scan_en] max]
-set scan_enable_hold [slack_from [get_ports scan_en] min]
+set scan_enable_setup [worst_path_slack max -from [get_ports scan_en]]
+set scan_enable_hold [worst_path_slack min -from [get_ports scan_en]]
 set endpoints [llength [get_pins -hierarchical -filter "direction == input && name == SCE"]]
 puts "flat: shift $corner from scan_en to the scan mux selects ($endpoints SCE pins) setup $scan_enable_setup ns, hold $scan_enable_hold ns"
 report_checks -from [get_ports scan_en] -path_delay max -format full -digits 3 > $report_dir/scan_en_${corner}_setup.rpt

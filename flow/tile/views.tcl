@@ -1,6 +1,7 @@
 # Tile views
 
 source $::env(ROOT)/flow/common/kit.tcl
+source $::env(ROOT)/flow/common/views.tcl
 set build $::env(TILE_BUILD)
 set views $build/views
 set view $::env(VIEW)
@@ -9,42 +10,18 @@ file mkdir $views
 
 read_db $build/final.odb
 
-# Write the abstract, every layer in use closed over the tile
+# Write the abstract, every layer in use closed over the tile but TopMetal1, where the top's straps lie on the pins
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views/ctp_tile.lef
-
-    # Drop the TopMetal1 obstruction, so that the top's straps can lie on the tile's supply pins
-    set abstract [open $views/ctp_tile.lef]
-    set lines [split [read $abstract] \n]
-    close $abstract
-    set kept {}
-    set in_obs 0
-    set skip 0
-    foreach line $lines {
-        if {[string trim $line] eq "OBS"} { set in_obs 1 }
-        if {$in_obs && [regexp {^\s*LAYER (\S+)} $line -> layer]} { set skip [expr {$layer eq "TopMetal1"}] }
-        if {$in_obs && [string trim $line] eq "END"} { set in_obs 0; set skip 0 }
-        if {!$skip} { lappend kept $line }
-    }
-    set abstract [open $views/ctp_tile.lef w]
-    puts -nonewline $abstract [join $kept \n]
-    close $abstract
+    drop_obstruction_layer $views/ctp_tile.lef TopMetal1
     puts "views: $views/ctp_tile.lef"
     exit
 }
 
-# Read the constraints without their driving cells, which would enter every arc of the model
+# Read this corner alone, and the constraints without their driving cells
 read_kit_libs $view
-set source [open $::env(TILE_SDC)]
 set filtered $views/ctp_tile_$view.sdc
-set copy [open $filtered w]
-foreach line [split [read $source] \n] {
-    if {![string match "set_driving_cell *" $line]} {
-        puts $copy $line
-    }
-}
-close $source
-close $copy
+copy_sdc_without_driving_cells $::env(TILE_SDC) $filtered
 set ::clock_tree_built 1
 read_sdc $filtered
 set_propagated_clock [all_clocks]
