@@ -264,3 +264,9 @@ checks above in 55.7 minutes. It gave SIGNOFF PASS for ctp_tile (28 passed)
 and ctp_top (30 passed), with the lock check not applicable because that
 clone had no locked limits to compare with, and every project check and bad
 case ended as expected.
+
+Commit 1ac4cec moved the GDS merge and the view filters of both levels into
+shared scripts. The GDS files that it rebuilt are identical in content to
+those of route-5 and route-top-1 (KLayout's layout diff), and the LEF,
+Liberty and SDC views are identical byte for byte, so the sign-off runs above
+stand for it.
