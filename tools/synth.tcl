@@ -34,6 +34,10 @@ set_design_rules -same_polarity
 foreach box [setting SYNTH_BLACKBOX] {
     read_rtl -blackbox $box
 }
+# For a report by module, keep every module and optimise across their borders
+if {[setting SYNTH_BY_MODULE 0]} {
+    set_keep_hierarchy -all -across
+}
 foreach reset [setting SYNTH_RESET] {
     set_reset_inputs $reset
 }
@@ -64,6 +68,9 @@ synthesize -effort [setting SYNTH_EFFORT medium]
 # Write the reports and the netlist
 report_results > $reports/results.txt
 report_cell_usage -flat > $reports/cells.txt
+if {[setting SYNTH_BY_MODULE 0]} {
+    report_cell_usage > $reports/modules.txt
+}
 report_design_area > $reports/area.txt
 report_checks -path_delay max -group_path_count 10 > $reports/paths.txt
 report_estimate -path_count 4 > $reports/estimate.txt
