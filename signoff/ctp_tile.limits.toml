@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline fixed at RTL freeze: 1067.52 x 1028.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 1097600

@@ -75,3 +75,8 @@ min = 250.0
 [[goal]]
 figure = "bench_summary_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 3267.84 x 2075.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 6781500
