@@ -827,9 +827,13 @@ east edge and the macros are MY and R180.
 Sizes
 -----
 
-The planned figures are the estimates made before synthesis, with each scan
+The tile's planned size is the estimate made before synthesis, with each scan
 flop at 63.5 um2 (sg13g2_sdfrbpq_1) and every other cell at about 11 um2. The
-built figures come from the synthesis and layout runs of both levels.
+top's planned size is its synthesized count at 4 engines per tile: the first
+estimate of 30,000 cells, with about 8,000 flops, was 7,389 cells short. Cells
+are counted as the sign-off command counts them, without SRAMs, tiles,
+buffers and tie cells. The built figures come from the synthesis and layout
+runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -840,12 +844,14 @@ built figures come from the synthesis and layout runs of both levels.
    * - SRAMs
      - 4 x 596.48 x 118.78 um = 0.283 mm2
      - 4 x 784.48 x 118.78 um = 0.373 mm2
-   * - Planned cells (estimate)
+   * - Planned cells
      - 26,000, about 4,500 of them flops
-     - 30,000, about 8,000 of them flops (4,864 in the map)
+     - 37,389, 10,468 of them flops
    * - Synthesized cells
-     - 26,226 (4,781 flops, 41 clock gates), 0.440 mm2
-     - 38,243 (10,468 flops, 305 clock gates), 0.779 mm2
+     - 25,736 (4,781 flops, 41 clock gates) and 490 buffers and ties,
+       0.440 mm2
+     - 37,389 (10,468 flops, 305 clock gates) and 854 buffers and ties,
+       0.779 mm2
    * - Logic region
      - 0.749 mm2 of rows beside the SRAM column
      - 1.407 mm2 of rows below the SRAM stack
@@ -860,11 +866,53 @@ built figures come from the synthesis and layout runs of both levels.
      - 1067.52 x 1028.16 um = 1.098 mm2
      - spine 1093.92 x 2075.22 um = 2.270 mm2
 
+The top's cells by unit come from the same synthesis with every module kept
+and optimized across their borders (``make top-synth-modules``), which gives
+the same total as the flat netlist. The cluster network holds almost half of
+them, in the energy adders of its 32 sector sums and the 25-bit total and in
+the cluster count, and the flops exceed the first estimate by 2,468, most of
+them in the ingest path (unpacker, sample SRAM ports and feeders) and the
+output FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Of them flops
+   * - Cluster network
+     - 17,970
+     - 1,174
+   * - Ingest (sample port, unpacker, sample SRAM ports, feeders)
+     - 8,232
+     - 2,096
+   * - Cell map
+     - 6,513
+     - 5,252
+   * - Output FIFO
+     - 2,781
+     - 1,167
+   * - Configuration registers
+     - 948
+     - 390
+   * - Record merge
+     - 516
+     - 321
+   * - Summary
+     - 298
+     - 65
+   * - Reset pipe and top-level glue
+     - 131
+     - 3
+   * - Top
+     - 37,389
+     - 10,468
+
 Placement raises the tile from 68% to 71.4% with the port buffers and the
 timing repair, and the clock tree, hold buffers and routing
 repair bring it to 73.2%. The top's logic region stays below 68% because its
-height follows the tiles. The block holds 4 x 26,226 + 38,243 = 143,147
-synthesized cells against the planned 134,000, and the 20 SRAMs take 1.51 mm2
+height follows the tiles. The block holds 4 x 25,736 + 37,389 = 140,333
+synthesized cells against the planned 141,389, and the 20 SRAMs take 1.51 mm2
 of the 6.78 mm2 die.
 
 

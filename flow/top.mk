@@ -32,7 +32,7 @@ TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=
 TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-droute top-final top-gds \
-	top-views top-picture top-layout-picture clean-top
+	top-views top-picture top-layout-picture top-synth-modules clean-top
 
 top: top-gds top-views top-picture top-layout-picture
 
@@ -54,6 +54,15 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF) $(TOP_TILE
 		--inputs "$(sort $^ $(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS))" --outputs "$@" -- \
 		env $(TOP_SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT)
 	@$(ROOT)/scripts/count_cells $(TOP_BUILD)/synth/cells.txt
+
+# The same synthesis with every module kept, for the cell count by module (reports only)
+TOP_MODULES = $(TOP_BUILD)/synth_modules
+top-synth-modules: $(TOP_MODULES)/modules.txt
+$(TOP_MODULES)/modules.txt: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+	@$(STAGE) --name top-synth-modules --stamp $@.stamp --log $(TOP_MODULES)/synth.log \
+		--inputs "$(sort $^ $(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS))" --outputs "$@" -- \
+		env $(TOP_SYNTH_ENV) SYNTH_NETLIST=$(TOP_MODULES)/ctp_top.v SYNTH_REPORTS=$(TOP_MODULES) SYNTH_BY_MODULE=1 \
+		$(SYNTH) $(SYNTH_SCRIPT)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ROOT)/flow/top/floorplan.tcl \
 		$(ROOT)/flow/top/pins.tcl $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/scan_twins.tcl \
