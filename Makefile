@@ -18,10 +18,10 @@ all: tile top
 
 help:
 	@echo "make tile            tile from synthesis to GDS, views and pictures"
-	@echo "make tile-STAGE      one tile stage: synth floorplan scan grid place cts groute route gds"
+	@echo "make tile-STAGE      one tile stage: synth floorplan scan grid place cts groute route eco gds"
 	@echo "                     views picture layout-picture scan-sim scan-sim-broken"
 	@echo "make top             top level from synthesis to GDS and pictures"
-	@echo "make top-STAGE       one top stage: synth floorplan pdn place cts route droute final gds picture"
+	@echo "make top-STAGE       one top stage: synth floorplan pdn place cts route droute eco final gds picture"
 	@echo "                     layout-picture flat-timing scan-sim scan-sim-broken"
 	@echo "make signoff         both levels to GDS, the sign-off command and the own checks"
 	@echo "make handoff         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels"

@@ -40,10 +40,10 @@ TILE_TIMING = $(ROOT)/flow/tile/timing.tcl
 TILE_CORNERS = slow typ fast
 TILE_FINAL = $(TILE_BUILD)/final.def $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.v
 
-.PHONY: tile tile-synth tile-floorplan tile-scan tile-grid tile-place tile-cts tile-groute tile-route tile-gds \
+.PHONY: tile tile-synth tile-floorplan tile-scan tile-grid tile-place tile-cts tile-groute tile-route tile-eco tile-gds \
 	tile-views tile-picture tile-layout-picture tile-scan-sim tile-scan-sim-broken clean-tile
 
-tile: tile-gds tile-views tile-picture tile-layout-picture
+tile: tile-gds tile-views tile-eco tile-picture tile-layout-picture
 
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
@@ -52,7 +52,8 @@ tile-grid: $(TILE_BUILD)/grid.odb
 tile-place: $(TILE_BUILD)/placed.def
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-groute: $(TILE_BUILD)/groute.odb
-tile-route: $(TILE_BUILD)/final.def
+tile-route: $(TILE_BUILD)/routed.odb
+tile-eco: $(TILE_BUILD)/reports/eco_table.txt
 tile-gds: $(TILE_BUILD)/final.gds
 tile-views: $(TILE_VIEWS)/ctp_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/ctp_tile_$(corner).lib)
 tile-picture: $(TILE_BUILD)/placed.png
@@ -103,12 +104,50 @@ $(TILE_BUILD)/groute.odb: $(TILE_BUILD)/cts.odb $(TILE_SDC) $(ROOT)/flow/tile/gr
 	@grep "GRT-9010\|GRT-9038\] Overflow:" $(TILE_BUILD)/groute.log | tail -2
 	@cat $(TILE_BUILD)/reports/groute_summary.txt
 
-# Fill, detailed route and the final netlist
-$(TILE_FINAL) &: $(TILE_BUILD)/groute.odb $(TILE_SDC) $(ROOT)/flow/tile/route.tcl $(TILE_TIMING) $(TILE_COMMON)
-	@$(STAGE) --name tile-route --stamp $(TILE_BUILD)/final.def.stamp --log $(TILE_BUILD)/route.log \
-		--inputs "$^" --outputs "$(TILE_FINAL)" -- \
+# Fill and detailed route
+$(TILE_BUILD)/routed.odb $(TILE_BUILD)/routed.def &: $(TILE_BUILD)/groute.odb $(TILE_SDC) $(ROOT)/flow/tile/route.tcl \
+		$(TILE_TIMING) $(TILE_COMMON)
+	@$(STAGE) --name tile-route --stamp $(TILE_BUILD)/routed.odb.stamp --log $(TILE_BUILD)/route.log \
+		--inputs "$^" --outputs "$(TILE_BUILD)/routed.odb $(TILE_BUILD)/routed.def" -- \
 		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/route.tcl
 	@cat $(TILE_BUILD)/reports/route_summary.txt
+
+# ECO on the routed tile: parasitics as the sign-off extracts them, repair at every corner to the flow's margins,
+# the changed nets routed again, and the tile extracted and timed again in both modes
+TILE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TILE_SRAM).lef
+TILE_ECO = $(ROOT)/flow/tile/eco.tcl $(ROOT)/flow/common/eco.tcl
+TILE_PARASITICS = $(TILE_BUILD)/parasitics
+
+# Keep every SPEF, also those that only a pattern names
+.SECONDARY: $(foreach db,routed final,$(foreach corner,slow typ fast,$(TILE_PARASITICS)/$(db)_$(corner).spef))
+
+$(TILE_PARASITICS)/%_slow.spef $(TILE_PARASITICS)/%_typ.spef $(TILE_PARASITICS)/%_fast.spef &: \
+		$(TILE_BUILD)/%.def $(ROOT)/flow/common/extract.tcl
+	@$(STAGE) --name tile-extract-$* --stamp $(TILE_PARASITICS)/$*.stamp --log $(TILE_PARASITICS)/$*.log \
+		--inputs "$^ $(TILE_LEFS)" --outputs "$(foreach corner,slow typ fast,$(TILE_PARASITICS)/$*_$(corner).spef)" -- \
+		env PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$< EXTRACT_LEFS="$(TILE_LEFS)" EXTRACT_OUT=$(TILE_PARASITICS)/$* \
+		$(OPENROAD) -threads $(THREADS) $(ROOT)/flow/common/extract.tcl
+
+$(TILE_FINAL) &: $(TILE_BUILD)/routed.odb $(foreach corner,slow typ fast,$(TILE_PARASITICS)/routed_$(corner).spef) \
+		$(TILE_SDC) $(TILE_ECO) $(TILE_TIMING) $(TILE_COMMON)
+	@$(STAGE) --name tile-eco --stamp $(TILE_BUILD)/final.def.stamp --log $(TILE_BUILD)/eco.log \
+		--inputs "$^" --outputs "$(TILE_FINAL)" -- \
+		env $(TILE_ENV) ECO_STEP=repair ECO_SPEF=$(TILE_PARASITICS)/routed $(PNR) $(ROOT)/flow/tile/eco.tcl
+	@cat $(TILE_BUILD)/reports/eco_changes.txt
+
+# Timing of one layout (routed or final) in one mode, on its parasitics
+TILE_ECO_REPORTS = $(foreach db,routed final,$(foreach mode,func shift,$(TILE_BUILD)/reports/eco_$(db)_$(mode).txt))
+$(TILE_ECO_REPORTS): $(TILE_BUILD)/reports/eco_%.txt: $(TILE_FINAL) $(TILE_ECO) $(TILE_COMMON) \
+		$(foreach db,routed final,$(foreach corner,slow typ fast,$(TILE_PARASITICS)/$(db)_$(corner).spef))
+	@$(STAGE) --name tile-eco-$* --stamp $@.stamp --log $(TILE_BUILD)/eco_$*.log \
+		--inputs "$(TILE_BUILD)/$(word 1,$(subst _, ,$*)).odb $(ROOT)/constraints/ctp_tile_$(word 2,$(subst _, ,$*)).sdc $^" --outputs "$@" -- \
+		env $(TILE_ENV) ECO_STEP=report ECO_DB=$(TILE_BUILD)/$(word 1,$(subst _, ,$*)).odb ECO_FIGURES=$@ \
+		ECO_SDC=$(ROOT)/constraints/ctp_tile_$(word 2,$(subst _, ,$*)).sdc ECO_SPEF=$(TILE_PARASITICS)/$(word 1,$(subst _, ,$*)) \
+		$(PNR) $(ROOT)/flow/tile/eco.tcl
+
+$(TILE_BUILD)/reports/eco_table.txt: $(TILE_ECO_REPORTS) $(TILE_FINAL) $(ROOT)/scripts/eco_table
+	@$(ROOT)/scripts/eco_table $(TILE_BUILD)/reports > $@
+	@cat $@
 
 # GDS, with the layouts of the kit's cells and of the SRAMs
 TILE_GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TILE_SRAM).lef
@@ -127,7 +166,7 @@ $(TILE_VIEWS)/ctp_tile.lef: $(TILE_BUILD)/final.def $(ROOT)/flow/tile/views.tcl 
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) VIEW=lef $(PNR) $(ROOT)/flow/tile/views.tcl
 
-$(TILE_VIEWS)/ctp_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/views.tcl $(TILE_COMMON)
+$(TILE_VIEWS)/ctp_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_PARASITICS)/final_%.spef $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/views.tcl $(TILE_COMMON)
 	@$(STAGE) --name tile-timing-$* --stamp $@.stamp --log $(TILE_BUILD)/views_$*.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) VIEW=$* $(PNR) $(ROOT)/flow/tile/views.tcl

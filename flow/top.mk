@@ -29,12 +29,14 @@ TOP_SYNTH_ENV = SYNTH_TOP=ctp_top SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(T
 TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TOP_SRAM) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB)
-TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
+TOP_TILE_TYP_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_typ.lib
+TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_TYP_LIB) \
+	$(TOP_TILE_FAST_LIB)
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-droute top-final top-gds \
+.PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-droute top-eco top-final top-gds \
 	top-views top-picture top-layout-picture top-synth-modules clean-top
 
-top: top-gds top-views top-picture top-layout-picture
+top: top-gds top-views top-eco top-picture top-layout-picture
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -43,6 +45,7 @@ top-place: $(TOP_BUILD)/placed.def
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/groute.odb
 top-droute: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/reports/eco_table.txt
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 top-views: $(TOP_VIEWS)/ctp_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/ctp_top_$(corner).lib)
@@ -101,11 +104,48 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/groute.odb $(ROOT)/flow/top/droute.tcl $(T
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/droute.tcl
 	@grep "^droute: " $(TOP_BUILD)/droute.log
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/routed.odb $(ROOT)/flow/top/final.tcl $(TOP_COMMON)
+# ECO on the routed top: parasitics as the sign-off extracts them, repair at every corner to the flow's margins
+# and the changed nets routed again; fill follows, and the final layout is extracted and timed in both modes
+TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef \
+	$(TOP_TILE_LEF)
+TOP_ECO = $(ROOT)/flow/top/eco.tcl $(ROOT)/flow/common/eco.tcl
+TOP_PARASITICS = $(TOP_BUILD)/parasitics
+
+.SECONDARY: $(foreach db,routed final,$(foreach corner,slow typ fast,$(TOP_PARASITICS)/$(db)_$(corner).spef))
+
+$(TOP_PARASITICS)/%_slow.spef $(TOP_PARASITICS)/%_typ.spef $(TOP_PARASITICS)/%_fast.spef &: \
+		$(TOP_BUILD)/%.def $(ROOT)/flow/common/extract.tcl $(TOP_TILE_LEF)
+	@$(STAGE) --name top-extract-$* --stamp $(TOP_PARASITICS)/$*.stamp --log $(TOP_PARASITICS)/$*.log \
+		--inputs "$^ $(TOP_LEFS)" --outputs "$(foreach corner,slow typ fast,$(TOP_PARASITICS)/$*_$(corner).spef)" -- \
+		env PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$< EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_OUT=$(TOP_PARASITICS)/$* \
+		$(OPENROAD) -threads $(THREADS) $(ROOT)/flow/common/extract.tcl
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/routed.odb $(foreach corner,slow typ fast,$(TOP_PARASITICS)/routed_$(corner).spef) \
+		$(TOP_SDC) $(TOP_ECO) $(TOP_COMMON)
+	@$(STAGE) --name top-eco --stamp $@.stamp --log $(TOP_BUILD)/eco.log \
+		--inputs "$^" --outputs "$@ $(TOP_BUILD)/eco.def" -- \
+		env $(TOP_ENV) ECO_STEP=repair ECO_SPEF=$(TOP_PARASITICS)/routed $(PNR) $(ROOT)/flow/top/eco.tcl
+	@cat $(TOP_BUILD)/reports/eco_changes.txt
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.odb $(ROOT)/flow/top/final.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-final --stamp $@.stamp --log $(TOP_BUILD)/final.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/final.tcl
 	@grep "^final: " $(TOP_BUILD)/final.log
+
+# Timing of one layout (routed or final) in one mode, on its parasitics
+TOP_ECO_REPORTS = $(foreach db,routed final,$(foreach mode,func shift,$(TOP_BUILD)/reports/eco_$(db)_$(mode).txt))
+$(TOP_ECO_REPORTS): $(TOP_BUILD)/reports/eco_%.txt: $(TOP_BUILD)/final.def $(TOP_ECO) $(TOP_COMMON) \
+		$(foreach db,routed final,$(foreach corner,slow typ fast,$(TOP_PARASITICS)/$(db)_$(corner).spef))
+	@$(STAGE) --name top-eco-$* --stamp $@.stamp --log $(TOP_BUILD)/eco_$*.log \
+		--inputs "$(TOP_BUILD)/$(word 1,$(subst _, ,$*)).odb $(ROOT)/constraints/ctp_top_$(word 2,$(subst _, ,$*)).sdc $^" --outputs "$@" -- \
+		env $(TOP_ENV) ECO_STEP=report ECO_DB=$(TOP_BUILD)/$(word 1,$(subst _, ,$*)).odb ECO_FIGURES=$@ \
+		ECO_SDC=$(ROOT)/constraints/ctp_top_$(word 2,$(subst _, ,$*)).sdc ECO_SPEF=$(TOP_PARASITICS)/$(word 1,$(subst _, ,$*)) \
+		$(PNR) $(ROOT)/flow/top/eco.tcl
+
+$(TOP_BUILD)/reports/eco_table.txt: $(TOP_ECO_REPORTS) $(TOP_BUILD)/eco.odb $(ROOT)/scripts/eco_table
+	@$(ROOT)/scripts/eco_table $(TOP_BUILD)/reports > $@
+	@cat $@
 
 TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef \
 	$(TOP_TILE_LEF)
@@ -124,7 +164,7 @@ $(TOP_VIEWS)/ctp_top.lef: $(TOP_BUILD)/final.def $(ROOT)/flow/top/views.tcl $(RO
 		--inputs "$^" --outputs "$@" -- \
 		env $(TOP_ENV) VIEW=lef $(PNR) $(ROOT)/flow/top/views.tcl
 
-$(TOP_VIEWS)/ctp_top_%.lib: $(TOP_BUILD)/final.def $(TOP_SDC) $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON) \
+$(TOP_VIEWS)/ctp_top_%.lib: $(TOP_BUILD)/final.def $(TOP_PARASITICS)/final_%.spef $(TOP_SDC) $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON) \
 		$(dir $(TOP_TILE_LIB))ctp_tile_%.lib
 	@$(STAGE) --name top-timing-$* --stamp $@.stamp --log $(TOP_BUILD)/views_$*.log \
 		--inputs "$^" --outputs "$@" -- \

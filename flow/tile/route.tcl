@@ -30,17 +30,10 @@ set violations [count_markers $reports/route_drc_check.rpt]
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
 puts "route: $violations router violations, $antennas antenna violations"
 
-# Save the layout before extraction, which drops the router's patches
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-
-# Report timing on extracted wires
-set_extraction_rules_file $kit_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+write_db $build/routed.odb
+write_def $build/routed.def
 report_wire_length -detailed_route -summary > $reports/route_wires.txt
-report_tile_timing $reports route
-set summary [open $reports/route_summary.txt a]
+set summary [open $reports/route_summary.txt w]
 puts $summary "router violations $violations, antenna violations $antennas"
 close $summary
 puts "route: done"

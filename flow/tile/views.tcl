@@ -26,8 +26,7 @@ set ::clock_tree_built 1
 read_sdc $filtered
 set_propagated_clock [all_clocks]
 
-# Write the timing model of this corner on the extracted wires
-set_extraction_rules_file $kit_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+# Write the timing model of this corner on the parasitics that the sign-off extracts
+read_spef $build/parasitics/final_$view.spef
 write_timing_model -library_name ctp_tile_$view $views/ctp_tile_$view.lib
 puts "views: $views/ctp_tile_$view.lib"

@@ -1,10 +1,9 @@
 # ctp_top fill and final views
 
-set top_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set out $::env(TOP_BUILD)
 
-read_db $out/routed.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $rc_script
@@ -27,20 +26,8 @@ set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "final: $opens wiring faults, $antennas antenna violations, $markers router violations"
 
-# Write the views before extraction
+# Write the layout and its netlist
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/final.v
-puts "final: views written"
-
-# Timing on the extracted wires
-set_extraction_rules_file $kit_dir/rcx_patterns.rules
-extract_parasitics -for_timing
-read_sdc $::env(TOP_SDC)
-foreach corner $top_corners {
-  puts [format "final: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns on extracted wires" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-report_checks -path_delay max -group_path_count 5 -format full -digits 3 > $out/final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full -digits 3 > $out/final_hold.rpt
 puts "final: done"

@@ -1,4 +1,4 @@
-# ctp_top views
+# ctp_top session: kit, SRAM and tile views
 
 source $::env(ROOT)/flow/common/kit.tcl
 set_thread_count $::env(THREADS)
@@ -13,7 +13,6 @@ if {![info exists top_corners]} {
   read_kit_libs slow
   read_liberty $::env(TILE_LIB)
 } else {
-  set tile_libs [dict create slow $::env(TILE_LIB) fast $::env(TILE_FAST_LIB)]
   define_corners {*}$top_corners
   foreach corner $top_corners {
     lassign [dict get $corner_names $corner] cells memories
@@ -21,6 +20,6 @@ if {![info exists top_corners]} {
     foreach macro $macros {
       read_liberty -corner $corner $sram_dir/lib/${macro}_$memories.lib
     }
-    read_liberty -corner $corner [dict get $tile_libs $corner]
+    read_liberty -corner $corner [file dirname $::env(TILE_LIB)]/ctp_tile_$corner.lib
   }
 }

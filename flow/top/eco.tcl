@@ -1,0 +1,42 @@
+# ctp_top ECO on the routed layout
+#   ECO_STEP   report: time one mode (ECO_SDC) of ECO_DB on the SPEFs ECO_SPEF_*, into ECO_FIGURES
+#              repair: repair routed.odb on its SPEFs and write eco.odb and eco.def, which fill reads
+
+source $::env(ROOT)/flow/common/eco.tcl
+set top_corners $eco_corners
+source [file dirname [info script]]/setup.tcl
+set out $::env(TOP_BUILD)
+
+if {$::env(ECO_STEP) eq "report"} {
+  read_db $::env(ECO_DB)
+  eco_read_parasitics $::env(ECO_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  eco_write_figures $::env(ECO_FIGURES)
+  eco_write_paths [file rootname $::env(ECO_FIGURES)] 20
+  exit
+}
+
+read_db $out/routed.odb
+eco_read_parasitics $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Repair with scan_en free, so that the shift paths keep their hold repair, as in the earlier stages
+unset_case_analysis [get_ports scan_en]
+set changes [eco_repair 0.05 0.05 {} Metal2 Metal5 $out/eco_drc.rpt]
+set_case_analysis 0 [get_ports scan_en]
+set antennas [check_antennas -report_file $out/eco_antenna.rpt]
+dict set changes antennas $antennas
+file mkdir $out/reports
+eco_write_changes $out/reports/eco_changes.txt $changes
+puts "eco: $changes"
+
+write_db $out/eco.odb
+write_def $out/eco.def
+puts "eco: done"
