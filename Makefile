@@ -34,3 +34,4 @@ help:
 -include $(ROOT)/flow/ci.mk
 -include $(ROOT)/flow/verify.mk
 -include $(ROOT)/flow/signoff.mk
+-include $(ROOT)/flow/compare.mk
