@@ -28,13 +28,14 @@ TOP_SYNTH_ENV = SYNTH_TOP=ctp_top SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(T
 # Layout
 TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TOP_SRAM) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB)
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+	$(if $(TOP_CTS_ARGS),TOP_CTS_ARGS="$(TOP_CTS_ARGS)") $(if $(TOP_CTS_LIFT),TOP_CTS_LIFT=$(TOP_CTS_LIFT))
 TOP_TILE_TYP_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_typ.lib
 TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_TYP_LIB) \
 	$(TOP_TILE_FAST_LIB)
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-droute top-eco top-final top-gds \
-	top-views top-picture top-layout-picture top-synth-modules clean-top
+	top-views top-picture top-layout-picture top-synth-modules top-clock-tree top-tree-variants top-tree-variant clean-top
 
 top: top-gds top-views top-eco top-picture top-layout-picture
 
@@ -86,7 +87,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(ROOT)
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/place.tcl
 	@grep "^place: " $(TOP_BUILD)/place.log
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/cts.tcl $(TOP_COMMON)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/cts.tcl $(ROOT)/flow/top/cts_lift.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-cts --stamp $@.stamp --log $(TOP_BUILD)/cts.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/cts.def" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/cts.tcl
@@ -230,3 +231,25 @@ top-scan-sim: $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v
 
 top-scan-sim-broken: $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v
 	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(TOP_BUILD)/scan_sim_broken --break --expect fail
+
+# The routed clock tree at slow on the sign-off's parasitics: levels, arrivals and chains to chosen sinks
+$(TOP_BUILD)/reports/clock_tree.txt: $(TOP_BUILD)/routed.odb $(TOP_PARASITICS)/routed_slow.spef $(ROOT)/scripts/clock_tree.tcl \
+		$(TOP_COMMON)
+	@$(STAGE) --name top-clock-tree --stamp $@.stamp --log $(TOP_BUILD)/clock_tree.log --inputs "$^" --outputs "$@" -- \
+		env $(TOP_ENV) TREE_DB=$< TREE_CORNER=slow TREE_SPEF=$(TOP_PARASITICS)/routed_slow.spef TREE_SDC=$(TOP_SDC) \
+		TREE_TILE_LIB=$(TOP_TILE_LIB) TREE_OUT=$@ $(PNR) $(ROOT)/scripts/clock_tree.tcl
+	@sed -n '/^tile:/,/^chain/p' $@ | grep -v "^chain\|^  "
+
+top-clock-tree: $(TOP_BUILD)/reports/clock_tree.txt
+
+# Clock tree variants on the same placement, each in a build folder of its own (runs/closure.rst)
+TREE_VARIANTS = $(BUILD)/tree_variants
+top-tree-variants: top-clock-tree
+	@$(MAKE) --no-print-directory TOP_BUILD=$(TREE_VARIANTS)/skew10 \
+		TOP_CTS_ARGS="-sink_clustering_size 8 -max_skew 0.10 -apply_ndr root_only" top-tree-variant
+	@$(MAKE) --no-print-directory TOP_BUILD=$(TREE_VARIANTS)/diameter60 \
+		TOP_CTS_ARGS="-sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25 -apply_ndr root_only" top-tree-variant
+	@$(MAKE) --no-print-directory TOP_BUILD=$(TREE_VARIANTS)/lift TOP_CTS_LIFT=1 top-tree-variant
+
+top-tree-variant: $(TOP_BUILD)/reports/eco_routed_func.txt $(TOP_BUILD)/reports/clock_tree.txt
+	@echo "$(notdir $(TOP_BUILD)): $$(head -1 $(TOP_BUILD)/reports/eco_routed_func.txt), $$(awk '/^COMPONENTS/{c=1} /^END COMPONENTS/{c=0} c && $$1=="-" && $$2 ~ /^clkbuf/ {n++} END {print n}' $(TOP_BUILD)/routed.def) clock cells"

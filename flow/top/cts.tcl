@@ -16,8 +16,14 @@ set block [ord::get_db_block]
 # clock pins count with the insertion delay that their timing views give. Only the root gets wide spacing,
 # because the spaced lower levels overflowed the corridors beside the SRAM stack.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -apply_ndr root_only
+# TOP_CTS_ARGS and TOP_CTS_LIFT give the variants that runs/closure.rst compares (make top-tree-variants).
+set cts_args {-sink_clustering_size 8 -max_skew 0.25 -apply_ndr root_only}
+if {[info exists ::env(TOP_CTS_ARGS)] && $::env(TOP_CTS_ARGS) ne ""} { set cts_args $::env(TOP_CTS_ARGS) }
+clock_tree_synthesis {*}$cts_args
 puts "cts: clock tree built"
+if {[info exists ::env(TOP_CTS_LIFT)] && $::env(TOP_CTS_LIFT)} {
+  source [file dirname [info script]]/cts_lift.tcl
+}
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
