@@ -32,9 +32,10 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 handoff: tile-gds tile-views top-gds top-views
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)
 	@for level in ctp_tile ctp_top; do \
 		build=$(BUILD)/$$level; out=$(HANDOFF)/$$level; \
-		rm -rf $$out; mkdir -p $$out; \
+		mkdir -p $$out; \
 		cp $$build/final.gds $$out/$$level.gds; \
 		cp $$build/final.v $$out/$$level.v; \
 		cp $$build/views/$$level.lef $$out/; \
@@ -45,5 +46,11 @@ handoff: tile-gds tile-views top-gds top-views
 			if [ ! -f $$spef ]; then echo "handoff: $$spef is missing, run the sign-off of $$level first"; exit 1; fi; \
 			cp $$spef $$out/$${level}_$$corner.spef; \
 		done; \
-		echo "handoff: $$out"; ls $$out; \
 	done
+	@$(ROOT)/scripts/scan_order --netlist $(BUILD)/ctp_tile/final.v > $(HANDOFF)/ctp_tile/ctp_tile_scan_chains.txt
+	@$(ROOT)/scripts/scan_order --netlist $(BUILD)/ctp_top/final.v --block ctp_tile=$(BUILD)/ctp_tile/final.v \
+		> $(HANDOFF)/ctp_top/ctp_top_scan_chains.txt
+	@$(ROOT)/scripts/handoff_manifest $(HANDOFF) \
+		ctp_tile=$(BUILD)/signoff/ctp_tile/report.json=$(BUILD)/ctp_tile/final.def \
+		ctp_top=$(BUILD)/signoff/ctp_top/report.json=$(BUILD)/ctp_top/final.def
+	@ls -R $(HANDOFF)
