@@ -15,8 +15,7 @@ if {[info exists ::env(CMP_TILE_LIB)]} {
 }
 if {$::env(CMP_PARASITICS) eq "router"} {
   source $rc_script
-  set_extraction_rules_file $kit_dir/rcx_patterns.rules
-  extract_parasitics
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $::env(CMP_OUT)_router.spef
   read_spef $::env(CMP_OUT)_router.spef
 } else {
