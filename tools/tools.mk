@@ -12,6 +12,8 @@ SYNTH_SCRIPT ?= $(ROOT)/tools/synth.tcl
 # Layout, for every flow/*.tcl script; the log file follows PNR_LOG
 PNR ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_LOG ?= -log
+# Its commands beyond OpenROAD's, which the flow scripts source
+PNR_TCL ?= $(ROOT)/tools/pnr.tcl
 
 # The open layout tool, for pictures
 OPENROAD ?= openroad -exit -no_init -no_splash
