@@ -29,9 +29,10 @@ TOP_SYNTH_ENV = SYNTH_TOP=ctp_top SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(T
 TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TOP_SRAM) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
-	$(if $(TOP_CTS_ARGS),TOP_CTS_ARGS="$(TOP_CTS_ARGS)") $(if $(TOP_CTS_LIFT),TOP_CTS_LIFT=$(TOP_CTS_LIFT))
+	PNR_TCL=$(PNR_TCL) $(if $(TOP_CTS_SKEW),TOP_CTS_SKEW=$(TOP_CTS_SKEW)) \
+	$(if $(TOP_CTS_DIAMETER),TOP_CTS_DIAMETER=$(TOP_CTS_DIAMETER)) $(if $(TOP_CTS_LIFT),TOP_CTS_LIFT=$(TOP_CTS_LIFT))
 TOP_TILE_TYP_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_typ.lib
-TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_TYP_LIB) \
+TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(PNR_TCL) $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_TYP_LIB) \
 	$(TOP_TILE_FAST_LIB)
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-droute top-eco top-final top-gds \
@@ -245,10 +246,8 @@ top-clock-tree: $(TOP_BUILD)/reports/clock_tree.txt
 # Clock tree variants on the same placement, each in a build folder of its own (runs/closure.rst)
 TREE_VARIANTS = $(BUILD)/tree_variants
 top-tree-variants: top-clock-tree
-	@$(MAKE) --no-print-directory TOP_BUILD=$(TREE_VARIANTS)/skew10 \
-		TOP_CTS_ARGS="-sink_clustering_size 8 -max_skew 0.10 -apply_ndr root_only" top-tree-variant
-	@$(MAKE) --no-print-directory TOP_BUILD=$(TREE_VARIANTS)/diameter60 \
-		TOP_CTS_ARGS="-sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25 -apply_ndr root_only" top-tree-variant
+	@$(MAKE) --no-print-directory TOP_BUILD=$(TREE_VARIANTS)/skew10 TOP_CTS_SKEW=0.10 top-tree-variant
+	@$(MAKE) --no-print-directory TOP_BUILD=$(TREE_VARIANTS)/diameter60 TOP_CTS_DIAMETER=60 top-tree-variant
 	@$(MAKE) --no-print-directory TOP_BUILD=$(TREE_VARIANTS)/lift TOP_CTS_LIFT=1 top-tree-variant
 
 top-tree-variant: $(TOP_BUILD)/reports/eco_routed_func.txt $(TOP_BUILD)/reports/clock_tree.txt

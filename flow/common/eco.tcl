@@ -129,7 +129,7 @@ proc eco_repair {setup_margin hold_margin fill_cells bottom_layer top_layer drc_
     filler_placement $fill_cells
   }
   global_connect
-  detailed_route -check_only -output_drc $drc_report
+  check_routes $drc_report
   set report [open $drc_report]
   set violations [regexp -all -line {^\s*violation type} [read $report]]
   close $report

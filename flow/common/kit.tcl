@@ -1,5 +1,10 @@
 # IHP SG13G2 views
 
+# The place-and-route tool's commands beyond OpenROAD's
+if {[info exists ::env(PNR_TCL)]} {
+    source $::env(PNR_TCL)
+}
+
 set kit_dir $::env(PLATFORM_DIR)
 set tech_lef $kit_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/lef/sg13g2_stdcell.lef

@@ -25,7 +25,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc $reports/route_drc.rpt -verbose 1
 
 # Count what the router left
-detailed_route -check_only -output_drc $reports/route_drc_check.rpt
+check_routes $reports/route_drc_check.rpt
 set violations [count_markers $reports/route_drc_check.rpt]
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
 puts "route: $violations router violations, $antennas antenna violations"

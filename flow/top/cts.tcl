@@ -16,12 +16,14 @@ set block [ord::get_db_block]
 # clock pins count with the insertion delay that their timing views give. Only the root gets wide spacing,
 # because the spaced lower levels overflowed the corridors beside the SRAM stack.
 estimate_parasitics -placement
-# TOP_CTS_ARGS and TOP_CTS_LIFT give the variants that runs/closure.rst compares (make top-tree-variants).
-set cts_args {-sink_clustering_size 8 -max_skew 0.25 -apply_ndr root_only}
-if {[info exists ::env(TOP_CTS_ARGS)] && $::env(TOP_CTS_ARGS) ne ""} { set cts_args $::env(TOP_CTS_ARGS) }
+# TOP_CTS_SKEW, TOP_CTS_DIAMETER and TOP_CTS_LIFT give the variants that runs/closure.rst compares
+# (make top-tree-variants).
+proc setting {name default} { expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default} }
+set cts_args [list -sink_clustering_size 8 {*}[cts_bound_options [setting TOP_CTS_SKEW 0.25] 0] -apply_ndr root_only]
+if {[setting TOP_CTS_DIAMETER ""] ne ""} { lappend cts_args -sink_clustering_max_diameter $::env(TOP_CTS_DIAMETER) }
 clock_tree_synthesis {*}$cts_args
 puts "cts: clock tree built"
-if {[info exists ::env(TOP_CTS_LIFT)] && $::env(TOP_CTS_LIFT)} {
+if {[setting TOP_CTS_LIFT 0]} {
   source [file dirname [info script]]/cts_lift.tcl
 }
 

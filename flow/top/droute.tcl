@@ -16,7 +16,7 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
 puts "droute: detailed route done"
 
 # Mend what the router left, then count it
-set markers [finish_route]
+set markers [mend_routes]
 puts "droute: $markers router violations left"
 set antennas [check_antennas -report_file $out/droute_antenna.rpt]
 puts "droute: $antennas antenna violations"

@@ -20,7 +20,7 @@ foreach net {VDD VSS} {
 }
 set opens [check_wiring]
 set antennas [check_antennas -report_file $out/final_antenna.rpt]
-detailed_route -check_only -output_drc $out/final_drc.rpt
+check_routes $out/final_drc.rpt
 set report [open $out/final_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report

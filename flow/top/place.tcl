@@ -30,7 +30,7 @@ repair_tie_fanout sg13g2_tielo/L_LO
 
 # Repair slew, load and fanout, scan enable included
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 puts "place: repair_design done"
 
 # Legalize
