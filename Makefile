@@ -25,6 +25,9 @@ help:
 	@echo "                     layout-picture flat-timing scan-sim scan-sim-broken"
 	@echo "make signoff         both levels to GDS, the sign-off command and the own checks"
 	@echo "make handoff         GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels"
+	@echo "make unit-tests      the unit testbenches; unit-tests-mutants shows three of them failing on mutants"
+	@echo "make mutant-proofs   the equivalence proof of a surviving mutant; mutant-proofs-broken its bad case"
+	@echo "make timing-compare  the routed layouts on the router's extraction against the sign-off's parasitics"
 	@echo "make ci              the checks that CI runs"
 	@echo "make clean-tile      remove the tile's build folder"
 
@@ -35,3 +38,4 @@ help:
 -include $(ROOT)/flow/verify.mk
 -include $(ROOT)/flow/signoff.mk
 -include $(ROOT)/flow/compare.mk
+-include $(ROOT)/flow/formal.mk

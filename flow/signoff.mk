@@ -15,7 +15,8 @@ signoff-top: signoff-tile top-gds
 
 # Targets of the specification that the sign-off command does not measure
 signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing \
-	top-flat-timing-late-scan-en four-state-broken equiv equiv-tile-broken
+	top-flat-timing-late-scan-en four-state-broken equiv equiv-tile-broken unit-tests unit-tests-mutants \
+	mutant-proofs mutant-proofs-broken
 
 check-topmetal2: tile-gds top-gds
 	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/ctp_tile/final.gds

@@ -83,3 +83,24 @@ equiv-tile-broken:
 		tail -3 run.log; echo "equiv: the broken copy was proved equal, so the check is FAILED"; exit 1; \
 	fi; \
 	tail -3 run.log | cut -c1-300; echo "equiv: the broken copy was not proved equal, as it must not be"
+
+# The unit testbenches on the RTL, each in Verilator and in the simulator
+UNIT = $(ROOT)/tests/unit
+UNIT_BUILD ?= $(BUILD)/unit
+
+.PHONY: unit-tests unit-tests-mutants
+
+unit-tests:
+	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/ingest $(UNIT)/run_ingest.sh
+	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/back $(UNIT)/run_back.sh
+	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
+	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh
+
+# The three unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
+unit-tests-mutants:
+	$(UNIT)/run_mutant.sh $(UNIT)/run_ingest.sh ctp_unpacker.sv $(UNIT)/mutants/unpacker_slot2_reset.sed \
+		$(UNIT_BUILD)/mutant_unpacker
+	$(UNIT)/run_mutant.sh $(UNIT)/run_back.sh ctp_cell_map.sv $(UNIT)/mutants/cell_map_bank1_cell19.sed \
+		$(UNIT_BUILD)/mutant_cell_map
+	$(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_fit_control.sv $(UNIT)/mutants/fit_read_stuck.sed \
+		$(UNIT_BUILD)/mutant_fit_read

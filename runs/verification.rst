@@ -54,8 +54,10 @@ Survivors
 The whole runs and the repeated mutants checks left the same four survivors.
 Each was applied by hand to a copy of the RTL and run through all 11 tests,
 and every test passed. At the tile the mutant was placed in the same engine
-of all four tiles. None of the four can change a port, so no test was added
-for them.
+of all four tiles. No port of either level shows any of the four, so the
+top-level testbench cannot catch them. Three break a rule of the
+specification inside the block and now fail a unit testbench, and the fourth
+is proved equivalent (see Survivor tests and proof).
 
 .. list-table::
    :header-rows: 1
@@ -63,39 +65,156 @@ for them.
 
    * - Survivor
      - Mutant
-     - Why no port can see it
+     - Answer
    * - top 23
      - Reset of the arrival bits of ring slot 2 lost (ctp_unpacker.sv line
        65)
-     - The slot keeps its bits from before the reset. The duplicate check
-       reads only the slot of the current period and masks period cycle 0,
-       and the first window that reads slot 2 is that of frame 2. Both come
-       after cycle 0 of period 2, where the unpacker clears the slot. No
-       window is read in frame 0, because no frame before frame 0 is
-       fitted. The same holds at 2 engines per tile.
+     - Fails the input side unit testbench, which now checks every arrival
+       bit after each cycle in reset
    * - top 96
      - The bank 1 entry of cell 19 is also written by records of bank 0
        (ctp_cell_map.sv line 186)
-     - Bank 1 is read only at the snapshot of an odd frame f, cycle 656
-       from the start of frame f+1, and only when all 128 records of frame
-       f have been written since cycle 0 of frame f+1. Cell 19's record of
-       frame f is written at cycle 370 (S = 272), and the records of frame
-       f+1 are written from cycle 658 on, after the snapshot.
+     - Fails the output side unit testbench, which now checks that a record
+       changes only its own entry of its own bank
    * - tile 90
      - Read enable of engine 1's coefficient SRAM stuck at 1
        (ctp_fit_control.sv line 100)
-     - The SRAM is read in every cycle and its capture flop loads in every
-       cycle. The accumulators add only at the valid stage of a real read,
-       and a read-back answer takes the capture flop two cycles after its
-       own read, with the same address and data in both designs. A write
-       still writes, so the stored words are unchanged.
+     - Fails the tile unit testbench, whose check of every coefficient read
+       at the macro pins was already in place
    * - tile 97
      - Bit 1 of engine 0's SRAM address cleared instead of held in a cycle
        with no access (ctp_fit_control.sv line 142)
-     - The macro is enabled only in the cycle after a start, a burst step, a
-       bin move or a coefficient access has loaded the address. The window
-       buffer's sample select (address bits 3:0) is used only in those read
-       cycles, so the changed bit is never read.
+     - Proved equivalent at the ports of the fit engine by
+       ``make mutant-proofs``
+
+Survivor tests and proof
+------------------------
+
+Reset clears the arrival bits (*ulexite-ctp specification*, section Reset),
+and the mutant of top 23 keeps those of ring slot 2. The top cannot show it,
+because period 2 clears the slot before any window or duplicate check reads
+it. The input side unit testbench now reads the unpacker's arrival outputs in
+every cycle that follows a cycle in reset and requires all 512 bits clear.
+Before its reset in mid-traffic it also checks that every ring slot holds
+arrival bits, so that the reset has something to clear. The mutant fails:
+
+.. code-block:: text
+
+   ERROR cycle 5509: reset left arrival bits of ring slot 2 set: 2db6d2db696db4b6db4b6da5b6da5b6d
+
+The record of fit frame f is written into bank f mod 2 (section Cell map).
+The mutant of top 96 also writes cell 19 of bank 1 with each record of cell 19
+in bank 0. The top cannot show it, because the next record of bank 1 rewrites
+that entry before bank 1 is read again. The output side unit testbench now
+compares the entries of both banks in every cycle and allows a change only to
+the entry of the record written in the cycle before. The mutant fails at the
+first record of cell 19 in bank 0:
+
+.. code-block:: text
+
+   [55911000] %Error: ctp_back_tb.sv:529: Assertion failed in ctp_back_tb.check_banks.unnamedblk26.unnamedblk27.unnamedblk28:
+     cycle 5591: bank 1 entry of cell 19 changed by a record of bank 0 cell 19
+
+Coefficient reads happen only in the slot cycles that section Slot timing
+lists, and a read-back makes one read. The tile unit testbench already checks
+every read at the macro pins against that table. The mutant of tile 90, applied
+to engine 1 alone, fails from the first cycle after reset:
+
+.. code-block:: text
+
+   ERROR cycle 6: engine 1 reads 00 out of its slot
+   FAIL tile bench: 2257 errors
+
+These three checks read signals inside the block (the unpacker's arrival bits,
+the map's bank entries and the read pin of the coefficient SRAM), which the
+sign-off bench may not reach. The sign-off's mutants check runs that bench
+alone, so its report still lists the four survivors.
+
+The specification fixes no SRAM address in a cycle without an access, so
+tile 97 is proved equivalent instead. The change sits in ctp_fit_control,
+whose own address port differs, and the address leads to the SRAM pins and to
+the window buffer's sample select. The smallest unit whose ports cannot differ
+is ctp_fit_engine, so the proof is a sequential miter of ctp_fit_engine
+against a copy with the mutant, run in SymbiYosys on smtbmc with Yices by
+k-induction. The widest sum in the engine has 38 bits (the bin decision's
+compare), so Yices can be used. The miter rests on these assumptions and
+models:
+
+- Both copies start in one arbitrary state, with rst_n low in the first
+  cycle. All inputs, rst_n included, are free after that. Windows, tags and
+  coefficient accesses can come in any cycle, also while a slot runs.
+- scan_en is held at 0, which is the functional mode (section Clocking, modes
+  and test).
+- Each clock gate is the kit's latch and AND gate, which Yosys turns into a
+  load enable (formalff -declockgate).
+- The coefficient SRAM macro is cut out, and both copies read one free value
+  on A_DOUT. The miter asserts that both copies drive the same A_MEN in every
+  cycle and the same A_WEN, A_REN, A_ADDR and A_DIN whenever A_MEN is high. A
+  macro with A_MEN low neither reads nor writes, so both macros would give the
+  same A_DOUT, and the free value covers every content of the SRAM.
+- Each multiplier keeps its two stages, but its product is a free value, and
+  both copies are assumed to give one product for one pair of operands. This
+  holds for the RTL's multiplier, whose product depends only on the operands
+  of two cycles before.
+
+Besides the engine's ports the miter asserts an invariant, which makes the
+induction close: every register of the two copies is equal, except bit 1 of
+the SRAM address while sram_read, sram_write and read_valid are all low, and
+the window buffer's selected and sample registers and the multiplier stages
+while the dot product's valid pipeline marks no read in them. A run at depth 1
+also passes, so the invariant is inductive on its own. Depth 12 is used so
+that the broken case reaches its counterexample, at step 10.
+
+The broken case runs the same job on a mutant that clears bit 1 of the
+address in a burst step instead of an idle cycle, so a burst reads the wrong
+words. It must end in a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Folder
+     - Result
+   * - ``make mutant-proofs`` (tile 97)
+     - build/formal/fit_address_idle
+     - PASS, successful proof by k-induction at depth 12, 79 s
+   * - the same job at depth 1, by hand
+     - build/formal/fit_address_idle_depth1
+     - PASS, 4 s
+   * - ``make mutant-proofs-broken``
+     - build/formal/fit_address_burst
+     - FAIL at step 10 on macro_address_same and pipeline_invariant, 45 s
+   * - tests/unit/run_ingest.sh at 4 and 2 engines
+     - build/unit_check
+     - pass, arrival bits clear after 11 reset cycles
+   * - tests/unit/run_ingest.sh with the simulator of tools/tools.mk
+     - build/mutant_by_hand/clean_ingest
+     - pass
+   * - tests/unit/run_back.sh
+     - build/unit_check/back
+     - pass, 5,503 records, every bank entry checked after each
+   * - tests/unit/run_engine.sh
+     - build/mutant_by_hand/clean_engine
+     - pass, 64 records, 10 answers, 1,808 coefficient reads
+   * - the three unit testbenches on their mutants
+     - build/mutant_by_hand
+     - each fails as shown above
+
+``make unit-tests`` runs the four unit testbenches, each in Verilator and in
+the simulator, and ``make unit-tests-mutants`` applies the three mutants
+above to copies of the RTL (``tests/unit/mutants``) and requires each of its
+unit testbenches to fail; the tile's mutant there is stuck in every engine.
+Both ran on commit 4a80322's RTL and benches (build/unit, 2.1 minutes each):
+
+.. code-block:: text
+
+   unpacker_slot2_reset: run_ingest.sh fails as it must: ERROR cycle 5509: reset left arrival bits of ring slot 2 set: ...
+   cell_map_bank1_cell19: run_back.sh fails as it must: ... cycle 5591: bank 1 entry of cell 19 changed by a record of bank 0 cell 19
+   fit_read_stuck: run_engine.sh fails as it must: ERROR cycle 6: engine 0 reads 00 out of its slot
+
+The sign-off's mutants check ran again in signoff-6 and signoff-top-3 on the
+unchanged RTL and top-level testbench, and still lists the same four
+survivors, since it runs that testbench alone.
 
 Reset test
 ----------
@@ -170,6 +289,17 @@ Project checks
    * - make equiv-top
      - equivalent, no difference found, scan_en held at 0, the tiles
        compared at their pins
+   * - make mutant-proofs
+     - fit_address_idle: PASS, proved equivalent by k-induction at depth 12
+       in 79 s
+   * - make mutant-proofs-broken
+     - fit_address_burst: FAIL with a counterexample in 45 s, which this
+       check expects
+   * - make unit-tests
+     - PASS for ctp_ingest_tb (4 engines), ctp_back_tb, the tile bench and
+       the model self-test, in Verilator and in the simulator
+   * - make unit-tests-mutants
+     - each of the three unit testbenches fails on its mutant, as it must
 
 The bench at 2 engines per tile runs only the workload. The mutants checks
 draw from the RTL at 4 engines, and the sign-off's own proof decided none of

@@ -86,6 +86,10 @@ step floorplan own_step floorplan make -k check-floorplan
 # Prove the last netlists equal to the RTL
 step equivalence make equiv
 
+# The unit testbenches, and the proof that the one surviving mutant without a test is equivalent
+step unit-tests make unit-tests
+step mutant-proofs make mutant-proofs
+
 echo "== summary"
 printf '%s\n' "${summary[@]}"
 exit ${status}

@@ -505,6 +505,44 @@ module ctp_back_tb;
     end
   endtask
 
+  // Bank entries change only by a record of their own bank and cell
+  localparam int ENTRY_BITS = ENERGY_BITS + 1;
+
+  logic [2*CELLS*ENTRY_BITS-1:0] previous_entries;
+  bit          banks_known = 0;
+  bit          previous_record_valid;
+  logic [6:0]  previous_record_cell;
+  logic        previous_record_parity;
+  int          bank_writes = 0;
+
+  task automatic check_banks(input int now);
+    logic [2*CELLS*ENTRY_BITS-1:0] entries;
+    entries = u_cell_map.entries;
+    if (banks_known) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int c = 0; c < CELLS; c++) begin
+          int index;
+          bit own;
+          index = (CELLS * bank + c) * ENTRY_BITS;
+          own = previous_record_valid && previous_record_cell == 7'(c) && previous_record_parity == 1'(bank);
+          if (entries[index +: ENTRY_BITS] !== previous_entries[index +: ENTRY_BITS] && !own) begin
+            $error("cycle %0d: bank %0d entry of cell %0d changed by a record of bank %0d cell %0d", now, bank, c,
+                   previous_record_parity, previous_record_cell);
+            errors++;
+          end
+        end
+      end
+      if (previous_record_valid) begin
+        bank_writes++;
+      end
+    end
+    previous_entries = entries;
+    previous_record_valid = record_valid;
+    previous_record_cell = record_cell;
+    previous_record_parity = record_parity;
+    banks_known = 1;
+  endtask
+
   // FIFO stimulus and reference
   logic [63:0] expected_queue [$];
   int  accepted;
@@ -709,6 +747,7 @@ module ctp_back_tb;
       fifo_drive(now);
       #1;
       check_summary(now);
+      check_banks(now);
       fifo_check(now);
       @(negedge clk);
     end
@@ -729,6 +768,7 @@ module ctp_back_tb;
       errors++;
     end
 
+    $display("map: %0d records written, every bank entry checked after each", bank_writes);
     $display("FIFO: %0d records, %0d dropped, %0d answers", record_count, drop_count, taken_count);
     if (taken_count < 20 || drop_count == 0) begin
       $error("FIFO stimulus too weak: %0d answers, %0d drops", taken_count, drop_count);

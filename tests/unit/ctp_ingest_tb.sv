@@ -103,6 +103,8 @@ module ctp_ingest_tb;
   int           cycle = 0;
   int           errors = 0;
   bit           armed = 1'b0;
+  logic         previous_rst_n = 1'b1;
+  int           count_reset_clear = 0;
   int           tag_lead = TAG_LEAD;
   int           release_cycle = NEVER;
   int           assert_cycle = NEVER;
@@ -327,8 +329,20 @@ module ctp_ingest_tb;
     // Start checking once the first reset has reached the block
     if (!armed) begin
       armed = rst_n === 1'b0;
+      previous_rst_n = rst_n;
       return;
     end
+
+    // Arrival bits after a reset cycle
+    if (previous_rst_n === 1'b0) begin
+      for (int s = 0; s < 4; s++) begin
+        if (dut.u_unpacker.arrival[s] !== '0) begin
+          fail($sformatf("reset left arrival bits of ring slot %0d set: %h", s, dut.u_unpacker.arrival[s]));
+        end
+      end
+      count_reset_clear++;
+    end
+    previous_rst_n = rst_n;
 
     // Configuration words
     if (expect_cfg.exists(cycle)) begin
@@ -590,6 +604,12 @@ module ctp_ingest_tb;
       step();
     end
     $display("cycle %0d: reset asserted in mid-traffic", cycle);
+    for (int s = 0; s < 4; s++) begin
+      $display("ring slot %0d holds %0d arrival bits", s, $countones(dut.u_unpacker.arrival[s]));
+      if (dut.u_unpacker.arrival[s] == '0) begin
+        fail($sformatf("ring slot %0d empty before the reset", s));
+      end
+    end
     drive_traffic(10, 300, 1'b0);
     reset_block(4);
     for (int i = 0; i < 123; i++) begin
@@ -602,8 +622,9 @@ module ctp_ingest_tb;
     $display("pulses: align %0d, spacing %0d, duplicate %0d, type %0d", count_align, count_spacing,
              count_duplicate, count_type);
     $display("window words %0d, tags %0d, incomplete windows %0d", count_word, count_tag, count_incomplete);
+    $display("arrival bits clear after %0d reset cycles", count_reset_clear);
     if (count_align == 0 || count_spacing == 0 || count_duplicate == 0 || count_type == 0 || count_tag == 0
-        || count_incomplete == 0) begin
+        || count_incomplete == 0 || count_reset_clear == 0) begin
       fail("a case was not exercised");
     end
     if (errors == 0) begin

@@ -3,17 +3,18 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD:-$root/build/rtl_top/back_tb}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 seed=${SEED:-1}
 
 sources=(
-  "$root/rtl/ctp_pkg.sv"
-  "$root/rtl/ctp_clock_gate.sv"
-  "$root/rtl/ctp_cell_map.sv"
-  "$root/rtl/ctp_cluster_net.sv"
-  "$root/rtl/ctp_summary.sv"
-  "$root/rtl/ctp_out_fifo.sv"
+  "$rtl/ctp_pkg.sv"
+  "$rtl/ctp_clock_gate.sv"
+  "$rtl/ctp_cell_map.sv"
+  "$rtl/ctp_cluster_net.sv"
+  "$rtl/ctp_summary.sv"
+  "$rtl/ctp_out_fifo.sv"
   "$cells/sg13g2_udp.v"
   "$cells/sg13g2_stdcell.v"
   "$root/tests/unit/ctp_back_tb.sv"

@@ -3,6 +3,7 @@
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+RTL=${RTL_DIR:-$ROOT/rtl}
 BUILD=${BUILD:-$ROOT/build/rtl_tile/unit}
 ENGINES=${ENGINES:-4}
 SEED=${SEED:-1}
@@ -24,18 +25,18 @@ VLT
 
 # List the sources
 cat > "$BUILD/files.f" <<LIST
-$ROOT/rtl/ctp_pkg.sv
-$ROOT/rtl/ctp_clock_gate.sv
-$ROOT/rtl/ctp_sram_coef.sv
-$ROOT/rtl/ctp_window_buffer.sv
-$ROOT/rtl/ctp_multiplier.sv
-$ROOT/rtl/ctp_dot_product.sv
-$ROOT/rtl/ctp_bin_decision.sv
-$ROOT/rtl/ctp_time_divider.sv
-$ROOT/rtl/ctp_fit_control.sv
-$ROOT/rtl/ctp_fit_result.sv
-$ROOT/rtl/ctp_fit_engine.sv
-$ROOT/rtl/ctp_tile.sv
+$RTL/ctp_pkg.sv
+$RTL/ctp_clock_gate.sv
+$RTL/ctp_sram_coef.sv
+$RTL/ctp_window_buffer.sv
+$RTL/ctp_multiplier.sv
+$RTL/ctp_dot_product.sv
+$RTL/ctp_bin_decision.sv
+$RTL/ctp_time_divider.sv
+$RTL/ctp_fit_control.sv
+$RTL/ctp_fit_result.sv
+$RTL/ctp_fit_engine.sv
+$RTL/ctp_tile.sv
 $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $CELLS/sg13g2_stdcell.v

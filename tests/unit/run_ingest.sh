@@ -3,6 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 engines=${ENGINES:-4}
 build=${BUILD_DIR:-$root/build/rtl_ingest/tb_e$engines}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -13,15 +14,15 @@ mkdir -p "$build"
 cat > "$build/files.f" <<LIST
 -DFUNCTIONAL
 +define+CTP_ENGINES_PER_TILE=$engines
-$root/rtl/ctp_pkg.sv
-$root/rtl/ctp_clock_gate.sv
-$root/rtl/ctp_reset_pipe.sv
-$root/rtl/ctp_frame_timer.sv
-$root/rtl/ctp_sample_port.sv
-$root/rtl/ctp_unpacker.sv
-$root/rtl/ctp_sram_sample.sv
-$root/rtl/ctp_feeder.sv
-$root/rtl/ctp_ingest.sv
+$rtl/ctp_pkg.sv
+$rtl/ctp_clock_gate.sv
+$rtl/ctp_reset_pipe.sv
+$rtl/ctp_frame_timer.sv
+$rtl/ctp_sample_port.sv
+$rtl/ctp_unpacker.sv
+$rtl/ctp_sram_sample.sv
+$rtl/ctp_feeder.sv
+$rtl/ctp_ingest.sv
 $root/tests/unit/ctp_ingest_tb.sv
 $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -1,0 +1,17 @@
+# Mutant equivalence proofs
+
+FORMAL_BUILD ?= $(BUILD)/formal
+FORMAL_DIR = $(ROOT)/tests/formal
+SBY ?= sby
+
+.PHONY: mutant-proofs mutant-proofs-broken
+
+# Tile survivor 97, bit 1 of an engine's SRAM address cleared in a cycle with no access
+mutant-proofs:
+	SBY=$(SBY) $(FORMAL_DIR)/run_proof.sh --job fit_engine --mutant $(FORMAL_DIR)/mutants/fit_address_idle.sed \
+		--expect pass --out $(FORMAL_BUILD)/fit_address_idle
+
+# The same proof on a mutant whose bursts read the wrong words, which must end in a counterexample
+mutant-proofs-broken:
+	SBY=$(SBY) $(FORMAL_DIR)/run_proof.sh --job fit_engine --mutant $(FORMAL_DIR)/mutants/fit_address_burst.sed \
+		--expect fail --out $(FORMAL_BUILD)/fit_address_burst
