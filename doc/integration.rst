@@ -69,16 +69,16 @@ delay.
      - Insertion delay from clk to the port registers (mean)
      - Skew at the port registers
    * - slow_1p08V_125C
-     - 2.08 ns
-     - 0.186 ns
+     - 2.03 ns
+     - 0.170 ns
    * - typ_1p20V_25C
-     - 1.34 ns
-     - 0.130 ns
+     - 1.33 ns
+     - 0.135 ns
    * - fast_1p32V_m40C
-     - 0.93 ns
-     - 0.101 ns
+     - 0.92 ns
+     - 0.116 ns
 
-These figures come from the top's timing and layout run. The port budgets in
+These figures come from the top's sign-off run signoff-top-3. The port budgets in
 *ulexite-ctp interface* count from this mean arrival. The hub's registers that
 talk to the block should therefore see clk at about the same time as the
 block's port registers, which means that clk reaches the block's pin earlier
@@ -176,12 +176,12 @@ rule on the chip's own straps over the block.
 The block's static IR target is 3% per rail, shared as 1.5% for the tile and
 1.5% for the top, and both budgets assume that the block is fed at these
 crossings. The chip's own drop up to the feed points adds to it and is the
-chip's to budget. In the tile's sign-off run the tile's drop is 0.048%, fed
-over all its TopMetal1 pins, which the top's straps join. In the top's
-sign-off run, fed only at the crossings above, the top's drop is 0.48% on VDD
-and 0.52% on VSS, so the two levels together stay under 0.6%. Both figures
-use the workload's power at the typical corner (123.0 mW for the block), in
-which the SRAMs' share rests on their Liberty models.
+chip's to budget. In the tile's sign-off run (signoff-6) the tile's drop is
+0.048%, fed over all its TopMetal1 pins, which the top's straps join. In the
+top's sign-off run (signoff-top-3), fed only at the crossings above, the top's
+drop is 0.51% on VDD and 0.47% on VSS, so the two levels together stay under
+0.6%. Both figures use the workload's power at the typical corner (121.8 mW
+for the block), in which the SRAMs' share rests on their Liberty models.
 
 
 Placement beside the hub

@@ -529,27 +529,32 @@ overflowed the corridors beside the SRAM stack.
      - 10,476 (flops, SRAMs and the four tile clk pins)
    * - Tree buffers and levels
      - 956, 10 to 12 levels
-     - 3,000, 8 to 19 levels
+     - 2,861, 5 levels to the tile clk pins and 12 to 16 to the registers
    * - Latency at the placed tree, slow corner
      - 1.14 to 1.26 ns
-     - 0.83 ns (tile clk pins) to 2.10 ns
+     - 0.76 ns (tile clk pins) to 2.14 ns
+   * - Arrival at the routed tree, slow corner
+     - 1.21 ns mean at the port registers
+     - 0.80 to 0.81 ns at the tile clk pins, 2.035 to 2.400 ns at the
+       registers
    * - Mean arrival at the port registers, slow, typical, fast
      - 1.21, 0.77, 0.52 ns
-     - 2.08, 1.34, 0.93 ns
+     - 2.03, 1.33, 0.92 ns
    * - Skew, slow corner
-     - 0.148 ns
+     - 0.146 ns
      - 0.349 ns
    * - Skew at the port registers, slow corner (limit 0.5 ns)
-     - 0.090 ns
-     - 0.186 ns
+     - 0.089 ns
+     - 0.170 ns
    * - Largest clock slew, typical corner (limit 150 ps)
      - 62 ps
-     - 69 ps
+     - 66 ps
 
-The latency ranges come from the clock tree stage of each level. The other
-figures come from the tile's sign-off run and the top's timing and layout
-run. The top's tree reaches the tile clk pins about 1.3 ns before the top's
-own registers.
+The latency at the placed tree comes from the clock tree stage of each level,
+the routed top's arrivals from ``make top-clock-tree`` on route-top-2, and the
+other figures from the sign-off runs of both levels (signoff-6 and
+signoff-top-3). The top's tree reaches the tile clk pins about 1.2 ns before
+the top's own registers.
 
 Scan
 ----
@@ -859,9 +864,9 @@ runs of both levels.
      - 0.535 mm2 of cells, 71.4% of the logic region
      - 0.800 mm2 of cells, 56.9% of the logic region (56.3% of the whole
        spine)
-   * - Routed
-     - 30,891 cells, 0.548 mm2, 73.2% of the rows
-     - 50,884 cells, 1.050 mm2
+   * - Routed, after the ECO stage
+     - 31,092 cells, 0.550 mm2, 73.4% of the rows
+     - 50,994 cells, 1.049 mm2
    * - Outline
      - 1067.52 x 1028.16 um = 1.098 mm2
      - spine 1093.92 x 2075.22 um = 2.270 mm2
@@ -910,7 +915,7 @@ output FIFO.
 
 Placement raises the tile from 68% to 71.4% with the port buffers and the
 timing repair, and the clock tree, hold buffers and routing
-repair bring it to 73.2%. The top's logic region stays below 68% because its
+repair and the ECO stage's hold buffers bring it to 73.4%. The top's logic region stays below 68% because its
 height follows the tiles. The block holds 4 x 25,736 + 37,389 = 140,333
 synthesized cells against the planned 141,389, and the 20 SRAMs take 1.51 mm2
 of the 6.78 mm2 die.
@@ -976,14 +981,14 @@ own drop. The two are in series and add, so each level gets half.
      - VDD drop
      - VSS drop
      - Power
-   * - the tile's sign-off run
+   * - the tile's sign-off run (signoff-6)
      - 0.042% (0.51 mV)
      - 0.048% (0.57 mV)
      - 22.7 mW
-   * - the top's sign-off run
-     - 0.48% (5.81 mV)
-     - 0.52% (6.22 mV)
-     - 123.0 mW, each tile at 22.7 mW
+   * - the top's sign-off run (signoff-top-3)
+     - 0.51% (6.11 mV)
+     - 0.47% (5.67 mV)
+     - 121.8 mW, each tile at 22.7 mW
 
 Both drops are static, with the power of the sustained workload at the typical
 corner, and the SRAMs' share of that power rests on their Liberty models. The
@@ -1010,8 +1015,8 @@ the router's signal-wire RC. The clock figure is taken from the built trees.
    * - Input path (top register to tile port)
      - ns
    * - Clock arrival at the top register after the mean arrival at the tile's
-       port registers (top registers at 2.08 ns, tile clk pins reached about
-       1.3 ns earlier, tile insertion 1.21 ns)
+       port registers (top registers at 2.03 ns, tile clk pins reached about
+       1.2 ns earlier, tile insertion 1.21 ns)
      - 0.1
    * - Clock to output of the top register (sg13g2_sdfrbpq_1 into 20 fF)
      - 0.42

@@ -169,6 +169,108 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - this page
+   * - route-6
+     - ctp_tile
+     - detailed route, before the ECO stage (the layout of route-5), on the
+       sign-off's parasitics
+     - +0.220
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 548,493
+     - `Closure <closure.rst>`__
+   * - eco-1
+     - ctp_tile
+     - ECO stage on route-6, GDS and views
+     - +0.220
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 549,979
+     - `Closure <closure.rst>`__
+   * - signoff-6
+     - ctp_tile
+     - whole sign-off of eco-1, SIGNOFF PASS
+     - +0.220
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0
+     - 549,979
+     - `Closure <closure.rst>`__
+   * - route-top-2
+     - ctp_top
+     - detailed route on the tile views of eco-1, before the ECO stage, on
+       the sign-off's parasitics
+     - +0.318
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 1,046,502
+     - `Closure <closure.rst>`__
+   * - eco-top-1
+     - ctp_top
+     - ECO stage on route-top-2, fill, GDS and views
+     - +0.319
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 1,049,238
+     - `Closure <closure.rst>`__
+   * - signoff-top-3
+     - ctp_top
+     - whole sign-off of eco-top-1 on signoff-6, SIGNOFF PASS
+     - +0.321
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 1,049,238
+     - `Closure <closure.rst>`__
+   * - tree-skew10
+     - ctp_top
+     - detailed route with the tree's skew bound at 0.10 ns
+     - +0.382
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 1,049,788
+     - `Closure <closure.rst>`__
+   * - tree-diameter60
+     - ctp_top
+     - detailed route with sink clusters at most 60 um across
+     - +0.404
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - 1,052,483
+     - `Closure <closure.rst>`__
+   * - tree-lift
+     - ctp_top
+     - detailed route with late clock gates fed one level higher
+     - +0.165
+     - 0
+     - +0.002 (fast)
+     - 0
+     - 0
+     - 1,074,649
+     - `Closure <closure.rst>`__
+   * - flat-2
+     - both
+     - flat timing of eco-top-1 with four copies of eco-1
+     - +0.220
+     - 0
+     - +0.070 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - this page
 
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
@@ -202,6 +304,42 @@ at fast:
    flat: shift slow from scan_en to the scan mux selects (30061 SCE pins) setup 15.338 ns, hold 0.445 ns
    flat: shift fast from scan_en to the scan mux selects (30061 SCE pins) setup 20.483 ns, hold 0.162 ns
 
+Route-6 to signoff-top-3 are the closure runs of `Closure <closure.rst>`__:
+the tile rebuilt at commit 2701142 with the ECO stage after detailed routing
+(route-6 is the same routed layout as route-5), the top rebuilt from
+synthesis on the tile views of eco-1, and the whole sign-off runs of both
+(build/signoff/ctp_tile and build/signoff/ctp_top). Their WNS and hold
+columns are on the parasitics that the sign-off extracts; route-6 and
+route-top-2 are the ECO stage's "before" figures. Commit 4a80322 rebuilt
+both levels with the place-and-route tool's own commands moved into
+tools/pnr.tcl, and its DEF files are identical to those judged. The report
+excerpts of signoff-6 and signoff-top-3 are signoff_ctp_tile.txt and
+signoff_ctp_top.txt. The three tree variants are ``make top-tree-variants``
+on route-top-2's placement. Global routing of route-6 and route-top-2 left
+2 and 1 gcell edges over the adjusted capacity, each with free tracks, and
+no overflow of the real capacity.
+
+Flat-2 is ``make top-flat-timing`` on the netlists and parasitics of
+signoff-6 and signoff-top-3, in both modes at both corners. Its worst hold
+(+0.070 ns at fast) is the top's input smp_data[111] into its pin register,
+on the port budget, which flat timing counts from its own mean clock arrival
+(0.865 ns at fast against the sign-off's 0.923 ns):
+
+.. code-block:: text
+
+   flat: func slow setup WNS 0.220 ns, TNS 0.000 ns, hold WNS 0.252 ns
+   flat: func slow across the tiles' edges setup 1.301 ns, hold 0.513 ns
+   flat: shift slow setup WNS 20.813 ns, TNS 0.000 ns, hold WNS 0.252 ns
+   flat: shift slow from scan_en to the scan mux selects (30061 SCE pins) setup 15.471 ns, hold 0.387 ns
+   flat: func fast setup WNS 2.549 ns, TNS 0.000 ns, hold WNS 0.070 ns
+   flat: func fast across the tiles' edges setup 2.862 ns, hold 0.195 ns
+   flat: shift fast setup WNS 22.583 ns, TNS 0.000 ns, hold WNS 0.070 ns
+   flat: shift fast from scan_en to the scan mux selects (30061 SCE pins) setup 20.514 ns, hold 0.133 ns
+
+Scan-2 and latency-2 are ``make tile-scan-sim``, ``make top-scan-sim`` and
+``make summary-latency`` on the final netlists of eco-1 and eco-top-1: 4 and
+16 chains return their patterns, and the summary latency is 5 cycles.
+
 Scan-1 is ``make tile-scan-sim`` and ``make top-scan-sim`` with their broken
 cases on the final netlists of route-5 and route-top-1, and latency-1 is
 ``make summary-latency`` on the same netlists. Both are described in
@@ -211,8 +349,8 @@ Project checks
 --------------
 
 The sign-off command leaves these targets to the project. Each row was run on
-the layouts of route-5 and route-top-1, and each check was also seen to fail
-on the bad case named.
+the layouts of eco-1 and eco-top-1 (``make signoff-own``, 8.9 minutes), and
+each check was also seen to fail on the bad case named.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +371,7 @@ on the bad case named.
      - ``make check-topmetal2-cases``
    * - Static IR drop against 1.5% per level and 3% per rail
      - sign-off ir group of each level
-     - tile 0.048%, top 0.518%, 0.57% in all
+     - tile 0.048%, top 0.509%, 0.56% in all
      - none, measured by the sign-off command
    * - Scan shift through every chain at 25 MHz
      - ``make tile-scan-sim``, ``make top-scan-sim``
@@ -250,13 +388,21 @@ on the bad case named.
      - none
    * - Flat timing, both modes, slow and fast, and scan_en at the shift rate
      - ``make top-flat-timing``
-     - flat-1, every check met
+     - flat-2, every check met
      - ``make top-flat-timing-late-scan-en``
    * - Equivalence of the final netlists with the RTL
      - ``make equiv``
      - both levels equivalent
      - ``make equiv-tile-broken``: one NAND of the tile turned into a NOR
        is found not equivalent
+   * - Unit testbenches, and three survivors of the top-level bench
+     - ``make unit-tests``
+     - all four pass, in Verilator and in the simulator
+     - ``make unit-tests-mutants``: each of the three fails on its mutant
+   * - Equivalence of the surviving address mutant
+     - ``make mutant-proofs``
+     - proved by k-induction at depth 12
+     - ``make mutant-proofs-broken``: a counterexample at step 10
 
 ``make signoff`` on a clean clone of commit 5aa2f1c, with an empty HOME,
 rebuilt both levels, ran the sign-off command on each and then the project's
