@@ -7,16 +7,19 @@ HANDOFF ?= $(BUILD)/handoff
 # Rebuild both levels to GDS, then judge them
 signoff: signoff-tile signoff-top signoff-own
 
+# SIGNOFF_FLAGS = --release applies the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile-gds tile-views
-	$(SIGNOFF) run $(ROOT)/signoff/ctp_tile.toml -j $(THREADS)
+	$(SIGNOFF) run $(ROOT)/signoff/ctp_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile top-gds
-	$(SIGNOFF) run $(ROOT)/signoff/ctp_top.toml -j $(THREADS)
+	$(SIGNOFF) run $(ROOT)/signoff/ctp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Targets of the specification that the sign-off command does not measure
 signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing \
 	top-flat-timing-late-scan-en four-state-broken equiv equiv-tile-broken unit-tests unit-tests-mutants \
-	mutant-proofs mutant-proofs-broken
+	mutant-proofs mutant-proofs-broken handoff-cases scan-order-cases
 
 check-topmetal2: tile-gds top-gds
 	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/ctp_tile/final.gds
@@ -55,3 +58,17 @@ handoff: tile-gds tile-views top-gds top-views
 		ctp_tile=$(BUILD)/signoff/ctp_tile/report.json=$(BUILD)/ctp_tile/final.def \
 		ctp_top=$(BUILD)/signoff/ctp_top/report.json=$(BUILD)/ctp_top/final.def
 	@ls -R $(HANDOFF)
+
+# Show the manifest refusing a layout that the sign-off run did not judge (the tile's routed layout before its ECO)
+.PHONY: handoff-cases
+handoff-cases: handoff
+	! $(ROOT)/scripts/handoff_manifest $(HANDOFF) \
+		ctp_tile=$(BUILD)/signoff/ctp_tile/report.json=$(BUILD)/ctp_tile/routed.def
+
+# Show the scan order failing on a copy of the tile's netlist whose scan_out[0] is cut from its chain
+.PHONY: scan-order-cases
+scan-order-cases: tile-gds
+	@mkdir -p $(BUILD)/scan_order_cases
+	sed 's/^\(\s*assign scan_out\[0\] = \).*;/\11'"'"'b0;/' $(BUILD)/ctp_tile/final.v > $(BUILD)/scan_order_cases/ctp_tile.v
+	! cmp -s $(BUILD)/ctp_tile/final.v $(BUILD)/scan_order_cases/ctp_tile.v
+	! $(ROOT)/scripts/scan_order --netlist $(BUILD)/scan_order_cases/ctp_tile.v > /dev/null
