@@ -33,9 +33,16 @@ to check the tile on its own.
    * - Netlist
      - routed Verilog, tiles as instances
      - routed Verilog
+   * - Scan chain order
+     - 16 chains through the tiles, flop by flop
+     - 4 chains, flop by flop
+   * - Manifest
+     - MANIFEST.txt: SHA-256 of every file, the commit and the sign-off run of
+       each level
+     - (one manifest for both levels)
    * - SPEF
-     - parasitics of the routed top
-     - parasitics of the routed tile
+     - parasitics of the routed top from its sign-off run, at each corner
+     - parasitics of the routed tile from its sign-off run, at each corner
    * - SDC
      - func and shift modes
      - func and shift modes
@@ -44,8 +51,9 @@ to check the tile on its own.
      - slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
 
 Each Liberty view is written from the routed layout in a session that loads
-its corner alone, from constraints without a driving cell, so you attach your
-own drivers to the inputs.
+its corner alone, on the parasitics that the sign-off extracts for that
+corner, from constraints without a driving cell, so you attach your own
+drivers to the inputs.
 
 The kit characterizes the SRAM macros at a fast corner of 1.32 V and -55 C,
 not -40 C. The block's fast-corner figures for paths into and out of the SRAMs
@@ -78,11 +86,12 @@ delay.
      - 0.92 ns
      - 0.116 ns
 
-These figures come from the top's sign-off run signoff-top-3. The port budgets in
-*ulexite-ctp interface* count from this mean arrival. The hub's registers that
-talk to the block should therefore see clk at about the same time as the
-block's port registers, which means that clk reaches the block's pin earlier
-by the insertion delay.
+These figures come from the top's sign-off run signoff-top-3. The port
+budgets in *ulexite-ctp interface* count from this mean arrival. The hub's
+registers that talk to the block should therefore see clk at about the same
+time as the block's port registers, so your clock tree balances the block's
+clk pin as a sink with this insertion delay at each corner: clk reaches the
+block's pin earlier than the hub's registers by that delay.
 
 
 Reset
@@ -133,7 +142,50 @@ open.
      - 654
      - 1,847
 
-A full load of every chain therefore takes 1,851 shift cycles.
+A full load of every chain therefore takes 1,851 shift cycles. The order of
+every chain, flop by flop from scan_in, is in ctp_top_scan_chains.txt of
+``make handoff`` (chain, position, instance and polarity, position 0 next to
+scan_in), for your ATPG and pattern translation. No chain inverts its data.
+A shift through all 16 chains of the final netlists returned every pattern
+(run scan-2), and flat timing at the shift rate gives scan_en 15.47 ns of
+setup at slow and 0.133 ns of hold at fast to the scan mux selects (run
+flat-2).
+
+
+Test pins of the SRAMs
+======================
+
+The block holds 20 SRAMs: 16 RM_IHPSG13_1P_256x48_c2_bm_bist, four in each
+tile, and four RM_IHPSG13_1P_256x64_c2_bm_bist at the top. Their BIST ports
+are tied off in the RTL and are not pins of the block: A_BIST_EN,
+A_BIST_CLK, A_BIST_MEN, A_BIST_WEN and A_BIST_REN to 0, A_BIST_ADDR,
+A_BIST_DIN and A_BIST_BM to all zeros. A_DLY is tied to 1, as the macros'
+datasheet asks, and the normal port's bit mask A_BM to all ones. The block
+therefore has no memory BIST. You test the coefficient SRAMs through the
+configuration port, which writes and reads back every word (*ulexite-ctp
+interface*, sections Configuration and Read-back answer), and the sample
+SRAMs through the
+sample path, whose words return in the fit records. While scan_en is high,
+every SRAM's A_MEN is held low, so shift and capture never touch the arrays,
+and the SRAMs' read registers are in the scan chains.
+
+
+Antenna protection at the block's inputs
+========================================
+
+Every signal input of the block drives one input buffer of the top, and the
+block's abstract (ctp_top.lef of ``make handoff``) carries the antenna
+figures of each pin for your own check: the gate area behind the pin
+(ANTENNAGATEAREA, 0.1092 um2 on an input such as smp_data[0]), the metal
+and cut areas already inside the block (ANTENNAPARTIALMETALAREA and the
+rest), the diffusion area behind each output (ANTENNADIFFAREA, 0.7086 um2 on
+sum_data[0]) and the largest ratio that the block itself reaches
+(ANTENNAMAXAREACAR, 114.7 on smp_data[0], against the kit's limit of 200).
+Inside the block, the router's antenna repair and the sign-off's antenna and
+DRC checks cover every net (signoff-top-3). The wire that the chip adds to
+an input pin counts against that pin's gate area: where your check finds it
+over the limit, put a diode (sg13g2_antennanp) beside the pin on the chip's
+side, or break the wire with a jump to a higher layer.
 
 
 Power
@@ -184,12 +236,42 @@ drop is 0.51% on VDD and 0.47% on VSS, so the two levels together stay under
 for the block), in which the SRAMs' share rests on their Liberty models.
 
 
-Placement beside the hub
-========================
+Pins and abutment
+=================
 
-The hub abuts the south edge of the block. All pins of the three buses, the
-clock, the reset and the scan ports are on that edge, between x = 1161.60 um
-and x = 2106.24 um, and none are on the other edges.
+Every signal pin of the block lies on its south edge (y = 0), between
+x = 1161.60 um and x = 2106.24 um, inside the spine's edge (x = 1086.72 to
+2180.64 um). No pin lies on another edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Layer
+     - Metal2
+   * - Pin shape
+     - 0.20 um wide, 1.00 um deep, touching the south edge, centred at
+       y = 0.50 um
+   * - Pitch
+     - 2.88 um, with 8 empty pitches (25.92 um from pin to pin) between the
+       summary, the fit records, the samples and the clock group
+   * - Count
+     - 305 signal pins; the supplies are the TopMetal1 straps (section Power)
+   * - Order and x of each pin
+     - *ulexite-ctp pin order*
+
+The hub abuts the south edge. Its pins meet the block's edge to edge: a
+Metal2 shape of the hub's, 0.20 um wide, at the x of the block's pin and
+touching y = 0, joins each pin with no routing between the blocks. Nothing
+else of the hub's may cross y = 0, and the hub keeps its other Metal2 shapes
+at the kit's Metal2 spacing from the pins. The block's own routing reaches
+the south edge only at its pins. Where the chip routes between the blocks
+instead, each wire ends on the pin's shape on Metal2.
+
+The positions come from the top's floorplan and stay unchanged through
+routing (run route-top-2; the floorplan check ``make check-floorplan`` holds
+the 305 pins to the hub's order and the south edge).
 
 
 Port budgets
