@@ -4,8 +4,9 @@ ulexite-ctp design review
 
 Rows R1 to R12 are the findings of the design review of the plan, each a
 concrete case worked through it, and rows S1 to S4 those of a second review
-of the fixed plan. Every finding was fixed in the design. A test is a run of the top-level testbench
-(+test=NAME), and a run is a flow run recorded in runs/.
+of the fixed plan. Every finding was fixed in the design. A test is a run of
+the top-level testbench (+test=NAME), and a run is a flow run recorded in
+runs/.
 
 .. list-table::
    :header-rows: 1
@@ -53,19 +54,19 @@ of the fixed plan. Every finding was fixed in the design. A test is a run of the
        mirroring.
      - run tile grid check: check_power_grid on the tile grid alone passed on
        VDD and VSS, and the grid and ir checks of the tile's sign-off run
-       passed (drop 0.048%)
+       passed (drop in *ulexite-ctp specification*, section Power grid)
    * - R5
      - A sample SRAM in a 0.84 mm spine left 28 um on each side, about 114
        vertical tracks for about 285 wires that had to pass each pair.
      - high
      - The spine is about 1.0 mm wide with 95 um corridors. The sample SRAMs
        sit at its north end, and only the unpacker's write bus passes a pair.
-       The global route showed that 95 um is too narrow, so the built spine is
-       1093.92 um wide.
-     - run top global route: overflow 0, 0 beside the SRAM pairs. It was
-       1,091, with 142 horizontal and 47 vertical tracks beside the pairs,
-       and was cleared by wider corridors (151.68 and 157.76 um), valleys of
-       36 rows and zone adjustments of the router's layer capacity
+       The global route showed that these corridors are too narrow, so the
+       built spine is wider (*ulexite-ctp specification*, section Die).
+     - run top global route: no overflow, also beside the SRAM pairs. The
+       overflow before the fix and the wider corridors, valleys and layer
+       capacities that cleared it are given in *ulexite-ctp specification*,
+       section SRAM placement
    * - R6
      - With the SRAM pairs level with the tile middles, the centre region was
        0.56 to 0.63 mm2, and the 4,864 map flops alone filled over 80% of it.
@@ -73,7 +74,7 @@ of the fixed plan. Every finding was fixed in the design. A test is a run of the
      - The SRAMs move to the north end, which leaves a logic region of about
        1.1 mm2 below them.
      - run top placement: the spine's logic region below the SRAM stack is
-       placed at 56.9% against 68%
+       placed below 68% (*ulexite-ctp specification*, section Sizes)
    * - R7
      - sum_valid pulsed every frame. After reset or a change of the run bit
        the snapshot bank was unwritten or stale, and with zero thresholds an
@@ -98,7 +99,7 @@ of the fixed plan. Every finding was fixed in the design. A test is a run of the
        a cycle late and presented an accepted record twice.
      - medium
      - fit_ready drives the output register's enable and the FIFO pop in the
-       same cycle, within its 2.7 ns budget.
+       same cycle, within its input budget.
      - test backpressure
    * - R10
      - A divider in the bin-update loop made the turnaround about 10 cycles,

@@ -3,8 +3,9 @@ ulexite-ctp integration notes
 =============================
 
 ulexite-ctp is delivered as one hard block, ctp_top, which contains four
-instances of the hardened tile ctp_tile. The block is a rectangle of
-3267.84 x 2075.22 um (6.78 mm2) with its long side to the south. The link hub
+instances of the hardened tile ctp_tile. The block is a rectangle with its
+long side to the south, of the outline derived in *ulexite-ctp
+specification*, section Die. The link hub
 abuts that edge, and every signal pin of the block lies there, in the order
 given in *ulexite-ctp pin order*. The block draws its supply from its own
 TopMetal1 straps and uses no TopMetal2.
@@ -64,11 +65,11 @@ kit's Liberty models of the macros.
 Clock
 =====
 
-The block has one clock, clk, which it shares with the hub. It runs at
-150 MHz (6.666 ns) in operation and at 25 MHz (40 ns) in scan shift. There is
-no other clock and no asynchronous input. The block's clock tree balances the
-top registers against the tiles' clock pins plus their internal insertion
-delay.
+The block has one clock, clk, which it shares with the hub. Its periods in
+operation and in scan shift are given in *ulexite-ctp specification*, section
+Clocking, modes and test. There is no other clock and no asynchronous input.
+The block's clock tree balances the top registers against the tiles' clock pins
+plus their internal insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -87,23 +88,22 @@ delay.
      - 0.116 ns
 
 These figures come from the top's sign-off run signoff-top-3. The port
-budgets in *ulexite-ctp interface* count from this mean arrival. The hub's
-registers that talk to the block should therefore see clk at about the same
-time as the block's port registers, so your clock tree balances the block's
-clk pin as a sink with this insertion delay at each corner: clk reaches the
-block's pin earlier than the hub's registers by that delay.
+budgets in *ulexite-ctp interface* count from this mean arrival, so the hub's
+registers that talk to the block should see clk at about the same time as the
+block's port registers. In your clock tree, balance the block's clk pin as a
+sink with this insertion delay at each corner. clk then reaches the block's
+pin earlier than the hub's registers by that delay.
 
 
 Reset
 =====
 
 rst_n is synchronous and active low, and it is timed like a data input. You
-must hold it low for at least 4 cycles. The sample port accepts its first word
-two cycles after rst_n rises, in cycle R+2 where R is the first cycle with
-rst_n high. The block also realigns to the hub only through a reset. The
-reset sequence is described in *ulexite-ctp specification*, section Reset, and
-what you see at the ports during it in *ulexite-ctp interface*, section Reset
-at the ports.
+must hold it low for at least the minimum length given in *ulexite-ctp
+specification*, section Reset, which also describes the reset sequence. The
+cycles in which the sample port ignores and accepts words around a reset are
+given in *ulexite-ctp interface*, section Reset at the ports. The block
+realigns to the hub only through a reset.
 
 
 Scan
@@ -111,63 +111,39 @@ Scan
 
 Scan is full and mux-based, with 16 chains from scan_in[15:0] to
 scan_out[15:0]. Chain 4t+j runs through chain j of tile t and then through a
-segment of top flops. You shift with scan_en high and clk at 25 MHz, and you
-capture with scan_en low. After scan_en changes, leave at least one shift
-period (40 ns) before the next clock edge, because scan_en is timed at the
-shift rate and not at the functional period. scan_en must be low in
-operation. While it is high the SRAMs are disabled and the clock gates are
-open.
+segment of top flops. The length of every chain and the shift cycles of a
+full load are given in *ulexite-ctp specification*, section Scan.
 
-.. list-table::
-   :header-rows: 1
+You shift with scan_en high and clk at the shift rate, and you capture with
+scan_en low. After scan_en changes, leave at least one shift period before the
+next clock edge, because scan_en is timed at the shift rate and not at the
+functional period. You must keep scan_en low in operation. While it is high
+the SRAMs are disabled and the clock gates are open.
 
-   * - Chains
-     - Flops in the tile
-     - Flops in the top
-     - Length
-   * - 0, 1, 2
-     - 1,196
-     - 655
-     - 1,851
-   * - 3
-     - 1,193
-     - 655
-     - 1,848
-   * - 4, 5, 6, 8, 9, 10, 12, 13, 14
-     - 1,196
-     - 654
-     - 1,850
-   * - 7, 11, 15
-     - 1,193
-     - 654
-     - 1,847
-
-A full load of every chain therefore takes 1,851 shift cycles. The order of
-every chain, flop by flop from scan_in, is in ctp_top_scan_chains.txt of
-``make handoff`` (chain, position, instance and polarity, position 0 next to
-scan_in), for your ATPG and pattern translation. No chain inverts its data.
-A shift through all 16 chains of the final netlists returned every pattern
-(run scan-2), and flat timing at the shift rate gives scan_en 15.47 ns of
-setup at slow and 0.133 ns of hold at fast to the scan mux selects (run
-flat-2).
+The order of every chain, flop by flop from scan_in, is in
+ctp_top_scan_chains.txt of ``make handoff`` (chain, position, instance and
+polarity, position 0 next to scan_in), for your ATPG and pattern translation.
+No chain inverts its data. A shift through all 16 chains of the final netlists
+returned every pattern (run scan-2), and flat timing at the shift rate gives
+scan_en 15.47 ns of setup at slow and 0.133 ns of hold at fast to the scan mux
+selects (run flat-2).
 
 
 Test pins of the SRAMs
 ======================
 
 The block holds 20 SRAMs: 16 RM_IHPSG13_1P_256x48_c2_bm_bist, four in each
-tile, and four RM_IHPSG13_1P_256x64_c2_bm_bist at the top. Their BIST ports
-are tied off in the RTL and are not pins of the block: A_BIST_EN,
-A_BIST_CLK, A_BIST_MEN, A_BIST_WEN and A_BIST_REN to 0, A_BIST_ADDR,
-A_BIST_DIN and A_BIST_BM to all zeros. A_DLY is tied to 1, as the macros'
-datasheet asks, and the normal port's bit mask A_BM to all ones. The block
-therefore has no memory BIST. You test the coefficient SRAMs through the
-configuration port, which writes and reads back every word (*ulexite-ctp
-interface*, sections Configuration and Read-back answer), and the sample
-SRAMs through the
-sample path, whose words return in the fit records. While scan_en is high,
-every SRAM's A_MEN is held low, so shift and capture never touch the arrays,
-and the SRAMs' read registers are in the scan chains.
+tile, and four RM_IHPSG13_1P_256x64_c2_bm_bist at the top. Their BIST ports are
+tied off in the RTL and are not pins of the block: A_BIST_EN, A_BIST_CLK,
+A_BIST_MEN, A_BIST_WEN and A_BIST_REN to 0, A_BIST_ADDR, A_BIST_DIN and
+A_BIST_BM to all zeros. A_DLY is tied to 1, as the macros' datasheet asks, and
+the normal port's bit mask A_BM to all ones. The block therefore has no memory
+BIST. You test the coefficient SRAMs through the configuration port, which
+writes and reads back every word (*ulexite-ctp interface*, sections
+Configuration and Read-back answer), and the sample SRAMs through the sample
+path, whose words return in the fit records. While scan_en is high, every
+SRAM's A_MEN is held low, so shift and capture never touch the arrays, and the
+SRAMs' read registers are in the scan chains.
 
 
 Antenna protection at the block's inputs
@@ -225,53 +201,33 @@ that holds for power straps and rings too. Any width up to 95 um at this pitch
 keeps that spacing. Because the block has no TopMetal2, you must check the
 rule on the chip's own straps over the block.
 
-The block's static IR target is 3% per rail, shared as 1.5% for the tile and
-1.5% for the top, and both budgets assume that the block is fed at these
-crossings. The chip's own drop up to the feed points adds to it and is the
-chip's to budget. In the tile's sign-off run (signoff-6) the tile's drop is
-0.048%, fed over all its TopMetal1 pins, which the top's straps join. In the
-top's sign-off run (signoff-top-3), fed only at the crossings above, the top's
-drop is 0.51% on VDD and 0.47% on VSS, so the two levels together stay under
-0.6%. Both figures use the workload's power at the typical corner (121.8 mW
-for the block), in which the SRAMs' share rests on their Liberty models.
+The block's static IR budget, its share per level, and the drop and power
+of the sign-off runs of both levels (signoff-6 and signoff-top-3) are given in
+*ulexite-ctp specification*, section Power grid. Both budgets assume that the
+block is fed at these crossings, and the top's run was fed only there. In
+those runs the two levels together stay under 0.6%. The chip's own drop up to
+the feed points adds to the block's, and you budget it with the chip.
 
 
 Pins and abutment
 =================
 
-Every signal pin of the block lies on its south edge (y = 0), between
-x = 1161.60 um and x = 2106.24 um, inside the spine's edge (x = 1086.72 to
-2180.64 um). No pin lies on another edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - Layer
-     - Metal2
-   * - Pin shape
-     - 0.20 um wide, 1.00 um deep, touching the south edge, centred at
-       y = 0.50 um
-   * - Pitch
-     - 2.88 um, with 8 empty pitches (25.92 um from pin to pin) between the
-       summary, the fit records, the samples and the clock group
-   * - Count
-     - 305 signal pins; the supplies are the TopMetal1 straps (section Power)
-   * - Order and x of each pin
-     - *ulexite-ctp pin order*
+Every signal pin of the block is a Metal2 shape on its south edge (y = 0),
+inside the spine's edge. No pin lies on another edge. The count, shape, pitch,
+order and position of the pins are given in *ulexite-ctp pin order*. The
+supplies are the TopMetal1 straps (section Power).
 
 The hub abuts the south edge. Its pins meet the block's edge to edge: a
-Metal2 shape of the hub's, 0.20 um wide, at the x of the block's pin and
-touching y = 0, joins each pin with no routing between the blocks. Nothing
+Metal2 shape of the hub's, as wide as the block's pin, at the x of that pin
+and touching y = 0, joins each pin with no routing between the blocks. Nothing
 else of the hub's may cross y = 0, and the hub keeps its other Metal2 shapes
-at the kit's Metal2 spacing from the pins. The block's own routing reaches
-the south edge only at its pins. Where the chip routes between the blocks
-instead, each wire ends on the pin's shape on Metal2.
+at the kit's Metal2 spacing from the pins. The block's TopMetal1 supply straps
+also run to the south edge (section Power). If you route between the blocks
+instead, end each wire on the pin's shape on Metal2.
 
 The positions come from the top's floorplan and stay unchanged through
-routing (run route-top-2; the floorplan check ``make check-floorplan`` holds
-the 305 pins to the hub's order and the south edge).
+routing (run route-top-2). The floorplan check ``make check-floorplan`` holds
+every pin to the hub's order and the south edge.
 
 
 Port budgets
@@ -279,10 +235,10 @@ Port budgets
 
 The port budgets, with the driver and load that they assume, are listed with
 the ports in *ulexite-ctp interface*, section Ports of ctp_top. fit_ready has
-no pin register, but the hub must still deliver it within 2.7 ns, because
+no pin register, but you must still deliver it within its budget, because
 inside the block it goes straight to the output register's enable and the FIFO
-pop. The summary leaves 3.0 ns outside the block, more than the other buses,
-because it runs on to the trigger serializers across the hub.
+pop. The summary has a larger budget than the other buses, because it runs on
+to the trigger serializers across the hub.
 
 The tile ports are internal to the block. Their budgets are derived in
 *ulexite-ctp specification*, section Tile port budgets.

@@ -101,7 +101,7 @@ Ports of ctp_top
 A budget is the delay outside the block, counted from the mean clock arrival
 at the port registers, with a sg13g2_buf_4 driver and a 10 fF load. The
 minimum delay outside is 0 for hold. In shift mode every port has 40% of the
-40 ns period. Each data port has its register at the pin. fit_ready is the
+shift period. Each data port has its register at the pin. fit_ready is the
 exception, because it drives the output register's enable and the FIFO pop in
 the same cycle.
 
@@ -111,9 +111,10 @@ Cycles, periods and frames
 
 Cycle numbers count cycles of clk at the pins. The word that aligns the block
 (see Sample port) is presented in cycle 0 of word period 0. Word period p
-starts 512p cycles later and frame f starts FRAME_CYCLES * f cycles later
-(512 at 4 engines per tile, 1024 at 2). The period cycle and the frame cycle
-are the positions within the period and the frame.
+starts 512p cycles later and frame f starts FRAME_CYCLES * f cycles later,
+where FRAME_CYCLES is the fit frame of *ulexite-ctp specification*, section
+Sizing parameter. The period cycle and the frame cycle are the positions within
+the period and the frame.
 
 The hub sends one sample word per cell and word period, 128 in all, one every
 4 cycles. The order of the cells within a period is free.
@@ -155,8 +156,8 @@ is cycle 0 of word period 0. The period and frame counters then run freely.
 A later word of type 0 or 1 with smp_sof set outside period cycle 0 counts
 ERR_ALIGN. Its smp_sof is then ignored and the word is handled as if smp_sof
 were 0, so it can still be accepted. smp_sof at period cycle 0 is normal, and
-smp_sof on a word of type 2 or 3 has no effect. The hub realigns the block
-only through rst_n.
+smp_sof on a word of type 2 or 3 has no effect. You realign the block only
+through rst_n.
 
 Word checks
 -----------
@@ -186,7 +187,7 @@ Configuration
 =============
 
 A configuration packet is a word with smp_type 2. smp_cell and smp_sof are
-ignored. It may be presented in any cycle, and the hub uses the cycles between
+ignored. You can present it in any cycle, and the hub uses the cycles between
 sample words. Configuration words are accepted from the first accepting cycle
 after reset, also before the first smp_sof.
 
@@ -494,7 +495,8 @@ Reset at the ports
 ==================
 
 Let L be the first cycle in which rst_n is low at the pin and R the first cycle
-in which it is high again. rst_n must be low for at least 4 cycles.
+in which it is high again. You must hold rst_n low for at least the minimum
+length given in *ulexite-ctp specification*, section Reset.
 
 .. list-table::
    :header-rows: 1
@@ -668,11 +670,12 @@ own. Every port is registered inside the tile at its pin and on the top side.
      - fit record or read-back answer
 
 For each slot the top sends the four window words (win_tag 0, win_index j) in
-any cycles before the tag, then one tag transfer on the top side in cycle S-8.
-The tag is win_data[9:0] = {complete, parity, family, cell[6:0]}. The engine
-reads its first coefficient in cycle S, and the record leaves on rec_valid in
-cycle S+96. The engines of a tile are 16 cycles apart, so their records never
-collide. The cfg port carries only coefficient accesses that the top has
+any cycles before the tag, then one tag transfer. The tag is
+win_data[9:0] = {complete, parity, family, cell[6:0]}. The cycles of the tag
+transfer, of the engine's first coefficient read and of rec_valid, counted
+from the slot start S, are given in *ulexite-ctp specification*, section
+Events of one fit. The engines of a tile are 16 cycles apart, so their records
+never collide. The cfg port carries only coefficient accesses that the top has
 accepted, so they arrive only while the engines are idle. A read is answered
 on rec_data as a read-back answer with the request's tag. The tile takes its
 cell numbers from the tags and needs no index of its own.

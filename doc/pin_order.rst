@@ -9,14 +9,15 @@ sample lanes 0 to 7. Each bus starts with its controls and then runs LSB
 first. The clock, reset and scan pins follow at the east end. There are 305
 pins.
 
-The die is 3267.84 x 2075.22 um, and its south edge is the line y = 0. Every
-signal pin is a Metal2 rectangle 0.20 um wide and 1.00 um deep, which touches
-the south edge and is centred at y = 0.50 um. The pins are placed on a pitch of
-2.88 um. Between the summary and the fit records, between the fit records and
-the samples and between the samples and the clock there are 8 empty pitches,
-so the first pin of the next group lies 25.92 um east of the last pin of the
-group before it. All pins lie between x = 1161.60 um and x = 2106.24 um,
-inside the spine's south edge (x = 1086.72 um to 2180.64 um).
+The die's south edge is the line y = 0 (outline in *ulexite-ctp specification*,
+section Die). Every signal pin is a Metal2 rectangle 0.20 um wide and 1.00 um
+deep, which touches the south edge and is centred at y = 0.50 um. The pins are
+placed on a pitch of 2.88 um. Between the summary and the fit records, between
+the fit records and the samples and between the samples and the clock there are
+8 empty pitches, so the first pin of the next group lies 25.92 um east of the
+last pin of the group before it. All pins lie between x = 1161.60 um and
+x = 2106.24 um, inside the spine's south edge (*ulexite-ctp specification*,
+section Die).
 
 The position is the x coordinate of the pin centre, in um from the die's west
 edge, as the top's floorplan placed it and the routed layout keeps it. For a

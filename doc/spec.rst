@@ -85,10 +85,10 @@ variant at 2 engines with the define CTP_ENGINES_PER_TILE=2.
 
 Trial synthesis at 4 engines gave 26,243 cells per tile and 38,219 at the
 top, 143,191 in all, against the planned 134,000. The netlists that were laid
-out hold 143,147 (see Sizes). At 2 engines the
-tiles would hold about half their logic, about 90,000 cells in all, and the
-block would deliver 125 fit records per 1000 cycles, half of the 250 that the
-sustained workload must show. ENGINES_PER_TILE is therefore 4.
+out hold 143,147 (see Sizes). At 2 engines the tiles would hold about half
+their logic, about 90,000 cells in all, but the block would deliver only half
+of the fit records per 1000 cycles that the sustained workload must show.
+ENGINES_PER_TILE is therefore 4.
 
 The value 3 is not used. 32 cells over 3 engines gives 11 slots to some
 engines, so the frame would be 704 cycles. That is not a whole number of
@@ -446,7 +446,7 @@ full-ring term adds it back when the previous ring is empty.
 
 The network stays in the middle of the die, where the phi wrap and the
 opposite sectors of each pair are local. It takes the snapshot to sum_data at
-the port in 5 cycles.
+the port within the summary latency given under Events of one frame.
 
 
 Reset
@@ -461,9 +461,9 @@ Let R be the first cycle in which rst_n is high again at the pin. The sample
 port ignores every word presented before cycle R+2 and accepts words from
 cycle R+2 on. A configuration read presented in cycle R+2 is answered.
 
-rst_n must be held low for at least 4 consecutive cycles, which is the depth of
-the reset pipeline plus one. Only then are the pin and all three stages low in
-one common cycle, whatever state the pipeline started in. The pin registers,
+You must hold rst_n low for at least 4 consecutive cycles, which is the depth
+of the reset pipeline plus one. Only then are the pin and all three stages low
+in one common cycle, whatever state the pipeline started in. The pin registers,
 the tiles and the top logic are then in reset together before any of them is
 released.
 
@@ -534,18 +534,18 @@ overflowed the corridors beside the SRAM stack.
      - 1.14 to 1.26 ns
      - 0.76 ns (tile clk pins) to 2.14 ns
    * - Arrival at the routed tree, slow corner
-     - 1.21 ns mean at the port registers
+     - the mean arrival in the row below
      - 0.80 to 0.81 ns at the tile clk pins, 2.035 to 2.400 ns at the
        registers
    * - Mean arrival at the port registers, slow, typical, fast
      - 1.21, 0.77, 0.52 ns
-     - 2.03, 1.33, 0.92 ns
+     - *ulexite-ctp integration notes*, section Clock
    * - Skew, slow corner
      - 0.146 ns
      - 0.349 ns
    * - Skew at the port registers, slow corner (limit 0.5 ns)
      - 0.089 ns
-     - 0.170 ns
+     - *ulexite-ctp integration notes*, section Clock
    * - Largest clock slew, typical corner (limit 150 ps)
      - 62 ps
      - 66 ps
@@ -598,8 +598,8 @@ its RTL agree. The chains are stitched by location after a first placement.
      - 654
      - 1,847
 
-The tile holds 4,781 scan flops and the top 10,468. A shift at 25 MHz
-therefore takes 1,851 cycles, or 74 us, to load every chain.
+Every flop of both levels is on a chain (counts under Sizes). A full load of
+every chain takes 1,851 shift cycles, or 74 us in shift mode.
 
 Clock gates and SRAM wrappers
 -----------------------------
@@ -620,10 +620,9 @@ placed at the macro's pins and nothing else lies on that path.
 Floorplan
 =========
 
-The die is a rectangle of 3267.84 x 2075.22 um (6.78 mm2, ratio 1.575) with
-its long side to the south. It is built from the tile's outline and the spine
-between the two tile columns. Every top pin is on the south edge of the spine,
-facing the hub.
+The die is a rectangle with its long side to the south, derived under Die.
+It is built from the tile's outline and the spine between the two tile
+columns. Every top pin is on the south edge of the spine, facing the hub.
 
 ::
 
@@ -646,29 +645,26 @@ facing the hub.
    :header-rows: 1
 
    * - Partition
-     - Size (um)
      - Lower-left corner (um)
      - Orientation
    * - tile 0
-     - 1067.52 x 1028.16
      - (0, 1047.06)
      - R0
    * - tile 1
-     - 1067.52 x 1028.16
      - (2200.00, 1047.06)
      - MY
    * - tile 2
-     - 1067.52 x 1028.16
      - (0, 0)
      - R0
    * - tile 3
-     - 1067.52 x 1028.16
      - (2200.00, 0)
      - MY
    * - spine (top logic and sample SRAMs)
-     - 1093.92 x 2075.22
      - (1086.72, 0)
      - part of the top
+
+Every tile has the outline derived under Tile outline. The spine has the
+width derived under Die and the full height of the die.
 
 Tile outline
 ------------
@@ -768,28 +764,28 @@ as partly blocked, and such cells overflowed at the corners of the pairs.
      - north, valley 1
 
 The valley of each pair is planned at 36 rows (136.08 um) and holds its two
-feeders. After the macros are set on the rows, 134.48 um lie between the
-facing edges, and the backs of SRAMs 1 and 2 are 9.74 um apart. The corridors
-beside the stack are 151.68 um on the west and 157.76 um on the east. They
-carry the unpacker's write bus past the pairs and the wires between the
-feeders and the tiles. Below
-the stack, which ends at y = 1319.22 um, the spine holds from north to south
-the record merge, the two map banks and the cluster network near the die
-centre, then the configuration decoder, the unpacker, the output FIFO, the
-summary stage and the pin registers.
+feeders. After the macros are set on the rows, 134.48 um lie between the facing
+edges, and the backs of SRAMs 1 and 2 are 9.74 um apart. The corridors beside
+the stack are 151.68 um on the west and 157.76 um on the east. They carry the
+unpacker's write bus past the pairs and the wires between the feeders and the
+tiles. Below the stack, which ends at y = 1319.22 um, the spine holds from
+north to south the record merge, the two map banks and the cluster network near
+the die centre, then the configuration decoder, the unpacker, the output FIFO,
+the summary stage and the pin registers.
 
-The plan's corridors were 95 um. With corridors of 134 um and valleys of
-30 rows, the top's global route overflowed by 1,091 tracks, 142 horizontal
-and 47 vertical of them beside the SRAM pairs. About 420 nets
-crossed each valley mouth against about 315 tracks. They were the read data
-of SRAMs 2 and 3 on the way to the feeders and the arrival and family bits
-with their multiplexers, which the placer had put in the valleys and
-corridors. The west corridor carried 277 nets against about 286 vertical
-tracks, because a TopMetal1 strap's via stack blocks more than half of the
-tracks of the routing cell in which it stands. The corridors were therefore
-planned at 145 um, the valleys widened to 36 rows, and the router's layer
-capacity adjusted by zone, with more Metal2 and Metal3 kept in the corridors
-and valleys than over the spine's logic (finding R5). The top's global route now has no overflow.
+The reviewed plan's corridors were narrower still (*ulexite-ctp design review*,
+finding R5). With corridors of 134 um and valleys of 30 rows, the top's global
+route overflowed by 1,091 tracks, 142 horizontal and 47 vertical of them beside
+the SRAM pairs. About 420 nets crossed each valley mouth against about 315
+tracks. They were the read data of SRAMs 2 and 3 on the way to the feeders and
+the arrival and family bits with their multiplexers, which the placer had put
+in the valleys and corridors. The west corridor carried 277 nets against about
+286 vertical tracks, because a TopMetal1 strap's via stack blocks more than
+half of the tracks of the routing cell in which it stands. The corridors were
+therefore planned at 145 um, the valleys widened to 36 rows, and the router's
+layer capacity adjusted by zone, with more Metal2 and Metal3 kept in the
+corridors and valleys than over the spine's logic. The top's global route now
+has no overflow.
 
 In a tile the four coefficient SRAMs form a column along the tile's outer edge
 (west in R0) at x = 4.80 um, away from the tile's pins, which face the spine
@@ -853,12 +849,12 @@ runs of both levels.
      - 26,000, about 4,500 of them flops
      - 37,389, 10,468 of them flops
    * - Synthesized cells
-     - 25,736 (4,781 flops, 41 clock gates) and 490 buffers and ties,
-       0.440 mm2
+     - 25,736 (4,781 flops, 41 clock gates) and 490 buffers and ties, area
+       under Tile outline
      - 37,389 (10,468 flops, 305 clock gates) and 854 buffers and ties,
        0.779 mm2
    * - Logic region
-     - 0.749 mm2 of rows beside the SRAM column
+     - rows beside the SRAM column, derived under Tile outline
      - 1.407 mm2 of rows below the SRAM stack
    * - Placed
      - 0.535 mm2 of cells, 71.4% of the logic region
@@ -868,8 +864,8 @@ runs of both levels.
      - 31,092 cells, 0.550 mm2, 73.4% of the rows
      - 50,994 cells, 1.049 mm2
    * - Outline
-     - 1067.52 x 1028.16 um = 1.098 mm2
-     - spine 1093.92 x 2075.22 um = 2.270 mm2
+     - 1.098 mm2, derived under Tile outline
+     - spine 2.270 mm2, derived under Die
 
 The top's cells by unit come from the same synthesis with every module kept
 and optimized across their borders (``make top-synth-modules``), which gives
@@ -913,12 +909,12 @@ output FIFO.
      - 37,389
      - 10,468
 
-Placement raises the tile from 68% to 71.4% with the port buffers and the
-timing repair, and the clock tree, hold buffers and routing
-repair and the ECO stage's hold buffers bring it to 73.4%. The top's logic region stays below 68% because its
-height follows the tiles. The block holds 4 x 25,736 + 37,389 = 140,333
-synthesized cells against the planned 141,389, and the 20 SRAMs take 1.51 mm2
-of the 6.78 mm2 die.
+The tile's utilization rises above the starting 68% with the port buffers
+and the timing repair at placement, and with the clock tree, the hold
+buffers, the routing repair and the ECO stage's hold buffers after it. The
+top's logic region stays below 68% because its height follows the tiles. The
+block holds 4 x 25,736 + 37,389 = 140,333 synthesized cells against the
+planned 141,389, and the 20 SRAMs take 1.51 mm2 of the die.
 
 
 Power grid
@@ -945,17 +941,17 @@ layer of the grid. The standard cells take their supply from Metal1 rails
    * - TopMetal1
      - straps 4.0 um wide at a 100 um pitch per net, VDD on x = 533.76 +
        100k um (11 straps) and VSS 50 um from each VDD (10 straps)
-     - straps 4.0 um wide at a 100 um pitch per net over the whole die, VDD on
-       x = 33.76 + 100k um (33 straps) and VSS on x = 83.76 + 100k um
-       (32 straps)
+     - the tile's straps continued at the same width and pitch over the
+       whole die, which are the block's supply pins (positions in
+       *ulexite-ctp integration notes*, section Power)
    * - Vias
      - stacks from Metal1 to TopMetal1 where a rail crosses a strap, Metal4
        to Metal5 at the SRAM pins, Metal5 to TopMetal1
      - stacks from Metal1 to TopMetal1 one cut wide, Metal4 to Metal5 at the
        SRAM pins, Metal5 to TopMetal1
 
-In the tile, VDD lies on the vertical centre line (x = 533.76 um) and the
-straps repeat every 50 um, alternating VDD and VSS. The pattern is symmetric
+In the tile, VDD lies on the vertical centre line and the straps repeat every
+50 um, alternating VDD and VSS. The pattern is symmetric
 about that line, so a mirrored tile keeps VDD on VDD. The TopMetal1 straps are
 the tile's supply pins. The Metal5 straps cross the SRAMs' Metal4 supply pins
 (VDD!, VDDARRAY! and VSS!) and join the TopMetal1 straps above them.
@@ -988,14 +984,14 @@ own drop. The two are in series and add, so each level gets half.
    * - the top's sign-off run (signoff-top-3)
      - 0.51% (6.11 mV)
      - 0.47% (5.67 mV)
-     - 121.8 mW, each tile at 22.7 mW
+     - 121.8 mW, each tile at the power of the tile's run
 
 Both drops are static, with the power of the sustained workload at the typical
 corner, and the SRAMs' share of that power rests on their Liberty models. The
 tile's run feeds every TopMetal1 pin shape of the tile with an ideal supply.
-The top's run feeds the block only where the chip's TopMetal2 straps cross the
-top's TopMetal1 straps (see *ulexite-ctp integration notes*, section Power),
-330 points for VDD and 320 for VSS.
+The top's run feeds the block only at the feed points where the chip's
+TopMetal2 straps cross the top's TopMetal1 straps (see *ulexite-ctp
+integration notes*, section Power).
 
 
 Tile port budgets
@@ -1015,8 +1011,8 @@ the router's signal-wire RC. The clock figure is taken from the built trees.
    * - Input path (top register to tile port)
      - ns
    * - Clock arrival at the top register after the mean arrival at the tile's
-       port registers (top registers at 2.03 ns, tile clk pins reached about
-       1.2 ns earlier, tile insertion 1.21 ns)
+       port registers (both trees under Clock tree, and the top's arrival in
+       *ulexite-ctp integration notes*, section Clock)
      - 0.1
    * - Clock to output of the top register (sg13g2_sdfrbpq_1 into 20 fF)
      - 0.42
@@ -1035,21 +1031,22 @@ The period less the setup uncertainty is 6.666 - 0.2 = 6.466 ns, so the tile
 keeps 2.466 ns for its own side of each port path. On the output side that
 holds the clock to output of its port register (0.42 ns) and one buffer stage
 to the pin (0.25 ns), 0.70 ns with 5% OCV, which leaves about 1.7 ns. In the
-tile's sign-off run the worst output keeps 1.395 ns at the slow corner.
+tile's sign-off run (signoff-6) the worst output keeps 1.396 ns at the slow
+corner.
 
-The top's flat timing run times both levels together with the parasitics of
-the routed top and of the four routed tiles. Across the tiles' edges it gives
-+1.102 ns of setup slack at the slow corner and +0.161 ns of hold slack at the
-fast corner, well above the 0.3 ns that the budgets must leave. The whole flat
-run gives +0.220 ns of setup slack at the slow corner and +0.057 ns of hold
-slack at the fast corner. The tile budgets are the project's own and are not
+The top's flat timing run (flat-2) times both levels together with the
+parasitics of the routed top and of the four routed tiles. Across the tiles'
+edges it gives +1.301 ns of setup slack at the slow corner, well above the
+0.3 ns that the budgets must leave, and +0.195 ns of hold slack at the fast
+corner. The whole flat run gives +0.220 ns of setup slack at the slow corner
+and +0.070 ns of hold slack at the fast corner. The tile budgets are the project's own and are not
 among the sign-off limits.
 
 RTL freeze
 ----------
 
 The RTL (rtl/) is frozen at commit 117e320, which both levels were routed and
-signed off from. The outline is fixed with it at 3267.84 x 2075.22 um, as
-derived under Die, with tiles of 1067.52 x 1028.16 um. A later change to the
-function is made as an ECO on the routed database, with its RTL change as a
+signed off from. The die outline derived under Die and the tile outline
+derived under Tile outline are fixed with it. A later change to the function
+is made as an ECO on the routed database, with its RTL change as a
 patch, so that the frozen sources still rebuild the signed-off layout.
