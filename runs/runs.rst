@@ -261,6 +261,27 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,074,649
      - `Closure <closure.rst>`__
+   * - release-tile
+     - ctp_tile
+     - ``signoff run --release`` of a clean clone's rebuild of commit
+       30eeea6, SIGNOFF PASS
+     - +0.220
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0
+     - 549,979
+     - `Release 1.0 <release.rst>`__
+   * - release-top
+     - ctp_top
+     - ``signoff run --release`` of the same clone, SIGNOFF PASS
+     - +0.321
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 1,049,238
+     - `Release 1.0 <release.rst>`__
    * - flat-2
      - both
      - flat timing of eco-top-1 with four copies of eco-1
@@ -278,12 +299,12 @@ scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
 Route-5 and route-top-1 are the builds of commit 99bd161 at 8 threads, and
 signoff-4 and signoff-top-1 the sign-off command's whole runs on them
 (``make signoff-tile``, ``make signoff-top``). Signoff-5 and signoff-top-2
-repeated them at commit 06f0882, with the reset test extended, and are the
-runs on record. The clean build of commit 9648715 in CI gave layouts whose
-DEF files are identical to those of route-5 and route-top-1. The report
-excerpts of signoff-5 and signoff-top-2 are signoff_ctp_tile.txt and
-signoff_ctp_top.txt, written by scripts/signoff_excerpt.py, and
-ctp_top_routed.png is the picture of ``make top-layout-picture``.
+repeated them at commit 06f0882, with the reset test extended, and were the
+runs on record until the closure runs below. The clean build of commit
+9648715 in CI gave layouts whose DEF files are identical to those of route-5
+and route-top-1. The report excerpts in this folder are written by
+scripts/signoff_excerpt.py, and ctp_top_routed.png is the picture of
+``make top-layout-picture``.
 
 Flat-1 is ``make top-flat-timing`` on the netlists and parasitics of
 signoff-4 and signoff-top-1, in both modes at both corners. It gave the same
@@ -313,8 +334,9 @@ columns are on the parasitics that the sign-off extracts; route-6 and
 route-top-2 are the ECO stage's "before" figures. Commit 4a80322 rebuilt
 both levels with the place-and-route tool's own commands moved into
 tools/pnr.tcl, and its DEF files are identical to those judged. The report
-excerpts of signoff-6 and signoff-top-3 are signoff_ctp_tile.txt and
-signoff_ctp_top.txt. The three tree variants are ``make top-tree-variants``
+excerpts signoff_ctp_tile.txt and signoff_ctp_top.txt are those of the
+release runs release-tile and release-top, whose figures equal those of
+signoff-6 and signoff-top-3. The three tree variants are ``make top-tree-variants``
 on route-top-2's placement. Global routing of route-6 and route-top-2 left
 2 and 1 gcell edges over the adjusted capacity, each with free tracks, and
 no overflow of the real capacity.
