@@ -15,9 +15,11 @@ tool's own extraction, and its worst setup slack was about 0.11 ns kinder
 than the sign-off's: tile route-5 +0.330 ns against signoff-5 +0.220 ns, top
 route-top-1 +0.430 ns against signoff-top-1 +0.319 ns.
 
-The first check separated the timer from the parasitics. The flow's timer
-read the SPEF that the sign-off wrote for the tile (build/probe/tile_slack)
-and gave +0.2197 ns setup at slow and +0.0339 ns hold at fast, against the
+The first check separated the timer from the parasitics. A slack-only run of
+the sign-off command on route-5 (``signoff run signoff/ctp_tile.toml --only
+slack,clocks``, folder build/probe/tile_slack) wrote its SPEF files, and the
+flow's timer read the slow and fast ones with the operating constraints and
+gave +0.2197 ns setup at slow and +0.0339 ns hold at fast, against the
 sign-off's +0.2203 and +0.0339 ns. The flow reads the same constraints, the
 same cell views and the same SRAM views as the sign-off (the kit's, with the
 fast corner at -55 C), so this agreement rules out the timer, the derates,
@@ -29,7 +31,8 @@ nominal model, and makes its corners from that one extraction: the slow
 corner's capacitance is the nominal times 1.12 and the fast corner's times
 0.88 (the sign-off notes this in its corners check). The flow extracted with
 the place-and-route tool's own extractor at nominal for every corner. On the
-tile's routed layout the two extractions give:
+tile's routed layout the two extractions give (sums and single nets read from
+the SPEF files that each wrote):
 
 .. list-table::
    :header-rows: 1
