@@ -46,6 +46,11 @@ cycles, summary latency 5 cycles on the RTL and on the final netlists, the
 flat timing lines of flat-2, and 4 and 16 scan chains returning their
 patterns.
 
+CI (``.ci/run`` on a clean clone with an empty HOME) passed every step on
+commit 44679b9, which differs from the release commit only in README.rst and
+runs/, in 15.2 minutes, and its DEF files are those of the release. It had
+passed before on commit b8ddad0 too (14.6 minutes), with the same layouts.
+
 The report excerpts signoff_ctp_tile.txt and signoff_ctp_top.txt are those
 of the two release runs.
 
