@@ -12,32 +12,26 @@ COMPARE_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_
 
 timing-compare: timing-compare-tile timing-compare-top
 
-timing-compare-tile: $(TILE_BUILD)/routed.odb $(foreach corner,slow fast,$(TILE_PARASITICS)/routed_$(corner).spef)
+# One level: LEVEL, its build folder, its parasitics folder, SRAM, constraints and extra environment
+define timing_compare
 	@mkdir -p $(COMPARE)
 	@for corner in slow fast; do for source in router signoff; do \
-		parasitics=$$([ $$source = router ] && echo router || echo $(TILE_PARASITICS)/routed_$$corner.spef); \
+		parasitics=$$([ $$source = router ] && echo router || echo $(3)/routed_$$corner.spef); \
 		count=$$([ $$source = router ] && echo 200 || echo 20); \
-		env $(COMPARE_ENV) MACROS=$(TILE_SRAM) CMP_DB=$(TILE_BUILD)/routed.odb CMP_CORNER=$$corner CMP_COUNT=$$count \
-			CMP_SDC=$(TILE_SDC) CMP_PARASITICS=$$parasitics CMP_OUT=$(COMPARE)/tile_$${source}_$$corner \
-			$(PNR) $(ROOT)/scripts/compare_timing.tcl > $(COMPARE)/tile_$${source}_$$corner.log 2>&1 || exit 1; \
-		grep "^compare:" $(COMPARE)/tile_$${source}_$$corner.log | sed "s/^/$$source /"; \
+		env $(COMPARE_ENV) MACROS=$(4) CMP_DB=$(2)/routed.odb CMP_CORNER=$$corner CMP_COUNT=$$count \
+			CMP_SDC=$(5) CMP_PARASITICS=$$parasitics CMP_OUT=$(COMPARE)/$(1)_$${source}_$$corner $(6) \
+			$(PNR) $(ROOT)/scripts/compare_timing.tcl > $(COMPARE)/$(1)_$${source}_$$corner.log 2>&1 || exit 1; \
+		grep "^compare:" $(COMPARE)/$(1)_$${source}_$$corner.log | sed "s/^/$$source /"; \
 	done; done
-	$(ROOT)/scripts/compare_paths $(COMPARE)/tile_signoff_slow_setup.rpt $(COMPARE)/tile_router_slow_setup.rpt --names sign-off router
-	$(ROOT)/scripts/compare_paths $(COMPARE)/tile_signoff_fast_hold.rpt $(COMPARE)/tile_router_fast_hold.rpt --names sign-off router
+	$(ROOT)/scripts/compare_paths $(COMPARE)/$(1)_signoff_slow_setup.rpt $(COMPARE)/$(1)_router_slow_setup.rpt --names sign-off router
+	$(ROOT)/scripts/compare_paths $(COMPARE)/$(1)_signoff_fast_hold.rpt $(COMPARE)/$(1)_router_fast_hold.rpt --names sign-off router
+endef
+
+timing-compare-tile: $(TILE_BUILD)/routed.odb $(foreach corner,slow fast,$(TILE_PARASITICS)/routed_$(corner).spef)
+	$(call timing_compare,tile,$(TILE_BUILD),$(TILE_PARASITICS),$(TILE_SRAM),$(TILE_SDC),)
 
 timing-compare-top: $(TOP_BUILD)/routed.odb $(foreach corner,slow fast,$(TOP_PARASITICS)/routed_$(corner).spef)
-	@mkdir -p $(COMPARE)
-	@for corner in slow fast; do for source in router signoff; do \
-		parasitics=$$([ $$source = router ] && echo router || echo $(TOP_PARASITICS)/routed_$$corner.spef); \
-		count=$$([ $$source = router ] && echo 200 || echo 20); \
-		env $(COMPARE_ENV) MACROS=$(TOP_SRAM) CMP_DB=$(TOP_BUILD)/routed.odb CMP_CORNER=$$corner CMP_COUNT=$$count \
-			CMP_SDC=$(TOP_SDC) CMP_PARASITICS=$$parasitics CMP_OUT=$(COMPARE)/top_$${source}_$$corner \
-			CMP_TILE_LIB=$(TILE_VIEWS)/ctp_tile_$$corner.lib \
-			$(PNR) $(ROOT)/scripts/compare_timing.tcl > $(COMPARE)/top_$${source}_$$corner.log 2>&1 || exit 1; \
-		grep "^compare:" $(COMPARE)/top_$${source}_$$corner.log | sed "s/^/$$source /"; \
-	done; done
-	$(ROOT)/scripts/compare_paths $(COMPARE)/top_signoff_slow_setup.rpt $(COMPARE)/top_router_slow_setup.rpt --names sign-off router
-	$(ROOT)/scripts/compare_paths $(COMPARE)/top_signoff_fast_hold.rpt $(COMPARE)/top_router_fast_hold.rpt --names sign-off router
+	$(call timing_compare,top,$(TOP_BUILD),$(TOP_PARASITICS),$(TOP_SRAM),$(TOP_SDC),CMP_TILE_LIB=$(TILE_VIEWS)/ctp_tile_$$corner.lib)
 
 COMPARE_TILE_RUN ?= $(BUILD)/signoff/ctp_tile
 COMPARE_TOP_RUN ?= $(BUILD)/signoff/ctp_top

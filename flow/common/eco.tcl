@@ -11,14 +11,15 @@ proc eco_read_parasitics {prefix} {
 
 # WNS, TNS and worst hold of each corner, into a file of lines: corner wns tns hold_wns hold_tns
 proc eco_write_figures {path} {
-  set out [open $path w]
-  foreach corner $::eco_corners {
-    puts $out [format "%s %.4f %.4f %.4f %.4f" $corner \
+  set lines [lmap corner $::eco_corners {
+    format "%s %.4f %.4f %.4f %.4f" $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  }
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]
+  }]
+  set out [open $path w]
+  puts $out [join $lines \n]
   close $out
-  puts "eco: [string trim [read [set in [open $path]]]][close $in]"
+  puts "eco: [join $lines {; }]"
 }
 
 # The worst paths of each corner, setup and hold
@@ -29,6 +30,16 @@ proc eco_write_paths {prefix count} {
     report_checks -path_delay min -corner $corner -group_path_count $count -format full_clock_expanded \
       -fields {slew cap fanout} -digits 4 > ${prefix}_hold_$corner.rpt
   }
+}
+
+# Time one mode of a read layout on its SPEFs (ECO_SPEF, ECO_SDC) and write its figures and worst paths
+# (ECO_FIGURES); the level's script has read the layout and the views of every corner
+proc eco_report {} {
+  eco_read_parasitics $::env(ECO_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  eco_write_figures $::env(ECO_FIGURES)
+  eco_write_paths [file rootname $::env(ECO_FIGURES)] 20
 }
 
 proc eco_is_physical {master} {

@@ -1,5 +1,5 @@
 # Tile ECO on the routed layout
-#   ECO_STEP   report: time one mode (ECO_MODE, ECO_SDC) of ECO_DB on the SPEFs ECO_SPEF_*, into ECO_FIGURES
+#   ECO_STEP   report: time one mode (ECO_SDC) of ECO_DB on the SPEFs ECO_SPEF_*, into ECO_FIGURES
 #              repair: repair routed.odb on its SPEFs and write final.odb, final.def and final.v
 
 source $::env(ROOT)/flow/common/kit.tcl
@@ -13,11 +13,7 @@ set_thread_count $::env(THREADS)
 if {$::env(ECO_STEP) eq "report"} {
     read_db $::env(ECO_DB)
     read_kit_corners $eco_corners
-    eco_read_parasitics $::env(ECO_SPEF)
-    set ::clock_tree_built 1
-    read_sdc $::env(ECO_SDC)
-    eco_write_figures $::env(ECO_FIGURES)
-    eco_write_paths [file rootname $::env(ECO_FIGURES)] 20
+    eco_report
     exit
 }
 

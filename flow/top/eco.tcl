@@ -9,11 +9,7 @@ set out $::env(TOP_BUILD)
 
 if {$::env(ECO_STEP) eq "report"} {
   read_db $::env(ECO_DB)
-  eco_read_parasitics $::env(ECO_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(ECO_SDC)
-  eco_write_figures $::env(ECO_FIGURES)
-  eco_write_paths [file rootname $::env(ECO_FIGURES)] 20
+  eco_report
   exit
 }
 
