@@ -158,3 +158,99 @@ runs/.
        reset. Coefficient accesses reach the SRAMs, because the engines are
        idle until alignment.
      - test midconfig
+
+
+Release 1.1 cell mask
+=====================
+
+Rows M1 to M9 are the findings of the review of the cell mask plan (section
+Release 1.1 of *ulexite-ctp specification*), made before its RTL was written,
+each a concrete case worked through the plan and release 1.0's RTL. The tests
+are runs of the patched testbench, and the runs are recorded in the cell mask
+record of runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan hung 128, 48, 48 and 32 flops on four new clock gates and
+       built nothing below them. A gate driving 128 clock pins breaks the
+       fanout limit of 8 and the clock slew limit, and a leaf buffer already
+       at 8 loads would take a ninth.
+     - high
+     - Each new gate takes the clock from a leaf with room and drives a tree
+       of its own with at most 8 loads on every cell.
+     - ECO run eco-mask-1, sign-off electrical and clocks checks
+   * - M2
+     - The copy from the shadow to the active mask is a flop-to-flop path
+       between two new clock trees of different depth. With a write at C-1,
+       where C is the copy cycle, a hold miss lets the active copy take the
+       new value while the first record took the old one, so one frame mixes
+       two masks.
+     - medium
+     - The ECO repairs hold at the fast corner with the rest of the layout,
+       and the sign-off times it. The testbench writes a mask at C-1.
+     - test mask, sign-off slack at fast
+   * - M3
+     - The plan routed mask writes with the threshold writes, whose data is
+       20 bits wide. Written so, CELL_MASK_0 = all ones would read back
+       0xFFFFF and cells 20 to 47 could never be masked.
+     - medium
+     - The configuration registers pass the 48 data bits of the word to the
+       map with the mask writes.
+     - test mask (read-back of all three registers)
+   * - M4
+     - The mask select and the AND into the entry data lengthen the
+       map-write path, whose entry data fans out to 4,864 D pins, and the
+       plan gave no slack for it.
+     - medium
+     - The mask bit is applied once per entry bit, ahead of the buffer
+       trees. The ECO's before-and-after table gives the slack at every
+       corner.
+     - ECO run eco-mask-1
+   * - M5
+     - "One whole mask" could be read as one whole user update. A mask
+       written in three packets, one of them in the copy window, gives a
+       frame the new CELL_MASK_0 and the old CELL_MASK_1.
+     - medium
+     - A whole mask is the shadow contents in the copy's cycle. An update of
+       several registers is used whole only if each write is presented 8 or
+       more cycles before the copy, or in the copy's cycle or later.
+     - test mask (writes at each edge of the copy)
+   * - M6
+     - Masking one cell of a cluster can split it. Two hits at the phi wrap
+       with two more beside them gave 2 clusters unmasked and 3 with one
+       cell masked, which contradicts "counts in no cluster" read as "the
+       count never rises".
+     - medium
+     - The interface states that the network sees a masked cell exactly as
+       a cell without a hit, so the count can rise.
+     - test mask (masked cell in a cluster across the phi wrap)
+   * - M7
+     - With a pair threshold of 0, two fully masked opposite sectors still
+       flag, since 0 is at or above 0.
+     - low
+     - The interface states that a pair flag follows its threshold rule.
+     - test mask (masked cell in a back-to-back pair)
+   * - M8
+     - The sizes, clock and scan figures were not updated, and all 256 new
+       flops on one chain would lengthen the longest chain from 1,851 to
+       2,107 flops.
+     - low
+     - Each new flop joins the chain of its nearest release 1.0 flop, which
+       spreads them over the chains near the map. The integration notes give
+       the new chain lengths.
+     - ECO run eco-mask-1, scan shift simulation
+   * - M9
+     - The plan proved the ECO netlist only against the synthesis of the
+       patched RTL, not against the patched RTL itself.
+     - low
+     - The ECO's final netlist is also proved equal to the patched RTL, with
+       scan_en at 0.
+     - make eco-cell-mask-equiv

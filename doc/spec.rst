@@ -399,6 +399,15 @@ the bank's own pair threshold. A frame therefore uses one set of ring
 thresholds and one pair threshold, and the network uses the pair threshold of
 the snapshot bank.
 
+From release 1.1 a cell mask of 128 bits keeps chosen cells out of the map,
+one bit per cell, written through CELL_MASK_0 to CELL_MASK_2. It has a shadow
+and an active copy like the ring thresholds. Writes and reads go to the shadow,
+and the first record of a frame copies the shadow mask into the active mask in
+the same cycle as the thresholds. The first record is decided with the shadow
+mask, the later records with the active one. A record whose cell is masked is
+written as no hit with energy 0. The fit record on the fit stream is not
+changed.
+
 Each bank has a record count and a complete bit. Both are cleared by reset and
 in cycle 0 of frame f+1 for bank f mod 2. Every record written increments the
 count, and the complete bit is set when the count reaches 128. When
@@ -1050,3 +1059,61 @@ signed off from. The die outline derived under Die and the tile outline
 derived under Tile outline are fixed with it. A later change to the function
 is made as an ECO on the routed database, with its RTL change as a
 patch, so that the frozen sources still rebuild the signed-off layout.
+
+Release 1.1: cell mask ECO
+--------------------------
+
+Release 1.1 adds the cell mask of section Cell map to the top only, as an ECO
+on release 1.0's final top layout. The tile and its layout are unchanged. The
+RTL change is a patch of five files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ctp_pkg
+     - address 0x0B of CELL_MASK_0 and the mask width
+   * - ctp_cell_mask (new)
+     - three shadow registers of 48, 48 and 32 bits, each behind its own
+       clock gate that opens on its write or in reset, an active copy of 128
+       bits behind one clock gate that opens on the copy or in reset, all
+       reset to 0, and the mask bit of the record's cell, taken from the
+       shadow on the copy and from the active copy otherwise
+   * - ctp_cell_map
+     - instantiates ctp_cell_mask with the first record of a frame as the
+       copy and the record's cell, and clears the hit of a masked cell, which
+       also clears its stored energy
+   * - ctp_cfg_regs
+     - decodes writes of 0x0B to 0x0D in the same cycle as the threshold
+       writes, passes the 48 data bits of the word with them (the thresholds
+       take only 20), and reads the three shadow registers back
+   * - ctp_top
+     - connects the mask writes and their data from the configuration
+       registers to the map, and the shadow mask back
+
+A mask write therefore takes the path of a threshold write, cycle for cycle,
+and the ordering rule of the thresholds holds for it unchanged. The mask adds
+no register on any path to a port, so the summary latency stays at 5 cycles.
+
+The mask bit is applied once for each bit of the map's entry data, ahead of
+the buffer tree that carries it to the 256 bank entries, so the 256 entries
+see one more gate on the map-write path. The mask select runs in parallel with
+the threshold compare, from the same record register.
+
+The change adds 256 flops and 4 clock gates. On the layout they are placed in
+free rows next to the logic they connect to, every release 1.0 cell stays in
+place, and each new flop joins the scan chain of its nearest release 1.0 flop,
+right behind it. The clock gates take the clock from a leaf of the existing
+tree, and each gate drives a small tree of its own with at most 8 loads on any
+cell, as the rest of the tree has. The copy from the shadow to the active mask
+is a flop-to-flop path between two of these trees, and its hold is repaired at
+the fast corner with the rest of the layout.
+
+The ECO's cells come from one synthesis of the change's own logic: the
+patched RTL's ctp_cell_mask, with the write decode, the first record and the
+read-back select written around it against the frozen netlist's registers.
+The register names are those of the patched RTL's synthesis. The ECO script
+then applies the mask bit to the map's entry data and ORs the read-back into
+the answer register's inputs. Equivalence proves the result against the
+synthesis of the whole patched RTL, and against the patched RTL itself.
