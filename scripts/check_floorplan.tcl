@@ -56,7 +56,8 @@ set rows [$block getRows]
 set row_height [um [[[lindex $rows 0] getSite] getHeight]]
 set site_width [um [[[lindex $rows 0] getSite] getWidth]]
 
-# Sort the instances into cells, SRAMs and tiles
+# Sort the instances into cells, SRAMs and tiles. Fill and decap cells hold no logic and are left out, so that a
+# final layout can be checked as well.
 set cells {}
 set srams {}
 set tiles {}
@@ -66,7 +67,7 @@ foreach inst [$block getInsts] {
         lappend tiles $inst
     } elseif {$master in $macros} {
         lappend srams $inst
-    } elseif {![[$inst getMaster] isBlock]} {
+    } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
         lappend cells $inst
     }
 }
@@ -281,7 +282,8 @@ proc signal_layers_below {highest} {
     list $above $wired
 }
 
-# Follow a net through buffers and inverters to the input pins and output ports it reaches, each with its inversion
+# Follow a net through buffers, inverters and hold delay cells to the input pins and output ports it reaches, each
+# with its inversion
 proc loads_of {net} {
     set loads {}
     set queue [list [list $net 0]]
@@ -295,11 +297,11 @@ proc loads_of {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+            if {![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName] -> kind]} {
                 lappend loads [list pin $iterm $inverted]
                 continue
             }
-            set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
             if {$output ne "NULL" && ![dict exists $seen $output]} {
                 dict set seen $output 1
                 lappend queue [list $output [expr {$inverted ^ ($kind eq "inv")}]]

@@ -38,6 +38,15 @@ fi
 cells=${CELL_MODELS:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog}
 srams=${SRAM_MODELS:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog}
 
+# Take the package, model and bench from a patched copy of the sources if BENCH_SOURCES names one
+sources=${BENCH_SOURCES:-$root}
+if [[ -n ${BENCH_SOURCES:-} ]]; then
+  for file in rtl/ctp_pkg.sv model/ctp_model_pkg.sv tb/ctp_tb.sv; do
+    [[ -f $sources/$file ]] || { echo "netlist_sim: missing $sources/$file" >&2; exit 1; }
+  done
+  echo "netlist_sim: package, model and bench from $sources"
+fi
+
 # List the netlists, the kit's cell and SRAM models and the bench
 for file in "$top_netlist" "$tile_netlist"; do
   [[ -f $file ]] || { echo "netlist_sim: missing netlist $file" >&2; exit 1; }
@@ -52,9 +61,9 @@ printf '%s\n' \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$cells/sg13g2_udp.v" \
   "$cells/sg13g2_stdcell.v" \
-  "$root/rtl/ctp_pkg.sv" \
-  "$root/model/ctp_model_pkg.sv" \
-  "$root/tb/ctp_tb.sv" > "$build/sources.f"
+  "$sources/rtl/ctp_pkg.sv" \
+  "$sources/model/ctp_model_pkg.sv" \
+  "$sources/tb/ctp_tb.sv" > "$build/sources.f"
 echo "netlist_sim: top $top_netlist"
 echo "netlist_sim: tile $tile_netlist"
 
