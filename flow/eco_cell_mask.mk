@@ -59,7 +59,8 @@ eco-cell-mask-insert: $(ECO_MASK)/inserted.odb
 $(ECO_MASK)/inserted.odb: $(TOP_BUILD)/final.def $(ECO_MASK_JOIN) $(ECO_MASK_TCL) $(TOP_SDC) $(TOP_COMMON)
 	@$(STAGE) --name eco-cell-mask-insert --stamp $@.stamp --log $(ECO_MASK)/insert.log \
 		--inputs "$(TOP_BUILD)/final.odb $(TOP_BUILD)/place.log $^" \
-		--outputs "$@ $(ECO_MASK)/inserted.def $(ECO_MASK)/reports/scan_chains.log $(ECO_MASK)/reports/insert_kept.txt" -- \
+		--outputs "$@ $(ECO_MASK)/inserted.def $(ECO_MASK)/reports/scan_chains.log $(ECO_MASK)/reports/insert_kept.txt \
+			$(ECO_MASK)/reports/insert_altered_nets.txt" -- \
 		env $(ECO_MASK_ENV) ECO_STEP=insert $(PNR) $(ROOT)/flow/top/eco_cell_mask.tcl
 	@grep "^insert: " $(ECO_MASK)/insert.log
 

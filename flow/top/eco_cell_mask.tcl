@@ -992,6 +992,13 @@ set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 set antennas [check_antennas -report_file $out/inserted_antenna.rpt]
 
+# Start nets whose pins the change altered, for the record
+set altered [open $out/reports/insert_altered_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[dict exists $nets_before $name]} { puts $altered $name }
+}
+close $altered
+
 # Start cells, and start nets that the change left alone, for the repair step to keep
 set kept [open $out/reports/insert_kept.txt w]
 foreach name [dict keys $cells_before] { puts $kept "cell $name" }
