@@ -54,28 +54,38 @@ proc swap_pins {first second} {
     move_pin $second [expr {$x0 - $x1}] [expr {$y0 - $y1}]
 }
 
-# Step from a flop to the next flop of its chain, through the buffers on the way
-proc next_flop {flop} {
-    set nets [list [[$flop findITerm Q] getNet]]
+# Find the flop whose SCD a net reaches, through the buffers, inverters and hold delay cells on the way
+proc scan_flop_of {net} {
+    set nets [list $net]
+    set seen [dict create $net 1]
     while {[llength $nets]} {
         set nets [lassign $nets net]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
-            if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
-                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            if {![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[[$iterm getInst] getMaster] getName] -> kind]} continue
+            set output [[[$iterm getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+            if {$output ne "NULL" && ![dict exists $seen $output]} {
+                dict set seen $output 1
+                lappend nets $output
             }
         }
     }
-    error "chain ends after [$flop getName]"
+    return NULL
 }
 
-# First flop of a chain
+# Step from a flop to the next flop of its chain
+proc next_flop {flop} {
+    set next [scan_flop_of [[$flop findITerm Q] getNet]]
+    if {$next eq "NULL"} { error "chain ends after [$flop getName]" }
+    return $next
+}
+
+# First flop of a chain, which the port's input buffer may drive
 proc first_flop {chain} {
-    foreach iterm [[[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
-    }
-    error "scan_in\[$chain\] drives no flop directly"
+    set first [scan_flop_of [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]]
+    if {$first eq "NULL"} { error "scan_in\[$chain\] reaches no flop" }
+    return $first
 }
 
 # Apply the fault
@@ -101,11 +111,18 @@ switch $case {
         $inst setLocation $x [expr {$y - 400 * $dbu}]
     }
     corridor_narrow {
+        # Shift the stack east until 80 um of rows remain beyond its 10 um halo, short of the planned corridor
+        # whatever the spine's width.
+        set spine_right [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] xMax }]]
+        set stack_right [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] xMax }]]
+        set shift [expr {$spine_right - $stack_right - 90 * $dbu}]
+        if {$shift <= 0} { error "the east corridor is already under 80 um" }
         foreach inst $srams {
             lassign [$inst getLocation] x y
             $inst setPlacementStatus PLACED
-            $inst setLocation [expr {$x + 40 * $dbu}] $y
+            $inst setLocation [expr {$x + $shift}] $y
         }
+        puts [format "case: SRAMs moved %.2f um east" [expr {double($shift) / $dbu}]]
     }
     cell_in_halo {
         set box [[lindex $srams 0] getBBox]
