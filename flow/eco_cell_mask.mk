@@ -230,3 +230,21 @@ eco-cell-mask-frozen-bench: $(ECO_MASK_SRC)/applied.txt
 	@rm -rf $(ECO_MASK)/frozen_bench; mkdir -p $(ECO_MASK)/frozen_bench
 	@cp -r $(ECO_MASK_SRC)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/tools $(ECO_MASK)/frozen_bench/
 	cd $(ECO_MASK)/frozen_bench && BUILD_DIR=$(ECO_MASK)/frozen_bench/out JOBS=$(THREADS) ./tb/run.sh
+
+# Pictures: the ECO's final top as the README shows it, and the spine with the change's cells in red
+.PHONY: eco-cell-mask-pictures
+eco-cell-mask-pictures: $(ECO_MASK)/final.png $(ECO_MASK)/cells.png
+
+$(ECO_MASK)/final.png: $(ECO_MASK)/final.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
+	@$(STAGE) --name eco-cell-mask-picture --stamp $@.stamp --log $(ECO_MASK)/picture.log \
+		--inputs "$^" --outputs "$@" -- \
+		env $(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) $(ROOT)/flow/top/picture.tcl
+	@cat $(ECO_MASK)/picture.log
+
+$(ECO_MASK)/cells.png: $(ECO_MASK)/final.def $(TOP_BUILD)/final.def $(ROOT)/flow/top/eco_picture.py
+	@$(STAGE) --name eco-cell-mask-cells-picture --stamp $@.stamp --log $(ECO_MASK)/cells_picture.log \
+		--inputs "$^" --outputs "$@" -- \
+		env PICTURE_START_DEF=$(TOP_BUILD)/final.def PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=720 \
+		$(KLAYOUT_PYTHON) $(ROOT)/flow/top/eco_picture.py
+	@cat $(ECO_MASK)/cells_picture.log
