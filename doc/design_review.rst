@@ -186,7 +186,7 @@ record of runs/.
      - high
      - Each new gate takes the clock from a leaf with room and drives a tree
        of its own with at most 8 loads on every cell.
-     - ECO run eco-mask-1, sign-off electrical and clocks checks
+     - ECO run eco-mask-5, sign-off electrical and clocks checks
    * - M2
      - The copy from the shadow to the active mask is a flop-to-flop path
        between two new clock trees of different depth. With a write at C-1,
@@ -213,7 +213,7 @@ record of runs/.
      - The mask bit is applied once per entry bit, ahead of the buffer
        trees. The ECO's before-and-after table gives the slack at every
        corner.
-     - ECO run eco-mask-1
+     - ECO run eco-mask-5
    * - M5
      - "One whole mask" could be read as one whole user update. A mask
        written in three packets, one of them in the copy window, gives a
@@ -246,7 +246,7 @@ record of runs/.
      - Each new flop joins the chain of its nearest release 1.0 flop, which
        spreads them over the chains near the map. The integration notes give
        the new chain lengths.
-     - ECO run eco-mask-1, scan shift simulation
+     - ECO run eco-mask-5, scan shift simulation
    * - M9
      - The plan proved the ECO netlist only against the synthesis of the
        patched RTL, not against the patched RTL itself.

@@ -19,6 +19,11 @@ The Makefile builds every view of both levels from the repository, and
 ctp_top. The views of ctp_tile are needed only to time the two levels flat or
 to check the tile on its own.
 
+``make handoff`` gives release 1.1: the top of the cell mask ECO with release
+1.0's tile, whose views are unchanged. ``make handoff-1.0`` gives release 1.0
+under ``build/handoff_1.0/``. The two tops have the same pins, outline, supply
+straps and port budgets.
+
 .. list-table::
    :header-rows: 1
 
@@ -55,6 +60,19 @@ Each Liberty view is written from the routed layout in a session that loads
 its corner alone, on the parasitics that the sign-off extracts for that
 corner, from constraints without a driving cell, so you attach your own
 drivers to the inputs.
+
+The SDC files load alone in your timer. They source no file and define no
+procedure. The repository's own constraints take the reference of their port
+budgets from a helper of the sign-off, which resolves it on the layout, and
+the hand-off files are written from them on the final layout of each level
+(``make handoff-sdc``). In these files the clock is propagated, and every
+port budget is written against one register clock pin
+(``-reference_pin``), the one whose clock arrival lies nearest the mean at
+all three corners. Each file was loaded alone in a fresh OpenSTA session with
+the hand-off netlist and SPEF of its level, and gave the worst setup and
+hold slack of the sign-off runs within 0.6 ps in both modes at every corner
+(``make handoff-sdc-check``, run record *Hand-off SDC files that load
+alone*).
 
 The kit characterizes the SRAM macros at a fast corner of 1.32 V and -55 C,
 not -40 C. The block's fast-corner figures for paths into and out of the SRAMs
@@ -112,7 +130,10 @@ Scan
 Scan is full and mux-based, with 16 chains from scan_in[15:0] to
 scan_out[15:0]. Chain 4t+j runs through chain j of tile t and then through a
 segment of top flops. The length of every chain and the shift cycles of a
-full load are given in *ulexite-ctp specification*, section Scan.
+full load are given in *ulexite-ctp specification*, section Scan. From
+release 1.1 each top segment holds 16 more flops, the cell mask registers, so
+a chain is 1,863 to 1,867 flops long and a full load takes 1,867 shift cycles
+(*ulexite-ctp specification*, section Release 1.1: cell mask ECO).
 
 You shift with scan_en high and clk at the shift rate, and you capture with
 scan_en low. After scan_en changes, leave at least one shift period before the

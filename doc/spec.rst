@@ -1117,3 +1117,29 @@ The register names are those of the patched RTL's synthesis. The ECO script
 then applies the mask bit to the map's entry data and ORs the read-back into
 the answer register's inputs. Equivalence proves the result against the
 synthesis of the whole patched RTL, and against the patched RTL itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 top
+     - Release 1.1 top
+   * - Synthesized cells (the patched RTL for 1.1)
+     - 37,389 (10,468 flops, 305 clock gates)
+     - 38,187 (10,724 flops, 309 clock gates)
+   * - Synthesis of the change's own logic
+     - none
+     - 1,097 cells (256 flops, 4 clock gates), and 52 gates that join it
+   * - Cells added by the ECO
+     - none
+     - 2,137, of them 1,392 placed with the change and 745 by its repair
+   * - Top chain segments
+     - 654 or 655 flops
+     - 670 or 671 flops, 16 new flops on each chain
+   * - Longest chain, full load
+     - 1,851 flops, 74 us
+     - 1,867 flops, 75 us
+
+Each chain takes 16 of the new flops, each from the nearest release 1.0 flop
+of a chain with room left, so that the chains stay within 2% of each other.
+The figures come from the ECO run eco-mask-5 and its sign-off run signoff-mask-3.

@@ -292,6 +292,96 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - this page
+   * - eco-mask-1
+     - ctp_top
+     - cell mask ECO on eco-top-1: insertion, first repair stopped
+     - -0.683 (estimate of the repair)
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - eco-mask-2
+     - ctp_top
+     - ECO with placement by free room and new gates on a shallow leaf
+     - -0.484
+     - -25.573
+     - +0.079 (fast)
+     - 0
+     - 0
+     - not kept
+     - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - eco-mask-3
+     - ctp_top
+     - ECO with the mask at the hit's roots and buffered taps
+     - -0.137
+     - -2.188
+     - +0.080 (fast)
+     - 0
+     - 0
+     - not kept
+     - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - eco-mask-4
+     - ctp_top
+     - ECO with two repair rounds
+     - +0.050
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 1,084,817
+     - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - signoff-mask-1
+     - ctp_top
+     - whole sign-off of eco-mask-4 before its names were escaped, stopped
+     - +0.050
+     - 0
+     - +0.079 (fast)
+     - 0
+     - not run
+     - 1,084,817
+     - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - signoff-mask-2
+     - ctp_top
+     - whole sign-off of eco-mask-4, SIGNOFF PASS
+     - +0.051
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - 1,084,817
+     - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - eco-mask-5
+     - ctp_top
+     - ECO with 16 new flops on each chain, release 1.1's layout
+     - +0.096
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 1,085,178
+     - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - signoff-mask-3
+     - ctp_top
+     - whole sign-off of eco-mask-5, SIGNOFF PASS
+     - 0.095
+     - 0
+     - 0.077 (fast)
+     - 0
+     - 0
+     - 1,085,178
+     - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - flat-mask-1
+     - both
+     - flat timing of eco-mask-5 with four copies of eco-1
+     - +0.095
+     - 0
+     - +0.059 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Cell mask ECO <eco_cell_mask.rst>`__
 
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.

@@ -27,3 +27,17 @@ ctp_top,setup_slack_ns,0.319377
 ctp_top,synth_cells,38243
 ctp_top,timed_endpoints,44076
 ctp_top,wire_length_um,3.97209e+06
+ctp_top_cell_mask,bench_fits_per_kcycle,250
+ctp_top_cell_mask,bench_summary_latency_cycles,5
+ctp_top_cell_mask,cell_area_um2,1.08518e+06
+ctp_top_cell_mask,core_area_um2,2.26185e+06
+ctp_top_cell_mask,die_area_um2,6.78149e+06
+ctp_top_cell_mask,excepted_endpoints,0
+ctp_top_cell_mask,exceptions,2
+ctp_top_cell_mask,hold_slack_ns,0.076541
+ctp_top_cell_mask,period_ns,6.666
+ctp_top_cell_mask,power_mw,123.24
+ctp_top_cell_mask,setup_slack_ns,0.095479
+ctp_top_cell_mask,synth_cells,39095
+ctp_top_cell_mask,timed_endpoints,45108
+ctp_top_cell_mask,wire_length_um,4.34828e+06

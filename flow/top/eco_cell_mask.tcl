@@ -1,9 +1,4 @@
-# ctp_top cell mask ECO on release 1.0's final layout
-#   ECO_STEP  insert: add the change's cells to ECO_START, place them among locked start cells, join them
-#                     to the frozen nets, stitch and clock them, and route what changed into inserted.odb
-#             repair: repair ECO_FROM.odb on its SPEFs and route the changed nets again into ECO_TO.odb, in
-#                     two rounds: inserted to repaired, and repaired to eco
-#             final:  fill check and the final layout, DEF and netlist
+# ctp_top cell mask ECO
 
 source $::env(ROOT)/flow/common/eco.tcl
 set top_corners $eco_corners
@@ -25,15 +20,14 @@ proc inst_named {name} {
   return $inst
 }
 
-# ---------------------------------------------------------------------------------------------------------------
-# Repair and final steps
-
+# Timing report of one layout
 if {$::env(ECO_STEP) eq "report"} {
   read_db $::env(ECO_DB)
   eco_report
   exit
 }
 
+# Repair round: ECO_FROM.odb on its own parasitics into ECO_TO.odb
 if {$::env(ECO_STEP) eq "repair"} {
   read_db $out/$::env(ECO_FROM).odb
   eco_read_parasitics $::env(ECO_SPEF)
@@ -95,6 +89,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   exit
 }
 
+# Final layout, DEF and netlist, with the fill that the repair placed
 if {$::env(ECO_STEP) eq "final"} {
   read_db $out/eco.odb
   set ::clock_tree_built 1
@@ -118,8 +113,7 @@ if {$::env(ECO_STEP) eq "final"} {
   exit
 }
 
-# ---------------------------------------------------------------------------------------------------------------
-# Insert step
+# Insert step: the change added to release 1.0's final layout, and routed
 
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
@@ -184,7 +178,6 @@ proc new_net {name} {
   return $net
 }
 
-# ---------------------------------------------------------------------------------------------------------------
 # Read the change's netlist: one instance a record, {master name {pin net ...}}
 
 proc read_netlist {path} {
@@ -293,7 +286,6 @@ foreach cell $change {
 }
 puts "insert: [llength $new_insts] cells of the change, [llength $clock_gates] clock gates, [llength $tie_loads] tied pins"
 
-# ---------------------------------------------------------------------------------------------------------------
 # Join the mask bit to the map's entry data, ahead of each buffer tree to the 256 bank entries
 
 proc is_repeater {inst} {
@@ -405,7 +397,6 @@ for {set bit 0} {$bit < 48} {incr bit} {
 puts "insert: $patch_gates gates join the mask to the map entries and the read-back to the answer"
 
 
-# ---------------------------------------------------------------------------------------------------------------
 # Read the frozen registers: each port joins the register's output net, or a buffer net of it with room left
 
 proc load_count {net} {
@@ -458,7 +449,6 @@ dict for {port loads} $port_loads {
 }
 puts "insert: $taps ports joined to frozen register nets, $port_buffers through buffers of their own"
 
-# ---------------------------------------------------------------------------------------------------------------
 # Place the change's cells where their connections pull them, with every start cell locked
 
 set locked {}
@@ -669,7 +659,6 @@ foreach tap $port_taps {
 }
 puts "insert: $far_taps frozen registers drive their far new loads through a buffer"
 
-# ---------------------------------------------------------------------------------------------------------------
 # Clock: each new gate takes the clock from the nearest leaf of the tree with room, and drives a tree of its own
 
 # Leaves of the main tree, with the number of tree cells above each
@@ -767,7 +756,6 @@ foreach gate $clock_gates {
 }
 puts "insert: $clock_buffers clock buffers under the new gates"
 
-# ---------------------------------------------------------------------------------------------------------------
 # Ties: one tie cell for each group of tied pins
 
 proc place_near {inst iterms} {
@@ -786,9 +774,8 @@ foreach group [split_sinks $tie_loads] {
 }
 puts "insert: $ties tie cells"
 
-# ---------------------------------------------------------------------------------------------------------------
 # Scan: the change's flops and gates take scan_en from a buffer on its nearest net with room, and each flop
-# joins the chain of its nearest release 1.0 flop, right behind it
+# joins a chain right behind one of its release 1.0 flops
 
 set scan_masters [dict values $scan_twins]
 set scan_en_nets {}
@@ -944,7 +931,6 @@ foreach line [split [read $old_log] \n] {
 close $old_log
 close $chains_out
 
-# ---------------------------------------------------------------------------------------------------------------
 # Repair fanout and slew on the change's nets only, then legalize and route what changed
 
 estimate_parasitics -placement
