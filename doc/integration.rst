@@ -63,7 +63,7 @@ drivers to the inputs.
 
 The SDC files load alone in your timer. They source no file and define no
 procedure. The repository's own constraints take the reference of their port
-budgets from a helper of the sign-off, which resolves it on the layout, and
+budgets from the sign-off command's sdc.tcl, which resolves it on the layout, and
 the hand-off files are written from them on the final layout of each level
 (``make handoff-sdc``). In these files the clock is propagated, and every
 port budget is written against one register clock pin

@@ -52,8 +52,8 @@ check-topmetal2-cases: tile-gds
 	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/topmetal2/add_strap.py $(BUILD)/ctp_tile/final.gds $(BUILD)/check_topmetal2/strap.gds
 	! $(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/check_topmetal2/strap.gds
 
-# Hand-off SDC files: the committed SDC with its port budgets written against the reference pin that the helper
-# resolves on the final layout, so that they load without the helper. The sign-off runs give the parasitics.
+# Hand-off SDC files: the committed SDC with its port budgets written against the reference pin that the sign-off's
+# sdc.tcl resolves on the final layout, so that they load without sdc.tcl. The sign-off runs give the parasitics.
 HANDOFF_SDC ?= $(BUILD)/handoff_sdc
 HANDOFF_TILE_RUN ?= $(BUILD)/signoff/ctp_tile
 HANDOFF_SDC_THREADS = 4
@@ -83,7 +83,7 @@ handoff-sdc-check: handoff
 	$(HANDOFF_SDC_CHECK) --level ctp_top --folder $(HANDOFF)/ctp_top --report $(HANDOFF_TOP_RUN)/report.json \
 		--macros $(TOP_SRAM) --block ctp_tile=$(HANDOFF)/ctp_tile --logs $(HANDOFF_SDC)/check
 
-# Show the check failing on the committed tile SDC, which sources the helper, and on a hand-off SDC whose reference
+# Show the check failing on the committed tile SDC, which sources sdc.tcl, and on a hand-off SDC whose reference
 # is a register that sees clk 80 ps after the mean at fast
 HANDOFF_SDC_CASES = $(HANDOFF_SDC)/cases
 HANDOFF_SDC_LATE_PIN = g_engine[2].u_engine.u_dot_product.g_lane[0].u_multiplier.partial_high[4]$$_DFF_P_/CLK
@@ -104,8 +104,8 @@ handoff-sdc-cases: handoff
 		--report $(HANDOFF_TILE_RUN)/report.json --macros $(TILE_SRAM) --logs $(HANDOFF_SDC_CASES)/sourced_logs \
 		> $(HANDOFF_SDC_CASES)/sourced.txt || status=$$?; cat $(HANDOFF_SDC_CASES)/sourced.txt; \
 	if [ $$status -eq 0 ] || ! grep -q "sources /opt/signoff/sdc.tcl" $(HANDOFF_SDC_CASES)/sourced.txt; then \
-		echo "handoff_sdc_check: did not refuse the SDC that sources the helper, so the check is FAILED"; exit 1; \
-	fi; echo "handoff_sdc_check: refused the SDC that sources the helper, as it must"
+		echo "handoff_sdc_check: did not refuse the SDC that sources sdc.tcl, so the check is FAILED"; exit 1; \
+	fi; echo "handoff_sdc_check: refused the SDC that sources sdc.tcl, as it must"
 	@status=0; $(HANDOFF_SDC_CHECK) --level ctp_tile --folder $(HANDOFF_SDC_CASES)/late --modes func --corners fast \
 		--report $(HANDOFF_TILE_RUN)/report.json --macros $(TILE_SRAM) --logs $(HANDOFF_SDC_CASES)/late_logs \
 		> $(HANDOFF_SDC_CASES)/late.txt || status=$$?; cat $(HANDOFF_SDC_CASES)/late.txt; \

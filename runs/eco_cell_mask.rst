@@ -11,8 +11,8 @@ stages save a database each (inserted, repaired, eco, final).
 Review
 ------
 
-Before the RTL was written the plan went to one reviewer who had no part in
-it, with the requirements, the plan and release 1.0's RTL. The nine findings,
+Before the RTL was written the plan was reviewed against the requirements
+and release 1.0's RTL, by working concrete cases through it. The nine findings,
 one high, six medium and two low, are rows M1 to M9 of *ulexite-ctp design
 review*, each with its fix and its test. The cases that the review worked
 through and found correct (writes at each edge of the copy, read-back

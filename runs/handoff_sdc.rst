@@ -1,20 +1,20 @@
 Hand-off SDC files that load alone
 ==================================
 
-The committed constraints of both levels source the sign-off's helper
-(``source /opt/signoff/sdc.tcl``) and take the reference of every port budget
-from ``at_mean_arrival clk``. Before the clock tree the helper gives
+The committed constraints of both levels source the sign-off command's
+SDC procedures (``source /opt/signoff/sdc.tcl``) and take the reference of every port budget
+from ``at_mean_arrival clk``. Before the clock tree sdc.tcl gives
 ``-clock clk``. On the built tree it propagates the clock and adds ``-reference_pin`` with the
 register clock pin nearest the mean clock arrival. ``make handoff`` copied
-these files unchanged, so they did not load in a timer without the helper.
+these files unchanged, so they did not load in a timer without sdc.tcl.
 
 ``make handoff-sdc`` now writes one hand-off SDC per level and mode into
 ``build/handoff_sdc/`` (``scripts/handoff_sdc`` with
 ``scripts/handoff_sdc.tcl``), and ``make handoff`` copies those instead of
 constraints/. The generator reads the final netlist, the kit's views, the
 tile's views at the top and the SPEF files of the sign-off run, sets
-``clock_tree_built``, reads the committed SDC and asks the helper for the
-reference. It then writes the committed text with the helper's source line
+``clock_tree_built``, reads the committed SDC and asks sdc.tcl for the
+reference. It then writes the committed text with the source line of sdc.tcl
 dropped, ``set_propagated_clock [all_clocks]`` added, and the budgets against
 ``-clock clk -reference_pin [get_pins {PIN}]``. Each file states in its first
 lines that it is generated and by which script.
@@ -22,7 +22,7 @@ lines that it is generated and by which script.
 Reference pin
 -------------
 
-The sign-off loads one corner per session, and its helper picked a different
+The sign-off loads one corner per session, and its sdc.tcl picked a different
 pin at each corner (the effective SDC of each run, the same in both modes).
 The generator's one-corner sessions in openroad pick the same pins and give
 the sign-off's worst slacks within 0.001 ps.
@@ -47,7 +47,7 @@ the sign-off's worst slacks within 0.001 ps.
      - u_out_fifo.answer_data[43]$_DFFE_PP_/CLK
 
 One file per mode can hold only one pin, so the generator loads the three
-corners in one session as well. There the helper takes the pin whose arrival
+corners in one session as well. There sdc.tcl takes the pin whose arrival
 is nearest the mean at every corner, and that pin is written. Its arrival is
 within 0.56 ps of the mean at every corner for the tile and within 0.50 ps
 for the top, so the port budgets move by less than 1 ps against the
@@ -55,12 +55,12 @@ sign-off.
 
 Two pitfalls showed on the way. A first session in ``sta``, without the
 database, picked other pins at the top (u_cell_map.ring_active[84]$_SDFF_PP1_/CLK
-at slow), because the helper leaves out macros only where the database marks
+at slow), because sdc.tcl leaves out macros only where the database marks
 them as blocks, and without it the SRAMs and the tile instances counted as
 registers. The generator therefore runs in openroad with the abstracts read,
 as the sign-off does. A trial copy of the top's func SDC without
 ``set_propagated_clock``, run through the check, moved the figures at slow by
-+74.98 ps (setup) and -82.66 ps (hold), because the helper had propagated the
++74.98 ps (setup) and -82.66 ps (hold), because sdc.tcl had propagated the
 clock as a side effect.
 
 Check
@@ -132,7 +132,7 @@ sessions passed:
      - -0.52, +0.47
 
 ``make handoff-sdc-cases`` shows the check failing twice on the tile's func
-mode, as it must. The committed SDC, which still sources the helper, is
+mode, as it must. The committed SDC, which still sources sdc.tcl, is
 refused before any timing. A hand-off SDC whose reference is a register that
 sees clk 80 ps after the mean at fast misses the sign-off by far:
 

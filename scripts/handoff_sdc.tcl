@@ -9,7 +9,7 @@ set level $::env(HANDOFF_LEVEL)
 set corners $::env(HANDOFF_CORNERS)
 set blocks [expr {[info exists ::env(HANDOFF_BLOCKS)] ? $::env(HANDOFF_BLOCKS) : {}}]
 
-# Read the abstracts as well, because the helper knows the macros, which it leaves out of the mean, only from the database
+# Read the abstracts as well, because sdc.tcl knows the macros, which it leaves out of the mean, only from the database
 read_kit_lefs
 foreach block $blocks {
   lassign [split $block =] name folder
@@ -75,7 +75,7 @@ if {![info exists ::env(HANDOFF_OUT)]} {
   exit
 }
 
-# Write the SDC with the helper's source line dropped and each reference written out
+# Write the SDC with the source line of sdc.tcl dropped and each reference written out
 set name [string map [list $::env(ROOT)/ {}] [file normalize $constraints]]
 set full_corners [lmap corner $corners { lindex [dict get $corner_names $corner] 0 }]
 if {[llength $full_corners] > 1} {
@@ -105,7 +105,7 @@ foreach line [split [string trimright $text \n] \n] {
 }
 set text [regsub -all {\n{3,}} [join $lines \n] "\n\n"]
 if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $text]} {
-  error "handoff_sdc: the written SDC still calls the helper"
+  error "handoff_sdc: the written SDC still calls sdc.tcl"
 }
 
 file mkdir [file dirname $::env(HANDOFF_OUT)]
