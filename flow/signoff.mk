@@ -29,8 +29,8 @@ signoff-tile: tile-gds tile-views
 signoff-top: signoff-tile top-gds
 	$(SIGNOFF) run $(ROOT)/signoff/ctp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The ECO's top, judged after the tile's own run, which its levels check reads
-signoff-eco-cell-mask: top-eco-cell-mask eco-cell-mask-views
+# The ECO's top, judged after the tile's own run, which its levels check reads, against the patched RTL's synthesis
+signoff-eco-cell-mask: top-eco-cell-mask eco-cell-mask-views eco-cell-mask-synth
 	$(SIGNOFF) run $(ROOT)/signoff/ctp_top_cell_mask.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Targets of the specification that the sign-off command does not measure
