@@ -372,6 +372,39 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,085,178
      - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - release-tile-2
+     - ctp_tile
+     - ``signoff run --release`` of a clean clone's rebuild of commit
+       c7fb570, SIGNOFF PASS
+     - +0.220
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0
+     - 549,979
+     - `Release 1.1 <release_1.1.rst>`__
+   * - release-top-2
+     - ctp_top
+     - ``signoff run --release`` of release 1.0's top in the same clone,
+       SIGNOFF PASS
+     - +0.321
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 1,049,238
+     - `Release 1.1 <release_1.1.rst>`__
+   * - release-mask
+     - ctp_top
+     - ``signoff run --release`` of the ECO's top in the same clone, SIGNOFF
+       PASS
+     - +0.095
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 1,085,178
+     - `Release 1.1 <release_1.1.rst>`__
    * - flat-mask-1
      - both
      - flat timing of eco-mask-5 with four copies of eco-1
