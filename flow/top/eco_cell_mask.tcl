@@ -559,7 +559,6 @@ foreach {group nets gates} [list \
 set bin [expr {20 * $dbu}]
 set core [$block getCoreArea]
 set free [dict create]
-proc bin_key {x y} { return "[expr {$x / $::bin}],[expr {$y / $::bin}]" }
 for {set x [expr {[$core xMin] / $bin}]} {$x <= [$core xMax] / $bin} {incr x} {
   for {set y [expr {[$core yMin] / $bin}]} {$y <= [$core yMax] / $bin} {incr y} {
     dict set free "$x,$y" [expr {0.85 * $bin * $bin}]
@@ -627,7 +626,6 @@ puts "insert: [llength $new_insts] cells set in free room near their connections
 # Legalize only the change's cells
 proc legalize_new {} {
   detailed_placement
-  set far 0
   foreach inst $::new_insts {
     if {[$inst getPlacementStatus] ne "PLACED"} { error "insert: [$inst getName] was not placed" }
   }
