@@ -36,7 +36,6 @@ help:
 -include $(ROOT)/flow/check.mk
 -include $(ROOT)/flow/ci.mk
 -include $(ROOT)/flow/verify.mk
--include $(ROOT)/flow/eco_cell_mask.mk
 -include $(ROOT)/flow/signoff.mk
 -include $(ROOT)/flow/compare.mk
 -include $(ROOT)/flow/formal.mk

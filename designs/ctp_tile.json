@@ -31,6 +31,7 @@
     "top": "ctp_tb",
     "files": [
       "rtl/ctp_cell_map.sv",
+      "rtl/ctp_cell_mask.sv",
       "rtl/ctp_cfg_regs.sv",
       "rtl/ctp_cluster_net.sv",
       "rtl/ctp_feeder.sv",
@@ -61,7 +62,8 @@
       "+test=align",
       "+test=thresholds",
       "+test=runstop",
-      "+test=midconfig"
+      "+test=midconfig",
+      "+test=mask"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0"

@@ -4,6 +4,7 @@
     "rtl/ctp_pkg.sv",
     "rtl/ctp_bin_decision.sv",
     "rtl/ctp_cell_map.sv",
+    "rtl/ctp_cell_mask.sv",
     "rtl/ctp_cfg_regs.sv",
     "rtl/ctp_clock_gate.sv",
     "rtl/ctp_cluster_net.sv",
@@ -61,7 +62,8 @@
       "+test=align",
       "+test=thresholds",
       "+test=runstop",
-      "+test=midconfig"
+      "+test=midconfig",
+      "+test=mask"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,7 +1,7 @@
 # Continuous integration
 
 # Stages that CI builds at full size, as far as each level goes
-CI_FLOW ?= tile-eco tile-views top-eco top-eco-cell-mask
+CI_FLOW ?= tile-eco tile-views top-eco
 
 .PHONY: ci ci-flow
 

@@ -2,23 +2,14 @@
 
 HANDOFF ?= $(BUILD)/handoff
 
-# Release of the hand-off: 1.1 takes the cell mask ECO's top
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
 HANDOFF_TOP_BUILD = $(TOP_BUILD)
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/ctp_top
 HANDOFF_TOP_VIEWS = top-gds top-views
-else
-HANDOFF_TOP_BUILD = $(ECO_MASK)
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/ctp_top_cell_mask
-HANDOFF_TOP_VIEWS = $(ECO_MASK)/final.gds eco-cell-mask-views
-endif
 
 .PHONY: signoff signoff-tile signoff-top signoff-own check-topmetal2 check-topmetal2-cases handoff
 
-# Rebuild both levels of release 1.0 to GDS and judge them, then the cell mask ECO of release 1.1 on its top, and
-# the hand-off of release 1.1
-signoff: signoff-tile signoff-top signoff-own signoff-eco-cell-mask eco-cell-mask-own handoff-checks
+# Rebuild both levels to GDS and judge them, then the own checks and the hand-off
+signoff: signoff-tile signoff-top signoff-own handoff-checks
 
 # SIGNOFF_FLAGS = --release applies the release bars
 SIGNOFF_FLAGS ?=
@@ -29,17 +20,13 @@ signoff-tile: tile-gds tile-views
 signoff-top: signoff-tile top-gds
 	$(SIGNOFF) run $(ROOT)/signoff/ctp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The ECO's top, judged after the tile's own run, which its levels check reads, against the patched RTL's synthesis
-signoff-eco-cell-mask: top-eco-cell-mask eco-cell-mask-views eco-cell-mask-synth
-	$(SIGNOFF) run $(ROOT)/signoff/ctp_top_cell_mask.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
 # Targets of the specification that the sign-off command does not measure
 signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing \
 	top-flat-timing-late-scan-en four-state-broken equiv equiv-tile-broken unit-tests unit-tests-mutants \
 	mutant-proofs mutant-proofs-broken scan-order-cases
 
 # The hand-off views with their manifest and constraints, and their bad cases
-.PHONY: signoff-eco-cell-mask handoff-checks
+.PHONY: handoff-checks
 handoff-checks: handoff-cases handoff-sdc-check handoff-sdc-cases
 
 check-topmetal2: tile-gds top-gds
@@ -113,14 +100,9 @@ handoff-sdc-cases: handoff
 		echo "handoff_sdc_check: passed the late reference pin, so the check is FAILED"; exit 1; \
 	fi; echo "handoff_sdc_check: failed on the late reference pin, as it must"
 
-# Hand-off views of both levels, with the parasitics of their sign-off runs: release 1.1 by default, the cell mask
-# ECO's top with release 1.0's tile, and release 1.0 with RELEASE=1.0 (make handoff-1.0)
+# Hand-off views of both levels, with the parasitics of their sign-off runs
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-
-.PHONY: handoff-1.0
-handoff-1.0:
-	$(MAKE) RELEASE=1.0 HANDOFF=$(BUILD)/handoff_1.0 HANDOFF_SDC=$(BUILD)/handoff_sdc_1.0 handoff
 
 handoff: tile-gds tile-views $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_FILES)
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)

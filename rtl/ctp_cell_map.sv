@@ -19,6 +19,10 @@ module ctp_cell_map
   output logic [RINGS*RING_THRESHOLD_BITS-1:0]  ring_shadow,
   output logic [PAIR_THRESHOLD_BITS-1:0]        pair_shadow,
 
+  input  logic [MASK_REGS-1:0]                  mask_write,
+  input  logic [MASK_REG_BITS-1:0]              mask_data,
+  output logic [CELLS-1:0]                      mask_shadow,
+
   input  logic                                  aligned,
   input  logic [10:0]                           frame_cycle,
   input  logic [15:0]                           frame_number,
@@ -151,6 +155,21 @@ module ctp_cell_map
     assign bank_pair_threshold[bank*PAIR_THRESHOLD_BITS +: PAIR_THRESHOLD_BITS] = value;
   end
 
+  // Cell mask, copied with the thresholds
+  logic masked;
+
+  ctp_cell_mask u_cell_mask (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(mask_write),
+    .data(mask_data),
+    .copy(first_record),
+    .record_cell(record_cell),
+    .shadow(mask_shadow),
+    .masked(masked)
+  );
+
   // Hit decision
   // The first record of a frame is decided with the shadow set that it
   // copies, so one frame never mixes two threshold sets.
@@ -166,7 +185,7 @@ module ctp_cell_map
     end
   end
 
-  assign hit = !write_flagged && record_energy >= threshold;
+  assign hit = !masked && !write_flagged && record_energy >= threshold;
 
   // Store the energy only for hits, since the network sums hit energies alone.
   assign entry_data = {hit, hit ? record_energy : ENERGY_BITS'(0)};

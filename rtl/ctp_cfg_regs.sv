@@ -24,11 +24,14 @@ module ctp_cfg_regs
   input  logic [1:0]                            bank_complete,
   input  logic [RINGS*RING_THRESHOLD_BITS-1:0]  ring_shadow,
   input  logic [PAIR_THRESHOLD_BITS-1:0]        pair_shadow,
+  input  logic [CELLS-1:0]                      mask_shadow,
 
   output logic                                  run,
   output logic                                  threshold_write,
   output logic [3:0]                            threshold_index,
   output logic [PAIR_THRESHOLD_BITS-1:0]        threshold_data,
+  output logic [MASK_REGS-1:0]                  mask_write,
+  output logic [MASK_REG_BITS-1:0]              mask_data,
 
   output logic                                  answer_valid,
   output logic [63:0]                           answer_data,
@@ -118,6 +121,15 @@ module ctp_cfg_regs
   assign threshold_index = 4'(word_addr - REG_RING_THRESHOLD);
   assign threshold_data = word_data[PAIR_THRESHOLD_BITS-1:0];
 
+  // Cell mask writes to the shadows in the map
+  always_comb begin
+    for (int index = 0; index < MASK_REGS; index++) begin
+      mask_write[index] = register_write && word_addr == REG_CELL_MASK + 8'(index);
+    end
+  end
+
+  assign mask_data = word_data;
+
   // Error counters
   logic [ERRORS-1:0]   error_event;
   logic [ERRORS-1:0]   error_clear;
@@ -164,6 +176,11 @@ module ctp_cfg_regs
     end
     if (word_addr == REG_STATUS) begin
       read_value = 48'(status);
+    end
+    for (int index = 0; index < MASK_REGS; index++) begin
+      if (word_addr == REG_CELL_MASK + 8'(index)) begin
+        read_value = 48'(mask_shadow >> (MASK_REG_BITS * index));
+      end
     end
     for (int i = 0; i < ERRORS; i++) begin
       if (word_addr == ERROR_ADDR[i]) begin

@@ -61,6 +61,7 @@ package ctp_pkg;
   localparam logic [7:0] REG_RING_THRESHOLD = 8'h01;
   localparam logic [7:0] REG_PAIR_THRESHOLD = 8'h09;
   localparam logic [7:0] REG_STATUS = 8'h0A;
+  localparam logic [7:0] REG_CELL_MASK = 8'h0B;
   localparam logic [7:0] REG_ERR_ALIGN = 8'h10;
   localparam logic [7:0] REG_ERR_SPACING = 8'h11;
   localparam logic [7:0] REG_ERR_DUPLICATE = 8'h12;
@@ -74,5 +75,7 @@ package ctp_pkg;
   localparam int SECTOR_BITS = 20;
   localparam int TOTAL_BITS = 25;
   localparam int ERR_BITS = 16;
+  localparam int MASK_REGS = 3;
+  localparam int MASK_REG_BITS = 48;
 
 endpackage

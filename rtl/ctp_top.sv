@@ -95,6 +95,9 @@ module ctp_top
   logic                                 threshold_write;
   logic [3:0]                           threshold_index;
   logic [PAIR_THRESHOLD_BITS-1:0]       threshold_data;
+  logic [CELLS-1:0]                     mask_shadow;
+  logic [MASK_REGS-1:0]                 mask_write;
+  logic [MASK_REG_BITS-1:0]             mask_data;
   logic                                 register_answer_valid;
   logic [63:0]                          register_answer_data;
   logic                                 answer_taken;
@@ -123,10 +126,13 @@ module ctp_top
     .bank_complete(bank_complete),
     .ring_shadow(ring_shadow),
     .pair_shadow(pair_shadow),
+    .mask_shadow(mask_shadow),
     .run(run),
     .threshold_write(threshold_write),
     .threshold_index(threshold_index),
     .threshold_data(threshold_data),
+    .mask_write(mask_write),
+    .mask_data(mask_data),
     .answer_valid(register_answer_valid),
     .answer_data(register_answer_data),
     .answer_taken(answer_taken),
@@ -272,6 +278,9 @@ module ctp_top
     .threshold_data(threshold_data),
     .ring_shadow(ring_shadow),
     .pair_shadow(pair_shadow),
+    .mask_write(mask_write),
+    .mask_data(mask_data),
+    .mask_shadow(mask_shadow),
     .aligned(aligned),
     .frame_cycle(frame_cycle),
     .frame_number(frame_number),

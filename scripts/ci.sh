@@ -40,12 +40,7 @@ for level in ctp_tile ctp_top; do
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_${level}_function
 done
 
-# Check the sources and the testbench of the cell mask ECO, on its patched copy
-step eco-cell-mask-sources make eco-cell-mask-src
-step "ctp_top_cell_mask-function" signoff_step "ctp_top_cell_mask-function" signoff/ctp_top_cell_mask.toml \
-  --only lock,design,bench --out build/signoff/ci_ctp_top_cell_mask_function
-
-# Build both levels at full size through detailed routing, and the cell mask ECO on the top
+# Build both levels at full size through detailed routing
 step flow make ci-flow
 
 # Judge the routed layouts: constraints, macros, supplies, routes, router rules and slack
@@ -53,10 +48,6 @@ for level in ctp_tile ctp_top; do
   step "${level}-layout" signoff_step "${level}-layout" signoff/${level}.toml \
     --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci_${level}_layout
 done
-
-# Judge the ECO's top: what it kept of release 1.0, its routes and its slack
-step "ctp_top_cell_mask-layout" signoff_step "ctp_top_cell_mask-layout" signoff/ctp_top_cell_mask.toml \
-  --only frozen,routing,slack,constrained,sdc,exceptions --out build/signoff/ci_ctp_top_cell_mask_layout
 
 # Check constraints and taps on the placed layouts
 for level in ctp_tile ctp_top; do
@@ -92,9 +83,8 @@ own_step() {
 # Hold the placed layouts to the floorplan and scan targets
 step floorplan own_step floorplan make -k check-floorplan
 
-# Prove the last netlists equal to the RTL, the ECO's to the patched RTL
+# Prove the last netlists equal to the RTL
 step equivalence make equiv
-step eco-cell-mask-equivalence make eco-cell-mask-equiv
 
 # The unit testbenches, and the proof that the one surviving mutant without a test is equivalent
 step unit-tests make unit-tests

@@ -27,3 +27,8 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "die_area_um2"
 max = 1097600
+
+# workload power at typ, 15% below release 1.1's 22.7 mW
+[[goal]]
+figure = "power_mw"
+max = 19.3

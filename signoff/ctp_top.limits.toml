@@ -80,3 +80,8 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 6781500
+
+# workload power at typ with each tile at its own run's figure, 15% below release 1.1's 123.2 mW
+[[goal]]
+figure = "power_mw"
+max = 104.7

@@ -10,7 +10,7 @@ jobs=${JOBS:-8}
 period=6.666
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-tests=(workload config errors backpressure bins cluster reset align thresholds runstop midconfig)
+tests=(workload config errors backpressure bins cluster reset align thresholds runstop midconfig mask)
 if [[ $# -gt 0 ]]; then
   tests=("$@")
 fi
@@ -86,24 +86,32 @@ run_test "two_engines test=workload" "$build/two_engines_workload.log" \
 # Workload and run stop in four states, and the reset test from a random start state.
 # The random start takes options of the simulator's own, so it runs only where the make
 # include names them.
+# A patched copy of the sources has no tools/, so TOOLS_MK can name the checkout's make include.
+tools_mk=${TOOLS_MK:-$root/tools/tools.mk}
 tool_variable() {
-  make -s -f "$root/tools/tools.mk" --eval "print-variable: ; @echo \$($1)" print-variable
+  make -s -f "$tools_mk" --eval "print-variable: ; @echo \$($1)" print-variable
 }
-simulator=$(tool_variable SIM_RUN)
-random_start=$(tool_variable SIM_RANDOM_START)
-mkdir -p "$build/simulator"
-for test in workload runstop; do
-  run_test "simulator test=$test" "$build/simulator/$test.log" \
-    bash -c "cd '$build/simulator' && $simulator -f '$build/sources.f' --top ctp_tb \
-      +test=$test +seed=$seed +period_ns=$period"
-done
-if [[ -n $random_start ]]; then
-  run_test "simulator test=reset random start" "$build/simulator/reset.log" \
-    bash -c "cd '$build/simulator' && $simulator $random_start -f '$build/sources.f' --top ctp_tb \
-      +test=reset +seed=$seed +period_ns=$period"
+if [[ -f $tools_mk ]]; then
+  simulator=$(tool_variable SIM_RUN)
+  random_start=$(tool_variable SIM_RANDOM_START)
+  mkdir -p "$build/simulator"
+  for test in workload runstop; do
+    run_test "simulator test=$test" "$build/simulator/$test.log" \
+      bash -c "cd '$build/simulator' && $simulator -f '$build/sources.f' --top ctp_tb \
+        +test=$test +seed=$seed +period_ns=$period"
+  done
+  if [[ -n $random_start ]]; then
+    run_test "simulator test=reset random start" "$build/simulator/reset.log" \
+      bash -c "cd '$build/simulator' && $simulator $random_start -f '$build/sources.f' --top ctp_tb \
+        +test=reset +seed=$seed +period_ns=$period"
+  else
+    echo "not run: reset from a random start, because $tools_mk defines no SIM_RANDOM_START"
+    results+=("$(printf '%-34s %8s  %s' "simulator test=reset random start" "-" "NOT RUN")")
+  fi
 else
-  echo "not run: reset from a random start, because tools/tools.mk defines no SIM_RANDOM_START"
-  results+=("$(printf '%-34s %8s  %s' "simulator test=reset random start" "-" "NOT RUN")")
+  echo "not run: the simulator runs, because $tools_mk does not exist (set TOOLS_MK)"
+  results+=("$(printf '%-34s %8s  %s' "simulator runs" "-" "NOT RUN")")
+  failed=1
 fi
 
 echo

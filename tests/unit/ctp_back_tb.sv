@@ -36,6 +36,9 @@ module ctp_back_tb;
   logic [PAIR_THRESHOLD_BITS-1:0]       threshold_data = '0;
   logic [RINGS*RING_THRESHOLD_BITS-1:0] ring_shadow;
   logic [PAIR_THRESHOLD_BITS-1:0]       pair_shadow;
+  logic [2:0]                           mask_write = '0;
+  logic [47:0]                          mask_data = '0;
+  logic [CELLS-1:0]                     mask_shadow;
   logic                                 aligned = 1'b0;
   logic [10:0]                          frame_cycle = '0;
   logic [15:0]                          frame_number = '0;
@@ -64,6 +67,9 @@ module ctp_back_tb;
     .threshold_data(threshold_data),
     .ring_shadow(ring_shadow),
     .pair_shadow(pair_shadow),
+    .mask_write(mask_write),
+    .mask_data(mask_data),
+    .mask_shadow(mask_shadow),
     .aligned(aligned),
     .frame_cycle(frame_cycle),
     .frame_number(frame_number),
@@ -213,6 +219,8 @@ module ctp_back_tb;
   int  model_shadow [RINGS + 1];
   int  model_active [RINGS];
   int  model_bank_pair [2];
+  logic [CELLS-1:0] model_mask_shadow;
+  logic [CELLS-1:0] model_mask_active;
   bit  frame_hit [FRAMES][CELLS];
   int  frame_energy [FRAMES][CELLS];
   int  frame_pair [FRAMES];
@@ -343,6 +351,12 @@ module ctp_back_tb;
     bit  flagged;
     bit  hit;
 
+    // Mask shadows as written up to the last cycle
+    if (mask_shadow !== model_mask_shadow) begin
+      $error("cycle %0d: mask_shadow %h, expected %h", now, mask_shadow, model_mask_shadow);
+      errors++;
+    end
+
     // Frame timer, one cycle behind the pins
     since = now - 1 - BASE;
     aligned = since >= 0;
@@ -351,6 +365,7 @@ module ctp_back_tb;
 
     record_valid = 0;
     threshold_write = 0;
+    mask_write = '0;
 
     // Records of fit frame f arrive from frame f+1 on
     for (int candidate = 0; candidate < 2; candidate++) begin
@@ -382,6 +397,7 @@ module ctp_back_tb;
         end
         model_bank_pair[(FRAME_OFFSET + frame_index) % 2] = model_shadow[RINGS];
         frame_pair[frame_index] = model_shadow[RINGS];
+        model_mask_active = model_mask_shadow;
       end
 
       if (frame_index < DIRECTED) begin
@@ -399,7 +415,7 @@ module ctp_back_tb;
         end
         flagged = $urandom_range(0, 19) == 0;
       end
-      hit = !flagged && energy >= model_active[ring];
+      hit = !flagged && energy >= model_active[ring] && !model_mask_active[c];
 
       record_valid = 1;
       record_cell = 7'(c);
@@ -441,6 +457,38 @@ module ctp_back_tb;
     if (threshold_write) begin
       model_shadow[threshold_index] = threshold_index == 4'(RINGS) ? int'(threshold_data)
                                                                    : int'(threshold_data[RING_THRESHOLD_BITS-1:0]);
+    end
+
+    // Mask ring 7 in frame 8 with bits 47:32 of the third register set, which it drops
+    if (now == BASE + 9 * FRAME_CYCLES + 100) begin
+      mask_write = 3'b100;
+      mask_data = 48'hA5C3_FFFF_0000;
+    end
+
+    // Mask cell 106 of pair 1 in the first-record cycle of frame 9, so from frame 10 on
+    if (now == BASE + 10 * FRAME_CYCLES + SLOT_OFFSET + MAP_WRITE_LATENCY) begin
+      mask_write = 3'b100;
+      mask_data = 48'h0000_0000_0400;
+    end
+
+    // Mask cell 14 of pair 7 one cycle before the first record of frame 10, which takes it
+    if (now == BASE + 11 * FRAME_CYCLES + SLOT_OFFSET + MAP_WRITE_LATENCY - 1) begin
+      mask_write = 3'b001;
+      mask_data = 48'h0000_0000_4000;
+    end
+
+    // Clear every mask register before the random frames
+    if (now >= BASE + 12 * FRAME_CYCLES + 300 && now < BASE + 12 * FRAME_CYCLES + 303) begin
+      mask_write = 3'(1 << (now - (BASE + 12 * FRAME_CYCLES + 300)));
+      mask_data = 48'h0;
+    end
+
+    for (int r = 0; r < 3; r++) begin
+      if (mask_write[r]) begin
+        for (int i = 0; i < 48 && 48 * r + i < CELLS; i++) begin
+          model_mask_shadow[48 * r + i] = mask_data[i];
+        end
+      end
     end
   endtask
 
@@ -701,6 +749,8 @@ module ctp_back_tb;
     for (int r = 0; r < RINGS; r++) begin
       model_active[r] = model_shadow[r];
     end
+    model_mask_shadow = '0;
+    model_mask_active = '0;
     for (int f = 0; f < FRAMES; f++) begin
       frame_written[f] = 0;
       frame_pair[f] = 0;
@@ -719,8 +769,8 @@ module ctp_back_tb;
     fifo_rst_n = 1;
     @(negedge clk);
 
-    if (ring_shadow !== {RINGS{18'h3FFFF}} || pair_shadow !== 20'hFFFFF) begin
-      $error("threshold reset values wrong: %h %h", ring_shadow, pair_shadow);
+    if (ring_shadow !== {RINGS{18'h3FFFF}} || pair_shadow !== 20'hFFFFF || mask_shadow !== '0) begin
+      $error("threshold or mask reset values wrong: %h %h %h", ring_shadow, pair_shadow, mask_shadow);
       errors++;
     end
     if (sum_valid !== 1'b0 || sum_data !== 64'd0 || fit_valid !== 1'b0 || fit_data !== 64'd0) begin

@@ -11,6 +11,7 @@ seed=${SEED:-1}
 sources=(
   "$rtl/ctp_pkg.sv"
   "$rtl/ctp_clock_gate.sv"
+  "$rtl/ctp_cell_mask.sv"
   "$rtl/ctp_cell_map.sv"
   "$rtl/ctp_cluster_net.sv"
   "$rtl/ctp_summary.sv"
