@@ -926,6 +926,103 @@ block holds 4 x 25,736 + 37,389 = 140,333 synthesized cells against the
 planned 141,389, and the 20 SRAMs take 1.51 mm2 of the die.
 
 
+Workload power
+==============
+
+The specification's power goals hold on the bench's sustained workload at
+the typical corner (typ_1p20V_25C, mode func, the whole run): at most
+19.3 mW for the tile and at most 104.7 mW for the top with each tile counted
+at its own run's figure. Release 1.1 drew 22.7 mW in the tile (run
+release-tile-2) and 123.2 mW at the top (run release-mask), of which 32.4 mW
+was the top's own. The run record *Workload power* gives the breakdown by
+unit and class that this plan starts from.
+
+Where the power goes
+--------------------
+
+Registers and the clock tree take 79% of the tile. A register that takes
+every clock edge draws about 6 uW at typ, and its share of the clock tree
+(one leaf buffer for eight registers) about 1.6 uW more. A register behind a
+gate that is mostly closed draws about 0.8 uW. In release 1.1, 1,658 of the
+tile's 4,781 registers took every edge and drew 10.1 mW, and the 3,123 behind
+gates drew 2.5 mW. The largest group is the multipliers' two stages (864
+registers, 5.3 mW), which compute in every cycle although the accumulators
+take a product only while a coefficient read is in flight, 23% of the cycles
+on the workload, because most fits end after their first iteration. At the
+top, the pin registers of the sample port and of the tiles' record ports,
+the output and answer registers, the summary register, the error counters and
+parts of the feeders take every edge although they load once in 4 to 512
+cycles.
+
+Power changes
+-------------
+
+Each change gates registers that hold between loads with a clock gate
+(ctp_clock_gate) whose enable is the load condition already present in the
+pipeline. The estimates take the figures above and each group's load rate on
+the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Registers and cause
+     - Estimated saving
+   * - T1 multiplier stages gated by the read valid pipeline
+     - 864 registers clocked each cycle, used in 23% of cycles
+     - 4.6 mW per tile, 1.1 of it in the tree
+   * - T2 bin decision stages gated by their stage valid
+     - 196 registers, used 3 cycles an iteration
+     - 1.2 mW per tile
+   * - T3 window select, fit control and fit result registers that hold
+       between loads
+     - about 300 registers, 2.0 mW
+     - 0.8 mW per tile
+   * - T4 tile port data registers gated by their valid, where the port
+       budget leaves room for the gate's enable
+     - 187 registers, 1.2 mW, loading in at most 25% of cycles
+     - 0.8 mW per tile
+   * - P1 sample port data registers gated by the word's valid
+     - 286 registers, 2.4 mW, a word every 4 cycles
+     - 1.4 mW
+   * - P2 record merge port and merged registers gated by the record valid
+     - 316 registers, 2.1 mW, a record every 16 cycles per tile
+     - 1.8 mW
+   * - P3 output, answer and summary data registers and the error counters
+     - 304 registers, 1.9 mW
+     - 1.5 mW
+   * - P4 feeder registers that hold between window reads
+     - 237 registers, 1.4 mW
+     - 0.8 mW
+   * - P5 clock tree share of P1 to P4
+     - about 140 leaf buffers
+     - 1.1 mW
+
+The tile is estimated at 22.7 - 7.4 = 15.3 mW against 19.3 mW, and the top
+at 4 x 15.3 + 32.4 - 6.6 = 87.0 mW against 104.7 mW. The flow keeps the
+SRAMs' accesses as they are unless the read count per fit shows reads that no
+fit uses, and the clock tree is rebuilt on the gated design with no larger
+buffers than slew and skew need.
+
+Rules for gated registers
+-------------------------
+
+The following rules hold for every clock gate, and the design review's power
+rows test them.
+
+* A register behind a gate loads at the edge that ends a cycle in which the
+  gate's enable is high, exactly as a register with that load enable would.
+* Every enable is a register output or a short function of register outputs
+  and port registers, so that it settles well before the edge at the gate,
+  which sits higher in the tree than its registers.
+* A gated register with a reset has the reset in its gate's enable, so that
+  the reset acts while the gate would be closed.
+* Every gate's test enable is scan_en, so that every gate is open while scan
+  shifts. In capture a gate follows its functional enable.
+* No output depends on a gated register before its first load, as for every
+  register without a reset.
+
+
 Power grid
 ==========
 
