@@ -160,14 +160,20 @@ runs/.
      - test midconfig
 
 
-Release 1.1 cell mask
-=====================
+Cell mask
+=========
 
-Rows M1 to M9 are the findings of the review of the cell mask plan (section
-Release 1.1 of *ulexite-ctp specification*), made before its RTL was written,
-each a concrete case worked through the plan and release 1.0's RTL. The tests
-are runs of the patched testbench, and the runs are recorded in the cell mask
-record of runs/.
+Rows M1 to M9 are the findings of the review of the cell mask plan for release
+1.1, made before its RTL was written, each a concrete case worked through the
+plan and release 1.0's RTL. Release 1.1 made the change as an ECO on release
+1.0's routed top (run record *Cell mask ECO*), and the fixes are given as they
+were made then. The cell mask is now part of the RTL, and the last column names
+what covers each finding in it. The tests are runs of the top-level testbench
+(tb/ctp_tb.sv), which ``make bench`` runs through tb/run.sh with every other
+run. ``make unit-tests`` runs the unit testbenches, among them the output-side
+bench tests/unit/ctp_back_tb.sv, which writes, copies and clears masks at the
+map's own ports. The targets ``make signoff-top``, ``make top-scan-sim``,
+``make check-floorplan`` and ``make equiv`` judge the top's layout and netlist.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +192,7 @@ record of runs/.
      - high
      - Each new gate takes the clock from a leaf with room and drives a tree
        of its own with at most 8 loads on every cell.
-     - ECO run eco-mask-5, sign-off electrical and clocks checks
+     - electrical and clocks checks of ``make signoff-top``
    * - M2
      - The copy from the shadow to the active mask is a flop-to-flop path
        between two new clock trees of different depth. With a write at C-1,
@@ -196,7 +202,8 @@ record of runs/.
      - medium
      - The ECO repairs hold at the fast corner with the rest of the layout,
        and the sign-off times it. The testbench writes a mask at C-1.
-     - test mask, sign-off slack at fast
+     - test mask, ctp_back_tb of ``make unit-tests`` (a mask written one
+       cycle before the copy), slack check of ``make signoff-top`` at fast
    * - M3
      - The plan routed mask writes with the threshold writes, whose data is
        20 bits wide. Written so, CELL_MASK_0 = all ones would read back
@@ -204,7 +211,8 @@ record of runs/.
      - medium
      - The configuration registers pass the 48 data bits of the word to the
        map with the mask writes.
-     - test mask (read-back of all three registers)
+     - test mask (read-back of all three registers, unused bits of
+       CELL_MASK_2)
    * - M4
      - The mask select and the AND into the entry data lengthen the
        map-write path, whose entry data fans out to 4,864 D pins, and the
@@ -213,7 +221,7 @@ record of runs/.
      - The mask bit is applied once per entry bit, ahead of the buffer
        trees. The ECO's before-and-after table gives the slack at every
        corner.
-     - ECO run eco-mask-5
+     - slack check of ``make signoff-top`` at every corner
    * - M5
      - "One whole mask" could be read as one whole user update. A mask
        written in three packets, one of them in the copy window, gives a
@@ -222,7 +230,8 @@ record of runs/.
      - A whole mask is the shadow contents in the copy's cycle. An update of
        several registers is used whole only if each write is presented 8 or
        more cycles before the copy, or in the copy's cycle or later.
-     - test mask (writes at each edge of the copy)
+     - test mask (writes at each edge of the copy), ctp_back_tb of
+       ``make unit-tests`` (writes in the copy's cycle and the cycle before)
    * - M6
      - Masking one cell of a cluster can split it. Two hits at the phi wrap
        with two more beside them gave 2 clusters unmasked and 3 with one
@@ -246,11 +255,13 @@ record of runs/.
      - Each new flop joins the chain of its nearest release 1.0 flop, which
        spreads them over the chains near the map. The integration notes give
        the new chain lengths.
-     - ECO run eco-mask-5, scan shift simulation
+     - ``make top-scan-sim``, chain lengths and scan flops of
+       ``make check-floorplan``
    * - M9
      - The plan proved the ECO netlist only against the synthesis of the
        patched RTL, not against the patched RTL itself.
      - low
      - The ECO's final netlist is also proved equal to the patched RTL, with
        scan_en at 0.
-     - make eco-cell-mask-equiv
+     - ``make equiv`` (the final netlist of each level against its RTL,
+       scan_en at 0)

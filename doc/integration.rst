@@ -14,15 +14,15 @@ TopMetal1 straps and uses no TopMetal2.
 Hand-off views
 ==============
 
-The Makefile builds every view of both levels from the repository, and
-``make handoff`` collects them under ``build/handoff/``. You integrate
-ctp_top. The views of ctp_tile are needed only to time the two levels flat or
-to check the tile on its own.
+The Makefile builds every view of both levels from the RTL of this checkout,
+the cell mask included, and ``make handoff`` collects them under
+``build/handoff/``. You integrate ctp_top. The views of ctp_tile are needed
+only to time the two levels flat or to check the tile on its own.
 
-``make handoff`` gives release 1.1: the top of the cell mask ECO with release
-1.0's tile, whose views are unchanged. ``make handoff-1.0`` gives release 1.0
-under ``build/handoff_1.0/``. The two tops have the same pins, outline, supply
-straps and port budgets.
+The hand-offs of releases 1.0 and 1.1 are rebuilt from a checkout of commit
+c7fb570, whose own integration notes describe them. Releases 1.0, 1.1 and 2.0
+have the same ports, pin order and port budgets. The figures in these notes
+come from the runs that they name, on release 1.0's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +130,7 @@ Scan
 Scan is full and mux-based, with 16 chains from scan_in[15:0] to
 scan_out[15:0]. Chain 4t+j runs through chain j of tile t and then through a
 segment of top flops. The length of every chain and the shift cycles of a
-full load are given in *ulexite-ctp specification*, section Scan. From
-release 1.1 each top segment holds 16 more flops, the cell mask registers, so
-a chain is 1,863 to 1,867 flops long and a full load takes 1,867 shift cycles
-(*ulexite-ctp specification*, section Release 1.1: cell mask ECO).
+full load are given in *ulexite-ctp specification*, section Scan.
 
 You shift with scan_en high and clk at the shift rate, and you capture with
 scan_en low. After scan_en changes, leave at least one shift period before the

@@ -304,7 +304,7 @@ Registers
      - see below
      - block state, writes are ignored
    * - 0x0B to 0x0D
-     - CELL_MASK_0 to CELL_MASK_2 (from release 1.1)
+     - CELL_MASK_0 to CELL_MASK_2
      - RW
      - 0
      - bit i of CELL_MASK_k masks cell 48k + i, read back from the shadow
@@ -321,10 +321,12 @@ A masked cell's map entry is written as no hit with energy 0, so the cell
 counts in no cluster, sector sum, total or back-to-back pair. The cluster
 network sees it exactly as a cell without a hit. Masking a cell can therefore
 split a cluster in two and raise the count, and a pair flag still follows its
-threshold rule, so a pair threshold of 0 flags two empty sectors. Its fit
-records still leave on the fit stream unchanged. Cells are numbered as in smp_cell and
-in the cell field of the fit record. The cell masks exist from release 1.1. In
-release 1.0 the addresses 0x0B to 0x0D lie outside the map.
+threshold rule, so a pair threshold of 0 flags two empty sectors. The cell's
+fit records still leave on the fit stream unchanged. Cells are numbered as in
+smp_cell and in the cell field of the fit record.
+
+Note that the cell mask registers exist from release 1.1. In release 1.0 the
+addresses 0x0B to 0x0D lie outside the map.
 
 .. list-table::
    :header-rows: 1
@@ -528,11 +530,10 @@ length given in *ulexite-ctp specification*, section Reset.
        next aligning smp_sof
 
 No record or summary that started before the reset leaves after R. The
-registers return to their reset values and the error counters to 0. From
-release 1.1 this includes both copies of the cell masks, which are then 0, so
-no cell is masked until a mask is written again. The
-reset pipeline behind these cycles is described in *ulexite-ctp
-specification*, section Reset.
+registers return to their reset values and the error counters to 0. This
+includes both copies of the cell mask, which are then 0, so no cell is masked
+until a mask is written again. The reset pipeline behind these cycles is
+described in *ulexite-ctp specification*, section Reset.
 
 
 Ordering
@@ -581,10 +582,10 @@ These are the cases where requests meet on one address or resource.
        A write presented 8 or more cycles before it is used by that frame. A
        write presented in that cycle or later is not. Between the two, either
        outcome is allowed, but the frame uses one whole set of thresholds and
-       one whole mask (cell masks from release 1.1), which are the contents of
-       the shadow registers in the copy's cycle. An update that writes several
-       registers is used whole only if each of its writes is presented 8 or
-       more cycles before the copy, or in the copy's cycle or later.
+       one whole mask, which are the contents of the shadow registers in the
+       copy's cycle. An update that writes several registers is used whole
+       only if each of its writes is presented 8 or more cycles before the
+       copy, or in the copy's cycle or later.
    * - Run bit against a frame boundary
      - Fit frame f is fitted when run was set in cycle 0 of frame f+1. A write
        of CONTROL presented 8 or more cycles before that cycle counts, one

@@ -238,7 +238,7 @@ Events of one frame
      - Rule
      - 4 engines
      - 2 engines
-   * - First map write, threshold copy
+   * - First map write, threshold and cell mask copy
      - S(0,0,0) + 98
      - 146
      - 146
@@ -388,8 +388,9 @@ Cell map
 
 The map holds an 18-bit energy and a hit bit for each of the 128 cells, in
 two banks. The record of fit frame f for cell c is written into bank f mod 2
-in its map-write cycle (S+98). Its hit is set when the record is not flagged
-and its energy is at or above the active threshold of ring c[6:4].
+in its map-write cycle (S+98). Its hit is set when the record is not flagged,
+its cell is not masked (see Cell mask) and its energy is at or above the
+active threshold of ring c[6:4].
 
 Threshold writes go to shadow registers. The first record of a frame (tile 0,
 engine 0, slot 0) copies the shadow ring thresholds into the active set in its
@@ -397,16 +398,9 @@ own map-write cycle, before its hit is decided, so the first record already
 uses the new set. In the same cycle the shadow pair threshold is copied into
 the bank's own pair threshold. A frame therefore uses one set of ring
 thresholds and one pair threshold, and the network uses the pair threshold of
-the snapshot bank.
-
-From release 1.1 a cell mask of 128 bits keeps chosen cells out of the map,
-one bit per cell, written through CELL_MASK_0 to CELL_MASK_2. It has a shadow
-and an active copy like the ring thresholds. Writes and reads go to the shadow,
-and the first record of a frame copies the shadow mask into the active mask in
-the same cycle as the thresholds. The first record is decided with the shadow
-mask, the later records with the active one. A record whose cell is masked is
-written as no hit with energy 0. The fit record on the fit stream is not
-changed.
+the snapshot bank. A write that reaches a shadow register in the cycle before
+the copy is copied. One that reaches it in the copy's own cycle is not, and
+waits for the copy of the next frame.
 
 Each bank has a record count and a complete bit. Both are cleared by reset and
 in cycle 0 of frame f+1 for bank f mod 2. Every record written increments the
@@ -414,6 +408,55 @@ count, and the complete bit is set when the count reaches 128. When
 run_active(f) is 0 no record comes, the bank stays incomplete and no summary is
 sent for frame f. A record dropped at the full FIFO is still written into the
 map.
+
+Cell mask
+---------
+
+The cell mask keeps chosen cells out of the map, with one bit per cell. You
+write and read it through CELL_MASK_0 to CELL_MASK_2 (*ulexite-ctp interface*,
+section Registers). It is held in ctp_cell_mask inside the map and, like the
+ring thresholds, has shadow registers and an active copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Loads
+     - Reset
+   * - shadow 0
+     - 48
+     - on a write of CELL_MASK_0
+     - 0
+   * - shadow 1
+     - 48
+     - on a write of CELL_MASK_1
+     - 0
+   * - shadow 2
+     - 32
+     - on a write of CELL_MASK_2
+     - 0
+   * - active mask
+     - 128
+     - at the first record of a frame, from the three shadows
+     - 0
+
+The configuration registers decode a write of 0x0B to 0x0D in the same cycle
+as a threshold write and pass all 48 data bits of the word with it, where a
+threshold write carries only the low 20 bits. A read of these addresses
+returns the shadow. A mask write therefore takes the path of a threshold
+write, cycle for cycle, and the copy treats both alike. The first record of a
+frame copies the shadow mask into the active mask in its map-write cycle and is
+decided with the shadow mask, and the later records of the frame are decided
+with the active one. The outcome of a write presented near the copy is given at
+the ports in *ulexite-ctp interface*, section Ordering.
+
+A record whose cell is masked is written into the map as no hit with energy 0,
+so the network sees the cell as one without a hit. Its fit record leaves on the
+fit stream unchanged. The mask select runs beside the threshold compare, from
+the same record register, and clears the hit once, ahead of the buffer trees
+that carry the entry data to the 256 bank entries. The mask adds no register
+to the map-write path, so the frame schedule holds with it.
 
 
 Cluster network
@@ -477,13 +520,14 @@ the tiles and the top logic are then in reset together before any of them is
 released.
 
 Reset clears every control flop: counters, valid bits, state machines,
-registers (to the reset values given in *ulexite-ctp interface*), arrival bits,
-complete bits and record counts, FIFO pointers, the answer register and the
-read-busy bit. Datapath flops without a reset are used only where no output
-depends on them before they are loaded. The contents of the sample and
-coefficient SRAMs are kept. Old samples are never used, because the arrival
-bits are cleared. The coefficients are not cleared, so you load them once
-after power-up.
+registers (to the reset values given in *ulexite-ctp interface*), the active
+copies of the thresholds and the cell mask (to the reset values of their
+shadows), arrival bits, complete bits and record counts, FIFO pointers, the
+answer register and the read-busy bit. Datapath flops without a reset are used
+only where no output depends on them before they are loaded. The contents of
+the sample and coefficient SRAMs are kept. Old samples are never used,
+because the arrival bits are cleared. The coefficients are not cleared, so you
+load them once after power-up.
 
 A reset in mid-traffic drops everything in flight. No record or summary that
 started before the reset leaves after it, and the block then waits for smp_sof
@@ -607,8 +651,12 @@ its RTL agree. The chains are stitched by location after a first placement.
      - 654
      - 1,847
 
-Every flop of both levels is on a chain (counts under Sizes). A full load of
-every chain takes 1,851 shift cycles, or 74 us in shift mode.
+The lengths in the table are those of release 1.0's final netlists (eco-1 and
+eco-top-1, run scan-2), in which a full load of every chain takes 1,851 shift
+cycles, or 74 us in shift mode. Every flop of both levels is on a chain
+(counts under Sizes). The top's segments are balanced to within one flop, and
+the 256 flops of the cell mask are top flops, so each top segment holds 16
+flops more than the table shows.
 
 Clock gates and SRAM wrappers
 -----------------------------
@@ -616,7 +664,11 @@ Clock gates and SRAM wrappers
 Clock gates are instances of ctp_clock_gate, which wraps sg13g2_slgcp_1 and
 drives its test enable (SCE) from scan_en. They gate the large register groups
 that load on an enable: the engine window buffers, the map bank entries, the
-FIFO entries and the threshold shadows.
+FIFO entries, and the shadow and active registers of the thresholds and the
+cell mask. The cell mask has four gates, one for each shadow register and one
+for the active mask. The gates of the threshold and cell mask registers also
+open while reset is asserted, because these registers take the synchronous
+reset through their gated clock.
 
 The SRAMs sit behind the wrappers ctp_sram_sample (256 x 64) and ctp_sram_coef
 (256 x 48). A wrapper ties A_DLY to 1, A_BM to all ones and every BIST input
@@ -843,7 +895,9 @@ top's planned size is its synthesized count at 4 engines per tile: the first
 estimate of 30,000 cells, with about 8,000 flops, was 7,389 cells short. Cells
 are counted as the sign-off command counts them, without SRAMs, tiles,
 buffers and tie cells. The built figures come from the synthesis and layout
-runs of both levels.
+runs of release 1.0 (layouts eco-1 and eco-top-1), whose RTL had no cell mask.
+The cell mask adds 256 flops and 4 clock gates to the top's cell map, and its
+write decode and read-back to the configuration registers.
 
 .. list-table::
    :header-rows: 1
@@ -921,9 +975,9 @@ output FIFO.
 The tile's utilization rises above the starting 68% with the port buffers
 and the timing repair at placement, and with the clock tree, the hold
 buffers, the routing repair and the ECO stage's hold buffers after it. The
-top's logic region stays below 68% because its height follows the tiles. The
-block holds 4 x 25,736 + 37,389 = 140,333 synthesized cells against the
-planned 141,389, and the 20 SRAMs take 1.51 mm2 of the die.
+top's logic region stays below 68% because its height follows the tiles. In
+release 1.0 the block holds 4 x 25,736 + 37,389 = 140,333 synthesized cells
+against the planned 141,389. The 20 SRAMs take 1.51 mm2 of the die.
 
 
 Power grid
@@ -1051,95 +1105,19 @@ corner. The whole flat run gives +0.220 ns of setup slack at the slow corner
 and +0.070 ns of hold slack at the fast corner. The tile budgets are the project's own and are not
 among the sign-off limits.
 
-RTL freeze
-----------
 
-The RTL (rtl/) is frozen at commit 117e320, which both levels were routed and
-signed off from. The die outline derived under Die and the tile outline
-derived under Tile outline are fixed with it. A later change to the function
-is made as an ECO on the routed database, with its RTL change as a
-patch, so that the frozen sources still rebuild the signed-off layout.
+Release history
+===============
 
-Release 1.1: cell mask ECO
---------------------------
+Release 1.0 was routed and signed off from the RTL frozen at commit 117e320,
+and the die and tile outlines derived under Die and Tile outline were fixed
+with it. Release 1.1 first shipped the cell mask, as an ECO on release 1.0's
+routed top with the tile unchanged. Its RTL change was held as a patch, so
+that the frozen sources still rebuilt the signed-off layout, and the run
+record *Cell mask ECO* describes how the change was placed, joined and
+stitched. Releases 1.0 and 1.1 rebuild from commit c7fb570.
 
-Release 1.1 adds the cell mask of section Cell map to the top only, as an ECO
-on release 1.0's final top layout. The tile and its layout are unchanged. The
-RTL change is a patch of five files:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Change
-   * - ctp_pkg
-     - address 0x0B of CELL_MASK_0 and the mask width
-   * - ctp_cell_mask (new)
-     - three shadow registers of 48, 48 and 32 bits, each behind its own
-       clock gate that opens on its write or in reset, an active copy of 128
-       bits behind one clock gate that opens on the copy or in reset, all
-       reset to 0, and the mask bit of the record's cell, taken from the
-       shadow on the copy and from the active copy otherwise
-   * - ctp_cell_map
-     - instantiates ctp_cell_mask with the first record of a frame as the
-       copy and the record's cell, and clears the hit of a masked cell, which
-       also clears its stored energy
-   * - ctp_cfg_regs
-     - decodes writes of 0x0B to 0x0D in the same cycle as the threshold
-       writes, passes the 48 data bits of the word with them (the thresholds
-       take only 20), and reads the three shadow registers back
-   * - ctp_top
-     - connects the mask writes and their data from the configuration
-       registers to the map, and the shadow mask back
-
-A mask write therefore takes the path of a threshold write, cycle for cycle,
-and the ordering rule of the thresholds holds for it unchanged. The mask adds
-no register on any path to a port, so the summary latency stays at 5 cycles.
-
-The mask bit is applied once for each bit of the map's entry data, ahead of
-the buffer tree that carries it to the 256 bank entries, so the 256 entries
-see one more gate on the map-write path. The mask select runs in parallel with
-the threshold compare, from the same record register.
-
-The change adds 256 flops and 4 clock gates. On the layout they are placed in
-free rows next to the logic they connect to, every release 1.0 cell stays in
-place, and each new flop joins the scan chain of its nearest release 1.0 flop,
-right behind it. The clock gates take the clock from a leaf of the existing
-tree, and each gate drives a small tree of its own with at most 8 loads on any
-cell, as the rest of the tree has. The copy from the shadow to the active mask
-is a flop-to-flop path between two of these trees, and its hold is repaired at
-the fast corner with the rest of the layout.
-
-The ECO's cells come from one synthesis of the change's own logic: the
-patched RTL's ctp_cell_mask, with the write decode, the first record and the
-read-back select written around it against the frozen netlist's registers.
-The register names are those of the patched RTL's synthesis. The ECO script
-then applies the mask bit to the map's entry data and ORs the read-back into
-the answer register's inputs. Equivalence proves the result against the
-synthesis of the whole patched RTL, and against the patched RTL itself.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.0 top
-     - Release 1.1 top
-   * - Synthesized cells (the patched RTL for 1.1)
-     - 37,389 (10,468 flops, 305 clock gates)
-     - 38,187 (10,724 flops, 309 clock gates)
-   * - Synthesis of the change's own logic
-     - none
-     - 1,097 cells (256 flops, 4 clock gates), and 52 gates that join it
-   * - Cells added by the ECO
-     - none
-     - 2,137, of them 1,392 placed with the change and 745 by its repair
-   * - Top chain segments
-     - 654 or 655 flops
-     - 670 or 671 flops, 16 new flops on each chain
-   * - Longest chain, full load
-     - 1,851 flops, 74 us
-     - 1,867 flops, 75 us
-
-Each chain takes 16 of the new flops, each from the nearest release 1.0 flop
-of a chain with room left, so that the chains stay within 2% of each other.
-The figures come from the ECO run eco-mask-5 and its sign-off run signoff-mask-3.
+Release 2.0 is a new spin of both levels from the RTL with the cell mask in
+it. The mask changes no logic of the tile, so the outlines stay as derived.
+Every figure of this document that names a run comes from release 1.0 or the
+runs before it.
