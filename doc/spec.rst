@@ -1012,51 +1012,67 @@ Power changes
 -------------
 
 Each change gates registers that hold between loads with a clock gate
-(ctp_clock_gate) whose enable is the load condition already present in the
-pipeline. The estimates take the figures above and each group's load rate on
-the workload.
+(ctp_clock_gate). The enable is the condition under which the register takes
+new data in the cycle before its load edge, so it is often the valid one
+stage ahead of the register's own. The estimates take the figures above, each
+group's load rate on the workload, and 3.3 uW for each new gate, which
+clocks in every cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Registers and cause
+     - Registers and enable
+     - Cause
      - Estimated saving
-   * - T1 multiplier stages gated by the read valid pipeline
+   * - T1 multiplier stages
+     - partial products on valid_pipe[1], product on valid_pipe[2], in
+       ctp_dot_product
      - 864 registers clocked each cycle, used in 23% of cycles
-     - 4.6 mW per tile, 1.1 of it in the tree
-   * - T2 bin decision stages gated by their stage valid
-     - 196 registers, used 3 cycles an iteration
-     - 1.2 mW per tile
-   * - T3 window select, fit control and fit result registers that hold
-       between loads
+     - 4.5 mW per tile, 1.1 of it in the tree
+   * - T2 bin decision stages
+     - stage 1 on sums_valid, stage 2 on stage1_valid, stage 3 on
+       stage2_valid; the three valid registers stay ungated
+     - 184 registers used in 3 cycles an iteration
+     - 1.0 mW per tile
+   * - T3 window select and fit result registers that hold between loads
+     - selected on read_valid, sample on valid_pipe[0]; the fit control's
+       read strobes stay ungated, because they are written in every cycle
      - about 300 registers, 2.0 mW
-     - 0.8 mW per tile
-   * - T4 tile port data registers gated by their valid, where the port
-       budget leaves room for the gate's enable
-     - 187 registers, 1.2 mW, loading in at most 25% of cycles
-     - 0.8 mW per tile
-   * - P1 sample port data registers gated by the word's valid
-     - 286 registers, 2.4 mW, a word every 4 cycles
-     - 1.4 mW
-   * - P2 record merge port and merged registers gated by the record valid
-     - 316 registers, 2.1 mW, a record every 16 cycles per tile
-     - 1.8 mW
+     - 0.7 mW per tile
+   * - T4 tile port data registers
+     - window data on win_valid, configuration on cfg_valid, record data on
+       the merged record's valid, each at the port
+     - 187 registers, 1.2 mW, loading in 31%, 1% and 6% of cycles
+     - 0.6 mW per tile
+   * - P1 sample port pin registers
+     - pin data on smp_valid at the port; accept_data is gated already
+     - 157 registers, a word every 4 cycles
+     - 0.6 mW
+   * - P2 record merge registers
+     - port_data of tile g on rec_valid of tile g, merged_data on any
+       port_valid
+     - 316 registers, 2.1 mW
+     - 1.6 mW
    * - P3 output, answer and summary data registers and the error counters
+     - fit_data on the FIFO pop, answer_data on the answer's load, sum_data
+       on the summary's valid, each counter on its increment or clear
      - 304 registers, 1.9 mW
-     - 1.5 mW
+     - 1.4 mW
    * - P4 feeder registers that hold between window reads
+     - on the feeder's own read valid
      - 237 registers, 1.4 mW
-     - 0.8 mW
+     - 0.7 mW
    * - P5 clock tree share of P1 to P4
-     - about 140 leaf buffers
-     - 1.1 mW
+     - about 120 leaf buffers
+     - 1.0 mW
 
-The tile is estimated at 22.7 - 7.4 = 15.3 mW against 19.3 mW, and the top
-at 4 x 15.3 + 32.4 - 6.6 = 87.0 mW against 104.7 mW. The flow keeps the
-SRAMs' accesses as they are unless the read count per fit shows reads that no
-fit uses, and the clock tree is rebuilt on the gated design with no larger
-buffers than slew and skew need.
+The tile is estimated at 22.7 - 6.8 - 0.1 for the new gates = 15.8 mW
+against 19.3 mW, and the top at 4 x 15.8 + 32.4 - 5.3 = 90.3 mW against
+104.7 mW. Every coefficient read is used by the fit (the earlier iterations
+feed the bin decision and the last one the result), and an incomplete window
+makes no reads, so the SRAMs' accesses stay as they are. The clock tree is
+rebuilt on the gated design with no larger buffers than slew and skew need.
 
 Rules for gated registers
 -------------------------
@@ -1066,15 +1082,19 @@ rows test them.
 
 * A register behind a gate loads at the edge that ends a cycle in which the
   gate's enable is high, exactly as a register with that load enable would.
-* Every enable is a register output or a short function of register outputs
-  and port registers, so that it settles well before the edge at the gate,
-  which sits higher in the tree than its registers.
+* Every enable inside a level is a register output or a short function of
+  register outputs, so that it settles well before the edge at the gate,
+  which sits higher in the tree than its registers. A port's own valid (and
+  fit_ready) may enable that port's data registers, and that path is timed as
+  a port path with the gate's earlier clock.
 * A gated register with a reset has the reset in its gate's enable, so that
   the reset acts while the gate would be closed.
 * Every gate's test enable is scan_en, so that every gate is open while scan
-  shifts. In capture a gate follows its functional enable.
-* No output depends on a gated register before its first load, as for every
-  register without a reset.
+  shifts, and every module with a gate has a scan_en input. In capture a gate
+  follows its functional enable.
+* No control output depends on a gated register before its first load, and a
+  data output keeps the value that the interface states while its valid is
+  low.
 
 
 Power grid
