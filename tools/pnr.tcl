@@ -8,6 +8,11 @@ proc cts_bound_options {skew keep_gates} {
     return $options
 }
 
+# Option of clock_tree_synthesis: the slew that the tree aims at on register clock pins, at the slow corner
+proc cts_slew_options {slew} {
+    return [list -max_slew $slew]
+}
+
 # Count the router's violations on the layout into a report, routing nothing
 proc check_routes {report} {
     detailed_route -check_only -output_drc $report
