@@ -16,7 +16,7 @@ set_routing_layers -signal $routing_layers
 
 # Build the tree within the kit's fanout limit of 8, keeping every clock gate as it is
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    {*}[cts_bound_options $cts_max_skew 1]
+    {*}[cts_bound_options $cts_max_skew 1] {*}[cts_slew_options $cts_max_slew]
 report_clock_skew -digits 3 > $reports/cts_skew.txt
 puts "cts: [string trim [read_report $reports/cts_skew.txt]]"
 

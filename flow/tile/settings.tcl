@@ -39,6 +39,10 @@ set cts_cluster_size 8
 # At 200 um between buffers the tree had 14 levels and 2.0 ns of latency at the slow corner, against 1.4 ns here.
 set cts_buffer_distance 400.0
 set cts_max_skew 0.10
+# A slew aim of 0.15 ns at slow, against the kit's 0.084 ns, took release 1.1's tree from 956 to 798 cells and from 5.3 to
+# 4.3 mW on the workload for 0.09 ns more latency. An aim of 0.20 ns saved 0.2 mW more but added 0.43 ns of latency,
+# which the top's tree would have to match with delay of its own.
+set cts_max_slew 0.15
 
 # Timing repair
 set setup_margin 0.0
