@@ -28,6 +28,7 @@ help:
 	@echo "make unit-tests      the unit testbenches; unit-tests-mutants shows three of them failing on mutants"
 	@echo "make mutant-proofs   the equivalence proof of a surviving mutant; mutant-proofs-broken its bad case"
 	@echo "make timing-compare  the routed layouts on the router's extraction against the sign-off's parasitics"
+	@echo "make power-breakdown workload power of POWER_RUN by unit and class into POWER_OUT; power-breakdown-cases its bad runs"
 	@echo "make ci              the checks that CI runs"
 	@echo "make clean-tile      remove the tile's build folder"
 
@@ -39,3 +40,4 @@ help:
 -include $(ROOT)/flow/signoff.mk
 -include $(ROOT)/flow/compare.mk
 -include $(ROOT)/flow/formal.mk
+-include $(ROOT)/flow/power.mk
