@@ -1,0 +1,1458 @@
+Workload power
+==============
+
+Release 1.1 (commit c7fb570) draws 123.24 mW on the testbench's sustained
+workload at typ_1p20V_25C: 22.70 mW in each of the four tiles and 32.44 mW in
+the top's own cells. These are the power figures of the clean clone's
+sign-off runs release-tile-2 and release-mask (`Release 1.1
+<release_1.1.rst>`__). This record breaks them down by unit and by class of
+cell, as the starting point of the power work of release 2.0.
+
+The workload is the bench's ``+test=workload`` run on the final netlists:
+4,146 cycles at 150 MHz with reset, the coefficient load by broadcast from
+cycle 10, alignment at cycle 317 and then whole frames, 792 fit records and 6
+summaries. Every rate below is an average over the 4,146 cycles, so the
+coefficient writes and the flagged fits of the first frame are part of it.
+
+Method
+------
+
+``make power-breakdown POWER_RUN=DIR POWER_OUT=FILE`` runs
+scripts/power_breakdown on one sign-off run folder and writes its tables as
+plain text. The figures below come from build/power/release-tile-2.txt and
+build/power/release-mask.txt, made from the folders ctp_tile and
+ctp_top_cell_mask of /var/cache/ulexite-rel11/clone/build/signoff in 20 s and
+43 s. The script reads report.json, power/instances.tsv,
+activity/activity.tcl, the final netlist and the Liberty models. It exits 1
+with a message on a missing file or section, on a line of the activity file
+that it cannot read, on an instance that the netlist and instances.tsv do not
+share, and on a timer that does not reproduce instances.tsv. ``make
+power-breakdown-cases`` shows the first two on copies of release-tile-2:
+
+.. code-block:: text
+
+   power_breakdown: FAIL, .../power/cases/no_instances/power/instances.tsv is missing
+   power_breakdown: FAIL, .../power/cases/bad_activity/activity/activity.tcl:4: unparsed line 'set_power_activity -global -activity 0.1'
+   power_breakdown: failed on both bad runs as it must
+
+The timer splits each register's power between its clock pin and its data.
+An openroad session (scripts/power_breakdown.tcl) reads the run's
+layout/final.odb with its typ_1p20V_25C parasitics and power/ports.sdc, the
+cells' typical Liberty and the run's macro models, and sources
+activity/activity.tcl. It stops if any pin lacks workload activity, and
+writes the power of every instance, which equals instances.tsv to the last
+digit on every instance of both runs. It then sets the transition rate of
+every register pin except the clock pin to zero, each pin keeping its
+workload duty, and writes each register's power again. That figure is the
+register's clock pin class. It holds the clock pin's internal power and the
+register's leakage (0.007 mW in the whole tile). The rest of the register's
+power in instances.tsv is its data class, which holds the internal power of
+the D, scan, reset and Q pins and the switching power of the Q net. The
+switching power of a clock net stays with the buffer or gate that drives it.
+
+Every clock gate, and every buffer or inverter whose input lies on the clock
+network (from clk through buffers, inverters and gates), counts as clock
+buffers and gates. Other buffers, hold delay cells included, are other
+buffers, the macros are SRAM, and the rest is combinational. The register
+classes add up to the sign-off report's sequential_power_mw, the clock class
+equals its clock_power_mw, and buffers and combinational add up to its
+combinational_power_mw. Units follow the instance names. Most combinational
+cells and every buffer that the flow inserted carry no hierarchical name, so
+such a cell goes to the unit of the named cells that its outputs reach
+through other unnamed cells. A cell that reaches several units of one engine
+counts as shared within that engine, one that reaches further as shared
+across the level, one that reaches only pins by the cells that drive it, and
+one that drives only an SRAM's pins to that SRAM's wrapper. The clock trunk
+therefore lies in the shared rows. Buses and gates are summed over their
+copies (engines, sample channels, map cells, FIFO entries), with the three
+multiplier lanes kept apart. Bus names of the tile are given below
+g_engine[*].u_engine where they lie in the engines.
+
+Accesses per cycle are the duty of the macro's A_MEN pin, and writes that of
+A_WEN, both active high in the macro's Liberty and model. The wrappers raise
+A_MEN only with A_REN or A_WEN, so the reads are the rest, and they equal
+A_REN's duty in every macro. An engine's fits are counted from its fit
+control. A slot's start pulses ``u_control.delay[2]`` and ``read_first``
+once, each further iteration pulses ``read_first`` again, and each iteration
+holds ``read_valid`` for its 16 reads. The bin decision's ``decision_valid``
+follows the first and second iteration only, which gives the fits that took
+three. A window of a sample SRAM is counted by its feeder's ``win_tag``
+pulse.
+
+Three things stay unchecked. The timer takes A_MEN, A_WEN and A_REN of a
+macro as independent, because it weighs each state of the clock pin's power
+by the product of their duties, so it counts a read (A_MEN and A_REN
+together, each high in about a quarter of the cycles) about a quarter as
+often as it happens. The last column of the SRAM tables multiplies the reads
+and writes counted on the pins by the macro Liberty's energy per access
+instead. That column is an estimate from the typical Liberty alone, without
+the macro's pin power, and it puts the coefficient SRAMs at 7.54 mW and the
+sample SRAMs at 10.32 mW against the timer's 2.40 and 4.75 mW. The tile would
+then draw 27.8 mW and the top's own cells 38.0 mW. The activity comes from a
+simulation without cell delays, as the sign-off report notes, so glitches
+are left out, most likely in the multipliers' logic. The testbench also
+fills every idle cycle of the sample bus with random bits, so the sample
+port's pin registers change in half of the cycles, which a hub that holds
+its bus would not cause.
+
+Release 1.1
+-----------
+
+Tile
+~~~~
+
+.. list-table:: ctp_tile by unit and class, mW (release-tile-2, commit c7fb570)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Register clock pins
+     - Register data
+     - Clock buffers and gates
+     - Other buffers
+     - Combinational
+     - SRAM
+     - Total
+     - Share (%)
+   * - Multipliers
+     - 12,119
+     - 864
+     - 4.540
+     - 0.727
+     - 1.051
+     - 0.087
+     - 1.070
+     - 0.000
+     - 7.475
+     - 32.9
+   * - Dot product accumulators
+     - 3,302
+     - 460
+     - 0.848
+     - 0.403
+     - 0.226
+     - 0.009
+     - 0.289
+     - 0.000
+     - 1.775
+     - 7.8
+   * - Bin decision
+     - 3,162
+     - 196
+     - 1.122
+     - 0.103
+     - 0.172
+     - 0.001
+     - 0.276
+     - 0.000
+     - 1.674
+     - 7.4
+   * - Fit control
+     - 523
+     - 116
+     - 0.631
+     - 0.108
+     - 0.013
+     - 0.000
+     - 0.036
+     - 0.000
+     - 0.788
+     - 3.5
+   * - Window buffer
+     - 3,518
+     - 1,712
+     - 0.835
+     - 0.533
+     - 0.158
+     - 0.033
+     - 0.136
+     - 0.000
+     - 1.696
+     - 7.5
+   * - Divider
+     - 1,478
+     - 180
+     - 0.125
+     - 0.049
+     - 0.074
+     - 0.004
+     - 0.044
+     - 0.000
+     - 0.297
+     - 1.3
+   * - Fit result
+     - 2,177
+     - 808
+     - 0.515
+     - 0.256
+     - 0.064
+     - 0.001
+     - 0.044
+     - 0.000
+     - 0.880
+     - 3.9
+   * - Coefficient SRAM
+     - 4
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 2.398
+     - 2.398
+     - 10.6
+   * - SRAM wrapper
+     - 711
+     - 196
+     - 0.282
+     - 0.175
+     - 0.145
+     - 0.026
+     - 0.022
+     - 0.000
+     - 0.649
+     - 2.9
+   * - Port and merge registers
+     - 1,068
+     - 249
+     - 1.244
+     - 0.101
+     - 0.161
+     - 0.037
+     - 0.011
+     - 0.000
+     - 1.553
+     - 6.8
+   * - Shared within an engine
+     - 1,528
+     - 0
+     - 0.000
+     - 0.000
+     - 1.122
+     - 0.044
+     - 0.146
+     - 0.000
+     - 1.313
+     - 5.8
+   * - Shared across the tile
+     - 872
+     - 0
+     - 0.000
+     - 0.000
+     - 2.081
+     - 0.068
+     - 0.053
+     - 0.000
+     - 2.202
+     - 9.7
+   * - Total
+     - 30,462
+     - 4,781
+     - 10.142
+     - 2.456
+     - 5.266
+     - 0.310
+     - 2.128
+     - 2.398
+     - 22.700
+     - 100.0
+
+.. list-table:: Twenty largest consumers of ctp_tile (release-tile-2, commit c7fb570)
+   :header-rows: 1
+
+   * - Rank
+     - Consumer
+     - Cells
+     - mW
+     - Share (%)
+   * - 1
+     - Coefficient SRAM, macros
+     - 4
+     - 2.398
+     - 10.6
+   * - 2
+     - Shared across the tile, clock buffers and gates
+     - 98
+     - 2.081
+     - 9.2
+   * - 3
+     - Shared within an engine, clock buffers and gates
+     - 71
+     - 1.122
+     - 4.9
+   * - 4
+     - Multipliers, combinational
+     - 10,704
+     - 1.070
+     - 4.7
+   * - 5
+     - Multipliers, clock buffers and gates
+     - 79
+     - 1.051
+     - 4.6
+   * - 6
+     - ``u_dot_product.sum`` registers
+     - 408
+     - 0.918
+     - 4.0
+   * - 7
+     - ``u_decision.stage1_magnitude`` registers
+     - 136
+     - 0.866
+     - 3.8
+   * - 8
+     - ``u_dot_product.g_lane[2].u_multiplier.product`` registers
+     - 112
+     - 0.716
+     - 3.2
+   * - 9
+     - ``u_dot_product.g_lane[1].u_multiplier.product`` registers
+     - 112
+     - 0.681
+     - 3.0
+   * - 10
+     - ``u_dot_product.g_lane[0].u_multiplier.product`` registers
+     - 112
+     - 0.660
+     - 2.9
+   * - 11
+     - ``u_dot_product.g_lane[2].u_multiplier.partial_low`` registers
+     - 88
+     - 0.569
+     - 2.5
+   * - 12
+     - ``u_dot_product.g_lane[2].u_multiplier.partial_high`` registers
+     - 88
+     - 0.562
+     - 2.5
+   * - 13
+     - ``u_dot_product.g_lane[1].u_multiplier.partial_low`` registers
+     - 88
+     - 0.534
+     - 2.4
+   * - 14
+     - ``u_dot_product.g_lane[0].u_multiplier.partial_low`` registers
+     - 88
+     - 0.523
+     - 2.3
+   * - 15
+     - ``u_dot_product.g_lane[1].u_multiplier.partial_high`` registers
+     - 88
+     - 0.520
+     - 2.3
+   * - 16
+     - ``u_dot_product.g_lane[0].u_multiplier.partial_high`` registers
+     - 88
+     - 0.502
+     - 2.2
+   * - 17
+     - ``u_window.g_staging[*].word`` registers
+     - 768
+     - 0.453
+     - 2.0
+   * - 18
+     - ``u_sram.read_data`` registers
+     - 192
+     - 0.434
+     - 1.9
+   * - 19
+     - ``rec_data`` registers
+     - 63
+     - 0.421
+     - 1.9
+   * - 20
+     - ``win_samples_q`` registers
+     - 48
+     - 0.313
+     - 1.4
+
+.. list-table:: Clock gates of ctp_tile by group, power in mW (release-tile-2, commit c7fb570)
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Enable duty
+     - Duty range
+     - Registers
+     - Clock buffers
+     - Gate and buffers
+     - Register clock pins
+     - Register data
+     - Total
+   * - ``u_dot_product.u_sum_gate``
+     - 4
+     - 0.253
+     - 0.232 to 0.266
+     - 408
+     - 78
+     - 0.223
+     - 0.536
+     - 0.382
+     - 1.141
+   * - ``u_sram.u_capture_gate``
+     - 4
+     - 0.253
+     - 0.233 to 0.266
+     - 192
+     - 48
+     - 0.133
+     - 0.261
+     - 0.173
+     - 0.568
+   * - ``u_window.g_staging[*].u_gate``
+     - 16
+     - 0.012
+     - 0.012 to 0.013
+     - 768
+     - 178
+     - 0.059
+     - 0.052
+     - 0.401
+     - 0.512
+   * - ``u_result.u_final_gate``
+     - 4
+     - 0.012
+     - 0.012
+     - 468
+     - 91
+     - 0.023
+     - 0.031
+     - 0.202
+     - 0.256
+   * - ``u_result.u_divider.u_gate``
+     - 4
+     - 0.121
+     - 0.121
+     - 180
+     - 56
+     - 0.074
+     - 0.125
+     - 0.049
+     - 0.248
+   * - ``u_window.u_active_gate``
+     - 4
+     - 0.012
+     - 0.012 to 0.013
+     - 808
+     - 152
+     - 0.030
+     - 0.054
+     - 0.046
+     - 0.130
+   * - ``u_result.u_record_gate``
+     - 4
+     - 0.012
+     - 0.012
+     - 252
+     - 55
+     - 0.017
+     - 0.018
+     - 0.014
+     - 0.049
+   * - ``u_write_data_gate``
+     - 1
+     - 0.062
+     - 0.062
+     - 48
+     - 16
+     - 0.012
+     - 0.016
+     - 0.011
+     - 0.038
+   * - Total
+     - 41
+     -  
+     -  
+     - 3,124
+     - 674
+     - 0.570
+     - 1.092
+     - 1.278
+     - 2.940
+
+.. list-table:: Registers of ctp_tile behind no gate, power in mW (release-tile-2, commit c7fb570)
+   :header-rows: 1
+
+   * - Bus
+     - Registers
+     - Q transitions per cycle
+     - Register clock pins
+     - Register data
+     - Total
+   * - ``u_decision.stage1_magnitude``
+     - 136
+     - 0.049
+     - 0.787
+     - 0.079
+     - 0.866
+   * - ``u_dot_product.g_lane[2].u_multiplier.product``
+     - 112
+     - 0.075
+     - 0.622
+     - 0.094
+     - 0.716
+   * - ``u_dot_product.g_lane[1].u_multiplier.product``
+     - 112
+     - 0.074
+     - 0.582
+     - 0.100
+     - 0.681
+   * - ``u_dot_product.g_lane[0].u_multiplier.product``
+     - 112
+     - 0.078
+     - 0.560
+     - 0.100
+     - 0.660
+   * - ``u_dot_product.g_lane[2].u_multiplier.partial_low``
+     - 88
+     - 0.077
+     - 0.489
+     - 0.080
+     - 0.569
+   * - ``u_dot_product.g_lane[2].u_multiplier.partial_high``
+     - 88
+     - 0.055
+     - 0.504
+     - 0.058
+     - 0.562
+   * - ``u_dot_product.g_lane[1].u_multiplier.partial_low``
+     - 88
+     - 0.076
+     - 0.457
+     - 0.078
+     - 0.534
+   * - ``u_dot_product.g_lane[0].u_multiplier.partial_low``
+     - 88
+     - 0.082
+     - 0.440
+     - 0.083
+     - 0.523
+   * - ``u_dot_product.g_lane[1].u_multiplier.partial_high``
+     - 88
+     - 0.065
+     - 0.451
+     - 0.069
+     - 0.520
+   * - ``u_dot_product.g_lane[0].u_multiplier.partial_high``
+     - 88
+     - 0.060
+     - 0.436
+     - 0.066
+     - 0.502
+   * - ``rec_data``
+     - 63
+     - 0.022
+     - 0.401
+     - 0.020
+     - 0.421
+   * - ``win_samples_q``
+     - 48
+     - 0.080
+     - 0.270
+     - 0.044
+     - 0.313
+   * - ``cfg_data_q``
+     - 48
+     - 0.014
+     - 0.300
+     - 0.010
+     - 0.310
+   * - ``u_window.selected``
+     - 48
+     - 0.064
+     - 0.256
+     - 0.045
+     - 0.301
+   * - ``u_window.sample``
+     - 48
+     - 0.064
+     - 0.256
+     - 0.039
+     - 0.294
+   * - ``u_window.staged_tag``
+     - 40
+     - 0.003
+     - 0.218
+     - 0.002
+     - 0.221
+   * - 48 other buses
+     - 362
+     - 0.050
+     - 2.021
+     - 0.211
+     - 2.235
+   * - Total
+     - 1,657
+     - 0.060
+     - 9.050
+     - 1.178
+     - 10.228
+
+Top
+~~~
+
+.. list-table:: ctp_top's own cells by unit and class, mW (release-mask, commit c7fb570)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Register clock pins
+     - Register data
+     - Clock buffers and gates
+     - Other buffers
+     - Combinational
+     - SRAM
+     - Total
+     - Share (%)
+   * - Sample port
+     - 1,214
+     - 288
+     - 0.937
+     - 1.436
+     - 0.142
+     - 0.520
+     - 0.142
+     - 0.000
+     - 3.176
+     - 9.8
+   * - Unpacker
+     - 4,993
+     - 1,035
+     - 0.390
+     - 0.040
+     - 0.242
+     - 0.265
+     - 0.121
+     - 0.000
+     - 1.059
+     - 3.3
+   * - Sample SRAMs
+     - 4
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 4.754
+     - 4.754
+     - 14.7
+   * - Sample SRAM wrappers
+     - 1,036
+     - 260
+     - 0.286
+     - 0.350
+     - 0.220
+     - 0.694
+     - 0.301
+     - 0.000
+     - 1.851
+     - 5.7
+   * - Feeders
+     - 3,079
+     - 484
+     - 1.494
+     - 0.622
+     - 0.382
+     - 0.139
+     - 0.132
+     - 0.000
+     - 2.768
+     - 8.5
+   * - Timer
+     - 138
+     - 29
+     - 0.165
+     - 0.025
+     - 0.000
+     - 0.005
+     - 0.006
+     - 0.000
+     - 0.200
+     - 0.6
+   * - Cell mask
+     - 754
+     - 256
+     - 0.006
+     - 0.379
+     - 0.013
+     - 0.138
+     - 0.174
+     - 0.000
+     - 0.711
+     - 2.2
+   * - Cell map
+     - 12,140
+     - 5,252
+     - 0.242
+     - 1.166
+     - 1.699
+     - 0.229
+     - 0.400
+     - 0.000
+     - 3.736
+     - 11.5
+   * - Cluster network
+     - 19,088
+     - 1,174
+     - 0.036
+     - 0.012
+     - 0.025
+     - 0.006
+     - 0.012
+     - 0.000
+     - 0.091
+     - 0.3
+   * - Summary
+     - 400
+     - 65
+     - 0.391
+     - 0.000
+     - 0.119
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.511
+     - 1.6
+   * - Output FIFO
+     - 3,924
+     - 1,167
+     - 0.903
+     - 1.055
+     - 0.172
+     - 0.191
+     - 0.181
+     - 0.000
+     - 2.502
+     - 7.7
+   * - Record merge
+     - 830
+     - 321
+     - 2.031
+     - 0.150
+     - 0.316
+     - 0.087
+     - 0.029
+     - 0.000
+     - 2.613
+     - 8.1
+   * - Configuration registers
+     - 1,298
+     - 390
+     - 0.843
+     - 0.827
+     - 0.234
+     - 1.256
+     - 0.555
+     - 0.000
+     - 3.715
+     - 11.5
+   * - Reset pipeline
+     - 9
+     - 3
+     - 0.019
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.020
+     - 0.1
+   * - Shared within a sample channel
+     - 115
+     - 0
+     - 0.000
+     - 0.000
+     - 0.056
+     - 0.014
+     - 0.024
+     - 0.000
+     - 0.095
+     - 0.3
+   * - Shared across the top
+     - 2,348
+     - 0
+     - 0.000
+     - 0.000
+     - 4.264
+     - 0.251
+     - 0.122
+     - 0.000
+     - 4.638
+     - 14.3
+   * - Total
+     - 51,370
+     - 10,724
+     - 7.744
+     - 6.063
+     - 7.886
+     - 3.794
+     - 2.200
+     - 4.754
+     - 32.440
+     - 100.0
+
+.. list-table:: Twenty largest consumers of ctp_top's own cells (release-mask, commit c7fb570)
+   :header-rows: 1
+
+   * - Rank
+     - Consumer
+     - Cells
+     - mW
+     - Share (%)
+   * - 1
+     - Sample SRAMs, macros
+     - 4
+     - 4.754
+     - 14.7
+   * - 2
+     - Shared across the top, clock buffers and gates
+     - 183
+     - 4.264
+     - 13.1
+   * - 3
+     - Cell map, clock buffers and gates
+     - 2,032
+     - 1.699
+     - 5.2
+   * - 4
+     - ``u_record_merge.port_data`` registers
+     - 252
+     - 1.683
+     - 5.2
+   * - 5
+     - ``u_ingest.u_port.pin_data`` registers
+     - 128
+     - 1.435
+     - 4.4
+   * - 6
+     - Configuration registers, other buffers
+     - 248
+     - 1.256
+     - 3.9
+   * - 7
+     - ``u_out_fifo.g_entry[*].value`` registers
+     - 1,024
+     - 1.049
+     - 3.2
+   * - 8
+     - ``u_ingest.g_tile[*].u_feeder.win_data`` registers
+     - 256
+     - 0.732
+     - 2.3
+   * - 9
+     - ``u_cfg_regs.error_count`` registers
+     - 112
+     - 0.721
+     - 2.2
+   * - 10
+     - ``u_cell_map.g_bank[*].g_cell[*].value`` registers
+     - 4,864
+     - 0.706
+     - 2.2
+   * - 11
+     - Sample SRAM wrappers, other buffers
+     - 457
+     - 0.694
+     - 2.1
+   * - 12
+     - ``u_cfg_regs.g_tile_port[*].data_q`` registers
+     - 192
+     - 0.639
+     - 2.0
+   * - 13
+     - ``u_ingest.u_port.accept_data`` registers
+     - 128
+     - 0.618
+     - 1.9
+   * - 14
+     - ``u_ingest.g_tile[*].u_sram.read_data`` registers
+     - 256
+     - 0.604
+     - 1.9
+   * - 15
+     - Configuration registers, combinational
+     - 574
+     - 0.555
+     - 1.7
+   * - 16
+     - Sample port, other buffers
+     - 398
+     - 0.520
+     - 1.6
+   * - 17
+     - ``u_record_merge.merged_data`` registers
+     - 64
+     - 0.459
+     - 1.4
+   * - 18
+     - ``u_cell_map.g_ring_shadow[*].value`` registers
+     - 144
+     - 0.421
+     - 1.3
+   * - 19
+     - ``u_out_fifo.answer_data`` registers
+     - 64
+     - 0.408
+     - 1.3
+   * - 20
+     - Cell map, combinational
+     - 2,758
+     - 0.400
+     - 1.2
+
+.. list-table:: Clock gates of ctp_top by group, power in mW (release-mask, commit c7fb570)
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Enable duty
+     - Duty range
+     - Registers
+     - Clock buffers
+     - Gate and buffers
+     - Register clock pins
+     - Register data
+     - Total
+   * - ``u_cell_map.g_bank[*].g_cell[*].u_gate``
+     - 256
+     - 0.001
+     - 0.001
+     - 4,864
+     - 1621
+     - 0.591
+     - 0.026
+     - 0.680
+     - 1.297
+   * - ``u_out_fifo.g_entry[*].u_gate``
+     - 16
+     - 0.012
+     - 0.012
+     - 1,024
+     - 208
+     - 0.072
+     - 0.067
+     - 0.982
+     - 1.121
+   * - ``u_cfg_regs.g_tile_port[*].u_gate``
+     - 4
+     - 0.065
+     - 0.065
+     - 272
+     - 68
+     - 0.042
+     - 0.086
+     - 0.826
+     - 0.955
+   * - ``u_ingest.g_tile[*].u_feeder.u_data_gate``
+     - 4
+     - 0.248
+     - 0.248 to 0.249
+     - 256
+     - 52
+     - 0.126
+     - 0.338
+     - 0.394
+     - 0.858
+   * - ``u_ingest.g_tile[*].u_sram.u_capture_gate``
+     - 4
+     - 0.199
+     - 0.199 to 0.200
+     - 256
+     - 55
+     - 0.154
+     - 0.264
+     - 0.340
+     - 0.759
+   * - ``u_ingest.u_port.u_data_gate``
+     - 1
+     - 0.231
+     - 0.231
+     - 128
+     - 22
+     - 0.061
+     - 0.145
+     - 0.473
+     - 0.679
+   * - ``u_ingest.u_unpacker.g_slot[*].u_gate``
+     - 4
+     - 0.061
+     - 0.049 to 0.065
+     - 1,024
+     - 212
+     - 0.181
+     - 0.336
+     - 0.017
+     - 0.534
+   * - ``u_cell_map.g_ring_shadow[*].u_gate``
+     - 8
+     - 0.003
+     - 0.003
+     - 144
+     - 44
+     - 0.020
+     - 0.002
+     - 0.418
+     - 0.440
+   * - ``u_cell_map_mask.g_shadow[*].u_gate``
+     - 3
+     - 0.003
+     - 0.003
+     - 128
+     - 23
+     - 0.008
+     - 0.002
+     - 0.379
+     - 0.389
+   * - ``u_cell_map.u_pair_shadow_gate``
+     - 1
+     - 0.003
+     - 0.003
+     - 20
+     - 4
+     - 0.002
+     - 0.000
+     - 0.059
+     - 0.062
+   * - ``u_cluster_net.u_stage1_gate``
+     - 1
+     - 0.001
+     - 0.001
+     - 723
+     - 115
+     - 0.005
+     - 0.007
+     - 0.009
+     - 0.021
+   * - ``u_cell_map.u_active_gate``
+     - 1
+     - 0.004
+     - 0.004
+     - 144
+     - 24
+     - 0.004
+     - 0.004
+     - 0.001
+     - 0.009
+   * - ``u_cell_map_mask.u_active_gate``
+     - 1
+     - 0.004
+     - 0.004
+     - 128
+     - 19
+     - 0.004
+     - 0.004
+     - 0.000
+     - 0.009
+   * - ``u_cluster_net.u_stage2_gate``
+     - 1
+     - 0.001
+     - 0.001
+     - 230
+     - 40
+     - 0.003
+     - 0.002
+     - 0.001
+     - 0.006
+   * - ``u_cell_map.g_pair_threshold[*].u_gate``
+     - 2
+     - 0.004
+     - 0.003 to 0.004
+     - 40
+     - 16
+     - 0.005
+     - 0.001
+     - 0.000
+     - 0.006
+   * - ``u_cluster_net.u_stage3_gate``
+     - 1
+     - 0.001
+     - 0.001
+     - 130
+     - 29
+     - 0.003
+     - 0.001
+     - 0.001
+     - 0.004
+   * - ``u_cluster_net.u_stage4_gate``
+     - 1
+     - 0.001
+     - 0.001
+     - 87
+     - 16
+     - 0.003
+     - 0.001
+     - 0.000
+     - 0.004
+   * - Total
+     - 309
+     -  
+     -  
+     - 9,598
+     - 2,568
+     - 1.285
+     - 1.287
+     - 4.581
+     - 7.153
+
+.. list-table:: Registers of ctp_top behind no gate, power in mW (release-mask, commit c7fb570)
+   :header-rows: 1
+
+   * - Bus
+     - Registers
+     - Q transitions per cycle
+     - Register clock pins
+     - Register data
+     - Total
+   * - ``u_record_merge.port_data``
+     - 252
+     - 0.023
+     - 1.606
+     - 0.077
+     - 1.683
+   * - ``u_ingest.u_port.pin_data``
+     - 128
+     - 0.492
+     - 0.624
+     - 0.811
+     - 1.435
+   * - ``u_cfg_regs.error_count``
+     - 112
+     - 0.000
+     - 0.720
+     - 0.001
+     - 0.721
+   * - ``u_record_merge.merged_data``
+     - 64
+     - 0.090
+     - 0.395
+     - 0.065
+     - 0.459
+   * - ``u_out_fifo.answer_data``
+     - 64
+     - 0.000
+     - 0.401
+     - 0.007
+     - 0.408
+   * - ``u_out_fifo.fit_data``
+     - 64
+     - 0.042
+     - 0.352
+     - 0.046
+     - 0.398
+   * - ``u_summary.sum_data``
+     - 64
+     - 0.000
+     - 0.385
+     - 0.000
+     - 0.385
+   * - ``u_ingest.g_tile[*].u_feeder.phase``
+     - 36
+     - 0.205
+     - 0.176
+     - 0.086
+     - 0.262
+   * - ``u_ingest.g_tile[*].u_feeder.current_cell``
+     - 20
+     - 0.022
+     - 0.098
+     - 0.008
+     - 0.106
+   * - ``u_ingest.g_tile[*].u_feeder.tag_cell``
+     - 20
+     - 0.022
+     - 0.098
+     - 0.006
+     - 0.104
+   * - ``u_ingest.u_timer.number``
+     - 16
+     - 0.000
+     - 0.098
+     - 0.004
+     - 0.102
+   * - ``u_cell_map.bank_count``
+     - 16
+     - 0.024
+     - 0.087
+     - 0.005
+     - 0.092
+   * - ``u_ingest.g_tile[*].u_feeder.reads``
+     - 12
+     - 0.133
+     - 0.065
+     - 0.025
+     - 0.090
+   * - ``u_ingest.u_port.pin_cell``
+     - 7
+     - 0.497
+     - 0.034
+     - 0.051
+     - 0.085
+   * - ``u_cell_map.snapshot_frame``
+     - 15
+     - 0.001
+     - 0.075
+     - 0.000
+     - 0.075
+   * - ``u_ingest.u_port.accept_cell``
+     - 7
+     - 0.497
+     - 0.034
+     - 0.037
+     - 0.071
+   * - 67 other buses
+     - 229
+     - 0.082
+     - 1.209
+     - 0.253
+     - 1.462
+   * - Total
+     - 1,126
+     - 0.100
+     - 6.457
+     - 1.482
+     - 7.938
+
+The same script on release 1.0's top (release-top-2) gives 31.00 mW for its
+own cells, so the cell mask ECO added 1.44 mW to the top.
+
+SRAM reads
+~~~~~~~~~~
+
+.. list-table:: Fits and iterations per engine (release-tile-2, commit c7fb570)
+   :header-rows: 1
+
+   * - Engine
+     - Slots
+     - Complete windows
+     - Flagged
+     - Iterations
+     - Per complete fit
+     - Per slot
+     - One iteration
+     - Two
+     - Three
+   * - ``g_engine[0]``
+     - 52.0
+     - 43.4
+     - 8.6
+     - 60.4
+     - 1.392
+     - 1.161
+     - 27.8
+     - 14.2
+     - 1.4
+   * - ``g_engine[1]``
+     - 51.0
+     - 43.0
+     - 8.0
+     - 69.0
+     - 1.605
+     - 1.353
+     - 21.0
+     - 18.0
+     - 4.0
+   * - ``g_engine[2]``
+     - 51.0
+     - 42.9
+     - 8.1
+     - 67.9
+     - 1.583
+     - 1.331
+     - 22.8
+     - 15.2
+     - 4.9
+   * - ``g_engine[3]``
+     - 51.0
+     - 43.0
+     - 8.0
+     - 65.0
+     - 1.512
+     - 1.275
+     - 24.0
+     - 16.0
+     - 3.0
+   * - Total
+     - 205.0
+     - 172.3
+     - 32.7
+     - 262.3
+     - 1.522
+     - 1.279
+     - 95.5
+     - 63.5
+     - 13.3
+
+.. list-table:: Coefficient SRAMs (release-tile-2, commit c7fb570)
+   :header-rows: 1
+
+   * - Macro
+     - Accesses per cycle
+     - Writes per cycle
+     - Reads per cycle
+     - Reads
+     - Slots
+     - Reads per slot
+     - Reads used per slot
+     - Timer (mW)
+     - From access energy (mW)
+   * - ``g_engine[0]``
+     - 0.2949
+     - 0.0617
+     - 0.2332
+     - 967
+     - 52.0
+     - 18.60
+     - 18.58
+     - 0.531
+     - 1.772
+   * - ``g_engine[1]``
+     - 0.3280
+     - 0.0617
+     - 0.2662
+     - 1,104
+     - 51.0
+     - 21.65
+     - 21.65
+     - 0.646
+     - 1.959
+   * - ``g_engine[2]``
+     - 0.3236
+     - 0.0617
+     - 0.2619
+     - 1,086
+     - 51.0
+     - 21.29
+     - 21.29
+     - 0.631
+     - 1.935
+   * - ``g_engine[3]``
+     - 0.3126
+     - 0.0617
+     - 0.2508
+     - 1,040
+     - 51.0
+     - 20.39
+     - 20.39
+     - 0.591
+     - 1.872
+   * - Total
+     -  
+     -  
+     -  
+     - 4,197
+     - 205.0
+     - 20.47
+     - 20.47
+     - 2.398
+     - 7.537
+
+.. list-table:: Sample SRAMs (release-mask, commit c7fb570)
+   :header-rows: 1
+
+   * - Macro
+     - Accesses per cycle
+     - Writes per cycle
+     - Reads per cycle
+     - Reads
+     - Windows
+     - Reads per window
+     - Reads used per window
+     - Timer (mW)
+     - From access energy (mW)
+   * - ``g_tile[0]``
+     - 0.3232
+     - 0.1235
+     - 0.1997
+     - 828
+     - 205.0
+     - 4.04
+     - 4.00
+     - 1.233
+     - 2.662
+   * - ``g_tile[1]``
+     - 0.3210
+     - 0.1220
+     - 0.1990
+     - 825
+     - 205.0
+     - 4.02
+     - 4.00
+     - 1.221
+     - 2.643
+   * - ``g_tile[2]``
+     - 0.3068
+     - 0.1080
+     - 0.1987
+     - 824
+     - 205.0
+     - 4.02
+     - 4.00
+     - 1.151
+     - 2.508
+   * - ``g_tile[3]``
+     - 0.3068
+     - 0.1080
+     - 0.1987
+     - 824
+     - 205.0
+     - 4.02
+     - 4.00
+     - 1.149
+     - 2.508
+   * - Total
+     -  
+     -  
+     -  
+     - 3,301
+     - 820.0
+     - 4.03
+     - 4.00
+     - 4.754
+     - 10.320
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The clock takes most of the tile. Register clock pins (10.14 mW) and the
+clock tree (5.27 mW) draw 68% of its 22.70 mW, against 2.46 mW of register
+data and 2.13 mW of logic. The 1,657 registers behind no gate take 9.05 mW
+of the 10.14 mW of clock pin power, although their outputs change in 6% of
+the cycles on average. Most of them are the multipliers' partial and product
+registers (864 registers, 5.27 mW, nearly a quarter of the tile) and the bin
+decision's ``stage1_magnitude`` (136 registers, 0.87 mW). They are loaded in
+every cycle, whereas the coefficient reads that feed the multipliers run in a
+quarter of the cycles (the sum gate's duty of 0.253) and the decision that
+reads ``stage1_magnitude`` is taken once in about 67 cycles. The gates that
+the tile has open rarely (0.012 for the window and result gates), and their
+registers draw 0.66 mW in data against 0.16 mW at the clock pins.
+
+The engines take 1.52 iterations per complete fit on this workload (55% of
+the fits one, 37% two and 8% three), and 1.28 per slot with the 33 flagged
+fits of the first frame, which read nothing. The coefficient SRAMs read 20.5
+words per slot, exactly the 16 words of each iteration that ran, against the
+48 that a slot is planned for. No coefficient read is wasted, so fewer reads
+can only come from fewer iterations. The sample SRAMs read 4.03 words per
+window against the four that a window uses (21 reads of 3,301 more than four
+per window, which were not traced). If the access estimate holds, the coefficient SRAMs draw about as much as the
+multipliers, and the sample SRAMs are the largest unit of the top.
+
+The top's own power is spread more evenly. Clock pins and the clock tree
+draw 48% of its 32.44 mW. Of the tree, the trunk that also reaches the tiles'
+clock pins takes 4.26 mW, and the cell map's tree 1.70 mW although its 256
+gates open in 0.1% of the cycles, because the gates sit beside their 19
+registers and the tree up to them runs in every cycle. The 1,126 registers
+behind no gate draw 7.94 mW. The record merge's ``port_data`` (252
+registers, 1.68 mW) takes the tiles' rec_data in every cycle but changes in
+2% of them, and the error counters, the summary and the FIFO's output
+registers (0.72, 0.39 and 0.81 mW) hardly change at all. The register data
+of the top (6.06 mW) lies mostly on gated registers (4.58 mW). The map's
+energy registers, the FIFO entries and the threshold and mask shadows keep
+their clocks still, but their D pins sit on shared write buses that toggle
+with every record or configuration word. The tile configuration ports (0.96
+mW) and the buffers of the configuration buses (1.26 mW) switch only with
+configuration words, nearly all of them the coefficient load at the start
+of the workload, which a running chip does not repeat.
