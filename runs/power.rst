@@ -25,8 +25,9 @@ ctp_top_cell_mask of /var/cache/ulexite-rel11/clone/build/signoff in 20 s and
 43 s. The script reads report.json, power/instances.tsv,
 activity/activity.tcl, the final netlist and the Liberty models. It exits 1
 with a message on a missing file or section, on a line of the activity file
-that it cannot read, on an instance that the netlist and instances.tsv do not
-share, and on a timer that does not reproduce instances.tsv. ``make
+that it cannot read, on a netlist instance that instances.tsv lacks or an
+instance with power that the netlist lacks, and on a timer that does not
+reproduce instances.tsv. ``make
 power-breakdown-cases`` shows the first two on copies of release-tile-2:
 
 .. code-block:: text
