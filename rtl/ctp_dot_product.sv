@@ -25,6 +25,8 @@ module ctp_dot_product
   logic [DEPTH-1:0]                 decide_pipe;
   logic signed [PRODUCT_BITS-1:0]   product [3];
   logic signed [ACC_BITS-1:0]       sum [3];
+  logic                             partial_clk;
+  logic                             product_clk;
   logic                             sum_clk;
 
   // Track reads through capture, multiply and accumulate
@@ -42,10 +44,28 @@ module ctp_dot_product
     end
   end
 
+  // Clock the multiplier stages only for reads in flight
+  // The captured word and its sample are valid with valid_pipe[1], and the
+  // partial products with valid_pipe[2].
+  ctp_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(valid_pipe[1]),
+    .scan_en(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  ctp_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(valid_pipe[2]),
+    .scan_en(scan_en),
+    .gated_clk(product_clk)
+  );
+
   // Multiply each coefficient by the sample
   for (genvar k = 0; k < 3; k++) begin : g_lane
     ctp_multiplier u_multiplier (
-      .clk(clk),
+      .partial_clk(partial_clk),
+      .product_clk(product_clk),
       .coef(coef_word[k*COEF_BITS +: COEF_BITS]),
       .sample(sample),
       .product(product[k])

@@ -3,7 +3,8 @@
 module ctp_multiplier
   import ctp_pkg::*;
 (
-  input  logic                          clk,
+  input  logic                          partial_clk,
+  input  logic                          product_clk,
   input  logic signed [COEF_BITS-1:0]   coef,
   input  logic [SAMPLE_BITS-1:0]        sample,
   output logic signed [COEF_BITS+SAMPLE_BITS-1:0] product
@@ -25,13 +26,13 @@ module ctp_multiplier
   assign sample_high = PARTIAL_BITS'(sample[SAMPLE_BITS-1:HALF]);
 
   // Stage 1: partial products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     partial_low <= coef_wide * sample_low;
     partial_high <= coef_wide * sample_high;
   end
 
   // Stage 2: combine
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product <= (PRODUCT_BITS'(partial_high) <<< HALF) + PRODUCT_BITS'(partial_low);
   end
 

@@ -3,7 +3,8 @@
 module ctp_multiplier
   import ctp_pkg::*;
 (
-  input  logic                                    clk,
+  input  logic                                    partial_clk,
+  input  logic                                    product_clk,
   input  logic signed [COEF_BITS-1:0]             coef,
   input  logic [SAMPLE_BITS-1:0]                  sample,
   output logic signed [COEF_BITS+SAMPLE_BITS-1:0] product
@@ -14,7 +15,7 @@ module ctp_multiplier
   logic signed [COEF_BITS+SAMPLE_BITS-1:0] free_product;
 
   // Stage 1: operands
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     coef_q <= coef;
     sample_q <= sample;
   end
@@ -23,7 +24,7 @@ module ctp_multiplier
   // free_product is left undriven, so the solver picks it. The miter assumes only that both copies
   // give one product for one pair of operands, so the proof holds for any function in place of the
   // multiply, and the solver never has to compare two multipliers bit by bit.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product <= free_product;
   end
 
