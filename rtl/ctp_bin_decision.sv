@@ -5,6 +5,7 @@ module ctp_bin_decision
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       sums_valid,
   input  logic signed [ACC_BITS-1:0] sum_a,
   input  logic signed [ACC_BITS-1:0] sum_b,
@@ -35,9 +36,34 @@ module ctp_bin_decision
   logic [2:0]       steps;
   logic signed [4:0] target;
   logic [2:0]       clamped;
+  logic             stage1_clk;
+  logic             stage2_clk;
+  logic             stage3_clk;
+
+  // Clock each stage only in the cycle it loads
+  ctp_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(sums_valid),
+    .scan_en(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  ctp_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage1_valid),
+    .scan_en(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  ctp_clock_gate u_stage3_gate (
+    .clk(clk),
+    .enable(stage2_valid),
+    .scan_en(scan_en),
+    .gated_clk(stage3_clk)
+  );
 
   // Stage 1: sign test and magnitude of B
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     stage1_negative <= sum_b[ACC_BITS-1];
     stage1_positive <= !sum_a[ACC_BITS-1] && sum_a != '0;
     stage1_magnitude <= sum_b[ACC_BITS-1] ? ACC_BITS'(-sum_b) : ACC_BITS'(sum_b);
@@ -50,7 +76,7 @@ module ctp_bin_decision
   assign a_times[2] = WIDE'(sum_a) + (WIDE'(sum_a) << 2);
   assign a_times[3] = (WIDE'(sum_a) << 3) - WIDE'(sum_a);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     stage2_negative <= stage1_negative;
     stage2_positive <= stage1_positive;
     for (int k = 0; k < 4; k++) begin
@@ -63,7 +89,7 @@ module ctp_bin_decision
   assign target = stage2_negative ? $signed({2'b00, bin}) - $signed({2'b00, steps}) : $signed({2'b00, bin}) + $signed({2'b00, steps});
   assign clamped = target < 0 ? 3'd0 : target > 7 ? 3'd7 : target[2:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     decision_repeat <= stage2_positive && clamped != bin;
     next_bin <= clamped;
   end

@@ -111,6 +111,7 @@ module ctp_fit_engine
   ctp_bin_decision u_decision (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .sums_valid(sums_valid),
     .sum_a(sum_a),
     .sum_b(sum_b),
