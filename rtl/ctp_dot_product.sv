@@ -14,7 +14,8 @@ module ctp_dot_product
   output logic signed [ACC_BITS-1:0]  sum_a,
   output logic signed [ACC_BITS-1:0]  sum_b,
   output logic [ACC_BITS-1:9]         sum_p_high,
-  output logic                        sums_valid
+  output logic                        sums_valid,
+  output logic                        capture_valid
 );
 
   localparam int PRODUCT_BITS = COEF_BITS + SAMPLE_BITS;
@@ -25,24 +26,42 @@ module ctp_dot_product
   logic [DEPTH-1:0]                 decide_pipe;
   logic signed [PRODUCT_BITS-1:0]   product [3];
   logic signed [ACC_BITS-1:0]       sum [3];
+  logic                             pipe_clk;
   logic                             partial_clk;
   logic                             product_clk;
   logic                             sum_clk;
 
   // Track reads through capture, multiply and accumulate
-  always_ff @(posedge clk) begin
+  // The first and decide bits are set only with their valid bit, so the
+  // pipeline holds all zeros while its gate is closed.
+  ctp_clock_gate u_pipe_gate (
+    .clk(clk),
+    .enable(!rst_n || read_valid || valid_pipe != '0),
+    .scan_en(scan_en),
+    .gated_clk(pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
       first_pipe <= '0;
       decide_pipe <= '0;
-      sums_valid <= 1'b0;
     end else begin
       valid_pipe <= {valid_pipe[DEPTH-2:0], read_valid};
       first_pipe <= {first_pipe[DEPTH-2:0], read_valid & read_first};
       decide_pipe <= {decide_pipe[DEPTH-2:0], read_valid & read_decide};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sums_valid <= 1'b0;
+    end else begin
       sums_valid <= decide_pipe[DEPTH-1];
     end
   end
+
+  assign capture_valid = valid_pipe[0];
 
   // Clock the multiplier stages only for reads in flight
   // The captured word and its sample are valid with valid_pipe[1], and the

@@ -5,6 +5,7 @@ module ctp_fit_control
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       tag_valid,
   input  logic       staged_complete,
   input  logic       staged_family,
@@ -43,9 +44,20 @@ module ctp_fit_control
   logic       family;
   logic       burst_next;
   logic       burst_last;
+  logic       delay_clk;
+  logic       count_clk;
+  logic       state_clk;
+  logic       address_clk;
 
   // Delay the start from the tag
-  always_ff @(posedge clk) begin
+  ctp_clock_gate u_delay_gate (
+    .clk(clk),
+    .enable(!rst_n || tag_valid || delay != '0),
+    .scan_en(scan_en),
+    .gated_clk(delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     if (!rst_n) begin
       delay <= '0;
     end else if (tag_valid) begin
@@ -58,7 +70,14 @@ module ctp_fit_control
   assign start = delay == 3'd1;
 
   // Count the slot cycles
-  always_ff @(posedge clk) begin
+  ctp_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(!rst_n || start || running),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       count <= '0;
@@ -75,7 +94,14 @@ module ctp_fit_control
   assign slot_end = running && count == LAST_CYCLE;
 
   // Bin and iteration state
-  always_ff @(posedge clk) begin
+  ctp_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(!rst_n || start || decision_valid),
+    .scan_en(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       bin <= 3'(START_BIN);
       iterations <= '0;
@@ -131,7 +157,15 @@ module ctp_fit_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the address gate for every condition that can load it
+  ctp_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(start || read_valid || decision_valid || coef_read || coef_write),
+    .scan_en(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (start) begin
       sram_address <= {staged_family, 3'(START_BIN), 4'h0};
     end else if (burst_next) begin

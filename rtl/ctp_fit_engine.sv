@@ -41,6 +41,7 @@ module ctp_fit_engine
   logic                       decision_valid;
   logic                       decision_repeat;
   logic [2:0]                 next_bin;
+  logic                       capture_valid;
 
   ctp_window_buffer u_window (
     .clk(clk),
@@ -51,6 +52,8 @@ module ctp_fit_engine
     .tag_valid(tag_valid),
     .tag(tag),
     .load(start),
+    .read_valid(read_valid),
+    .capture_valid(capture_valid),
     .read_index(sram_address[3:0]),
     .staged_complete(staged_complete),
     .staged_family(staged_family),
@@ -61,6 +64,7 @@ module ctp_fit_engine
   ctp_fit_control u_control (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .tag_valid(tag_valid),
     .staged_complete(staged_complete),
     .staged_family(staged_family),
@@ -105,7 +109,8 @@ module ctp_fit_engine
     .sum_a(sum_a),
     .sum_b(sum_b),
     .sum_p_high(sum_p_high),
-    .sums_valid(sums_valid)
+    .sums_valid(sums_valid),
+    .capture_valid(capture_valid)
   );
 
   ctp_bin_decision u_decision (

@@ -37,6 +37,8 @@ module ctp_fit_result
   logic                       final_negative;
   logic [ROUND_BITS-1:0]      energy_round;
   logic [ROUND_BITS-1:0]      pedestal_round;
+  logic                       sequence_clk;
+  logic                       slot_clk;
   logic                       final_clk;
   logic                       record_clk;
   logic [7:0]                 quotient;
@@ -49,31 +51,48 @@ module ctp_fit_result
   logic [TIME_BITS-1:0]       fit_time;
 
   // Sequence the result phase
-  always_ff @(posedge clk) begin
+  ctp_clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(!rst_n || slot_end || active),
+    .scan_en(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       count <= '0;
+    end else if (slot_end) begin
+      active <= 1'b1;
+      count <= '0;
+    end else if (active && count == EMIT) begin
+      active <= 1'b0;
+    end else if (active) begin
+      count <= count + 1'b1;
+    end
+  end
+
+  // Mark the record for one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       record_valid <= 1'b0;
     end else begin
-      if (slot_end) begin
-        active <= 1'b1;
-        count <= '0;
-      end else if (active && count == EMIT) begin
-        active <= 1'b0;
-      end else if (active) begin
-        count <= count + 1'b1;
-      end
       record_valid <= active && count == EMIT;
     end
   end
 
   // Keep the slot state past the next start
-  always_ff @(posedge clk) begin
-    if (slot_end) begin
-      slot_tag <= tag;
-      slot_bin <= bin;
-      slot_iterations <= iterations;
-    end
+  ctp_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(slot_end),
+    .scan_en(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_tag <= tag;
+    slot_bin <= bin;
+    slot_iterations <= iterations;
   end
 
   // Capture the final sums, magnitude of B and rounded sums

@@ -11,6 +11,8 @@ module ctp_window_buffer
   input  logic                   tag_valid,
   input  logic [9:0]             tag,
   input  logic                   load,
+  input  logic                   read_valid,
+  input  logic                   capture_valid,
   input  logic [3:0]             read_index,
   output logic                   staged_complete,
   output logic                   staged_family,
@@ -25,7 +27,10 @@ module ctp_window_buffer
   logic [SAMPLE_BITS-1:0] active_sample [SAMPLES];
   logic [SAMPLE_BITS-1:0] selected;
   logic [9:0]             staged_tag;
+  logic                   tag_clk;
   logic                   active_clk;
+  logic                   select_clk;
+  logic                   sample_clk;
 
   // Staging words
   for (genvar j = 0; j < 4; j++) begin : g_staging
@@ -47,10 +52,15 @@ module ctp_window_buffer
   end
 
   // Staging tag
-  always_ff @(posedge clk) begin
-    if (tag_valid) begin
-      staged_tag <= tag;
-    end
+  ctp_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(tag_valid),
+    .scan_en(scan_en),
+    .gated_clk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    staged_tag <= tag;
   end
 
   assign staged_complete = staged_tag[9];
@@ -76,8 +86,26 @@ module ctp_window_buffer
     assign active_sample[i] = active[i / 4][(i % 4) * SAMPLE_BITS +: SAMPLE_BITS];
   end
 
-  always_ff @(posedge clk) begin
+  // Load the select in the read cycle and the sample with the capture
+  ctp_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .scan_en(scan_en),
+    .gated_clk(select_clk)
+  );
+
+  ctp_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(capture_valid),
+    .scan_en(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     selected <= active_sample[read_index];
+  end
+
+  always_ff @(posedge sample_clk) begin
     sample <= selected;
   end
 
