@@ -48,6 +48,7 @@ module ctp_tile
   logic [COEF_WORD_BITS-1:0] write_data;
   logic                      write_data_clk;
   logic [2:0]                answer_pipe;
+  logic                      answer_clk;
   logic [1:0]                answer_engine;
   logic [7:0]                answer_tag;
   logic [COEF_WORD_BITS-1:0] answer_data;
@@ -57,6 +58,8 @@ module ctp_tile
   logic [COEF_WORD_BITS-1:0]   coef_read_data [ENGINES_PER_TILE];
   logic                        merged_valid;
   logic [63:0]                 merged_data;
+  logic                        rec_loaded;
+  logic                        rec_clk;
 
   // Scan chains are stitched after synthesis
   assign scan_out = 4'b0000;
@@ -154,11 +157,16 @@ module ctp_tile
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_valid_q && !cfg_write_q) begin
-      answer_engine <= cfg_engine_q;
-      answer_tag <= cfg_tag_q;
-    end
+  ctp_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(cfg_valid_q && !cfg_write_q),
+    .scan_en(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_engine <= cfg_engine_q;
+    answer_tag <= cfg_tag_q;
   end
 
   always_comb begin
@@ -191,8 +199,22 @@ module ctp_tile
     end
   end
 
-  // Bit 63 is zero in both record types and has no register
+  // Clock the record register for each word and once more to clear it
+  // Reset opens the gate too, so that rec_data reads zero from reset on and
+  // between records.
   always_ff @(posedge clk) begin
+    rec_loaded <= merged_valid;
+  end
+
+  ctp_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(!reset_n || merged_valid || rec_loaded),
+    .scan_en(scan_en),
+    .gated_clk(rec_clk)
+  );
+
+  // Bit 63 is zero in both record types and has no register
+  always_ff @(posedge rec_clk) begin
     rec_data[62:0] <= merged_data[62:0];
   end
 
