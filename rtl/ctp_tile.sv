@@ -36,6 +36,7 @@ module ctp_tile
   logic [1:0]                win_index_q;
   logic                      win_tag_q;
   logic [WORD_BITS-1:0]      win_samples_q;
+  logic                      win_clk;
 
   logic                      cfg_valid_q;
   logic                      cfg_write_q;
@@ -44,6 +45,7 @@ module ctp_tile
   logic [7:0]                cfg_addr_q;
   logic [COEF_WORD_BITS-1:0] cfg_data_q;
   logic [7:0]                cfg_tag_q;
+  logic                      cfg_clk;
 
   logic [COEF_WORD_BITS-1:0] write_data;
   logic                      write_data_clk;
@@ -79,7 +81,15 @@ module ctp_tile
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the transfer's fields only with win_valid
+  ctp_clock_gate u_win_gate (
+    .clk(clk),
+    .enable(win_valid),
+    .scan_en(scan_en),
+    .gated_clk(win_clk)
+  );
+
+  always_ff @(posedge win_clk) begin
     win_engine_q <= win_engine;
     win_index_q <= win_index;
     win_tag_q <= win_tag;
@@ -97,7 +107,15 @@ module ctp_tile
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the access's fields only with cfg_valid
+  ctp_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_valid),
+    .scan_en(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_write_q <= cfg_write;
     cfg_broadcast_q <= cfg_broadcast;
     cfg_engine_q <= cfg_engine;
