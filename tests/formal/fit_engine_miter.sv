@@ -102,6 +102,19 @@ module fit_engine_miter
                          && (!gold.u_dot_product.valid_pipe[1] || `SAME(u_window.sample))
                          && &lane_same;
 
+  // Slot counter
+  // With COUNT_PERMUTED the mutant's counter holds bit 2 inverted, so it steps through a permutation of
+  // the counts that leaves 63 in place (bit 2 flipped at even counts), and its count matters only while
+  // the slot runs.
+  logic count_same;
+
+`ifdef COUNT_PERMUTED
+  assign count_same = !gold.u_control.running
+                      || gate.u_control.count == (gold.u_control.count ^ {3'b000, !gold.u_control.count[0], 2'b00});
+`else
+  assign count_same = `SAME(u_control.count);
+`endif
+
   // Every other register
   logic window_same;
   logic control_same;
@@ -115,7 +128,7 @@ module fit_engine_miter
                        && `SAME(u_window.active[2]) && `SAME(u_window.active[3])
                        && `SAME(u_window.staged_tag) && `SAME(u_window.active_tag);
 
-  assign control_same = `SAME(u_control.delay) && `SAME(u_control.running) && `SAME(u_control.count)
+  assign control_same = `SAME(u_control.delay) && `SAME(u_control.running) && count_same
                         && `SAME(u_control.bin) && `SAME(u_control.iterations) && `SAME(u_control.family)
                         && `SAME(u_control.sram_read) && `SAME(u_control.sram_write)
                         && `SAME(u_control.read_valid) && `SAME(u_control.read_first)

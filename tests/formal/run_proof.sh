@@ -54,7 +54,7 @@ if [[ $changed -ne 1 ]]; then
 fi
 
 # Run the proof
-cp "$formal/$job.sby" "$formal"/cells.sv "$formal"/multiplier_cut.sv "$formal/${job}_miter.sv" "$out/"
+cp "$formal/$job.sby" "$formal"/cells.sv "$formal"/multiplier_cut.sv "$formal"/*_miter.sv "$out/"
 echo "$name: running $job.sby"
 start=$SECONDS
 (cd "$out" && "$sby" -f "$job.sby" > sby.log 2>&1) || true
