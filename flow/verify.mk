@@ -96,7 +96,7 @@ unit-tests:
 	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh
 
-# The three unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
+# The four unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
 unit-tests-mutants:
 	$(UNIT)/run_mutant.sh $(UNIT)/run_ingest.sh ctp_unpacker.sv $(UNIT)/mutants/unpacker_slot2_reset.sed \
 		$(UNIT_BUILD)/mutant_unpacker
@@ -104,3 +104,5 @@ unit-tests-mutants:
 		$(UNIT_BUILD)/mutant_cell_map
 	$(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_fit_control.sv $(UNIT)/mutants/fit_read_stuck.sed \
 		$(UNIT_BUILD)/mutant_fit_read
+	$(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_dot_product.sv $(UNIT)/mutants/dot_decide_reset.sed \
+		$(UNIT_BUILD)/mutant_dot_decide

@@ -59,6 +59,8 @@ module ctp_fit_engine_tb;
   bit [47:0]   sched_cfg_data [LAST_CYCLE];
   bit [7:0]    sched_cfg_tag [LAST_CYCLE];
 
+  bit          sched_reset [LAST_CYCLE];
+
   bit          expect_rec [LAST_CYCLE];
   bit [63:0]   expect_data [LAST_CYCLE];
   string       expect_name [LAST_CYCLE];
@@ -212,6 +214,33 @@ module ctp_fit_engine_tb;
              $signed(f.record[45:36]), f.record[35:18], f.record[17:6], f.record[52], f.record[51]);
   endtask
 
+  // Schedule a fit that a reset ends in the last read of its first iteration
+  // Only the reads before the reset are expected, and no record.
+  task automatic plan_reset_fit(int slot, int e, bit family, int cell_number, int x [16]);
+    for (int j = 0; j < 4; j++) begin
+      int at = slot - 32 + j;
+      sched_win[at] = 1'b1;
+      sched_win_engine[at] = 2'(e);
+      sched_win_index[at] = 2'(j);
+      sched_win_tag[at] = 1'b0;
+      sched_win_data[at] = {4'h0, 12'(x[4*j+3]), 4'h0, 12'(x[4*j+2]), 4'h0, 12'(x[4*j+1]), 4'h0, 12'(x[4*j])};
+    end
+    sched_win[slot - TAG_LEAD] = 1'b1;
+    sched_win_engine[slot - TAG_LEAD] = 2'(e);
+    sched_win_tag[slot - TAG_LEAD] = 1'b1;
+    sched_win_data[slot - TAG_LEAD] = {54'd0, 1'b1, 1'b0, family, 7'(cell_number)};
+    for (int i = 0; i < SAMPLES; i++) begin
+      expect_read[e][slot + i] = 1'b1;
+      expect_address[e][slot + i] = {family, 3'(START_BIN), 4'(i)};
+    end
+
+    // The tile registers rst_n once, so its logic is in reset from the last read on
+    for (int c = slot + 14; c < slot + 18; c++) begin
+      sched_reset[c] = 1'b1;
+    end
+    $display("plan  reset e%0d S=%0d: rst_n low in cycles %0d to %0d", e, slot, slot + 14, slot + 17);
+  endtask
+
   // Windows
   typedef int window_t [16];
 
@@ -250,6 +279,13 @@ module ctp_fit_engine_tb;
       cfg_addr <= sched_cfg[cycle] ? sched_cfg_addr[cycle] : 8'(cycle);
       cfg_data <= sched_cfg_data[cycle];
       cfg_tag <= sched_cfg_tag[cycle];
+    end
+  end
+
+  // Resets after the first, driven like the other pins
+  always @(negedge clk) begin
+    if (cycle > 6 && cycle < LAST_CYCLE) begin
+      rst_n <= !sched_reset[cycle];
     end
   end
 
@@ -428,6 +464,17 @@ module ctp_fit_engine_tb;
       end
     end
     last = base + 64 * 7 + 16 * (E - 1) + REC_LATENCY;
+
+    // Batch 3: a reset at the end of a first iteration whose bin would move, then an incomplete window
+    // A decision still in flight at the reset would start a burst in the next slot.
+    $display("phase 4: reset in a fit");
+    at = last + 10;
+    plan_table(at, E - 1, 1'b0, 1000, 1000, 0);
+    slot = at + 40;
+    plan_reset_fit(slot, E - 1, 1'b0, 100, random_window());
+    slot = slot + 128;
+    plan_fit(slot, E - 1, 1'b0, 1'b0, 1'b1, 101, random_window(), "after-reset");
+    last = slot + REC_LATENCY;
 
     // Run to the end
     while (cycle < last + 20) @(posedge clk);
