@@ -614,16 +614,143 @@ Clock gates and SRAM wrappers
 -----------------------------
 
 Clock gates are instances of ctp_clock_gate, which wraps sg13g2_slgcp_1 and
-drives its test enable (SCE) from scan_en. They gate the large register groups
-that load on an enable: the engine window buffers, the map bank entries, the
-FIFO entries and the threshold shadows.
+drives its test enable (SCE) from scan_en, so every gate is open while scan
+shifts. At the top they gate the large register groups that load on an
+enable: the map bank entries, the FIFO entries and the threshold shadows.
+
+In the tile every register that holds between loads is behind a gate. Only
+52 of its 4,782 registers take every clock edge: reset_n, win_valid_q,
+cfg_valid_q, answer_pipe, rec_valid and rec_loaded, and in each engine the
+read controls of ctp_fit_control (sram_read, sram_write, read_valid,
+read_first and read_decide), read_q, sums_valid, the three valid bits of the
+bin decision and record_valid. A gated register loads at the edge that ends a
+cycle in which its gate's enable is high, exactly as a register with that
+load enable would. Where the register has a reset, its gate also opens in
+reset. Each enable is a register output or a short function of registers,
+because the gate sits higher in the clock tree than its registers and sees
+the edge earlier. The two gates of the window and configuration ports are the
+exception. They take the port's valid pin, whose path keeps about 1 ns of
+setup slack at the slow corner within the 4.0 ns input budget.
+
+The gates of each engine are listed below, with instance paths under
+g_engine[e].u_engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+   * - u_window.g_staging[j].u_gate
+     - word_valid and word_index = j
+     - staging word j
+   * - u_window.u_tag_gate
+     - tag_valid
+     - staged_tag
+   * - u_window.u_active_gate
+     - start
+     - active window and active_tag
+   * - u_window.u_select_gate
+     - read_valid
+     - selected
+   * - u_window.u_sample_gate
+     - capture_valid (valid_pipe[0])
+     - sample
+   * - u_control.u_delay_gate
+     - reset, tag_valid or delay not 0
+     - delay
+   * - u_control.u_count_gate
+     - reset, start or running
+     - running and count
+   * - u_control.u_state_gate
+     - reset, start or decision_valid
+     - bin, iterations and family
+   * - u_control.u_address_gate
+     - start, read_valid, decision_valid, coef_read or coef_write
+     - sram_address
+   * - u_sram.u_capture_gate
+     - read_q
+     - read_data
+   * - u_dot_product.u_pipe_gate
+     - reset, read_valid or any bit of valid_pipe
+     - valid_pipe, first_pipe and decide_pipe
+   * - u_dot_product.u_partial_gate
+     - valid_pipe[1]
+     - partial_low and partial_high of the three multipliers
+   * - u_dot_product.u_product_gate
+     - valid_pipe[2]
+     - product of the three multipliers
+   * - u_dot_product.u_sum_gate
+     - valid_pipe[3]
+     - the three accumulators
+   * - u_decision.u_stage1_gate
+     - sums_valid
+     - stage1_negative, stage1_positive and stage1_magnitude
+   * - u_decision.u_stage2_gate
+     - stage1_valid
+     - stage2_negative, stage2_positive and stage2_above
+   * - u_decision.u_stage3_gate
+     - stage2_valid
+     - decision_repeat and next_bin
+   * - u_result.u_sequence_gate
+     - reset, slot_end or active
+     - active and count
+   * - u_result.u_slot_gate
+     - slot_end
+     - slot_tag, slot_bin and slot_iterations
+   * - u_result.u_final_gate
+     - active and count = 4
+     - final_a, final_magnitude, final_negative, energy_round and
+       pedestal_round
+   * - u_result.u_divider.u_gate
+     - load or step of the divider
+     - remainder and quotient bits
+   * - u_result.u_record_gate
+     - active and count = 30
+     - record
+
+The tile's own gates are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+   * - u_win_gate
+     - win_valid (pin)
+     - win_engine_q, win_index_q, win_tag_q and win_samples_q
+   * - u_cfg_gate
+     - cfg_valid (pin)
+     - cfg_write_q, cfg_broadcast_q, cfg_engine_q, cfg_addr_q, cfg_data_q
+       and cfg_tag_q
+   * - u_write_data_gate
+     - cfg_valid_q and cfg_write_q
+     - write_data
+   * - u_answer_gate
+     - cfg_valid_q and not cfg_write_q
+     - answer_engine and answer_tag
+   * - u_record_gate
+     - reset, merged_valid or rec_loaded
+     - rec_data[62:0]
+
+The first and decide bits of the dot product's read pipeline are set only
+together with their valid bit, so the pipeline holds zeros while its gate is
+closed and sums_valid, which stays on the clock, falls after the last
+decision. rec_loaded is merged_valid delayed by one cycle without a reset.
+The record register is therefore also clocked in the cycle after each word,
+in which merged_data is zero unless another word follows, and rec_data reads
+zero between records.
 
 The SRAMs sit behind the wrappers ctp_sram_sample (256 x 64) and ctp_sram_coef
 (256 x 48). A wrapper ties A_DLY to 1, A_BM to all ones and every BIST input
 to 0. It enables the memory (A_MEN) only for a read or a write and never while
 scan_en is high. The slow-corner clock-to-output of both macros is about
 5.3 ns of the 6.666 ns period, so the wrapper captures the read data in a flop
-placed at the macro's pins and nothing else lies on that path.
+placed at the macro's pins and nothing else lies on that path. An engine reads
+the 16 words of one bin for each iteration of a fit and nothing for an
+incomplete window, and every word read feeds all three accumulators, so no
+coefficient read goes unused.
 
 
 Floorplan
