@@ -36,6 +36,7 @@ module ctp_tile
   logic [1:0]                win_index_q;
   logic                      win_tag_q;
   logic [WORD_BITS-1:0]      win_samples_q;
+  logic                      win_clk;
 
   logic                      cfg_valid_q;
   logic                      cfg_write_q;
@@ -44,10 +45,12 @@ module ctp_tile
   logic [7:0]                cfg_addr_q;
   logic [COEF_WORD_BITS-1:0] cfg_data_q;
   logic [7:0]                cfg_tag_q;
+  logic                      cfg_clk;
 
   logic [COEF_WORD_BITS-1:0] write_data;
   logic                      write_data_clk;
   logic [2:0]                answer_pipe;
+  logic                      answer_clk;
   logic [1:0]                answer_engine;
   logic [7:0]                answer_tag;
   logic [COEF_WORD_BITS-1:0] answer_data;
@@ -57,6 +60,8 @@ module ctp_tile
   logic [COEF_WORD_BITS-1:0]   coef_read_data [ENGINES_PER_TILE];
   logic                        merged_valid;
   logic [63:0]                 merged_data;
+  logic                        rec_loaded;
+  logic                        rec_clk;
 
   // Scan chains are stitched after synthesis
   assign scan_out = 4'b0000;
@@ -76,7 +81,15 @@ module ctp_tile
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the transfer's fields only with win_valid
+  ctp_clock_gate u_win_gate (
+    .clk(clk),
+    .enable(win_valid),
+    .scan_en(scan_en),
+    .gated_clk(win_clk)
+  );
+
+  always_ff @(posedge win_clk) begin
     win_engine_q <= win_engine;
     win_index_q <= win_index;
     win_tag_q <= win_tag;
@@ -94,7 +107,15 @@ module ctp_tile
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the access's fields only with cfg_valid
+  ctp_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_valid),
+    .scan_en(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_write_q <= cfg_write;
     cfg_broadcast_q <= cfg_broadcast;
     cfg_engine_q <= cfg_engine;
@@ -154,11 +175,16 @@ module ctp_tile
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_valid_q && !cfg_write_q) begin
-      answer_engine <= cfg_engine_q;
-      answer_tag <= cfg_tag_q;
-    end
+  ctp_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(cfg_valid_q && !cfg_write_q),
+    .scan_en(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_engine <= cfg_engine_q;
+    answer_tag <= cfg_tag_q;
   end
 
   always_comb begin
@@ -191,8 +217,22 @@ module ctp_tile
     end
   end
 
-  // Bit 63 is zero in both record types and has no register
+  // Clock the record register for each word and once more to clear it
+  // Reset opens the gate too, so that rec_data reads zero from reset on and
+  // between records.
   always_ff @(posedge clk) begin
+    rec_loaded <= merged_valid;
+  end
+
+  ctp_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(!reset_n || merged_valid || rec_loaded),
+    .scan_en(scan_en),
+    .gated_clk(rec_clk)
+  );
+
+  // Bit 63 is zero in both record types and has no register
+  always_ff @(posedge rec_clk) begin
     rec_data[62:0] <= merged_data[62:0];
   end
 
