@@ -83,7 +83,7 @@ $(TILE_BUILD)/grid.odb: $(TILE_BUILD)/scan.odb $(ROOT)/flow/tile/grid.tcl $(TILE
 		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/grid.tcl
 
 $(TILE_BUILD)/placed.def: $(TILE_BUILD)/grid.odb $(TILE_SDC) $(ROOT)/flow/tile/place.tcl \
-		$(ROOT)/flow/common/scan_stitch.tcl $(TILE_COMMON)
+		$(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/spares.tcl $(TILE_NETLIST) $(TILE_COMMON)
 	@$(STAGE) --name tile-place --stamp $@.stamp --log $(TILE_BUILD)/place.log \
 		--inputs "$^" --outputs "$@ $(TILE_BUILD)/placed.odb" -- \
 		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/place.tcl

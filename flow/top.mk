@@ -82,11 +82,11 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(ROOT)/flow/top/pdn.tcl $(TOP_
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/pdn.tcl
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(ROOT)/flow/top/scan.tcl \
-		$(ROOT)/flow/common/scan_twins.tcl $(TOP_COMMON)
+		$(ROOT)/flow/common/scan_twins.tcl $(ROOT)/flow/common/spares.tcl $(TOP_NETLIST) $(TOP_COMMON)
 	@$(STAGE) --name top-place --stamp $@.stamp --log $(TOP_BUILD)/place.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/placed.odb" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/place.tcl
-	@grep "^place: " $(TOP_BUILD)/place.log
+	@grep "^place: \\|^spares: " $(TOP_BUILD)/place.log
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/cts.tcl $(ROOT)/flow/top/cts_lift.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-cts --stamp $@.stamp --log $(TOP_BUILD)/cts.log \

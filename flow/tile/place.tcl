@@ -19,6 +19,20 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains along the placement
 source $::env(ROOT)/flow/common/scan_stitch.tcl
 
+# Add the spare groups after stitching, so that no spare flop joins a chain. The control of each engine and the
+# configuration path get groups with a flop for a missed pipeline stage. The grid groups leave the flop out,
+# because its 64 um2 a group would take the rows past the placement density.
+set spare_grid_group {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}
+set spare_unit_group [list {*}$spare_grid_group sg13g2_sdfrbpq_1]
+set spare_units {}
+for {set engine 0} {$engine < 4} {incr engine} {
+    lappend spare_units "g_engine\[$engine\].u_engine.u_control" [list [format {g_engine\[%d\].u_engine.u_control.} $engine]] 2
+}
+lappend spare_units configuration {cfg_ write_data answer_} 3
+set spare_netlist $::env(TILE_NETLIST)
+source $::env(ROOT)/flow/common/spares.tcl
+
 # Buffer every port, then repair slew, load and fanout, scan_en and the chains included
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
@@ -28,6 +42,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 global_connect
+write_spare_report $reports/spares.txt
 
 # Check the grid with the cells in place
 foreach net {VDD VSS} {
@@ -62,6 +77,8 @@ foreach inst [$block getInsts] {
 set summary [open $reports/placed_summary.txt a]
 puts $summary [format "Logic region %.0f um^2, cells %.0f um^2, %.1f%% utilization." \
     $row_area $cell_area [expr {100 * $cell_area / $row_area}]]
+puts $summary [format "Spares %d cells and %d ties in %d groups, %.2f%% of %d logic cells." $spare_logic \
+    [dict get $spare_counts tielo] $spare_groups [expr {100.0 * $spare_logic / $logic_cells}] $logic_cells]
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
 set summary [open $reports/placed_summary.txt]

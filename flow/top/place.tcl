@@ -28,6 +28,31 @@ source [file dirname [info script]]/scan.tcl
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# Add the spare groups after stitching and tie repair, so that no spare joins a chain or loses its ties. Each group
+# has a second xor2 and mux2 for the sums and counts of the cluster network and the read-back selects of the
+# registers, and a flop for a missed pipeline stage. The configuration registers, the cell map with its mask and
+# the cluster network get groups of their own.
+set spare_grid_group {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1
+  sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set spare_unit_group $spare_grid_group
+set spare_units {
+  u_cfg_regs u_cfg_regs. 3
+  u_cell_map u_cell_map. 8
+  u_cluster_net u_cluster_net. 5
+}
+set spare_netlist $::env(TOP_NETLIST)
+
+# Keep the corridors beside the SRAM stack free of spares, because they carry the routes past the pairs
+set stack [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $sram} continue; $inst getBBox }]
+set stack_west [tcl::mathfunc::min {*}[lmap box $stack { $box xMin }]]
+set stack_east [tcl::mathfunc::max {*}[lmap box $stack { $box xMax }]]
+set stack_south [tcl::mathfunc::min {*}[lmap box $stack { $box yMin }]]
+set die [$block getDieArea]
+set spare_keepout [list \
+  [list [$die xMin] $stack_south $stack_west [$die yMax]] \
+  [list $stack_east $stack_south [$die xMax] [$die yMax]]]
+source $::env(ROOT)/flow/common/spares.tcl
+
 # Repair slew, load and fanout, scan enable included
 estimate_parasitics -placement
 repair_design_all_ports
@@ -38,6 +63,7 @@ detailed_placement
 improve_placement
 check_placement
 puts "place: detailed placement done"
+write_spare_report $out/reports/spares.txt
 
 # Check the supply nets with every cell in place
 foreach net {VDD VSS} {
