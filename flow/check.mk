@@ -4,12 +4,14 @@ CHECK_BUILD ?= $(BUILD)/check_floorplan
 CHECK_SCRIPT = $(ROOT)/scripts/check_floorplan.tcl
 CHECK_TILE_DEF ?= $(TILE_BUILD)/placed.def
 CHECK_TOP_DEF ?= $(TOP_BUILD)/placed.def
+CHECK_TILE_SPARES ?= $(TILE_BUILD)/reports/spares.txt
+CHECK_TOP_SPARES ?= $(TOP_BUILD)/reports/spares.txt
 
 # The placed layouts as the flow left them, which these targets never rebuild
 CHECK_TILE = env ROOT=$(ROOT) MACROS=$(TILE_SRAM) CHECK_LEVEL=tile CHECK_DEF=$(CHECK_TILE_DEF) \
-	$(OPENROAD) $(CHECK_SCRIPT)
+	CHECK_SPARES=$(CHECK_TILE_SPARES) $(OPENROAD) $(CHECK_SCRIPT)
 CHECK_TOP = env ROOT=$(ROOT) MACROS=$(TOP_SRAM) TILE_LEF=$(TOP_TILE_LEF) CHECK_LEVEL=top CHECK_DEF=$(CHECK_TOP_DEF) \
-	$(OPENROAD) $(CHECK_SCRIPT)
+	CHECK_SPARES=$(CHECK_TOP_SPARES) $(OPENROAD) $(CHECK_SCRIPT)
 
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-cases
 
@@ -30,4 +32,5 @@ check-floorplan:
 check-floorplan-cases:
 	env OPENROAD="$(OPENROAD)" ROOT=$(ROOT) CHECK_BUILD=$(CHECK_BUILD) TILE_DEF=$(CHECK_TILE_DEF) \
 		TOP_DEF=$(CHECK_TOP_DEF) TILE_LEF=$(TOP_TILE_LEF) TILE_SRAM=$(TILE_SRAM) TOP_SRAM=$(TOP_SRAM) \
+		TILE_SPARES=$(CHECK_TILE_SPARES) TOP_SPARES=$(CHECK_TOP_SPARES) \
 		$(ROOT)/tests/cases/floorplan/run_cases.sh

@@ -72,7 +72,10 @@ foreach inst [$block getInsts] {
     }
 }
 set srams [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $srams]
-puts [format "check: %s, %d cells, %d SRAMs, %d tiles" [$block getName] [llength $cells] [llength $srams] [llength $tiles]]
+set spares [lmap inst $cells { if {![string match spare_* [$inst getName]]} continue; set inst }]
+set spare_set [dict create {*}[concat {*}[lmap inst $spares { list $inst 1 }]]]
+puts [format "check: %s, %d cells, %d of them spares, %d SRAMs, %d tiles" [$block getName] [llength $cells] \
+    [llength $spares] [llength $srams] [llength $tiles]]
 
 # Sum the area of instances
 proc area_of {insts} {
@@ -354,6 +357,7 @@ proc scan_checks {prefix chains} {
     set flops {}
     set plain {}
     foreach inst $::cells {
+        if {[dict exists $::spare_set $inst]} continue
         set master [[$inst getMaster] getName]
         if {[$inst findITerm SCD] ne "NULL"} {
             lappend flops $inst
@@ -387,7 +391,7 @@ proc scan_checks {prefix chains} {
     }
 
     check "$prefix scan flops" {
-        set missing [expr {[llength $flops] - [dict size $::on_chain]}]
+        set missing [llength [lmap flop $flops { if {[dict exists $::on_chain $flop]} continue; set flop }]]
         list [expr {[llength $plain] == 0 && $missing == 0 && [llength $flops] > 0}] \
             "[llength $flops] scan flops, $missing off every chain, [llength $plain] flops without scan"
     }
@@ -403,12 +407,206 @@ proc scan_checks {prefix chains} {
         set wrong {}
         foreach inst $::cells {
             set sce [$inst findITerm SCE]
-            if {$sce eq "NULL"} continue
+            if {$sce eq "NULL" || [dict exists $::spare_set $inst]} continue
             incr pins
             if {![dict exists $reached $sce] || [dict get $reached $sce]} { lappend wrong [$inst getName] }
         }
         list [expr {$pins > 0 && ![llength $wrong]}] \
             "$pins SCE pins, [llength $wrong] not driven by scan_en[expr {[llength $wrong] ? " (first [lindex $wrong 0])" : ""}]"
+    }
+}
+
+# Give the centre of an instance
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# List the input and output pins of an instance's logic
+proc signal_pins {inst direction} {
+    lmap iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne $direction || [$mterm getSigType] in {POWER GROUND}} continue
+        set iterm
+    }
+}
+
+# Hold the spares to their rule. They are about 1% of the logic cells (0.8 to 1.2%), in groups of the given kinds,
+# with each input held by a spare tie of at most 8 loads and each output open, so that no clock or scan chain
+# reaches them. The spare report lists each one as kept from repair and the tree builder, which the DEF cannot
+# show. Every logic cell has a spare of each gate kind within the given radius, and each unit likely to change has
+# its planned groups within 40 um of its named cells.
+proc spare_checks {prefix kinds units radius} {
+    set path [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "[file dirname $::def]/reports/spares.txt"}]
+    set listed [dict create]
+
+    check "$prefix spare count" {
+        set report [open $path]
+        foreach line [lrange [split [read $report] \n] 1 end] {
+            if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\S+\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> kind name master group kept region]} {
+                dict set listed $name [list $kind $master $group $kept $region]
+            }
+        }
+        close $report
+        set logic [llength [lmap inst $::cells {
+            if {[dict exists $::spare_set $inst] || [regexp {^sg13g2_(buf|dlygate|tie|antenna)} [[$inst getMaster] getName]]} continue
+            set inst
+        }]]
+        set gates [lmap inst $::spares { if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue; set inst }]
+        set share [expr {100.0 * [llength $gates] / max(1, $logic)}]
+        set found [dict create]
+        set wrong {}
+        foreach inst $::spares {
+            set name [$inst getName]
+            dict set found $name 1
+            if {![dict exists $listed $name] || [lindex [dict get $listed $name] 1] ne [[$inst getMaster] getName]} {
+                lappend wrong $name
+            }
+        }
+        set missing [lmap name [dict keys $listed] { if {[dict exists $found $name]} continue; set name }]
+        set present [lmap name [dict keys $found] { regsub {^spare_(\w+)_\d+$} $name {\1} }]
+        set absent [lmap kind $kinds { if {$kind in $present} continue; set kind }]
+        list [expr {$share >= 0.8 && $share <= 1.2 && ![llength $missing] && ![llength $wrong] && ![llength $absent]}] \
+            [format "%d spare cells and %d ties, %.2f%% of %d logic cells (0.8 to 1.2%%), %d listed spares missing%s, %d not as listed, kinds %s missing" \
+                [llength $gates] [expr {[llength $::spares] - [llength $gates]}] $share $logic [llength $missing] \
+                [expr {[llength $missing] ? " ([lindex $missing 0])" : ""}] [llength $wrong] \
+                [expr {[llength $absent] ? [join $absent {, }] : "none"}]]
+    }
+
+    check "$prefix spare ties" {
+        set loose {}
+        set driven {}
+        set crowded {}
+        set clocks 0
+        foreach inst $::spares {
+            set name [$inst getName]
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                set net [[lindex [signal_pins $inst OUTPUT] 0] getNet]
+                set loads [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]}]
+                set strangers [lmap iterm $loads { if {[dict exists $::spare_set [$iterm getInst]]} continue; set iterm }]
+                if {![llength $loads] || [llength $loads] > 8 || [llength $strangers] || [llength [$net getBTerms]]} {
+                    lappend crowded $name
+                }
+                continue
+            }
+            foreach iterm [signal_pins $inst INPUT] {
+                set net [$iterm getNet]
+                set tie NULL
+                if {$net ne "NULL"} {
+                    foreach pin [$net getITerms] {
+                        if {[$pin isOutputSignal] && [string match spare_tie* [[$pin getInst] getName]]} { set tie [$pin getInst] }
+                    }
+                }
+                if {$tie eq "NULL"} { lappend loose "$name/[[$iterm getMTerm] getName]" }
+                if {[[$iterm getMTerm] getName] eq "CLK" && $tie ne "NULL"} { incr clocks }
+            }
+            foreach iterm [signal_pins $inst OUTPUT] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                    lappend driven "$name/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        list [expr {![llength $loose] && ![llength $driven] && ![llength $crowded]}] \
+            [format "%d inputs not tied to a spare tie%s, %d outputs connected%s, %d ties without 1 to 8 spare loads, %d clock pins tied" \
+                [llength $loose] [expr {[llength $loose] ? " ([lindex $loose 0])" : ""}] \
+                [llength $driven] [expr {[llength $driven] ? " ([lindex $driven 0])" : ""}] [llength $crowded] $clocks]
+    }
+
+    check "$prefix spare scan" {
+        set chained [lmap inst $::spares { if {![dict exists $::on_chain $inst]} continue; $inst getName }]
+        set enabled {}
+        foreach load [loads_of [[$::block findBTerm scan_en] getNet]] {
+            lassign $load kind item
+            if {$kind eq "pin" && [dict exists $::spare_set [$item getInst]]} { lappend enabled [[$item getInst] getName] }
+        }
+        set flops [llength [lmap inst $::spares { if {[$inst findITerm SCD] eq "NULL"} continue; set inst }]]
+        list [expr {![llength $chained] && ![llength $enabled]}] \
+            [format "%d spare flops, %d on a chain%s, %d reached by scan_en" $flops [llength $chained] \
+                [expr {[llength $chained] ? " ([lindex $chained 0])" : ""}] [llength $enabled]]
+    }
+
+    check "$prefix spare keep" {
+        set loose {}
+        set off {}
+        foreach inst $::spares {
+            if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} { lappend off [$inst getName] }
+            if {[dict exists $listed [$inst getName]] && [lindex [dict get $listed [$inst getName]] 3] ne "yes"} {
+                lappend loose [$inst getName]
+            }
+        }
+        list [expr {![llength $loose] && ![llength $off] && [dict size $listed]}] \
+            "[dict size $listed] spares listed in [file tail $path], [llength $loose] not kept from repair, [llength $off] not placed"
+    }
+
+    check "$prefix spare regions" {
+        # Measure from the logic in 20 um squares to the nearest spare of each gate kind
+        set step [expr {20 * [$::block getDefUnits]}]
+        set squares [dict create]
+        foreach inst $::cells {
+            if {[dict exists $::spare_set $inst]} continue
+            lassign [centre $inst] x y
+            dict set squares [list [expr {$x / $step}] [expr {$y / $step}]] 1
+        }
+        set worst 0
+        set farthest {}
+        foreach kind [lsearch -all -inline -not $kinds sdfrbpq] {
+            set places [lmap inst $::spares { if {![string match "spare_${kind}_*" [$inst getName]]} continue; centre $inst }]
+            if {![llength $places]} { error "no spare $kind" }
+            foreach square [dict keys $squares] {
+                lassign $square column line
+                set x [expr {($column + 0.5) * $step}]
+                set y [expr {($line + 0.5) * $step}]
+                set nearest Inf
+                foreach place $places {
+                    lassign $place px py
+                    set nearest [expr {min($nearest, hypot($px - $x, $py - $y))}]
+                }
+                if {$nearest > $worst} {
+                    set worst $nearest
+                    set farthest [format "%s from (%.0f, %.0f)" $kind [um $x] [um $y]]
+                }
+            }
+        }
+        set worst [um $worst]
+
+        # Count the groups that lie within 40 um of their unit's named cells
+        set short {}
+        set counts {}
+        foreach {region patterns groups} $units {
+            set places {}
+            foreach inst $::cells {
+                foreach pattern $patterns {
+                    if {[string first $pattern [$inst getName]] == 0} {
+                        lappend places [centre $inst]
+                        break
+                    }
+                }
+            }
+            set members [dict create]
+            dict for {name entry} $listed {
+                lassign $entry kind master group kept listed_region
+                if {$listed_region ne $region} continue
+                set inst [$::block findInst $name]
+                if {$inst ne "NULL"} { dict lappend members $group [centre $inst] }
+            }
+            set near 0
+            dict for {group spots} $members {
+                set x [expr {[tcl::mathop::+ {*}[lmap spot $spots { lindex $spot 0 }]] / [llength $spots]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap spot $spots { lindex $spot 1 }]] / [llength $spots]}]
+                set nearest Inf
+                foreach place $places {
+                    lassign $place px py
+                    set nearest [expr {min($nearest, hypot($px - $x, $py - $y))}]
+                }
+                if {[um $nearest] <= 40.0} { incr near }
+            }
+            lappend counts "$region $near of $groups"
+            if {$near < $groups} { lappend short $region }
+        }
+        list [expr {$worst <= $radius && ![llength $short]}] \
+            [format "each gate kind within %.0f um of every logic cell (limit %.0f, farthest %s), groups near their units: %s" \
+                $worst $radius $farthest [join $counts {, }]]
     }
 }
 
@@ -522,6 +720,14 @@ if {$level eq "tile"} {
     }
 
     scan_checks tile $scan_chains
+
+    # Spares: each engine's control and the configuration path are the units likely to change
+    set units {}
+    for {set engine 0} {$engine < 4} {incr engine} {
+        lappend units "g_engine\[$engine\].u_engine.u_control" [list [format {g_engine\[%d\].u_engine.u_control.} $engine]] 2
+    }
+    lappend units configuration {cfg_ write_data answer_} 3
+    spare_checks tile {inv nand2 nor2 a21oi o21ai xor2 mux2 sdfrbpq} $units 250.0
 }
 
 # Top
@@ -667,6 +873,14 @@ if {$level eq "top"} {
     }
 
     scan_checks top 16
+
+    # Spares: the configuration registers, the cell map with its mask and the cluster network are likely to change.
+    # The corridors beside the SRAM stack hold no spares, so their cells may lie up to 300 um from one, not 250.
+    spare_checks top {inv nand2 nor2 a21oi o21ai xor2 mux2 sdfrbpq} {
+        u_cfg_regs u_cfg_regs. 3
+        u_cell_map u_cell_map. 8
+        u_cluster_net u_cluster_net. 5
+    } 300.0
 }
 
 # Verdict

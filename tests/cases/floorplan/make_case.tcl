@@ -238,11 +238,31 @@ switch $case {
     sce_tied {
         foreach inst [$block getInsts] {
             set sce [$inst findITerm SCE]
-            if {$sce ne "NULL"} break
+            if {$sce ne "NULL" && ![string match spare_* [$inst getName]]} break
         }
         $sce disconnect
         $sce connect [odb::dbNet_create $block sce_held_low]
         puts "case: SCE of [$inst getName] moved to its own net"
+    }
+    spare_on_chain {
+        # Splice the first spare flop into chain 1 after its tenth flop
+        set spare [$block findInst spare_sdfrbpq_0]
+        set flop [first_flop 1]
+        for {set step 1} {$step < 10} {incr step} { set flop [next_flop $flop] }
+        set scd [[next_flop $flop] findITerm SCD]
+        set net [$scd getNet]
+        $scd disconnect
+        set spare_scd [$spare findITerm SCD]
+        $spare_scd disconnect
+        $spare_scd connect $net
+        set spare_q [odb::dbNet_create $block spare_chain_q]
+        [$spare findITerm Q] connect $spare_q
+        $scd connect $spare_q
+        puts "case: [$spare getName] spliced into chain 1 after [$flop getName]"
+    }
+    spare_missing {
+        odb::dbInst_destroy [$block findInst spare_mux2_3]
+        puts "case: spare_mux2_3 removed"
     }
     routing_settings {
         if {$level eq "tile"} {

@@ -4,6 +4,7 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 : "${OPENROAD:?}" "${ROOT:?}" "${CHECK_BUILD:?}" "${TILE_DEF:?}" "${TOP_DEF:?}" "${TILE_SRAM:?}" "${TOP_SRAM:?}" "${TILE_LEF:?}"
+: "${TILE_SPARES:?}" "${TOP_SPARES:?}"
 missed=0
 count=0
 
@@ -18,9 +19,11 @@ while read -r level case check; do
     if [ "$level" = tile ]; then
         source_def=$TILE_DEF
         macro=$TILE_SRAM
+        spares=$TILE_SPARES
     else
         source_def=$TOP_DEF
         macro=$TOP_SRAM
+        spares=$TOP_SPARES
     fi
     if ! env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CASE_LEVEL="$level" CASE="$case" \
             CASE_DEF="$source_def" CASE_DIR="$dir" $OPENROAD "$here/make_case.tcl" > "$dir/make.log" 2>&1; then
@@ -34,7 +37,7 @@ while read -r level case check; do
     [ -f "$dir/settings.tcl" ] && settings+=(CHECK_SETTINGS="$dir/settings.tcl")
     [ -d "$dir/flow" ] && settings+=(CHECK_FLOW_DIR="$dir/flow")
     env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CHECK_LEVEL="$level" CHECK_DEF="$dir/placed.def" \
-        "${settings[@]}" $OPENROAD "$ROOT/scripts/check_floorplan.tcl" > "$dir/check.log" 2>&1
+        CHECK_SPARES="$spares" "${settings[@]}" $OPENROAD "$ROOT/scripts/check_floorplan.tcl" > "$dir/check.log" 2>&1
     status=$?
 
     # Expect a non-zero exit and the named check among the failures
