@@ -794,14 +794,14 @@ if {$level eq "top"} {
 
     check "top SRAM pairs" { facing_pairs }
 
-    # The floorplan plans 95 um corridors beside the SRAMs plus the 10 um halo of their cut rows.
+    # The floorplan plans a corridor of at least 145 um from each side of the SRAM stack to the spine's edge, which
+    # the routes past the pairs needed.
     check "top corridors" {
-        set halo 10.0
         set stack_left [tcl::mathfunc::min {*}[lmap inst $srams { [$inst getBBox] xMin }]]
         set stack_right [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] xMax }]]
-        set west [expr {[um [expr {$stack_left - $spine_left}]] - $halo}]
-        set east [expr {[um [expr {$spine_right - $stack_right}]] - $halo}]
-        list [expr {$west >= 95.0 && $east >= 95.0}] [format "west %.2f um, east %.2f um beyond the halo, least 95 um" $west $east]
+        set west [um [expr {$stack_left - $spine_left}]]
+        set east [um [expr {$spine_right - $stack_right}]]
+        list [expr {$west >= 145.0 && $east >= 145.0}] [format "west %.2f um, east %.2f um from the stack to the spine's edge, least 145 um" $west $east]
     }
 
     check "top SRAM keep-out" {

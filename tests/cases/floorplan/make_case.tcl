@@ -111,12 +111,12 @@ switch $case {
         $inst setLocation $x [expr {$y - 400 * $dbu}]
     }
     corridor_narrow {
-        # Shift the stack east until 80 um of rows remain beyond its 10 um halo, short of the planned corridor
-        # whatever the spine's width.
+        # Shift the stack east until 120 um of rows remain beside it. That is short of the planned 145 um but would
+        # pass a bound of 95 um beyond the 10 um halo.
         set spine_right [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] xMax }]]
         set stack_right [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] xMax }]]
-        set shift [expr {$spine_right - $stack_right - 90 * $dbu}]
-        if {$shift <= 0} { error "the east corridor is already under 80 um" }
+        set shift [expr {$spine_right - $stack_right - 120 * $dbu}]
+        if {$shift <= 0} { error "the east corridor is already under 120 um" }
         foreach inst $srams {
             lassign [$inst getLocation] x y
             $inst setPlacementStatus PLACED
