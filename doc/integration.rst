@@ -263,3 +263,78 @@ to the trigger serializers across the hub.
 
 The tile ports are internal to the block. Their budgets are derived in
 *ulexite-ctp specification*, section Tile port budgets.
+
+
+Spare cells
+===========
+
+Both levels hold spare cells for metal-only fixes, about 1% of the logic cells
+of each level's synthesized netlist (buffers and ties left out). They are added
+after the first global placement, in groups of a fixed mix. Some groups lie at
+the units that are most likely to change, at the registers of the unit as
+global placement left them, and the rest lie on a uniform grid over the rows.
+Every spare is named spare_KIND_N, and the flow lists each one with its kind,
+master, place, group and region in ``build/ctp_tile/reports/spares.txt`` and
+``build/ctp_top/reports/spares.txt``. The figures below are those of these
+reports, from ``make tile top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells of a group
+     - Groups at units
+     - Grid groups
+     - Spare cells
+     - Ties
+   * - ctp_tile
+     - 2 inv_1, 2 nand2_1, 2 nor2_1, a21oi_1, o21ai_1, xor2_1, mux2_1, and
+       sdfrbpq_1 in the unit groups only
+     - 2 at the fit control of each engine (g_engine[e].u_engine.u_control),
+       3 on the configuration path (cfg\_, write_data and answer\_ registers)
+     - 16, about 201 um apart
+     - 281, 1.09% of 25,736
+     - 92
+   * - ctp_top
+     - 2 inv_1, 2 nand2_1, nor2_1, a21oi_1, o21ai_1, 2 xor2_1, 2 mux2_1,
+       sdfrbpq_1
+     - 3 at u_cfg_regs, 8 at u_cell_map with its mask, 5 at u_cluster_net
+     - 18, about 334 um apart
+     - 408, 1.07% of 38,165
+     - 136
+
+The gates cover the usual logic fixes. Inverters correct a polarity, nand2
+and nor2 add a term to a decode, the and-or-invert and or-and-invert gates
+build an enable or a condition, xor2 serves counters and compares, and mux2
+serves selects. The flop, sg13g2_sdfrbpq_1 with its reset, adds a missed
+pipeline stage to a control bit. The top's groups have a second xor2 and mux2
+for the sums and counts of the cluster network and the read-back selects of
+the registers. The tile's grid groups have no flop, because the tile's rows
+would then pass the placement density of 0.72. The top keeps its spares out of
+the corridors beside the SRAM stack, which carry the routes past the pairs.
+
+Every input of a spare, the flop's CLK, RESET_B, D, SCD and SCE included, is
+tied low by an sg13g2_tielo of its own group, and no tie drives more than 8
+pins. Every output is open. A spare flop is therefore held in reset, is no
+sink of the clock tree and is on no scan chain. The spares and their tie nets
+are set dont_touch, so that timing repair and the clock tree builder leave
+them as they are through to the final layout.
+
+``make check-floorplan`` holds the spares to this rule. It counts them against
+0.8 to 1.2% of the placed logic cells, checks that each input is on a spare
+tie and each output open, that no spare flop is on a chain or reached by
+scan_en, and that every spare of the report is placed and kept. Every logic
+cell must have a spare of each gate kind within 250 um in the tile and 300 um
+at the top, and each unit its planned groups within 40 um of its registers.
+
+For a metal-only fix, you take the nearest spare of the kind that you need
+from the report. Disconnect the inputs that the fix uses from their tie net
+and connect them and the output to the fix's nets. Unused inputs stay on the
+tie. A spare flop needs its CLK on a leaf net of the clock tree nearby whose
+buffer still meets the kit's fanout limit of 8, and its RESET_B on the reset
+of the registers beside it. Leave SCD and SCE tied unless the new flop must be
+scanned, so that every chain keeps its length. Then route only the changed
+nets: global_route -start_incremental, odb::dbWire_destroy on each net whose
+pins changed, global_route -end_incremental and detailed_route. The base
+layers and all other wires then stay as they are. Clear dont_touch on the
+spares that you use before any repair runs on their nets.
