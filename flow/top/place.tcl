@@ -24,6 +24,29 @@ puts "place: global placement done"
 # Stitch the scan chains by location
 source [file dirname [info script]]/scan.tcl
 
+# Take out the buffers that timing-driven placement put behind the tie cells. Tie repair reaches only a tie's own
+# loads, and one such tree of buf_1 cells carried the tie-high to RESET_B pins in both SRAM valleys with 2.64 ns of
+# slew at the slow corner, over the limit of 2.51 ns.
+set behind {}
+set queue [lmap inst [$block getInsts] { if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue; set inst }]
+while {[llength $queue]} {
+  set queue [lassign $queue inst]
+  set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
+  if {$net eq "NULL"} continue
+  foreach load [$net getITerms] {
+    set cell [$load getInst]
+    if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
+    set output [[$cell findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    lappend behind [$cell getName]
+    lappend queue $cell
+  }
+}
+if {[llength $behind]} {
+  remove_buffers {*}$behind
+}
+puts "place: [llength $behind] buffers taken out from behind the tie cells"
+
 # Give each tied pin its own tie cell, placed at its load
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
