@@ -111,12 +111,12 @@ switch $case {
         $inst setLocation $x [expr {$y - 400 * $dbu}]
     }
     corridor_narrow {
-        # Shift the stack east until 80 um of rows remain beyond its 10 um halo, short of the planned corridor
-        # whatever the spine's width.
+        # Shift the stack east until 120 um of rows remain beside it. That is short of the planned 145 um but would
+        # pass a bound of 95 um beyond the 10 um halo.
         set spine_right [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] xMax }]]
         set stack_right [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] xMax }]]
-        set shift [expr {$spine_right - $stack_right - 90 * $dbu}]
-        if {$shift <= 0} { error "the east corridor is already under 80 um" }
+        set shift [expr {$spine_right - $stack_right - 120 * $dbu}]
+        if {$shift <= 0} { error "the east corridor is already under 120 um" }
         foreach inst $srams {
             lassign [$inst getLocation] x y
             $inst setPlacementStatus PLACED
@@ -238,11 +238,31 @@ switch $case {
     sce_tied {
         foreach inst [$block getInsts] {
             set sce [$inst findITerm SCE]
-            if {$sce ne "NULL"} break
+            if {$sce ne "NULL" && ![string match spare_* [$inst getName]]} break
         }
         $sce disconnect
         $sce connect [odb::dbNet_create $block sce_held_low]
         puts "case: SCE of [$inst getName] moved to its own net"
+    }
+    spare_on_chain {
+        # Splice the first spare flop into chain 1 after its tenth flop
+        set spare [$block findInst spare_sdfrbpq_0]
+        set flop [first_flop 1]
+        for {set step 1} {$step < 10} {incr step} { set flop [next_flop $flop] }
+        set scd [[next_flop $flop] findITerm SCD]
+        set net [$scd getNet]
+        $scd disconnect
+        set spare_scd [$spare findITerm SCD]
+        $spare_scd disconnect
+        $spare_scd connect $net
+        set spare_q [odb::dbNet_create $block spare_chain_q]
+        [$spare findITerm Q] connect $spare_q
+        $scd connect $spare_q
+        puts "case: [$spare getName] spliced into chain 1 after [$flop getName]"
+    }
+    spare_missing {
+        odb::dbInst_destroy [$block findInst spare_mux2_3]
+        puts "case: spare_mux2_3 removed"
     }
     routing_settings {
         if {$level eq "tile"} {
