@@ -265,3 +265,83 @@ map's own ports. The targets ``make signoff-top``, ``make top-scan-sim``,
        scan_en at 0.
      - ``make equiv`` (the final netlist of each level against its RTL,
        scan_en at 0)
+
+
+Workload power
+==============
+
+Rows W1 to W6 are the findings of the review of the release 2.0 power plan
+(*ulexite-ctp specification*, section Workload power), each a case worked by
+hand through the plan and the RTL of release 1.1. Every finding was fixed in
+the plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan named no enables, and the natural readings load a cycle
+       late. The multiplier stages on valid_pipe[2] and [3] miss the first
+       product of every iteration and add a stale one. The bin decision's
+       stages on their own valids leave decision_repeat of the previous
+       cell in cycle 23, so a cell after a three-iteration fit repeats at
+       the old bin. merged_data on record_valid delivers all-zero records
+       and never raises an answer. The fit control's read strobes behind a
+       gate re-read word 15 in every cycle.
+     - high
+     - The plan names each enable: the partial products on valid_pipe[1],
+       the products on valid_pipe[2], the decision stages on sums_valid,
+       stage1_valid and stage2_valid, each port register of the record
+       merge on its own tile's rec_valid and merged_data on any port valid.
+       The read strobes, which are written in every cycle, stay ungated.
+     - every bench run (records and answers against the model), the engine
+       unit bench of ``make unit-tests`` (65 records and 1,823 reads, a
+       reset at the last read of an iteration whose bin moves), ``make equiv``
+   * - W2
+     - The plan's rule that every enable is a register output forbids the
+       only correct enable of a port's data registers. The sample pin
+       registers gated by the registered valid take the bus of the cycle
+       after each word, and the window staging takes the next word.
+     - medium
+     - A port's own valid may enable that port's data registers, and the
+       path is timed as a port path with the gate's earlier clock.
+     - every bench run, slack of ``make signoff-tile`` and ``make
+       signoff-top`` at the gates' enables
+   * - W3
+     - The sample port row counted 128 registers (accept_data) that a gate
+       already covered, so its saving was counted twice.
+     - low
+     - The row counts the 157 registers that were clocked in every cycle.
+     - power check of ``make signoff-top``
+   * - W4
+     - Several savings exceeded what the plan's own figures allow, and the
+       new gates, which clock in every cycle at about 3.3 uW each, were not
+       counted.
+     - low
+     - The estimates were recomputed with the gates' draw, to 15.8 mW for
+       the tile and 90.3 mW for the top.
+     - power checks of ``make signoff-tile`` and ``make signoff-top``, the
+       run record *Workload power*
+   * - W5
+     - Gates inside ctp_multiplier would leave the proof's model of the
+       multiplier with an ungated stage, and four modules that would get a
+       gate have no scan_en, so a gate with its test enable tied low would
+       stop a chain in shift.
+     - low
+     - The multiplier's two gates sit in ctp_dot_product and the multiplier
+       takes their two clocks, as the proof's model now does. Every module
+       with a gate has a scan_en input.
+     - ``make mutant-proofs``, ``make tile-scan-sim``, ``make top-scan-sim``
+   * - W6
+     - A gated rec_data would be unknown at the tile's port from power-up
+       until the first record, and stale across a reset.
+     - low
+     - The gate of rec_data also opens in reset and once after each record,
+       which clears the register, so rec_data reads zero between records
+       as before.
+     - ``make four-state``, every bench run
