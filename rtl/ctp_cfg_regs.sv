@@ -8,9 +8,7 @@ module ctp_cfg_regs
   input  logic                                  scan_en,
 
   input  logic                                  cfg_word_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [71:0]                           cfg_word,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                                  err_align,
   input  logic                                  err_spacing,
@@ -54,6 +52,12 @@ module ctp_cfg_regs
   localparam int LOCAL_BITS = $clog2(ENGINES_PER_TILE);
 
   // Fields of the word
+  // The word reads as 0 outside configuration cycles. Sample words pass the
+  // same pin register, and this keeps the decoder and the tile port inputs
+  // still while they do.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        word_write;
   logic        word_broadcast;
   logic        word_coef;
@@ -62,13 +66,14 @@ module ctp_cfg_regs
   logic [7:0]  word_tag;
   logic [47:0] word_data;
 
-  assign word_write = cfg_word[0];
-  assign word_broadcast = cfg_word[1];
-  assign word_coef = cfg_word[2];
-  assign word_engine = cfg_word[7:4];
-  assign word_addr = cfg_word[15:8];
-  assign word_tag = cfg_word[23:16];
-  assign word_data = cfg_word[71:24];
+  assign word = cfg_word & {72{cfg_word_valid}};
+  assign word_write = word[0];
+  assign word_broadcast = word[1];
+  assign word_coef = word[2];
+  assign word_engine = word[7:4];
+  assign word_addr = word[15:8];
+  assign word_tag = word[23:16];
+  assign word_data = word[71:24];
 
   logic [1:0] word_tile;
   logic [1:0] word_local;
