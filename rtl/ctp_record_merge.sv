@@ -5,6 +5,7 @@ module ctp_record_merge
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic [TILES-1:0]    rec_valid,
   input  logic [TILES*64-1:0] rec_data,
@@ -28,10 +29,23 @@ module ctp_record_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int tile = 0; tile < TILES; tile++) begin
-      port_data[tile*63 +: 63] <= rec_data[tile*64 +: 63];
+  // Load a tile's data register only with its record, one clock gate each
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_port
+    logic        gated_clk;
+    logic [62:0] value;
+
+    ctp_clock_gate u_gate (
+      .clk(clk),
+      .enable(rec_valid[tile]),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= rec_data[tile*64 +: 63];
     end
+
+    assign port_data[tile*63 +: 63] = value;
   end
 
   // Merge the four streams
@@ -61,7 +75,19 @@ module ctp_record_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the merged record between records
+  // merged_data has no reset and keeps the last record. Every reader
+  // qualifies it with merged_valid.
+  logic merged_clk;
+
+  ctp_clock_gate u_merged_gate (
+    .clk(clk),
+    .enable(any_valid),
+    .scan_en(scan_en),
+    .gated_clk(merged_clk)
+  );
+
+  always_ff @(posedge merged_clk) begin
     merged_data <= any_data;
   end
 

@@ -250,6 +250,7 @@ module ctp_top
   ctp_record_merge u_record_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .rec_valid(rec_valid),
     .rec_data(rec_data),
     .record_valid(record_valid),
