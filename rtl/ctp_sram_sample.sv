@@ -12,11 +12,17 @@ module ctp_sram_sample (
 );
 
   logic        memory_enable;
+  logic [63:0] macro_write_data;
   logic        read_pending;
   logic        capture_clk;
   logic [63:0] macro_data;
 
   assign memory_enable = (read | write) & ~scan_en;
+
+  // Drive the data pins only for a write
+  // The write bus passes all four macros, and a macro's data inputs draw
+  // power on every toggle, enabled or not.
+  assign macro_write_data = write ? write_data : '0;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -24,7 +30,7 @@ module ctp_sram_sample (
     .A_WEN(write),
     .A_REN(read),
     .A_ADDR(addr),
-    .A_DIN(write_data),
+    .A_DIN(macro_write_data),
     .A_DLY(1'b1),
     .A_DOUT(macro_data),
     .A_BM({64{1'b1}}),
