@@ -65,10 +65,43 @@ module ctp_sample_port
   // must be accepted.
   always_ff @(posedge clk) begin
     pin_valid <= smp_valid;
+  end
+
+  // Load the word only with smp_valid, one clock gate per lane
+  // The gates take smp_valid straight from its pin, so the input budget of
+  // the port also covers their enables. Every reader of the word qualifies
+  // it with pin_valid.
+  logic control_clk;
+
+  ctp_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(smp_valid),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     pin_sof <= smp_sof;
     pin_type <= smp_type;
     pin_cell <= smp_cell;
-    pin_data <= smp_data;
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic        lane_clk;
+    logic [15:0] value;
+
+    ctp_clock_gate u_gate (
+      .clk(clk),
+      .enable(smp_valid),
+      .scan_en(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      value <= smp_data[16*lane +: 16];
+    end
+
+    assign pin_data[16*lane +: 16] = value;
   end
 
   // Classify the word
@@ -107,12 +140,6 @@ module ctp_sample_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    accept_cell <= pin_cell;
-    accept_slot <= period_slot;
-    accept_family <= pin_type[0];
-  end
-
   // Apply spacing, then duplicate
   // recent[i] is set when a word was accepted i+1 cycles ago.
   assign too_close = |recent;
@@ -126,9 +153,10 @@ module ctp_sample_port
     end
   end
 
-  // Hold the data for the two writes
+  // Hold the word for the two writes
   // Any word that would load here while a write is pending lies within the
-  // spacing limit and is dropped, so skipping its data loses nothing.
+  // spacing limit and is dropped, so skipping it loses nothing. Every word
+  // that is accepted has loaded here in the cycle before.
   assign data_load = candidate & ~accept & ~recent[0];
 
   ctp_clock_gate u_data_gate (
@@ -139,6 +167,9 @@ module ctp_sample_port
   );
 
   always_ff @(posedge data_clk) begin
+    accept_cell <= pin_cell;
+    accept_slot <= period_slot;
+    accept_family <= pin_type[0];
     accept_data <= pin_data;
   end
 
