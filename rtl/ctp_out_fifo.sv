@@ -62,10 +62,17 @@ module ctp_out_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (answer_load) begin
-      answer_data <= register_answer_valid ? register_answer_data : tile_answer_data;
-    end
+  logic answer_clk;
+
+  ctp_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(answer_load),
+    .scan_en(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_data <= register_answer_valid ? register_answer_data : tile_answer_data;
   end
 
   // Entries, one clock gate each
@@ -109,7 +116,19 @@ module ctp_out_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the data register only while the FIFO holds an entry
+  // fit_ready still selects the load inside the register, so it does not
+  // reach the gate's enable.
+  logic output_clk;
+
+  ctp_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(not_empty | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       fit_data <= '0;
     end else if (pop) begin

@@ -3,6 +3,7 @@
 module ctp_summary (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        result_valid,
   input  logic [63:0] result,
@@ -20,10 +21,19 @@ module ctp_summary (
   end
 
   // Hold the last summary between pulses
-  always_ff @(posedge clk) begin
+  logic data_clk;
+
+  ctp_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(result_valid | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       sum_data <= '0;
-    end else if (result_valid) begin
+    end else begin
       sum_data <= result;
     end
   end

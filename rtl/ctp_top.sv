@@ -313,6 +313,7 @@ module ctp_top
   ctp_summary u_summary (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .result_valid(result_valid),
     .result(result),
     .sum_valid(sum_valid),

@@ -97,6 +97,7 @@ module ctp_back_tb;
   ctp_summary u_summary (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .result_valid(result_valid),
     .result(result),
     .sum_valid(sum_valid),
