@@ -149,15 +149,28 @@ module ctp_cfg_regs
     end
   end
 
+  // Count each error behind its own clock gate
   // Clear wins over an event in the same cycle.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ERRORS; i++) begin
+  for (genvar i = 0; i < ERRORS; i++) begin : g_error
+    logic                gated_clk;
+    logic [ERR_BITS-1:0] value;
+
+    ctp_clock_gate u_gate (
+      .clk(clk),
+      .enable(error_event[i] | error_clear[i] | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (!rst_n || error_clear[i]) begin
-        error_count[i] <= '0;
-      end else if (error_event[i] && error_count[i] != '1) begin
-        error_count[i] <= error_count[i] + 1'b1;
+        value <= '0;
+      end else if (value != '1) begin
+        value <= value + 1'b1;
       end
     end
+
+    assign error_count[i] = value;
   end
 
   // Register read value
