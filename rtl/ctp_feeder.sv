@@ -86,6 +86,10 @@ module ctp_feeder
   logic                   stage2_valid;
   logic [1:0]             stage2_index;
   logic [1:0]             stage2_engine;
+  logic                   frame_clk;
+  logic                   window_clk;
+  logic                   stage1_clk;
+  logic                   stage2_clk;
   logic                   data_clk;
 
   // Window schedule
@@ -110,11 +114,18 @@ module ctp_feeder
   // Window 0 opens after run_active has been sampled at cycle 0, and the
   // last window of a fit frame can run past the next frame boundary, so
   // both are kept here for the whole fit frame.
-  always_ff @(posedge clk) begin
+  ctp_clock_gate u_frame_gate (
+    .clk(clk),
+    .enable((running && phase == '1) || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       fit_run <= 1'b0;
       fit_frame <= 2'd0;
-    end else if (running && phase == '1) begin
+    end else begin
       fit_run <= run_active;
       fit_frame <= frame_number - 2'd1;
     end
@@ -124,31 +135,36 @@ module ctp_feeder
   assign older_slot = newer_slot - 2'd1;
 
   // Open a window
-  always_ff @(posedge clk) begin
+  ctp_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(position == 4'd0 || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       tag_valid <= 1'b0;
-    end else if (position == 4'd0) begin
+    end else begin
       current_valid <= running & fit_run & window_used;
       tag_valid <= current_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (position == 4'd0) begin
-      current_engine <= engine;
-      current_cell <= local_cell;
-      current_older <= older_slot;
-      current_newer <= newer_slot;
-      current_complete <= arrival[older_slot][local_cell] & arrival[newer_slot][local_cell];
-      current_family <= arrival[newer_slot][local_cell] & family[newer_slot][local_cell];
-      current_parity <= fit_frame[0];
-      tag_engine <= current_engine;
-      tag_cell <= current_cell;
-      tag_complete <= current_complete;
-      tag_family <= current_family;
-      tag_parity <= current_parity;
-    end
+  always_ff @(posedge window_clk) begin
+    current_engine <= engine;
+    current_cell <= local_cell;
+    current_older <= older_slot;
+    current_newer <= newer_slot;
+    current_complete <= arrival[older_slot][local_cell] & arrival[newer_slot][local_cell];
+    current_family <= arrival[newer_slot][local_cell] & family[newer_slot][local_cell];
+    current_parity <= fit_frame[0];
+    tag_engine <= current_engine;
+    tag_cell <= current_cell;
+    tag_complete <= current_complete;
+    tag_family <= current_family;
+    tag_parity <= current_parity;
   end
 
   // Read the four words in cycles free of writes
@@ -183,9 +199,26 @@ module ctp_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
+  ctp_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(read_now),
+    .scan_en(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     stage1_index <= reads[1:0];
     stage1_engine <= current_engine;
+  end
+
+  ctp_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage1_valid),
+    .scan_en(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     stage2_index <= stage1_index;
     stage2_engine <= stage1_engine;
   end
@@ -197,27 +230,31 @@ module ctp_feeder
     if (!rst_n) begin
       win_valid <= 1'b0;
       win_tag <= 1'b0;
-      win_engine <= 2'd0;
-      win_index <= 2'd0;
     end else begin
       win_valid <= stage2_valid | tag_send;
       win_tag <= tag_send;
-      if (tag_send) begin
-        win_engine <= tag_engine;
-        win_index <= 2'd0;
-      end else if (stage2_valid) begin
-        win_engine <= stage2_engine;
-        win_index <= stage2_index;
-      end
     end
   end
 
   ctp_clock_gate u_data_gate (
     .clk(clk),
-    .enable(stage2_valid | tag_send),
+    .enable(stage2_valid | tag_send | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(data_clk)
   );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      win_engine <= 2'd0;
+      win_index <= 2'd0;
+    end else if (tag_send) begin
+      win_engine <= tag_engine;
+      win_index <= 2'd0;
+    end else begin
+      win_engine <= stage2_engine;
+      win_index <= stage2_index;
+    end
+  end
 
   always_ff @(posedge data_clk) begin
     if (tag_send) begin
