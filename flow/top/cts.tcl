@@ -39,6 +39,11 @@ unset_case_analysis [get_ports scan_en]
 # needed after routing at the fast corner.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
+
+# Repair slew and load again, because the setup repair moves logic of the spine's timer and feeders across the
+# SRAM pairs, and an o21ai_1 was left driving 300 um into a valley at 2.9 ns of slew against the kit's 2.5 ns
+repair_design
+
 repair_timing -hold -hold_margin 0.10
 puts "cts: timing repaired"
 
