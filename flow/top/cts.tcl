@@ -41,8 +41,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 
 # Repair slew and load again, because the setup repair moves logic of the spine's timer and feeders across the
-# SRAM pairs, and an o21ai_1 was left driving 300 um into a valley at 2.9 ns of slew against the kit's 2.5 ns
-repair_design
+# SRAM pairs, and an o21ai_1 was left driving 300 um into a valley at 2.9 ns of slew against the kit's 2.5 ns. The
+# margins cover the sign-off's slow corner, which takes the extracted capacitance 12% higher.
+repair_design -slew_margin 15 -cap_margin 15
 
 repair_timing -hold -hold_margin 0.10
 puts "cts: timing repaired"
