@@ -190,28 +190,42 @@ module ctp_cell_map
   // Store the energy only for hits, since the network sums hit energies alone.
   assign entry_data = {hit, hit ? record_energy : ENERGY_BITS'(0)};
 
-  // Bank entries, one clock gate each
+  // Bank entries, a clock gate for each ring and one for each entry below it
   // Entries have no reset. The network reads a bank only when all of its
-  // entries have been written in the current frame.
+  // entries have been written in the current frame. The entry gates hang
+  // below their ring's gate, so their clock pins are still between records.
   logic [2*CELLS*ENTRY_BITS-1:0] entries;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    for (genvar index = 0; index < CELLS; index++) begin : g_cell
-      logic                  gated_clk;
-      logic [ENTRY_BITS-1:0] value;
+    for (genvar ring = 0; ring < RINGS; ring++) begin : g_ring
+      logic ring_clk;
 
       ctp_clock_gate u_gate (
         .clk(clk),
-        .enable(record_valid && write_bank == 1'(bank) && record_cell == 7'(index)),
+        .enable(record_valid && write_bank == 1'(bank) && write_ring == 3'(ring)),
         .scan_en(scan_en),
-        .gated_clk(gated_clk)
+        .gated_clk(ring_clk)
       );
 
-      always_ff @(posedge gated_clk) begin
-        value <= entry_data;
-      end
+      for (genvar column = 0; column < COLUMNS; column++) begin : g_cell
+        localparam int INDEX = COLUMNS * ring + column;
 
-      assign entries[(CELLS*bank + index)*ENTRY_BITS +: ENTRY_BITS] = value;
+        logic                  gated_clk;
+        logic [ENTRY_BITS-1:0] value;
+
+        ctp_clock_gate u_gate (
+          .clk(ring_clk),
+          .enable(record_cell[3:0] == 4'(column)),
+          .scan_en(scan_en),
+          .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          value <= entry_data;
+        end
+
+        assign entries[(CELLS*bank + INDEX)*ENTRY_BITS +: ENTRY_BITS] = value;
+      end
     end
   end
 
