@@ -618,12 +618,97 @@ drives its test enable (SCE) from scan_en. They gate the large register groups
 that load on an enable: the engine window buffers, the map bank entries, the
 FIFO entries and the threshold shadows.
 
+At the top, the register groups that hold their value between loads are gated
+as well, and only counters, pointers, valid bits and other registers that can
+change in most cycles take every edge of clk. A gate sits earlier in the clock
+tree than its registers, so its enable must settle before that earlier edge.
+Every enable is therefore taken from registers through short logic, with one
+exception. The sample port's gates take smp_valid straight from its pin, and
+that path lies within the port's input budget. fit_ready reaches no gate,
+because it selects the load of fit_data inside that register. A gate whose
+registers have a reset also opens while rst_n is low, so that the synchronous
+reset reaches them.
+
+The table lists the top's gates that cover these groups. A gate of the form
+g_x[k] stands for one instance for each value of k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate instance
+     - Enable
+     - Registers
+   * - u_ingest.u_port.u_control_gate
+     - smp_valid at the pin
+     - pin_sof, pin_type, pin_cell
+   * - u_ingest.u_port.g_lane[k].u_gate, k = 0 to 7
+     - smp_valid at the pin
+     - pin_data[16k+15:16k]
+   * - u_ingest.u_port.u_data_gate
+     - data_load
+     - accept_data, accept_cell, accept_slot, accept_family
+   * - u_ingest.g_tile[g].u_feeder.u_frame_gate
+     - last cycle of the feeder's frame phase, or reset
+     - fit_run, fit_frame
+   * - u_ingest.g_tile[g].u_feeder.u_window_gate
+     - window position 0, or reset
+     - current_valid, current_engine, current_cell, current_older,
+       current_newer, current_complete, current_family, current_parity and
+       the same tag_* registers
+   * - u_ingest.g_tile[g].u_feeder.u_stage1_gate
+     - read_now
+     - stage1_index, stage1_engine
+   * - u_ingest.g_tile[g].u_feeder.u_stage2_gate
+     - stage1_valid
+     - stage2_index, stage2_engine
+   * - u_ingest.g_tile[g].u_feeder.u_data_gate
+     - stage2_valid or tag_send, or reset
+     - win_data, win_engine, win_index
+   * - u_record_merge.g_port[t].u_gate
+     - rec_valid of tile t at its pin
+     - port data register of tile t (63 bits)
+   * - u_record_merge.u_merged_gate
+     - any port_valid
+     - merged_data
+   * - u_cell_map.g_bank[b].g_ring[r].u_gate
+     - record_valid for bank b and ring r
+     - the 16 entry gates of ring r in bank b
+   * - u_cell_map.g_bank[b].g_ring[r].g_cell[c].u_gate
+     - record_cell[3:0] = c, on the ring gate's clock
+     - the entry of cell 16r + c in bank b (hit and energy)
+   * - u_cfg_regs.g_error[i].u_gate, i = 0 to 6
+     - error event i or its clear, or reset
+     - error_count[i]
+   * - u_out_fifo.u_answer_gate
+     - answer_load
+     - answer_data
+   * - u_out_fifo.u_output_gate
+     - FIFO not empty, or reset
+     - fit_data
+   * - u_summary.u_data_gate
+     - result_valid, or reset
+     - sum_data
+
+The registers behind these gates that have no reset are read only together
+with a valid bit that is reset. The accepted cell, slot and family load with
+the accepted data, because every word that the port accepts has passed
+data_load in the cycle before. When you add a register group to the top, give
+it a gate in the same way, with an enable taken from registers.
+
+Two datapaths are also held at 0 while they are not in use. The configuration
+decoder reads the pin word as 0 in every cycle without a configuration word,
+so sample words do not toggle the decoder, the read-back multiplexer or the
+inputs of the tile port and shadow registers.
+
 The SRAMs sit behind the wrappers ctp_sram_sample (256 x 64) and ctp_sram_coef
 (256 x 48). A wrapper ties A_DLY to 1, A_BM to all ones and every BIST input
 to 0. It enables the memory (A_MEN) only for a read or a write and never while
-scan_en is high. The slow-corner clock-to-output of both macros is about
-5.3 ns of the 6.666 ns period, so the wrapper captures the read data in a flop
-placed at the macro's pins and nothing else lies on that path.
+scan_en is high. ctp_sram_sample also holds the data inputs (A_DIN) at 0 except
+in its own write cycles, because one write bus passes all four sample SRAMs and
+a macro's data inputs draw power on every toggle, enabled or not. The
+slow-corner clock-to-output of both macros is about 5.3 ns of the 6.666 ns
+period, so the wrapper captures the read data in a flop placed at the macro's
+pins and nothing else lies on that path.
 
 
 Floorplan
