@@ -96,11 +96,13 @@ unit-tests:
 	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh
 
-# The three unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
+# The four unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
 unit-tests-mutants:
 	$(UNIT)/run_mutant.sh $(UNIT)/run_ingest.sh ctp_unpacker.sv $(UNIT)/mutants/unpacker_slot2_reset.sed \
 		$(UNIT_BUILD)/mutant_unpacker
 	$(UNIT)/run_mutant.sh $(UNIT)/run_back.sh ctp_cell_map.sv $(UNIT)/mutants/cell_map_bank1_cell19.sed \
 		$(UNIT_BUILD)/mutant_cell_map
+	$(UNIT)/run_mutant.sh $(UNIT)/run_back.sh ctp_cell_map.sv $(UNIT)/mutants/cell_map_entry_clock.sed \
+		$(UNIT_BUILD)/mutant_entry_clock
 	$(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_fit_control.sv $(UNIT)/mutants/fit_read_stuck.sed \
 		$(UNIT_BUILD)/mutant_fit_read

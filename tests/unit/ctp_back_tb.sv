@@ -368,6 +368,14 @@ module ctp_back_tb;
     threshold_write = 0;
     mask_write = '0;
 
+    // Drive noise on the record fields between records
+    // The map may read them only with record_valid. Held fields would hide an
+    // entry that loads in the cycle after its record.
+    record_cell = 7'($urandom_range(0, CELLS - 1));
+    record_parity = 1'($urandom_range(0, 1));
+    record_flags = 2'($urandom_range(0, 3));
+    record_energy = ENERGY_BITS'($urandom_range(0, MAX_ENERGY));
+
     // Records of fit frame f arrive from frame f+1 on
     for (int candidate = 0; candidate < 2; candidate++) begin
       frame_index = (now - BASE) / FRAME_CYCLES - 1 - candidate;
