@@ -79,7 +79,9 @@ module ctp_out_fifo
   logic [63:0]            push_data;
   logic [FIFO_DEPTH*64-1:0] entries;
 
-  assign push_data = push_record ? record_data : answer_data;
+  // Select the answer only in its own push cycle. Between pushes the entry
+  // inputs then follow the held merged record and stay still.
+  assign push_data = push_answer ? answer_data : record_data;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     logic        gated_clk;
