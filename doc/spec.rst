@@ -695,10 +695,13 @@ the accepted data, because every word that the port accepts has passed
 data_load in the cycle before. When you add a register group to the top, give
 it a gate in the same way, with an enable taken from registers.
 
-Two datapaths are also held at 0 while they are not in use. The configuration
-decoder reads the pin word as 0 in every cycle without a configuration word,
-so sample words do not toggle the decoder, the read-back multiplexer or the
-inputs of the tile port and shadow registers.
+Some datapaths are also kept still while they are not in use. The
+configuration decoder reads the pin word as 0 in every cycle without a
+configuration word, so sample words do not toggle the decoder, the read-back
+multiplexer or the inputs of the tile port and shadow registers. The FIFO
+entries take the answer register only in the cycle that pushes it and the
+held merged record otherwise, so their inputs change only when a record
+arrives.
 
 The SRAMs sit behind the wrappers ctp_sram_sample (256 x 64) and ctp_sram_coef
 (256 x 48). A wrapper ties A_DLY to 1, A_BM to all ones and every BIST input
