@@ -119,7 +119,7 @@ module ctp_out_fifo
   end
 
   // Clock the data register only while the FIFO holds an entry
-  // fit_ready still selects the load inside the register, so it does not
+  // fit_ready selects the load inside the register, so it does not
   // reach the gate's enable.
   logic output_clk;
 
