@@ -102,6 +102,8 @@ unit-tests-mutants:
 		$(UNIT_BUILD)/mutant_unpacker
 	$(UNIT)/run_mutant.sh $(UNIT)/run_back.sh ctp_cell_map.sv $(UNIT)/mutants/cell_map_bank1_cell19.sed \
 		$(UNIT_BUILD)/mutant_cell_map
+	$(UNIT)/run_mutant.sh $(UNIT)/run_back.sh ctp_cell_map.sv $(UNIT)/mutants/cell_map_entry_clock.sed \
+		$(UNIT_BUILD)/mutant_entry_clock
 	$(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_fit_control.sv $(UNIT)/mutants/fit_read_stuck.sed \
 		$(UNIT_BUILD)/mutant_fit_read
 	$(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_dot_product.sv $(UNIT)/mutants/dot_decide_reset.sed \

@@ -79,7 +79,9 @@ module ctp_out_fifo
   logic [63:0]            push_data;
   logic [FIFO_DEPTH*64-1:0] entries;
 
-  assign push_data = push_record ? record_data : answer_data;
+  // Select the answer only in its own push cycle. Between pushes the entry
+  // inputs then follow the held merged record and stay still.
+  assign push_data = push_answer ? answer_data : record_data;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     logic        gated_clk;
@@ -117,7 +119,7 @@ module ctp_out_fifo
   end
 
   // Clock the data register only while the FIFO holds an entry
-  // fit_ready still selects the load inside the register, so it does not
+  // fit_ready selects the load inside the register, so it does not
   // reach the gate's enable.
   logic output_clk;
 
