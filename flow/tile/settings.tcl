@@ -1,9 +1,10 @@
 # Tile settings
 
 # Floorplan
-# Leave tile_width empty to size the tile from the netlist at the starting utilization.
+# The outline was sized from release 1.0's netlist at the starting utilization (an empty tile_width does that) and
+# frozen with it. Release 2.0's netlist, with its clock gates and spares, would size it 0.96 um wider.
 set tile_height 1028.16
-set tile_width ""
+set tile_width 1067.52
 set logic_utilization 0.68
 set core_margin {4.8 3.78}
 set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
