@@ -115,6 +115,41 @@ module fit_engine_miter
   assign count_same = `SAME(u_control.count);
 `endif
 
+  // Reset length
+  // With RESET_MINIMUM, rst_n stays low for at least that many cycles once asserted, as section Reset
+  // of the ulexite-ctp specification requires (4 cycles at the pin, and so at the engine). A mutant
+  // sums_valid that is not cleared by reset may then differ only in the second cycle of a reset, and
+  // the stage 1 registers that it loads there are read only after stage1_valid is set.
+  logic sums_valid_same;
+  logic stage1_same;
+
+`ifdef RESET_MINIMUM
+  logic [2:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (reset_cycles != '0 && reset_cycles < `RESET_MINIMUM) begin
+      assume (!rst_n);
+    end
+  end
+
+  assign sums_valid_same = `SAME(u_dot_product.sums_valid) || reset_cycles == 3'd1;
+  assign stage1_same = !gold.u_decision.stage1_valid
+                       || (`SAME(u_decision.stage1_negative) && `SAME(u_decision.stage1_positive)
+                           && `SAME(u_decision.stage1_magnitude));
+`else
+  assign sums_valid_same = `SAME(u_dot_product.sums_valid);
+  assign stage1_same = `SAME(u_decision.stage1_negative) && `SAME(u_decision.stage1_positive)
+                       && `SAME(u_decision.stage1_magnitude);
+`endif
+
   // Every other register
   logic window_same;
   logic control_same;
@@ -135,12 +170,11 @@ module fit_engine_miter
                         && `SAME(u_control.read_decide) && `SAME(u_sram.read_q) && `SAME(u_sram.read_data);
 
   assign products_same = `SAME(u_dot_product.valid_pipe) && `SAME(u_dot_product.first_pipe)
-                         && `SAME(u_dot_product.decide_pipe) && `SAME(u_dot_product.sums_valid)
+                         && `SAME(u_dot_product.decide_pipe) && sums_valid_same
                          && `SAME(u_dot_product.sum[0]) && `SAME(u_dot_product.sum[1])
                          && `SAME(u_dot_product.sum[2]);
 
-  assign decision_same = `SAME(u_decision.stage1_valid) && `SAME(u_decision.stage1_negative)
-                         && `SAME(u_decision.stage1_positive) && `SAME(u_decision.stage1_magnitude)
+  assign decision_same = `SAME(u_decision.stage1_valid) && stage1_same
                          && `SAME(u_decision.stage2_valid) && `SAME(u_decision.stage2_negative)
                          && `SAME(u_decision.stage2_positive) && `SAME(u_decision.stage2_above)
                          && `SAME(u_decision.decision_valid) && `SAME(u_decision.decision_repeat)
