@@ -96,7 +96,7 @@ unit-tests:
 	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh
 
-# The four unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
+# The five unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
 unit-tests-mutants:
 	$(UNIT)/run_mutant.sh $(UNIT)/run_ingest.sh ctp_unpacker.sv $(UNIT)/mutants/unpacker_slot2_reset.sed \
 		$(UNIT_BUILD)/mutant_unpacker

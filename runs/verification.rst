@@ -310,3 +310,69 @@ feeds the sum_valid register of the top's final netlist from its own output,
 and the four-state run fails from cycle 7 on an unknown sum_valid.
 ``make equiv-tile-broken`` turns one NAND of the tile's final netlist into a
 NOR, and the proof ends not equivalent and names that cell.
+
+Release 2.0
+-----------
+
+The clock gates of release 2.0 changed the RTL of both levels, so the
+sign-off's coverage and mutants checks ran again in the whole sign-off runs
+signoff-r2-tile and signoff-r2-top. Both pass their bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - ctp_tile (signoff-r2-tile)
+     - 100%
+     - 96.1%
+     - 30 of 30
+     - 17 of 20
+   * - ctp_top (signoff-r2-top)
+     - {TOP_LINES}
+     - {TOP_BRANCHES}
+     - {TOP_ALL}
+     - {TOP_CONTROL}
+
+The tile's three uncovered branches are the implied hold arms of if-chains
+in ctp_fit_control (lines 65 and 89) and ctp_fit_result (line 70), whose
+registers now sit behind gates that open only for one of the chain's load
+conditions, so the arm is never taken. They are left without an exclusion.
+
+Each survivor is answered outside the sign-off's check, which runs the
+top-level testbench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Answered by
+   * - tile 90
+     - bit 2 of an engine's slot counter inverted
+     - proof, ``make mutant-proofs`` (fit_count, k-induction at depth 12)
+   * - tile 91
+     - an engine's sram_read stuck at 1
+     - ``make unit-tests-mutants`` (fit_read_stuck, a read out of the slot)
+   * - tile 102
+     - the dot product's decide pipeline not cleared by reset
+     - ``make unit-tests-mutants`` (dot_decide_reset, a 4-cycle reset at the
+       last read of an iteration whose bin moves)
+   * - top 24
+     - the unpacker's slot 2 arrival bits not cleared by reset
+     - ``make unit-tests-mutants`` (unpacker_slot2_reset)
+   * - top 29
+     - the clock of one cell map entry gate inverted below its ring gate
+     - ``make unit-tests-mutants`` (cell_map_entry_clock, noise on the record
+       fields between records)
+   * - top 90
+     - a tile's sums_valid not cleared by reset
+     - proof, ``make mutant-proofs`` (fit_reset, k-induction at depth 12 with
+       every reset at least the specified 4 cycles), and its broken case with
+       1-cycle resets ends in a counterexample
+
+The existing proofs fit_engine and fit_count now run on z3 like the new one,
+because their cones hold the 34-bit accumulators.
