@@ -1457,3 +1457,321 @@ with every record or configuration word. The tile configuration ports (0.96
 mW) and the buffers of the configuration buses (1.26 mW) switch only with
 configuration words, nearly all of them the coefficient load at the start
 of the workload, which a running chip does not repeat.
+
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the function, the testbench and the workload of release
+1.1 and gates the registers that hold between loads, as the *ulexite-ctp
+specification* plans in its section Workload power. Each change was measured
+on its own before the next, with the power check of the sign-off command
+(``signoff run ... --only power``) on the final layout that the flow builds
+from it. The flow reaches that layout in about a minute for the tile and
+three for the top, so the layout was taken to the end rather than judged at
+placement, where the clock tree, a quarter of the power, does not exist yet.
+Runs tile-power-N and top-power-N were made on the tile's and the top's
+working branches, whose commits are named.
+
+Tile
+~~~~
+
+.. list-table:: ctp_tile, workload power at typ_1p20V_25C, mW
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Total
+     - Clock tree
+     - Registers
+     - Logic
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - tile-power-0
+     - d4b1c40
+     - release 1.1's RTL with the cell mask folded in
+     - 22.70
+     - 5.27
+     - 12.60
+     - 2.44
+     - +0.220
+     - +0.103
+   * - tile-power-1
+     - 18f06f3
+     - T1, the multiplier stages on valid_pipe[1] and valid_pipe[2]
+     - 18.59
+     - 4.44
+     - 9.34
+     - 2.41
+     - +0.344
+     - +0.093
+   * - tile-power-2
+     - c80c8f5
+     - T2, the bin decision stages on their stage valids
+     - 17.03
+     - 4.04
+     - 8.24
+     - 2.36
+     - +0.240
+     - +0.109
+   * - tile-power-3
+     - 9304022
+     - T3, window select, staged tag, fit control counters and fit result
+     - 15.15
+     - 3.61
+     - 6.74
+     - 2.40
+     - +0.331
+     - +0.084
+   * - tile-power-4
+     - 32d0864
+     - T4, rec_data and the answer registers
+     - 14.72
+     - 3.63
+     - 6.33
+     - 2.36
+     - +0.221
+     - +0.095
+   * - tile-power-5
+     - 1f33f34
+     - T4, the window and configuration port fields on their pins' valids
+     - 13.60
+     - 3.13
+     - 5.72
+     - 2.35
+     - +0.315
+     - +0.099
+   * - tile_r2a
+     - f16db4a
+     - the tree's slew aim of 0.15 ns at the register clock pins
+     - 13.17
+     - 2.73
+     - 5.69
+     - 2.35
+     - +0.258
+     - +0.094
+   * - tile_r2b
+     - f0235eb
+     - 281 spare cells with 92 ties
+     - 12.93
+     - 2.48
+     - 5.70
+     - 2.35
+     - +0.287
+     - +0.104
+
+The coefficient SRAMs stay at 2.40 mW in every row, because every read is
+used. The slew aim was chosen on release 1.1's tile before the gating (runs
+exp_base, exp_slew15 and exp_slew): the kit's aim of 0.084 ns gave 956 tree cells and 5.27 mW,
+an aim of 0.15 ns 798 cells and 4.30 mW with 1.30 ns of latency and 95 ps of
+clock slew at typ, and an aim of 0.20 ns 863 cells and 4.10 mW but 1.64 ns
+of latency, which the top's tree would have to match with delay of its own.
+A tree without the 16x buffer (run exp_buf) saved nothing and took 1,131
+cells. The spares move the placement a little, and the tile's power moved
+with it by 0.24 mW. The gating raised the tile's clock latency at slow from
+1.21 to about 1.45 ns, because the tree now balances its registers through
+the gates.
+
+Top
+~~~
+
+The top's own power is the power check's figure with --only, which leaves the
+tiles at 0, because a tile counts at the top only through a whole run of its
+own that passed.
+
+.. list-table:: ctp_top's own cells, workload power at typ_1p20V_25C, mW
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Total
+     - Clock tree
+     - Registers
+     - Logic
+     - SRAM
+   * - top-power-0
+     - d4b1c40
+     - release 1.1's RTL with the cell mask folded in
+     - 31.77
+     - 8.06
+     - 13.74
+     - 5.23
+     - 4.75
+   * - top-power-1
+     - d346c71
+     - the configuration decoder reads the pin word as 0 outside
+       configuration cycles
+     - 29.48
+     - 9.13
+     - 12.09
+     - 3.49
+     - 4.77
+   * - top-power-2
+     - 35bf71c
+     - P2, each tile's record port register on its own rec_valid and the
+       merged record on any port valid
+     - 26.09
+     - 7.77
+     - 10.28
+     - 3.29
+     - 4.74
+   * - top-power-3
+     - c5d027f
+     - each sample SRAM's data inputs held at 0 outside its own writes
+     - 24.61
+     - 7.47
+     - 10.26
+     - 3.29
+     - 3.60
+   * - top-power-4
+     - ce5b963
+     - P1, the sample port's pin registers on smp_valid
+     - 22.49
+     - 7.22
+     - 8.98
+     - 2.70
+     - 3.60
+   * - top-power-5
+     - d0b3342
+     - P3, answer_data, fit_data and sum_data
+     - 21.12
+     - 6.65
+     - 7.94
+     - 2.92
+     - 3.60
+   * - top-power-6
+     - 2d6596d
+     - P3, one gate for each error counter
+     - 19.85
+     - 6.25
+     - 7.20
+     - 2.79
+     - 3.60
+   * - top-power-7
+     - 15f04f0
+     - P4, the feeders' window, tag, frame and read index registers
+     - 19.82
+     - 6.80
+     - 6.42
+     - 2.98
+     - 3.62
+   * - top-power-8
+     - b978709
+     - the cell map's 256 entry gates below 16 gates, one for each bank and
+       ring
+     - 17.62
+     - 4.89
+     - 6.46
+     - 2.68
+     - 3.60
+   * - top-power-9
+     - 528f7e3
+     - the FIFO entries take the answer only in its push cycle
+     - 16.44
+     - 4.41
+     - 5.77
+     - 2.66
+     - 3.60
+
+Builds of the top differ by up to about 1 mW in the clock tree, so a change
+smaller than that, such as top-power-7, shows little in its own row.
+
+Release 2.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off runs of release 2.0's layouts, signoff-r2-tile and
+signoff-r2-top (both SIGNOFF PASS, goals included), give 13.04 mW for the tile
+and 69.50 mW for the top with each tile at its own run's figure, against
+goals of 19.3 and 104.7 mW. The tables come from ``make power-breakdown`` on
+those runs and on release-tile-2 and release-mask.
+
+.. list-table:: Workload power by class, mW
+   :header-rows: 1
+
+   * - Class
+     - Tile, release 1.1
+     - Tile, release 2.0
+     - Top's own cells, release 1.1
+     - Top's own cells, release 2.0
+   * - Register clock pins
+     - 10.14
+     - 3.14
+     - 7.74
+     - 2.87
+   * - Register data
+     - 2.46
+     - 2.57
+     - 6.06
+     - 2.93
+   * - Clock buffers and gates
+     - 5.27
+     - 2.57
+     - 7.89
+     - 5.34
+   * - Other buffers
+     - 0.31
+     - 0.27
+     - 3.79
+     - 1.73
+   * - Combinational
+     - 2.13
+     - 2.09
+     - 2.20
+     - 0.89
+   * - SRAM
+     - 2.40
+     - 2.40
+     - 4.75
+     - 3.60
+   * - Total
+     - 22.70
+     - 13.04
+     - 32.44
+     - 17.35
+
+The top draws 17.35 + 4 x 13.04 = 69.50 mW. Of the tile's 4,782 registers
+only 52 now take every clock edge. The multipliers, which were a third of the
+tile, draw 3.57 mW, of which 1.10 mW is their logic and 1.94 mW their
+registers, and the coefficient SRAMs (2.40 mW) are the largest single part
+left. At the top, the trunk of the clock tree that also reaches the tiles'
+clock pins (3.24 mW) is the largest part after the sample SRAMs (3.60 mW),
+and the cell map, whose 256 entry gates now sit below 16 bank and ring
+gates, fell from 2.88 to 1.34 mW.
+
+The top's tree
+~~~~~~~~~~~~~~
+
+``make top-clock-tree`` on release 2.0's routed top reads the tree at slow:
+the tiles' clk pins at 0.88 to 0.90 ns (depth 5), the top's 10,724 registers
+at 2.64 to 3.00 ns (depth 15 to 19) and the sample SRAMs at 2.69 to 2.76 ns.
+The sign-off gives a latency of 2.64 ns and a skew of 0.34 ns at slow,
+against 2.03 and 0.40 ns in release 1.1. The top balances its registers
+against the tiles' clock pins plus the tiles' own insertion delay, which the
+gates raised from 1.21 to 1.63 ns at the tile's port registers, so the top's
+latency rose with it and cannot fall below about 2.5 ns without a shorter
+tile tree. The skew fell because most branches now pass through gates at
+similar depths.
+
+Tried, and not kept
+~~~~~~~~~~~~~~~~~~~
+
+* A slew aim of 0.15 ns in the top's tree (run top_exp_slew15 against
+  top_exp_base, on the gated RTL) saved 1.3 mW of the top's own power (19.41
+  to 18.09 mW) and 543 tree cells, but raised the skew from 0.39 to 0.52 ns
+  and the port skew from 0.19 to 0.31 ns, and left a repair buffer over its
+  capacitance limit. With the goal met by 35 mW, the lower skew was kept.
+* A tile tree without the 16x buffer (run exp_buf) saved nothing.
+* Skipping the sample SRAM reads of incomplete windows would save about
+  0.3 mW but changes the tile's window protocol, and the timer's frame count
+  and the map's snapshot registers (about 0.3 mW) stay ungated. Neither was
+  needed for the goals.
+
+Not measured
+~~~~~~~~~~~~
+
+The activity comes from the sign-off's simulation without cell delays, so
+glitch power is left out. The bench drives random bits on the sample bus
+between words, which overstates the sample port. The estimate of the SRAMs
+from their access counts, under Release 1.1 above, was not repeated.

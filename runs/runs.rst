@@ -415,6 +415,100 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Cell mask ECO <eco_cell_mask.rst>`__
+   * - tile-power-5
+     - ctp_tile
+     - GDS of the tile's gated RTL at commit 1f33f34, power check only
+     - +0.315
+     - 0
+     - +0.099 (fast)
+     - not read
+     - 0
+     - not read
+     - `Workload power <power.rst>`__
+   * - top-power-9
+     - ctp_top
+     - GDS of the top's gated RTL at commit 528f7e3, power check only
+     - +0.156
+     - 0
+     - +0.098 (fast)
+     - not read
+     - 0
+     - not read
+     - `Workload power <power.rst>`__
+   * - top_r2a
+     - ctp_top
+     - GDS of both gated levels, electrical FAIL on 2 slew pins (2.93 ns
+       against 2.51 ns) of a net that setup repair took across an SRAM pair
+     - +0.572
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 1,080,200
+     - `Workload power <power.rst>`__
+   * - top_r2b
+     - ctp_top
+     - the same with slew and load repaired after the tree's setup repair,
+       electrical passes
+     - +0.572
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - not read
+     - `Workload power <power.rst>`__
+   * - signoff-r2c-tile
+     - ctp_tile
+     - whole sign-off, FAIL on the die-area goal only (1,098,568 against
+       1,097,600 um2), since the tile was sized from the new netlist
+     - +0.287
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 548,720
+     - `Workload power <power.rst>`__
+   * - route-r2-tile
+     - ctp_tile
+     - GDS at release 1.0's outline, ECO stage
+     - +0.340
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 549,760
+     - `Workload power <power.rst>`__
+   * - signoff-r2-tile
+     - ctp_tile
+     - whole sign-off of route-r2-tile, SIGNOFF PASS, goals met
+     - +0.340
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 549,760
+     - `Workload power <power.rst>`__
+   * - route-r2-top
+     - ctp_top
+     - GDS on route-r2-tile's views, ECO stage
+     - +0.600
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0
+     - 1,087,420
+     - `Workload power <power.rst>`__
+   * - signoff-r2-top
+     - ctp_top
+     - whole sign-off of route-r2-top on signoff-r2-tile, SIGNOFF PASS,
+       goals met
+     - +0.600
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0
+     - 1,087,420
+     - `Workload power <power.rst>`__
 
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.

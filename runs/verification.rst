@@ -332,10 +332,10 @@ signoff-r2-tile and signoff-r2-top. Both pass their bars.
      - 30 of 30
      - 17 of 20
    * - ctp_top (signoff-r2-top)
-     - {TOP_LINES}
-     - {TOP_BRANCHES}
-     - {TOP_ALL}
-     - {TOP_CONTROL}
+     - 100%
+     - 98.6%
+     - 28 of 30
+     - 19 of 20
 
 The tile's three uncovered branches are the implied hold arms of if-chains
 in ctp_fit_control (lines 65 and 89) and ctp_fit_result (line 70), whose
