@@ -22,7 +22,7 @@ only to time the two levels flat or to check the tile on its own.
 The hand-offs of releases 1.0 and 1.1 are rebuilt from a checkout of commit
 c7fb570, whose own integration notes describe them. Releases 1.0, 1.1 and 2.0
 have the same ports, pin order and port budgets. The figures in these notes
-come from the runs that they name, on release 1.0's layouts.
+come from the runs that they name.
 
 .. list-table::
    :header-rows: 1
@@ -96,16 +96,18 @@ plus their internal insertion delay.
      - Insertion delay from clk to the port registers (mean)
      - Skew at the port registers
    * - slow_1p08V_125C
-     - 2.03 ns
-     - 0.170 ns
+     - 2.64 ns
+     - 0.187 ns
    * - typ_1p20V_25C
-     - 1.33 ns
-     - 0.135 ns
+     - 1.69 ns
+     - 0.133 ns
    * - fast_1p32V_m40C
-     - 0.92 ns
-     - 0.116 ns
+     - 1.14 ns
+     - 0.106 ns
 
-These figures come from the top's sign-off run signoff-top-3. The port
+These figures come from release 2.0's top sign-off run signoff-r2-top. The
+insertion delay is 0.6 ns longer than in release 1.1, because the tiles'
+registers now sit behind clock gates that their own tree balances. The port
 budgets in *ulexite-ctp interface* count from this mean arrival, so the hub's
 registers that talk to the block should see clk at about the same time as the
 block's port registers. In your clock tree, balance the block's clk pin as a
@@ -170,13 +172,14 @@ Antenna protection at the block's inputs
 Every signal input of the block drives one input buffer of the top, and the
 block's abstract (ctp_top.lef of ``make handoff``) carries the antenna
 figures of each pin for your own check: the gate area behind the pin
-(ANTENNAGATEAREA, 0.1092 um2 on an input such as smp_data[0]), the metal
+(ANTENNAGATEAREA, 0.1807 um2 on an input such as smp_data[0]), the metal
 and cut areas already inside the block (ANTENNAPARTIALMETALAREA and the
 rest), the diffusion area behind each output (ANTENNADIFFAREA, 0.7086 um2 on
 sum_data[0]) and the largest ratio that the block itself reaches
-(ANTENNAMAXAREACAR, 114.7 on smp_data[0], against the kit's limit of 200).
+(ANTENNAMAXAREACAR, 6.85 on smp_data[0], against the kit's limit of 200),
+all as release 2.0's abstract gives them.
 Inside the block, the router's antenna repair and the sign-off's antenna and
-DRC checks cover every net (signoff-top-3). The wire that the chip adds to
+DRC checks cover every net (signoff-r2-top). The wire that the chip adds to
 an input pin counts against that pin's gate area: where your check finds it
 over the limit, put a diode (sg13g2_antennanp) beside the pin on the chip's
 side, or break the wire with a jump to a higher layer.
@@ -220,10 +223,11 @@ keeps that spacing. Because the block has no TopMetal2, you must check the
 rule on the chip's own straps over the block.
 
 The block's static IR budget, its share per level, and the drop and power
-of the sign-off runs of both levels (signoff-6 and signoff-top-3) are given in
-*ulexite-ctp specification*, section Power grid. Both budgets assume that the
-block is fed at these crossings, and the top's run was fed only there. In
-those runs the two levels together stay under 0.6%. The chip's own drop up to
+of release 1.0's sign-off runs are given in *ulexite-ctp specification*,
+section Power grid. Both budgets assume that the block is fed at these
+crossings, and the top's run was fed only there. In release 2.0's runs
+(signoff-r2-tile and signoff-r2-top) the tile drops 0.026% and the top 0.378%,
+0.41% together. The chip's own drop up to
 the feed points adds to the block's, and you budget it with the chip.
 
 
@@ -244,7 +248,7 @@ also run to the south edge (section Power). If you route between the blocks
 instead, end each wire on the pin's shape on Metal2.
 
 The positions come from the top's floorplan and stay unchanged through
-routing (run route-top-2). The floorplan check ``make check-floorplan`` holds
+routing (runs route-top-2 and route-r2-top). The floorplan check ``make check-floorplan`` holds
 every pin to the hub's order and the south edge.
 
 
