@@ -1284,7 +1284,9 @@ clocks in every cycle.
 
 The tile is estimated at 22.7 - 6.8 - 0.1 for the new gates = 15.8 mW
 against 19.3 mW, and the top at 4 x 15.8 + 32.4 - 5.3 = 90.3 mW against
-104.7 mW. Every coefficient read is used by the fit (the earlier iterations
+104.7 mW. Release 2.0 measured 13.04 mW for the tile and 69.50 mW for the
+top (runs signoff-r2-tile and signoff-r2-top), and the run record *Workload
+power* gives each change's own saving. Every coefficient read is used by the fit (the earlier iterations
 feed the bin decision and the last one the result), and an incomplete window
 makes no reads, so the SRAMs' accesses stay as they are. The clock tree is
 rebuilt on the gated design with no larger buffers than slew and skew need.
