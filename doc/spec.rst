@@ -1279,7 +1279,8 @@ clocks in every cycle.
      - 237 registers, 1.4 mW
      - 0.7 mW
    * - P5 clock tree share of P1 to P4
-     - about 120 leaf buffers
+     - the leaf buffers behind the new gates
+     - about 120 leaf buffers clocked in every cycle
      - 1.0 mW
 
 The tile is estimated at 22.7 - 6.8 - 0.1 for the new gates = 15.8 mW
