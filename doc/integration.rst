@@ -143,10 +143,10 @@ the SRAMs are disabled and the clock gates are open.
 The order of every chain, flop by flop from scan_in, is in
 ctp_top_scan_chains.txt of ``make handoff`` (chain, position, instance and
 polarity, position 0 next to scan_in), for your ATPG and pattern translation.
-No chain inverts its data. A shift through all 16 chains of the final netlists
-returned every pattern (run scan-2), and flat timing at the shift rate gives
-scan_en 15.47 ns of setup at slow and 0.133 ns of hold at fast to the scan mux
-selects (run flat-2).
+No chain inverts its data. A shift through all 16 chains of release 2.0's
+final netlists returned every pattern (``make top-scan-sim`` on route-r2-top),
+and flat timing at the shift rate gives scan_en 11.60 ns of setup at slow and
+0.062 ns of hold at fast to the scan mux selects (run flat-r2).
 
 
 Test pins of the SRAMs

@@ -509,6 +509,17 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,087,420
      - `Workload power <power.rst>`__
+   * - flat-r2
+     - both
+     - flat timing of signoff-r2-top with its four tiles, both modes, slow
+       and fast, every check met
+     - +0.340
+     - 0
+     - +0.049 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Workload power <power.rst>`__
 
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
