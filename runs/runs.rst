@@ -520,6 +520,27 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Workload power <power.rst>`__
+   * - release-r2-tile
+     - ctp_tile
+     - ``signoff run --release`` on a clean clone of release 2.0's commit
+       b0f9f86, SIGNOFF PASS
+     - +0.340
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 549,760
+     - `Release 2.0 <release_2.0.rst>`__
+   * - release-r2-top
+     - ctp_top
+     - ``signoff run --release`` on the same clone, SIGNOFF PASS
+     - +0.600
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0
+     - 1,087,420
+     - `Release 2.0 <release_2.0.rst>`__
 
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
