@@ -181,23 +181,28 @@ module ctp_fit_engine_tb;
     expect_name[at + ANSWER_LATENCY] = $sformatf("answer e%0d addr %02h", e, address);
   endtask
 
-  // Schedule one fit: window words, tag, reads and record
-  task automatic plan_fit(int slot, int e, bit family, bit complete, bit parity, int cell_number, int x [16], string name);
-    fit_t f;
-    int   offsets [3] = '{0, 24, 48};
-
+  // Schedule the four window words of a slot, each lane's top bits set to its pad, and the tag
+  task automatic plan_window(int slot, int e, int x [16], logic [3:0] pad [4], logic [63:0] tag_data);
     for (int j = 0; j < 4; j++) begin
       int at = slot - 32 + j;
       sched_win[at] = 1'b1;
       sched_win_engine[at] = 2'(e);
       sched_win_index[at] = 2'(j);
       sched_win_tag[at] = 1'b0;
-      sched_win_data[at] = {4'hF, 12'(x[4*j+3]), 4'hA, 12'(x[4*j+2]), 4'h5, 12'(x[4*j+1]), 4'h0, 12'(x[4*j])};
+      sched_win_data[at] = {pad[3], 12'(x[4*j+3]), pad[2], 12'(x[4*j+2]), pad[1], 12'(x[4*j+1]), pad[0], 12'(x[4*j])};
     end
     sched_win[slot - TAG_LEAD] = 1'b1;
     sched_win_engine[slot - TAG_LEAD] = 2'(e);
     sched_win_tag[slot - TAG_LEAD] = 1'b1;
-    sched_win_data[slot - TAG_LEAD] = {54'h2A_5555_0F0F_33CC, complete, parity, family, 7'(cell_number)};
+    sched_win_data[slot - TAG_LEAD] = tag_data;
+  endtask
+
+  // Schedule one fit: window words, tag, reads and record
+  task automatic plan_fit(int slot, int e, bit family, bit complete, bit parity, int cell_number, int x [16], string name);
+    fit_t f;
+    int   offsets [3] = '{0, 24, 48};
+
+    plan_window(slot, e, x, '{4'h0, 4'h5, 4'hA, 4'hF}, {54'h2A_5555_0F0F_33CC, complete, parity, family, 7'(cell_number)});
 
     f = model_fit(e, family, complete, parity, cell_number, x);
     for (int it = 0; it < f.iterations; it++) begin
@@ -217,18 +222,7 @@ module ctp_fit_engine_tb;
   // Schedule a fit that a reset ends in the last read of its first iteration
   // Only the reads before the reset are expected, and no record.
   task automatic plan_reset_fit(int slot, int e, bit family, int cell_number, int x [16]);
-    for (int j = 0; j < 4; j++) begin
-      int at = slot - 32 + j;
-      sched_win[at] = 1'b1;
-      sched_win_engine[at] = 2'(e);
-      sched_win_index[at] = 2'(j);
-      sched_win_tag[at] = 1'b0;
-      sched_win_data[at] = {4'h0, 12'(x[4*j+3]), 4'h0, 12'(x[4*j+2]), 4'h0, 12'(x[4*j+1]), 4'h0, 12'(x[4*j])};
-    end
-    sched_win[slot - TAG_LEAD] = 1'b1;
-    sched_win_engine[slot - TAG_LEAD] = 2'(e);
-    sched_win_tag[slot - TAG_LEAD] = 1'b1;
-    sched_win_data[slot - TAG_LEAD] = {54'd0, 1'b1, 1'b0, family, 7'(cell_number)};
+    plan_window(slot, e, x, '{4'h0, 4'h0, 4'h0, 4'h0}, {54'd0, 1'b1, 1'b0, family, 7'(cell_number)});
     for (int i = 0; i < SAMPLES; i++) begin
       expect_read[e][slot + i] = 1'b1;
       expect_address[e][slot + i] = {family, 3'(START_BIN), 4'(i)};
