@@ -422,6 +422,16 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Give the distance from a point to the nearest of a list of places
+proc nearest {places x y} {
+    set distance Inf
+    foreach place $places {
+        lassign $place px py
+        set distance [expr {min($distance, hypot($px - $x, $py - $y))}]
+    }
+    return $distance
+}
+
 # List the input and output pins of an instance's logic
 proc signal_pins {inst direction} {
     lmap iterm [$inst getITerms] {
@@ -557,11 +567,7 @@ proc spare_checks {prefix kinds units radius} {
                 lassign $square column line
                 set x [expr {($column + 0.5) * $step}]
                 set y [expr {($line + 0.5) * $step}]
-                set nearest Inf
-                foreach place $places {
-                    lassign $place px py
-                    set nearest [expr {min($nearest, hypot($px - $x, $py - $y))}]
-                }
+                set nearest [nearest $places $x $y]
                 if {$nearest > $worst} {
                     set worst $nearest
                     set farthest [format "%s from (%.0f, %.0f)" $kind [um $x] [um $y]]
@@ -594,12 +600,7 @@ proc spare_checks {prefix kinds units radius} {
             dict for {group spots} $members {
                 set x [expr {[tcl::mathop::+ {*}[lmap spot $spots { lindex $spot 0 }]] / [llength $spots]}]
                 set y [expr {[tcl::mathop::+ {*}[lmap spot $spots { lindex $spot 1 }]] / [llength $spots]}]
-                set nearest Inf
-                foreach place $places {
-                    lassign $place px py
-                    set nearest [expr {min($nearest, hypot($px - $x, $py - $y))}]
-                }
-                if {[um $nearest] <= 40.0} { incr near }
+                if {[um [nearest $places $x $y]] <= 40.0} { incr near }
             }
             lappend counts "$region $near of $groups"
             if {$near < $groups} { lappend short $region }
