@@ -435,6 +435,86 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - not read
      - `Workload power <power.rst>`__
+   * - exp_base
+     - ctp_tile
+     - GDS of release 1.1's tile at the kit's slew aim, 956 tree cells, 5.27 mW of tree power
+     - +0.220
+     - 0
+     - +0.103 (fast)
+     - not read
+     - not read
+     - not read
+     - `Workload power <power.rst>`__
+   * - exp_slew15
+     - ctp_tile
+     - the same with a slew aim of 0.15 ns, 798 tree cells, 4.30 mW, latency 1.30 ns; taken into the flow
+     - +0.407
+     - 0
+     - +0.075 (fast)
+     - not read
+     - not read
+     - not read
+     - `Workload power <power.rst>`__
+   * - exp_slew
+     - ctp_tile
+     - the same with a slew aim of 0.20 ns, 863 tree cells, 4.10 mW, latency 1.64 ns; not kept
+     - +0.191
+     - 0
+     - +0.076 (fast)
+     - not read
+     - not read
+     - not read
+     - `Workload power <power.rst>`__
+   * - exp_buf
+     - ctp_tile
+     - the same without the 16x buffer, 1,131 tree cells, no saving; not kept
+     - +0.259
+     - 0
+     - +0.053 (fast)
+     - not read
+     - not read
+     - not read
+     - `Workload power <power.rst>`__
+   * - tile_r2a
+     - ctp_tile
+     - GDS of the gated tile with the 0.15 ns slew aim, 13.17 mW
+     - +0.258
+     - 0
+     - +0.094 (fast)
+     - not read
+     - not read
+     - not read
+     - `Workload power <power.rst>`__
+   * - tile_r2b
+     - ctp_tile
+     - the same with the spare cells, 12.93 mW
+     - +0.287
+     - 0
+     - +0.104 (fast)
+     - not read
+     - not read
+     - not read
+     - `Workload power <power.rst>`__
+   * - top_exp_base
+     - ctp_top
+     - GDS of the gated top at the kit's slew aim, 19.41 mW own, skew 0.39 ns
+     - +0.572
+     - 0
+     - +0.099 (fast)
+     - not read
+     - not read
+     - not read
+     - `Workload power <power.rst>`__
+   * - top_exp_slew15
+     - ctp_top
+     - the same with a slew aim of 0.15 ns, 18.09 mW own, skew 0.52 ns, port skew 0.31 ns, electrical FAIL on one load (321 fF against 300); not kept
+     - +0.646
+     - 0
+     - +0.100 (fast)
+     - not read
+     - not read
+     - not read
+     - `Workload power <power.rst>`__
    * - top_r2a
      - ctp_top
      - GDS of both gated levels, electrical FAIL on 2 slew pins (2.93 ns
