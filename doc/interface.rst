@@ -287,7 +287,7 @@ Registers
      - CONTROL
      - RW
      - 0
-     - bit 0 run
+     - bit 0 run, bit 1 VETO_QUIET (read back from the shadow)
    * - 0x01 to 0x08
      - RING_THRESHOLD 0 to 7
      - RW
@@ -314,8 +314,16 @@ Registers
      - 0
      - 16 bits each, see below
 
-Unused bits read 0, bits 47:32 of CELL_MASK_2 among them. Threshold and
-cell mask writes reach the active set only at a frame's copy (see Ordering).
+Unused bits read 0, bits 47:2 of CONTROL and bits 47:32 of CELL_MASK_2
+among them. Threshold, cell mask and VETO_QUIET writes reach the active set
+only at a frame's copy (see Ordering).
+
+VETO_QUIET selects the quiet condition of the elastic-scattering veto. With it
+clear, the veto bit of the summary is the OR of the pair flags. With it set,
+the veto bit is set only when a pair flag is set and the cluster count of the
+same summary is 2 or less, so that a frame with other showers besides the pair
+is not vetoed. The pair flags, count, total and frame number do not depend on
+it. Each summary is judged by the VETO_QUIET of its own frame's copy.
 
 A masked cell's map entry is written as no hit with energy 0, so the cell
 counts in no cluster, sector sum, total or back-to-back pair. The cluster
@@ -326,7 +334,9 @@ fit records still leave on the fit stream unchanged. Cells are numbered as in
 smp_cell and in the cell field of the fit record.
 
 Note that the cell mask registers exist from release 1.1. In release 1.0 the
-addresses 0x0B to 0x0D lie outside the map.
+addresses 0x0B to 0x0D lie outside the map. VETO_QUIET exists from release
+2.1. In earlier releases bit 1 of CONTROL is not stored and reads 0, and the
+veto is always the OR of the pair flags.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +461,8 @@ Summary
    * - Bits
      - Field
    * - 63
-     - veto, OR of the pair flags
+     - veto, the OR of the pair flags, with the quiet condition when the
+       frame's VETO_QUIET is set (see Registers)
    * - 62:47
      - pair flags, bit 47+j is pair j
    * - 46:40
@@ -577,12 +588,13 @@ These are the cases where requests meet on one address or resource.
      - The later word is dropped and counts ERR_SPACING.
    * - Type 3 word
      - Dropped, ERR_TYPE.
-   * - Threshold or cell mask write against a frame's copy
+   * - Threshold, cell mask or VETO_QUIET write against a frame's copy
      - The copy happens in the map-write cycle of the frame's first record.
        A write presented 8 or more cycles before it is used by that frame. A
-       write presented in that cycle or later is not. Between the two, either
-       outcome is allowed, but the frame uses one whole set of thresholds and
-       one whole mask, which are the contents of the shadow registers in the
+       write presented in that cycle or later is not, and is first used by
+       the next frame's summary. Between the two, either outcome is allowed,
+       but the frame uses one whole set of thresholds, one whole mask and one
+       VETO_QUIET, which are the contents of the shadow registers in the
        copy's cycle. An update that writes several registers is used whole
        only if each of its writes is presented 8 or more cycles before the
        copy, or in the copy's cycle or later.

@@ -395,10 +395,11 @@ active threshold of ring c[6:4].
 Threshold writes go to shadow registers. The first record of a frame (tile 0,
 engine 0, slot 0) copies the shadow ring thresholds into the active set in its
 own map-write cycle, before its hit is decided, so the first record already
-uses the new set. In the same cycle the shadow pair threshold is copied into
-the bank's own pair threshold. A frame therefore uses one set of ring
-thresholds and one pair threshold, and the network uses the pair threshold of
-the snapshot bank. A write that reaches a shadow register in the cycle before
+uses the new set. In the same cycle the shadow pair threshold and the
+VETO_QUIET bit of CONTROL are copied into the bank's own pair threshold and
+veto condition. A frame therefore uses one set of ring thresholds, one pair
+threshold and one veto condition, and the network uses those of the snapshot
+bank. A write that reaches a shadow register in the cycle before
 the copy is copied. One that reaches it in the copy's own cycle is not, and
 waits for the copy of the next frame.
 
@@ -489,12 +490,18 @@ ring.
    * - pair flag j
      - both sums of pair j at or above the snapshot bank's pair threshold
    * - veto
-     - OR of the 16 pair flags
+     - OR of the 16 pair flags, and with the snapshot bank's veto condition
+       set, only when the cluster count is at most 2
 
 A cluster is a hit cell whose west, north-west, north and north-east
 neighbours are not hits. With the phi wrap every cell of a fully hit ring has a
 hit west neighbour, so the pattern alone counts such a ring as no cluster. The
 full-ring term adds it back when the previous ring is empty.
+
+The veto condition travels with the snapshot through the network's first
+three stages, beside the frame number, and is applied to the registered
+count and pair flags of stage 3 in the stage that registers the veto. The
+condition therefore adds no stage, and the summary latency is unchanged.
 
 The network stays in the middle of the die, where the phi wrap and the
 opposite sectors of each pair are local. It takes the snapshot to sum_data at
