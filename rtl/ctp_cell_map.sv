@@ -18,6 +18,7 @@ module ctp_cell_map
   input  logic [PAIR_THRESHOLD_BITS-1:0]        threshold_data,
   output logic [RINGS*RING_THRESHOLD_BITS-1:0]  ring_shadow,
   output logic [PAIR_THRESHOLD_BITS-1:0]        pair_shadow,
+  input  logic                                  veto_quiet,
 
   input  logic [MASK_REGS-1:0]                  mask_write,
   input  logic [MASK_REG_BITS-1:0]              mask_data,
@@ -32,7 +33,8 @@ module ctp_cell_map
   output logic [14:0]                           snapshot_frame,
   output logic [CELLS-1:0]                      snapshot_hit,
   output logic [CELLS*ENERGY_BITS-1:0]          snapshot_energy,
-  output logic [PAIR_THRESHOLD_BITS-1:0]        snapshot_pair_threshold
+  output logic [PAIR_THRESHOLD_BITS-1:0]        snapshot_pair_threshold,
+  output logic                                  snapshot_veto_quiet
 );
 
   localparam int ENTRY_BITS = ENERGY_BITS + 1;
@@ -130,12 +132,14 @@ module ctp_cell_map
     end
   end
 
-  // Pair threshold of each bank
+  // Pair threshold and veto condition of each bank
   logic [2*PAIR_THRESHOLD_BITS-1:0] bank_pair_threshold;
+  logic [1:0]                       bank_veto_quiet;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_pair_threshold
     logic                           gated_clk;
     logic [PAIR_THRESHOLD_BITS-1:0] value;
+    logic                           quiet;
 
     ctp_clock_gate u_gate (
       .clk(clk),
@@ -147,12 +151,15 @@ module ctp_cell_map
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         value <= '1;
+        quiet <= 1'b0;
       end else begin
         value <= pair_shadow;
+        quiet <= veto_quiet;
       end
     end
 
     assign bank_pair_threshold[bank*PAIR_THRESHOLD_BITS +: PAIR_THRESHOLD_BITS] = value;
+    assign bank_veto_quiet[bank] = quiet;
   end
 
   // Cell mask, copied with the thresholds
@@ -273,6 +280,7 @@ module ctp_cell_map
 
   assign snapshot_pair_threshold = snapshot_bank[0] ? bank_pair_threshold[PAIR_THRESHOLD_BITS +: PAIR_THRESHOLD_BITS]
                                                     : bank_pair_threshold[0 +: PAIR_THRESHOLD_BITS];
+  assign snapshot_veto_quiet = snapshot_bank[0] ? bank_veto_quiet[1] : bank_veto_quiet[0];
   assign snapshot_valid = snapshot_due & bank_complete[snapshot_bank[0]];
 
 endmodule

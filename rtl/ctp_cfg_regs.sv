@@ -25,6 +25,7 @@ module ctp_cfg_regs
   input  logic [CELLS-1:0]                      mask_shadow,
 
   output logic                                  run,
+  output logic                                  veto_quiet,
   output logic                                  threshold_write,
   output logic [3:0]                            threshold_index,
   output logic [PAIR_THRESHOLD_BITS-1:0]        threshold_data,
@@ -119,6 +120,15 @@ module ctp_cfg_regs
     end
   end
 
+  // Veto condition, copied into the map at the first record of a frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      veto_quiet <= 1'b0;
+    end else if (register_write && word_addr == REG_CONTROL) begin
+      veto_quiet <= word_data[1];
+    end
+  end
+
   // Threshold writes to the shadows in the map
   assign threshold_write = register_write
                            && word_addr >= REG_RING_THRESHOLD
@@ -182,7 +192,7 @@ module ctp_cfg_regs
   always_comb begin
     read_value = '0;
     if (word_addr == REG_CONTROL) begin
-      read_value = 48'(run);
+      read_value = 48'({veto_quiet, run});
     end
     for (int ring = 0; ring < RINGS; ring++) begin
       if (word_addr == REG_RING_THRESHOLD + 8'(ring)) begin

@@ -12,6 +12,7 @@ module ctp_cluster_net
   input  logic [CELLS-1:0]               snapshot_hit,
   input  logic [CELLS*ENERGY_BITS-1:0]   snapshot_energy,
   input  logic [PAIR_THRESHOLD_BITS-1:0] snapshot_pair_threshold,
+  input  logic                           snapshot_veto_quiet,
 
   output logic                           result_valid,
   output logic [63:0]                    result
@@ -83,6 +84,7 @@ module ctp_cluster_net
   logic                           stage1_valid;
   logic [14:0]                    stage1_frame;
   logic [PAIR_THRESHOLD_BITS-1:0] stage1_pair_threshold;
+  logic                           stage1_veto_quiet;
   logic [RINGS-1:0]               stage1_full_add;
   logic [RING_COUNT_BITS-1:0]     stage1_ring_count [RINGS];
   logic [SECTOR_BITS-1:0]         stage1_sector [BANDS][SECTORS];
@@ -97,6 +99,7 @@ module ctp_cluster_net
   always_ff @(posedge stage1_clk) begin
     stage1_frame <= snapshot_frame;
     stage1_pair_threshold <= snapshot_pair_threshold;
+    stage1_veto_quiet <= snapshot_veto_quiet;
     stage1_full_add <= full_add;
     stage1_ring_count <= ring_count_next;
     stage1_sector <= sector_next;
@@ -128,6 +131,7 @@ module ctp_cluster_net
   logic                     stage2_clk;
   logic                     stage2_valid;
   logic [14:0]              stage2_frame;
+  logic                     stage2_veto_quiet;
   logic [COUNT_BITS-1:0]    stage2_count;
   logic [BANDS*SECTORS-1:0] stage2_reach;
   logic [QUAD_BITS-1:0]     stage2_quad [8];
@@ -141,6 +145,7 @@ module ctp_cluster_net
 
   always_ff @(posedge stage2_clk) begin
     stage2_frame <= stage1_frame;
+    stage2_veto_quiet <= stage1_veto_quiet;
     stage2_count <= count_next;
     stage2_reach <= reach_next;
     stage2_quad <= quad_next;
@@ -165,6 +170,7 @@ module ctp_cluster_net
   logic                  stage3_clk;
   logic                  stage3_valid;
   logic [14:0]           stage3_frame;
+  logic                  stage3_veto_quiet;
   logic [COUNT_BITS-1:0] stage3_count;
   logic [PAIRS-1:0]      stage3_pair;
   logic [QUAD_BITS:0]    stage3_half [4];
@@ -178,13 +184,19 @@ module ctp_cluster_net
 
   always_ff @(posedge stage3_clk) begin
     stage3_frame <= stage2_frame;
+    stage3_veto_quiet <= stage2_veto_quiet;
     stage3_count <= stage2_count;
     stage3_pair <= pair_next;
     stage3_half <= half_next;
   end
 
   // Stage 4 veto and partial totals
+  // With the quiet condition, a frame of more than two clusters holds
+  // other showers besides the pair and is not vetoed.
+  logic                 veto_next;
   logic [QUAD_BITS+1:0] part_next [2];
+
+  assign veto_next = |stage3_pair && (!stage3_veto_quiet || stage3_count <= COUNT_BITS'(2));
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
@@ -211,7 +223,7 @@ module ctp_cluster_net
     stage4_frame <= stage3_frame;
     stage4_count <= stage3_count;
     stage4_pair <= stage3_pair;
-    stage4_veto <= |stage3_pair;
+    stage4_veto <= veto_next;
     stage4_part <= part_next;
   end
 

@@ -92,6 +92,7 @@ module ctp_top
   logic [1:0]                           bank_complete;
   logic [RINGS*RING_THRESHOLD_BITS-1:0] ring_shadow;
   logic [PAIR_THRESHOLD_BITS-1:0]       pair_shadow;
+  logic                                 veto_quiet;
   logic                                 threshold_write;
   logic [3:0]                           threshold_index;
   logic [PAIR_THRESHOLD_BITS-1:0]       threshold_data;
@@ -128,6 +129,7 @@ module ctp_top
     .pair_shadow(pair_shadow),
     .mask_shadow(mask_shadow),
     .run(run),
+    .veto_quiet(veto_quiet),
     .threshold_write(threshold_write),
     .threshold_index(threshold_index),
     .threshold_data(threshold_data),
@@ -264,6 +266,7 @@ module ctp_top
   logic [CELLS-1:0]               snapshot_hit;
   logic [CELLS*ENERGY_BITS-1:0]   snapshot_energy;
   logic [PAIR_THRESHOLD_BITS-1:0] snapshot_pair_threshold;
+  logic                           snapshot_veto_quiet;
 
   ctp_cell_map u_cell_map (
     .clk(clk),
@@ -279,6 +282,7 @@ module ctp_top
     .threshold_data(threshold_data),
     .ring_shadow(ring_shadow),
     .pair_shadow(pair_shadow),
+    .veto_quiet(veto_quiet),
     .mask_write(mask_write),
     .mask_data(mask_data),
     .mask_shadow(mask_shadow),
@@ -290,7 +294,8 @@ module ctp_top
     .snapshot_frame(snapshot_frame),
     .snapshot_hit(snapshot_hit),
     .snapshot_energy(snapshot_energy),
-    .snapshot_pair_threshold(snapshot_pair_threshold)
+    .snapshot_pair_threshold(snapshot_pair_threshold),
+    .snapshot_veto_quiet(snapshot_veto_quiet)
   );
 
   // Cluster network and summary
@@ -306,6 +311,7 @@ module ctp_top
     .snapshot_hit(snapshot_hit),
     .snapshot_energy(snapshot_energy),
     .snapshot_pair_threshold(snapshot_pair_threshold),
+    .snapshot_veto_quiet(snapshot_veto_quiet),
     .result_valid(result_valid),
     .result(result)
   );
