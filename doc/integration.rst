@@ -223,7 +223,7 @@ keeps that spacing. Because the block has no TopMetal2, you must check the
 rule on the chip's own straps over the block.
 
 The block's static IR budget, its share per level, and the drop and power
-of release 1.0's sign-off runs are given in *ulexite-ctp specification*,
+of release 2.0's sign-off runs are given in *ulexite-ctp specification*,
 section Power grid. Both budgets assume that the block is fed at these
 crossings, and the top's run was fed only there. In release 2.0's runs
 (signoff-r2-tile and signoff-r2-top) the tile drops 0.026% and the top 0.378%,

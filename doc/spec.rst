@@ -84,8 +84,9 @@ variant at 2 engines with the define CTP_ENGINES_PER_TILE=2.
      - not used
 
 Trial synthesis at 4 engines gave 26,243 cells per tile and 38,219 at the
-top, 143,191 in all, against the planned 134,000. The netlists that were laid
-out hold 143,147 (see Sizes). At 2 engines the tiles would hold about half
+top, 143,191 in all, against the planned 134,000. Release 2.0's netlists hold
+4 x 26,185 + 37,896 = 142,636, buffers and ties included (runs signoff-r2-tile
+and signoff-r2-top, see Sizes). At 2 engines the tiles would hold about half
 their logic, about 90,000 cells in all, but the block would deliver only half
 of the fit records per 1000 cycles that the sustained workload must show.
 ENGINES_PER_TILE is therefore 4.
@@ -585,36 +586,41 @@ overflowed the corridors beside the SRAM stack.
      - Tile
      - Top
    * - Clock sinks
-     - 4,785
-     - 10,476 (flops, SRAMs and the four tile clk pins)
+     - 4,786
+     - 10,732 (flops, SRAMs and the four tile clk pins)
    * - Tree buffers and levels
-     - 956, 10 to 12 levels
-     - 2,861, 5 levels to the tile clk pins and 12 to 16 to the registers
+     - 955, 7 to 9 levels
+     - 3,147, 5 levels to the tile clk pins and 15 to 19 to the registers,
+       clock gates included
    * - Latency at the placed tree, slow corner
-     - 1.14 to 1.26 ns
-     - 0.76 ns (tile clk pins) to 2.14 ns
+     - 1.56 to 1.67 ns
+     - 0.87 to 2.60 ns
    * - Arrival at the routed tree, slow corner
      - the mean arrival in the row below
-     - 0.80 to 0.81 ns at the tile clk pins, 2.035 to 2.400 ns at the
+     - 0.88 to 0.90 ns at the tile clk pins, 2.640 to 3.002 ns at the
        registers
    * - Mean arrival at the port registers, slow, typical, fast
-     - 1.21, 0.77, 0.52 ns
+     - 1.63, 1.01, 0.65 ns
      - *ulexite-ctp integration notes*, section Clock
    * - Skew, slow corner
-     - 0.146 ns
-     - 0.349 ns
+     - 0.152 ns
+     - 0.344 ns
    * - Skew at the port registers, slow corner (limit 0.5 ns)
-     - 0.089 ns
+     - 0.053 ns
      - *ulexite-ctp integration notes*, section Clock
    * - Largest clock slew, typical corner (limit 150 ps)
-     - 62 ps
-     - 66 ps
+     - 102 ps
+     - 67 ps
 
-The latency at the placed tree comes from the clock tree stage of each level,
-the routed top's arrivals from ``make top-clock-tree`` on route-top-2, and the
-other figures from the sign-off runs of both levels (signoff-6 and
-signoff-top-3). The top's tree reaches the tile clk pins about 1.2 ns before
-the top's own registers.
+The figures are those of release 2.0. The tree buffers, the tile's levels and
+the latency at the placed tree come from the clock tree stage of each level
+(route-r2-tile and route-r2-top), the routed top's arrivals and levels from
+``make top-clock-tree`` on route-r2-top, and the other figures from the
+sign-off runs signoff-r2-tile and signoff-r2-top. The top's tree reaches the
+tile clk pins 1.7 to 2.1 ns before the top's own registers. The tile's tree
+aims at a slew of 0.15 ns at the register clock pins, which costs fewer tree
+cells and less power than the kit's aim (run record *Workload power*), so its
+largest clock slew is above the top's.
 
 Scan
 ----
@@ -638,32 +644,33 @@ its RTL agree. The chains are stitched by location after a first placement.
      - 0
      - 1,196
    * - tile chain 3
-     - 1,193
+     - 1,194
      - 0
-     - 1,193
+     - 1,194
    * - top chains 0 to 2
      - 1,196
-     - 655
-     - 1,851
+     - 671
+     - 1,867
    * - top chain 3
-     - 1,193
-     - 655
-     - 1,848
+     - 1,194
+     - 671
+     - 1,865
    * - top chains 4t to 4t+2, t = 1 to 3
      - 1,196
-     - 654
-     - 1,850
+     - 670
+     - 1,866
    * - top chains 4t+3, t = 1 to 3
-     - 1,193
-     - 654
-     - 1,847
+     - 1,194
+     - 670
+     - 1,864
 
-The lengths in the table are those of release 1.0's final netlists (eco-1 and
-eco-top-1, run scan-2), in which a full load of every chain takes 1,851 shift
-cycles, or 74 us in shift mode. Every flop of both levels is on a chain
-(counts under Sizes). The top's segments are balanced to within one flop, and
-the 256 flops of the cell mask are top flops, so each top segment holds 16
-flops more than the table shows.
+The lengths in the table are those of release 2.0's final netlists
+(route-r2-tile and route-r2-top), as their chain orders in the hand-off list
+them and as ``make tile-scan-sim`` and ``make top-scan-sim`` shifted them. A
+full load of every chain takes 1,867 shift cycles, or 75 us in shift mode.
+Every flop of both levels is on a chain (counts under Sizes), the 256 flops of
+the cell mask included, and the top's segments are balanced to within one
+flop.
 
 Clock gates and SRAM wrappers
 -----------------------------
@@ -953,9 +960,9 @@ Tile outline
 ------------
 
 The tile's height is fixed at 270 rows of 3.78 um, which with a margin of one
-row at the top and bottom gives 1028.16 um. Its width follows from the
-synthesized netlist, so that the logic fills the rows beside the SRAM column
-at the starting utilization of 68%:
+row at the top and bottom gives 1028.16 um. Its width follows from release
+1.0's synthesized netlist, so that the logic fills the rows beside the SRAM
+column at the starting utilization of 68%:
 
 .. list-table::
    :header-rows: 1
@@ -1116,10 +1123,11 @@ flop at 63.5 um2 (sg13g2_sdfrbpq_1) and every other cell at about 11 um2. The
 top's planned size is its synthesized count at 4 engines per tile: the first
 estimate of 30,000 cells, with about 8,000 flops, was 7,389 cells short. Cells
 are counted as the sign-off command counts them, without SRAMs, tiles,
-buffers and tie cells. The built figures come from the synthesis and layout
-runs of release 1.0 (layouts eco-1 and eco-top-1), whose RTL had no cell mask.
-The cell mask adds 256 flops and 4 clock gates to the top's cell map, and its
-write decode and read-back to the configuration registers.
+buffers and tie cells. The built figures are those of release 2.0, from its
+synthesis, its layouts route-r2-tile and route-r2-top and their sign-off runs
+signoff-r2-tile and signoff-r2-top. The planned top predates the cell mask,
+which adds 256 flops and 4 clock gates to the top's cell map, and its write
+decode and read-back to the configuration registers.
 
 .. list-table::
    :header-rows: 1
@@ -1134,33 +1142,34 @@ write decode and read-back to the configuration registers.
      - 26,000, about 4,500 of them flops
      - 37,389, 10,468 of them flops
    * - Synthesized cells
-     - 25,736 (4,781 flops, 41 clock gates) and 490 buffers and ties, area
-       under Tile outline
-     - 37,389 (10,468 flops, 305 clock gates) and 854 buffers and ties,
-       0.779 mm2
+     - 25,662 (4,782 flops, 105 clock gates) and 523 buffers and ties,
+       0.440 mm2
+     - 37,098 (10,724 flops, 365 clock gates) and 798 buffers and ties,
+       0.789 mm2
    * - Logic region
-     - rows beside the SRAM column, derived under Tile outline
+     - 0.749 mm2 of rows beside the SRAM column, derived under Tile outline
      - 1.407 mm2 of rows below the SRAM stack
    * - Placed
-     - 0.535 mm2 of cells, 71.4% of the logic region
-     - 0.800 mm2 of cells, 56.9% of the logic region (56.3% of the whole
+     - 0.538 mm2 of cells, 71.8% of the logic region
+     - 0.807 mm2 of cells, 57.3% of the logic region (57.3% of the whole
        spine)
    * - Routed, after the ECO stage
-     - 31,092 cells, 0.550 mm2, 73.4% of the rows
-     - 50,994 cells, 1.049 mm2
+     - 30,960 cells, 0.550 mm2, 73.4% of the logic region
+     - 53,690 cells, 1.087 mm2
    * - Outline
      - 1.098 mm2, derived under Tile outline
      - spine 2.270 mm2, derived under Die
 
-The top's cells by unit come from the same synthesis with every module kept
-and optimized across their borders (``make top-synth-modules``), which gives
-the same total as the flat netlist. The cluster network holds almost half of
-them, in the energy adders of its 32 sector sums and the 25-bit total and in
-the cluster count, and the flops exceed the first estimate by 2,468, most of
-them in the ingest path (unpacker, sample SRAM ports and feeders) and the
-output FIFO.
+The top's cells by unit were counted on release 1.0's RTL, which had no cell
+mask, and were not counted again for release 2.0. They come from release 1.0's
+synthesis with every module kept and optimized across their borders
+(``make top-synth-modules``), which gives the same total as the flat netlist.
+The cluster network holds almost half of them, in the energy adders of its 32
+sector sums and the 25-bit total and in the cluster count, and the flops
+exceed the first estimate by 2,468, most of them in the ingest path (unpacker,
+sample SRAM ports and feeders) and the output FIFO.
 
-.. list-table::
+.. list-table:: Cells of ctp_top by unit, release 1.0
    :header-rows: 1
 
    * - Unit
@@ -1198,7 +1207,7 @@ The tile's utilization rises above the starting 68% with the port buffers
 and the timing repair at placement, and with the clock tree, the hold
 buffers, the routing repair and the ECO stage's hold buffers after it. The
 top's logic region stays below 68% because its height follows the tiles. In
-release 1.0 the block holds 4 x 25,736 + 37,389 = 140,333 synthesized cells
+release 2.0 the block holds 4 x 25,662 + 37,098 = 139,746 synthesized cells
 against the planned 141,389. The 20 SRAMs take 1.51 mm2 of the die.
 
 
@@ -1382,14 +1391,14 @@ own drop. The two are in series and add, so each level gets half.
      - VDD drop
      - VSS drop
      - Power
-   * - the tile's sign-off run (signoff-6)
-     - 0.042% (0.51 mV)
-     - 0.048% (0.57 mV)
-     - 22.7 mW
-   * - the top's sign-off run (signoff-top-3)
-     - 0.51% (6.11 mV)
-     - 0.47% (5.67 mV)
-     - 121.8 mW, each tile at the power of the tile's run
+   * - release 2.0's tile sign-off run (signoff-r2-tile)
+     - 0.025% (0.30 mV)
+     - 0.026% (0.31 mV)
+     - 13.04 mW
+   * - release 2.0's top sign-off run (signoff-r2-top)
+     - 0.38% (4.54 mV)
+     - 0.32% (3.85 mV)
+     - 69.50 mW, each tile at the power of the tile's run
 
 Both drops are static, with the power of the sustained workload at the typical
 corner, and the SRAMs' share of that power rests on their Liberty models. The
@@ -1408,7 +1417,8 @@ counted from the mean clock arrival at its port registers. The longest tile
 wire in this floorplan runs from the feeder valley of SRAM pair 2/3 to the
 middle of a southern tile's pin edge, and is about 1.2 mm long. The wire and
 register figures below are slow-corner estimates from the kit's Liberty and
-the router's signal-wire RC. The clock figure is taken from the built trees.
+the router's signal-wire RC. The clock figure is taken from release 1.0's
+built trees.
 
 .. list-table::
    :header-rows: 1
@@ -1435,17 +1445,17 @@ the router's signal-wire RC. The clock figure is taken from the built trees.
 The period less the setup uncertainty is 6.666 - 0.2 = 6.466 ns, so the tile
 keeps 2.466 ns for its own side of each port path. On the output side that
 holds the clock to output of its port register (0.42 ns) and one buffer stage
-to the pin (0.25 ns), 0.70 ns with 5% OCV, which leaves about 1.7 ns. In the
-tile's sign-off run (signoff-6) the worst output keeps 1.396 ns at the slow
-corner.
+to the pin (0.25 ns), 0.70 ns with 5% OCV, which leaves about 1.7 ns. In
+release 2.0's tile sign-off run (signoff-r2-tile) the worst output keeps
+1.345 ns at the slow corner.
 
-The top's flat timing run (flat-2) times both levels together with the
+Release 2.0's flat timing run (flat-r2) times both levels together with the
 parasitics of the routed top and of the four routed tiles. Across the tiles'
-edges it gives +1.301 ns of setup slack at the slow corner, well above the
-0.3 ns that the budgets must leave, and +0.195 ns of hold slack at the fast
-corner. The whole flat run gives +0.220 ns of setup slack at the slow corner
-and +0.070 ns of hold slack at the fast corner. The tile budgets are the project's own and are not
-among the sign-off limits.
+edges it gives +1.272 ns of setup slack at the slow corner, well above the 0.3
+ns that the budgets must leave, and +0.190 ns of hold slack at the fast
+corner. The whole flat run gives +0.340 ns of setup slack at the slow corner
+and +0.049 ns of hold slack at the fast corner. The tile budgets are the
+project's own and are not among the sign-off limits.
 
 
 Release history
@@ -1461,5 +1471,5 @@ stitched. Releases 1.0 and 1.1 rebuild from commit c7fb570.
 
 Release 2.0 is a new spin of both levels from the RTL with the cell mask in
 it. The mask changes no logic of the tile, so the outlines stay as derived.
-Every figure of this document that names a run comes from release 1.0 or the
-runs before it.
+A figure of this document that names a run comes from release 2.0's runs,
+unless its table or paragraph names an earlier release.
