@@ -34,6 +34,7 @@ help:
 
 -include $(ROOT)/flow/tile.mk
 -include $(ROOT)/flow/top.mk
+-include $(ROOT)/flow/veto.mk
 -include $(ROOT)/flow/check.mk
 -include $(ROOT)/flow/ci.mk
 -include $(ROOT)/flow/verify.mk

@@ -8,10 +8,10 @@ VERIFY_ENV = SIM_RUN="$(SIM_RUN)" CELL_MODELS=$(CELL_MODELS) SRAM_MODELS=$(SRAM_
 # Netlists: final (routed) by default, or synth while a level has not routed yet
 NETLIST_STAGE ?= final
 ifeq ($(NETLIST_STAGE),synth)
-VERIFY_TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+VERIFY_TOP_NETLIST ?= $(VETO_BUILD)/synth.v
 VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/synth/ctp_tile.v
 else
-VERIFY_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+VERIFY_TOP_NETLIST ?= $(VETO_BUILD)/final.v
 VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 endif
 VERIFY_NETLISTS = --top-netlist $(VERIFY_TOP_NETLIST) --tile-netlist $(VERIFY_TILE_NETLIST)
@@ -54,7 +54,7 @@ EQUIV_BUILD ?= $(BUILD)/verify_equiv
 EQUIV_JOB = $(ROOT)/tools/equiv/write_job.sh
 EQUIV_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_TILE_NETLIST ?= $(TILE_BUILD)/final.v
-EQUIV_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+EQUIV_TOP_NETLIST ?= $(VETO_BUILD)/final.v
 EQUIV_WALL_S ?= 3600
 
 equiv: equiv-tile equiv-top
@@ -69,7 +69,7 @@ equiv-tile:
 equiv-top:
 	SYNTH="$(SYNTH)" THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_JOB) --top ctp_top \
 		--netlist $(EQUIV_TOP_NETLIST) --folder $(EQUIV_BUILD)/top --box ctp_tile \
-		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib" -- $(TOP_RTL)
+		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib" -- $(DESIGN_TOP_RTL)
 	cd $$(readlink -f $(EQUIV_BUILD)/top) && $(EQUIV_RUN) job.yaml
 
 # Show the proof failing on a copy of the tile with one NAND turned into a NOR

@@ -1,0 +1,72 @@
+# Release 2.1: the veto's quiet condition as a metal-only ECO of release 2.0's final top, from its spare cells
+
+VETO_BUILD ?= $(BUILD)/ctp_top_veto
+VETO_TCL = $(ROOT)/flow/top/eco_veto.tcl
+VETO_NETLIST = $(VETO_BUILD)/synth.v
+VETO_ENV = $(TOP_ENV) TOP_BUILD=$(VETO_BUILD) ECO_START_DB=$(TOP_BUILD)/final.odb \
+	ECO_START_CHAINS=$(TOP_BUILD)/place.log
+
+.PHONY: top-veto top-veto-synth top-veto-wire top-veto-route top-veto-final top-veto-views
+
+top-veto: top-veto-views
+
+# The ECO's own stages; the views below read this folder as the top's, and then these rules stand aside
+ifneq ($(abspath $(TOP_BUILD)),$(abspath $(VETO_BUILD)))
+
+# The current RTL with the change, synthesized as release 2.0's top was, for the equivalence of the ECO
+top-veto-synth: $(VETO_NETLIST)
+$(VETO_NETLIST): $(DESIGN_TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+	@$(STAGE) --name top-veto-synth --stamp $@.stamp --log $(VETO_BUILD)/synth.log \
+		--inputs "$(sort $^ $(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS))" --outputs "$@" -- \
+		env $(TOP_SYNTH_ENV) SYNTH_FILES="$(DESIGN_TOP_RTL)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(VETO_BUILD)/synth \
+		$(SYNTH) $(SYNTH_SCRIPT)
+	@$(ROOT)/scripts/count_cells $(VETO_BUILD)/synth/cells.txt
+
+# Join the spares on release 2.0's final database and clear the changed nets' wires. The start must be release
+# 2.0's layout to the byte, as its hand-off manifest gives it.
+TOP_RELEASE_DEF_SHA256 = 8400318dae17b910650c837405358eac0cd9deccfcd4e26ad2b2733f440e9708
+
+.PHONY: top-release-check
+top-release-check: $(TOP_BUILD)/final.def
+	@echo "$(TOP_RELEASE_DEF_SHA256)  $<" | sha256sum --check --quiet || { \
+		echo "top: $< is not release 2.0's final layout"; exit 1; }
+	@echo "top: $< is release 2.0's final layout (sha256 $(TOP_RELEASE_DEF_SHA256))"
+
+top-veto-wire: $(VETO_BUILD)/patched.def
+$(VETO_BUILD)/patched.def: $(TOP_BUILD)/final.def $(VETO_TCL) $(TOP_COMMON) | top-release-check
+	@$(STAGE) --name top-veto-wire --stamp $@.stamp --log $(VETO_BUILD)/wire.log \
+		--inputs "$(TOP_BUILD)/final.odb $(TOP_BUILD)/place.log $^" \
+		--outputs "$@ $(VETO_BUILD)/patched.odb $(VETO_BUILD)/changed_nets.txt $(VETO_BUILD)/reports/eco_plan.txt \
+			$(VETO_BUILD)/reports/scan_chains.log" -- \
+		env $(VETO_ENV) ECO_STEP=wire $(PNR) $(VETO_TCL)
+	@grep "^wire: " $(VETO_BUILD)/wire.log
+
+# Route the changed nets alone, every other wire held, and splice their routes into the patched layout
+top-veto-route: $(VETO_BUILD)/spliced.def
+$(VETO_BUILD)/routed_changes.def: $(VETO_BUILD)/patched.def $(ROOT)/flow/top/eco_veto_route.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-veto-route --stamp $@.stamp --log $(VETO_BUILD)/route.log \
+		--inputs "$(VETO_BUILD)/changed_nets.txt $^" --outputs "$@" -- \
+		env $(VETO_ENV) $(PNR) $(ROOT)/flow/top/eco_veto_route.tcl
+	@grep "^route: " $(VETO_BUILD)/route.log
+
+$(VETO_BUILD)/spliced.def: $(VETO_BUILD)/patched.def $(VETO_BUILD)/routed_changes.def $(ROOT)/scripts/splice_nets
+	@$(STAGE) --name top-veto-splice --stamp $@.stamp --log $(VETO_BUILD)/splice.log \
+		--inputs "$(VETO_BUILD)/changed_nets.txt $^" --outputs "$@" -- \
+		$(ROOT)/scripts/splice_nets --layout $(VETO_BUILD)/patched.def --routes $(VETO_BUILD)/routed_changes.def \
+		--nets $(VETO_BUILD)/changed_nets.txt --out $@
+	@cat $(VETO_BUILD)/splice.log
+
+# Check the spliced layout and write the final database, DEF and netlist
+top-veto-final: $(VETO_BUILD)/final.def
+$(VETO_BUILD)/final.def: $(VETO_BUILD)/spliced.def $(VETO_TCL) $(TOP_COMMON)
+	@$(STAGE) --name top-veto-final --stamp $@.stamp --log $(VETO_BUILD)/final.log \
+		--inputs "$^" --outputs "$@ $(VETO_BUILD)/final.odb $(VETO_BUILD)/final.v" -- \
+		env $(VETO_ENV) ECO_STEP=final $(PNR) $(VETO_TCL)
+	@grep "^final: " $(VETO_BUILD)/final.log
+
+endif
+
+# GDS, views, parasitics and pictures by the top's own rules, on the ECO's final layout, which they never rebuild
+VETO_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(VETO_BUILD) -o $(VETO_BUILD)/final.def
+top-veto-views: $(VETO_BUILD)/final.def $(VETO_NETLIST)
+	@$(VETO_MAKE) top-gds top-views top-layout-picture
