@@ -74,8 +74,24 @@ foreach inst [$block getInsts] {
 set srams [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $srams]
 set spares [lmap inst $cells { if {![string match spare_* [$inst getName]]} continue; set inst }]
 set spare_set [dict create {*}[concat {*}[lmap inst $spares { list $inst 1 }]]]
-puts [format "check: %s, %d cells, %d of them spares, %d SRAMs, %d tiles" [$block getName] [llength $cells] \
-    [llength $spares] [llength $srams] [llength $tiles]]
+
+# Split the spare gates into used and free. A spare whose output drives a net with loads has been taken by a
+# metal-only ECO and counts as logic from then on. The spare ties stay with the free spares.
+set used {}
+set free {}
+foreach inst $spares {
+    set taken 0
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set taken 1 }
+        }
+    }
+    lappend [expr {$taken ? "used" : "free"}] $inst
+}
+set free_set [dict create {*}[concat {*}[lmap inst $free { list $inst 1 }]]]
+puts [format "check: %s, %d cells, %d of them spares (%d used), %d SRAMs, %d tiles" [$block getName] [llength $cells] \
+    [llength $spares] [llength $used] [llength $srams] [llength $tiles]]
 
 # Sum the area of instances
 proc area_of {insts} {
@@ -357,7 +373,7 @@ proc scan_checks {prefix chains} {
     set flops {}
     set plain {}
     foreach inst $::cells {
-        if {[dict exists $::spare_set $inst]} continue
+        if {[dict exists $::free_set $inst]} continue
         set master [[$inst getMaster] getName]
         if {[$inst findITerm SCD] ne "NULL"} {
             lappend flops $inst
@@ -387,7 +403,27 @@ proc scan_checks {prefix chains} {
         set longest [tcl::mathfunc::max {*}$lengths]
         set shortest [tcl::mathfunc::min {*}$lengths]
         set spread [expr {$longest ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
-        list [expr {$longest > 0 && $spread <= 2.0}] [format "%d to %d flops, spread %.2f%% (limit 2%%)" $shortest $longest $spread]
+        set pass [expr {$longest > 0 && $spread <= 2.0}]
+        set figure [format "%d to %d flops, spread %.2f%% (limit 2%%)" $shortest $longest $spread]
+
+        # Compare with the lengths that the flow logged, where a log is given
+        if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
+            set log [open $::env(CHECK_CHAINS)]
+            set logged [dict create]
+            foreach line [split [read $log] \n] {
+                if {[regexp {^scan: chain (\d+) .* -> (\d+) flops -> } $line -> chain count]} { dict set logged $chain $count }
+            }
+            close $log
+            set differ {}
+            for {set chain 0} {$chain < $chains} {incr chain} {
+                set count [expr {[dict exists $logged $chain] ? [dict get $logged $chain] : "none"}]
+                if {$count ne [lindex $lengths $chain]} { lappend differ "chain $chain walks [lindex $lengths $chain], logged $count" }
+            }
+            if {[llength $differ] || [dict size $logged] != $chains} { set pass 0 }
+            append figure [format ", %d of %d differ from %s%s" [llength $differ] $chains [file tail $::env(CHECK_CHAINS)] \
+                [expr {[llength $differ] ? " ([lindex $differ 0])" : ""}]]
+        }
+        list $pass $figure
     }
 
     check "$prefix scan flops" {
@@ -407,7 +443,7 @@ proc scan_checks {prefix chains} {
         set wrong {}
         foreach inst $::cells {
             set sce [$inst findITerm SCE]
-            if {$sce eq "NULL" || [dict exists $::spare_set $inst]} continue
+            if {$sce eq "NULL" || [dict exists $::free_set $inst]} continue
             incr pins
             if {![dict exists $reached $sce] || [dict get $reached $sce]} { lappend wrong [$inst getName] }
         }
@@ -441,14 +477,56 @@ proc signal_pins {inst direction} {
     }
 }
 
-# Hold the spares to their rule. They are about 1% of the logic cells (0.8 to 1.2%), in groups of the given kinds,
-# with each input held by a spare tie of at most 8 loads and each output open, so that no clock or scan chain
-# reaches them. The spare report lists each one as kept from repair and the tree builder, which the DEF cannot
-# show. Every logic cell has a spare of each gate kind within the given radius, and each unit likely to change has
-# its planned groups within 40 um of its named cells.
+# Name the driver of a net, an input port or an instance, or give nothing for an undriven net
+proc driver_of {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
+}
+
+# Trace a net back through buffers, inverters, hold delay cells and clock gates to the input port that drives it
+proc source_port {net} {
+    set seen [dict create]
+    while {$net ne "NULL" && ![dict exists $seen $net]} {
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
+                set next [[$inst findITerm A] getNet]
+            } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+                set next [[$inst findITerm CLK] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Hold the spares to their rule. The free spares are about 1% of the logic cells (0.8 to 1.2%), in groups of the
+# given kinds, with each input held by a spare tie of at most 8 loads and each output open, so that no clock or
+# scan chain reaches them. The spare report lists each one as kept from repair and the tree builder, which the DEF
+# cannot show. Every logic cell has a free spare of each gate kind within the given radius, and each unit likely to
+# change has its planned groups within 40 um of its named cells.
+#
+# A spare whose output drives a net with loads was used by a metal-only ECO. It counts as logic, in utilization and
+# in the logic count, and must have every input on a driven net that no spare tie drives. A used spare flop must be
+# on a chain, have its SCE reached by scan_en and its CLK on the clock tree from clk. Once spares are used, a tie
+# may be left without loads.
 proc spare_checks {prefix kinds units radius} {
     set path [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "[file dirname $::def]/reports/spares.txt"}]
     set listed [dict create]
+    set used_set [dict create {*}[concat {*}[lmap inst $::used { list $inst 1 }]]]
 
     check "$prefix spare count" {
         set report [open $path]
@@ -459,10 +537,10 @@ proc spare_checks {prefix kinds units radius} {
         }
         close $report
         set logic [llength [lmap inst $::cells {
-            if {[dict exists $::spare_set $inst] || [regexp {^sg13g2_(buf|dlygate|tie|antenna)} [[$inst getMaster] getName]]} continue
+            if {[dict exists $::free_set $inst] || [regexp {^sg13g2_(buf|dlygate|tie|antenna)} [[$inst getMaster] getName]]} continue
             set inst
         }]]
-        set gates [lmap inst $::spares { if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue; set inst }]
+        set gates [lmap inst $::free { if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue; set inst }]
         set share [expr {100.0 * [llength $gates] / max(1, $logic)}]
         set found [dict create]
         set wrong {}
@@ -476,64 +554,89 @@ proc spare_checks {prefix kinds units radius} {
         set missing [lmap name [dict keys $listed] { if {[dict exists $found $name]} continue; set name }]
         set present [lmap name [dict keys $found] { regsub {^spare_(\w+)_\d+$} $name {\1} }]
         set absent [lmap kind $kinds { if {$kind in $present} continue; set kind }]
+
+        # Print the used and free spares of each kind
+        set used_names [lmap inst $::used { $inst getName }]
+        set free_names [lmap inst $gates { $inst getName }]
+        foreach kind $kinds {
+            puts [format "check: spare %-8s %3d used, %3d free" $kind \
+                [llength [lsearch -all -glob $used_names "spare_${kind}_*"]] [llength [lsearch -all -glob $free_names "spare_${kind}_*"]]]
+        }
+
         list [expr {$share >= 0.8 && $share <= 1.2 && ![llength $missing] && ![llength $wrong] && ![llength $absent]}] \
-            [format "%d spare cells and %d ties, %.2f%% of %d logic cells (0.8 to 1.2%%), %d listed spares missing%s, %d not as listed, kinds %s missing" \
-                [llength $gates] [expr {[llength $::spares] - [llength $gates]}] $share $logic [llength $missing] \
+            [format "%d free spare cells and %d ties, %.2f%% of %d logic cells with %d used spares (0.8 to 1.2%%), %d listed spares missing%s, %d not as listed, kinds %s missing" \
+                [llength $gates] [expr {[llength $::free] - [llength $gates]}] $share $logic [llength $::used] [llength $missing] \
                 [expr {[llength $missing] ? " ([lindex $missing 0])" : ""}] [llength $wrong] \
                 [expr {[llength $absent] ? [join $absent {, }] : "none"}]]
     }
 
     check "$prefix spare ties" {
         set loose {}
-        set driven {}
+        set held {}
         set crowded {}
         set clocks 0
+        set inputs 0
         foreach inst $::spares {
             set name [$inst getName]
             if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
                 set net [[lindex [signal_pins $inst OUTPUT] 0] getNet]
                 set loads [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]}]
                 set strangers [lmap iterm $loads { if {[dict exists $::spare_set [$iterm getInst]]} continue; set iterm }]
-                if {![llength $loads] || [llength $loads] > 8 || [llength $strangers] || [llength [$net getBTerms]]} {
+                set bare [expr {![llength $loads] && ![llength $::used]}]
+                if {$bare || [llength $loads] > 8 || [llength $strangers] || ($net ne "NULL" && [llength [$net getBTerms]])} {
                     lappend crowded $name
                 }
                 continue
             }
             foreach iterm [signal_pins $inst INPUT] {
-                set net [$iterm getNet]
-                set tie NULL
-                if {$net ne "NULL"} {
-                    foreach pin [$net getITerms] {
-                        if {[$pin isOutputSignal] && [string match spare_tie* [[$pin getInst] getName]]} { set tie [$pin getInst] }
-                    }
+                set driver [driver_of [$iterm getNet]]
+                set tied [string match spare_tie* $driver]
+                if {[dict exists $used_set $inst]} {
+                    incr inputs
+                    if {$driver eq "" || $tied} { lappend held "$name/[[$iterm getMTerm] getName]" }
+                    continue
                 }
-                if {$tie eq "NULL"} { lappend loose "$name/[[$iterm getMTerm] getName]" }
-                if {[[$iterm getMTerm] getName] eq "CLK" && $tie ne "NULL"} { incr clocks }
-            }
-            foreach iterm [signal_pins $inst OUTPUT] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-                    lappend driven "$name/[[$iterm getMTerm] getName]"
-                }
+                if {!$tied} { lappend loose "$name/[[$iterm getMTerm] getName]" }
+                if {[[$iterm getMTerm] getName] eq "CLK" && $tied} { incr clocks }
             }
         }
-        list [expr {![llength $loose] && ![llength $driven] && ![llength $crowded]}] \
-            [format "%d inputs not tied to a spare tie%s, %d outputs connected%s, %d ties without 1 to 8 spare loads, %d clock pins tied" \
+        list [expr {![llength $loose] && ![llength $held] && ![llength $crowded]}] \
+            [format "%d free spare inputs not on a spare tie%s, %d ties without 1 to 8 spare loads%s, %d clock pins tied, %d of %d inputs of used spares on a spare tie or undriven%s" \
                 [llength $loose] [expr {[llength $loose] ? " ([lindex $loose 0])" : ""}] \
-                [llength $driven] [expr {[llength $driven] ? " ([lindex $driven 0])" : ""}] [llength $crowded] $clocks]
+                [llength $crowded] [expr {[llength $crowded] ? " ([lindex $crowded 0])" : ""}] $clocks \
+                [llength $held] $inputs [expr {[llength $held] ? " ([lindex $held 0])" : ""}]]
     }
 
     check "$prefix spare scan" {
-        set chained [lmap inst $::spares { if {![dict exists $::on_chain $inst]} continue; $inst getName }]
-        set enabled {}
+        set reached [dict create]
         foreach load [loads_of [[$::block findBTerm scan_en] getNet]] {
-            lassign $load kind item
-            if {$kind eq "pin" && [dict exists $::spare_set [$item getInst]]} { lappend enabled [[$item getInst] getName] }
+            lassign $load kind item inverted
+            if {$kind eq "pin"} { dict set reached $item $inverted }
         }
-        set flops [llength [lmap inst $::spares { if {[$inst findITerm SCD] eq "NULL"} continue; set inst }]]
-        list [expr {![llength $chained] && ![llength $enabled]}] \
-            [format "%d spare flops, %d on a chain%s, %d reached by scan_en" $flops [llength $chained] \
-                [expr {[llength $chained] ? " ([lindex $chained 0])" : ""}] [llength $enabled]]
+        set flops 0
+        set chained {}
+        set enabled {}
+        set used_flops 0
+        set faults {}
+        foreach inst $::spares {
+            set sce [$inst findITerm SCE]
+            if {$sce eq "NULL"} continue
+            set name [$inst getName]
+            if {![dict exists $used_set $inst]} {
+                incr flops
+                if {[dict exists $::on_chain $inst]} { lappend chained $name }
+                if {[dict exists $reached $sce]} { lappend enabled $name }
+                continue
+            }
+            incr used_flops
+            if {![dict exists $::on_chain $inst]} { lappend faults "$name off every chain" }
+            if {![dict exists $reached $sce] || [dict get $reached $sce]} { lappend faults "$name SCE not on scan_en" }
+            if {[source_port [[$inst findITerm CLK] getNet]] ne "clk"} { lappend faults "$name CLK off the clock tree" }
+        }
+        list [expr {![llength $chained] && ![llength $enabled] && ![llength $faults]}] \
+            [format "%d free spare flops, %d on a chain%s, %d reached by scan_en, %d used spare flops, %d faults%s" \
+                $flops [llength $chained] [expr {[llength $chained] ? " ([lindex $chained 0])" : ""}] [llength $enabled] \
+                $used_flops [llength $faults] [expr {[llength $faults] ? " ([lindex $faults 0])" : ""}]]
     }
 
     check "$prefix spare keep" {
@@ -550,18 +653,18 @@ proc spare_checks {prefix kinds units radius} {
     }
 
     check "$prefix spare regions" {
-        # Measure from the logic in 20 um squares to the nearest spare of each gate kind
+        # Measure from the logic in 20 um squares to the nearest free spare of each gate kind
         set step [expr {20 * [$::block getDefUnits]}]
         set squares [dict create]
         foreach inst $::cells {
-            if {[dict exists $::spare_set $inst]} continue
+            if {[dict exists $::free_set $inst]} continue
             lassign [centre $inst] x y
             dict set squares [list [expr {$x / $step}] [expr {$y / $step}]] 1
         }
         set worst 0
         set farthest {}
         foreach kind [lsearch -all -inline -not $kinds sdfrbpq] {
-            set places [lmap inst $::spares { if {![string match "spare_${kind}_*" [$inst getName]]} continue; centre $inst }]
+            set places [lmap inst $::free { if {![string match "spare_${kind}_*" [$inst getName]]} continue; centre $inst }]
             if {![llength $places]} { error "no spare $kind" }
             foreach square [dict keys $squares] {
                 lassign $square column line
@@ -851,10 +954,17 @@ if {$level eq "top"} {
             }
             close $source
         }
-        set wrong [lmap setting $settings { if {[lindex [split [lindex $setting 1] -] end] eq "Metal5"} continue; set setting }]
+        # The main route takes Metal5, and an ECO route may stop lower to leave the layers above as they are
+        set limit [[$tech findLayer Metal5] getRoutingLevel]
+        set wrong [lmap setting $settings {
+            set layer [$tech findLayer [lindex [split [lindex $setting 1] -] end]]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] <= $limit} continue
+            set setting
+        }]
+        set reach [lsearch -all -inline -glob $settings "* *-Metal5"]
         lassign [signal_layers_below Metal5] above wired
-        list [expr {[llength $settings] && ![llength $wrong] && ![llength $above]}] \
-            "[llength $settings] settings in $flow_dir ([join $settings {, }]), [llength $wrong] not ending at Metal5, [llength $above] signal pins or wires above Metal5"
+        list [expr {[llength $reach] && ![llength $wrong] && ![llength $above]}] \
+            "[llength $settings] settings in $flow_dir ([join $settings {, }]), [llength $reach] ending at Metal5, [llength $wrong] above it, [llength $above] signal pins or wires above Metal5"
     }
 
     # The logic region is the rows below the lowest SRAM, planned at 68% and placed at a density of 0.70.

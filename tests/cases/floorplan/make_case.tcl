@@ -260,6 +260,38 @@ switch $case {
         $scd connect $spare_q
         puts "case: [$spare getName] spliced into chain 1 after [$flop getName]"
     }
+    used_input_tied {
+        # Put the first input of the first used spare gate, by name, back on the nearest spare tie
+        set used {}
+        set ties {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string match spare_tie* $name]} {
+                lappend ties $inst
+                continue
+            }
+            if {![string match spare_* $name] || [$inst findITerm SCD] ne "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                    lappend used $inst
+                }
+            }
+        }
+        if {![llength $used]} { error "the layout has no used spare gate" }
+        set spare [lindex [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $used] 0]
+        lassign [$spare getLocation] x y
+        set tie [lindex [lsort -real -index 0 [lmap inst $ties {
+            lassign [$inst getLocation] tx ty
+            list [expr {hypot($tx - $x, $ty - $y)}] $inst
+        }]] 0 1]
+        foreach input [$spare getITerms] {
+            if {[$input isInputSignal]} break
+        }
+        set old [$input getNet]
+        $input disconnect
+        $input connect [[$tie findITerm L_LO] getNet]
+        puts "case: [$spare getName]/[[$input getMTerm] getName] moved from [$old getName] to [$tie getName]"
+    }
     spare_missing {
         odb::dbInst_destroy [$block findInst spare_mux2_3]
         puts "case: spare_mux2_3 removed"

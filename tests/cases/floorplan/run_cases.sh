@@ -4,7 +4,7 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 : "${OPENROAD:?}" "${ROOT:?}" "${CHECK_BUILD:?}" "${TILE_DEF:?}" "${TOP_DEF:?}" "${TILE_SRAM:?}" "${TOP_SRAM:?}" "${TILE_LEF:?}"
-: "${TILE_SPARES:?}" "${TOP_SPARES:?}"
+: "${TILE_SPARES:?}" "${TOP_SPARES:?}" "${VETO_DEF:?}" "${TILE_CHAINS:?}" "${TOP_CHAINS:?}" "${VETO_CHAINS:?}"
 missed=0
 count=0
 
@@ -15,17 +15,35 @@ while read -r level case check; do
     rm -rf "$dir"
     mkdir -p "$dir"
 
-    # Write the bad input
-    if [ "$level" = tile ]; then
-        source_def=$TILE_DEF
-        macro=$TILE_SRAM
-        spares=$TILE_SPARES
-    else
-        source_def=$TOP_DEF
-        macro=$TOP_SRAM
-        spares=$TOP_SPARES
-    fi
-    if ! env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CASE_LEVEL="$level" CASE="$case" \
+    # Write the bad input. The ECO'd top is checked as a top, against release 2.0's spare report.
+    check_level=$level
+    case $level in
+        tile)
+            source_def=$TILE_DEF
+            macro=$TILE_SRAM
+            spares=$TILE_SPARES
+            chains=$TILE_CHAINS
+            ;;
+        top)
+            source_def=$TOP_DEF
+            macro=$TOP_SRAM
+            spares=$TOP_SPARES
+            chains=$TOP_CHAINS
+            ;;
+        veto)
+            source_def=$VETO_DEF
+            macro=$TOP_SRAM
+            spares=$TOP_SPARES
+            chains=$VETO_CHAINS
+            check_level=top
+            ;;
+        *)
+            echo "MISSED $level $case: unknown level"
+            missed=$((missed + 1))
+            continue
+            ;;
+    esac
+    if ! env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CASE_LEVEL="$check_level" CASE="$case" \
             CASE_DEF="$source_def" CASE_DIR="$dir" $OPENROAD "$here/make_case.tcl" > "$dir/make.log" 2>&1; then
         echo "MISSED $level $case: the bad input was not written, see $dir/make.log"
         missed=$((missed + 1))
@@ -36,8 +54,8 @@ while read -r level case check; do
     settings=()
     [ -f "$dir/settings.tcl" ] && settings+=(CHECK_SETTINGS="$dir/settings.tcl")
     [ -d "$dir/flow" ] && settings+=(CHECK_FLOW_DIR="$dir/flow")
-    env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CHECK_LEVEL="$level" CHECK_DEF="$dir/placed.def" \
-        CHECK_SPARES="$spares" "${settings[@]}" $OPENROAD "$ROOT/scripts/check_floorplan.tcl" > "$dir/check.log" 2>&1
+    env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CHECK_LEVEL="$check_level" CHECK_DEF="$dir/placed.def" \
+        CHECK_SPARES="$spares" CHECK_CHAINS="$chains" "${settings[@]}" $OPENROAD "$ROOT/scripts/check_floorplan.tcl" > "$dir/check.log" 2>&1
     status=$?
 
     # Expect a non-zero exit and the named check among the failures
