@@ -522,3 +522,18 @@ nets: global_route -start_incremental, odb::dbWire_destroy on each net whose
 pins changed, global_route -end_incremental and detailed_route. The base
 layers and all other wires then stay as they are. Clear dont_touch on the
 spares that you use before any repair runs on their nets.
+
+Once a fix has used spares, the check tells them apart from the free ones. A
+spare whose output drives a net with loads is used, and from then on it counts
+as logic, in the utilization and in the logic count against which the free
+spares are held to 0.8 to 1.2%. Every input of a used spare must be on a driven
+net that no spare tie drives, and the spare ties check fails on a used spare
+with an input left on its tie. A used spare flop must be on a scan chain, with
+its SCE reached by scan_en and its CLK on the clock tree from clk, and the scan
+checks count it as a chain flop. The free spares keep the rule above, and the
+distance from each logic cell is measured to the free spares only. A tie may
+be left without loads once its spares are used. ``make check-floorplan-veto``
+checks release 2.1's top in this way against release 2.0's spare report,
+prints the used and free spares of each kind, and compares the length of each
+chain with the ECO's scan chain log, as the tile and top are compared with
+their place logs.
