@@ -99,6 +99,7 @@ package ctp_model_pkg;
     int               ring [RINGS];
     int               pair;
     logic [CELLS-1:0] mask;
+    bit               veto_quiet;
   } copy_state_t;
 
   // model constants
@@ -122,6 +123,10 @@ package ctp_model_pkg;
   localparam int CELL_MASK_ADDRESS = 8'h0B;
   localparam int CELL_MASK_WORDS = 3;
   localparam int CELL_MASK_WORD_BITS = 48;
+
+  // VETO_QUIET, bit 1 of CONTROL from release 2.1, and the largest cluster count it still vetoes
+  localparam int VETO_QUIET_BIT = 1;
+  localparam int QUIET_COUNT_MAX = 2;
 
   // A register write presented in cycle t takes effect somewhere in t+1 to t+8.
   // Accesses that close to an edge they depend on are reported as notes,
@@ -323,7 +328,7 @@ package ctp_model_pkg;
 
     // cluster network
     static function summary_t cluster(bit hit [CELLS], int energy [CELLS],
-                                         int pair_threshold, int frame);
+                                         int pair_threshold, int frame, bit veto_quiet = 0);
       summary_t summary;
       bit ring_full [RINGS];
       bit ring_any [RINGS];
@@ -390,6 +395,11 @@ package ctp_model_pkg;
         summary.pair[j] = summary.sector[j] >= pair_threshold
                           && summary.sector[opposite] >= pair_threshold;
         summary.veto |= summary.pair[j];
+      end
+
+      // apply the quiet condition
+      if (veto_quiet && summary.count > QUIET_COUNT_MAX) begin
+        summary.veto = 0;
       end
 
       summary.data = pack_summary(summary);
@@ -539,8 +549,8 @@ package ctp_model_pkg;
   endfunction
 
   function automatic summary_t cluster(bit hit [CELLS], int energy [CELLS],
-                                       int pair_threshold, int frame);
-    return ctp_calc::cluster(hit, energy, pair_threshold, frame);
+                                       int pair_threshold, int frame, bit veto_quiet = 0);
+    return ctp_calc::cluster(hit, energy, pair_threshold, frame, veto_quiet);
   endfunction
 
   function automatic coef_table_t pulse_coefficients();
@@ -565,6 +575,7 @@ package ctp_model_pkg;
     int              bank;
     int              ring_threshold [RINGS];
     int              pair_threshold;
+    bit              veto_quiet;
     logic [CELLS-1:0] mask;
     copy_state_t     choices [$];
     record_expect_t  records [$];
@@ -621,6 +632,7 @@ package ctp_model_pkg;
     int          ring_shadow [RINGS];
     int          ring_active [RINGS];
     int          pair_shadow;
+    bit          veto_quiet_shadow;
     logic [CELLS-1:0] mask_shadow;
     logic [CELLS-1:0] mask_active;
     int          errors [ERR_COUNTERS];
@@ -692,6 +704,7 @@ package ctp_model_pkg;
         ring_active[r] = RING_THRESHOLD_RESET;
       end
       pair_shadow = PAIR_THRESHOLD_RESET;
+      veto_quiet_shadow = 0;
       for (int i = 0; i < ERR_COUNTERS; i++) begin
         errors[i] = 0;
         error_event_cycle[i] = -1000;
@@ -921,6 +934,7 @@ package ctp_model_pkg;
       end
       state.pair = pair_shadow;
       state.mask = mask_shadow;
+      state.veto_quiet = veto_quiet_shadow;
       return state;
     endfunction
 
@@ -965,7 +979,7 @@ package ctp_model_pkg;
         map_entry(item.records[i].fit, state, hit[item.records[i].fit.cell_number],
                   energy[item.records[i].fit.cell_number]);
       end
-      return ctp_calc::cluster(hit, energy, state.pair, item.number);
+      return ctp_calc::cluster(hit, energy, state.pair, item.number, state.veto_quiet);
     endfunction
 
     // copy thresholds and mask, and fit the whole frame
@@ -979,6 +993,7 @@ package ctp_model_pkg;
         item.ring_threshold[r] = ring_active[r];
       end
       item.pair_threshold = pair_shadow;
+      item.veto_quiet = veto_quiet_shadow;
       mask_active = mask_shadow;
       item.mask = mask_active;
       item.choices.delete();
@@ -1034,7 +1049,8 @@ package ctp_model_pkg;
       item.summary.frame = frame;
       item.summary.snapshot_cycle = cycle;
       item.summary.cycle = cycle + SUMMARY_LATENCY;
-      item.summary.summary = ctp_calc::cluster(item.hit, item.energy, item.pair_threshold, frame);
+      item.summary.summary = ctp_calc::cluster(item.hit, item.energy, item.pair_threshold, frame,
+                                               item.veto_quiet);
       item.summary_sent = 1;
       summaries.push_back(item.summary);
       sum_schedule.push_back(item.summary);
@@ -1208,6 +1224,13 @@ package ctp_model_pkg;
           note(cycle, "run written less than 8 cycles before a frame boundary");
         end
         run = value[0];
+
+        // A write that keeps VETO_QUIET leaves the next copy a single outcome.
+        if (value[VETO_QUIET_BIT] != veto_quiet_shadow && write_ahead_of(cycle, FIRST_MAP_WRITE)) begin
+          note(cycle, "VETO_QUIET written less than 8 cycles before a copy");
+          keep_choice(cycle);
+        end
+        veto_quiet_shadow = value[VETO_QUIET_BIT];
       end else if (address >= REG_RING_THRESHOLD && address < REG_RING_THRESHOLD + RINGS) begin
         if (write_ahead_of(cycle, FIRST_MAP_WRITE)) begin
           note(cycle, "ring threshold written less than 8 cycles before a threshold copy");
@@ -1247,6 +1270,7 @@ package ctp_model_pkg;
       value = '0;
       if (address == REG_CONTROL) begin
         value[0] = run;
+        value[VETO_QUIET_BIT] = veto_quiet_shadow;
       end else if (address >= REG_RING_THRESHOLD && address < REG_RING_THRESHOLD + RINGS) begin
         value = 48'(ring_shadow[address - REG_RING_THRESHOLD]);
       end else if (address == REG_PAIR_THRESHOLD) begin

@@ -201,6 +201,21 @@ module ctp_model_selftest;
       check("summary word", summary.data,
             {1'b1, 16'h0002, 7'd3, 25'd11000, 15'(40000)});
 
+      // quiet condition at counts 3, 2 and 0
+      summary = cluster(hit, energy, 3000, 40000, 1);
+      check("quiet veto at count 3", summary.data,
+            {1'b0, 16'h0002, 7'd3, 25'd11000, 15'(40000)});
+      hit[6 * COLUMNS + 3] = 0;
+      summary = cluster(hit, energy, 3000, 40000, 1);
+      check("quiet veto at count 2", summary.data,
+            {1'b1, 16'h0002, 7'd2, 25'd6000, 15'(40000)});
+      for (int c = 0; c < CELLS; c++) begin
+        hit[c] = 0;
+      end
+      summary = cluster(hit, energy, 0, 7, 1);
+      check("quiet veto, empty sectors at threshold 0", summary.data,
+            {1'b1, 16'hFFFF, 7'd0, 25'd0, 15'd7});
+
       // each pair index
       for (int j = 0; j < 16; j++) begin
         int band;
@@ -553,9 +568,16 @@ module ctp_model_selftest;
       check("reset clears counters", model.error_count(REG_ERR_FIFO_DROP), 0);
       check("reset value ring", model.register_value(REG_RING_THRESHOLD, cycle + 31), 18'h3FFFF);
       check("reset value pair", model.register_value(REG_PAIR_THRESHOLD, cycle + 31), 20'hFFFFF);
+      check("reset value control", model.register_value(REG_CONTROL, cycle + 31), 0);
       model.reset_release(cycle + 34);
       result = model.port_word(cycle + 36, 1, 0, TYPE_FAMILY0, 0, older[0]);
       check("waits for sof again", result.outcome, WORD_UNALIGNED);
+      result = model.port_word(cycle + 37, 1, 0, TYPE_CONFIG, 0,
+                               config_word(1, 0, 0, 0, REG_CONTROL, 0, 48'hFFFF_FFFF_FFFE));
+      check("control write after reset", result.configuration, CFG_WRITE);
+      check("control reads VETO_QUIET alone", model.register_value(REG_CONTROL, cycle + 37), 2);
+      void'(model.port_word(cycle + 38, 1, 0, TYPE_CONFIG, 0, config_word(1, 0, 0, 0, REG_CONTROL, 0, 3)));
+      check("control reads run and VETO_QUIET", model.register_value(REG_CONTROL, cycle + 38), 3);
       void'(model.sum_expected(cycle + 40, data));
       check("sum_data zero after reset", data, 0);
     endtask
