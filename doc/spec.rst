@@ -499,10 +499,11 @@ neighbours are not hits. With the phi wrap every cell of a fully hit ring has a
 hit west neighbour, so the pattern alone counts such a ring as no cluster. The
 full-ring term adds it back when the previous ring is empty.
 
-The veto condition travels with the snapshot through the network's first
-three stages, beside the frame number, and is applied to the registered
-count and pair flags of stage 3 in the stage that registers the veto. The
-condition therefore adds no stage, and the summary latency is unchanged.
+The veto condition of the snapshot bank is registered in stage 1 with the
+pair threshold and applied to the registered count and pair flags of stage 3
+in the stage that registers the veto. Stage 1 loads again only with the next
+snapshot, a frame later, so the condition is still the snapshot's own three
+cycles on. It adds no stage, and the summary latency is unchanged.
 
 The network stays in the middle of the die, where the phi wrap and the
 opposite sectors of each pair are local. It takes the snapshot to sum_data at

@@ -131,7 +131,6 @@ module ctp_cluster_net
   logic                     stage2_clk;
   logic                     stage2_valid;
   logic [14:0]              stage2_frame;
-  logic                     stage2_veto_quiet;
   logic [COUNT_BITS-1:0]    stage2_count;
   logic [BANDS*SECTORS-1:0] stage2_reach;
   logic [QUAD_BITS-1:0]     stage2_quad [8];
@@ -145,7 +144,6 @@ module ctp_cluster_net
 
   always_ff @(posedge stage2_clk) begin
     stage2_frame <= stage1_frame;
-    stage2_veto_quiet <= stage1_veto_quiet;
     stage2_count <= count_next;
     stage2_reach <= reach_next;
     stage2_quad <= quad_next;
@@ -170,7 +168,6 @@ module ctp_cluster_net
   logic                  stage3_clk;
   logic                  stage3_valid;
   logic [14:0]           stage3_frame;
-  logic                  stage3_veto_quiet;
   logic [COUNT_BITS-1:0] stage3_count;
   logic [PAIRS-1:0]      stage3_pair;
   logic [QUAD_BITS:0]    stage3_half [4];
@@ -184,7 +181,6 @@ module ctp_cluster_net
 
   always_ff @(posedge stage3_clk) begin
     stage3_frame <= stage2_frame;
-    stage3_veto_quiet <= stage2_veto_quiet;
     stage3_count <= stage2_count;
     stage3_pair <= pair_next;
     stage3_half <= half_next;
@@ -192,11 +188,13 @@ module ctp_cluster_net
 
   // Stage 4 veto and partial totals
   // With the quiet condition, a frame of more than two clusters holds
-  // other showers besides the pair and is not vetoed.
+  // other showers besides the pair and is not vetoed. The condition is
+  // read from stage 1, which loads only with the next snapshot, a frame
+  // later, so it is still the snapshot's own here.
   logic                 veto_next;
   logic [QUAD_BITS+1:0] part_next [2];
 
-  assign veto_next = |stage3_pair && (!stage3_veto_quiet || stage3_count <= COUNT_BITS'(2));
+  assign veto_next = |stage3_pair && (!stage1_veto_quiet || stage3_count <= COUNT_BITS'(2));
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
