@@ -128,12 +128,46 @@ TOP_PARASITICS = $(TOP_BUILD)/parasitics
 
 .SECONDARY: $(foreach db,routed final,$(foreach corner,slow typ fast,$(TOP_PARASITICS)/$(db)_$(corner).spef))
 
-$(TOP_PARASITICS)/%_slow.spef $(TOP_PARASITICS)/%_typ.spef $(TOP_PARASITICS)/%_fast.spef &: \
-		$(TOP_BUILD)/%.def $(ROOT)/flow/common/extract.tcl $(TOP_TILE_LEF)
-	@$(STAGE) --name top-extract-$* --stamp $(TOP_PARASITICS)/$*.stamp --log $(TOP_PARASITICS)/$*.log \
-		--inputs "$^ $(TOP_LEFS)" --outputs "$(foreach corner,slow typ fast,$(TOP_PARASITICS)/$*_$(corner).spef)" -- \
-		env PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$< EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_OUT=$(TOP_PARASITICS)/$* \
+# Parasitics, GDS, abstract, timing views and picture of a final layout in a folder, which serve release 2.0's
+# top and the veto ECO on it alike
+define top_layout_views
+$(1)/parasitics/%_slow.spef $(1)/parasitics/%_typ.spef $(1)/parasitics/%_fast.spef &: \
+		$(1)/%.def $(ROOT)/flow/common/extract.tcl $(TOP_TILE_LEF)
+	@$$(STAGE) --name top-extract-$$* --stamp $(1)/parasitics/$$*.stamp --log $(1)/parasitics/$$*.log \
+		--inputs "$$^ $(TOP_LEFS)" --outputs "$$(foreach corner,slow typ fast,$(1)/parasitics/$$*_$$(corner).spef)" -- \
+		env PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$$< EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_OUT=$(1)/parasitics/$$* \
 		$(OPENROAD) -threads $(THREADS) $(ROOT)/flow/common/extract.tcl
+
+$(1)/final.gds: $(1)/final.def $(ROOT)/flow/common/gds.py $(TOP_TILE_LEF) $(TOP_TILE_GDS)
+	@$$(STAGE) --name top-gds --stamp $$@.stamp --log $(1)/gds.log \
+		--inputs "$$^" --outputs "$$@" -- \
+		env PLATFORM_DIR=$(PLATFORM_DIR) GDS_TOP=ctp_top GDS_LEFS="$(TOP_GDS_LEFS)" GDS_LAYOUTS="$(TOP_GDS_LAYOUTS)" \
+		GDS_DEF=$$< GDS_OUT=$$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/common/gds.py
+	@cat $(1)/gds.log
+
+$(1)/views/ctp_top.lef: $(1)/final.def $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON)
+	@$$(STAGE) --name top-abstract --stamp $$@.stamp --log $(1)/views_lef.log \
+		--inputs "$$^" --outputs "$$@" -- \
+		env $(TOP_ENV) TOP_BUILD=$(1) VIEW=lef $(PNR) $(ROOT)/flow/top/views.tcl
+
+$(1)/views/ctp_top_%.lib: $(1)/final.def $(1)/parasitics/final_%.spef $(TOP_SDC) $(ROOT)/flow/top/views.tcl \
+		$(ROOT)/flow/common/views.tcl $(TOP_COMMON) $(dir $(TOP_TILE_LIB))ctp_tile_%.lib
+	@$$(STAGE) --name top-timing-$$* --stamp $$@.stamp --log $(1)/views_$$*.log \
+		--inputs "$$^" --outputs "$$@" -- \
+		env $(TOP_ENV) TOP_BUILD=$(1) VIEW=$$* $(PNR) $(ROOT)/flow/top/views.tcl
+
+$(1)/final.png: $(1)/final.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
+	@$$(STAGE) --name top-layout-picture --stamp $$@.stamp --log $(1)/layout_picture.log \
+		--inputs "$$^" --outputs "$$@" -- \
+		env $(TOP_ENV) TOP_BUILD=$(1) PICTURE_DEF=$$< PICTURE=$$@ PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) $(ROOT)/flow/top/picture.tcl
+	@cat $(1)/layout_picture.log
+endef
+
+TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef \
+	$(TOP_TILE_LEF)
+TOP_GDS_LAYOUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(TOP_TILE_GDS)
+$(eval $(call top_layout_views,$(TOP_BUILD)))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/routed.odb $(foreach corner,slow typ fast,$(TOP_PARASITICS)/routed_$(corner).spef) \
 		$(TOP_SDC) $(TOP_ECO) $(TOP_COMMON)
@@ -162,42 +196,11 @@ $(TOP_BUILD)/reports/eco_table.txt: $(TOP_ECO_REPORTS) $(TOP_BUILD)/eco.odb $(RO
 	@$(ROOT)/scripts/eco_table $(TOP_BUILD)/reports > $@
 	@cat $@
 
-TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef \
-	$(TOP_TILE_LEF)
-TOP_GDS_LAYOUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(TOP_TILE_GDS)
-
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(ROOT)/flow/common/gds.py $(TOP_TILE_LEF) $(TOP_TILE_GDS)
-	@$(STAGE) --name top-gds --stamp $@.stamp --log $(TOP_BUILD)/gds.log \
-		--inputs "$^" --outputs "$@" -- \
-		env PLATFORM_DIR=$(PLATFORM_DIR) GDS_TOP=ctp_top GDS_LEFS="$(TOP_GDS_LEFS)" GDS_LAYOUTS="$(TOP_GDS_LAYOUTS)" \
-		GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/common/gds.py
-	@cat $(TOP_BUILD)/gds.log
-
-# Abstract and one timing model per corner, each in a session of its own
-$(TOP_VIEWS)/ctp_top.lef: $(TOP_BUILD)/final.def $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON)
-	@$(STAGE) --name top-abstract --stamp $@.stamp --log $(TOP_BUILD)/views_lef.log \
-		--inputs "$^" --outputs "$@" -- \
-		env $(TOP_ENV) VIEW=lef $(PNR) $(ROOT)/flow/top/views.tcl
-
-$(TOP_VIEWS)/ctp_top_%.lib: $(TOP_BUILD)/final.def $(TOP_PARASITICS)/final_%.spef $(TOP_SDC) $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON) \
-		$(dir $(TOP_TILE_LIB))ctp_tile_%.lib
-	@$(STAGE) --name top-timing-$* --stamp $@.stamp --log $(TOP_BUILD)/views_$*.log \
-		--inputs "$^" --outputs "$@" -- \
-		env $(TOP_ENV) VIEW=$* $(PNR) $(ROOT)/flow/top/views.tcl
-
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
 	@$(STAGE) --name top-picture --stamp $@.stamp --log $(TOP_BUILD)/picture.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) $(ROOT)/flow/top/picture.tcl
-
-# A small picture of the final layout, for the README
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
-	@$(STAGE) --name top-layout-picture --stamp $@.stamp --log $(TOP_BUILD)/layout_picture.log \
-		--inputs "$^" --outputs "$@" -- \
-		env $(TOP_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) $(ROOT)/flow/top/picture.tcl
-	@cat $(TOP_BUILD)/layout_picture.log
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -6,12 +6,9 @@ VETO_NETLIST = $(VETO_BUILD)/synth.v
 VETO_ENV = $(TOP_ENV) TOP_BUILD=$(VETO_BUILD) ECO_START_DB=$(TOP_BUILD)/final.odb \
 	ECO_START_CHAINS=$(TOP_BUILD)/place.log
 
-.PHONY: top-veto top-veto-synth top-veto-wire top-veto-route top-veto-final top-veto-views
+.PHONY: top-veto top-veto-synth top-veto-wire top-veto-route top-veto-final top-veto-views top-veto-nets
 
-top-veto: top-veto-views
-
-# The ECO's own stages; the views below read this folder as the top's, and then these rules stand aside
-ifneq ($(abspath $(TOP_BUILD)),$(abspath $(VETO_BUILD)))
+top-veto: top-veto-views top-veto-nets
 
 # The current RTL with the change, synthesized as release 2.0's top was, for the equivalence of the ECO
 top-veto-synth: $(VETO_NETLIST)
@@ -64,9 +61,18 @@ $(VETO_BUILD)/final.def: $(VETO_BUILD)/spliced.def $(VETO_TCL) $(TOP_COMMON)
 		env $(VETO_ENV) ECO_STEP=final $(PNR) $(VETO_TCL)
 	@grep "^final: " $(VETO_BUILD)/final.log
 
-endif
+# Wire, load, slew and slack of every changed net on the final layout's own extraction
+VETO_PARASITICS = $(foreach corner,slow typ fast,$(VETO_BUILD)/parasitics/final_$(corner).spef)
+top-veto-nets: $(VETO_BUILD)/reports/eco_nets.txt
+$(VETO_BUILD)/reports/eco_nets.txt: $(VETO_PARASITICS) $(VETO_BUILD)/final.def $(VETO_TCL) $(TOP_COMMON) \
+		$(ROOT)/constraints/ctp_top_func.sdc $(ROOT)/constraints/ctp_top_shift.sdc
+	@$(STAGE) --name top-veto-nets --stamp $@.stamp --log $(VETO_BUILD)/nets.log \
+		--inputs "$(VETO_BUILD)/final.odb $(VETO_BUILD)/changed_nets.txt $^" --outputs "$@" -- \
+		env $(VETO_ENV) ECO_STEP=nets $(PNR) $(VETO_TCL)
+	@grep "^nets: " $(VETO_BUILD)/nets.log
 
-# GDS, views, parasitics and pictures by the top's own rules, on the ECO's final layout, which they never rebuild
-VETO_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(VETO_BUILD) -o $(VETO_BUILD)/final.def
-top-veto-views: $(VETO_BUILD)/final.def $(VETO_NETLIST)
-	@$(VETO_MAKE) top-gds top-views top-layout-picture
+# GDS, views, parasitics and picture by the top's own rules, in the ECO's folder
+$(eval $(call top_layout_views,$(VETO_BUILD)))
+VETO_VIEWS = $(VETO_BUILD)/final.gds $(VETO_BUILD)/views/ctp_top.lef \
+	$(foreach corner,slow typ fast,$(VETO_BUILD)/views/ctp_top_$(corner).lib) $(VETO_BUILD)/final.png
+top-veto-views: $(VETO_VIEWS) $(VETO_NETLIST)

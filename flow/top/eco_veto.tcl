@@ -2,9 +2,57 @@
 #   ECO_STEP  wire: join the spares on ECO_START_DB and write patched.odb, patched.def and the plan report
 #             final: read the spliced routing, check it and write final.odb, final.def and final.v
 
+if {$::env(ECO_STEP) eq "nets"} {
+  source $::env(ROOT)/flow/common/eco.tcl
+  set top_corners $eco_corners
+}
 source [file dirname [info script]]/setup.tcl
 set out $::env(TOP_BUILD)
 file mkdir $out/reports
+
+# Each changed net of the final layout on its extracted parasitics: wire, load at the slow corner, the worst slew
+# and, in each mode, the worst setup and hold slack of the paths through its driver over all corners
+if {$::env(ECO_STEP) eq "nets"} {
+  read_db $out/final.odb
+  eco_read_parasitics $out/parasitics/final
+  set ::clock_tree_built 1
+  set block [ord::get_db_block]
+  set list [open $out/changed_nets.txt]
+  set names [split [string trim [read $list]] \n]
+  close $list
+  set figures [dict create]
+  foreach mode {func shift} {
+    read_sdc $::env(ROOT)/constraints/ctp_top_$mode.sdc
+    foreach name $names {
+      set net [get_nets -quiet [string map {\\ {}} $name]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      dict set figures $name $mode [list [get_property $driver slack_max] [get_property $driver slack_min]]
+      dict set figures $name slew [get_property $driver slew_max]
+      dict set figures $name load [expr {1000.0 * [get_property $net capacitance]}]
+    }
+  }
+  set report [open $out/reports/eco_nets.txt w]
+  puts $report [format "%-40s %4s %8s %8s %8s %9s %9s %9s %9s" net pins wire_um load_ff slew_ns \
+    func_setup func_hold shift_setup shift_hold]
+  foreach name $names {
+    if {![dict exists $figures $name]} {
+      puts $report [format "%-40s %4d %8s  no driver, a tie without loads" $name \
+        [llength [[$block findNet $name] getITerms]] -]
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / [$block getDefUnits]}]
+    lassign [dict get $figures $name func] func_setup func_hold
+    lassign [dict get $figures $name shift] shift_setup shift_hold
+    puts $report [format "%-40s %4d %8.1f %8.1f %8.3f %9.3f %9.3f %9.3f %9.3f" $name \
+      [llength [[$block findNet $name] getITerms]] $length [dict get $figures $name load] \
+      [dict get $figures $name slew] $func_setup $func_hold $shift_setup $shift_hold]
+  }
+  close $report
+  puts "nets: [llength $names] changed nets in $out/reports/eco_nets.txt"
+  exit
+}
 
 if {$::env(ECO_STEP) eq "final"} {
   read_def $out/spliced.def
@@ -126,8 +174,8 @@ proc driver_of {net} {
   return NULL
 }
 
-# Find the copy of a signal whose driver lies nearest a point, among the nets that buffers make of it and that
-# have no wire on the held layers. The whole net is routed again, so a short branch off a near driver is wanted,
+# Find the copy of a signal whose driver lies nearest a point, among the nets that buffers make of it, that have
+# a load to spare under the Liberty's fanout limit and no wire on the held layers. The whole net is routed again, so a short branch off a near driver is wanted,
 # not a tap on a long net. With load_pin, only nets that reach that pin of a scan flop count, so that a clock joins
 # a leaf of its tree and not a trunk.
 proc nearest_copy {net point {load_pin ""}} {
@@ -152,7 +200,8 @@ proc nearest_copy {net point {load_pin ""}} {
       }
     }
     set driver [driver_of $net]
-    if {$candidate && $driver ne "NULL" && ![on_held_layers $net]} {
+    set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+    if {$candidate && $driver ne "NULL" && $loads < $::max_fanout && ![on_held_layers $net]} {
       set here [distance [centre [$driver getInst]] $point]
       if {$here < $best_distance} {
         set best $net
@@ -161,10 +210,12 @@ proc nearest_copy {net point {load_pin ""}} {
     }
   }
   if {$best eq "NULL"} {
-    error "eco: no copy of [$net getName] without wires on [join $::held_layers {, }]"
+    error "eco: no copy of [$net getName] below the fanout limit without wires on [join $::held_layers {, }]"
   }
   return $best
 }
+
+set max_fanout 8
 
 # Find the tie-high cell nearest a point
 proc nearest_tie_high {point} {
@@ -283,8 +334,6 @@ set run_flop {u_cfg_regs.run$_SDFFE_PP0P_}
 set pair_flop(0) {u_cell_map.g_pair_threshold[0].value[0]$_SDFF_PP1_}
 set pair_flop(1) {u_cell_map.g_pair_threshold[1].value[0]$_SDFF_PP1_}
 set stage1_flop {u_cluster_net.stage1_pair_threshold[0]$_DFF_P_}
-set stage2_flop {u_cluster_net.stage2_count[0]$_DFF_P_}
-set stage3_flop {u_cluster_net.stage3_count[0]$_DFF_P_}
 set veto_flop {u_cluster_net.stage4_veto$_DFF_P_}
 set answer_flop {u_out_fifo.answer_data[1]$_DFF_P_}
 
@@ -305,13 +354,13 @@ set register_answer [net_at rebuffer8096 X]
 set answer_input [net_at $answer_flop D]
 set bank_n [net_at _48574_ A1]
 set pairs_any [net_at $veto_flop D]
-foreach bit {2 3 4 5 6} {
+foreach bit {0 1 2 3 4 5 6} {
   set count($bit) [net_at "u_cluster_net.stage3_count\[$bit\]\$_DFF_P_" Q]
 }
 
 # New nets
 foreach name {quiet quiet_load quiet_load_n quiet_d quiet_n read_select_n read_select answer_n answer bank_d bank0 bank1
-              snapshot stage1 stage2 stage3 count_high count_mid count_upper veto_allow veto_n veto} {
+              snapshot stage1 count_high count_mid count_upper count_low_n count_low veto_allow veto_n veto} {
   set net($name) [new_net eco_veto_$name]
 }
 
@@ -342,16 +391,16 @@ set here [centre [inst_named spare_mux2_28]]
 place_cell snapshot_mux spare_mux2_28 [list A0 $net(bank1) A1 $net(bank0) S [nearest_copy $bank_n $here] \
   X $net(snapshot)]
 
-# The network's stages 1 to 3
-place_flop stage1_veto_quiet spare_sdfrbpq_20 $stage1_flop $net(snapshot) $net(stage1)
-place_flop stage2_veto_quiet spare_sdfrbpq_12 $stage2_flop $net(stage1) $net(stage2)
-place_flop stage3_veto_quiet spare_sdfrbpq_17 $stage3_flop $net(stage2) $net(stage3)
+# The network's stage 1, which holds the snapshot's condition until the next snapshot
+place_flop stage1_veto_quiet spare_sdfrbpq_12 $stage1_flop $net(snapshot) $net(stage1)
 
-# Stage 4 veto: pairs_any and not (quiet and count above 2)
+# Stage 4 veto: pairs_any and not (quiet and count above 2), where above 2 is any of bits 6 to 2, or bits 1 and 0
 place_cell count_nor_high spare_nor2_17 [list A $count(6) B $count(5) Y $net(count_high)]
 place_cell count_nor_mid spare_nor2_12 [list A $count(4) B $count(3) Y $net(count_mid)]
 place_cell count_nand spare_nand2_34 [list A $net(count_high) B $net(count_mid) Y $net(count_upper)]
-place_cell veto_oai spare_o21ai_17 [list A1 $net(count_upper) A2 $count(2) B1 $net(stage3) Y $net(veto_allow)]
+place_cell count_aoi_low spare_a21oi_12 [list A1 $count(1) A2 $count(0) B1 $count(2) Y $net(count_low_n)]
+place_cell count_inv_low spare_inv_35 [list A $net(count_low_n) Y $net(count_low)]
+place_cell veto_oai spare_o21ai_17 [list A1 $net(count_upper) A2 $net(count_low) B1 $net(stage1) Y $net(veto_allow)]
 place_cell veto_nand spare_nand2_24 [list A $pairs_any B $net(veto_allow) Y $net(veto_n)]
 place_cell veto_inv spare_inv_24 [list A $net(veto_n) Y $net(veto)]
 join_pin [inst_named $veto_flop] D $net(veto)
