@@ -511,17 +511,20 @@ at the top, and each unit its planned groups within 40 um of its registers.
 On release 2.0's layouts the check counts 1.05% in the tile, of 26,691 placed
 logic cells, and 1.00% at the top, of 37,098.
 
-For a metal-only fix, you take the nearest spare of the kind that you need
-from the report. Disconnect the inputs that the fix uses from their tie net
-and connect them and the output to the fix's nets. Unused inputs stay on the
-tie. A spare flop needs its CLK on a leaf net of the clock tree nearby whose
-buffer still meets the kit's fanout limit of 8, and its RESET_B on the reset
-of the registers beside it. Leave SCD and SCE tied unless the new flop must be
-scanned, so that every chain keeps its length. Then route only the changed
-nets: global_route -start_incremental, odb::dbWire_destroy on each net whose
-pins changed, global_route -end_incremental and detailed_route. The base
-layers and all other wires then stay as they are. Clear dont_touch on the
-spares that you use before any repair runs on their nets.
+For a metal-only fix, you take a spare of the kind that you need from the
+report and move every input that the fix uses off its tie onto a real net. A
+used spare keeps no input on a spare tie. A spare flop needs its CLK on a leaf
+net of the clock tree nearby whose buffer still meets the kit's fanout limit of
+8, its RESET_B on a tie-high cell, since the design's reset is synchronous and
+reaches the flop through its data, its SCE on the scan enable tree and a place
+on a chain. The spares' pins had no nets when the level was routed, so wires
+of other nets may pass over them, and those nets are routed again with the
+fix. Route the changed nets alone, with every other wire held, as the veto ECO
+of release 2.1 does (``flow/top/eco_veto.tcl`` and
+``flow/top/eco_veto_route.tcl``): the base layers and all other wires then
+stay as they are. A net that already has wires on Metal5 cannot be routed
+again below it, so tap a buffered copy of the signal instead, or take another
+spare.
 
 Once a fix has used spares, the check tells them apart from the free ones. A
 spare whose output drives a net with loads is used, and from then on it counts

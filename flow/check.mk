@@ -32,7 +32,7 @@ check-floorplan-veto:
 	$(CHECK_VETO)
 
 # Run every level even when one fails
-check-floorplan:
+check-floorplan: $(VETO_BUILD)/final.def
 	@status=0; \
 	$(CHECK_TILE) || status=1; \
 	$(CHECK_TOP) || status=1; \
