@@ -1459,6 +1459,368 @@ and +0.049 ns of hold slack at the fast corner. The tile budgets are the
 project's own and are not among the sign-off limits.
 
 
+Release 2.1: veto ECO
+=====================
+
+Release 2.1 adds the quiet condition of the veto (VETO_QUIET, *ulexite-ctp
+interface*, section Registers) to release 2.0's top as a change in the metal
+and via layers below Metal5 only, from the spare cells that release 2.0
+placed. Every cell keeps its master, place and orientation, the fill and tap
+cells and the power grid stay, and Via4, Metal5, TopVia1 and TopMetal1 keep
+every shape. The tile is unchanged, and its layout, views and sign-off are
+release 2.0's.
+
+RTL change
+----------
+
+The configuration registers hold the shadow of VETO_QUIET beside run, loaded by
+the same CONTROL write and cleared by the same synchronous reset, and read it
+back as bit 1 of CONTROL. The map copies it into each bank's veto condition at
+the bank's first record, in the register beside the bank's pair threshold and
+under the same clock gate. The cluster network registers the snapshot bank's
+condition in stage 1 with the pair threshold, and stage 4 registers the veto as
+the OR of the stage 3 pair flags, and, with the condition set, only when the
+stage 3 count is at most 2. That adds four registers and no pipeline stage.
+
+Cells and nets
+--------------
+
+The change takes 22 spares, 4 flops and 18 gates, and joins them to release
+2.0's nets at these points:
+
+* The shadow's load select is the inverted CONTROL write select of run
+  (``_23610_``), its data a buffered copy of word bit 25 (``net28080``), and
+  its reset the active-high core reset beside run. The word's own data bit 1,
+  which gates bit 25 with the word's valid, runs on Metal5 in every copy, and
+  a CONTROL write implies that valid, so the ungated bit gives the same next
+  state.
+* The read-back ORs the shadow, where CONTROL is addressed (``_20738_``), into
+  the answer register's bit 1 input, in the cycles where that register loads
+  the register read value (``_20761_``). The register read value's own net runs
+  on Metal5 and cannot be routed again.
+* The bank copies take their data from the shadow through the reset gate, and
+  their clocks from the leaves of the two bank gates. The snapshot select is
+  the inverted snapshot bank that selects the pair threshold (``net6569``).
+* The veto gate takes the OR of the pair flags (``_23080_``) and the stage 3
+  count, and drives the stage 4 veto register's input.
+
+A signal is always taken from a copy whose net has no wire on Metal5 or above
+and a load to spare under the fanout limit of 8, since every net that the
+change touches is routed again below Metal5. The spare flops' RESET_B pins go
+to the nearest tie-high cell, because the design's reset is synchronous, and
+each new flop enters a chain ahead of the nearest flop on its own clock leaf.
+
+The tables below are written by ``scripts/eco_plan_tables`` from the ECO's
+plan and net reports (``make top-veto``); figures are on the ECO's own
+extraction at the slow, typical and fast corners in the functional mode, the
+worst of the three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Spare
+     - Place (um)
+     - Pins and nets
+   * - veto_quiet
+     - spare_sdfrbpq_10 (sdfrbpq_1)
+     - 1647.84, 1168.02
+     - CLK clknet_leaf_88_clk, D eco_veto_quiet_d, Q eco_veto_quiet
+   * - load_mux
+     - spare_mux2_20 (mux2_1)
+     - 1637.76, 1168.02
+     - A0 eco_veto_quiet, A1 net28080, S _23610_, X eco_veto_quiet_load
+   * - load_inv
+     - spare_inv_20 (inv_1)
+     - 1608.00, 1164.24
+     - A eco_veto_quiet_load, Y eco_veto_quiet_load_n
+   * - reset_nor
+     - spare_nor2_10 (nor2_1)
+     - 1601.76, 1164.24
+     - A eco_veto_quiet_load_n, B net5322, Y eco_veto_quiet_d
+   * - read_nand
+     - spare_nand2_18 (nand2_1)
+     - 1711.68, 986.58
+     - A _20738_, B eco_veto_quiet, Y eco_veto_read_select_n
+   * - read_inv
+     - spare_inv_18 (inv_1)
+     - 1709.28, 990.36
+     - A eco_veto_read_select_n, Y eco_veto_read_select
+   * - read_or
+     - spare_a21oi_9 (a21oi_1)
+     - 1728.96, 990.36
+     - A1 _20761_, A2 eco_veto_read_select, B1 _20799_, Y eco_veto_answer_n
+   * - answer_inv
+     - spare_inv_19 (inv_1)
+     - 1713.60, 986.58
+     - A eco_veto_answer_n, Y eco_veto_answer
+   * - bank_inv
+     - spare_inv_46 (inv_1)
+     - 1606.08, 1035.72
+     - A eco_veto_quiet, Y eco_veto_quiet_n
+   * - bank_nor
+     - spare_nor2_23 (nor2_1)
+     - 1612.80, 1035.72
+     - A eco_veto_quiet_n, B net5322, Y eco_veto_bank_d
+   * - veto_quiet_bank0
+     - spare_sdfrbpq_14 (sdfrbpq_1)
+     - 1516.80, 718.20
+     - CLK clknet_leaf_0__00876_, D eco_veto_bank_d, Q eco_veto_bank0
+   * - veto_quiet_bank1
+     - spare_sdfrbpq_8 (sdfrbpq_1)
+     - 1339.20, 842.94
+     - CLK clknet_leaf_0__00875_, D eco_veto_bank_d, Q eco_veto_bank1
+   * - snapshot_mux
+     - spare_mux2_28 (mux2_1)
+     - 1499.52, 718.20
+     - A0 eco_veto_bank1, A1 eco_veto_bank0, S net6569, X eco_veto_snapshot
+   * - stage1_veto_quiet
+     - spare_sdfrbpq_12 (sdfrbpq_1)
+     - 1583.52, 374.22
+     - CLK clknet_leaf_12__00537_, D eco_veto_snapshot, Q eco_veto_stage1
+   * - count_nor_high
+     - spare_nor2_17 (nor2_1)
+     - 1608.00, 204.12
+     - A u_cluster_net.stage3_count[6], B u_cluster_net.stage3_count[5], Y eco_veto_count_high
+   * - count_nor_mid
+     - spare_nor2_12 (nor2_1)
+     - 1555.20, 374.22
+     - A u_cluster_net.stage3_count[4], B u_cluster_net.stage3_count[3], Y eco_veto_count_mid
+   * - count_nand
+     - spare_nand2_34 (nand2_1)
+     - 1609.92, 207.90
+     - A eco_veto_count_high, B eco_veto_count_mid, Y eco_veto_count_upper
+   * - count_aoi_low
+     - spare_a21oi_12 (a21oi_1)
+     - 1558.08, 370.44
+     - A1 u_cluster_net.stage3_count[1], A2 u_cluster_net.stage3_count[0], B1 u_cluster_net.stage3_count[2], Y eco_veto_count_low_n
+   * - count_inv_low
+     - spare_inv_35 (inv_1)
+     - 1611.84, 204.12
+     - A eco_veto_count_low_n, Y eco_veto_count_low
+   * - veto_oai
+     - spare_o21ai_17 (o21ai_1)
+     - 1617.60, 211.68
+     - A1 eco_veto_count_upper, A2 eco_veto_count_low, B1 eco_veto_stage1, Y eco_veto_veto_allow
+   * - veto_nand
+     - spare_nand2_24 (nand2_1)
+     - 1544.16, 374.22
+     - A _23080_, B eco_veto_veto_allow, Y eco_veto_veto_n
+   * - veto_inv
+     - spare_inv_24 (inv_1)
+     - 1553.76, 374.22
+     - A eco_veto_veto_n, Y eco_veto_veto
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare
+     - Clock leaf
+     - Scan input from net
+     - Ahead of
+   * - veto_quiet
+     - spare_sdfrbpq_10
+     - clknet_leaf_88_clk
+     - net28357
+     - u_record_merge.merged_valid$_SDFF_PP0_
+   * - veto_quiet_bank0
+     - spare_sdfrbpq_14
+     - clknet_leaf_0__00876_
+     - u_cluster_net.stage1_pair_threshold[5]
+     - u_cell_map.g_pair_threshold[0].value[1]$_SDFF_PP1_
+   * - veto_quiet_bank1
+     - spare_sdfrbpq_8
+     - clknet_leaf_0__00875_
+     - net27829
+     - u_cell_map.g_pair_threshold[1].value[2]$_SDFF_PP1_
+   * - stage1_veto_quiet
+     - spare_sdfrbpq_12
+     - clknet_leaf_12__00537_
+     - u_cluster_net.stage1_pair_threshold[6]
+     - u_cluster_net.stage1_frame[4]$_DFF_P_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Wire (um)
+     - Load (fF)
+     - Slew (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - eco_veto_answer
+     - 2
+     - 173.8
+     - 40.8
+     - 0.267
+     - 0.234
+     - 0.445
+   * - eco_veto_answer_n
+     - 2
+     - 18.5
+     - 6.0
+     - 0.176
+     - 0.234
+     - 0.445
+   * - eco_veto_bank0
+     - 3
+     - 228.5
+     - 48.9
+     - 0.320
+     - 4.596
+     - 0.255
+   * - eco_veto_bank1
+     - 3
+     - 359.6
+     - 71.2
+     - 0.458
+     - 4.329
+     - 0.286
+   * - eco_veto_bank_d
+     - 3
+     - 609.3
+     - 132.9
+     - 1.693
+     - 2.055
+     - 0.482
+   * - eco_veto_count_high
+     - 2
+     - 4.9
+     - 3.6
+     - 0.102
+     - 3.930
+     - 0.556
+   * - eco_veto_count_low
+     - 2
+     - 12.5
+     - 5.5
+     - 0.135
+     - 3.442
+     - 0.629
+   * - eco_veto_count_low_n
+     - 2
+     - 222.0
+     - 50.7
+     - 0.674
+     - 3.442
+     - 0.629
+   * - eco_veto_count_mid
+     - 2
+     - 221.7
+     - 41.2
+     - 0.542
+     - 3.470
+     - 0.626
+   * - eco_veto_count_upper
+     - 2
+     - 12.7
+     - 5.6
+     - 0.130
+     - 3.470
+     - 0.556
+   * - eco_veto_quiet
+     - 5
+     - 349.6
+     - 86.8
+     - 0.555
+     - 3.272
+     - 0.313
+   * - eco_veto_quiet_d
+     - 2
+     - 50.0
+     - 12.1
+     - 0.200
+     - 2.254
+     - 0.423
+   * - eco_veto_quiet_load
+     - 2
+     - 36.9
+     - 8.6
+     - 0.093
+     - 2.254
+     - 0.423
+   * - eco_veto_quiet_load_n
+     - 2
+     - 7.6
+     - 4.4
+     - 0.051
+     - 2.254
+     - 0.423
+   * - eco_veto_quiet_n
+     - 2
+     - 6.9
+     - 4.6
+     - 0.116
+     - 3.272
+     - 0.482
+   * - eco_veto_read_select
+     - 2
+     - 22.4
+     - 6.7
+     - 0.078
+     - 2.219
+     - 0.473
+   * - eco_veto_read_select_n
+     - 2
+     - 4.4
+     - 3.5
+     - 0.165
+     - 2.219
+     - 0.473
+   * - eco_veto_snapshot
+     - 2
+     - 432.9
+     - 96.0
+     - 0.613
+     - 3.466
+     - 0.386
+   * - eco_veto_stage1
+     - 3
+     - 718.9
+     - 168.3
+     - 1.060
+     - 3.207
+     - 0.457
+   * - eco_veto_veto
+     - 2
+     - 159.7
+     - 32.1
+     - 0.218
+     - 3.207
+     - 0.419
+   * - eco_veto_veto_allow
+     - 2
+     - 237.0
+     - 52.8
+     - 0.817
+     - 3.207
+     - 0.556
+   * - eco_veto_veto_n
+     - 2
+     - 10.3
+     - 5.2
+     - 0.162
+     - 3.207
+     - 0.419
+
+59 of release 2.0's nets are routed again: the longest is u_cluster_net.stage1_pair_threshold[6] with 683.0 um of wire, the least setup slack is 0.234 ns on _20799_ and the least hold slack 0.142 ns on u_cluster_net.stage1_pair_threshold[5]. These are the nets that the change joins and the nets whose wires lay
+within 0.5 um of a used spare's pins, which held no wires when release 2.0 was
+routed. Six such nets run on Metal5 and are left as they are; the router
+reaches the pins past them.
+
+Routing
+-------
+
+Only the changed nets are routed, on Metal2 to Metal4, in a session of their
+own in which every other wire within 40 um of their cells is held as special
+wiring and the rest of the die is blocked. Their routes are then spliced into
+the layout, whose every other line stays as release 2.0 wrote it. The stage
+takes under a minute (``flow/top/eco_veto.tcl``,
+``flow/top/eco_veto_route.tcl``, ``scripts/splice_nets``).
+
+
 Release history
 ===============
 
