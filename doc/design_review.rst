@@ -345,3 +345,66 @@ the plan and the RTL.
        which clears the register, so rec_data reads zero between records
        as before.
      - ``make four-state``, every bench run
+
+
+Veto ECO
+========
+
+Rows V1 to V5 are the findings of the review of the release 2.1 veto ECO plan
+(*ulexite-ctp specification*, section Release 2.1: veto ECO), each a case
+worked through the plan and the ECO's plan and net reports. V1 was found by
+the equivalence proof of the first ECO netlist, before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - V1
+     - With VETO_QUIET set, a frame with a pair flag and a cluster count of
+       3 was vetoed: the first gates compared only count bits 6 to 2.
+     - high
+     - The count above 2 takes bits 1 and 0 as well (an a21oi and an
+       inverter more).
+     - ``make equiv`` (the ECO's netlist against the RTL), +test=veto on the
+       final netlist in the sign-off
+   * - V2
+     - The four new flops went onto chains 0, 0, 4 and 11, so that chain 0
+       had 673 top flops and 1,869 shift cycles, where the specification
+       gives 1,867, and the hand-off chain order had to change.
+     - medium
+     - Each new flop goes ahead of one of the 150 scan flops nearest it, in
+       the order of flops that keeps every chain within one flop of the
+       others. The chains now hold 670 or 671 top flops, and the longest
+       stays at 1,867 cycles. The hand-off's chain order is written from the
+       ECO's netlist.
+     - ``make top-scan-sim``, ``make check-floorplan`` (chain lengths
+       against the ECO's chain log)
+   * - V3
+     - The four RESET_B pins joined tie-high nets that already drove 8
+       loads, one over the kit's fanout limit.
+     - low
+     - A tie-high is taken only if it drives fewer than 8 loads.
+     - electrical check of ``make signoff-top``
+   * - V4
+     - The plan's tables left out the new flops' scan enable and reset pins,
+       and called the shadow's load select inverted, though it is run's own
+       active-high write select.
+     - low
+     - The tables list every pin of the new flops, and the text names the
+       select as active high.
+     - reading of the specification
+   * - V5
+     - The RTL change stands in rtl/, not as a patch applied to a copy, so
+       release 2.0's top rebuilds only from the history of the checkout.
+     - medium
+     - No change to the layout of the repository: the release asks for the
+       change in rtl/ and the model. Release 2.0's RTL is taken from its
+       commit by make, its rebuilt layout is checked against the released
+       DEF's SHA-256 before the ECO starts, and CI fetches the history where
+       a checkout lacks it.
+     - ``make top-release-check``, CI
