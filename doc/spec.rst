@@ -1488,7 +1488,7 @@ Cells and nets
 The change takes 22 spares, 4 flops and 18 gates, and joins them to release
 2.0's nets at these points:
 
-* The shadow's load select is the inverted CONTROL write select of run
+* The shadow's load select is run's own CONTROL write select, active high
   (``_23610_``), its data a buffered copy of word bit 25 (``net28080``), and
   its reset the active-high core reset beside run. The word's own data bit 1,
   which gates bit 25 with the word's valid, runs on Metal5 in every copy, and
@@ -1507,13 +1507,19 @@ The change takes 22 spares, 4 flops and 18 gates, and joins them to release
 A signal is always taken from a copy whose net has no wire on Metal5 or above
 and a load to spare under the fanout limit of 8, since every net that the
 change touches is routed again below Metal5. The spare flops' RESET_B pins go
-to the nearest tie-high cell, because the design's reset is synchronous, and
-each new flop enters a chain ahead of the nearest flop on its own clock leaf.
+to the nearest tie-high cell with a load to spare, because the design's reset
+is synchronous. Each new flop enters a chain ahead of one of the 150 scan
+flops nearest it, one on its own clock leaf where it can, and the flops take
+their places in the order that keeps every chain within one flop of the
+others. The top's chain segments then hold 670 or 671 flops, and the longest
+chain stays at 1,867 cycles.
 
 The tables below are written by ``scripts/eco_plan_tables`` from the ECO's
 plan and net reports (``make top-veto``); figures are on the ECO's own
 extraction at the slow, typical and fast corners in the functional mode, the
 worst of the three.
+
+.. Written by scripts/eco_plan_tables from the ECO's reports, from here
 
 .. list-table::
    :header-rows: 1
@@ -1805,7 +1811,11 @@ worst of the three.
      - 3.207
      - 0.419
 
-59 of release 2.0's nets are routed again: the longest is u_cluster_net.stage1_pair_threshold[6] with 683.0 um of wire, the least setup slack is 0.234 ns on _20799_ and the least hold slack 0.142 ns on u_cluster_net.stage1_pair_threshold[5]. These are the nets that the change joins and the nets whose wires lay
+59 of release 2.0's nets are routed again: the longest is u_cluster_net.stage1_pair_threshold[6] with 683.0 um of wire, the least setup slack is 0.234 ns on _20799_ and the least hold slack 0.142 ns on u_cluster_net.stage1_pair_threshold[5].
+
+.. to here
+
+These are the nets that the change joins and the nets whose wires lay
 within 0.5 um of a used spare's pins, which held no wires when release 2.0 was
 routed. Six such nets run on Metal5 and are left as they are; the router
 reaches the pins past them.

@@ -237,19 +237,6 @@ top-flat-timing-late-scan-en:
 	grep -q "^flat: scan_en does not meet the shift period" $(VETO_BUILD)/flat_late_scan_en/slow.log; \
 	echo "flat: failed on the late scan_en as it must"
 
-# Scan shift through every chain of the ECO's final netlist with the tiles' netlist, and the same test with one chain
-# broken
-TOP_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(VETO_BUILD)/final.v --chains $(VETO_BUILD)/reports/scan_chains.log \
-	--macro $(TILE_BUILD)/final.v --macro-chains $(TILE_BUILD)/reports/scan_chains.txt \
-	--bench $(ROOT)/tests/scan/ctp_top_scan_tb.v
-
-.PHONY: top-scan-sim top-scan-sim-broken
-top-scan-sim: $(VETO_BUILD)/final.def $(TILE_BUILD)/final.v
-	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(VETO_BUILD)/scan_sim
-
-top-scan-sim-broken: $(VETO_BUILD)/final.def $(TILE_BUILD)/final.v
-	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(VETO_BUILD)/scan_sim_broken --break --expect fail
-
 # The routed clock tree at slow on the sign-off's parasitics: levels, arrivals and chains to chosen sinks
 $(TOP_BUILD)/reports/clock_tree.txt: $(TOP_BUILD)/routed.odb $(TOP_PARASITICS)/routed_slow.spef $(ROOT)/scripts/clock_tree.tcl \
 		$(TOP_COMMON)

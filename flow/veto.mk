@@ -76,3 +76,16 @@ $(eval $(call top_layout_views,$(VETO_BUILD)))
 VETO_VIEWS = $(VETO_BUILD)/final.gds $(VETO_BUILD)/views/ctp_top.lef \
 	$(foreach corner,slow typ fast,$(VETO_BUILD)/views/ctp_top_$(corner).lib) $(VETO_BUILD)/final.png
 top-veto-views: $(VETO_VIEWS) $(VETO_NETLIST)
+
+# Scan shift through every chain of the ECO's final netlist with the tiles' netlist, and the same test with one chain
+# broken
+TOP_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(VETO_BUILD)/final.v --chains $(VETO_BUILD)/reports/scan_chains.log \
+	--macro $(TILE_BUILD)/final.v --macro-chains $(TILE_BUILD)/reports/scan_chains.txt \
+	--bench $(ROOT)/tests/scan/ctp_top_scan_tb.v
+
+.PHONY: top-scan-sim top-scan-sim-broken
+top-scan-sim: $(VETO_BUILD)/final.def $(TILE_BUILD)/final.v
+	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(VETO_BUILD)/scan_sim
+
+top-scan-sim-broken: $(VETO_BUILD)/final.def $(TILE_BUILD)/final.v
+	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(VETO_BUILD)/scan_sim_broken --break --expect fail

@@ -217,12 +217,13 @@ proc nearest_copy {net point {load_pin ""}} {
 
 set max_fanout 8
 
-# Find the tie-high cell nearest a point
+# Find the tie-high cell nearest a point with a load to spare
 proc nearest_tie_high {point} {
   set best NULL
   set best_distance Inf
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+    if {[llength [[[$inst findITerm L_HI] getNet] getITerms]] > $::max_fanout} continue
     set here [distance [centre $inst] $point]
     if {$here < $best_distance} {
       set best $inst
@@ -287,27 +288,88 @@ proc place_cell {role spare pins} {
   return $inst
 }
 
-# Put a new flop on a chain, ahead of the flop on its own clock leaf that lies nearest
-proc stitch {flop} {
+# Follow a chain from a flop to its scan output port. From each flop the search runs through the fanout's buffers
+# and hold delay cells to the one scan input or scan output port that the chain reaches next.
+proc chain_end {flop} {
+  for {set step 0} {$step < 100000} {incr step} {
+    set queue [list [[$flop findITerm Q] getNet]]
+    set next NULL
+    while {[llength $queue] && $next eq "NULL"} {
+      set queue [lassign $queue net]
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+          return $chain
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD"} {
+          set next $inst
+          break
+        }
+        if {$pin eq "A" && [is_repeater $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      error "eco: the chain after [$flop getName] ends without a scan output"
+    }
+    set flop $next
+  }
+  error "eco: the chain after [$flop getName] does not end"
+}
+
+# Top flops on each chain of the start, from its place log
+set chain_flops [dict create]
+set log [open $::env(ECO_START_CHAINS)]
+foreach line [split [read $log] \n] {
+  if {[regexp {^scan: chain (\d+) .* -> (\d+) flops -> } $line -> chain flops]} {
+    dict set chain_flops $chain $flops
+  }
+}
+close $log
+
+# List the 150 scan flops nearest a new flop, each with its chain, whether it shares the new flop's clock leaf,
+# and its distance
+proc chain_places {flop} {
   set leaf [[$flop findITerm CLK] getNet]
   set here [centre $flop]
-  set best NULL
-  set best_distance Inf
-  foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $flop || [$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
-    if {[string first spare_ [$inst getName]] == 0} continue
+  set near {}
+  foreach inst [$::block getInsts] {
+    if {$inst eq $flop || [string first spare_ [$inst getName]] == 0} continue
     set scan [$inst findITerm SCD]
     if {$scan eq "NULL" || [$scan getNet] eq "NULL" || [on_held_layers [$scan getNet]]} continue
-    set there [distance [centre $inst] $here]
-    if {$there < $best_distance} {
-      set best $inst
-      set best_distance $there
-    }
+    lappend near [list [distance [centre $inst] $here] $inst]
   }
-  if {$best eq "NULL"} {
-    error "eco: no chain flop on [$leaf getName] for [$flop getName]"
+  return [lmap entry [lrange [lsort -integer -index 0 $near] 0 149] {
+    lassign $entry there inst
+    list $inst [chain_end $inst] [expr {[[$inst findITerm CLK] getNet] ne $leaf}] $there
+  }]
+}
+
+# Put a new flop on a chain, ahead of one of its places: of those on the chains with the fewest top flops, one on
+# its own clock leaf if there is one, else the nearest, so that the chains stay within one flop of each other and
+# the longest does not grow
+proc chain_choice {places counts} {
+  set keys [lmap place $places {
+    lassign $place inst chain other_leaf there
+    list [dict get $counts $chain] $other_leaf $there $inst $chain
+  }]
+  return [lindex [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keys]]] 0]
+}
+
+proc stitch {flop places} {
+  if {![llength $places]} {
+    error "eco: no chain flop near [$flop getName]"
   }
+  lassign [chain_choice $places $::chain_flops] flops other_leaf there best best_chain
+  dict incr ::chain_flops $best_chain
   set link [[$best findITerm SCD] getNet]
   join_pin $flop SCD $link
   join_pin $best SCD [[$flop findITerm Q] getNet]
@@ -325,7 +387,8 @@ proc place_flop {role spare clock_of data output} {
   join_pin $inst RESET_B [nearest_tie_high $here]
   join_pin $inst D $data
   join_pin $inst Q $output
-  lappend ::plan [list $role $inst [list CLK [[$inst findITerm CLK] getNet] D $data Q $output]]
+  lappend ::plan [list $role $inst [list CLK [[$inst findITerm CLK] getNet] SCE [[$inst findITerm SCE] getNet] \
+    RESET_B [[$inst findITerm RESET_B] getNet] D $data Q $output]]
   return $inst
 }
 
@@ -405,49 +468,46 @@ place_cell veto_nand spare_nand2_24 [list A $pairs_any B $net(veto_allow) Y $net
 place_cell veto_inv spare_inv_24 [list A $net(veto_n) Y $net(veto)]
 join_pin [inst_named $veto_flop] D $net(veto)
 
-# Chains: each new flop ahead of a flop on its own clock leaf
+# Chains: the new flops take their places in the order that leaves the longest chain shortest, and then the
+# links shortest, of every order tried
+proc orders {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [orders [lsearch -all -inline -exact -not $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+set places [dict create]
 foreach record $plan {
   set inst [lindex $record 1]
   if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-    stitch $inst
+    dict set places $inst [chain_places $inst]
   }
 }
-
-# Follow a chain from a flop to its scan output port. From each flop the search runs through the fanout's buffers
-# and hold delay cells to the one scan input or scan output port that the chain reaches next.
-proc chain_end {flop} {
-  for {set step 0} {$step < 100000} {incr step} {
-    set queue [list [[$flop findITerm Q] getNet]]
-    set next NULL
-    while {[llength $queue] && $next eq "NULL"} {
-      set queue [lassign $queue net]
-      foreach bterm [$net getBTerms] {
-        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
-          return $chain
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        if {$pin eq "SCD"} {
-          set next $inst
-          break
-        }
-        if {$pin eq "A" && [is_repeater $inst]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend queue [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    if {$next eq "NULL"} {
-      error "eco: the chain after [$flop getName] ends without a scan output"
-    }
-    set flop $next
+set best_order {}
+set best_cost {}
+foreach order [orders [dict keys $places]] {
+  set counts $chain_flops
+  set length 0
+  foreach inst $order {
+    lassign [chain_choice [dict get $places $inst] $counts] flops other_leaf there best best_chain
+    dict incr counts $best_chain
+    incr length $there
   }
-  error "eco: the chain after [$flop getName] does not end"
+  set cost [list [tcl::mathfunc::max {*}[dict values $counts]] $length]
+  if {![llength $best_cost] || [lindex $cost 0] < [lindex $best_cost 0] || \
+      ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+    set best_order $order
+    set best_cost $cost
+  }
+}
+foreach inst $best_order {
+  stitch $inst [dict get $places $inst]
 }
 
 # Chains of the start, each lengthened by the new flops that it now holds, in the place log's form
