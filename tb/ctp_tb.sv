@@ -131,6 +131,9 @@ module ctp_tb;
   int     tag_counter;
   int     notes_allowed;
 
+  // VETO_QUIET as the last accepted CONTROL write left it
+  bit     veto_held;
+
   // fit stream model, run PORT_LAG cycles behind the pins
   fit_sample_t  fit_history [16];
   stream_item_t record_wait [$];
@@ -158,6 +161,7 @@ module ctp_tb;
   // summaries seen at the port
   summary_expect_t summaries_seen [$];
   int              latency_max;
+  int              summaries_reported;
 
   // clock
   initial begin
@@ -491,7 +495,8 @@ module ctp_tb;
     end
     if (write) begin
       if (address == REG_CONTROL) begin
-        return !near(at, 0, QUIET_GUARD, 2);
+        return !near(at, 0, QUIET_GUARD, 2)
+               && (data[24 + VETO_QUIET_BIT] == veto_held || !near(at, FIRST_MAP_WRITE, QUIET_GUARD, 2));
       end
       if ((address >= REG_RING_THRESHOLD && address <= REG_PAIR_THRESHOLD)
           || (address >= CELL_MASK_ADDRESS && address < CELL_MASK_ADDRESS + CELL_MASK_WORDS)) begin
@@ -725,6 +730,7 @@ module ctp_tb;
       model.reset_assert(cycle);
       unchecked_until = cycle + 3;
       sample.reset_edge = 1;
+      veto_held = 0;
     end
     if (rst_n && !last_rst_n) begin
       model.reset_release(cycle);
@@ -746,6 +752,9 @@ module ctp_tb;
     end
     if (result.configuration == CFG_READ) begin
       answer_kind.push_back(smp_data[2]);
+    end
+    if (result.configuration == CFG_WRITE && !smp_data[2] && smp_data[15:8] == REG_CONTROL) begin
+      veto_held = smp_data[24 + VETO_QUIET_BIT];
     end
 
     // summary port
@@ -1140,7 +1149,7 @@ module ctp_tb;
     pattern = '{48'hAAAA_AAAA_AAAA, 48'h5555_5555_5555, 48'hFFFF_FFFF_FFFF, 48'h0000_0000_0001};
     foreach (pattern[i]) begin
       write_register(REG_CONTROL, pattern[i]);
-      expect_register(REG_CONTROL, pattern[i] & 48'h1, "CONTROL");
+      expect_register(REG_CONTROL, pattern[i] & 48'h3, "CONTROL");
       for (int r = 0; r < RINGS; r++) begin
         write_register(REG_RING_THRESHOLD + r, pattern[i] ^ 48'(r * 4097));
       end
@@ -2283,6 +2292,7 @@ module ctp_tb;
     end
     state.pair = frame.pair_threshold;
     state.mask = frame.mask;
+    state.veto_quiet = frame.veto_quiet;
     return state;
   endfunction
 
@@ -2583,6 +2593,331 @@ module ctp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // VETO_QUIET
+
+  // hit patterns of the veto run
+  localparam int VETO_EMPTY = 0;
+  localparam int VETO_STAIR = 1;
+  localparam int VETO_PAIR = 2;
+  localparam int VETO_PAIR_LONE = 3;
+  localparam int VETO_CHECKER = 4;
+  localparam int VETO_RINGS = 5;
+  localparam int VETO_SPLIT = 6;
+
+  typedef struct {
+    int pattern;
+    bit quiet;
+    int count;
+    bit paired;
+    bit veto;
+  } veto_case_t;
+
+  veto_case_t veto_plan [$];
+
+  // Fit frame n + 1 takes case n.
+  function automatic void plan_veto(int pattern, bit quiet, int count, bit paired, bit veto);
+    veto_case_t item;
+    item.pattern = pattern;
+    item.quiet = quiet;
+    item.count = count;
+    item.paired = paired;
+    item.veto = veto;
+    veto_plan.push_back(item);
+  endfunction
+
+  function automatic logic [CELLS-1:0] veto_cells(int pattern);
+    logic [CELLS-1:0] cells;
+    int first [RINGS];
+    int last [RINGS];
+    cells = '0;
+    case (pattern)
+
+      // one cluster from sector (0, 0) to sector (3, 4): each ring starts under a hit of the ring above
+      VETO_STAIR: begin
+        first = '{0, 1, 3, 5, 7, 8, 8, 8};
+        last = '{1, 3, 5, 7, 9, 9, 9, 9};
+        for (int r = 0; r < RINGS; r++) begin
+          for (int p = first[r]; p <= last[r]; p++) begin
+            cells[cell_at(r, p)] = 1;
+          end
+        end
+      end
+
+      // sectors (0, 0) and (3, 4) of pair 0, one cluster each, and a lone hit in sector (1, 6)
+      VETO_PAIR, VETO_PAIR_LONE: begin
+        for (int n = 0; n < 4; n++) begin
+          cells[cell_at(n / 2, n % 2)] = 1;
+          cells[cell_at(6 + n / 2, 8 + n % 2)] = 1;
+        end
+        if (pattern == VETO_PAIR_LONE) begin
+          cells[cell_at(3, 12)] = 1;
+        end
+      end
+
+      // Every other column of rings 0, 2, 4 and 6 gives 32 clusters, the most that the
+      // neighbour pattern allows, with one hit in every sector.
+      VETO_CHECKER: begin
+        for (int r = 0; r < RINGS; r += 2) begin
+          for (int p = 0; p < COLUMNS; p += 2) begin
+            cells[cell_at(r, p)] = 1;
+          end
+        end
+      end
+
+      // rings 0 and 7 full, each one cluster, and a lone hit in ring 4
+      VETO_RINGS: begin
+        for (int p = 0; p < COLUMNS; p++) begin
+          cells[cell_at(0, p)] = 1;
+          cells[cell_at(7, p)] = 1;
+        end
+        cells[cell_at(4, 4)] = 1;
+      end
+
+      // a run of three in ring 0 against sector (3, 4), split in two when cell 1 is masked
+      VETO_SPLIT: begin
+        for (int p = 0; p < 3; p++) begin
+          cells[cell_at(0, p)] = 1;
+        end
+        for (int n = 0; n < 4; n++) begin
+          cells[cell_at(6 + n / 2, 8 + n % 2)] = 1;
+        end
+      end
+      default: ;
+    endcase
+    return cells;
+  endfunction
+
+  // Write CONTROL far from both edges of the frame, and read both bits back.
+  task automatic set_veto(int frame, bit quiet);
+    wait_until(copy_cycle(frame - 1) + 100);
+    say($sformatf("VETO_QUIET %0d for frame %0d on", quiet, frame));
+    write_register(REG_CONTROL, {46'd0, quiet, 1'b1});
+    wait_config_sent();
+    expect_register(REG_CONTROL, {46'd0, quiet, 1'b1}, "CONTROL while running");
+  endtask
+
+  task automatic report_summary(summary_expect_t item);
+    ctp_frame frame;
+    summary_t planned;
+    frame = find_frame(item.frame);
+    if (frame == null) begin
+      return;
+    end
+    planned = model.choice_summary(frame, frame_settings(frame));
+    if (planned.data == item.summary.data) begin
+      say($sformatf("summary of frame %0d: count %0d pairs 0x%04h veto %0d, VETO_QUIET %0d", item.frame,
+                    item.summary.count, item.summary.data[62:47], item.summary.veto, frame.veto_quiet));
+    end else begin
+      say($sformatf("summary of frame %0d: count %0d pairs 0x%04h veto %0d, from the settings before a late write",
+                    item.frame, item.summary.count, item.summary.data[62:47], item.summary.veto));
+    end
+  endtask
+
+  task automatic test_veto();
+    int ring [RINGS];
+    int pair;
+    logic [47:0] values [7];
+    logic [CELLS-1:0] cells;
+    logic [CELLS-1:0] split_mask;
+    int split_frame;
+    int zero_frame;
+    int either_frame;
+    summary_t planned;
+    summary_t other;
+    int wrong_hits;
+    bit paired;
+    ctp_frame frame;
+    summary_t summary;
+    int index;
+    longint low;
+    longint released;
+    int seen;
+    int tag;
+
+    say("VETO_QUIET");
+    noise_amplitude = 0;
+    for (int r = 0; r < RINGS; r++) begin
+      ring[r] = 1000 + 7 * r;
+    end
+
+    // frames 1 to 12: each pattern with VETO_QUIET clear, then set
+    for (int quiet = 0; quiet < 2; quiet++) begin
+      plan_veto(VETO_EMPTY, quiet, 0, 0, 0);
+      plan_veto(VETO_STAIR, quiet, 1, 1, 1);
+      plan_veto(VETO_PAIR, quiet, 2, 1, 1);
+      plan_veto(VETO_PAIR_LONE, quiet, 3, 1, !quiet);
+      plan_veto(VETO_CHECKER, quiet, 32, 1, !quiet);
+      plan_veto(VETO_RINGS, quiet, 3, 1, !quiet);
+    end
+
+    // Frames 13 to 18 hold count 3 while VETO_QUIET toggles, also next to the copy. Frame 18
+    // may take its write or not, and the model plans the write as taken.
+    plan_veto(VETO_PAIR_LONE, 0, 3, 1, 1);
+    plan_veto(VETO_PAIR_LONE, 1, 3, 1, 0);
+    plan_veto(VETO_PAIR_LONE, 1, 3, 1, 0);
+    plan_veto(VETO_PAIR_LONE, 0, 3, 1, 1);
+    plan_veto(VETO_PAIR_LONE, 1, 3, 1, 0);
+    plan_veto(VETO_PAIR_LONE, 0, 3, 1, 1);
+    either_frame = 18;
+    notes_allowed = 1;
+
+    // frames 19 and 20: a masked cell splits a cluster
+    plan_veto(VETO_SPLIT, 1, 2, 1, 1);
+    plan_veto(VETO_SPLIT, 1, 3, 1, 0);
+    split_frame = 20;
+    split_mask = '0;
+    split_mask[cell_at(0, 1)] = 1;
+
+    // frames 21 and 22: pair threshold 0, which flags empty sectors
+    plan_veto(VETO_EMPTY, 1, 0, 1, 1);
+    plan_veto(VETO_CHECKER, 1, 32, 1, 0);
+    zero_frame = 21;
+
+    foreach (veto_plan[n]) begin
+      cells = veto_cells(veto_plan[n].pattern);
+      for (int c = 0; c < CELLS; c++) begin
+        if (cells[c]) begin
+          hit_cell(c, n + 1, 3000);
+        end
+      end
+    end
+
+    // Set the pair threshold to the lowest hit energy, so that one hit in each sector flags a pair.
+    pair = ENERGY_MAX;
+    foreach (veto_plan[n]) begin
+      cells = veto_cells(veto_plan[n].pattern);
+      for (int c = 0; c < CELLS; c++) begin
+        if (cells[c] && planned_energy(c, n + 1) < pair) begin
+          pair = planned_energy(c, n + 1);
+        end
+      end
+    end
+    say($sformatf("pair threshold %0d, the lowest planned hit energy", pair));
+
+    say("CONTROL read-back of run and VETO_QUIET");
+    reset_block(8);
+    expect_register(REG_CONTROL, 48'h0, "CONTROL after reset");
+    values = '{48'h2, 48'h3, 48'hFFFF_FFFF_FFFC, 48'hAAAA_AAAA_AAAA, 48'h5555_5555_5555, 48'hFFFF_FFFF_FFFF,
+               48'h0};
+    foreach (values[i]) begin
+      write_register(REG_CONTROL, values[i]);
+      expect_register(REG_CONTROL, values[i] & 48'h3, $sformatf("CONTROL after writing 0x%012h", values[i]));
+    end
+
+    say("frames 1 to 6 with VETO_QUIET clear");
+    start_block(ring, pair, 1);
+    set_veto(7, 1);
+    say("frames 7 to 12 with VETO_QUIET set");
+    set_veto(13, 0);
+    set_veto(14, 1);
+
+    // The write in the copy's own cycle waits for the next frame.
+    wait_until(copy_cycle(15) - 30);
+    say("VETO_QUIET cleared in the copy cycle of frame 15");
+    place_word(copy_cycle(15), config_packet(1, 0, 0, 0, REG_CONTROL, next_tag(), 48'h1));
+    wait_until(copy_cycle(15) + 4);
+    expect_register(REG_CONTROL, 48'h1, "CONTROL after a write in the copy cycle");
+
+    wait_until(copy_cycle(17) - 30);
+    say("VETO_QUIET set 8 cycles before the copy of frame 17");
+    place_word(copy_cycle(17) - GUARD_CYCLES, config_packet(1, 0, 0, 0, REG_CONTROL, next_tag(), 48'h3));
+    wait_until(copy_cycle(17) + 4);
+    expect_register(REG_CONTROL, 48'h3, "CONTROL after a write 8 cycles before the copy");
+
+    wait_until(copy_cycle(either_frame) - 30);
+    say($sformatf("VETO_QUIET cleared 1 cycle before the copy of frame %0d", either_frame));
+    place_word(copy_cycle(either_frame) - 1, config_packet(1, 0, 0, 0, REG_CONTROL, next_tag(), 48'h1));
+    set_veto(split_frame - 1, 1);
+
+    wait_until(copy_cycle(split_frame - 1) + 100);
+    say($sformatf("cell 1 masked from frame %0d on", split_frame));
+    write_mask(split_mask);
+    wait_config_sent();
+
+    wait_until(copy_cycle(zero_frame - 1) + 100);
+    say($sformatf("mask cleared and pair threshold 0 from frame %0d on", zero_frame));
+    write_mask('0);
+    write_register(REG_PAIR_THRESHOLD, 48'h0);
+    wait_config_sent();
+    wait_frame(veto_plan.size() + 2, SNAPSHOT_CYCLE - FRAME_CYCLES + SUMMARY_LATENCY + 8);
+
+    // each frame reached its case
+    foreach (veto_plan[n]) begin
+      int f;
+      f = n + 1;
+      frame = find_frame(f);
+      index = summary_index(f);
+      check(index >= 0, $sformatf("no summary for frame %0d", f));
+      if (frame == null || index < 0) begin
+        continue;
+      end
+      summary = summaries_seen[index].summary;
+      cells = veto_cells(veto_plan[n].pattern);
+      if (f == split_frame) begin
+        cells &= ~split_mask;
+      end
+      wrong_hits = 0;
+      for (int c = 0; c < CELLS; c++) begin
+        wrong_hits += (frame.hit[c] != cells[c]) ? 1 : 0;
+      end
+      paired = 0;
+      for (int j = 0; j < 16; j++) begin
+        paired |= summary.pair[j];
+      end
+      intend(wrong_hits == 0, $sformatf("frame %0d has %0d cells off its hit pattern", f, wrong_hits));
+      intend(frame.pair_threshold == (f >= zero_frame ? 0 : pair), $sformatf("frame %0d pair threshold", f));
+      intend(summary.count == veto_plan[n].count, $sformatf("frame %0d count %0d, meant %0d", f, summary.count,
+                                                            veto_plan[n].count));
+      intend(paired == veto_plan[n].paired, $sformatf("frame %0d pair flags 0x%04h", f, summary.data[62:47]));
+
+      // the frame with a write next to its copy shows either outcome
+      if (f == either_frame) begin
+        intend(frame.choices.size() == 1, $sformatf("one write close to the copy of frame %0d", f));
+        if (frame.choices.size() == 1) begin
+          planned = model.choice_summary(frame, frame_settings(frame));
+          other = model.choice_summary(frame, frame.choices[0]);
+          intend(planned.veto != other.veto, $sformatf("either outcome of frame %0d gives its own veto", f));
+          if (summary.data == planned.data) begin
+            say($sformatf("frame %0d took the write next to its copy", f));
+          end else begin
+            say($sformatf("frame %0d did not take the write next to its copy", f));
+          end
+        end
+        continue;
+      end
+      intend(frame.veto_quiet == veto_plan[n].quiet, $sformatf("frame %0d VETO_QUIET %0d", f, frame.veto_quiet));
+      intend(summary.veto == veto_plan[n].veto, $sformatf("frame %0d veto %0d", f, summary.veto));
+    end
+    index = summary_index(zero_frame);
+    if (index >= 0) begin
+      intend(summaries_seen[index].summary.data[62:40] == {16'hFFFF, 7'd0},
+             "every pair flagged from empty sectors at pair threshold 0");
+    end
+
+    // Hold rst_n low for 8 cycles from L, with a read in L+5 and a write in L+7, where the
+    // port ignores words, and a write in R+1, the last ignored cycle.
+    say("CONTROL read and write while rst_n is low");
+    while ((cycle + 1 - hub_origin) % 4 != 0) begin
+      @(tick);
+    end
+    seen = answers_seen;
+    low = cycle + 1;
+    place_word(low + 5, config_packet(0, 0, 0, 0, REG_CONTROL, next_tag(), '0));
+    place_word(low + 7, config_packet(1, 0, 0, 0, REG_CONTROL, next_tag(), 48'h3));
+    reset_pin = 0;
+    wait_cycles(8);
+    reset_pin = 1;
+    released = cycle + 1;
+    place_word(released + 1, config_packet(1, 0, 0, 0, REG_CONTROL, next_tag(), 48'h2));
+    tag = next_tag();
+    place_word(released + 2, config_packet(0, 0, 0, 0, REG_CONTROL, tag, '0));
+    expect_answer(seen, tag, 48'h0, "CONTROL read in the first accepting cycle, the read in reset unanswered");
+    expect_register(REG_CONTROL, 48'h0, "CONTROL after reset");
+    expect_errors(0, 0, 0, 0, 0, 0, 0);
+    intend(model.notes == notes_allowed, "the model noted the one write next to a copy");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -2647,6 +2982,8 @@ module ctp_tb;
     records_seen = 0;
     fifo_peak = 0;
     latency_max = 0;
+    summaries_reported = 0;
+    veto_held = 0;
     $display("test %s, seed %0d, clock period %0.3f ns, %0d engines per tile", test_name, seed,
              period_ns, ENGINES_PER_TILE);
 
@@ -2665,6 +3002,9 @@ module ctp_tb;
     if (test_name == "mask") begin
       watchdog_cycles = 12000;
     end
+    if (test_name == "veto") begin
+      watchdog_cycles = 4000 + 24 * FRAME_CYCLES;
+    end
 
     // end the run even if the clock stops
     fork
@@ -2682,7 +3022,7 @@ module ctp_tb;
   initial begin
     @(tick);
     if (!(test_name inside {"workload", "config", "errors", "backpressure", "bins", "cluster", "reset",
-                            "align", "thresholds", "runstop", "midconfig", "mask"})) begin
+                            "align", "thresholds", "runstop", "midconfig", "mask", "veto"})) begin
       bench_fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2781,6 +3121,28 @@ module ctp_tb;
     if (test_name == "mask") begin
       test_mask();
       finish_bench();
+    end
+  end
+
+  initial begin
+    @(tick);
+    if (test_name == "veto") begin
+      test_veto();
+      finish_bench();
+    end
+  end
+
+  // report each summary of the veto run as it leaves
+  initial begin
+    @(tick);
+    if (test_name == "veto") begin
+      forever begin
+        @(tick);
+        while (summaries_reported < summaries_seen.size()) begin
+          report_summary(summaries_seen[summaries_reported]);
+          summaries_reported++;
+        end
+      end
     end
   end
 

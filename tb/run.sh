@@ -10,7 +10,7 @@ jobs=${JOBS:-8}
 period=6.666
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-tests=(workload config errors backpressure bins cluster reset align thresholds runstop midconfig mask)
+tests=(workload config errors backpressure bins cluster reset align thresholds runstop midconfig mask veto)
 if [[ $# -gt 0 ]]; then
   tests=("$@")
 fi

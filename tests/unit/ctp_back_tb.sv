@@ -8,7 +8,10 @@ module ctp_back_tb;
   localparam int BASE = 100;
   localparam int FRAME_OFFSET = 32765;
   localparam int DIRECTED = 16;
-  localparam int FRAMES = 44;
+  localparam int FRAMES = 46;
+  localparam int VETO_FRAME = 44;
+  localparam int QUIET_FLIP = 24;
+  localparam int QUIET_KEEP = 29;
   localparam int LAST_CYCLE = BASE + (FRAMES + 2) * FRAME_CYCLES + 200;
   localparam int THRESHOLD = 1000;
   localparam int MAX_ENERGY = (1 << ENERGY_BITS) - 1;
@@ -36,6 +39,7 @@ module ctp_back_tb;
   logic [PAIR_THRESHOLD_BITS-1:0]       threshold_data = '0;
   logic [RINGS*RING_THRESHOLD_BITS-1:0] ring_shadow;
   logic [PAIR_THRESHOLD_BITS-1:0]       pair_shadow;
+  logic                                 veto_quiet = 1'b0;
   logic [2:0]                           mask_write = '0;
   logic [47:0]                          mask_data = '0;
   logic [CELLS-1:0]                     mask_shadow;
@@ -48,6 +52,7 @@ module ctp_back_tb;
   logic [CELLS-1:0]                     snapshot_hit;
   logic [CELLS*ENERGY_BITS-1:0]         snapshot_energy;
   logic [PAIR_THRESHOLD_BITS-1:0]       snapshot_pair_threshold;
+  logic                                 snapshot_veto_quiet;
   logic                                 result_valid;
   logic [63:0]                          result;
   logic                                 sum_valid;
@@ -67,6 +72,7 @@ module ctp_back_tb;
     .threshold_data(threshold_data),
     .ring_shadow(ring_shadow),
     .pair_shadow(pair_shadow),
+    .veto_quiet(veto_quiet),
     .mask_write(mask_write),
     .mask_data(mask_data),
     .mask_shadow(mask_shadow),
@@ -78,7 +84,8 @@ module ctp_back_tb;
     .snapshot_frame(snapshot_frame),
     .snapshot_hit(snapshot_hit),
     .snapshot_energy(snapshot_energy),
-    .snapshot_pair_threshold(snapshot_pair_threshold)
+    .snapshot_pair_threshold(snapshot_pair_threshold),
+    .snapshot_veto_quiet(snapshot_veto_quiet)
   );
 
   ctp_cluster_net u_cluster_net (
@@ -90,6 +97,7 @@ module ctp_back_tb;
     .snapshot_hit(snapshot_hit),
     .snapshot_energy(snapshot_energy),
     .snapshot_pair_threshold(snapshot_pair_threshold),
+    .snapshot_veto_quiet(snapshot_veto_quiet),
     .result_valid(result_valid),
     .result(result)
   );
@@ -137,7 +145,8 @@ module ctp_back_tb;
 
   // Reference summary
   function automatic logic [63:0] expected_summary(input bit hit [CELLS], input int energy [CELLS],
-                                                   input int pair_threshold, input int frame);
+                                                   input int pair_threshold, input bit quiet,
+                                                   input int frame);
     int  count;
     int  total;
     int  sector [4][8];
@@ -199,6 +208,9 @@ module ctp_back_tb;
       flags[j] = sector[b][s] >= pair_threshold && sector[3-b][(s+4)%8] >= pair_threshold;
       veto = veto | flags[j];
     end
+    if (quiet && count > 2) begin
+      veto = 0;
+    end
     word = '0;
     word[63] = veto;
     for (int j = 0; j < 16; j++) begin
@@ -225,6 +237,7 @@ module ctp_back_tb;
   bit  frame_hit [FRAMES][CELLS];
   int  frame_energy [FRAMES][CELLS];
   int  frame_pair [FRAMES];
+  bit  frame_quiet [FRAMES];
   int  frame_written [FRAMES];
 
   function automatic void set_hit(input int frame, input int ring, input int phi);
@@ -305,9 +318,16 @@ module ctp_back_tb;
     no_records[14] = 1;
 
     // random frames, sparse to dense
-    for (int f = DIRECTED; f < FRAMES; f++) begin
+    for (int f = DIRECTED; f < VETO_FRAME; f++) begin
       density[f] = 5 + (f * 37) % 90;
     end
+
+    // pair 1 alone, then with a lone hit, to take the count from 2 to 3
+    for (int f = VETO_FRAME; f < FRAMES; f++) begin
+      set_hit(f, 0, 2);
+      set_hit(f, 6, 10);
+    end
+    set_hit(VETO_FRAME + 1, 4, 4);
   endtask
 
   // Energy for a planned cell of a directed frame
@@ -330,6 +350,9 @@ module ctp_back_tb;
     end
     if (frame == 15) begin
       return THRESHOLD;
+    end
+    if (frame >= VETO_FRAME) begin
+      return want_hit[frame][c] ? 6000 : $urandom_range(0, 700);
     end
     if (want_hit[frame][c]) begin
       return THRESHOLD + $urandom_range(0, 200000);
@@ -367,6 +390,24 @@ module ctp_back_tb;
     record_valid = 0;
     threshold_write = 0;
     mask_write = '0;
+
+    // VETO_QUIET from frame 10 on, in a fixed pattern over the random frames, and set for
+    // the veto frames. It draws no random numbers, so the frames keep their stimulus.
+    if (now == BASE + 11 * FRAME_CYCLES + 100) begin
+      veto_quiet = 1;
+    end
+    for (int f = DIRECTED; f < FRAMES; f++) begin
+      if (now == BASE + f * FRAME_CYCLES + 300) begin
+        veto_quiet = f >= VETO_FRAME || (f * 5) % 7 < 3;
+      end
+    end
+
+    // The bank copies the level that it sees in the first-record cycle, so flip it in that
+    // cycle of one frame and in the cycle after it of another.
+    if (now == BASE + (QUIET_FLIP + 1) * FRAME_CYCLES + SLOT_OFFSET + MAP_WRITE_LATENCY
+        || now == BASE + (QUIET_KEEP + 1) * FRAME_CYCLES + SLOT_OFFSET + MAP_WRITE_LATENCY + 1) begin
+      veto_quiet = !veto_quiet;
+    end
 
     // Drive noise on the record fields between records
     // The map may read them only with record_valid. Held fields would hide an
@@ -406,10 +447,11 @@ module ctp_back_tb;
         end
         model_bank_pair[(FRAME_OFFSET + frame_index) % 2] = model_shadow[RINGS];
         frame_pair[frame_index] = model_shadow[RINGS];
+        frame_quiet[frame_index] = veto_quiet;
         model_mask_active = model_mask_shadow;
       end
 
-      if (frame_index < DIRECTED) begin
+      if (frame_index < DIRECTED || frame_index >= VETO_FRAME) begin
         energy = directed_energy(frame_index, c);
         flagged = 0;
         if (frame_index == 12) begin
@@ -451,7 +493,8 @@ module ctp_back_tb;
     end
 
     // Random frames: random writes, one in the first-record cycle of frame 20
-    if (now > BASE + (DIRECTED + 1) * FRAME_CYCLES && $urandom_range(0, 149) == 0) begin
+    if (now > BASE + (DIRECTED + 1) * FRAME_CYCLES && now <= BASE + VETO_FRAME * FRAME_CYCLES + LAST_MAP_WRITE
+        && $urandom_range(0, 149) == 0) begin
       threshold_write = 1;
       threshold_index = 4'($urandom_range(0, RINGS));
       threshold_data = threshold_index == 4'(RINGS) ? 20'($urandom_range(0, 12000))
@@ -461,6 +504,13 @@ module ctp_back_tb;
       threshold_write = 1;
       threshold_index = 4'd2;
       threshold_data = 20'd100;
+    end
+
+    // Veto frames: pair threshold set after the last record of the random frames
+    if (now == BASE + VETO_FRAME * FRAME_CYCLES + LAST_MAP_WRITE + 1) begin
+      threshold_write = 1;
+      threshold_index = 4'(RINGS);
+      threshold_data = 20'd5000;
     end
 
     if (threshold_write) begin
@@ -503,6 +553,8 @@ module ctp_back_tb;
 
   // Check one cycle of the summary port
   logic [63:0] last_sum = '0;
+  int          quiet_cleared = 0;
+  int          quiet_kept = 0;
 
   task automatic check_summary(input int now);
     int  frame_index;
@@ -544,13 +596,21 @@ module ctp_back_tb;
     end
     if (due) begin
       expected = expected_summary(frame_hit[frame_index], frame_energy[frame_index],
-                                  frame_pair[frame_index], FRAME_OFFSET + frame_index);
+                                  frame_pair[frame_index], frame_quiet[frame_index],
+                                  FRAME_OFFSET + frame_index);
       if (sum_data !== expected) begin
         $error("frame %0d: sum_data %h, expected %h", frame_index, sum_data, expected);
         errors++;
       end else begin
-        $display("  frame %0d: count %0d total %0d pairs %h veto %b", frame_index,
-                 sum_data[46:40], sum_data[39:15], sum_data[62:47], sum_data[63]);
+        $display("  frame %0d: count %0d total %0d pairs %h veto %b, VETO_QUIET %0d", frame_index,
+                 sum_data[46:40], sum_data[39:15], sum_data[62:47], sum_data[63], frame_quiet[frame_index]);
+        if (frame_quiet[frame_index] && sum_data[62:47] != 0) begin
+          if (sum_data[46:40] > 2) begin
+            quiet_cleared++;
+          end else begin
+            quiet_kept++;
+          end
+        end
       end
       last_sum = expected;
     end else if (sum_data !== last_sum) begin
@@ -763,6 +823,7 @@ module ctp_back_tb;
     for (int f = 0; f < FRAMES; f++) begin
       frame_written[f] = 0;
       frame_pair[f] = 0;
+      frame_quiet[f] = 0;
     end
     plan_frames();
     fifo_reset_model();
@@ -831,6 +892,12 @@ module ctp_back_tb;
     $display("FIFO: %0d records, %0d dropped, %0d answers", record_count, drop_count, taken_count);
     if (taken_count < 20 || drop_count == 0) begin
       $error("FIFO stimulus too weak: %0d answers, %0d drops", taken_count, drop_count);
+      errors++;
+    end
+    $display("veto: %0d frames with pairs lose the veto to the quiet condition, %0d keep it", quiet_cleared,
+             quiet_kept);
+    if (quiet_cleared < 3 || quiet_kept < 2) begin
+      $error("veto stimulus too weak");
       errors++;
     end
     if (errors == 0) begin
