@@ -377,13 +377,16 @@ the equivalence proof of the first ECO netlist, before the review.
        had 673 top flops and 1,869 shift cycles, where the specification
        gives 1,867, and the hand-off chain order had to change.
      - medium
-     - Each new flop goes ahead of one of the 150 scan flops nearest it, in
-       the order of flops that keeps every chain within one flop of the
-       others. The chains now hold 670 or 671 top flops, and the longest
-       stays at 1,867 cycles. The hand-off's chain order is written from the
-       ECO's netlist.
+     - Placing the flops on other chains, to keep every chain within one
+       flop, was tried: it put the bank copy of bank 1 behind a map entry
+       flop on a deeper gated clock, with 0.001 ns of hold slack on that
+       scan path. Each new flop now stays ahead of a flop on its own clock
+       leaf, and among those on the chain with the fewest top flops. Chain 0
+       keeps 673 top flops and 1,869 shift cycles (74.8 us at 25 MHz), which
+       the specification now gives for release 2.1, and the hand-off's chain
+       order is written from the ECO's netlist.
      - ``make top-scan-sim``, ``make check-floorplan`` (chain lengths
-       against the ECO's chain log)
+       against the ECO's chain log), hold slack of ``make signoff-top``
    * - V3
      - The four RESET_B pins joined tie-high nets that already drove 8
        loads, one over the kit's fanout limit.

@@ -1508,11 +1508,14 @@ A signal is always taken from a copy whose net has no wire on Metal5 or above
 and a load to spare under the fanout limit of 8, since every net that the
 change touches is routed again below Metal5. The spare flops' RESET_B pins go
 to the nearest tie-high cell with a load to spare, because the design's reset
-is synchronous. Each new flop enters a chain ahead of one of the 150 scan
-flops nearest it, one on its own clock leaf where it can, and the flops take
-their places in the order that keeps every chain within one flop of the
-others. The top's chain segments then hold 670 or 671 flops, and the longest
-chain stays at 1,867 cycles.
+is synchronous. Each new flop enters a chain ahead of a flop on its own clock
+leaf, so that the scan path into it sees the clock arrival that its old
+successor's hold repair was made for, and among those on the chain with the
+fewest top flops. The two bank copies sit on the bank gates' leaves, whose
+flops are all on chain 0, so chain 0 takes both. The top's chain segments then
+hold 670 to 673 flops (chain 0 673, chains 1 to 4 and 11 671, the rest 670),
+and the longest chain grows from 1,867 to 1,869 shift cycles, 74.8 us at
+25 MHz.
 
 The tables below are written by ``scripts/eco_plan_tables`` from the ECO's
 plan and net reports (``make top-veto``); figures are on the ECO's own
@@ -1531,7 +1534,7 @@ worst of the three.
    * - veto_quiet
      - spare_sdfrbpq_10 (sdfrbpq_1)
      - 1647.84, 1168.02
-     - CLK clknet_leaf_88_clk, D eco_veto_quiet_d, Q eco_veto_quiet
+     - CLK clknet_leaf_88_clk, SCE net23231, RESET_B net15625, D eco_veto_quiet_d, Q eco_veto_quiet
    * - load_mux
      - spare_mux2_20 (mux2_1)
      - 1637.76, 1168.02
@@ -1571,11 +1574,11 @@ worst of the three.
    * - veto_quiet_bank0
      - spare_sdfrbpq_14 (sdfrbpq_1)
      - 1516.80, 718.20
-     - CLK clknet_leaf_0__00876_, D eco_veto_bank_d, Q eco_veto_bank0
+     - CLK clknet_leaf_0__00876_, SCE net22751, RESET_B net17329, D eco_veto_bank_d, Q eco_veto_bank0
    * - veto_quiet_bank1
      - spare_sdfrbpq_8 (sdfrbpq_1)
      - 1339.20, 842.94
-     - CLK clknet_leaf_0__00875_, D eco_veto_bank_d, Q eco_veto_bank1
+     - CLK clknet_leaf_0__00875_, SCE net22751, RESET_B net10715, D eco_veto_bank_d, Q eco_veto_bank1
    * - snapshot_mux
      - spare_mux2_28 (mux2_1)
      - 1499.52, 718.20
@@ -1583,7 +1586,7 @@ worst of the three.
    * - stage1_veto_quiet
      - spare_sdfrbpq_12 (sdfrbpq_1)
      - 1583.52, 374.22
-     - CLK clknet_leaf_12__00537_, D eco_veto_snapshot, Q eco_veto_stage1
+     - CLK clknet_leaf_12__00537_, SCE net3040, RESET_B net17398, D eco_veto_snapshot, Q eco_veto_stage1
    * - count_nor_high
      - spare_nor2_17 (nor2_1)
      - 1608.00, 204.12
@@ -1623,26 +1626,36 @@ worst of the three.
    * - Register
      - Spare
      - Clock leaf
+     - Scan enable
+     - RESET_B (tie-high)
      - Scan input from net
      - Ahead of
    * - veto_quiet
      - spare_sdfrbpq_10
      - clknet_leaf_88_clk
+     - net23231
+     - net15625
      - net28357
      - u_record_merge.merged_valid$_SDFF_PP0_
    * - veto_quiet_bank0
      - spare_sdfrbpq_14
      - clknet_leaf_0__00876_
+     - net22751
+     - net17329
      - u_cluster_net.stage1_pair_threshold[5]
      - u_cell_map.g_pair_threshold[0].value[1]$_SDFF_PP1_
    * - veto_quiet_bank1
      - spare_sdfrbpq_8
      - clknet_leaf_0__00875_
+     - net22751
+     - net10715
      - net27829
      - u_cell_map.g_pair_threshold[1].value[2]$_SDFF_PP1_
    * - stage1_veto_quiet
      - spare_sdfrbpq_12
      - clknet_leaf_12__00537_
+     - net3040
+     - net17398
      - u_cluster_net.stage1_pair_threshold[6]
      - u_cluster_net.stage1_frame[4]$_DFF_P_
 
@@ -1673,22 +1686,22 @@ worst of the three.
    * - eco_veto_bank0
      - 3
      - 228.5
-     - 48.9
-     - 0.320
-     - 4.596
-     - 0.255
+     - 49.3
+     - 0.323
+     - 4.612
+     - 0.256
    * - eco_veto_bank1
      - 3
-     - 359.6
-     - 71.2
-     - 0.458
-     - 4.329
+     - 353.9
+     - 71.7
+     - 0.461
+     - 4.346
      - 0.286
    * - eco_veto_bank_d
      - 3
      - 609.3
-     - 132.9
-     - 1.693
+     - 133.0
+     - 1.694
      - 2.055
      - 0.482
    * - eco_veto_count_high
@@ -1696,27 +1709,27 @@ worst of the three.
      - 4.9
      - 3.6
      - 0.102
-     - 3.930
+     - 3.931
      - 0.556
    * - eco_veto_count_low
      - 2
      - 12.5
      - 5.5
      - 0.135
-     - 3.442
-     - 0.629
+     - 3.443
+     - 0.628
    * - eco_veto_count_low_n
      - 2
      - 222.0
      - 50.7
      - 0.674
-     - 3.442
-     - 0.629
+     - 3.443
+     - 0.628
    * - eco_veto_count_mid
      - 2
      - 221.7
      - 41.2
-     - 0.542
+     - 0.543
      - 3.470
      - 0.626
    * - eco_veto_count_upper
@@ -1729,7 +1742,7 @@ worst of the three.
    * - eco_veto_quiet
      - 5
      - 349.6
-     - 86.8
+     - 86.9
      - 0.555
      - 3.272
      - 0.313
@@ -1738,21 +1751,21 @@ worst of the three.
      - 50.0
      - 12.1
      - 0.200
-     - 2.254
+     - 2.253
      - 0.423
    * - eco_veto_quiet_load
      - 2
      - 36.9
      - 8.6
      - 0.093
-     - 2.254
+     - 2.253
      - 0.423
    * - eco_veto_quiet_load_n
      - 2
      - 7.6
      - 4.4
      - 0.051
-     - 2.254
+     - 2.253
      - 0.423
    * - eco_veto_quiet_n
      - 2
@@ -1778,40 +1791,40 @@ worst of the three.
    * - eco_veto_snapshot
      - 2
      - 432.9
-     - 96.0
-     - 0.613
-     - 3.466
-     - 0.386
+     - 93.1
+     - 0.594
+     - 3.485
+     - 0.380
    * - eco_veto_stage1
      - 3
-     - 718.9
-     - 168.3
-     - 1.060
-     - 3.207
-     - 0.457
+     - 716.4
+     - 166.7
+     - 1.050
+     - 3.218
+     - 0.455
    * - eco_veto_veto
      - 2
      - 159.7
      - 32.1
      - 0.218
-     - 3.207
+     - 3.218
      - 0.419
    * - eco_veto_veto_allow
      - 2
-     - 237.0
+     - 236.7
      - 52.8
      - 0.817
-     - 3.207
+     - 3.218
      - 0.556
    * - eco_veto_veto_n
      - 2
      - 10.3
      - 5.2
      - 0.162
-     - 3.207
+     - 3.218
      - 0.419
 
-59 of release 2.0's nets are routed again: the longest is u_cluster_net.stage1_pair_threshold[6] with 683.0 um of wire, the least setup slack is 0.234 ns on _20799_ and the least hold slack 0.142 ns on u_cluster_net.stage1_pair_threshold[5].
+60 of release 2.0's nets are routed again: the longest is u_cluster_net.stage1_pair_threshold[6] with 682.4 um of wire, the least setup slack is 0.234 ns on _20799_ and the least hold slack 0.142 ns on u_cluster_net.stage1_pair_threshold[5].
 
 .. to here
 

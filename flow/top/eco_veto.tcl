@@ -335,8 +335,8 @@ foreach line [split [read $log] \n] {
 }
 close $log
 
-# List the 150 scan flops nearest a new flop, each with its chain, whether it shares the new flop's clock leaf,
-# and its distance
+# List the 150 scan flops nearest a new flop and every scan flop on its clock leaf, each with its chain, whether
+# it shares the new flop's clock leaf, and its distance
 proc chain_places {flop} {
   set leaf [[$flop findITerm CLK] getNet]
   set here [centre $flop]
@@ -347,21 +347,30 @@ proc chain_places {flop} {
     if {$scan eq "NULL" || [$scan getNet] eq "NULL" || [on_held_layers [$scan getNet]]} continue
     lappend near [list [distance [centre $inst] $here] $inst]
   }
-  return [lmap entry [lrange [lsort -integer -index 0 $near] 0 149] {
+  set near [lsort -integer -index 0 $near]
+  set chosen [lrange $near 0 149]
+  foreach entry [lrange $near 150 end] {
+    if {[[[lindex $entry 1] findITerm CLK] getNet] eq $leaf} {
+      lappend chosen $entry
+    }
+  }
+  return [lmap entry $chosen {
     lassign $entry there inst
     list $inst [chain_end $inst] [expr {[[$inst findITerm CLK] getNet] ne $leaf}] $there
   }]
 }
 
-# Put a new flop on a chain, ahead of one of its places: of those on the chains with the fewest top flops, one on
-# its own clock leaf if there is one, else the nearest, so that the chains stay within one flop of each other and
-# the longest does not grow
+# Put a new flop on a chain, ahead of one of its places: one on its own clock leaf if there is one, so that the
+# scan path into the new flop sees the clock arrival that its old successor's hold repair was made for, and of
+# those the one on the chain with the fewest top flops, then the nearest
 proc chain_choice {places counts} {
   set keys [lmap place $places {
     lassign $place inst chain other_leaf there
-    list [dict get $counts $chain] $other_leaf $there $inst $chain
+    list $other_leaf [dict get $counts $chain] $there $inst $chain
   }]
-  return [lindex [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keys]]] 0]
+  set choice [lindex [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keys]]] 0]
+  lassign $choice other_leaf flops there inst chain
+  return [list $flops $other_leaf $there $inst $chain]
 }
 
 proc stitch {flop places} {
