@@ -18,9 +18,9 @@ TOP_RTL = $(TOP_RELEASE_SRC)/rtl/ctp_pkg.sv \
 	$(sort $(filter-out %/ctp_pkg.sv,$(addprefix $(TOP_RELEASE_SRC)/,$(filter %.sv,$(TOP_RELEASE_FILES)))))
 DESIGN_TOP_RTL = $(ROOT)/rtl/ctp_pkg.sv $(sort $(filter-out %/ctp_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)))
 
-$(TOP_RELEASE_SRC)/rtl/%.sv:
+$(TOP_RELEASE_SRC)/%.sv:
 	@mkdir -p $(dir $@)
-	@git -C $(ROOT) show $(TOP_RELEASE):rtl/$*.sv > $@.part || { rm -f $@.part; \
+	@git -C $(ROOT) show $(TOP_RELEASE):$*.sv > $@.part || { rm -f $@.part; \
 		echo "top: commit $(TOP_RELEASE) of release 2.0 is not in this checkout's history"; exit 1; }
 	@mv $@.part $@
 TOP_SDC = $(ROOT)/constraints/ctp_top_func.sdc

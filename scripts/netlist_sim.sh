@@ -24,7 +24,7 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 [[ -n $top_netlist && -n $tile_netlist && -n $build ]] || usage
-tests=(workload config errors backpressure bins cluster reset align thresholds runstop midconfig)
+tests=(workload config errors backpressure bins cluster reset align thresholds runstop midconfig mask veto)
 if [[ $# -gt 0 ]]; then
   tests=("$@")
 fi

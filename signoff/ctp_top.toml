@@ -4,6 +4,12 @@ design = "designs/ctp_top.json"
 # The top reads the four routed tiles flat, so its tools get three times the usual time
 patience = 3
 
+# The veto run, beside the twelve runs that the design's bench list can hold
+[[extra_bench]]
+top = "ctp_tb"
+files = ["model/ctp_model_pkg.sv", "tb/ctp_tb.sv"]
+plusargs = ["+test=veto"]
+
 # Release 2.1: release 2.0's final top with the veto's quiet condition wired from its spare cells in the metal and
 # via layers below Metal5 (flow/veto.mk). The netlist for equivalence is the current RTL synthesized.
 [files]
