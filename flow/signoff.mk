@@ -24,7 +24,7 @@ signoff-top: signoff-tile top-gds top-veto
 # Targets of the specification that the sign-off command does not measure
 signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing \
 	top-flat-timing-late-scan-en four-state-broken equiv equiv-tile-broken unit-tests unit-tests-mutants \
-	mutant-proofs mutant-proofs-broken scan-order-cases
+	mutant-proofs mutant-proofs-broken scan-order-cases frozen-bench frozen-bench-netlist
 
 # The hand-off views with their manifest and constraints, and their bad cases
 .PHONY: handoff-checks
