@@ -6,9 +6,10 @@ VETO_NETLIST = $(VETO_BUILD)/synth.v
 VETO_ENV = $(TOP_ENV) TOP_BUILD=$(VETO_BUILD) ECO_START_DB=$(TOP_BUILD)/final.odb \
 	ECO_START_CHAINS=$(TOP_BUILD)/place.log
 
-.PHONY: top-veto top-veto-synth top-veto-wire top-veto-route top-veto-final top-veto-views top-veto-nets
+.PHONY: top-veto top-veto-synth top-veto-wire top-veto-route top-veto-final top-veto-views top-veto-nets \
+	top-veto-picture
 
-top-veto: top-veto-views top-veto-nets
+top-veto: top-veto-views top-veto-nets top-veto-picture
 
 # The current RTL with the change, synthesized as release 2.0's top was, for the equivalence of the ECO
 top-veto-synth: $(VETO_NETLIST)
@@ -70,6 +71,16 @@ $(VETO_BUILD)/reports/eco_nets.txt: $(VETO_PARASITICS) $(VETO_BUILD)/final.def $
 		--inputs "$(VETO_BUILD)/final.odb $(VETO_BUILD)/changed_nets.txt $^" --outputs "$@" -- \
 		env $(VETO_ENV) ECO_STEP=nets $(PNR) $(VETO_TCL)
 	@grep "^nets: " $(VETO_BUILD)/nets.log
+
+# A picture of the changed nets over the cells, in the part of the spine that the change reaches (um)
+VETO_PICTURE_AREA = 1250,120,1900,1400
+top-veto-picture: $(VETO_BUILD)/eco.png
+$(VETO_BUILD)/eco.png: $(VETO_BUILD)/final.def $(ROOT)/flow/top/eco_veto_picture.tcl $(TOP_TILE_LEF)
+	@$(STAGE) --name top-veto-picture --stamp $@.stamp --log $(VETO_BUILD)/eco_picture.log \
+		--inputs "$(VETO_BUILD)/changed_nets.txt $^" --outputs "$@" -- \
+		env $(TOP_ENV) PICTURE_DEF=$< PICTURE_NETS=$(VETO_BUILD)/changed_nets.txt PICTURE_AREA=$(VETO_PICTURE_AREA) \
+		PICTURE_WIDTH=500 PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(ROOT)/flow/top/eco_veto_picture.tcl
+	@grep "^picture: " $(VETO_BUILD)/eco_picture.log
 
 # GDS, views, parasitics and picture by the top's own rules, in the ECO's folder
 $(eval $(call top_layout_views,$(VETO_BUILD)))
