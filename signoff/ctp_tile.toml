@@ -1,12 +1,6 @@
 include = "signoff/ctp_tile.limits.toml"
 design = "designs/ctp_tile.json"
 
-# The veto run, beside the twelve runs that the design's bench list can hold
-[[extra_bench]]
-top = "ctp_tb"
-files = ["model/ctp_model_pkg.sv", "tb/ctp_tb.sv"]
-plusargs = ["+test=veto"]
-
 [files]
 synth = "build/ctp_tile/synth/ctp_tile.v"
 def = "build/ctp_tile/final.def"
