@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 # Groups whose every item goes into the excerpt
-DETAILED = ["slack", "clocks", "ir", "power", "drc", "lvs", "routing", "antenna", "coverage", "mutants", "size"]
+DETAILED = ["slack", "clocks", "ir", "power", "drc", "lvs", "routing", "antenna", "coverage", "mutants", "size", "frozen",
+            "goals"]
 
 
 def main():
