@@ -113,9 +113,9 @@ unit-tests-mutants:
 # Its config run reads CONTROL back after writing bit 1 and may fail there alone, on an answer or a held word that
 # differs from its expectation only in bit 1.
 FROZEN_BENCH = $(foreach file,rtl/ctp_pkg.sv model/ctp_model_pkg.sv tb/ctp_tb.sv,$(TOP_RELEASE_SRC)/$(file))
-FROZEN_KNOWN = value 0x0{11}0, seen answer tag 0x[0-9a-f]{2} value 0x0{11}2$$|value 0x0{11}1, seen answer tag \
-0x[0-9a-f]{2} value 0x0{11}3$$|fit_data 0x40[0-9a-f]{2}0{11}2 while idle, expected it held at 0x40[0-9a-f]{2}0{11}0$$|\
-fit_data 0x40[0-9a-f]{2}0{11}3 while idle, expected it held at 0x40[0-9a-f]{2}0{11}1$$
+FROZEN_KNOWN_ANSWER = value 0x0{11}0, seen answer tag 0x[0-9a-f]{2} value 0x0{11}2$$|value 0x0{11}1, seen answer tag 0x[0-9a-f]{2} value 0x0{11}3$$
+FROZEN_KNOWN_HELD = fit_data 0x40[0-9a-f]{2}0{11}2 while idle, expected it held at 0x40[0-9a-f]{2}0{11}0$$|fit_data 0x40[0-9a-f]{2}0{11}3 while idle, expected it held at 0x40[0-9a-f]{2}0{11}1$$
+FROZEN_KNOWN = $(FROZEN_KNOWN_ANSWER)|$(FROZEN_KNOWN_HELD)
 FROZEN_TESTS = workload errors backpressure bins cluster reset align thresholds runstop midconfig mask
 
 .PHONY: frozen-bench frozen-bench-netlist
