@@ -20,10 +20,10 @@ ctp_top,core_area_um2,2.26185e+06
 ctp_top,die_area_um2,6.78149e+06
 ctp_top,excepted_endpoints,0
 ctp_top,exceptions,2
-ctp_top,hold_slack_ns,0.103131
+ctp_top,hold_slack_ns,0.081958
 ctp_top,period_ns,6.666
-ctp_top,power_mw,69.5012
-ctp_top,setup_slack_ns,0.600015
-ctp_top,synth_cells,37896
-ctp_top,timed_endpoints,45220
-ctp_top,wire_length_um,4.00095e+06
+ctp_top,power_mw,69.5191
+ctp_top,setup_slack_ns,0.234887
+ctp_top,synth_cells,37788
+ctp_top,timed_endpoints,45236
+ctp_top,wire_length_um,4.01021e+06
