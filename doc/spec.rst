@@ -1859,3 +1859,10 @@ Release 2.0 is a new spin of both levels from the RTL with the cell mask in
 it. The mask changes no logic of the tile, so the outlines stay as derived.
 A figure of this document that names a run comes from release 2.0's runs,
 unless its table or paragraph names an earlier release.
+
+Release 2.1 adds VETO_QUIET to release 2.0's top as a metal-only ECO from its
+spare cells (section Release 2.1: veto ECO), with release 2.0's tile. The
+change stands in the RTL, and the top's layout is rebuilt from release 2.0's
+RTL at commit b0f9f86 before the ECO, which the run record *Veto ECO*
+describes. Release 2.0's figures hold for release 2.1 except the top's
+timing, power and chain lengths, which that record and section give.

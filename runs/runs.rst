@@ -621,6 +621,83 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,087,420
      - `Release 2.0 <release_2.0.rst>`__
+   * - eco-veto-1
+     - ctp_top
+     - veto ECO on route-r2-top, 6 flops and 14 gates, 91 nets routed;
+       frozen, electrical and equivalence failed (signoff_dev top_a)
+     - +0.234
+     - 0
+     - +0.103 (fast)
+     - n/a
+     - 0
+     - 1,087,420
+     - `Veto ECO <eco_veto.rst>`__
+   * - eco-veto-2
+     - ctp_top
+     - count above 2 with bits 1 and 0, condition from stage 1, fanout
+       kept; every logic, timing, layout and deck check passed (signoff_dev
+       top_b)
+     - +0.235
+     - 0
+     - +0.082 (fast)
+     - n/a
+     - 0
+     - 1,087,420
+     - `Veto ECO <eco_veto.rst>`__
+   * - eco-veto-3
+     - ctp_top
+     - new flops spread over the shortest chains across clock leaves; 0.001
+       ns of hold on a scan path by the ECO's own timing, not kept
+     - +0.234
+     - 0
+     - +0.001 (fast)
+     - n/a
+     - 0
+     - 1,087,420
+     - `Veto ECO <eco_veto.rst>`__
+   * - eco-veto-4
+     - ctp_top
+     - new flops ahead of flops on their own leaves; the layout of release
+       2.1
+     - +0.235
+     - 0
+     - +0.082 (fast)
+     - n/a
+     - 0
+     - 1,087,420
+     - `Veto ECO <eco_veto.rst>`__
+   * - signoff-r21-tile
+     - ctp_tile
+     - whole sign-off of release 2.0's tile as main builds it, SIGNOFF PASS
+     - +0.340
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 549,760
+     - `Veto ECO <eco_veto.rst>`__
+   * - signoff-r21-top
+     - ctp_top
+     - whole sign-off of eco-veto-4 on signoff-r21-tile, SIGNOFF PASS,
+       [frozen] and goals met
+     - +0.235
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 1,087,420
+     - `Veto ECO <eco_veto.rst>`__
+   * - flat-r21
+     - both
+     - flat timing of signoff-r21-top with its four tiles, both modes, slow
+       and fast, every check met
+     - +0.235
+     - 0
+     - +0.049 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Veto ECO <eco_veto.rst>`__
 
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
