@@ -5,7 +5,11 @@ Release 2.0 is commit b0f9f86: a new base-layer spin of both levels with the
 cell mask in the RTL, clock gates on every register that holds between loads,
 and spare cells (`Workload power <power.rst>`__). Its layouts have the DEF
 checksums e8da4558 (ctp_tile) and 141ea3ee (ctp_top), the same in the working
-build, in the clean clone below and in CI.
+build, in the clean clone below and in CI. Those two short checksums match no
+SHA-256, MD5, CRC or cksum figure of the DEF files as they were read again for
+release 2.1; the hand-off manifest gives the layouts' SHA-256, 9816d404...
+(ctp_tile) and 8400318d... (ctp_top), which release 2.1 checks its start
+against.
 
 Clean clone
 -----------

@@ -698,7 +698,31 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Veto ECO <eco_veto.rst>`__
+   * - release-r21-tile
+     - ctp_tile
+     - ``signoff run --release`` on a clean clone of release 2.1's commit
+       6ba9391 beside the locked files, SIGNOFF PASS
+     - +0.340
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 549,760
+     - `Release 2.1 <release_2.1.rst>`__
+   * - release-r21-top
+     - ctp_top
+     - ``signoff run --release`` on the same clone, SIGNOFF PASS, lock,
+       goals, [frozen] and record included
+     - +0.235
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 1,087,420
+     - `Release 2.1 <release_2.1.rst>`__
 
+The layout pictures ctp_top_release_2.1.png and ctp_top_veto_nets.png are
+are copies of final.png and eco.png of ``make top-veto`` on eco-veto-4.
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
 
