@@ -721,7 +721,7 @@ named in the last column gives the cause, the fix and the report lines.
      - 1,087,420
      - `Release 2.1 <release_2.1.rst>`__
 
-The layout pictures ctp_top_release_2.1.png and ctp_top_veto_nets.png are
+The layout pictures ctp_top_release_2.1.png and ctp_top_veto_nets.png
 are copies of final.png and eco.png of ``make top-veto`` on eco-veto-4.
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
