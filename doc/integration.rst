@@ -540,3 +540,40 @@ checks release 2.1's top in this way against release 2.0's spare report,
 prints the used and free spares of each kind, and compares the length of each
 chain with the ECO's scan chain log, as the tile and top are compared with
 their place logs.
+
+On release 2.1's top the check gave these counts (release-r21-top's layout,
+``make check-floorplan-veto`` in the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - Free
+   * - inv
+     - 6
+     - 56
+   * - nand2
+     - 3
+     - 59
+   * - nor2
+     - 4
+     - 27
+   * - a21oi
+     - 2
+     - 29
+   * - o21ai
+     - 1
+     - 30
+   * - xor2
+     - 0
+     - 62
+   * - mux2
+     - 2
+     - 60
+   * - sdfrbpq
+     - 4
+     - 27
+
+That leaves 350 free spares and 124 ties, 0.84% of the 41,883 logic cells
+that the check counts on the final layout with the used spares among them.
