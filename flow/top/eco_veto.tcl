@@ -1,6 +1,7 @@
 # ctp_top veto ECO: the quiet condition wired from release 2.0's spare cells
 #   ECO_STEP  wire: join the spares on ECO_START_DB and write patched.odb, patched.def and the plan report
 #             final: read the spliced routing, check it and write final.odb, final.def and final.v
+#             nets: report each changed net's wire, load, slew and slack on the final layout's extraction
 
 if {$::env(ECO_STEP) eq "nets"} {
   source $::env(ROOT)/flow/common/eco.tcl

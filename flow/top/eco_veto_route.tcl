@@ -1,9 +1,9 @@
 # ctp_top veto ECO: route the changed nets alone, every other wire held
 #
 # The detailed router moves the wires of neighbouring nets when it routes a few, so it runs in a scratch
-# session of its own. There every wire that is not to change becomes an obstruction, its net is made special so
-# that no router takes it, and only the changed nets remain to route, below Metal5. Their routes are then
-# spliced into the patched layout.
+# session of its own. There every wire that is not to change, inside a window round the change, becomes special
+# wiring of its own net, every such net is made special so that no router takes it, and only the changed nets
+# remain to route, below Metal5. Their routes are then spliced into the patched layout.
 
 source $::env(ROOT)/flow/common/kit.tcl
 set_thread_count $::env(THREADS)
