@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Clock
-create_clock -name clk -period 6.666 [get_ports clk]
+create_clock -name clk -period 6.0 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

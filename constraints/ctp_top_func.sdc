@@ -1,7 +1,7 @@
 # ctp_top functional mode
 
 # Clock
-create_clock -name clk -period 6.666 [get_ports clk]
+create_clock -name clk -period 6.0 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -28,7 +28,7 @@ tests=(workload config errors backpressure bins cluster reset align thresholds r
 if [[ $# -gt 0 ]]; then
   tests=("$@")
 fi
-period=6.666
+period=6.0
 
 # The simulator comes from the make include
 if [[ -z ${SIM_RUN:-} ]]; then

@@ -10,11 +10,11 @@ ir_drop_pct = 1.5
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# clk: 150 MHz in operation, 25 MHz in scan shift
+# clk: 166.7 MHz in operation (release 3.0 speed grade), 25 MHz in scan shift
 [[timing.clock]]
 name = "*"
 modes = ["func"]
-period_ns = 6.666
+period_ns = 6.0
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
@@ -28,7 +28,7 @@ uncertainty_ns = [0.05, 0.2]
 figure = "die_area_um2"
 max = 1097600
 
-# workload power at typ, 15% below release 1.1's 22.7 mW
+# workload power at typ and 166.7 MHz, 15% below release 1.1's 22.7 mW at 150 MHz
 [[goal]]
 figure = "power_mw"
 max = 19.3

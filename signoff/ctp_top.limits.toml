@@ -10,11 +10,11 @@ ir_drop_pct = 1.5
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# clk: 150 MHz in operation, 25 MHz in scan shift
+# clk: 166.7 MHz in operation (release 3.0 speed grade), 25 MHz in scan shift
 [[timing.clock]]
 name = "*"
 modes = ["func"]
-period_ns = 6.666
+period_ns = 6.0
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
@@ -81,7 +81,7 @@ max = 6
 figure = "die_area_um2"
 max = 6781500
 
-# workload power at typ with each tile at its own run's figure, 15% below release 1.1's 123.2 mW
+# workload power at typ and 166.7 MHz with each tile at its own run's figure, 15% below release 1.1's 123.2 mW at 150 MHz
 [[goal]]
 figure = "power_mw"
 max = 104.7
