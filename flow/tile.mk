@@ -36,7 +36,7 @@ TILE_SYNTH_ENV = SYNTH_TOP=ctp_tile SYNTH_NETLIST=$(TILE_NETLIST) SYNTH_REPORTS=
 TILE_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TILE_SRAM) TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC) PNR_TCL=$(PNR_TCL)
 TILE_COMMON = $(ROOT)/flow/common/kit.tcl $(PNR_TCL) $(ROOT)/flow/tile/settings.tcl $(ROOT)/flow/common/scan_twins.tcl
-TILE_TIMING = $(ROOT)/flow/tile/timing.tcl
+TILE_TIMING = $(ROOT)/flow/tile/timing.tcl $(ROOT)/flow/common/sram_clock.tcl
 TILE_CORNERS = slow typ fast
 TILE_FINAL = $(TILE_BUILD)/final.def $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.v
 

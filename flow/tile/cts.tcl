@@ -3,6 +3,7 @@
 source $::env(ROOT)/flow/common/kit.tcl
 source $::env(ROOT)/flow/tile/settings.tcl
 source $::env(ROOT)/flow/tile/timing.tcl
+source $::env(ROOT)/flow/common/sram_clock.tcl
 set build $::env(TILE_BUILD)
 set reports $build/reports
 set_thread_count $::env(THREADS)
@@ -19,6 +20,9 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_b
     {*}[cts_bound_options $cts_max_skew 1] {*}[cts_slew_options $cts_max_slew]
 report_clock_skew -digits 3 > $reports/cts_skew.txt
 puts "cts: [string trim [read_report $reports/cts_skew.txt]]"
+
+# Clock the SRAMs early, since their read takes most of the period at slow
+advance_sram_clocks $sram_master $sram_clock_advance $sram_clock_buffer $sram_clock_buffer_delay
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1

@@ -44,6 +44,11 @@ set cts_max_skew 0.10
 # 4.3 mW on the workload for 0.09 ns more latency. An aim of 0.20 ns saved 0.2 mW more but added 0.43 ns of latency,
 # which the top's tree would have to match with delay of its own.
 set cts_max_slew 0.15
+# The SRAM read takes 5.64 ns of the 6.0 ns period at slow with the late derate, and its capture flop's setup 0.34 ns,
+# so each SRAM is clocked this much ahead of the balanced tree. Its address and control had over 3 ns of setup slack.
+set sram_clock_advance 0.6
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.15
 
 # Timing repair
 set setup_margin 0.0

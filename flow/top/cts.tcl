@@ -27,6 +27,11 @@ if {[setting TOP_CTS_LIFT 0]} {
   source [file dirname [info script]]/cts_lift.tcl
 }
 
+# Clock the SRAMs 0.6 ns ahead of the tree, since their read takes most of the period at slow. The new buffer is
+# counted at 0.15 ns.
+source $::env(ROOT)/flow/common/sram_clock.tcl
+advance_sram_clocks $sram 0.6 sg13g2_buf_8 0.15
+
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
