@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
-set length [expr {int(ceil([llength $flops] / double($chains)))}]
+set base [expr {[llength $flops] / $chains}]
+set extra [expr {[llength $flops] % $chains}]
 
 # Find the net of a port, making one where the port has none
 proc port_net {name} {
@@ -31,11 +32,15 @@ proc port_net {name} {
     return $net
 }
 
-# Cut the serpentine into equal chains, scan_in[j] to scan_out[j], and list their lengths for the shift test
+# Cut the serpentine into chains that differ by one flop at most, scan_in[j] to scan_out[j], and list their
+# lengths for the shift test
 file mkdir $reports
 set chain_list [open $reports/scan_chains.txt w]
+set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
     set previous [port_net "scan_in\[$chain\]"]
     foreach member $members {
         set inst [lindex $member 2]

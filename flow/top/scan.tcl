@@ -14,12 +14,33 @@ foreach inst [$block getInsts] {
   lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }
 
-# Give every chain its length, the first ones one flop more
-set base [expr {[llength $flops] / $chains}]
-set extra [expr {[llength $flops] % $chains}]
+# Read the tile's chain lengths
+set tile_lengths [dict create]
+set file [open $::env(TILE_CHAINS)]
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line chain count
+  dict set tile_lengths $chain $count
+}
+close $file
+if {[dict size $tile_lengths] != $tile_chains} {
+  error "scan: $::env(TILE_CHAINS) lists [dict size $tile_lengths] tile chains, not $tile_chains"
+}
+
+# Give each flop in turn to the chain that is shortest with its tile part, so that the whole chains differ by one
+# flop at most
+set totals {}
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend lengths [expr {$base + ($chain < $extra ? 1 : 0)}]
+  lappend totals [dict get $tile_lengths [expr {$chain % $tile_chains}]]
+  lappend lengths 0
+}
+foreach flop $flops {
+  set shortest 0
+  for {set chain 1} {$chain < $chains} {incr chain} {
+    if {[lindex $totals $chain] < [lindex $totals $shortest]} { set shortest $chain }
+  }
+  lset totals $shortest [expr {[lindex $totals $shortest] + 1}]
+  lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
 }
 proc chain_sum {lengths first last} { tcl::mathop::+ {*}[lrange $lengths $first $last] }
 
