@@ -34,7 +34,6 @@ help:
 
 -include $(ROOT)/flow/tile.mk
 -include $(ROOT)/flow/top.mk
--include $(ROOT)/flow/veto.mk
 -include $(ROOT)/flow/check.mk
 -include $(ROOT)/flow/ci.mk
 -include $(ROOT)/flow/verify.mk

@@ -4,23 +4,18 @@ CHECK_BUILD ?= $(BUILD)/check_floorplan
 CHECK_SCRIPT = $(ROOT)/scripts/check_floorplan.tcl
 CHECK_TILE_DEF ?= $(TILE_BUILD)/placed.def
 CHECK_TOP_DEF ?= $(TOP_BUILD)/placed.def
-CHECK_VETO_DEF ?= $(VETO_BUILD)/final.def
 CHECK_TILE_SPARES ?= $(TILE_BUILD)/reports/spares.txt
 CHECK_TOP_SPARES ?= $(TOP_BUILD)/reports/spares.txt
 CHECK_TILE_CHAINS ?= $(TILE_BUILD)/place.log
 CHECK_TOP_CHAINS ?= $(TOP_BUILD)/place.log
-CHECK_VETO_CHAINS ?= $(VETO_BUILD)/reports/scan_chains.log
 
-# The placed layouts as the flow left them, which these targets never rebuild. The ECO'd top keeps release 2.0's
-# spare report, which still lists every spare that it used.
+# The placed layouts as the flow left them, which these targets never rebuild
 CHECK_TILE = env ROOT=$(ROOT) MACROS=$(TILE_SRAM) CHECK_LEVEL=tile CHECK_DEF=$(CHECK_TILE_DEF) \
 	CHECK_SPARES=$(CHECK_TILE_SPARES) CHECK_CHAINS=$(CHECK_TILE_CHAINS) $(OPENROAD) $(CHECK_SCRIPT)
 CHECK_TOP = env ROOT=$(ROOT) MACROS=$(TOP_SRAM) TILE_LEF=$(TOP_TILE_LEF) CHECK_LEVEL=top CHECK_DEF=$(CHECK_TOP_DEF) \
 	CHECK_SPARES=$(CHECK_TOP_SPARES) CHECK_CHAINS=$(CHECK_TOP_CHAINS) $(OPENROAD) $(CHECK_SCRIPT)
-CHECK_VETO = env ROOT=$(ROOT) MACROS=$(TOP_SRAM) TILE_LEF=$(TOP_TILE_LEF) CHECK_LEVEL=top CHECK_DEF=$(CHECK_VETO_DEF) \
-	CHECK_SPARES=$(CHECK_TOP_SPARES) CHECK_CHAINS=$(CHECK_VETO_CHAINS) $(OPENROAD) $(CHECK_SCRIPT)
 
-.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-veto check-floorplan-cases
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-cases
 
 check-floorplan-tile:
 	$(CHECK_TILE)
@@ -28,21 +23,17 @@ check-floorplan-tile:
 check-floorplan-top:
 	$(CHECK_TOP)
 
-check-floorplan-veto:
-	$(CHECK_VETO)
-
-# Run every level even when one fails
-check-floorplan: $(VETO_BUILD)/final.def
+# Run the top even when the tile fails
+check-floorplan:
 	@status=0; \
 	$(CHECK_TILE) || status=1; \
 	$(CHECK_TOP) || status=1; \
-	$(CHECK_VETO) || status=1; \
 	exit $$status
 
-# Bad inputs written from the placed layouts and the ECO'd top, each of which must fail its check
+# Bad inputs written from the placed layouts, each of which must fail its check
 check-floorplan-cases:
 	env OPENROAD="$(OPENROAD)" ROOT=$(ROOT) CHECK_BUILD=$(CHECK_BUILD) TILE_DEF=$(CHECK_TILE_DEF) \
-		TOP_DEF=$(CHECK_TOP_DEF) VETO_DEF=$(CHECK_VETO_DEF) TILE_LEF=$(TOP_TILE_LEF) TILE_SRAM=$(TILE_SRAM) \
+		TOP_DEF=$(CHECK_TOP_DEF) TILE_LEF=$(TOP_TILE_LEF) TILE_SRAM=$(TILE_SRAM) \
 		TOP_SRAM=$(TOP_SRAM) TILE_SPARES=$(CHECK_TILE_SPARES) TOP_SPARES=$(CHECK_TOP_SPARES) \
-		TILE_CHAINS=$(CHECK_TILE_CHAINS) TOP_CHAINS=$(CHECK_TOP_CHAINS) VETO_CHAINS=$(CHECK_VETO_CHAINS) \
+		TILE_CHAINS=$(CHECK_TILE_CHAINS) TOP_CHAINS=$(CHECK_TOP_CHAINS) \
 		$(ROOT)/tests/cases/floorplan/run_cases.sh

@@ -1,8 +1,7 @@
 # Continuous integration
 
-# Stages that CI builds at full size, as far as each level goes: the tile, release 2.0's top to its final layout
-# and the veto ECO on it
-CI_FLOW ?= tile-eco tile-views top-veto-final top-veto-synth
+# Stages that CI builds at full size, as far as each level goes
+CI_FLOW ?= tile-eco tile-views top-eco
 
 .PHONY: ci ci-flow
 

@@ -2,9 +2,9 @@
 
 HANDOFF ?= $(BUILD)/handoff
 
-HANDOFF_TOP_BUILD = $(VETO_BUILD)
+HANDOFF_TOP_BUILD = $(TOP_BUILD)
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/ctp_top
-HANDOFF_TOP_VIEWS = top-veto
+HANDOFF_TOP_VIEWS = top-gds top-views
 
 .PHONY: signoff signoff-tile signoff-top signoff-own check-topmetal2 check-topmetal2-cases handoff
 
@@ -17,22 +17,21 @@ SIGNOFF_FLAGS ?=
 signoff-tile: tile-gds tile-views
 	$(SIGNOFF) run $(ROOT)/signoff/ctp_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The top is release 2.0's final top with the veto ECO, judged against release 2.0's as its frozen start
-signoff-top: signoff-tile top-gds top-veto
+signoff-top: signoff-tile top-gds
 	$(SIGNOFF) run $(ROOT)/signoff/ctp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Targets of the specification that the sign-off command does not measure
 signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing \
 	top-flat-timing-late-scan-en four-state-broken equiv equiv-tile-broken unit-tests unit-tests-mutants \
-	mutant-proofs mutant-proofs-broken scan-order-cases frozen-bench frozen-bench-netlist
+	mutant-proofs mutant-proofs-broken scan-order-cases
 
 # The hand-off views with their manifest and constraints, and their bad cases
 .PHONY: handoff-checks
 handoff-checks: handoff-cases handoff-sdc-check handoff-sdc-cases
 
-check-topmetal2: tile-gds top-veto
+check-topmetal2: tile-gds top-gds
 	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/ctp_tile/final.gds
-	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(VETO_BUILD)/final.gds
+	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(TOP_BUILD)/final.gds
 
 # Show the keep-out check failing on a strap drawn into a copy of the tile
 check-topmetal2-cases: tile-gds

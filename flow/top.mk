@@ -6,23 +6,11 @@ TOP_TILE_LEF ?= $(BUILD)/ctp_tile/views/ctp_tile.lef
 TOP_TILE_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_fast.lib
 TOP_TILE_GDS ?= $(BUILD)/ctp_tile/final.gds
+TOP_TILE_CHAINS ?= $(BUILD)/ctp_tile/reports/scan_chains.txt
 TOP_VIEWS = $(TOP_BUILD)/views
 
-# Sources, package first; the tile stays in the list and is a black box by name. The top's layout is release
-# 2.0's, which the veto ECO (flow/veto.mk) starts from, so it is built from release 2.0's RTL, taken from its
-# commit. DESIGN_TOP_RTL is the current RTL, with the change.
-TOP_RELEASE = b0f9f8684706078236125318c83c86749149894f
-TOP_RELEASE_SRC = $(BUILD)/release_2.0
-TOP_RELEASE_FILES := $(shell git -C $(ROOT) ls-tree --name-only $(TOP_RELEASE) rtl/ 2>/dev/null)
-TOP_RTL = $(TOP_RELEASE_SRC)/rtl/ctp_pkg.sv \
-	$(sort $(filter-out %/ctp_pkg.sv,$(addprefix $(TOP_RELEASE_SRC)/,$(filter %.sv,$(TOP_RELEASE_FILES)))))
-DESIGN_TOP_RTL = $(ROOT)/rtl/ctp_pkg.sv $(sort $(filter-out %/ctp_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)))
-
-$(TOP_RELEASE_SRC)/%.sv:
-	@mkdir -p $(dir $@)
-	@git -C $(ROOT) show $(TOP_RELEASE):$*.sv > $@.part || { rm -f $@.part; \
-		echo "top: commit $(TOP_RELEASE) of release 2.0 is not in this checkout's history"; exit 1; }
-	@mv $@.part $@
+# Sources, package first; the tile stays in the list and is a black box by name
+TOP_RTL = $(ROOT)/rtl/ctp_pkg.sv $(sort $(filter-out %/ctp_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)))
 TOP_SDC = $(ROOT)/constraints/ctp_top_func.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth.v
 
@@ -41,7 +29,7 @@ TOP_SYNTH_ENV = SYNTH_TOP=ctp_top SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(T
 # Layout
 TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TOP_SRAM) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_CHAINS=$(TOP_TILE_CHAINS) \
 	PNR_TCL=$(PNR_TCL) $(if $(TOP_CTS_SKEW),TOP_CTS_SKEW=$(TOP_CTS_SKEW)) \
 	$(if $(TOP_CTS_DIAMETER),TOP_CTS_DIAMETER=$(TOP_CTS_DIAMETER)) $(if $(TOP_CTS_LIFT),TOP_CTS_LIFT=$(TOP_CTS_LIFT))
 TOP_TILE_TYP_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_typ.lib
@@ -95,13 +83,14 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(ROOT)/flow/top/pdn.tcl $(TOP_
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/pdn.tcl
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(ROOT)/flow/top/scan.tcl \
-		$(ROOT)/flow/common/scan_twins.tcl $(ROOT)/flow/common/spares.tcl $(TOP_NETLIST) $(TOP_COMMON)
+		$(ROOT)/flow/common/scan_twins.tcl $(ROOT)/flow/common/spares.tcl $(TOP_NETLIST) $(TOP_TILE_CHAINS) $(TOP_COMMON)
 	@$(STAGE) --name top-place --stamp $@.stamp --log $(TOP_BUILD)/place.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/placed.odb" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/place.tcl
 	@grep "^place: \\|^spares: " $(TOP_BUILD)/place.log
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/cts.tcl $(ROOT)/flow/top/cts_lift.tcl $(TOP_COMMON)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/cts.tcl $(ROOT)/flow/top/cts_lift.tcl \
+		$(ROOT)/flow/common/sram_clock.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-cts --stamp $@.stamp --log $(TOP_BUILD)/cts.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/cts.def" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/cts.tcl
@@ -128,8 +117,7 @@ TOP_PARASITICS = $(TOP_BUILD)/parasitics
 
 .SECONDARY: $(foreach db,routed final,$(foreach corner,slow typ fast,$(TOP_PARASITICS)/$(db)_$(corner).spef))
 
-# Parasitics, GDS, abstract, timing views and picture of a final layout in a folder, which serve release 2.0's
-# top and the veto ECO on it alike
+# Parasitics, GDS, abstract, timing views and picture of a final layout in a folder
 define top_layout_views
 $(1)/parasitics/%_slow.spef $(1)/parasitics/%_typ.spef $(1)/parasitics/%_fast.spef &: \
 		$(1)/%.def $(ROOT)/flow/common/extract.tcl $(TOP_TILE_LEF)
@@ -212,30 +200,42 @@ STA ?= sta -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: top-flat-timing
 top-flat-timing:
-	@mkdir -p $(VETO_BUILD)/flat; status=0; \
+	@mkdir -p $(TOP_BUILD)/flat; status=0; \
 	for corner in slow fast; do \
 		echo "flat: timing at the $$corner corner"; \
 		env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLAT_CORNER=$$corner \
-			FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) FLAT_REPORTS=$(VETO_BUILD)/flat \
-			$(STA) $(ROOT)/scripts/flat_timing.tcl > $(VETO_BUILD)/flat/$$corner.log 2>&1 || status=1; \
-		grep "^flat: " $(VETO_BUILD)/flat/$$corner.log; \
+			FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) FLAT_REPORTS=$(TOP_BUILD)/flat \
+			$(STA) $(ROOT)/scripts/flat_timing.tcl > $(TOP_BUILD)/flat/$$corner.log 2>&1 || status=1; \
+		grep "^flat: " $(TOP_BUILD)/flat/$$corner.log; \
 	done; \
 	exit $$status
 
 # Show the scan enable check failing on a scan_en that arrives late in the shift period
 .PHONY: top-flat-timing-late-scan-en
 top-flat-timing-late-scan-en:
-	@mkdir -p $(VETO_BUILD)/flat_late_scan_en
+	@mkdir -p $(TOP_BUILD)/flat_late_scan_en
 	@if env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLAT_CORNER=slow \
-			FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) FLAT_REPORTS=$(VETO_BUILD)/flat_late_scan_en \
+			FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) FLAT_REPORTS=$(TOP_BUILD)/flat_late_scan_en \
 			FLAT_EXTRA_SDC=$(ROOT)/tests/cases/flat/late_scan_en.sdc \
-			$(STA) $(ROOT)/scripts/flat_timing.tcl > $(VETO_BUILD)/flat_late_scan_en/slow.log 2>&1; then \
-		grep "^flat: " $(VETO_BUILD)/flat_late_scan_en/slow.log; \
+			$(STA) $(ROOT)/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_late_scan_en/slow.log 2>&1; then \
+		grep "^flat: " $(TOP_BUILD)/flat_late_scan_en/slow.log; \
 		echo "flat: passed with a late scan_en, so the check is FAILED"; exit 1; \
 	fi; \
-	grep "^flat: " $(VETO_BUILD)/flat_late_scan_en/slow.log; \
-	grep -q "^flat: scan_en does not meet the shift period" $(VETO_BUILD)/flat_late_scan_en/slow.log; \
+	grep "^flat: " $(TOP_BUILD)/flat_late_scan_en/slow.log; \
+	grep -q "^flat: scan_en does not meet the shift period" $(TOP_BUILD)/flat_late_scan_en/slow.log; \
 	echo "flat: failed on the late scan_en as it must"
+
+# Scan shift through every chain of the final netlist with the tiles' netlist, and the same test with one chain broken
+TOP_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(TOP_BUILD)/final.v --chains $(TOP_BUILD)/place.log \
+	--macro $(TILE_BUILD)/final.v --macro-chains $(TILE_BUILD)/reports/scan_chains.txt \
+	--bench $(ROOT)/tests/scan/ctp_top_scan_tb.v
+
+.PHONY: top-scan-sim top-scan-sim-broken
+top-scan-sim: $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v
+	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(TOP_BUILD)/scan_sim
+
+top-scan-sim-broken: $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v
+	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(TOP_BUILD)/scan_sim_broken --break --expect fail
 
 # The routed clock tree at slow on the sign-off's parasitics: levels, arrivals and chains to chosen sinks
 $(TOP_BUILD)/reports/clock_tree.txt: $(TOP_BUILD)/routed.odb $(TOP_PARASITICS)/routed_slow.spef $(ROOT)/scripts/clock_tree.tcl \

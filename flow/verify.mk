@@ -8,10 +8,10 @@ VERIFY_ENV = SIM_RUN="$(SIM_RUN)" CELL_MODELS=$(CELL_MODELS) SRAM_MODELS=$(SRAM_
 # Netlists: final (routed) by default, or synth while a level has not routed yet
 NETLIST_STAGE ?= final
 ifeq ($(NETLIST_STAGE),synth)
-VERIFY_TOP_NETLIST ?= $(VETO_BUILD)/synth.v
+VERIFY_TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/synth/ctp_tile.v
 else
-VERIFY_TOP_NETLIST ?= $(VETO_BUILD)/final.v
+VERIFY_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 endif
 VERIFY_NETLISTS = --top-netlist $(VERIFY_TOP_NETLIST) --tile-netlist $(VERIFY_TILE_NETLIST)
@@ -54,7 +54,7 @@ EQUIV_BUILD ?= $(BUILD)/verify_equiv
 EQUIV_JOB = $(ROOT)/tools/equiv/write_job.sh
 EQUIV_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_TILE_NETLIST ?= $(TILE_BUILD)/final.v
-EQUIV_TOP_NETLIST ?= $(VETO_BUILD)/final.v
+EQUIV_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 EQUIV_WALL_S ?= 3600
 
 equiv: equiv-tile equiv-top
@@ -108,28 +108,3 @@ unit-tests-mutants:
 		$(UNIT_BUILD)/mutant_fit_read
 	$(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_dot_product.sv $(UNIT)/mutants/dot_decide_reset.sed \
 		$(UNIT_BUILD)/mutant_dot_decide
-
-# Release 2.0's testbench, model and package on the current RTL and on the final netlists, with VETO_QUIET clear.
-# Its config run reads CONTROL back after writing bit 1 and may fail there alone, on an answer or a held word that
-# differs from its expectation only in bit 1.
-FROZEN_BENCH = $(foreach file,rtl/ctp_pkg.sv model/ctp_model_pkg.sv tb/ctp_tb.sv,$(TOP_RELEASE_SRC)/$(file))
-FROZEN_KNOWN_ANSWER = value 0x0{11}0, seen answer tag 0x[0-9a-f]{2} value 0x0{11}2$$|value 0x0{11}1, seen answer tag 0x[0-9a-f]{2} value 0x0{11}3$$
-FROZEN_KNOWN_HELD = fit_data 0x40[0-9a-f]{2}0{11}2 while idle, expected it held at 0x40[0-9a-f]{2}0{11}0$$|fit_data 0x40[0-9a-f]{2}0{11}3 while idle, expected it held at 0x40[0-9a-f]{2}0{11}1$$
-FROZEN_KNOWN = $(FROZEN_KNOWN_ANSWER)|$(FROZEN_KNOWN_HELD)
-FROZEN_TESTS = workload errors backpressure bins cluster reset align thresholds runstop midconfig mask
-
-.PHONY: frozen-bench frozen-bench-netlist
-frozen-bench:
-	$(ROOT)/scripts/frozen_bench $(TOP_RELEASE) --build $(VERIFY_BUILD)/frozen_bench --known 'config=$(FROZEN_KNOWN)'
-
-frozen-bench-netlist: $(FROZEN_BENCH)
-	BENCH_SOURCES=$(TOP_RELEASE_SRC) $(VERIFY_ENV) $(ROOT)/scripts/netlist_sim.sh $(VERIFY_NETLISTS) \
-		--build $(VERIFY_BUILD)/frozen_bench_netlist $(FROZEN_TESTS)
-	@log=$(VERIFY_BUILD)/frozen_bench_netlist/config.log; \
-	if BENCH_SOURCES=$(TOP_RELEASE_SRC) $(VERIFY_ENV) $(ROOT)/scripts/netlist_sim.sh $(VERIFY_NETLISTS) \
-			--build $(VERIFY_BUILD)/frozen_bench_netlist config > /dev/null; then \
-		echo "frozen_bench: config passed on the netlists"; exit 0; fi; \
-	printed=$$(grep -c '^CHECK FAIL' $$log || true); \
-	others=$$(grep '^CHECK FAIL' $$log | grep -cvE '$(FROZEN_KNOWN)' || true); \
-	echo "frozen_bench: config failed on the netlists with $$printed printed failures, $$others of them not in bit 1 of CONTROL"; \
-	[ $$printed -gt 0 ] && [ $$others -eq 0 ]

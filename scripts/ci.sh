@@ -43,11 +43,10 @@ done
 # Build both levels at full size through detailed routing
 step flow make ci-flow
 
-# Judge the routed layouts: constraints, macros, supplies, routes, router rules, slack and, for the ECO'd top, what
-# its start must keep
+# Judge the routed layouts: constraints, macros, supplies, routes, router rules and slack
 for level in ctp_tile ctp_top; do
   step "${level}-layout" signoff_step "${level}-layout" signoff/${level}.toml \
-    --only placement,macros,grid,routing,slack,constrained,sdc,exceptions,frozen --out build/signoff/ci_${level}_layout
+    --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci_${level}_layout
 done
 
 # Check constraints and taps on the placed layouts

@@ -10,38 +10,10 @@ top = "ctp_tb"
 files = ["model/ctp_model_pkg.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=veto"]
 
-# Release 2.1: release 2.0's final top with the veto's quiet condition wired from its spare cells in the metal and
-# via layers below Metal5 (flow/veto.mk). The netlist for equivalence is the current RTL synthesized.
 [files]
-synth = "build/ctp_top_veto/synth.v"
-def = "build/ctp_top_veto/final.def"
-gds = "build/ctp_top_veto/final.gds"
-
-[frozen]
-start = "build/ctp_top/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_sdfrbpq_10", "spare_sdfrbpq_14", "spare_sdfrbpq_8", "spare_sdfrbpq_12"]
-reason = "a metal-only change of release 2.0's top: every cell, its place and the fill stay, and Metal5 and the layers above keep every shape. The four spare flops that the change takes (the VETO_QUIET shadow, the veto condition of each bank and its stage 1 copy) join the clock tree as new sinks on leaves of the clock and of the bank and stage 1 gates"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "build/ctp_top/synth.v"
+def = "build/ctp_top/final.def"
+gds = "build/ctp_top/final.gds"
 
 [[mode]]
 name = "func"

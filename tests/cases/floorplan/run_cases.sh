@@ -4,7 +4,7 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 : "${OPENROAD:?}" "${ROOT:?}" "${CHECK_BUILD:?}" "${TILE_DEF:?}" "${TOP_DEF:?}" "${TILE_SRAM:?}" "${TOP_SRAM:?}" "${TILE_LEF:?}"
-: "${TILE_SPARES:?}" "${TOP_SPARES:?}" "${VETO_DEF:?}" "${TILE_CHAINS:?}" "${TOP_CHAINS:?}" "${VETO_CHAINS:?}"
+: "${TILE_SPARES:?}" "${TOP_SPARES:?}" "${TILE_CHAINS:?}" "${TOP_CHAINS:?}"
 missed=0
 count=0
 
@@ -15,7 +15,7 @@ while read -r level case check; do
     rm -rf "$dir"
     mkdir -p "$dir"
 
-    # Write the bad input. The ECO'd top is checked as a top, against release 2.0's spare report.
+    # Write the bad input
     check_level=$level
     case $level in
         tile)
@@ -29,13 +29,6 @@ while read -r level case check; do
             macro=$TOP_SRAM
             spares=$TOP_SPARES
             chains=$TOP_CHAINS
-            ;;
-        veto)
-            source_def=$VETO_DEF
-            macro=$TOP_SRAM
-            spares=$TOP_SPARES
-            chains=$VETO_CHAINS
-            check_level=top
             ;;
         *)
             echo "MISSED $level $case: unknown level"
