@@ -115,16 +115,9 @@ module ctp_cfg_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
-    end else if (register_write && word_addr == REG_CONTROL) begin
-      run <= word_data[0];
-    end
-  end
-
-  // Veto condition, copied into the map at the first record of a frame
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       veto_quiet <= 1'b0;
     end else if (register_write && word_addr == REG_CONTROL) begin
+      run <= word_data[0];
       veto_quiet <= word_data[1];
     end
   end
