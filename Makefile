@@ -41,3 +41,4 @@ help:
 -include $(ROOT)/flow/compare.mk
 -include $(ROOT)/flow/formal.mk
 -include $(ROOT)/flow/power.mk
+-include $(ROOT)/flow/study.mk
