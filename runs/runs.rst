@@ -720,6 +720,36 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,087,420
      - `Release 2.1 <release_2.1.rst>`__
+   * - study-r30-tile
+     - ctp_tile
+     - timing study
+     - -0.326
+     - -29.069
+     - +0.091 (fast)
+     - n/a
+     - n/a
+     - 549,760
+     - `Timing study at 6.000 ns <timing_study_3.0.rst>`__
+   * - study-r30-top
+     - ctp_top
+     - timing study
+     - -0.432
+     - -1.195
+     - +0.082 (fast)
+     - n/a
+     - n/a
+     - 1,087,420
+     - `Timing study at 6.000 ns <timing_study_3.0.rst>`__
+   * - study-r30-flat
+     - both
+     - timing study
+     - -0.432
+     - -117.472
+     - +0.049 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Timing study at 6.000 ns <timing_study_3.0.rst>`__
 
 The layout pictures ctp_top_release_2.1.png and ctp_top_veto_nets.png
 are copies of final.png and eco.png of ``make top-veto`` on eco-veto-4.
