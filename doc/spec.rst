@@ -557,7 +557,7 @@ There is one clock, clk, shared with the hub, and no asynchronous input.
      - Use
    * - func
      - 0
-     - 6.666 ns (150 MHz)
+     - 6.000 ns (166.7 MHz)
      - operation and scan capture
    * - shift
      - 1
@@ -1457,6 +1457,228 @@ ns that the budgets must leave, and +0.190 ns of hold slack at the fast
 corner. The whole flat run gives +0.340 ns of setup slack at the slow corner
 and +0.049 ns of hold slack at the fast corner. The tile budgets are the
 project's own and are not among the sign-off limits.
+
+
+Release 3.0: 166.7 MHz
+======================
+
+Release 3.0 is the block's faster speed grade. It keeps release 2.1's
+function, pins, pin order and outlines, and closes both levels at 6.000 ns
+(166.7 MHz) in operation. Shift stays at 40 ns, and every other target of this
+document holds as written. The plan below follows the run record *Timing
+study at 6.000 ns*, which timed release 2.1's layouts at the new period before
+anything changed.
+
+Study
+-----
+
+At 6.000 ns release 2.1 fails only setup in operation at the slow corner.
+Hold at both corners and both modes at every level still pass, and no
+failing path crosses a tile pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Level
+     - Endpoints
+     - WNS (ns)
+     - TNS (ns)
+     - Fixed by
+   * - SRAM read, coefficient SRAMs
+     - tile
+     - 192
+     - -0.207
+     - -17.00
+     - clock structure
+   * - Logic depth and gated-branch skew, multiplier, dot product, bin
+       decision
+     - tile
+     - 96
+     - -0.326
+     - -12.07
+     - synthesis, placement and repair at 6.000 ns
+   * - Read-back of CONTROL from the core reset register, through the veto
+       ECO's spare cells
+     - top
+     - 1
+     - -0.432
+     - -0.43
+     - synthesis of the RTL with the change, no spare cells on the path
+   * - SRAM read, sample SRAMs
+     - top
+     - 12
+     - -0.047
+     - -0.41
+     - clock structure
+   * - Gated-branch skew and wire, cluster network, feeders, sample port
+     - top
+     - 12
+     - -0.069
+     - -0.35
+     - placement and repair at 6.000 ns
+
+The address and control setup of the SRAMs, the port budgets and the clock
+between tile and top form no failing group.
+
+RTL
+---
+
+No pipeline stage is added, so the schedule constants of ctp_pkg and every
+cycle figure of sections Frame schedule and Fit engine stay as release 2.1
+has them. The slot keeps its three iterations of 16 coefficient reads with the
+8-cycle turnaround between them, in which a read word passes the capture
+flop, two multiplier stages and the accumulator, and the bin compare decides
+the next bin. Up to two bin moves therefore still fit in a slot, and the
+iterative divider still runs after slot cycle 63 and overlaps the next slot.
+The map snapshot is still taken at T_last + 2 and the summary reaches the
+port 5 cycles later, against the limit of 6. Throughput stays at one fit per
+engine per 64-cycle slot.
+
+The paths that fail in the multiplier, the dot product and the bin decision
+carry 4.8 to 5.2 ns of logic. Release 2.1's tile netlist was mapped and
+repaired for 6.666 ns, and the same RTL mapped, placed and repaired for
+6.000 ns closes them, as the placed tile shows (+0.38 ns at the placed
+tree, run r30-c). No stage is split. The only RTL change is in
+ctp_cfg_regs, where run and veto_quiet share one register block with one
+write enable. The read-back of CONTROL that fails in release 2.1 ran through
+the ECO's spare cells from the core reset register. In release 3.0 that
+logic is synthesized from the RTL with the rest of the top.
+
+SRAM clocks
+-----------
+
+The SRAM read is 5.26 to 5.40 ns from A_CLK to A_DOUT at the slow corner for
+the 256x48 SRAM (5.15 to 5.29 ns for 256x64), 5.52 to 5.67 ns with the 5%
+late derate, and the capture flop (sg13g2_sdfrbpq_1) needs 0.34 ns of setup.
+With a balanced tree that leaves nothing for wire and skew. Each SRAM's A_CLK
+is therefore taken off its leaf after the tree is built and driven by a
+sg13g2_buf_8 beside the SRAM, whose input taps a net higher up the same
+branch. The tap is the lowest net of the branch, of the clock's polarity,
+whose arrival plus 0.15 ns for the new buffer lies at least 0.6 ns before the
+pin's arrival from the balanced tree. Leaves left without loads are removed.
+
+Running A_CLK earlier by 0.6 ns adds 0.6 ns to the read path and to the hold
+of the SRAM's address, data and control inputs, and takes 0.6 ns from their
+setup and from the hold of the read data at the capture flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, worst SRAM of the level
+     - Tile at release 2.1, 6.000 ns
+     - Tile, release 3.0
+     - Top at release 2.1, 6.000 ns
+     - Top, release 3.0
+   * - Read into the capture flops, slow
+     - -0.207
+     - +0.376
+     - -0.047
+     - +0.614
+   * - Address setup, slow
+     - +3.720
+     - +4.024
+     - +1.406
+     - +1.285
+   * - Data and control setup, slow
+     - +3.158
+     - +2.395
+     - +0.705
+     - +0.610
+   * - Address and control hold, fast
+     - +0.150
+     - +0.164
+     - +0.144
+     - +0.171
+   * - Read hold at the capture flops, fast
+     - +1.759
+     - +1.407
+     - +1.631
+     - +1.306
+
+The release 2.1 columns come from the timing study and the release 3.0
+columns from the final layouts of run r30-c (ns). The top's sample SRAMs
+limit the advance: their write data and read enable keep 0.70 ns of setup
+at 6.000 ns with a balanced tree, so 0.6 ns is near the most that the top can
+give without moving the logic ahead of those pins. The flow repairs their
+setup like any other path.
+
+Scan capture uses the same clocks. In shift mode the period is 40 ns, so the
+0.6 ns of early SRAM clock is small against it, and the SRAMs hold no scan
+flop. The capture flops of the read data are on the chains as before.
+
+Tile port budgets at 6.000 ns
+-----------------------------
+
+The tile's ports keep their registers on both sides. The timing study split
+each flat path through a tile pin into the part outside the tile and the part
+inside, both counted from the tile's mean register clock arrival. A group's
+share is supported where its outside part plus 0.3 ns of margin fits under it
+and its inside part fits in what it leaves of 5.8 ns. Each share lies midway
+in that range, so that the tile and the top keep the same room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside part (ns)
+     - Inside part (ns)
+     - Supported shares (ns)
+     - Outside share (ns)
+   * - win_* (input)
+     - 2.323
+     - 1.133
+     - 2.62 to 4.67
+     - 3.65
+   * - cfg_* (input)
+     - 0.963
+     - 1.304
+     - 1.26 to 4.50
+     - 2.90
+   * - rst_n and scan_en (input)
+     - 3.328
+     - 1.151
+     - 3.63 to 4.65
+     - 4.15
+   * - scan_in (input)
+     - 3.949
+     - 1.271
+     - 4.25 to 4.53
+     - 4.40
+   * - rec_* (output)
+     - 1.562
+     - 1.612
+     - 1.86 to 4.19
+     - 3.00
+   * - scan_out (output)
+     - 1.584
+     - 1.821
+     - 1.88 to 3.98
+     - 2.95
+
+These shares replace the 4.0 ns outside share of release 2.1. That share
+still fitted the sample, configuration, reset and record ports, but not
+scan_in, whose outside part already carries the top's 2.7 ns input budget, and
+not scan_out, whose inside part took more than the 1.8 ns that 4.0 ns left.
+
+Floorplan, placement and tree
+-----------------------------
+
+The outlines, SRAM places, pins and power grid stay as release 2.0 drew them.
+Both levels are synthesized, placed, repaired and routed again at 6.000 ns
+with the settings of release 2.0, apart from the SRAM clocks. Spare cells are
+placed again at about 1% of each level's logic cells. The tile's chains are
+cut to lengths that differ by one flop at most, and the top gives each of its
+flops to the chain that is shortest with its tile part, so the 16 chains of
+the top differ by one flop at most.
+
+Power
+-----
+
+Dynamic power grows with the clock. Release 2.0's workload figures scaled by
+6.666 / 6.000 give about 14.5 mW for the tile and 77.2 mW for the top, against
+the goals of 19.3 mW and 104.7 mW. Section Workload power gives the figures
+of the release 3.0 sign-off runs.
 
 
 Release 2.1: veto ECO
