@@ -16,11 +16,19 @@ VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 endif
 VERIFY_NETLISTS = --top-netlist $(VERIFY_TOP_NETLIST) --tile-netlist $(VERIFY_TILE_NETLIST)
 
-.PHONY: bench netlist-sim four-state four-state-broken summary-latency equiv equiv-tile equiv-top equiv-tile-broken
+.PHONY: bench bench-simulator netlist-sim four-state four-state-broken summary-latency equiv equiv-tile equiv-top equiv-tile-broken
 
 # Every testbench run on the RTL, and the workload at 2 engines per tile (finding R3)
 bench:
 	JOBS=$(THREADS) $(ROOT)/tb/run.sh
+
+# Every testbench run on the RTL in the simulator, at each seed
+# Two runs at a time, because one run of the simulator keeps about two cores busy.
+SEEDS ?= 1 2
+SIM_JOBS ?= 2
+
+bench-simulator:
+	SEEDS="$(SEEDS)" JOBS=$(SIM_JOBS) BUILD_DIR=$(VERIFY_BUILD)/bench_simulator $(ROOT)/scripts/sim_all_runs
 
 # Every testbench run on the netlists, in four states from unknown
 netlist-sim:
