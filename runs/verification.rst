@@ -376,3 +376,238 @@ top-level testbench alone:
 
 The existing proofs fit_engine and fit_count now run on z3 like the new one,
 because their cones hold the 34-bit accumulators.
+
+Release 3.0
+-----------
+
+Release 3.0 runs the same function at 6.000 ns (166.7 MHz). Its RTL differs
+from release 2.1 (commit 6ba9391) only in ctp_cfg_regs, where run and
+veto_quiet are now written in one always_ff block under the one CONTROL write
+enable (commit ee80d17). The testbench and the reference model are release
+2.1's, and tb/run.sh now gives the bench +period_ns=6.0. Every run below used
+the RTL, testbench and model of commit ee80d17, and every bench log gives the
+clock period as 6.000 ns.
+
+``tb/run.sh`` ran at seeds 1 and 2 with JOBS=4 (build/verify_r30/tb_seed1 and
+tb_seed2). The times are those that the script prints for each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulation
+     - Seed 1
+     - Seed 2
+   * - workload
+     - Verilator
+     - pass, 0.2 s
+     - pass, 0.2 s
+   * - config
+     - Verilator
+     - pass, 0.3 s
+     - pass, 0.4 s
+   * - errors
+     - Verilator
+     - pass, 2.7 s
+     - pass, 3.5 s
+   * - backpressure
+     - Verilator
+     - pass, 0.1 s
+     - pass, 0.2 s
+   * - bins
+     - Verilator
+     - pass, 0.2 s
+     - pass, 0.3 s
+   * - cluster
+     - Verilator
+     - pass, 0.8 s
+     - pass, 1.1 s
+   * - reset
+     - Verilator
+     - pass, 0.3 s
+     - pass, 0.5 s
+   * - align
+     - Verilator
+     - pass, 0.2 s
+     - pass, 0.3 s
+   * - thresholds
+     - Verilator
+     - pass, 0.2 s
+     - pass, 0.2 s
+   * - runstop
+     - Verilator
+     - pass, 0.2 s
+     - pass, 0.2 s
+   * - midconfig
+     - Verilator
+     - pass, 0.1 s
+     - pass, 0.2 s
+   * - mask
+     - Verilator
+     - pass, 0.2 s
+     - pass, 0.2 s
+   * - veto
+     - Verilator
+     - pass, 0.5 s
+     - pass, 0.7 s
+   * - workload at 2 engines per tile
+     - Verilator
+     - pass, 0.3 s
+     - pass, 0.3 s
+   * - workload
+     - simulator, four states
+     - pass, 0.9 s
+     - pass, 0.8 s
+   * - runstop
+     - simulator, four states
+     - pass, 0.4 s
+     - pass, 0.3 s
+   * - reset from a random start state
+     - simulator
+     - pass, 3.9 s
+     - pass, 3.2 s
+
+The 13 Verilator runs took 6.1 s together at seed 1 and 8.1 s at seed 2, and
+the two builds took 89 s and 56 s (seed 1) and 90 s and 58 s (seed 2). Every
+workload run, in Verilator and in the simulator, gave the same figures:
+
+.. code-block:: text
+
+   FIGURE fits_per_kcycle 250.0
+   FIGURE summary_latency_cycles 5
+
+Every test in the simulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/run.sh`` takes only three tests to the simulator. ``make
+bench-simulator`` now runs all 13 tests of its list there, at each seed of
+SEEDS (1 and 2 unless you set it), with the period that tb/run.sh gives.
+It runs scripts/sim_all_runs, which reads the simulator's command from the
+make include as tb/run.sh does. Each run has its own folder, and the script
+prints one PASS or FAIL line for each run as it ends and again in a summary.
+A run passes only when its log holds the bench's BENCH PASS line, no BENCH
+FAIL line and the simulator ends with status 0. A run without a verdict, such
+as one that did not compile, fails, and so does the script. Two runs go at a
+time (SIM_JOBS), because one run of the simulator keeps about two cores busy.
+
+``make bench-simulator VERIFY_BUILD=build/verify_r30`` gave 26 of 26 runs
+passing in 14 s (build/verify_r30/bench_simulator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed 1
+     - Seed 2
+   * - workload
+     - pass, 0.8 s
+     - pass, 0.6 s
+   * - config
+     - pass, 0.5 s
+     - pass, 0.5 s
+   * - errors
+     - pass, 2.3 s
+     - pass, 1.8 s
+   * - backpressure
+     - pass, 0.6 s
+     - pass, 0.7 s
+   * - bins
+     - pass, 0.8 s
+     - pass, 0.7 s
+   * - cluster
+     - pass, 2.5 s
+     - pass, 3.1 s
+   * - reset
+     - pass, 1.0 s
+     - pass, 0.7 s
+   * - align
+     - pass, 0.6 s
+     - pass, 0.5 s
+   * - thresholds
+     - pass, 0.8 s
+     - pass, 0.7 s
+   * - runstop
+     - pass, 0.3 s
+     - pass, 0.4 s
+   * - midconfig
+     - pass, 0.6 s
+     - pass, 0.6 s
+   * - mask
+     - pass, 0.9 s
+     - pass, 0.8 s
+   * - veto
+     - pass, 2.6 s
+     - pass, 1.8 s
+
+The script was seen to fail on three bad inputs, each run at seed 1 alone.
+Given the test name nosuchtest beside workload, it passed workload, failed the
+other on the bench's verdict and exited with status 1:
+
+.. code-block:: text
+
+   test=nosuchtest,seed=1              0.1 s  FAIL
+       BENCH ERROR cycle 0: unknown test nosuchtest
+   sim_all_runs: 1 of 2 runs pass in 1 s
+   sim_all_runs: FAIL
+
+The other two ran the script from a copy of rtl/, model/, tb/ and the script
+in build/verify_r30/broken_copy, with TOOLS_MK naming the checkout's make
+include. In the first, the semicolon was taken off ``run <= word_data[0];``
+in the copy's ctp_cfg_regs.sv. The simulator stopped at the syntax error, no
+bench verdict was written, and both runs (workload and config) failed:
+
+.. code-block:: text
+
+   test=workload,seed=1                0.0 s  FAIL (no verdict, exit 1)
+   test=config,seed=1                  0.1 s  FAIL (no verdict, exit 1)
+   sim_all_runs: 0 of 2 runs pass in 0 s
+
+In the second, that line read ``run <= word_data[1];``, so run followed
+VETO_QUIET. Workload, config and runstop all failed on the bench's checks:
+
+.. code-block:: text
+
+   test=workload,seed=1                0.3 s  FAIL
+       CHECK FAIL cycle 1490: sum_valid 0, expected 1 (frame 0 veto 0 pairs 0x0000 count 0 total 0)
+   test=config,seed=1                  0.4 s  FAIL
+       CHECK FAIL cycle 273: fit stream cycle 269: expected answer tag 0x78 value 0x000000000002, seen answer tag 0x78 value 0x000000000003
+   test=runstop,seed=1                 0.3 s  FAIL
+       CHECK FAIL cycle 3536: sum_valid 0, expected 1 (frame 4 veto 1 pairs 0xffff count 10 total 53095)
+   sim_all_runs: 0 of 3 runs pass in 1 s
+
+Each of the three ended with status 1.
+
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+``make unit-tests UNIT_BUILD=build/verify_r30/unit`` passed in 169 s.
+ctp_ingest_tb passed in Verilator and in the simulator (arrival bits clear
+after 11 reset cycles), ctp_back_tb passed with 5,759 records and every bank
+entry checked after each, the tile bench checked 65 records, 10 answers and
+1,823 coefficient reads, and the model self-test passed 317 checks at 4
+engines per tile and 244 at 2. Note that the target runs only ctp_ingest_tb
+in the simulator. run_back.sh and run_engine.sh do not read SIM_RUN, and the
+target does not give run_model_selftest.sh its --simulator option, so the
+Project checks table above claims more than the target does. The model
+self-test was then run by hand with --simulator and passed its 317 checks in
+the simulator as well. ctp_back_tb and the tile bench were not run in the
+simulator.
+
+``make unit-tests-mutants UNIT_BUILD=build/verify_r30/unit`` passed in
+181 s. Each unit testbench failed on its mutant:
+
+.. code-block:: text
+
+   unpacker_slot2_reset: run_ingest.sh fails as it must: ERROR cycle 5509: reset left arrival bits of ring slot 2 set: ...
+   cell_map_bank1_cell19: run_back.sh fails as it must: ... cycle 3431: bank 1 entry of cell 25 changed by a record of bank 0 cell 25
+   cell_map_entry_clock: run_back.sh fails as it must: ... frame 6: sum_data 0000020a30200003, expected 0000010a26a58003
+   fit_read_stuck: run_engine.sh fails as it must: ERROR cycle 6: engine 0 reads 00 out of its slot
+   dot_decide_reset: run_engine.sh fails as it must: ERROR cycle 3839: engine 3 reads 70 out of its slot
+
+Not run here
+~~~~~~~~~~~~
+
+The sign-off's coverage and mutants checks, the testbench on the synthesized
+and final netlists, the four-state run, the summary latency on the netlists,
+the scan shift runs and both equivalence proofs were not run here. They come
+from the sign-off runs of release 3.0. No seed other than 1 and 2 was run.
