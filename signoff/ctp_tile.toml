@@ -14,14 +14,40 @@ sdc = ["constraints/ctp_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/ctp_tile_shift.sdc"]
 
-# tile port budgets from the floorplan's wire lengths (specification, tile port budgets)
+# tile port budgets at 6.000 ns from the flat paths (specification, Release 3.0, Tile port budgets at 6.000 ns):
+# configuration inputs and scan outputs here, the larger shares below
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.95]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "win_*"
+modes = ["func"]
+input_ns = [0.0, 3.65]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.15]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 4.15]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "*"
