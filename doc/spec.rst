@@ -8,7 +8,7 @@ phi columns, and cell c lies in ring c[6:4] and column c[3:0]
 (c = 16 * ring + phi). The link hub on the south edge sends one word of eight
 samples per cell every 512 cycles. The block fits every cell once per frame and
 returns one 64-bit fit record per cell and one 64-bit summary per frame. It is
-built in IHP SG13G2 for 150 MHz at the slow corner (1.08 V, 125 C).
+built in IHP SG13G2 for 166.7 MHz at the slow corner (1.08 V, 125 C).
 
 The formats of the ports, packets, registers and records are given in
 *ulexite-ctp interface*. This document gives the schedule, the arithmetic and
@@ -580,6 +580,12 @@ delay and the registers of both levels see the clock at about the same time.
 Only the root of the top's tree has wide spacing, because spaced lower levels
 overflowed the corridors beside the SRAM stack.
 
+After the tree is built, each SRAM's clock pin is moved from its leaf to a
+buffer of its own that taps a net higher up the same branch, so that the SRAM
+is clocked about 0.6 ns ahead of the registers around it. The read then has
+that much more of the period, and the SRAM's inputs that much less (section
+Release 3.0: 166.7 MHz, SRAM clocks).
+
 .. list-table::
    :header-rows: 1
 
@@ -629,7 +635,7 @@ Scan
 Scan is full and mux-based. Each tile has four chains (scan_in[3:0] and
 scan_out[3:0]) and the top has 16 (scan_in[15:0] and scan_out[15:0]). Top chain
 4t+j runs through chain j of tile t and then through a segment of top flops,
-so the 16 chains are about equal in length. The scan ports are declared in the
+so the 16 chains are equal in length. The scan ports are declared in the
 RTL and the outputs are tied to 0 until scan insertion, so the tile's LEF and
 its RTL agree. The chains are stitched by location after a first placement.
 
@@ -640,38 +646,30 @@ its RTL agree. The chains are stitched by location after a first placement.
      - Tile flops
      - Top flops
      - Length
-   * - tile chains 0, 1, 2
+   * - tile chains 0 and 1
      - 1,196
      - 0
      - 1,196
-   * - tile chain 3
-     - 1,194
+   * - tile chains 2 and 3
+     - 1,195
      - 0
-     - 1,194
-   * - top chains 0 to 2
-     - 1,196
-     - 671
-     - 1,867
-   * - top chain 3
-     - 1,194
-     - 671
-     - 1,865
-   * - top chains 4t to 4t+2, t = 1 to 3
+     - 1,195
+   * - top chains 4t and 4t+1, t = 0 to 3
      - 1,196
      - 670
      - 1,866
-   * - top chains 4t+3, t = 1 to 3
-     - 1,194
-     - 670
-     - 1,864
+   * - top chains 4t+2 and 4t+3, t = 0 to 3
+     - 1,195
+     - 671
+     - 1,866
 
-The lengths in the table are those of release 2.0's final netlists
-(route-r2-tile and route-r2-top), as their chain orders in the hand-off list
-them and as ``make tile-scan-sim`` and ``make top-scan-sim`` shifted them. A
-full load of every chain takes 1,867 shift cycles, or 75 us in shift mode.
-Every flop of both levels is on a chain (counts under Sizes), the 256 flops of
-the cell mask included, and the top's segments are balanced to within one
-flop.
+The lengths in the table are those of release 3.0's final netlists (run
+r30-c), as their chain orders in the hand-off list them. The tile cuts its
+serpentine into chains that differ by one flop at most, and the top gives each
+of its flops to the chain that is shortest with its tile part, so every top
+chain has the same length. A full load of every chain takes 1,866 shift
+cycles, or 75 us in shift mode. Every flop of both levels is on a chain
+(counts under Sizes), the 256 flops of the cell mask included.
 
 Clock gates and SRAM wrappers
 -----------------------------
@@ -900,9 +898,10 @@ to 0. It enables the memory (A_MEN) only for a read or a write and never while
 scan_en is high. ctp_sram_sample also holds the data inputs (A_DIN) at 0 except
 in its own write cycles, because one write bus passes all four sample SRAMs and
 a macro's data inputs draw power on every toggle, enabled or not. The
-slow-corner clock-to-output of both macros is about 5.3 ns of the 6.666 ns
+slow-corner clock-to-output of both macros is about 5.3 ns of the 6.000 ns
 period, so the wrapper captures the read data in a flop placed at the macro's
-pins and nothing else lies on that path. An engine reads the 16 words of one
+pins and nothing else lies on that path, and each macro is clocked ahead of
+the tree (section Release 3.0: 166.7 MHz). An engine reads the 16 words of one
 bin for each iteration of a fit and nothing for an incomplete window, and
 every word read feeds all three accumulators, so no coefficient read goes
 unused.
@@ -1413,50 +1412,34 @@ Tile port budgets
 =================
 
 Every tile port is registered on both sides of the boundary. The tile is
-closed against an input delay and an output delay of 4.0 ns at its ports,
-counted from the mean clock arrival at its port registers. The longest tile
-wire in this floorplan runs from the feeder valley of SRAM pair 2/3 to the
-middle of a southern tile's pin edge, and is about 1.2 mm long. The wire and
-register figures below are slow-corner estimates from the kit's Liberty and
-the router's signal-wire RC. The clock figure is taken from release 1.0's
-built trees.
+closed against an input delay and an output delay at its ports, counted from
+the mean clock arrival at its port registers. At 6.000 ns each group of ports
+has its own outside share, derived from the flat paths under Release 3.0:
+166.7 MHz, section Tile port budgets at 6.000 ns. The shares are the project's
+own and are not among the sign-off limits, but the tile's sign-off
+configuration holds its constraints to them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Input path (top register to tile port)
-     - ns
-   * - Clock arrival at the top register after the mean arrival at the tile's
-       port registers (both trees under Clock tree, and the top's arrival in
-       *ulexite-ctp integration notes*, section Clock)
-     - 0.1
-   * - Clock to output of the top register (sg13g2_sdfrbpq_1 into 20 fF)
-     - 0.42
-   * - 1.2 mm of wire, four sg13g2_buf_4 stages of 300 um at 0.25 ns
-     - 1.0
-   * - 5% OCV on the above
-     - 0.08
-   * - Arrival at the tile port
-     - 1.6
-   * - Budget
-     - 4.0
-   * - Margin
-     - 2.4
+   * - Ports
+     - Outside share (ns)
+   * - win_*
+     - 3.65
+   * - cfg_*
+     - 2.90
+   * - rst_n, scan_en
+     - 4.15
+   * - scan_in
+     - 4.40
+   * - rec_*
+     - 3.00
+   * - scan_out
+     - 2.95
 
-The period less the setup uncertainty is 6.666 - 0.2 = 6.466 ns, so the tile
-keeps 2.466 ns for its own side of each port path. On the output side that
-holds the clock to output of its port register (0.42 ns) and one buffer stage
-to the pin (0.25 ns), 0.70 ns with 5% OCV, which leaves about 1.7 ns. In
-release 2.0's tile sign-off run (signoff-r2-tile) the worst output keeps
-1.345 ns at the slow corner.
-
-Release 2.0's flat timing run (flat-r2) times both levels together with the
-parasitics of the routed top and of the four routed tiles. Across the tiles'
-edges it gives +1.272 ns of setup slack at the slow corner, well above the 0.3
-ns that the budgets must leave, and +0.190 ns of hold slack at the fast
-corner. The whole flat run gives +0.340 ns of setup slack at the slow corner
-and +0.049 ns of hold slack at the fast corner. The tile budgets are the
-project's own and are not among the sign-off limits.
+Releases 1.0 to 2.1 gave every port 4.0 ns of the 6.666 ns period. The
+longest tile wire in this floorplan runs from the feeder valley of SRAM pair
+2/3 to the middle of a southern tile's pin edge, and is about 1.2 mm long.
 
 
 Release 3.0: 166.7 MHz
@@ -2084,7 +2067,12 @@ unless its table or paragraph names an earlier release.
 
 Release 2.1 adds VETO_QUIET to release 2.0's top as a metal-only ECO from its
 spare cells (section Release 2.1: veto ECO), with release 2.0's tile. The
-change stands in the RTL, and the top's layout is rebuilt from release 2.0's
+change stands in the RTL, and the top's layout was rebuilt from release 2.0's
 RTL at commit b0f9f86 before the ECO, which the run record *Veto ECO*
-describes. Release 2.0's figures hold for release 2.1 except the top's
-timing, power and chain lengths, which that record and section give.
+describes. Release 2.1 rebuilds from its commit 6ba9391.
+
+Release 3.0 is a new spin of both levels at 6.000 ns from the RTL with
+VETO_QUIET in it (section Release 3.0: 166.7 MHz), in the same outlines. A
+figure of this document that names a run r30 or a sign-off run of release 3.0
+comes from it. Other figures are those of the release that their table or
+paragraph names.
