@@ -411,3 +411,124 @@ the equivalence proof of the first ECO netlist, before the review.
        DEF's SHA-256 before the ECO starts, and CI fetches the history where
        a checkout lacks it.
      - ``make top-release-check``, CI
+
+
+Release 3.0
+===========
+
+Rows S1 to S5 are the findings of the review of the release 3.0 plan
+(*ulexite-ctp specification*, section Release 3.0: 166.7 MHz), each a case
+worked through the plan and the layouts of run r30-c. Timing figures were
+taken with the timing study's script on the final layouts and parasitics of
+r30-c and release 3.0's constraints, at slow for setup and fast for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - S1
+     - The plan gives each tile port group its own outside share (2.90 to
+       4.40 ns) and the tile's constraints follow it, but the tile's sign-off
+       configuration still asks for at least 4.0 ns of input and output delay
+       at every port. Its sdc check on the tile of r30-c fails on 69 cfg
+       inputs at 2.90 ns, 54 win inputs at 3.65 ns, 64 rec outputs at 3.00 ns
+       and 4 scan outputs at 2.95 ns, so the tile cannot be signed off as
+       planned.
+     - high
+     - The port entries of signoff/ctp_tile.toml take the plan's shares. The
+       general entry holds the smallest (2.90 ns in, 2.95 ns out), and named
+       entries tighten it for win (3.65), rst_n and scan_en (4.15), scan_in
+       (4.40) and rec (3.00). The plan lists that file among those that
+       change.
+     - sdc check of ``make signoff-tile``
+   * - S2
+     - The plan runs every SRAM clock 0.6 ns early and says that the top's
+       sample SRAMs allow about 0.70 ns. The tap rule bounds the advance from
+       below only, it is applied to placement estimates before repair and
+       routing, and the upper nets of a branch lie about 0.2 ns apart. On
+       r30-c, A_CLK leads the clock of its read registers by 0.65, 0.54, 0.93
+       and 0.98 ns in tile engines 0 to 3 and by 0.67, 0.81, 0.95 and 0.95 ns
+       at top SRAMs 0 to 3. Engine 1 gets less than the 0.6 ns the rule
+       promises. A_MEN of top SRAM 3 lost 0.80 ns of setup (+1.406 ns in the
+       timing study, +0.610 ns now), and only a new repair of that path kept
+       it positive.
+     - medium
+     - The tap is chosen so that the advance, with the wire to the new
+       buffer, lies between 0.6 and 0.75 ns, and delay cells follow the new
+       buffer where no net of the branch falls in that window. The flow
+       reports each SRAM's advance against its read registers after routing
+       and stops outside the window, and the plan gives the measured
+       advances.
+     - SRAM list of the timing study on release 3.0's final layouts (A_CLK
+       against the read registers' clock, setup at A_MEN)
+   * - S3
+     - The new buffer is placed beside its SRAM, so the long wire from the
+       tap hangs on a shared net of the tree. In the tile about 450 um run
+       from clknet_3_1__f_clk to engine 1's buffer, whose input sees 189 ps
+       of slew against the tree's aim of 150 ps. With the four buffers on
+       their taps, the 816 registers below clknet_3_1__f_clk are clocked
+       0.090 ns later and the 2,848 below clknet_3_3__f_clk 0.035 ns later
+       (tree stage, placement estimate), and the tile's register spread is
+       0.225 ns against 0.152 ns in release 2.0. At the top the 703 registers
+       below clknet_12_3__f_clk are 0.076 ns later and the 683 below
+       clknet_12_8_0_clk 0.036 ns later, among them the unpacker's
+       write_second, which starts the A_MEN path of SRAM 3.
+     - low
+     - The new buffer is placed beside the tap's driver, so that the long
+       wire is the SRAM's own net and the shared nets keep their load. The
+       plan's clock tree figures give the skew of both levels with the
+       change.
+     - register clock arrivals of the timing study on release 3.0's
+       layouts, clocks check of ``make signoff-tile`` and ``make
+       signoff-top``
+   * - S4
+     - The plan's SRAM table compares different pins. Its release 2.1
+       address setup figures are control pins (+3.720 ns at A_MEN of tile
+       engine 1, +1.406 ns at A_MEN of top SRAM 3, which is not the worst of
+       the top), and its release 3.0 figures are A_ADDR alone. Its release 3.0
+       tile hold of address and control (+0.164 ns) is the write data of
+       engine 1 (A_DIN[42]), whose address and control keep +0.237 ns. Split
+       by pin class, address setup goes from +4.196 to +4.024 ns in the tile
+       and from +1.646 to +1.285 ns at the top, control setup from +3.720 to
+       +2.931 ns and from +0.708 to +0.610 ns, and write data setup from
+       +3.158 to +2.395 ns and from +0.705 to +1.030 ns. The table shows a
+       gain in the tile's address setup and hides the control pins' loss.
+     - low
+     - Address, control and write data each get a row in all four columns,
+       with the pin and SRAM that set the figure, all from one script run on
+       both releases' final layouts.
+     - SRAM list of the timing study on release 2.1's and release 3.0's
+       final layouts, with the three pin classes apart
+   * - S5
+     - Other sections still give the figures of release 2.0 and 2.1. In the
+       specification these are the opening paragraph (150 MHz), Clock tree
+       (skew 0.152 and 0.344 ns, where r30-c has 0.225 and 0.555 ns), Scan
+       (chains of 1,196 and 1,194 flops and 1,867 shift cycles, where r30-c
+       has 1,196, 1,196, 1,195 and 1,195 flops in the tile and 1,866 on every
+       top chain), the clock gates and SRAM wrappers (a 4.0 ns input budget
+       and 5.3 ns of a 6.666 ns period), Tile port budgets (4.0 ns and
+       6.666 - 0.2 ns), Sizes, Power grid and Workload power. In the
+       integration notes they are Clock (2.64, 1.69 and 1.14 ns of mean
+       arrival and 0.187 ns of port skew, where r30-c gives 2.71, 1.73 and
+       1.17 ns and 0.331 ns) and Scan (the scan_en figures of flat-r2).
+     - low
+     - These sections take the figures of the release 3.0 sign-off runs, or
+       name the release that each figure belongs to.
+     - reading of the specification and the integration notes
+
+The other cases held on r30-c: a fit with two bin moves in the last slot of
+a frame keeps the schedule (record at S+96 = 652, T_last 654, snapshot 656,
+sum_valid 661, no RTL change beyond ctp_cfg_regs), the summary latency stays
+at 5 cycles, coefficient and configuration writes keep at least +2.395 ns
+(tile) and +0.610 ns (top) of setup at the SRAMs and +0.164 and +0.171 ns of
+hold, the slowest coefficient read keeps +0.376 ns, the tile port shares
+match the plan and fit (scan_in 3.864 + 1.303 + 0.3 = 5.47 ns against
+5.8 ns), scan capture and shift keep their slack with chains balanced within
+one flop, the power estimate is sound (at equal activity r30-c draws within
+2.2% of release 2.1's layouts), and spares are 1.11% and 1.09% of the logic
+cells.
