@@ -22,7 +22,7 @@ report_clock_skew -digits 3 > $reports/cts_skew.txt
 puts "cts: [string trim [read_report $reports/cts_skew.txt]]"
 
 # Clock the SRAMs early, since their read takes most of the period at slow
-advance_sram_clocks $sram_master $sram_clock_advance $sram_clock_buffer $sram_clock_buffer_delay
+advance_sram_clocks $sram_master $sram_clock_target $sram_clock_minimum $sram_clock_buffer
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1

@@ -45,10 +45,11 @@ set cts_max_skew 0.10
 # which the top's tree would have to match with delay of its own.
 set cts_max_slew 0.15
 # The SRAM read takes 5.64 ns of the 6.0 ns period at slow with the late derate, and its capture flop's setup 0.34 ns,
-# so each SRAM is clocked this much ahead of the balanced tree. Its address and control had over 3 ns of setup slack.
-set sram_clock_advance 0.6
+# so each SRAM is clocked ahead of its read flops, by the tap nearest the target that gives at least the minimum.
+# Its address, data and control had over 3 ns of setup slack.
+set sram_clock_target 0.7
+set sram_clock_minimum 0.6
 set sram_clock_buffer sg13g2_buf_8
-set sram_clock_buffer_delay 0.15
 
 # Timing repair
 set setup_margin 0.0
