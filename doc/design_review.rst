@@ -416,7 +416,7 @@ the equivalence proof of the first ECO netlist, before the review.
 Release 3.0
 ===========
 
-Rows S1 to S5 are the findings of the review of the release 3.0 plan
+Rows T1 to T5 are the findings of the review of the release 3.0 plan
 (*ulexite-ctp specification*, section Release 3.0: 166.7 MHz), each a case
 worked through the plan and the layouts of run r30-c. Timing figures were
 taken with the timing study's script on the final layouts and parasitics of
@@ -431,7 +431,7 @@ r30-c and release 3.0's constraints, at slow for setup and fast for hold.
      - Severity
      - Fix
      - Test
-   * - S1
+   * - T1
      - The plan gives each tile port group its own outside share (2.90 to
        4.40 ns) and the tile's constraints follow it, but the tile's sign-off
        configuration still asks for at least 4.0 ns of input and output delay
@@ -443,10 +443,9 @@ r30-c and release 3.0's constraints, at slow for setup and fast for hold.
      - The port entries of signoff/ctp_tile.toml take the plan's shares. The
        general entry holds the smallest (2.90 ns in, 2.95 ns out), and named
        entries tighten it for win (3.65), rst_n and scan_en (4.15), scan_in
-       (4.40) and rec (3.00). The plan lists that file among those that
-       change.
+       (4.40) and rec (3.00).
      - sdc check of ``make signoff-tile``
-   * - S2
+   * - T2
      - The plan runs every SRAM clock 0.6 ns early and says that the top's
        sample SRAMs allow about 0.70 ns. The tap rule bounds the advance from
        below only, it is applied to placement estimates before repair and
@@ -458,15 +457,19 @@ r30-c and release 3.0's constraints, at slow for setup and fast for hold.
        timing study, +0.610 ns now), and only a new repair of that path kept
        it positive.
      - medium
-     - The tap is chosen so that the advance, with the wire to the new
-       buffer, lies between 0.6 and 0.75 ns, and delay cells follow the new
-       buffer where no net of the branch falls in that window. The flow
-       reports each SRAM's advance against its read registers after routing
-       and stops outside the window, and the plan gives the measured
-       advances.
-     - SRAM list of the timing study on release 3.0's final layouts (A_CLK
-       against the read registers' clock, setup at A_MEN)
-   * - S3
+     - Each tap of the branch is now timed with the new buffer in place, as
+       the lead of A_CLK over the clock of the read registers on the placed
+       tree, and the tap nearest a target that leads by at least a minimum is
+       kept: 0.7 and 0.6 ns in the tile, 0.4 and 0.3 ns at the top, whose
+       read missed by only 0.05 ns and whose write data and read enable kept
+       0.70 ns with a balanced tree. No delay cells were added, because the
+       placed leads came out at 0.75 to 0.81 ns in the tile and 0.36 to 0.50
+       ns at the top. The flow prints each lead and the taps it tried, but
+       does not stop outside a window. The leads after routing are read in
+       the run record *Closure at 6.000 ns*.
+     - clock reading of the release 3.0 sign-off layouts in *Closure at
+       6.000 ns*, slack check of ``make signoff-top``
+   * - T3
      - The new buffer is placed beside its SRAM, so the long wire from the
        tap hangs on a shared net of the tree. In the tile about 450 um run
        from clknet_3_1__f_clk to engine 1's buffer, whose input sees 189 ps
@@ -481,12 +484,12 @@ r30-c and release 3.0's constraints, at slow for setup and fast for hold.
      - low
      - The new buffer is placed beside the tap's driver, so that the long
        wire is the SRAM's own net and the shared nets keep their load. The
-       plan's clock tree figures give the skew of both levels with the
-       change.
+       clock tree figures of release 3.0 give the skew of both levels with
+       the change.
      - register clock arrivals of the timing study on release 3.0's
        layouts, clocks check of ``make signoff-tile`` and ``make
        signoff-top``
-   * - S4
+   * - T4
      - The plan's SRAM table compares different pins. Its release 2.1
        address setup figures are control pins (+3.720 ns at A_MEN of tile
        engine 1, +1.406 ns at A_MEN of top SRAM 3, which is not the worst of
@@ -504,7 +507,7 @@ r30-c and release 3.0's constraints, at slow for setup and fast for hold.
        both releases' final layouts.
      - SRAM list of the timing study on release 2.1's and release 3.0's
        final layouts, with the three pin classes apart
-   * - S5
+   * - T5
      - Other sections still give the figures of release 2.0 and 2.1. In the
        specification these are the opening paragraph (150 MHz), Clock tree
        (skew 0.152 and 0.344 ns, where r30-c has 0.225 and 0.555 ns), Scan
