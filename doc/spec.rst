@@ -1534,61 +1534,44 @@ SRAM clocks
 The SRAM read is 5.26 to 5.40 ns from A_CLK to A_DOUT at the slow corner for
 the 256x48 SRAM (5.15 to 5.29 ns for 256x64), 5.52 to 5.67 ns with the 5%
 late derate, and the capture flop (sg13g2_sdfrbpq_1) needs 0.34 ns of setup.
-With a balanced tree that leaves nothing for wire and skew. Each SRAM's A_CLK
-is therefore taken off its leaf after the tree is built and driven by a
-sg13g2_buf_8 beside the SRAM, whose input taps a net higher up the same
-branch. The tap is the lowest net of the branch, of the clock's polarity,
-whose arrival plus 0.15 ns for the new buffer lies at least 0.6 ns before the
-pin's arrival from the balanced tree. Leaves left without loads are removed.
+With a balanced tree the tile's reads missed by up to 0.21 ns and the top's by
+0.05 ns. Each SRAM's A_CLK is therefore taken off its leaf after the tree is
+built and driven by a sg13g2_buf_8 of its own, placed beside the driver of a
+net higher up the same branch, whose input taps that net. The wire to the
+SRAM then loads the new buffer's net and not the tree's.
 
-Running A_CLK earlier by 0.6 ns adds 0.6 ns to the read path and to the hold
-of the SRAM's address, data and control inputs, and takes 0.6 ns from their
-setup and from the hold of the read data at the capture flops.
+Running A_CLK earlier by a lead d adds d to the read path and to the hold of
+the SRAM's address, data and control inputs, and takes d from their setup and
+from the hold of the read data at the capture flops. With a balanced tree the
+tile's SRAM inputs kept over 3 ns of setup, and the top's write data and read
+enable kept 0.70 ns. The lead is therefore chosen for each level.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check, worst SRAM of the level
-     - Tile at release 2.1, 6.000 ns
-     - Tile, release 3.0
-     - Top at release 2.1, 6.000 ns
-     - Top, release 3.0
-   * - Read into the capture flops, slow
-     - -0.207
-     - +0.376
-     - -0.047
-     - +0.614
-   * - Address setup, slow
-     - +3.720
-     - +4.024
-     - +1.406
-     - +1.285
-   * - Data and control setup, slow
-     - +3.158
-     - +2.395
-     - +0.705
-     - +0.610
-   * - Address and control hold, fast
-     - +0.150
-     - +0.164
-     - +0.144
-     - +0.171
-   * - Read hold at the capture flops, fast
-     - +1.759
-     - +1.407
-     - +1.631
-     - +1.306
+   * - Level
+     - Target lead (ns)
+     - Least lead (ns)
+     - Reason
+   * - Tile
+     - 0.7
+     - 0.6
+     - reads short by 0.21 ns, inputs over 3 ns of setup
+   * - Top
+     - 0.4
+     - 0.3
+     - reads short by 0.05 ns, write data and read enable 0.70 ns of setup
 
-The release 2.1 columns come from the timing study and the release 3.0
-columns from the final layouts of run r30-c (ns). The top's sample SRAMs
-limit the advance: their write data and read enable keep 0.70 ns of setup
-at 6.000 ns with a balanced tree, so 0.6 ns is near the most that the top can
-give without moving the logic ahead of those pins. The flow repairs their
-setup like any other path.
+The lead is the arrival at the read data's capture flops less the arrival at
+A_CLK. Every net of the clock's polarity up the branch is tried in turn, each
+timed on the placed tree with the new buffer in place, and the net whose lead
+lies nearest the target, at least the least lead, is kept. Leaves left
+without loads are removed. The leads and the SRAM paths of the final layouts
+are given in the run record *Closure at 6.000 ns*.
 
 Scan capture uses the same clocks. In shift mode the period is 40 ns, so the
-0.6 ns of early SRAM clock is small against it, and the SRAMs hold no scan
-flop. The capture flops of the read data are on the chains as before.
+early SRAM clock is small against it, and the SRAMs hold no scan flop. The
+capture flops of the read data are on the chains as before.
 
 Tile port budgets at 6.000 ns
 -----------------------------
