@@ -29,6 +29,7 @@ help:
 	@echo "make mutant-proofs   the equivalence proof of a surviving mutant; mutant-proofs-broken its bad case"
 	@echo "make timing-compare  the routed layouts on the router's extraction against the sign-off's parasitics"
 	@echo "make power-breakdown workload power of POWER_RUN by unit and class into POWER_OUT; power-breakdown-cases its bad runs"
+	@echo "make sram-paths      every SRAM of SRAM_PATHS_LEVEL (tile or top) by pin class; sram-paths-broken its bad cases"
 	@echo "make ci              the checks that CI runs"
 	@echo "make clean-tile      remove the tile's build folder"
 
@@ -42,3 +43,4 @@ help:
 -include $(ROOT)/flow/formal.mk
 -include $(ROOT)/flow/power.mk
 -include $(ROOT)/flow/study.mk
+-include $(ROOT)/flow/sram.mk

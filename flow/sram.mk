@@ -1,0 +1,41 @@
+# Paths into and out of the SRAMs of one level by pin class (runs/closure_3.0.rst)
+
+SRAM_PATHS_LEVEL ?= tile
+SRAM_PATHS_BUILD = $(if $(filter top,$(SRAM_PATHS_LEVEL)),$(TOP_BUILD),$(TILE_BUILD))
+SRAM_PATHS_DB ?= $(SRAM_PATHS_BUILD)/final.odb
+SRAM_PATHS_SPEF ?= $(SRAM_PATHS_BUILD)/parasitics/final
+SRAM_PATHS_SDC ?= $(if $(filter top,$(SRAM_PATHS_LEVEL)),$(TOP_SDC),$(TILE_SDC))
+SRAM_PATHS_MACRO ?= $(if $(filter top,$(SRAM_PATHS_LEVEL)),$(TOP_SRAM),$(TILE_SRAM))
+SRAM_PATHS_TILE_VIEWS ?= $(TILE_VIEWS)
+SRAM_PATHS_NAME ?= $(SRAM_PATHS_LEVEL)
+SRAM_PATHS = $(BUILD)/sram_paths
+SRAM_PATHS_RUN = env ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PNR_TCL=$(PNR_TCL) \
+	SRAM_PATHS_LEVEL=$(SRAM_PATHS_LEVEL) SRAM_PATHS_DB=$(SRAM_PATHS_DB) SRAM_PATHS_SPEF=$(SRAM_PATHS_SPEF) \
+	SRAM_PATHS_SDC=$(SRAM_PATHS_SDC) SRAM_PATHS_TILE_VIEWS=$(SRAM_PATHS_TILE_VIEWS)
+
+.PHONY: sram-paths sram-paths-broken
+
+# Time every SRAM of the level on its final layout. The layout is read and never rebuilt, so it is no prerequisite.
+sram-paths:
+	@mkdir -p $(SRAM_PATHS)
+	@$(SRAM_PATHS_RUN) MACROS=$(SRAM_PATHS_MACRO) SRAM_PATHS_OUT=$(SRAM_PATHS)/$(SRAM_PATHS_NAME).txt \
+		$(PNR) $(ROOT)/scripts/sram_paths.tcl > $(SRAM_PATHS)/$(SRAM_PATHS_NAME).log 2>&1; \
+	status=$$?; grep "^sram_paths: " $(SRAM_PATHS)/$(SRAM_PATHS_NAME).log; \
+	[ $$status -eq 0 ] && [ -s $(SRAM_PATHS)/$(SRAM_PATHS_NAME).txt ] || { echo "sram_paths: $(SRAM_PATHS_NAME) FAILED"; exit 1; }
+	@column -t -s "$$(printf '\t')" $(SRAM_PATHS)/$(SRAM_PATHS_NAME).txt
+
+# Show the script failing on a level timed with another level's SRAM master, and on a top without the tile's views
+sram-paths-broken:
+	@mkdir -p $(SRAM_PATHS)/broken
+	@for case in macro views; do \
+		macro=$$([ $$case = macro ] && echo $(TILE_SRAM) || echo $(TOP_SRAM)); \
+		views=$$([ $$case = views ] && echo $(SRAM_PATHS)/broken || echo $(TILE_VIEWS)); \
+		if $(SRAM_PATHS_RUN) SRAM_PATHS_LEVEL=top SRAM_PATHS_DB=$(TOP_BUILD)/final.odb \
+				SRAM_PATHS_SPEF=$(TOP_PARASITICS)/final SRAM_PATHS_SDC=$(TOP_SDC) SRAM_PATHS_TILE_VIEWS=$$views \
+				MACROS=$$macro SRAM_PATHS_OUT=$(SRAM_PATHS)/broken/$$case.txt \
+				$(PNR) $(ROOT)/scripts/sram_paths.tcl > $(SRAM_PATHS)/broken/$$case.log 2>&1; then \
+			echo "sram_paths: passed with the $$case case, so the check is FAILED"; exit 1; fi; \
+		[ ! -e $(SRAM_PATHS)/broken/$$case.txt ] || { echo "sram_paths: the $$case case left a table"; exit 1; }; \
+		grep "^sram_paths: FAIL" $(SRAM_PATHS)/broken/$$case.log; \
+	done
+	@echo "sram_paths: failed on both bad cases as it must"
