@@ -77,7 +77,7 @@ equiv-tile:
 equiv-top:
 	SYNTH="$(SYNTH)" THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_JOB) --top ctp_top \
 		--netlist $(EQUIV_TOP_NETLIST) --folder $(EQUIV_BUILD)/top --box ctp_tile \
-		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib" -- $(DESIGN_TOP_RTL)
+		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib" -- $(TOP_RTL)
 	cd $$(readlink -f $(EQUIV_BUILD)/top) && $(EQUIV_RUN) job.yaml
 
 # Show the proof failing on a copy of the tile with one NAND turned into a NOR
