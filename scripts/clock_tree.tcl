@@ -41,7 +41,9 @@ while {[llength $front]} {
       set master [$inst getMaster]
       set outputs [lmap other [$inst getITerms] { expr {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL" ? $other : [continue]} }]
       set name [$inst getName]
-      set is_tree [expr {[string match clkbuf* $name] || [string match *u_gate* $name] || [string match *_gate.u_cell $name]}]
+      # Count the buffers that drive the early SRAM clocks as tree cells, so that the SRAMs stay sinks of their own
+      set is_tree [expr {[string match clkbuf* $name] || [string match sram_clock_*_buffer $name] || [string match *u_gate* $name]
+        || [string match *_gate.u_cell $name]}]
       if {$is_tree && [llength $outputs] == 1 && ![$master isBlock]} {
         lappend cells $inst
         dict set parent $name [list $level [$master getName] [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
