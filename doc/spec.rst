@@ -1632,7 +1632,8 @@ Floorplan, placement and tree
 
 The outlines, SRAM places, pins and power grid stay as release 2.0 drew them.
 Both levels are synthesized, placed, repaired and routed again at 6.000 ns
-with the settings of release 2.0, apart from the SRAM clocks. Spare cells are
+with the settings of release 2.0, apart from the SRAM clocks, the tile's port
+shares and the chains. Spare cells are
 placed again at about 1% of each level's logic cells. The tile's chains are
 cut to lengths that differ by one flop at most, and the top gives each of its
 flops to the chain that is shortest with its tile part, so the 16 chains of
@@ -1643,8 +1644,9 @@ Power
 
 Dynamic power grows with the clock. Release 2.0's workload figures scaled by
 6.666 / 6.000 give about 14.5 mW for the tile and 77.2 mW for the top, against
-the goals of 19.3 mW and 104.7 mW. Section Workload power gives the figures
-of the release 3.0 sign-off runs.
+the goals of 19.3 mW and 104.7 mW. The sign-off runs of release 3.0 give 14.90
+mW and 78.89 mW, and the run record *Workload power*, section Release 3.0,
+breaks them down by unit.
 
 
 Release 2.1: veto ECO
