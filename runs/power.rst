@@ -1775,3 +1775,271 @@ The activity comes from the sign-off's simulation without cell delays, so
 glitch power is left out. The bench drives random bits on the sample bus
 between words, which overstates the sample port. The estimate of the SRAMs
 from their access counts, under Release 1.1 above, was not repeated.
+
+
+Release 3.0
+-----------
+
+Release 3.0 runs release 2.1's function at 166.7 MHz (6.000 ns) with the
+same testbench and workload, 4,146 cycles, now at 6.000 ns each. The sign-off
+runs of the layouts of run r30-e (*Closure at 6.000 ns*) give 14.90 mW for
+the tile and 78.89 mW for the top, 19.30 mW of it the top's own cells and
+4 x 14.90 mW the tiles. The goals are 19.3 and 104.7 mW. The plan's estimate,
+release 2.0 scaled by the clock, was 14.5 and 77.2 mW.
+
+The tables come from ``make power-breakdown`` on those runs
+(/var/cache/ulexite-r30/build/signoff, commit 114ea9b, 23 s and 46 s), and
+release 2.0's from the same script on signoff-r2-tile and signoff-r2-top.
+Release 2.1's tile is release 2.0's, and its top drew 69.52 mW against 69.50.
+Where nothing but the clock changed, a figure grows by 6.666 / 6.000 =
+1.111.
+
+.. list-table:: Workload power by class, release 2.0 at 150 MHz and release 3.0 at 166.7 MHz, mW
+   :header-rows: 1
+
+   * - Class
+     - Tile, 2.0
+     - Tile, 3.0
+     - Ratio
+     - Top's own cells, 2.0
+     - Top's own cells, 3.0
+     - Ratio
+   * - Register clock pins
+     - 3.138
+     - 3.489
+     - 1.112
+     - 2.867
+     - 3.191
+     - 1.113
+   * - Register data
+     - 2.566
+     - 2.834
+     - 1.104
+     - 2.926
+     - 3.286
+     - 1.123
+   * - Clock buffers and gates
+     - 2.573
+     - 3.293
+     - 1.280
+     - 5.339
+     - 5.753
+     - 1.078
+   * - Other buffers
+     - 0.273
+     - 0.272
+     - 0.996
+     - 1.733
+     - 2.021
+     - 1.166
+   * - Combinational
+     - 2.088
+     - 2.346
+     - 1.124
+     - 0.887
+     - 1.052
+     - 1.186
+   * - SRAM
+     - 2.398
+     - 2.663
+     - 1.111
+     - 3.602
+     - 3.996
+     - 1.109
+   * - Total
+     - 13.037
+     - 14.898
+     - 1.143
+     - 17.353
+     - 19.297
+     - 1.112
+
+.. list-table:: ctp_tile by unit, workload power in mW
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0, 150 MHz
+     - Release 3.0, 166.7 MHz
+     - Ratio
+     - Clock buffers and gates, 2.0 and 3.0
+   * - Multipliers
+     - 3.568
+     - 4.006
+     - 1.123
+     - 0.458, 0.557
+   * - Dot product accumulators
+     - 1.688
+     - 1.864
+     - 1.104
+     - 0.334, 0.358
+   * - Bin decision
+     - 0.438
+     - 0.499
+     - 1.139
+     - 0.040, 0.059
+   * - Fit control
+     - 0.554
+     - 0.618
+     - 1.116
+     - 0.102, 0.111
+   * - Window buffer
+     - 1.173
+     - 1.368
+     - 1.166
+     - 0.206, 0.307
+   * - Divider
+     - 0.313
+     - 0.336
+     - 1.073
+     - 0.092, 0.090
+   * - Fit result
+     - 0.502
+     - 0.559
+     - 1.114
+     - 0.079, 0.092
+   * - Coefficient SRAM
+     - 2.398
+     - 2.663
+     - 1.111
+     - 0.000, 0.000
+   * - SRAM wrapper
+     - 0.710
+     - 0.808
+     - 1.138
+     - 0.171, 0.249
+   * - Port and merge registers
+     - 0.423
+     - 0.528
+     - 1.248
+     - 0.062, 0.123
+   * - Shared within an engine
+     - 0.311
+     - 0.294
+     - 0.945
+     - 0.151, 0.105
+   * - Shared across the tile
+     - 0.958
+     - 1.357
+     - 1.416
+     - 0.879, 1.242
+   * - Total
+     - 13.037
+     - 14.898
+     - 1.143
+     - 2.573, 3.293
+
+.. list-table:: ctp_top's own cells by unit, workload power in mW
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0, 150 MHz
+     - Release 3.0, 166.7 MHz
+     - Ratio
+     - Clock buffers and gates, 2.0 and 3.0
+   * - Sample port
+     - 2.018
+     - 2.312
+     - 1.146
+     - 0.362, 0.326
+   * - Unpacker
+     - 0.879
+     - 1.050
+     - 1.195
+     - 0.255, 0.344
+   * - Sample SRAMs
+     - 3.602
+     - 3.996
+     - 1.109
+     - 0.000, 0.000
+   * - Sample SRAM wrappers
+     - 1.614
+     - 1.881
+     - 1.165
+     - 0.186, 0.312
+   * - Feeders
+     - 2.131
+     - 2.328
+     - 1.092
+     - 0.457, 0.437
+   * - Timer
+     - 0.206
+     - 0.215
+     - 1.044
+     - 0.012, 0.000
+   * - Cell mask
+     - 0.036
+     - 0.044
+     - 1.222
+     - 0.017, 0.019
+   * - Cell map
+     - 1.339
+     - 1.543
+     - 1.152
+     - 0.304, 0.383
+   * - Cluster network
+     - 0.118
+     - 0.085
+     - 0.720
+     - 0.046, 0.018
+   * - Summary
+     - 0.017
+     - 0.013
+     - 0.765
+     - 0.008, 0.003
+   * - Output FIFO
+     - 1.092
+     - 1.342
+     - 1.229
+     - 0.205, 0.319
+   * - Record merge
+     - 0.493
+     - 0.556
+     - 1.128
+     - 0.091, 0.092
+   * - Configuration registers
+     - 0.363
+     - 0.390
+     - 1.074
+     - 0.137, 0.114
+   * - Reset pipeline
+     - 0.020
+     - 0.035
+     - 1.750
+     - 0.000, 0.013
+   * - Shared within a sample channel
+     - 0.064
+     - 0.059
+     - 0.922
+     - 0.018, 0.017
+   * - Shared across the top
+     - 3.362
+     - 3.449
+     - 1.026
+     - 3.241, 3.355
+   * - Total
+     - 17.353
+     - 19.297
+     - 1.112
+     - 5.339, 5.753
+
+The tile grew by 14.3%, 3.2 points more than the clock. Its clock tree
+accounts for all of the excess: it grew by 28% (2.573 to 3.293 mW), while
+the register classes, the logic and the coefficient SRAMs grew by 10.4 to
+12.4%. The tree was built again at 6.000 ns. Its ungated trunk has one level
+more before the first gates and larger buffers (22 sg13g2_buf_16 and 266
+sg13g2_buf_8 in the whole tree, against 9 and 186), and that trunk runs in
+every cycle, so the part shared across the tile rose from 0.879 to 1.242 mW.
+The four SRAM clock buffers and their wires draw 0.10 mW, which the SRAM
+wrapper's row holds. Section Clock trees of *Closure at 6.000 ns* gives the
+tree's cells and levels.
+
+The top's own cells grew by 11.2%, as the clock did. Its trunk grew by 3.5%
+only, but its other buffers grew by 17%, most of it in the sample port
+(0.469 to 0.676 mW), and the gated branches of the output FIFO and the
+unpacker by 56% and 35%. The top's four SRAM clock buffers draw 0.16 mW,
+in the sample SRAM wrappers' row.
+
+The whole top grew by 13.5%, since four tiles of 14.90 mW make up 76% of it.
+The tile keeps 23% of its goal in hand and the top 25%. The method and what
+it leaves out are those of section Release 1.1, and the estimate of the
+SRAMs from their access counts was not repeated.
