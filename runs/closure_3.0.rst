@@ -415,3 +415,428 @@ table:
 A figure that cannot be found (no flop on the read data, no clock arrival,
 no path or no finite slack for a class) stops the script in the same way.
 That branch was not shown on a layout.
+
+Flat timing
+-----------
+
+``make top-flat-timing`` and ``make top-flat-timing-late-scan-en`` ran in the
+release 3.0 checkout (commit 114ea9b, THREADS=4) on the sign-off runs'
+netlists and parasitics of both levels, the top linked with its four tiles
+as netlists and each tile's parasitics read under its instance (run
+flat-r30). They took 4.2 and 2.2 minutes. Release 2.1's figures are those
+of flat-r21 at 6.666 ns, from the same targets on release 2.1's runs.
+
+.. list-table:: Flat timing, slack in ns
+   :header-rows: 1
+
+   * - Check
+     - Slow, 2.1
+     - Slow, 3.0
+     - Fast, 2.1
+     - Fast, 3.0
+   * - func setup WNS, TNS
+     - +0.235, 0
+     - +0.134, 0
+     - +2.643, 0
+     - +1.981, 0
+   * - func hold
+     - +0.200
+     - +0.242
+     - +0.049
+     - +0.054
+   * - func across the tiles' edges, setup and hold
+     - +1.272, +0.709
+     - +0.869, +0.611
+     - +2.806, +0.190
+     - +2.248, +0.200
+   * - shift setup WNS, TNS
+     - +21.067, 0
+     - +21.124, 0
+     - +22.677, 0
+     - +22.681, 0
+   * - shift hold
+     - +0.200
+     - +0.242
+     - +0.049
+     - +0.054
+   * - shift across the tiles' edges, setup and hold
+     - +21.306, +0.709
+     - +21.569, +0.611
+     - +22.840, +0.190
+     - +22.948, +0.200
+   * - scan_en to the scan mux selects at the shift rate, setup and hold
+     - +11.602, +0.303
+     - +13.858, +0.449
+     - +18.868, +0.062
+     - +19.790, +0.147
+
+Both modes pass at both corners, and ``flat: PASS`` closes each corner's
+log. The worst setup path is the top's own, from the unpacker's write_first
+into sample SRAM 2 (+0.134 ns, as in the top's sign-off run), and the worst
+hold runs from the sample bus pin smp_data[28] into the sample port's lane
+register (+0.054 ns at fast). The paths across the tiles' edges keep +0.869
+ns of setup at slow, 0.40 ns less than at 6.666 ns. scan_en reaches all
+30,719 scan mux selects (SCE pins) with 13.9 ns of setup to spare in the
+40 ns shift period.
+
+The late scan_en case adds tests/cases/flat/late_scan_en.sdc, which lets
+scan_en arrive 39 ns into the shift period. It fails as it must:
+
+.. code-block:: text
+
+   flat: shift slow from scan_en to the scan mux selects (30719 SCE pins) setup -6.406 ns, hold -2.027 ns
+   flat: scan_en does not meet the shift period
+   flat: FAIL, negative slack in 1 checks at the slow corner
+   flat: failed on the late scan_en as it must
+
+The reports are in build/ctp_top/flat and build/ctp_top/flat_late_scan_en
+of that checkout's build.
+
+Clock trees
+-----------
+
+The tree of each level was read on its routed layout at slow with
+scripts/clock_tree.tcl, which walks the tree from clk and sorts its sinks
+into registers, SRAM clock pins and tile clock pins. ``make top-clock-tree``
+in the release 3.0 checkout (commit 114ea9b) counted each new SRAM clock
+buffer as a register, so it gave 10,732 registers from 1.987 ns, the first
+being the input of sram_clock_2_buffer. The script now counts these buffers
+as tree cells, and its figures below come from that version, run on the
+routed top and, with the same variables, on the routed tile, for which no
+make target exists. Apart from that fix, it works at tile level as it is,
+since the tile's tree cells follow the same names. Release 2.1's tile was read the
+same way on its routed layout and its top on the veto ECO's final layout,
+whose ECO left the tree as it was. Arrivals and skew are those of the
+timing study's method, midway between early and late at the register clock
+pins with SRAMs and clock gates left out. For release 3.0 they come from
+scripts/timing_study.tcl run on its final layouts with their own
+constraints, and in flat timing on its sign-off runs, and for release 2.1
+from the run record *Timing study at 6.000 ns*. They equal the sign-off's
+clock latency and skew.
+
+.. list-table:: Clock trees at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Tile, 2.1
+     - Tile, 3.0
+     - Top, 2.1
+     - Top, 3.0
+   * - Sinks
+     - 4,782 registers, 4 SRAMs
+     - 4,782 registers, 4 SRAMs
+     - 10,728 registers, 4 SRAMs, 4 tile clk pins
+     - 10,728 registers, 4 SRAMs, 4 tile clk pins
+   * - Tree buffers and inverters
+     - 955
+     - 917, of them 4 SRAM clock buffers
+     - 3,147
+     - 3,207, of them 4 SRAM clock buffers
+   * - Clock gates
+     - 105
+     - 105
+     - 365
+     - 365
+   * - Tree cells from clk to a register
+     - 7 to 9
+     - 9 to 10
+     - 15 to 19
+     - 15 to 20
+   * - Tree cells to an SRAM clock pin
+     - 8
+     - 4 to 5
+     - 16
+     - 12 to 15
+   * - Tree cells to a tile clk pin
+     -
+     -
+     - 5
+     - 6
+   * - Register arrival, min, max and mean (ns)
+     - 1.562, 1.713, 1.627
+     - 1.618, 1.771, 1.694
+     - 2.515, 2.859, 2.638
+     - 2.544, 2.983, 2.712
+   * - Skew (ns)
+     - 0.152
+     - 0.153
+     - 0.344
+     - 0.440
+   * - Tile clk pins (ns)
+     -
+     -
+     - 0.845 to 0.862
+     - 0.874 to 0.938
+   * - Flat, each tile's registers, mean (ns)
+     -
+     -
+     - 2.420 to 2.447
+     - 2.508 to 2.578
+   * - Flat, all 29,856 registers, skew (ns)
+     -
+     -
+     - 0.505
+     - 0.551
+
+The tile's tree has 42 fewer buffers than release 2.1's and one more level
+to its registers, and its mean arrival rose by 0.067 ns with the same skew.
+At the top the mean rose by 0.074 ns and the skew by 0.096 ns. The top's
+latest registers are the sample port's accept_data behind u_data_gate,
+20 tree cells from clk, and its earliest are cell map entries 17 cells from
+clk. The tile clk pins are reached 0.03 to 0.08 ns later than in release
+2.1, so in flat timing the tiles' registers are clocked 0.13 to 0.20 ns
+before the top's mean, as they were before (about 0.2 ns).
+
+Every SRAM clock pin is now driven by its own buffer from a tap higher up its
+branch. The table gives A_CLK against the mean register arrival of its level
+(midway arrivals at slow, final layouts), and the lead over the SRAM's read
+flops on the balanced leaf and on the final layout (late arrivals, as the
+tree step times them). The tree step logs the lead on the balanced leaf
+(``sram clock: ... (0.037 on the balanced leaf)``) but not the arrival, and
+the leaf cells are removed, so the arrival that A_CLK had on its leaf is not
+in the layout. The advance is therefore the final lead less the lead on the
+balanced leaf, against the plan's first figure of 0.6 ns ahead of the
+balanced tree.
+
+.. list-table:: SRAM clocks at the slow corner, ns
+   :header-rows: 1
+
+   * - SRAM
+     - A_CLK
+     - Ahead of the level's mean register arrival
+     - Lead on the balanced leaf (placed tree)
+     - Lead, final layout
+     - Advance
+   * - tile, engine 0
+     - 0.853
+     - 0.841
+     - 0.037
+     - 0.872
+     - 0.835
+   * - tile, engine 1
+     - 0.897
+     - 0.797
+     - 0.018
+     - 0.829
+     - 0.811
+   * - tile, engine 2
+     - 0.972
+     - 0.722
+     - 0.204
+     - 0.832
+     - 0.628
+   * - tile, engine 3
+     - 0.974
+     - 0.720
+     - 0.191
+     - 0.816
+     - 0.625
+   * - top, sample SRAM 0
+     - 2.326
+     - 0.386
+     - 0.181
+     - 0.553
+     - 0.372
+   * - top, sample SRAM 1
+     - 2.350
+     - 0.362
+     - 0.163
+     - 0.601
+     - 0.438
+   * - top, sample SRAM 2
+     - 2.150
+     - 0.562
+     - 0.050
+     - 0.817
+     - 0.767
+   * - top, sample SRAM 3
+     - 2.173
+     - 0.539
+     - 0.106
+     - 0.677
+     - 0.571
+
+The tile's SRAMs moved 0.63 to 0.84 ns ahead of where the balanced leaf had
+them, at least the plan's 0.6 ns, and sit 0.72 to 0.84 ns before the tile's
+mean. The top's moved 0.37 to 0.77 ns, since its own lead aims at 0.4 ns.
+In flat timing the 16 tile SRAMs keep the same offsets inside every tile:
+
+.. list-table:: Tile SRAM clocks in flat timing at slow, A_CLK and (in brackets) its lead on that tile's mean register arrival, ns
+   :header-rows: 1
+
+   * - Engine
+     - u_tile_0
+     - u_tile_1
+     - u_tile_2
+     - u_tile_3
+   * - 0
+     - 1.736 (0.841)
+     - 1.737 (0.841)
+     - 1.688 (0.841)
+     - 1.667 (0.841)
+   * - 1
+     - 1.780 (0.797)
+     - 1.781 (0.797)
+     - 1.732 (0.797)
+     - 1.711 (0.797)
+   * - 2
+     - 1.855 (0.722)
+     - 1.856 (0.722)
+     - 1.807 (0.722)
+     - 1.786 (0.722)
+   * - 3
+     - 1.857 (0.720)
+     - 1.858 (0.720)
+     - 1.809 (0.720)
+     - 1.788 (0.720)
+
+The hub balances the block's clk pin against the mean arrival at the port
+registers that *ulexite-ctp integration notes*, section Clock, gives from
+release 2.0's top run signoff-r2-top. Release 2.1 kept those figures.
+Release 3.0's sign-off runs give the following (mean and skew at the port
+registers, as the sign-off's port skew check reads them):
+
+.. list-table:: Clock at the port registers, ns
+   :header-rows: 1
+
+   * - Corner
+     - Tile, 2.1
+     - Tile, 3.0
+     - Top, 2.1
+     - Top, 3.0
+   * - slow_1p08V_125C
+     - 1.627, skew 0.053
+     - 1.694, skew 0.054
+     - 2.637, skew 0.187
+     - 2.711, skew 0.246
+   * - typ_1p20V_25C
+     - 1.005, skew 0.033
+     - 1.057, skew 0.040
+     - 1.687, skew 0.132
+     - 1.756, skew 0.156
+   * - fast_1p32V_m40C
+     - 0.649, skew 0.020
+     - 0.692, skew 0.033
+     - 1.141, skew 0.106
+     - 1.204, skew 0.094
+
+The top's mean at the port registers is 0.06 to 0.08 ns later at every
+corner, and its port skew at slow rose from 0.187 to 0.246 ns (limit 0.5
+ns). The latest port register is now a read flop of sample SRAM 2
+(u_ingest.g_tile[2].u_sram.read_data[52], 2.957 ns at slow), behind the
+capture gate whose branch came out 0.27 ns later after routing (section
+SRAM paths), in place of u_out_fifo.fit_valid. The integration notes still give release 2.0's
+2.64, 1.69 and 1.14 ns with 0.187, 0.133 and 0.106 ns of skew. The largest
+clock slew at typ is 64 ps at the top (release 2.1: 150 ps) and 90 ps in
+the tile (102 ps).
+
+Release 2.1 against release 3.0
+-------------------------------
+
+Release 2.1's figures at 6.666 ns come from its sign-off runs signoff-r21-tile
+and signoff-r21-top (run record *Release 2.1*) and the scan chain log of the
+veto ECO. Release 3.0's at 6.000 ns come from the sign-off runs of r30-e in
+the release 3.0 checkout and from the flow's reports of the same layouts.
+Slack is in operation (func), setup and hold at the corner named. Cells are
+the sign-off's logic cells, without buffers, ties, fill and taps.
+Utilization is that of the logic rows after placement, and the clock figures
+are the mean register arrival and skew at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile, 2.1 (6.666 ns)
+     - Tile, 3.0 (6.000 ns)
+     - Top, 2.1 (6.666 ns)
+     - Top, 3.0 (6.000 ns)
+   * - Setup WNS at slow (ns)
+     - +0.340
+     - +0.380
+     - +0.235
+     - +0.134
+   * - Setup WNS at fast (ns)
+     - +1.952
+     - +1.019
+     - +2.572
+     - +1.926
+   * - TNS at slow and fast (ns)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Hold at slow (ns)
+     - +0.274
+     - +0.322
+     - +0.200
+     - +0.293
+   * - Hold at fast (ns)
+     - +0.091
+     - +0.105
+     - +0.082
+     - +0.104
+   * - Flat timing, setup at slow and hold at fast (ns)
+     -
+     -
+     - +0.235, +0.049
+     - +0.134, +0.054
+   * - Logic cells
+     - 25,662
+     - 25,378
+     - 36,905 (139,553 with the tiles)
+     - 37,570 (139,082 with the tiles)
+   * - Placed cells
+     - 30,960
+     - 30,716
+     - 53,690
+     - 55,502
+   * - Flops
+     - 4,782
+     - 4,782
+     - 10,728
+     - 10,728
+   * - Utilization of the logic rows
+     - 71.8%
+     - 71.7%
+     - 57.3%
+     - 57.6%
+   * - Clock insertion delay, mean (ns)
+     - 1.627
+     - 1.694
+     - 2.637
+     - 2.711
+   * - Clock skew (ns)
+     - 0.152
+     - 0.153
+     - 0.344
+     - 0.439
+   * - Workload power (mW)
+     - 13.04
+     - 14.90
+     - 69.52
+     - 78.89
+   * - Longest scan chain (flops)
+     - 1,196
+     - 1,196
+     - 1,869
+     - 1,866
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (record)
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (levels, record)
+
+At 6.000 ns, 0.666 ns less than release 2.1 had, the tile gained 0.040 ns of
+setup at slow and the top gave up 0.101 ns. Setup at fast fell by 0.93 and
+0.65 ns, and hold rose at both corners. Synthesis for 6.000 ns gave the tile
+284 fewer logic cells and the top 665 more, and the flops are unchanged.
+Section Clock trees above explains the clock figures, and the run record
+*Workload power*, section Release 3.0, the power. The top's longest chain is
+3 flops shorter, since the chains of both levels are now balanced.
+
+Neither sign-off run of release 3.0 passes as a whole. In both, the record
+check compares the figures with those recorded for release 2.1 and fails on
+the period (6 ns, recorded as 6.666) and the power (tile 14.898 mW, recorded
+as 13.037, and top 78.89 mW, recorded as 69.519). The top's levels check
+fails because the tile's report says FAIL. Every other check of both runs
+passes, goals included.

@@ -750,6 +750,17 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Timing study at 6.000 ns <timing_study_3.0.rst>`__
+   * - flat-r30
+     - both
+     - flat timing of release 3.0's sign-off runs of ctp_top with its four
+       tiles at 6.000 ns, both modes, slow and fast, every check met
+     - +0.134
+     - 0
+     - +0.054 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Closure at 6.000 ns <closure_3.0.rst>`__
 
 The layout pictures ctp_top_release_2.1.png and ctp_top_veto_nets.png
 are copies of final.png and eco.png of ``make top-veto`` on eco-veto-4.
