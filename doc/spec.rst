@@ -84,12 +84,12 @@ variant at 2 engines with the define CTP_ENGINES_PER_TILE=2.
      - not used
 
 Trial synthesis at 4 engines gave 26,243 cells per tile and 38,219 at the
-top, 143,191 in all, against the planned 134,000. Release 2.0's netlists hold
-4 x 26,185 + 37,896 = 142,636, buffers and ties included (runs signoff-r2-tile
-and signoff-r2-top, see Sizes). At 2 engines the tiles would hold about half
-their logic, about 90,000 cells in all, but the block would deliver only half
-of the fit records per 1000 cycles that the sustained workload must show.
-ENGINES_PER_TILE is therefore 4.
+top, 143,191 in all, against the planned 134,000. Release 3.0's netlists hold
+4 x 25,785 + 38,306 = 141,446, buffers and ties included (runs
+signoff-r30-tile and signoff-r30-top, see Sizes). At 2 engines the tiles
+would hold about half their logic, about 90,000 cells in all, but the block
+would deliver only half of the fit records per 1000 cycles that the sustained
+workload must show. ENGINES_PER_TILE is therefore 4.
 
 The value 3 is not used. 32 cells over 3 engines gives 11 slots to some
 engines, so the frame would be 704 cycles. That is not a whole number of
@@ -594,40 +594,43 @@ Release 3.0: 166.7 MHz, SRAM clocks).
      - Top
    * - Clock sinks
      - 4,786
-     - 10,732 (flops, SRAMs and the four tile clk pins)
+     - 10,736 (flops, SRAMs and the four tile clk pins)
    * - Tree buffers and levels
-     - 955, 7 to 9 levels
-     - 3,147, 5 levels to the tile clk pins and 15 to 19 to the registers,
-       clock gates included
+     - 917, of them 4 SRAM clock buffers, 9 to 10 levels
+     - 3,207, of them 4 SRAM clock buffers, 6 levels to the tile clk pins and
+       15 to 20 to the registers, clock gates included
    * - Latency at the placed tree, slow corner
-     - 1.56 to 1.67 ns
-     - 0.87 to 2.60 ns
+     - 1.62 to 1.75 ns
+     - 0.93 to 2.74 ns
    * - Arrival at the routed tree, slow corner
      - the mean arrival in the row below
-     - 0.88 to 0.90 ns at the tile clk pins, 2.640 to 3.002 ns at the
+     - 0.92 to 0.99 ns at the tile clk pins, 2.670 to 3.132 ns at the
        registers
    * - Mean arrival at the port registers, slow, typical, fast
-     - 1.63, 1.01, 0.65 ns
+     - 1.69, 1.06, 0.69 ns
      - *ulexite-ctp integration notes*, section Clock
    * - Skew, slow corner
-     - 0.152 ns
-     - 0.344 ns
+     - 0.153 ns
+     - 0.439 ns
    * - Skew at the port registers, slow corner (limit 0.5 ns)
-     - 0.053 ns
+     - 0.054 ns
      - *ulexite-ctp integration notes*, section Clock
    * - Largest clock slew, typical corner (limit 150 ps)
-     - 102 ps
-     - 67 ps
+     - 90 ps
+     - 64 ps
 
-The figures are those of release 2.0. The tree buffers, the tile's levels and
-the latency at the placed tree come from the clock tree stage of each level
-(route-r2-tile and route-r2-top), the routed top's arrivals and levels from
-``make top-clock-tree`` on route-r2-top, and the other figures from the
-sign-off runs signoff-r2-tile and signoff-r2-top. The top's tree reaches the
-tile clk pins 1.7 to 2.1 ns before the top's own registers. The tile's tree
-aims at a slew of 0.15 ns at the register clock pins, which costs fewer tree
-cells and less power than the kit's aim (run record *Workload power*), so its
-largest clock slew is above the top's.
+The figures are those of release 3.0. The latency at the placed tree comes
+from the clock tree stage of each level in run r30-e, before the SRAM clocks
+were moved. The tree buffers and levels come from reading the routed trees of
+r30-e, with ``make top-clock-tree`` at the top and the same script on the
+tile, and the routed top's arrivals from ``make top-clock-tree``. The other
+figures come from the sign-off runs signoff-r30-tile and signoff-r30-top. The
+top's tree reaches the tile clk pins 1.7 to 2.2 ns before the top's own
+registers. The tile's tree aims at a slew of 0.15 ns at the register clock
+pins, which costs fewer tree cells and less power than the kit's aim (run
+record *Workload power*), so its largest clock slew is above the top's. The
+run record *Closure at 6.000 ns* compares both trees with release 2.1's and
+gives the lead of every SRAM clock on the final layouts.
 
 Scan
 ----
@@ -694,8 +697,9 @@ load enable would. Where the register has a reset, its gate also opens in
 reset. Each enable is a register output or a short function of registers,
 because the gate sits higher in the clock tree than its registers and sees
 the edge earlier. The two gates of the window and configuration ports are the
-exception. They take the port's valid pin, whose path keeps about 1 ns of
-setup slack at the slow corner within the 4.0 ns input budget.
+exception. They take the port's valid pin. With the outside shares of 3.65 ns
+(win_valid) and 2.90 ns (cfg_valid), these paths keep 0.99 ns and 1.62 ns of
+setup slack at the slow corner (signoff-r30-tile).
 
 The gates of each engine are listed below, with instance paths under
 g_engine[e].u_engine.
@@ -1074,8 +1078,10 @@ in the valleys and corridors. The west corridor carried 277 nets against about
 half of the tracks of the routing cell in which it stands. The corridors were
 therefore planned at 145 um, the valleys widened to 36 rows, and the router's
 layer capacity adjusted by zone, with more Metal2 and Metal3 kept in the
-corridors and valleys than over the spine's logic. The top's global route now
-has no overflow.
+corridors and valleys than over the spine's logic. In run r30-e the top's
+global route has no overflow beside the SRAM pairs and one track of overflow
+elsewhere, which the detailed router clears (no router violation in
+signoff-r30-top).
 
 In a tile the four coefficient SRAMs form a column along the tile's outer edge
 (west in R0) at x = 4.80 um, away from the tile's pins, which face the spine
@@ -1123,11 +1129,12 @@ flop at 63.5 um2 (sg13g2_sdfrbpq_1) and every other cell at about 11 um2. The
 top's planned size is its synthesized count at 4 engines per tile: the first
 estimate of 30,000 cells, with about 8,000 flops, was 7,389 cells short. Cells
 are counted as the sign-off command counts them, without SRAMs, tiles,
-buffers and tie cells. The built figures are those of release 2.0, from its
-synthesis, its layouts route-r2-tile and route-r2-top and their sign-off runs
-signoff-r2-tile and signoff-r2-top. The planned top predates the cell mask,
-which adds 256 flops and 4 clock gates to the top's cell map, and its write
-decode and read-back to the configuration registers.
+buffers and tie cells. The built figures are those of release 3.0, from the
+synthesis and layouts of run r30-e and their sign-off runs signoff-r30-tile
+and signoff-r30-top. The planned top predates the cell mask and VETO_QUIET.
+The mask adds 256 flops and 4 clock gates to the top's cell map and its write
+decode and read-back to the configuration registers, and VETO_QUIET adds 4
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -1142,28 +1149,29 @@ decode and read-back to the configuration registers.
      - 26,000, about 4,500 of them flops
      - 37,389, 10,468 of them flops
    * - Synthesized cells
-     - 25,662 (4,782 flops, 105 clock gates) and 523 buffers and ties,
+     - 25,378 (4,782 flops, 105 clock gates) and 407 buffers and ties,
        0.440 mm2
-     - 37,098 (10,724 flops, 365 clock gates) and 798 buffers and ties,
-       0.789 mm2
+     - 37,570 (10,728 flops, 365 clock gates) and 736 buffers and ties,
+       0.793 mm2
    * - Logic region
      - 0.749 mm2 of rows beside the SRAM column, derived under Tile outline
      - 1.407 mm2 of rows below the SRAM stack
    * - Placed
-     - 0.538 mm2 of cells, 71.8% of the logic region
-     - 0.807 mm2 of cells, 57.3% of the logic region (57.3% of the whole
+     - 0.537 mm2 of cells, 71.7% of the logic region
+     - 0.810 mm2 of cells, 57.6% of the logic region (57.6% of the whole
        spine)
    * - Routed, after the ECO stage
-     - 30,960 cells, 0.550 mm2, 73.4% of the logic region
-     - 53,690 cells, 1.087 mm2
+     - 30,716 cells, 0.552 mm2, 73.7% of the logic region
+     - 55,502 cells, 1.104 mm2
    * - Outline
      - 1.098 mm2, derived under Tile outline
      - spine 2.270 mm2, derived under Die
 
 The top's cells by unit were counted on release 1.0's RTL, which had no cell
-mask, and were not counted again for release 2.0. They come from release 1.0's
-synthesis with every module kept and optimized across their borders
-(``make top-synth-modules``), which gives the same total as the flat netlist.
+mask, and were not counted again for releases 2.0 and 3.0. They come from
+release 1.0's synthesis with every module kept and optimized across their
+borders (``make top-synth-modules``), which gives the same total as the flat
+netlist.
 The cluster network holds almost half of them, in the energy adders of its 32
 sector sums and the 25-bit total and in the cluster count, and the flops
 exceed the first estimate by 2,468, most of them in the ingest path (unpacker,
@@ -1207,7 +1215,7 @@ The tile's utilization rises above the starting 68% with the port buffers
 and the timing repair at placement, and with the clock tree, the hold
 buffers, the routing repair and the ECO stage's hold buffers after it. The
 top's logic region stays below 68% because its height follows the tiles. In
-release 2.0 the block holds 4 x 25,662 + 37,098 = 139,746 synthesized cells
+release 3.0 the block holds 4 x 25,378 + 37,570 = 139,082 synthesized cells
 against the planned 141,389. The 20 SRAMs take 1.51 mm2 of the die.
 
 
@@ -1217,27 +1225,66 @@ Workload power
 The specification's power goals hold on the bench's sustained workload at
 the typical corner (typ_1p20V_25C, mode func, the whole run): at most
 19.3 mW for the tile and at most 104.7 mW for the top with each tile counted
-at its own run's figure. Release 1.1 drew 22.7 mW in the tile (run
-release-tile-2) and 123.2 mW at the top (run release-mask), of which 32.4 mW
-was the top's own. The run record *Workload power* gives the breakdown by
-unit and class that this plan starts from.
+at its own run's figure. The table gives every release that was measured.
+Release 1.1's figures are those that this plan starts from, and the run
+record *Workload power* breaks each release down by unit and class.
+
+.. list-table:: Workload power at typ_1p20V_25C, mW
+   :header-rows: 1
+
+   * - Release
+     - Runs
+     - Tile
+     - Top
+     - Top's own cells
+   * - 1.1 at 150 MHz
+     - release-tile-2, release-mask
+     - 22.70
+     - 123.24
+     - 32.44
+   * - 2.0 at 150 MHz
+     - signoff-r2-tile, signoff-r2-top
+     - 13.04
+     - 69.50
+     - 17.35
+   * - 3.0 at 166.7 MHz
+     - signoff-r30-tile, signoff-r30-top
+     - 14.90
+     - 78.89
+     - 19.30
+   * - Goal
+     -
+     - 19.3
+     - 104.7
+     -
 
 Where the power goes
 --------------------
 
-Registers and the clock tree take 79% of the tile. A register that takes
-every clock edge draws about 6 uW at typ, and its share of the clock tree
-(one leaf buffer for eight registers) about 1.6 uW more. A register behind a
-gate that is mostly closed draws about 0.8 uW. In release 1.1, 1,658 of the
-tile's 4,781 registers took every edge and drew 10.1 mW, and the 3,123 behind
-gates drew 2.5 mW. The largest group is the multipliers' two stages (864
-registers, 5.3 mW), which compute in every cycle although the accumulators
-take a product only while a coefficient read is in flight, 23% of the cycles
-on the workload, because most fits end after their first iteration. At the
-top, the pin registers of the sample port and of the tiles' record ports,
-the output and answer registers, the summary register, the error counters and
-parts of the feeders take every edge although they load once in 4 to 512
-cycles.
+In release 3.0 the registers and the clock tree take 65% of the tile
+(signoff-r30-tile). The registers' clock pins draw 3.49 mW, their data
+2.83 mW and the clock buffers and gates 3.29 mW, against 2.66 mW in the
+coefficient SRAMs and 2.62 mW in the logic and its buffers. The multipliers
+are still the largest unit, at 4.01 mW. Of the top's own 19.30 mW
+(signoff-r30-top), the clock buffers and gates take 5.75 mW and the sample
+SRAMs 4.00 mW. Against release 2.0 the top's own cells grew by 11.2%, as the
+clock did, and the tile by 14.3%. The tile's excess is its clock tree, which
+was built again at 6.000 ns with one more ungated level before the first
+gates and larger buffers, and grew from 2.57 to 3.29 mW.
+
+Release 1.1, from which the power changes below start, spent 79% of the tile
+in registers and the clock tree. At 150 MHz a register that takes every clock
+edge draws about 6 uW at typ, and its share of the clock tree (one leaf buffer
+for eight registers) about 1.6 uW more. A register behind a gate that is
+mostly closed draws about 0.8 uW. In release 1.1, 1,658 of the tile's 4,781
+registers took every edge and drew 10.1 mW, and the 3,123 behind gates drew
+2.5 mW. The largest group was the multipliers' two stages (864 registers,
+5.3 mW), which computed in every cycle although the accumulators take a
+product only while a coefficient read is in flight, 23% of the cycles on the
+workload, because most fits end after their first iteration. At the top, the
+pin registers of the sample port and of the tiles' record ports, the output
+and answer registers, the summary register, the error counters and parts of
+the feeders took every edge although they load once in 4 to 512 cycles.
 
 Power changes
 -------------
@@ -1301,9 +1348,9 @@ clocks in every cycle.
 
 The tile is estimated at 22.7 - 6.8 - 0.1 for the new gates = 15.8 mW
 against 19.3 mW, and the top at 4 x 15.8 + 32.4 - 5.3 = 90.3 mW against
-104.7 mW. Release 2.0 measured 13.04 mW for the tile and 69.50 mW for the
-top (runs signoff-r2-tile and signoff-r2-top), and the run record *Workload
-power* gives each change's own saving. Every coefficient read is used by the fit (the earlier iterations
+104.7 mW. Release 2.0 made these changes and measured the figures in the
+table above, and the run record *Workload power* gives each change's own
+saving. Every coefficient read is used by the fit (the earlier iterations
 feed the bin decision and the last one the result), and an incomplete window
 makes no reads, so the SRAMs' accesses stay as they are. The clock tree is
 rebuilt on the gated design with no larger buffers than slew and skew need.
@@ -1399,6 +1446,14 @@ own drop. The two are in series and add, so each level gets half.
      - 0.38% (4.54 mV)
      - 0.32% (3.85 mV)
      - 69.50 mW, each tile at the power of the tile's run
+   * - release 3.0's tile sign-off run (signoff-r30-tile)
+     - 0.049% (0.59 mV)
+     - 0.041% (0.49 mV)
+     - 14.90 mW
+   * - release 3.0's top sign-off run (signoff-r30-top)
+     - 0.534% (6.41 mV)
+     - 0.369% (4.42 mV)
+     - 78.89 mW, each tile at the power of the tile's run
 
 Both drops are static, with the power of the sustained workload at the typical
 corner, and the SRAMs' share of that power rests on their Liberty models. The
