@@ -20,9 +20,9 @@ the cell mask included, and ``make handoff`` collects them under
 only to time the two levels flat or to check the tile on its own.
 
 The hand-offs of releases 1.0 and 1.1 are rebuilt from a checkout of commit
-c7fb570, whose own integration notes describe them. Releases 1.0, 1.1 and 2.0
-have the same ports, pin order and port budgets. The figures in these notes
-come from the runs that they name.
+c7fb570, whose own integration notes describe them. Releases 1.0 to 3.0 have
+the same ports, pin order and port budgets. The figures in these notes come
+from the runs that they name.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,8 @@ port budget is written against one register clock pin
 all three corners. Each file was loaded alone in a fresh OpenSTA session with
 the hand-off netlist and SPEF of its level, and gave the worst setup and
 hold slack of the sign-off runs within 0.6 ps in both modes at every corner
-(``make handoff-sdc-check``, run record *Hand-off SDC files that load
-alone*).
+on release 1.0's layouts (``make handoff-sdc-check``, run record *Hand-off
+SDC files that load alone*).
 
 The kit characterizes the SRAM macros at a fast corner of 1.32 V and -55 C,
 not -40 C. The block's fast-corner figures for paths into and out of the SRAMs
@@ -96,23 +96,29 @@ plus their internal insertion delay.
      - Insertion delay from clk to the port registers (mean)
      - Skew at the port registers
    * - slow_1p08V_125C
-     - 2.64 ns
-     - 0.187 ns
+     - 2.71 ns
+     - 0.246 ns
    * - typ_1p20V_25C
-     - 1.69 ns
-     - 0.133 ns
+     - 1.76 ns
+     - 0.156 ns
    * - fast_1p32V_m40C
-     - 1.14 ns
-     - 0.106 ns
+     - 1.20 ns
+     - 0.094 ns
 
-These figures come from release 2.0's top sign-off run signoff-r2-top. The
-insertion delay is 0.6 ns longer than in release 1.1, because the tiles'
-registers now sit behind clock gates that their own tree balances. The port
-budgets in *ulexite-ctp interface* count from this mean arrival, so the hub's
-registers that talk to the block should see clk at about the same time as the
-block's port registers. In your clock tree, balance the block's clk pin as a
-sink with this insertion delay at each corner. clk then reaches the block's
-pin earlier than the hub's registers by that delay.
+These figures come from release 3.0's top sign-off run signoff-r30-top.
+Release 2.0 gave 2.64, 1.69 and 1.14 ns of insertion delay with 0.187, 0.133
+and 0.106 ns of skew (signoff-r2-top), and release 2.1 kept them. The mean
+arrival of release 3.0 is 0.06 to 0.07 ns later at every corner. Its skew
+rose at the slow and typical corners and fell at the fast corner, and the
+latest port register is now a read flop of sample SRAM 2
+(u_ingest.g_tile[2].u_sram.read_data[52], 2.957 ns at slow) in place of
+u_out_fifo.fit_valid.
+
+The port budgets in *ulexite-ctp interface* count from this mean arrival, so
+the hub's registers that talk to the block should see clk at about the same
+time as the block's port registers. In your clock tree, balance the block's
+clk pin as a sink with this insertion delay at each corner. clk then reaches
+the block's pin earlier than the hub's registers by that delay.
 
 
 Reset
@@ -143,10 +149,11 @@ the SRAMs are disabled and the clock gates are open.
 The order of every chain, flop by flop from scan_in, is in
 ctp_top_scan_chains.txt of ``make handoff`` (chain, position, instance and
 polarity, position 0 next to scan_in), for your ATPG and pattern translation.
-No chain inverts its data. A shift through all 16 chains of release 2.0's
-final netlists returned every pattern (``make top-scan-sim`` on route-r2-top),
-and flat timing at the shift rate gives scan_en 11.60 ns of setup at slow and
-0.062 ns of hold at fast to the scan mux selects (run flat-r2).
+No chain inverts its data. A shift through all 16 chains of release 3.0's
+final netlists returned every pattern after 1,866 shift cycles on each chain
+(``make top-scan-sim`` on r30-e). Flat timing at the shift rate gives scan_en
+13.86 ns of setup at slow and 0.147 ns of hold at fast to all 30,719 scan mux
+selects (run flat-r30).
 
 
 Test pins of the SRAMs
@@ -176,13 +183,16 @@ figures of each pin for your own check: the gate area behind the pin
 and cut areas already inside the block (ANTENNAPARTIALMETALAREA and the
 rest), the diffusion area behind each output (ANTENNADIFFAREA, 0.7086 um2 on
 sum_data[0]) and the largest ratio that the block itself reaches
-(ANTENNAMAXAREACAR, 6.85 on smp_data[0], against the kit's limit of 200),
-all as release 2.0's abstract gives them.
-Inside the block, the router's antenna repair and the sign-off's antenna and
-DRC checks cover every net (signoff-r2-top). The wire that the chip adds to
-an input pin counts against that pin's gate area: where your check finds it
-over the limit, put a diode (sg13g2_antennanp) beside the pin on the chip's
-side, or break the wire with a jump to a higher layer.
+(ANTENNAMAXAREACAR, 63.7 on smp_data[0], against the kit's limit of 200),
+all as release 3.0's abstract (r30-e) gives them. The ratio passes 200 on 41
+inputs (770 on rst_n at most), and each of them also carries the diffusion
+area of the diode that the router's antenna repair placed behind the pin
+(ANTENNADIFFAREA), which raises the kit's limit. Inside the block, the
+router's antenna repair and the sign-off's antenna and DRC checks cover every
+net (signoff-r30-top). The wire that the chip adds to an input pin counts
+against that pin's gate area: where your check finds it over the limit, put a
+diode (sg13g2_antennanp) beside the pin on the chip's side, or break the wire
+with a jump to a higher layer.
 
 
 Power
@@ -223,12 +233,12 @@ keeps that spacing. Because the block has no TopMetal2, you must check the
 rule on the chip's own straps over the block.
 
 The block's static IR budget, its share per level, and the drop and power
-of release 2.0's sign-off runs are given in *ulexite-ctp specification*,
+of each release's sign-off runs are given in *ulexite-ctp specification*,
 section Power grid. Both budgets assume that the block is fed at these
-crossings, and the top's run was fed only there. In release 2.0's runs
-(signoff-r2-tile and signoff-r2-top) the tile drops 0.026% and the top 0.378%,
-0.41% together. The chip's own drop up to
-the feed points adds to the block's, and you budget it with the chip.
+crossings, and the top's run was fed only there. In release 3.0's runs
+(signoff-r30-tile and signoff-r30-top) the tile drops 0.049% and the top
+0.534%, 0.58% together. The chip's own drop up to the feed points adds to the
+block's, and you budget it with the chip.
 
 
 Pins and abutment
@@ -248,8 +258,9 @@ also run to the south edge (section Power). If you route between the blocks
 instead, end each wire on the pin's shape on Metal2.
 
 The positions come from the top's floorplan and stay unchanged through
-routing (runs route-top-2 and route-r2-top). The floorplan check ``make check-floorplan`` holds
-every pin to the hub's order and the south edge.
+routing (runs route-top-2, route-r2-top and r30-e). The floorplan check
+``make check-floorplan`` holds every pin to the hub's order and the south
+edge.
 
 
 Port budgets
@@ -286,18 +297,17 @@ holds 2 inv_1, 2 nand2_1, nor2_1, a21oi_1, o21ai_1, 2 xor2_1, 2 mux2_1 and
 sdfrbpq_1. The top's unit groups lie at u_cfg_regs, at u_cell_map with its
 mask and at u_cluster_net.
 
-The tables below give the spares of release 2.0's layouts route-r2-tile and
-route-r2-top, whose DEF files have SHA-256 digests beginning 9816d404 and
-8400318d and were signed off as signoff-r2-tile and signoff-r2-top. Each table
-and the sentence below it are generated by ``scripts/spare_table`` from the
-level's spare report and place log, and the script stops where the two
-disagree.
+The tables below give the spares of release 3.0's layouts of run r30-e,
+whose final DEF files have SHA-256 digests beginning 6a280de1 and e4a48a09 and
+were signed off as signoff-r30-tile and signoff-r30-top. Each table and the
+sentence below it are generated by ``scripts/spare_table`` from the level's
+spare report and place log, and the script stops where the two disagree.
 
 .. Generated by scripts/spare_table -caption "Spare cells of ctp_tile in
-   release 2.0 (route-r2-tile)" build/ctp_tile/reports/spares.txt
-   build/ctp_tile/place.log
+   release 3.0 (r30-e)" build/ctp_tile/reports/spares.txt
+   build/ctp_tile/place.log, in the checkout that built r30-e
 
-.. list-table:: Spare cells of ctp_tile in release 2.0 (route-r2-tile)
+.. list-table:: Spare cells of ctp_tile in release 3.0 (r30-e)
    :header-rows: 1
 
    * - Kind
@@ -397,15 +407,15 @@ disagree.
      - 16
      - 27
 
-281 spare cells and 92 ties, 1.10% of the 25,662 logic cells of the
-synthesized netlist (buffers and ties aside), against a target of 257. The
+281 spare cells and 92 ties, 1.11% of the 25,378 logic cells of the
+synthesized netlist (buffers and ties aside), against a target of 254. The
 grid groups are about 201 um apart.
 
 .. Generated by scripts/spare_table -caption "Spare cells of ctp_top in
-   release 2.0 (route-r2-top)" build/ctp_top/reports/spares.txt
-   build/ctp_top/place.log
+   release 3.0 (r30-e)" build/ctp_top/reports/spares.txt
+   build/ctp_top/place.log, in the checkout that built r30-e
 
-.. list-table:: Spare cells of ctp_top in release 2.0 (route-r2-top)
+.. list-table:: Spare cells of ctp_top in release 3.0 (r30-e)
    :header-rows: 1
 
    * - Kind
@@ -418,72 +428,72 @@ grid groups are about 201 um apart.
      - 6
      - 16
      - 10
-     - 30
-     - 62
+     - 36
+     - 68
    * - nand2 (sg13g2_nand2_1)
      - 6
      - 16
      - 10
-     - 30
-     - 62
+     - 36
+     - 68
    * - nor2 (sg13g2_nor2_1)
      - 3
      - 8
      - 5
-     - 15
-     - 31
+     - 18
+     - 34
    * - a21oi (sg13g2_a21oi_1)
      - 3
      - 8
      - 5
-     - 15
-     - 31
+     - 18
+     - 34
    * - o21ai (sg13g2_o21ai_1)
      - 3
      - 8
      - 5
-     - 15
-     - 31
+     - 18
+     - 34
    * - xor2 (sg13g2_xor2_1)
      - 6
      - 16
      - 10
-     - 30
-     - 62
+     - 36
+     - 68
    * - mux2 (sg13g2_mux2_1)
      - 6
      - 16
      - 10
-     - 30
-     - 62
+     - 36
+     - 68
    * - sdfrbpq (sg13g2_sdfrbpq_1)
      - 3
      - 8
      - 5
-     - 15
-     - 31
+     - 18
+     - 34
    * - Spare cells
      - 36
      - 96
      - 60
-     - 180
-     - 372
+     - 216
+     - 408
    * - Ties (sg13g2_tielo)
      - 12
      - 32
      - 20
-     - 60
-     - 124
+     - 72
+     - 136
    * - Groups
      - 3
      - 8
      - 5
-     - 15
-     - 31
+     - 18
+     - 34
 
-372 spare cells and 124 ties, 1.00% of the 37,098 logic cells of the
-synthesized netlist (buffers and ties aside), against a target of 371. The
-grid groups are about 345 um apart.
+408 spare cells and 136 ties, 1.09% of the 37,570 logic cells of the
+synthesized netlist (buffers and ties aside), against a target of 376. The
+grid groups are about 334 um apart.
 
 The gates cover the usual logic fixes. Inverters correct a polarity, nand2
 and nor2 add a term to a decode, the and-or-invert and or-and-invert gates
@@ -508,8 +518,9 @@ tie and each output open, that no spare flop is on a chain or reached by
 scan_en, and that every spare of the report is placed and kept. Every logic
 cell must have a spare of each gate kind within 250 um in the tile and 300 um
 at the top, and each unit its planned groups within 40 um of its registers.
-On release 2.0's layouts the check counts 1.05% in the tile, of 26,691 placed
-logic cells, and 1.00% at the top, of 37,098.
+On release 3.0's layouts (r30-e) the check counts 1.06% in the tile, of
+26,540 placed logic cells, and 1.09% at the top, of 37,570, and finds no used
+spare.
 
 For a metal-only fix, you take a spare of the kind that you need from the
 report and move every input that the fix uses off its tie onto a real net. A
@@ -520,11 +531,10 @@ reaches the flop through its data, its SCE on the scan enable tree and a place
 on a chain. The spares' pins had no nets when the level was routed, so wires
 of other nets may pass over them, and those nets are routed again with the
 fix. Route the changed nets alone, with every other wire held, as the veto ECO
-of release 2.1 does (``flow/top/eco_veto.tcl`` and
-``flow/top/eco_veto_route.tcl``): the base layers and all other wires then
-stay as they are. A net that already has wires on Metal5 cannot be routed
-again below it, so tap a buffered copy of the signal instead, or take another
-spare.
+of release 2.1 did (its scripts are in release 2.1's commit 6ba9391). The base
+layers and all other wires then stay as they are. A net that already has wires
+on Metal5 cannot be routed again below it, so tap a buffered copy of the
+signal instead, or take another spare.
 
 Once a fix has used spares, the check tells them apart from the free ones. A
 spare whose output drives a net with loads is used, and from then on it counts
@@ -535,45 +545,7 @@ with an input left on its tie. A used spare flop must be on a scan chain, with
 its SCE reached by scan_en and its CLK on the clock tree from clk, and the scan
 checks count it as a chain flop. The free spares keep the rule above, and the
 distance from each logic cell is measured to the free spares only. A tie may
-be left without loads once its spares are used. ``make check-floorplan-veto``
-checks release 2.1's top in this way against release 2.0's spare report,
-prints the used and free spares of each kind, and compares the length of each
-chain with the ECO's scan chain log, as the tile and top are compared with
-their place logs.
-
-On release 2.1's top the check gave these counts (release-r21-top's layout,
-``make check-floorplan-veto`` in the release run):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Used
-     - Free
-   * - inv
-     - 6
-     - 56
-   * - nand2
-     - 3
-     - 59
-   * - nor2
-     - 4
-     - 27
-   * - a21oi
-     - 2
-     - 29
-   * - o21ai
-     - 1
-     - 30
-   * - xor2
-     - 0
-     - 62
-   * - mux2
-     - 2
-     - 60
-   * - sdfrbpq
-     - 4
-     - 27
-
-That leaves 350 free spares and 124 ties, 0.84% of the 41,883 logic cells
-that the check counts on the final layout with the used spares among them.
+be left without loads once its spares are used. On release 2.1's top, where
+the veto ECO had taken 22 of release 2.0's spares (18 gates and 4 flops), the
+check counted 350 free spares, 0.84% of the logic cells. Release 3.0 is a new
+spin and uses no spare.
