@@ -70,9 +70,10 @@ port budget is written against one register clock pin
 (``-reference_pin``), the one whose clock arrival lies nearest the mean at
 all three corners. Each file was loaded alone in a fresh OpenSTA session with
 the hand-off netlist and SPEF of its level, and gave the worst setup and
-hold slack of the sign-off runs within 0.6 ps in both modes at every corner
-on release 1.0's layouts (``make handoff-sdc-check``, run record *Hand-off
-SDC files that load alone*).
+hold slack of the sign-off runs within 1.3 ps in both modes at every corner
+on release 3.0's layouts (``make handoff-sdc-check`` after signoff-r30-tile and
+signoff-r30-top; the method is in the run record *Hand-off SDC files that load
+alone*).
 
 The kit characterizes the SRAM macros at a fast corner of 1.32 V and -55 C,
 not -40 C. The block's fast-corner figures for paths into and out of the SRAMs
