@@ -822,9 +822,9 @@ are the mean register arrival and skew at slow.
      - 1,866
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL (record)
      - SIGNOFF PASS
-     - SIGNOFF FAIL (levels, record)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
 
 At 6.000 ns, 0.666 ns less than release 2.1 had, the tile gained 0.040 ns of
 setup at slow and the top gave up 0.101 ns. Setup at fast fell by 0.93 and
@@ -834,9 +834,57 @@ Section Clock trees above explains the clock figures, and the run record
 *Workload power*, section Release 3.0, the power. The top's longest chain is
 3 flops shorter, since the chains of both levels are now balanced.
 
-Neither sign-off run of release 3.0 passes as a whole. In both, the record
-check compares the figures with those recorded for release 2.1 and fails on
-the period (6 ns, recorded as 6.666) and the power (tile 14.898 mW, recorded
-as 13.037, and top 78.89 mW, recorded as 69.519). The top's levels check
-fails because the tile's report says FAIL. Every other check of both runs
-passes, goals included.
+Sign-off
+--------
+
+The first whole sign-off runs of r30-e's layouts, in the build folder of the
+checkouts above, failed only the record check, which compared their figures
+with those recorded for release 2.1 (period, power and the tile's setup), and
+the top's levels check, which reads the tile's verdict. Every other check of
+both runs passed, goals included. ``make signoff SIGNOFF_FLAGS=--record`` on
+a fresh clone of commit 7fb36a8 then rebuilt both levels with the same DEFs
+(6a280de1... and e4a48a09...), ran the sign-off command on each, wrote their
+figures to runs/signoff.csv, and ran every project check and bad case and the
+hand-off checks, in 70.5 minutes beside a CI run. These are the runs
+signoff-r30-tile and signoff-r30-top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Power (mW)
+     - IR drop
+   * - ctp_tile
+     - SIGNOFF PASS, 28 passed
+     - +0.380
+     - +0.105
+     - 14.90
+     - 0.049%
+   * - ctp_top
+     - SIGNOFF PASS, 29 passed, levels included
+     - +0.134
+     - +0.104
+     - 78.89
+     - 0.534%
+
+The lock check was not applicable in that clone, which had no locked files
+beside it. The release runs, in a clone beside them, are in the run record
+*Release 3.0*. The mutants checks left release 2.0's survivors and no other
+(tile 90, 91 and 102, top 24, 29 and 90). In the same ``make signoff`` every
+project check passed: the floorplan, scan and spare check of both levels,
+TopMetal2, scan shift through every chain of both levels, the four-state run,
+the summary latency on the final netlists (5 cycles), flat timing at slow
+and fast in both modes (flat-r30), equivalence of both final netlists with
+the RTL, the unit testbenches and mutant proofs, the scan order cases and
+the hand-off SDC check (within 1.3 ps of the sign-off runs). Each bad case
+failed as it must.
+
+No attempt fell short of 6.000 ns once the constraints named it, so no item
+stands in signoff/pending.
+
+Not checked here: glitch power, which the sign-off's activity leaves out,
+and the SRAM leads against a window after routing, which the flow prints but
+does not hold (design review row T2).

@@ -750,6 +750,76 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Timing study at 6.000 ns <timing_study_3.0.rst>`__
+   * - r30-a
+     - both
+     - final layout, with the period at 6.000 ns and early SRAM clocks
+     - tile +0.297, top +0.182
+     - 0
+     - tile +0.100, top +0.105 (fast)
+     - 0
+     - 0
+     - not read
+     - `Closure at 6.000 ns <closure_3.0.rst>`__
+   * - r30-b
+     - both
+     - final layout, with chains balanced to one flop
+     - tile +0.297, top +0.158
+     - 0
+     - tile +0.100, top +0.099 (fast)
+     - 0
+     - 0
+     - not read
+     - `Closure at 6.000 ns <closure_3.0.rst>`__
+   * - r30-c
+     - both
+     - final layout, with the tile port shares of the plan
+     - tile +0.105, top +0.072
+     - 0
+     - tile +0.102, top +0.099 (fast)
+     - 0
+     - 0
+     - not read
+     - `Closure at 6.000 ns <closure_3.0.rst>`__
+   * - r30-d
+     - both
+     - final layout, with taps timed by their lead and the buffer beside the tap's driver
+     - tile +0.380, top +0.099
+     - 0
+     - tile +0.105, top +0.094 (fast)
+     - 0
+     - 0
+     - not read
+     - `Closure at 6.000 ns <closure_3.0.rst>`__
+   * - r30-e
+     - both
+     - final layout, with the top's lead at 0.4 ns (the layouts of release 3.0)
+     - tile +0.380, top +0.134
+     - 0
+     - tile +0.105, top +0.104 (fast)
+     - 0
+     - 0
+     - tile 552,058, top 1,103,886
+     - `Closure at 6.000 ns <closure_3.0.rst>`__
+   * - signoff-r30-tile
+     - ctp_tile
+     - whole sign-off of r30-e's tile with ``--record``, SIGNOFF PASS
+     - +0.380
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 552,058
+     - `Closure at 6.000 ns <closure_3.0.rst>`__
+   * - signoff-r30-top
+     - ctp_top
+     - whole sign-off of r30-e's top with ``--record`` on signoff-r30-tile, SIGNOFF PASS
+     - +0.134
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 1,103,886
+     - `Closure at 6.000 ns <closure_3.0.rst>`__
    * - flat-r30
      - both
      - flat timing of release 3.0's sign-off runs of ctp_top with its four
@@ -762,7 +832,9 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - `Closure at 6.000 ns <closure_3.0.rst>`__
 
-The layout pictures ctp_top_release_2.1.png and ctp_top_veto_nets.png
+The layout pictures ctp_top_release_3.0.png and ctp_tile_release_3.0.png are
+copies of final.png of both levels of r30-e, as signoff-r30-tile and
+signoff-r30-top judged them. The layout pictures ctp_top_release_2.1.png and ctp_top_veto_nets.png
 are copies of final.png and eco.png of ``make top-veto`` on eco-veto-4.
 The layout pictures ctp_tile_placed.png and ctp_top_placed.png are written by
 scripts/small_picture.tcl from the placed DEFs of run ci-3ef90a7.
