@@ -409,8 +409,11 @@ the equivalence proof of the first ECO netlist, before the review.
        change in rtl/ and the model. Release 2.0's RTL is taken from its
        commit by make, its rebuilt layout is checked against the released
        DEF's SHA-256 before the ECO starts, and CI fetches the history where
-       a checkout lacks it.
-     - ``make top-release-check``, CI
+       a checkout lacks it. Closed by release 3.0, whose base RTL holds the
+       change: main builds both levels from rtl/ alone and no longer needs
+       the history, and release 2.1 rebuilds from its commit 6ba9391.
+     - ``make top-release-check`` at commit 6ba9391, CI on a clean clone
+       of release 3.0
 
 
 Release 3.0

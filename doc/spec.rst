@@ -582,9 +582,9 @@ overflowed the corridors beside the SRAM stack.
 
 After the tree is built, each SRAM's clock pin is moved from its leaf to a
 buffer of its own that taps a net higher up the same branch, so that the SRAM
-is clocked ahead of the registers around it, by about 0.7 ns in the tile and 0.4 ns at the top. The read then has
-that much more of the period, and the SRAM's inputs that much less (section
-Release 3.0: 166.7 MHz, SRAM clocks).
+is clocked ahead of the registers around it, by about 0.7 ns in the tile and
+0.4 ns at the top. The read then has that much more of the period, and the
+SRAM's inputs that much less (section Release 3.0: 166.7 MHz, SRAM clocks).
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-# Paths into and out of the SRAMs of one level by pin class (runs/closure_3.0.rst)
+# SRAM paths by pin class
 
 SRAM_PATHS_LEVEL ?= tile
 SRAM_PATHS_BUILD = $(if $(filter top,$(SRAM_PATHS_LEVEL)),$(TOP_BUILD),$(TILE_BUILD))
