@@ -831,6 +831,29 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Closure at 6.000 ns <closure_3.0.rst>`__
+   * - release-r30-tile
+     - ctp_tile
+     - ``signoff run --release`` on a clean clone of release 3.0's commit
+       58e8704 beside the locked files, SIGNOFF PASS
+     - +0.380
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 552,058
+     - `Release 3.0 <release_3.0.rst>`__
+   * - release-r30-top
+     - ctp_top
+     - ``signoff run --release`` on the same clone, SIGNOFF PASS, lock,
+       goals and record included
+     - +0.134
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - 1,103,886
+     - `Release 3.0 <release_3.0.rst>`__
+
 
 The layout pictures ctp_top_release_3.0.png and ctp_tile_release_3.0.png are
 copies of final.png of both levels of r30-e, as signoff-r30-tile and
