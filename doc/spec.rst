@@ -1581,7 +1581,9 @@ tree, run r30-c). No stage is split. The only RTL change is in
 ctp_cfg_regs, where run and veto_quiet share one register block with one
 write enable. The read-back of CONTROL that fails in release 2.1 ran through
 the ECO's spare cells from the core reset register. In release 3.0 that
-logic is synthesized from the RTL with the rest of the top.
+logic is synthesized from the RTL with the rest of the top, and the worst
+path from the reset registers (u_reset_pipe, into the read-back answer of
+u_out_fifo) keeps +0.813 ns at slow on r30-e's final top.
 
 SRAM clocks
 -----------
