@@ -52,4 +52,5 @@ CI
 step in 15.9 minutes: the function checks of both levels, the flow, the
 layout and timing checks, the early checks, the floorplan checks,
 equivalence, the unit testbenches and the mutant proofs. An earlier CI run
-on commit e9090e5, whose layouts are the same, passed in 19.0 minutes.
+on commit e9090e5, whose layouts are the same, passed in 19.0 minutes, and a
+later one on commit 3b50646, which adds this record, in 15.8 minutes.
