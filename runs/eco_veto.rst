@@ -43,7 +43,7 @@ Runs
    * - eco-veto-2
      - count above 2 with bits 1 and 0, condition from stage 1 alone (4
        flops, 18 gates), taps below the fanout limit, new sinks listed
-     - equivalence proved (eqcheck and the sign-off's equiv and rtl); every
+     - equivalence proved (the equivalence checker and the sign-off's equiv and rtl); every
        layout, timing and deck check passed (signoff_dev top_b: setup +0.235
        ns at slow, hold +0.082 ns at fast, 69.52 mW)
    * - eco-veto-3
@@ -57,7 +57,7 @@ Runs
      - the layout signed off below
 
 The first netlist compared only count bits 6 to 2 against 2, so a count of 3
-was vetoed with VETO_QUIET set. eqcheck found no pairing for the veto
+was vetoed with VETO_QUIET set. The equivalence checker found no pairing for the veto
 register's input and named the count gates as the suspects; the RTL was
 right, and the fix added an a21oi and an inverter for bits 1 and 0. The
 testbench's veto run checks a count of 3 with the condition set, and the
