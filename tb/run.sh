@@ -8,27 +8,14 @@ build=${BUILD_DIR:-$root/build/tb}
 seed=${SEED:-1}
 jobs=${JOBS:-8}
 period=6.0
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 tests=(workload config errors backpressure bins cluster reset align thresholds runstop midconfig mask veto)
 if [[ $# -gt 0 ]]; then
   tests=("$@")
 fi
 
 # Collect the sources in compile order
-sources=("$root/rtl/ctp_pkg.sv")
-for file in "$root"/rtl/*.sv; do
-  [[ $file == */ctp_pkg.sv ]] || sources+=("$file")
-done
-sources+=(
-  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$cells/sg13g2_udp.v"
-  "$cells/sg13g2_stdcell.v"
-  "$root/model/ctp_model_pkg.sv"
-  "$root/tb/ctp_tb.sv"
-)
+source "$root/scripts/bench_sources.sh"
+bench_sources "$root"
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 printf '%s\n' +define+FUNCTIONAL "${sources[@]}" > "$build/sources.f"
@@ -88,9 +75,6 @@ run_test "two_engines test=workload" "$build/two_engines_workload.log" \
 # include names them.
 # A patched copy of the sources has no tools/, so TOOLS_MK can name the checkout's make include.
 tools_mk=${TOOLS_MK:-$root/tools/tools.mk}
-tool_variable() {
-  make -s -f "$tools_mk" --eval "print-variable: ; @echo \$($1)" print-variable
-}
 if [[ -f $tools_mk ]]; then
   simulator=$(tool_variable SIM_RUN)
   random_start=$(tool_variable SIM_RANDOM_START)
