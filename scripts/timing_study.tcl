@@ -9,12 +9,9 @@ file mkdir [file dirname $out]
 source $root/flow/common/kit.tcl
 set_thread_count $::env(THREADS)
 
-# Corner names of the cells, the SRAMs and the sign-off's parasitics
-set corner_files {
-  slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}
-}
-lassign [dict get $corner_files $corner] cells memories parasitics
+# Corner names of the cells and the SRAMs; the sign-off names its parasitics after the cells' corner
+lassign [dict get $corner_names $corner] cells memories
+set parasitics $cells
 
 # Read the level: a layout with its own parasitics, or the top linked with its tiles as in flat timing
 if {$level eq "flat"} {
