@@ -1,6 +1,11 @@
 // Fit tile
 
+// Name the two-engine derivative's tile apart from the full block's
+`ifdef CTP_E2
+module ctp_e2_tile
+`else
 module ctp_tile
+`endif
   import ctp_pkg::*;
 (
   input  logic        clk,

@@ -1,6 +1,13 @@
 // Calorimeter trigger top level
 
+// Name the two-engine derivative's levels apart from the full block's
+`ifdef CTP_E2
+`define CTP_TILE ctp_e2_tile
+module ctp_e2_top
+`else
+`define CTP_TILE ctp_tile
 module ctp_top
+`endif
   import ctp_pkg::*;
 (
   input  logic         clk,
@@ -156,7 +163,7 @@ module ctp_top
   logic [TILES*4-1:0]  tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  ctp_tile u_tile_0 (
+  `CTP_TILE u_tile_0 (
     .clk(clk),
     .rst_n(tile_rst_n),
     .scan_en(scan_en),
@@ -178,7 +185,7 @@ module ctp_top
     .rec_data(rec_data[63:0])
   );
 
-  ctp_tile u_tile_1 (
+  `CTP_TILE u_tile_1 (
     .clk(clk),
     .rst_n(tile_rst_n),
     .scan_en(scan_en),
@@ -200,7 +207,7 @@ module ctp_top
     .rec_data(rec_data[127:64])
   );
 
-  ctp_tile u_tile_2 (
+  `CTP_TILE u_tile_2 (
     .clk(clk),
     .rst_n(tile_rst_n),
     .scan_en(scan_en),
@@ -222,7 +229,7 @@ module ctp_top
     .rec_data(rec_data[191:128])
   );
 
-  ctp_tile u_tile_3 (
+  `CTP_TILE u_tile_3 (
     .clk(clk),
     .rst_n(tile_rst_n),
     .scan_en(scan_en),

@@ -1,5 +1,11 @@
 // ulexite-ctp top-level testbench
 
+`ifdef CTP_E2
+`define CTP_TOP ctp_e2_top
+`else
+`define CTP_TOP ctp_top
+`endif
+
 module ctp_tb;
 
   timeunit 1ns;
@@ -59,7 +65,7 @@ module ctp_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  ctp_top dut (
+  `CTP_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .smp_valid(smp_valid),
