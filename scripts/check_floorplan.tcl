@@ -63,7 +63,7 @@ set srams {}
 set tiles {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq "ctp_tile"} {
+    if {$master eq $::tile_name} {
         lappend tiles $inst
     } elseif {$master in $macros} {
         lappend srams $inst
@@ -345,7 +345,7 @@ proc walk_chain {chain} {
             set pin [[$item getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend next [list flop [$item getInst]]
-            } elseif {[[[$item getInst] getMaster] getName] eq "ctp_tile" && [string match "scan_in*" $pin]} {
+            } elseif {[[[$item getInst] getMaster] getName] eq $::tile_name && [string match "scan_in*" $pin]} {
                 lappend next [list tile $item]
             }
         }

@@ -67,7 +67,7 @@ while {[llength $front]} {
 set kinds [dict create]
 foreach sink $sinks {
   lassign $sink depth pin master x y
-  set kind [expr {$master eq "ctp_tile" ? "tile" : ([string match RM_* $master] ? "sram" : "register")}]
+  set kind [expr {$master eq $::tile_name ? "tile" : ([string match RM_* $master] ? "sram" : "register")}]
   dict lappend kinds $kind [list [arrival $pin] $depth $pin $x $y]
 }
 dict for {kind list} $kinds {

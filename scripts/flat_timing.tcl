@@ -1,6 +1,7 @@
-# Flat timing of ctp_top with its tiles
+# Flat timing of the top with its tiles
 
 set root $::env(ROOT)
+set top_name [expr {[info exists ::env(TOP_NAME)] ? $::env(TOP_NAME) : "ctp_top"}]
 set corner $::env(FLAT_CORNER)
 set top_run $::env(FLAT_TOP_RUN)
 set tile_run $::env(FLAT_TILE_RUN)
@@ -34,7 +35,7 @@ foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef {*}$libraries
 foreach library $libraries { read_liberty $library }
 read_verilog $tile_netlist
 read_verilog $top_netlist
-link_design ctp_top
+link_design $top_name
 puts "flat: $corner corner, [llength [get_cells -hierarchical *]] instances linked"
 
 # Read each level's parasitics, each tile's under its instance
@@ -56,7 +57,7 @@ proc worst_path_slack {delay args} {
 set failed 0
 foreach mode {func shift} {
   set ::clock_tree_built 1
-  read_sdc $root/constraints/ctp_top_$mode.sdc
+  read_sdc $root/constraints/${top_name}_$mode.sdc
   set_propagated_clock [all_clocks]
   set setup [worst_slack -max]
   set hold [worst_slack -min]
@@ -71,7 +72,7 @@ foreach mode {func shift} {
 
 # Time scan_en itself in shift mode, which both modes hold constant and the flow's setup repair leaves out.
 # A tester changes it at the shift rate, so its paths to every scan mux must meet the shift period.
-read_sdc $root/constraints/ctp_top_shift.sdc
+read_sdc $root/constraints/${top_name}_shift.sdc
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
   puts "flat: extra constraints $::env(FLAT_EXTRA_SDC)"
   read_sdc $::env(FLAT_EXTRA_SDC)

@@ -21,7 +21,7 @@ if {[llength $macros] != 1} { fail "name the level's SRAM master alone in MACROS
 set inputs [list $::env(SRAM_PATHS_DB) $::env(SRAM_PATHS_SDC)]
 foreach corner $corners {
   lappend inputs ${prefix}_$corner.spef
-  if {$level eq "top"} { lappend inputs $::env(SRAM_PATHS_TILE_VIEWS)/ctp_tile_$corner.lib }
+  if {$level eq "top"} { lappend inputs $::env(SRAM_PATHS_TILE_VIEWS)/${::tile_name}_$corner.lib }
 }
 foreach file $inputs {
   if {![file readable $file]} { fail "missing $file" }
@@ -31,7 +31,7 @@ foreach file $inputs {
 read_db $::env(SRAM_PATHS_DB)
 read_kit_corners $corners
 foreach corner $corners {
-  if {$level eq "top"} { read_liberty -corner $corner $::env(SRAM_PATHS_TILE_VIEWS)/ctp_tile_$corner.lib }
+  if {$level eq "top"} { read_liberty -corner $corner $::env(SRAM_PATHS_TILE_VIEWS)/${::tile_name}_$corner.lib }
   read_spef -corner $corner ${prefix}_$corner.spef
 }
 set ::clock_tree_built 1

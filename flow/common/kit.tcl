@@ -12,6 +12,10 @@ set rc_script $kit_dir/setRC.tcl
 set sram_dir [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram"}]
 set macros [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : {}}]
 
+# Level names, the full block's unless the make file names the two-engine derivative's
+set tile_name [expr {[info exists ::env(TILE_NAME)] ? $::env(TILE_NAME) : "ctp_tile"}]
+set top_name [expr {[info exists ::env(TOP_NAME)] ? $::env(TOP_NAME) : "ctp_top"}]
+
 # Corner names of the cells and of the SRAMs, which are characterized at -55 C
 set corner_names {
     slow {slow_1p08V_125C slow_1p08V_125C}

@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 read_kit_lefs
 read_kit_libs slow
 read_verilog $::env(TILE_NETLIST)
-link_design ctp_tile
+link_design $tile_name
 read_sdc $::env(TILE_SDC)
 source $rc_script
 

@@ -66,7 +66,7 @@ proc add_diode {net x y} {
 }
 set reach [ord::microns_to_dbu 25.0]
 foreach tile [$block getInsts] {
-  if {[[$tile getMaster] getName] ne "ctp_tile"} continue
+  if {[[$tile getMaster] getName] ne $::tile_name} continue
   set middle [expr {([[$tile getBBox] xMin] + [[$tile getBBox] xMax]) / 2}]
   foreach iterm [$tile getITerms] {
     set net [$iterm getNet]

@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 set out $::env(TOP_BUILD)
 
 read_verilog $::env(TOP_NETLIST)
-link_design ctp_top
+link_design $top_name
 read_sdc $::env(TOP_SDC)
 
 set db [ord::get_db]
@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 
 # Partition and macro sizes
-set tile_master [$db findMaster ctp_tile]
+set tile_master [$db findMaster $tile_name]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 set sram_master [$db findMaster $sram]
@@ -21,7 +21,7 @@ set sram_height [um [$sram_master getHeight]]
 set site [[$db findMaster sg13g2_inv_1] getSite]
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
-puts "floorplan: ctp_tile $tile_width x $tile_height um, $sram $sram_width x $sram_height um"
+puts "floorplan: $tile_name $tile_width x $tile_height um, $sram $sram_width x $sram_height um"
 
 # Find the centres of a net's TopMetal1 pin shapes on a master
 proc strap_centres {master net} {
@@ -45,7 +45,7 @@ set tile_dbu [$tile_master getWidth]
 foreach net {VDD VSS} centres [list $vdd_straps $vss_straps] {
   set mirrored [lsort -integer [lmap x $centres { expr {$tile_dbu - $x} }]]
   if {$mirrored ne $centres} {
-    error "floorplan: $net straps of ctp_tile are not symmetric about its centre line"
+    error "floorplan: $net straps of $tile_name are not symmetric about its centre line"
   }
 }
 puts "floorplan: tile straps $::strap_width um wide at a pitch of $pitch um"
@@ -96,7 +96,7 @@ set tile_places {
   3 {east south MY}
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ctp_tile"} continue
+  if {[[$inst getMaster] getName] ne $tile_name} continue
   regexp {(\d+)$} [$inst getName] -> index
   lassign [dict get $tile_places $index] side row orient
   set x [expr {$side eq "west" ? 0.0 : $east_column}]

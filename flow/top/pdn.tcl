@@ -23,7 +23,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 proc tile_straps {block net} {
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ctp_tile"} continue
+    if {[[$inst getMaster] getName] ne $::tile_name} continue
     set transform [$inst getTransform]
     foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
       foreach box [$mpin getGeometry] {
@@ -71,7 +71,7 @@ set lowest_sram [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   um [[$inst getBBox] yMin]
 }]]
 set channel_bottom [um [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ctp_tile" || [[$inst getBBox] yMin] > 0} continue
+  if {[[$inst getMaster] getName] ne $::tile_name || [[$inst getBBox] yMin] > 0} continue
   [$inst getBBox] yMax
 }]]]
 set channel_vdd [expr {(ceil($channel_bottom / $row_height) + 1.5) * $row_height}]

@@ -20,6 +20,6 @@ if {![info exists top_corners]} {
     foreach macro $macros {
       read_liberty -corner $corner $sram_dir/lib/${macro}_$memories.lib
     }
-    read_liberty -corner $corner [file dirname $::env(TILE_LIB)]/ctp_tile_$corner.lib
+    read_liberty -corner $corner [file dirname $::env(TILE_LIB)]/${tile_name}_$corner.lib
   }
 }
