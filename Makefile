@@ -2,6 +2,7 @@
 
 ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/product.mk
 
 # Kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2

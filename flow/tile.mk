@@ -1,6 +1,6 @@
-# ctp_tile stages
+# Tile stages
 
-TILE_BUILD ?= $(BUILD)/ctp_tile
+TILE_BUILD ?= $(BUILD)/$(TILE_NAME)
 TILE_VIEWS = $(TILE_BUILD)/views
 TILE_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 
@@ -18,8 +18,8 @@ TILE_RTL = $(addprefix $(ROOT)/rtl/, \
 	ctp_fit_result.sv \
 	ctp_time_divider.sv \
 	ctp_clock_gate.sv)
-TILE_SDC = $(ROOT)/constraints/ctp_tile_func.sdc
-TILE_NETLIST = $(TILE_BUILD)/synth/ctp_tile.v
+TILE_SDC = $(ROOT)/constraints/$(TILE_NAME)_func.sdc
+TILE_NETLIST = $(TILE_BUILD)/synth/$(TILE_NAME).v
 
 # Synthesis
 TILE_SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -27,13 +27,13 @@ TILE_SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TILE_SYNTH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TILE_SRAM).lef
 TILE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* \
 	sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp
-TILE_SYNTH_ENV = SYNTH_TOP=ctp_tile SYNTH_NETLIST=$(TILE_NETLIST) SYNTH_REPORTS=$(TILE_BUILD)/synth \
+TILE_SYNTH_ENV = SYNTH_TOP=$(TILE_NAME) SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_NETLIST=$(TILE_NETLIST) SYNTH_REPORTS=$(TILE_BUILD)/synth \
 	SYNTH_LIBS="$(TILE_SYNTH_LIBS)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	SYNTH_LEFS="$(TILE_SYNTH_LEFS)" SYNTH_DONT_USE="$(TILE_DONT_USE)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_RESET=rst_n
 
 # Layout
-TILE_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+TILE_ENV = ROOT=$(ROOT) THREADS=$(THREADS) $(NAMES_ENV) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TILE_SRAM) TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC) PNR_TCL=$(PNR_TCL)
 TILE_COMMON = $(ROOT)/flow/common/kit.tcl $(PNR_TCL) $(ROOT)/flow/tile/settings.tcl $(ROOT)/flow/common/scan_twins.tcl
 TILE_TIMING = $(ROOT)/flow/tile/timing.tcl $(ROOT)/flow/common/sram_clock.tcl
@@ -55,7 +55,7 @@ tile-groute: $(TILE_BUILD)/groute.odb
 tile-route: $(TILE_BUILD)/routed.odb
 tile-eco: $(TILE_BUILD)/reports/eco_table.txt
 tile-gds: $(TILE_BUILD)/final.gds
-tile-views: $(TILE_VIEWS)/ctp_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/ctp_tile_$(corner).lib)
+tile-views: $(TILE_VIEWS)/$(TILE_NAME).lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/$(TILE_NAME)_$(corner).lib)
 tile-picture: $(TILE_BUILD)/placed.png
 tile-layout-picture: $(TILE_BUILD)/final.png
 
@@ -140,9 +140,9 @@ TILE_ECO_REPORTS = $(foreach db,routed final,$(foreach mode,func shift,$(TILE_BU
 $(TILE_ECO_REPORTS): $(TILE_BUILD)/reports/eco_%.txt: $(TILE_FINAL) $(TILE_ECO) $(TILE_COMMON) \
 		$(foreach db,routed final,$(foreach corner,slow typ fast,$(TILE_PARASITICS)/$(db)_$(corner).spef))
 	@$(STAGE) --name tile-eco-$* --stamp $@.stamp --log $(TILE_BUILD)/eco_$*.log \
-		--inputs "$(TILE_BUILD)/$(word 1,$(subst _, ,$*)).odb $(ROOT)/constraints/ctp_tile_$(word 2,$(subst _, ,$*)).sdc $^" --outputs "$@" -- \
+		--inputs "$(TILE_BUILD)/$(word 1,$(subst _, ,$*)).odb $(ROOT)/constraints/$(TILE_NAME)_$(word 2,$(subst _, ,$*)).sdc $^" --outputs "$@" -- \
 		env $(TILE_ENV) ECO_STEP=report ECO_DB=$(TILE_BUILD)/$(word 1,$(subst _, ,$*)).odb ECO_FIGURES=$@ \
-		ECO_SDC=$(ROOT)/constraints/ctp_tile_$(word 2,$(subst _, ,$*)).sdc ECO_SPEF=$(TILE_PARASITICS)/$(word 1,$(subst _, ,$*)) \
+		ECO_SDC=$(ROOT)/constraints/$(TILE_NAME)_$(word 2,$(subst _, ,$*)).sdc ECO_SPEF=$(TILE_PARASITICS)/$(word 1,$(subst _, ,$*)) \
 		$(PNR) $(ROOT)/flow/tile/eco.tcl
 
 $(TILE_BUILD)/reports/eco_table.txt: $(TILE_ECO_REPORTS) $(TILE_FINAL) $(ROOT)/scripts/eco_table
@@ -156,17 +156,17 @@ TILE_GDS_LAYOUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TILE
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def $(ROOT)/flow/common/gds.py
 	@$(STAGE) --name tile-gds --stamp $@.stamp --log $(TILE_BUILD)/gds.log \
 		--inputs "$^" --outputs "$@" -- \
-		env PLATFORM_DIR=$(PLATFORM_DIR) GDS_TOP=ctp_tile GDS_LEFS="$(TILE_GDS_LEFS)" GDS_LAYOUTS="$(TILE_GDS_LAYOUTS)" \
+		env PLATFORM_DIR=$(PLATFORM_DIR) GDS_TOP=$(TILE_NAME) GDS_LEFS="$(TILE_GDS_LEFS)" GDS_LAYOUTS="$(TILE_GDS_LAYOUTS)" \
 		GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/common/gds.py
 	@cat $(TILE_BUILD)/gds.log
 
 # Views of the routed tile: the abstract and each corner's timing model in a session of its own
-$(TILE_VIEWS)/ctp_tile.lef: $(TILE_BUILD)/final.def $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/views.tcl $(TILE_COMMON)
+$(TILE_VIEWS)/$(TILE_NAME).lef: $(TILE_BUILD)/final.def $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/views.tcl $(TILE_COMMON)
 	@$(STAGE) --name tile-abstract --stamp $@.stamp --log $(TILE_BUILD)/views_lef.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) VIEW=lef $(PNR) $(ROOT)/flow/tile/views.tcl
 
-$(TILE_VIEWS)/ctp_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_PARASITICS)/final_%.spef $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/views.tcl $(TILE_COMMON)
+$(TILE_VIEWS)/$(TILE_NAME)_%.lib: $(TILE_BUILD)/final.def $(TILE_PARASITICS)/final_%.spef $(TILE_SDC) $(ROOT)/flow/tile/views.tcl $(ROOT)/flow/common/views.tcl $(TILE_COMMON)
 	@$(STAGE) --name tile-timing-$* --stamp $@.stamp --log $(TILE_BUILD)/views_$*.log \
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) VIEW=$* $(PNR) $(ROOT)/flow/tile/views.tcl
@@ -184,7 +184,8 @@ $(TILE_BUILD)/final.png: $(TILE_BUILD)/final.gds $(ROOT)/flow/tile/picture.py
 
 # Scan shift through every chain of the final netlist, and the same test on a copy with one chain broken
 SCAN_SIM_ENV = SIM_RUN="$(SIM_RUN) $(SIM_NO_SPECIFY) $(SIM_THREADS)" CELL_MODELS=$(CELL_MODELS) SRAM_MODELS=$(SRAM_MODELS)
-TILE_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(TILE_BUILD)/final.v --chains $(TILE_BUILD)/reports/scan_chains.txt \
+SCAN_SIM_DEFINES = $(foreach define,$(RTL_DEFINES),--define $(define))
+TILE_SCAN_SIM = $(ROOT)/scripts/scan_shift $(SCAN_SIM_DEFINES) --netlist $(TILE_BUILD)/final.v --chains $(TILE_BUILD)/reports/scan_chains.txt \
 	--bench $(ROOT)/tests/scan/ctp_tile_scan_tb.v
 
 tile-scan-sim: $(TILE_BUILD)/final.v

@@ -1,17 +1,17 @@
-# ctp_top stages
+# Top stages
 
-TOP_BUILD ?= $(BUILD)/ctp_top
+TOP_BUILD ?= $(BUILD)/$(TOP_NAME)
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
-TOP_TILE_LEF ?= $(BUILD)/ctp_tile/views/ctp_tile.lef
-TOP_TILE_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_slow.lib
-TOP_TILE_FAST_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_fast.lib
-TOP_TILE_GDS ?= $(BUILD)/ctp_tile/final.gds
-TOP_TILE_CHAINS ?= $(BUILD)/ctp_tile/reports/scan_chains.txt
+TOP_TILE_LEF ?= $(TILE_VIEWS)/$(TILE_NAME).lef
+TOP_TILE_LIB ?= $(TILE_VIEWS)/$(TILE_NAME)_slow.lib
+TOP_TILE_FAST_LIB ?= $(TILE_VIEWS)/$(TILE_NAME)_fast.lib
+TOP_TILE_GDS ?= $(TILE_BUILD)/final.gds
+TOP_TILE_CHAINS ?= $(TILE_BUILD)/reports/scan_chains.txt
 TOP_VIEWS = $(TOP_BUILD)/views
 
 # Sources, package first; the tile stays in the list and is a black box by name
 TOP_RTL = $(ROOT)/rtl/ctp_pkg.sv $(sort $(filter-out %/ctp_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)))
-TOP_SDC = $(ROOT)/constraints/ctp_top_func.sdc
+TOP_SDC = $(ROOT)/constraints/$(TOP_NAME)_func.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth.v
 
 # Synthesis, with the tile's slow timing view
@@ -20,19 +20,19 @@ TOP_SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TOP_SYNTH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(TOP_TILE_LEF)
 TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* \
 	sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp
-TOP_SYNTH_ENV = SYNTH_TOP=ctp_top SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(TOP_BUILD)/synth \
+TOP_SYNTH_ENV = SYNTH_TOP=$(TOP_NAME) SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(TOP_BUILD)/synth \
 	SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	SYNTH_LEFS="$(TOP_SYNTH_LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(THREADS) \
-	SYNTH_BLACKBOX=ctp_tile SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_BLACKBOX=$(TILE_NAME) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_RESET=rst_n
 
 # Layout
-TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+TOP_ENV = ROOT=$(ROOT) THREADS=$(THREADS) $(NAMES_ENV) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	MACROS=$(TOP_SRAM) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_CHAINS=$(TOP_TILE_CHAINS) \
 	PNR_TCL=$(PNR_TCL) $(if $(TOP_CTS_SKEW),TOP_CTS_SKEW=$(TOP_CTS_SKEW)) \
 	$(if $(TOP_CTS_DIAMETER),TOP_CTS_DIAMETER=$(TOP_CTS_DIAMETER)) $(if $(TOP_CTS_LIFT),TOP_CTS_LIFT=$(TOP_CTS_LIFT))
-TOP_TILE_TYP_LIB ?= $(BUILD)/ctp_tile/views/ctp_tile_typ.lib
+TOP_TILE_TYP_LIB ?= $(TILE_VIEWS)/$(TILE_NAME)_typ.lib
 TOP_COMMON = $(ROOT)/flow/common/kit.tcl $(PNR_TCL) $(ROOT)/flow/top/setup.tcl $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_TYP_LIB) \
 	$(TOP_TILE_FAST_LIB)
 
@@ -51,7 +51,7 @@ top-droute: $(TOP_BUILD)/routed.odb
 top-eco: $(TOP_BUILD)/reports/eco_table.txt
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
-top-views: $(TOP_VIEWS)/ctp_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/ctp_top_$(corner).lib)
+top-views: $(TOP_VIEWS)/$(TOP_NAME).lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/$(TOP_NAME)_$(corner).lib)
 top-picture: $(TOP_BUILD)/placed.png
 top-layout-picture: $(TOP_BUILD)/final.png
 
@@ -67,7 +67,7 @@ top-synth-modules: $(TOP_MODULES)/modules.txt
 $(TOP_MODULES)/modules.txt: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 	@$(STAGE) --name top-synth-modules --stamp $@.stamp --log $(TOP_MODULES)/synth.log \
 		--inputs "$(sort $^ $(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS))" --outputs "$@" -- \
-		env $(TOP_SYNTH_ENV) SYNTH_NETLIST=$(TOP_MODULES)/ctp_top.v SYNTH_REPORTS=$(TOP_MODULES) SYNTH_BY_MODULE=1 \
+		env $(TOP_SYNTH_ENV) SYNTH_NETLIST=$(TOP_MODULES)/$(TOP_NAME).v SYNTH_REPORTS=$(TOP_MODULES) SYNTH_BY_MODULE=1 \
 		$(SYNTH) $(SYNTH_SCRIPT)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ROOT)/flow/top/floorplan.tcl \
@@ -129,17 +129,17 @@ $(1)/parasitics/%_slow.spef $(1)/parasitics/%_typ.spef $(1)/parasitics/%_fast.sp
 $(1)/final.gds: $(1)/final.def $(ROOT)/flow/common/gds.py $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 	@$$(STAGE) --name top-gds --stamp $$@.stamp --log $(1)/gds.log \
 		--inputs "$$^" --outputs "$$@" -- \
-		env PLATFORM_DIR=$(PLATFORM_DIR) GDS_TOP=ctp_top GDS_LEFS="$(TOP_GDS_LEFS)" GDS_LAYOUTS="$(TOP_GDS_LAYOUTS)" \
+		env PLATFORM_DIR=$(PLATFORM_DIR) GDS_TOP=$(TOP_NAME) GDS_LEFS="$(TOP_GDS_LEFS)" GDS_LAYOUTS="$(TOP_GDS_LAYOUTS)" \
 		GDS_DEF=$$< GDS_OUT=$$@ $(KLAYOUT_PYTHON) $(ROOT)/flow/common/gds.py
 	@cat $(1)/gds.log
 
-$(1)/views/ctp_top.lef: $(1)/final.def $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON)
+$(1)/views/$(TOP_NAME).lef: $(1)/final.def $(ROOT)/flow/top/views.tcl $(ROOT)/flow/common/views.tcl $(TOP_COMMON)
 	@$$(STAGE) --name top-abstract --stamp $$@.stamp --log $(1)/views_lef.log \
 		--inputs "$$^" --outputs "$$@" -- \
 		env $(TOP_ENV) TOP_BUILD=$(1) VIEW=lef $(PNR) $(ROOT)/flow/top/views.tcl
 
-$(1)/views/ctp_top_%.lib: $(1)/final.def $(1)/parasitics/final_%.spef $(TOP_SDC) $(ROOT)/flow/top/views.tcl \
-		$(ROOT)/flow/common/views.tcl $(TOP_COMMON) $(dir $(TOP_TILE_LIB))ctp_tile_%.lib
+$(1)/views/$(TOP_NAME)_%.lib: $(1)/final.def $(1)/parasitics/final_%.spef $(TOP_SDC) $(ROOT)/flow/top/views.tcl \
+		$(ROOT)/flow/common/views.tcl $(TOP_COMMON) $(dir $(TOP_TILE_LIB))$(TILE_NAME)_%.lib
 	@$$(STAGE) --name top-timing-$$* --stamp $$@.stamp --log $(1)/views_$$*.log \
 		--inputs "$$^" --outputs "$$@" -- \
 		env $(TOP_ENV) TOP_BUILD=$(1) VIEW=$$* $(PNR) $(ROOT)/flow/top/views.tcl
@@ -175,9 +175,9 @@ TOP_ECO_REPORTS = $(foreach db,routed final,$(foreach mode,func shift,$(TOP_BUIL
 $(TOP_ECO_REPORTS): $(TOP_BUILD)/reports/eco_%.txt: $(TOP_BUILD)/final.def $(TOP_ECO) $(TOP_COMMON) \
 		$(foreach db,routed final,$(foreach corner,slow typ fast,$(TOP_PARASITICS)/$(db)_$(corner).spef))
 	@$(STAGE) --name top-eco-$* --stamp $@.stamp --log $(TOP_BUILD)/eco_$*.log \
-		--inputs "$(TOP_BUILD)/$(word 1,$(subst _, ,$*)).odb $(ROOT)/constraints/ctp_top_$(word 2,$(subst _, ,$*)).sdc $^" --outputs "$@" -- \
+		--inputs "$(TOP_BUILD)/$(word 1,$(subst _, ,$*)).odb $(ROOT)/constraints/$(TOP_NAME)_$(word 2,$(subst _, ,$*)).sdc $^" --outputs "$@" -- \
 		env $(TOP_ENV) ECO_STEP=report ECO_DB=$(TOP_BUILD)/$(word 1,$(subst _, ,$*)).odb ECO_FIGURES=$@ \
-		ECO_SDC=$(ROOT)/constraints/ctp_top_$(word 2,$(subst _, ,$*)).sdc ECO_SPEF=$(TOP_PARASITICS)/$(word 1,$(subst _, ,$*)) \
+		ECO_SDC=$(ROOT)/constraints/$(TOP_NAME)_$(word 2,$(subst _, ,$*)).sdc ECO_SPEF=$(TOP_PARASITICS)/$(word 1,$(subst _, ,$*)) \
 		$(PNR) $(ROOT)/flow/top/eco.tcl
 
 $(TOP_BUILD)/reports/eco_table.txt: $(TOP_ECO_REPORTS) $(TOP_BUILD)/eco.odb $(ROOT)/scripts/eco_table
@@ -194,8 +194,8 @@ clean-top:
 	rm -rf $(TOP_BUILD)
 
 # Flat timing of the top with its tiles, from the sign-off runs' netlists and parasitics
-TOP_FLAT_RUN ?= $(BUILD)/signoff/ctp_top
-TILE_FLAT_RUN ?= $(BUILD)/signoff/ctp_tile
+TOP_FLAT_RUN ?= $(BUILD)/signoff/$(TOP_NAME)
+TILE_FLAT_RUN ?= $(BUILD)/signoff/$(TILE_NAME)
 STA ?= sta -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: top-flat-timing
@@ -203,7 +203,7 @@ top-flat-timing:
 	@mkdir -p $(TOP_BUILD)/flat; status=0; \
 	for corner in slow fast; do \
 		echo "flat: timing at the $$corner corner"; \
-		env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLAT_CORNER=$$corner \
+		env ROOT=$(ROOT) $(NAMES_ENV) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLAT_CORNER=$$corner \
 			FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) FLAT_REPORTS=$(TOP_BUILD)/flat \
 			$(STA) $(ROOT)/scripts/flat_timing.tcl > $(TOP_BUILD)/flat/$$corner.log 2>&1 || status=1; \
 		grep "^flat: " $(TOP_BUILD)/flat/$$corner.log; \
@@ -214,7 +214,7 @@ top-flat-timing:
 .PHONY: top-flat-timing-late-scan-en
 top-flat-timing-late-scan-en:
 	@mkdir -p $(TOP_BUILD)/flat_late_scan_en
-	@if env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLAT_CORNER=slow \
+	@if env ROOT=$(ROOT) $(NAMES_ENV) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLAT_CORNER=slow \
 			FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) FLAT_REPORTS=$(TOP_BUILD)/flat_late_scan_en \
 			FLAT_EXTRA_SDC=$(ROOT)/tests/cases/flat/late_scan_en.sdc \
 			$(STA) $(ROOT)/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_late_scan_en/slow.log 2>&1; then \
@@ -226,7 +226,7 @@ top-flat-timing-late-scan-en:
 	echo "flat: failed on the late scan_en as it must"
 
 # Scan shift through every chain of the final netlist with the tiles' netlist, and the same test with one chain broken
-TOP_SCAN_SIM = $(ROOT)/scripts/scan_shift --netlist $(TOP_BUILD)/final.v --chains $(TOP_BUILD)/place.log \
+TOP_SCAN_SIM = $(ROOT)/scripts/scan_shift $(SCAN_SIM_DEFINES) --netlist $(TOP_BUILD)/final.v --chains $(TOP_BUILD)/place.log \
 	--macro $(TILE_BUILD)/final.v --macro-chains $(TILE_BUILD)/reports/scan_chains.txt \
 	--bench $(ROOT)/tests/scan/ctp_top_scan_tb.v
 

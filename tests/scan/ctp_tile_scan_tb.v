@@ -19,7 +19,11 @@ module ctp_tile_scan_tb;
   );
 
   // Hold reset released and every functional input idle
+`ifdef CTP_E2
+  ctp_e2_tile dut (
+`else
   ctp_tile dut (
+`endif
     .clk(clk),
     .rst_n(1'b1),
     .scan_en(scan_en),

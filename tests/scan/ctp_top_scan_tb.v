@@ -21,7 +21,11 @@ module ctp_top_scan_tb;
   );
 
   // Hold reset released, the sample bus idle and the fit stream stalled
+`ifdef CTP_E2
+  ctp_e2_top dut (
+`else
   ctp_top dut (
+`endif
     .clk(clk),
     .rst_n(1'b1),
     .smp_valid(1'b0),
