@@ -1088,13 +1088,18 @@ module ctp_tb;
     plan_workload(0, PLAN_PERIODS - 1);
     start_block(ring, pair, 1);
 
-    // engines beyond the build, while frame 0 keeps them idle
+    // Engines beyond the build, while frame 0 keeps them idle. Each missing engine gets its own
+    // value, so that a write landing on any engine of the build shows which one it aliased.
     if (ENGINES < 16) begin
       wait_frame(0, 40);
-      send_config(config_packet(0, 0, 1, ENGINES, 8'h10, next_tag(), '0));
-      write_coefficient(ENGINES + 1, 8'h10, 48'h0123_4567_89AB);
+      say($sformatf("reads and writes of the missing engines %0d to 15", ENGINES));
+      for (int e = ENGINES; e < 16; e++) begin
+        send_config(config_packet(0, 0, 1, e, 8'h10, next_tag(), '0));
+        write_coefficient(e, 8'h10, 48'h0123_4567_8900 | 48'(e));
+      end
       wait_config_sent();
-      expect_register(REG_ERR_READ, 48'h1, "ERR_READ after a read of a missing engine");
+      expect_register(REG_ERR_READ, 48'(16 - ENGINES), "ERR_READ after a read of each missing engine");
+      expect_register(REG_ERR_COEF_BUSY, 48'h0, "ERR_COEF_BUSY after writes of missing engines");
       write_register(REG_ERR_READ, 48'h0);
       wait_config_sent();
       for (int e = 0; e < ENGINES; e++) begin
@@ -1120,13 +1125,8 @@ module ctp_tb;
       check(summary_index(f) >= 0, $sformatf("no summary for frame %0d", f));
     end
     intend(records_seen >= 4 * CELLS, "too few records delivered");
-    if (ENGINES_PER_TILE == 4) begin
-      $display("FIGURE fits_per_kcycle %0.1f", rate);
-      $display("FIGURE summary_latency_cycles %0d", latency_max);
-    end else begin
-      $display("records per 1000 cycles at %0d engines per tile: %0.1f", ENGINES_PER_TILE, rate);
-      $display("summary latency at %0d engines per tile: %0d cycles", ENGINES_PER_TILE, latency_max);
-    end
+    $display("FIGURE fits_per_kcycle %0.1f", rate);
+    $display("FIGURE summary_latency_cycles %0d", latency_max);
   endtask
 
   task automatic test_config();
@@ -1254,6 +1254,7 @@ module ctp_tb;
     longint at;
     int base;
     int seen;
+    int busy;
     int counts [7];
 
     say("error cases");
@@ -1300,11 +1301,19 @@ module ctp_tb;
     send_config(config_packet(0, 0, 1, 3, 8'h33, next_tag(), '0));
     send_config(config_packet(0, 1, 0, 0, REG_CONTROL, next_tag(), '0));
     send_config(config_packet(0, 1, 1, 2, 8'h33, next_tag(), '0));
+    busy = 4;
+
+    // a missing engine is busy like the others while they run
+    if (ENGINES < 16) begin
+      write_coefficient(ENGINES, 8'h33, 48'hDEAD_BEEF_0002);
+      send_config(config_packet(0, 0, 1, 15, 8'h33, next_tag(), '0));
+      busy = 6;
+    end
     wait_config_sent();
     wait_cycles(40);
     check(answers_seen == seen, "a rejected read was answered");
-    intend(config_count[int'(CFG_COEF_BUSY)] == 4, "four coefficient accesses while running");
-    expect_errors(1, 2, 1, 2, 4, 1, 0);
+    intend(config_count[int'(CFG_COEF_BUSY)] == busy, $sformatf("%0d coefficient accesses while running", busy));
+    expect_errors(1, 2, 1, 2, busy, 1, 0);
 
     say("FIFO full with fit_ready low, then read while busy");
     base = 4;
@@ -1325,11 +1334,11 @@ module ctp_tb;
     ready_mode = READY_HIGH;
     wait_cycles(60);
     check(answers_seen == seen + 1, "the waiting read was not answered exactly once");
-    expect_errors(1, 2, 1, 2, 4, 2, drops);
+    expect_errors(1, 2, 1, 2, busy, 2, drops);
     check(summary_index(base - 2) >= 0, $sformatf("no summary for frame %0d after drops", base - 2));
 
     say("clear one counter at a time");
-    counts = '{1, 2, 1, 2, 4, 2, drops};
+    counts = '{1, 2, 1, 2, busy, 2, drops};
     for (int i = 6; i >= 0; i--) begin
       write_register(REG_ERR_ALIGN + i, 48'(random_next()));
       wait_config_sent();
@@ -1365,11 +1374,13 @@ module ctp_tb;
     ready_level = 1;
     ready_run_left = 0;
     ready_mode = READY_RANDOM;
-    wait_frame(5, 100);
+    wait_frame(5, 100 * PERIODS_PER_FRAME);
 
+    // Records come one every FRAME_CYCLES / CELLS cycles, so the time to fill the FIFO grows
+    // with the frame.
     say("register read with fit_ready held low until the FIFO is full");
     ready_mode = READY_LOW;
-    wait_frame(5, 200);
+    wait_frame(5, 200 * PERIODS_PER_FRAME);
     intend(fifo_items.size() == FIFO_DEPTH && out_valid, "FIFO full before the read");
     seen = answers_seen;
     send_config(config_packet(0, 0, 0, 0, REG_PAIR_THRESHOLD, next_tag(), '0));
@@ -1516,7 +1527,7 @@ module ctp_tb;
       endcase
     end
 
-    // frames 1 and 3 give each engine 16 cases in all, so every engine sees every case
+    // frames 1 and 3 give each engine 2 * CELLS_PER_ENGINE cases in all, so every engine sees every case
     for (int f = 1; f <= 3; f += 2) begin
       newer = window_period(0, f);
       for (int g = 0; g < TILES; g++) begin
@@ -1552,9 +1563,9 @@ module ctp_tb;
 
     start_block(ring, pair, 1);
 
-    // incomplete window: one cell misses period 3
+    // incomplete window: one cell misses the newer period of frame 3
     skipped = 77;
-    overrides[hub_cycle(3, skipped)] = idle_word();
+    overrides[hub_cycle(window_period(0, 3), skipped)] = idle_word();
 
     // Stop after frame 3 and rewrite family 1 while the engines are idle. Bin 3 sends an
     // older-heavy window to bin 7 and a newer-heavy one to bin 0.
@@ -2934,7 +2945,7 @@ module ctp_tb;
     period_ns = 6.666;
     void'($value$plusargs("period_ns=%f", period_ns));
     random_state = 32'h1234_5678 ^ (seed * 32'h0101_0101) ^ 32'h1;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 9000 * PERIODS_PER_FRAME;
 
     // pins
     reset_pin = 0;
@@ -2993,20 +3004,21 @@ module ctp_tb;
     $display("test %s, seed %0d, clock period %0.3f ns, %0d engines per tile", test_name, seed,
              period_ns, ENGINES_PER_TILE);
 
+    // Watchdogs grow with the frame. The flood of type 3 words in the errors test does not.
     if (test_name == "config") begin
-      watchdog_cycles = 14000;
+      watchdog_cycles = 14000 * PERIODS_PER_FRAME;
     end
     if (test_name == "errors") begin
-      watchdog_cycles = 75000;
+      watchdog_cycles = 66000 + 9000 * PERIODS_PER_FRAME;
     end
     if (test_name == "cluster") begin
-      watchdog_cycles = 20000;
+      watchdog_cycles = 20000 * PERIODS_PER_FRAME;
     end
     if (test_name == "reset") begin
-      watchdog_cycles = 11000;
+      watchdog_cycles = 11000 * PERIODS_PER_FRAME;
     end
     if (test_name == "mask") begin
-      watchdog_cycles = 12000;
+      watchdog_cycles = 12000 * PERIODS_PER_FRAME;
     end
     if (test_name == "veto") begin
       watchdog_cycles = 4000 + 24 * FRAME_CYCLES;
