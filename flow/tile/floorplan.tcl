@@ -40,11 +40,11 @@ foreach inst [$block getInsts] {
     }
 }
 set srams [lmap name [lsort -dictionary [lmap inst $srams {$inst getName}]] {$block findInst $name}]
-if {[llength $srams] != 4} {
-    error "floorplan: expected 4 instances of $sram_master, found [llength $srams]"
+if {[llength $srams] != $sram_count} {
+    error "floorplan: expected $sram_count instances of $sram_master, found [llength $srams]"
 }
 
-# Stack the SRAM column on the west edge as two facing pairs, backs together in the middle
+# Stack the SRAM column on the west edge as facing pairs, one band of the core each, backs together between bands
 set sram [$db findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
@@ -55,19 +55,20 @@ set rows [expr {int(floor(($tile_height - 2 * $margin_y) / $row_height))}]
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $rows * $row_height}]
 set core_height [expr {$core_top - $core_bottom}]
-set middle [expr {($core_bottom + $core_top) / 2}]
+set pairs [expr {$sram_count / 2}]
+set band [expr {($core_height - ($pairs - 1) * $sram_back_gap) / $pairs}]
 set column {}
-foreach {y orientation} [list \
-        $core_bottom MX \
-        [expr {$middle - $sram_back_gap / 2 - $sram_height}] R0 \
-        [expr {$middle + $sram_back_gap / 2}] MX \
-        [expr {$core_top - $sram_height}] R0] {
-    lappend column [list [expr {$core_bottom + round(($y - $core_bottom) / 0.42) * 0.42}] $orientation]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set bottom [expr {$core_bottom + $pair * ($band + $sram_back_gap)}]
+    foreach {y orientation} [list $bottom MX [expr {$bottom + $band - $sram_height}] R0] {
+        lappend column [list [expr {$core_bottom + round(($y - $core_bottom) / 0.42) * 0.42}] $orientation]
+    }
 }
 
-# Count the rows left in the two engine valleys beside the halos
+# Count the rows left in the engine valleys beside the halos
 set valley_rows 0
-foreach {low high} {0 1 2 3} {
+for {set low 0} {$low < $sram_count} {incr low 2} {
+    set high [expr {$low + 1}]
     set floor [expr {[lindex $column $low 0] + $sram_height + $halo_y - $core_bottom}]
     set ceiling [expr {[lindex $column $high 0] - $halo_y - $core_bottom}]
     incr valley_rows [expr {int(floor($ceiling / $row_height)) - int(ceil($floor / $row_height))}]

@@ -26,7 +26,7 @@ set spare_grid_group {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg
     sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}
 set spare_unit_group [list {*}$spare_grid_group sg13g2_sdfrbpq_1]
 set spare_units {}
-for {set engine 0} {$engine < 4} {incr engine} {
+for {set engine 0} {$engine < $sram_count} {incr engine} {
     lappend spare_units "g_engine\[$engine\].u_engine.u_control" [list [format {g_engine\[%d\].u_engine.u_control.} $engine]] 2
 }
 lappend spare_units configuration {cfg_ write_data answer_} 3

@@ -57,9 +57,21 @@ set channel [expr {5 * $row_height}]
 # comes out wider once the east tiles are set on the strap pitch.
 set corridor 145.0
 set spine_least [expr {$sram_width + 2 * $corridor}]
+
+# Widen the spine where the netlist's logic needs more room than the corridors give. The full block's spine holds
+# its netlist's logic at 18.5% of its area and its placed and repaired cells at 49%, so no spine goes past 19%.
+set logic_share 0.19
+set logic_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set die_height [expr {2 * $tile_height + $channel}]
+set spine_least [expr {max($spine_least, $logic_area / $logic_share / $die_height)}]
+puts [format "floorplan: logic %.0f um2, spine at least %.2f um wide" $logic_area $spine_least]
 set east_column [expr {ceil(($tile_width + 2 * $channel + $spine_least) / $pitch) * $pitch}]
 set die_width [expr {ceil(($east_column + $tile_width) / $site_width) * $site_width}]
-set die_height [expr {2 * $tile_height + $channel}]
 set spine_left [expr {ceil(($tile_width + $channel) / $site_width) * $site_width}]
 set spine_right [expr {floor(($east_column - $channel) / $site_width) * $site_width}]
 set spine_width [expr {$spine_right - $spine_left}]
