@@ -8,6 +8,7 @@ set tile_width 1067.52
 set logic_utilization 0.68
 set core_margin {4.8 3.78}
 set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set sram_count 4
 set sram_halo {10.0 10.0}
 set sram_back_gap 20.0
 
@@ -67,3 +68,14 @@ set antenna_margin 10
 
 # Detailed route and fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Two-engine derivative
+# Its height sets the top near 1.6:1 around a spine sized for the top's cells (specification, Two-engine derivative).
+# Its first netlist at the starting utilization gave 668.16 um of width, which left the rows east of each SRAM
+# with a VDD strap alone, so the grid generator added a VSS strap there and the pins lost their symmetry. The width
+# is the next on the core's grid that puts a strap of each supply in those rows. Both are fixed.
+if {$tile_name eq "ctp_e2_tile"} {
+    set tile_height 839.16
+    set tile_width 727.68
+    set sram_count 2
+}

@@ -58,13 +58,13 @@ set channel [expr {5 * $row_height}]
 set corridor 145.0
 set spine_least [expr {$sram_width + 2 * $corridor}]
 
-# Widen the spine where the netlist's logic needs more room than the corridors give. The full block's spine holds
-# its netlist's logic at 18.5% of its area and its placed and repaired cells at 49%, so no spine goes past 19%.
-set logic_share 0.19
+# Widen the spine where the netlist's logic would take more than 37% of it. The full block's spine holds its
+# netlist's logic at 35% of its area, and its cells after placement and repair at 49%.
+set logic_share 0.37
 set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master getName] in [list $sram $tile_name]} continue
   set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set die_height [expr {2 * $tile_height + $channel}]
