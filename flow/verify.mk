@@ -1,15 +1,15 @@
 # Netlist simulation, four-state run, latency and equivalence
 
-VERIFY_BUILD ?= $(BUILD)/verify
+VERIFY_BUILD ?= $(BUILD)/verify$(if $(filter-out full,$(PRODUCT)),_$(PRODUCT))
 CELL_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS ?= $(SRAM_DIR)/verilog
-VERIFY_ENV = SIM_RUN="$(SIM_RUN)" CELL_MODELS=$(CELL_MODELS) SRAM_MODELS=$(SRAM_MODELS)
+VERIFY_ENV = SIM_RUN="$(SIM_RUN)" CELL_MODELS=$(CELL_MODELS) SRAM_MODELS=$(SRAM_MODELS) RTL_DEFINES="$(RTL_DEFINES)"
 
 # Netlists: final (routed) by default, or synth while a level has not routed yet
 NETLIST_STAGE ?= final
 ifeq ($(NETLIST_STAGE),synth)
 VERIFY_TOP_NETLIST ?= $(TOP_BUILD)/synth.v
-VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/synth/ctp_tile.v
+VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/synth/$(TILE_NAME).v
 else
 VERIFY_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 VERIFY_TILE_NETLIST ?= $(TILE_BUILD)/final.v
@@ -44,8 +44,8 @@ four-state:
 BREAK_CELL = $(ROOT)/tests/cases/netlist/break_cell.py
 four-state-broken:
 	@mkdir -p $(VERIFY_BUILD)/four_state_broken
-	python3 $(BREAK_CELL) hold $(VERIFY_TOP_NETLIST) $(VERIFY_BUILD)/four_state_broken/ctp_top.v '\u_summary.sum_valid$$_SDFF_PP0_'
-	@if $(VERIFY_ENV) $(ROOT)/scripts/four_state.sh --top-netlist $(VERIFY_BUILD)/four_state_broken/ctp_top.v \
+	python3 $(BREAK_CELL) hold $(VERIFY_TOP_NETLIST) $(VERIFY_BUILD)/four_state_broken/$(TOP_NAME).v '\u_summary.sum_valid$$_SDFF_PP0_'
+	@if $(VERIFY_ENV) $(ROOT)/scripts/four_state.sh --top-netlist $(VERIFY_BUILD)/four_state_broken/$(TOP_NAME).v \
 			--tile-netlist $(VERIFY_TILE_NETLIST) --build $(VERIFY_BUILD)/four_state_broken/run; then \
 		echo "four_state: passed on the broken copy, so the check is FAILED"; exit 1; \
 	fi
@@ -58,26 +58,27 @@ summary-latency:
 	@grep "^FIGURE summary_latency_cycles" $(VERIFY_BUILD)/latency_$(NETLIST_STAGE)/workload.log
 
 # Equivalence of the last netlist of each level with its RTL
-EQUIV_BUILD ?= $(BUILD)/verify_equiv
+EQUIV_BUILD ?= $(BUILD)/verify_equiv$(if $(filter-out full,$(PRODUCT)),_$(PRODUCT))
 EQUIV_JOB = $(ROOT)/tools/equiv/write_job.sh
 EQUIV_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 EQUIV_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 EQUIV_WALL_S ?= 3600
+EQUIV_DEFINES = $(foreach define,$(RTL_DEFINES),-D $(define))
 
 equiv: equiv-tile equiv-top
 
 equiv-tile:
-	SYNTH="$(SYNTH)" THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_JOB) --top ctp_tile \
+	SYNTH="$(SYNTH)" THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_JOB) --top $(TILE_NAME) \
 		--netlist $(EQUIV_TILE_NETLIST) --folder $(EQUIV_BUILD)/tile \
-		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TILE_SRAM)_slow_1p08V_125C.lib" -- $(TILE_RTL)
+		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TILE_SRAM)_slow_1p08V_125C.lib" -- $(EQUIV_DEFINES) $(TILE_RTL)
 	cd $$(readlink -f $(EQUIV_BUILD)/tile) && $(EQUIV_RUN) job.yaml
 
 # The tiles are boxes here, compared at their pins, and proved at their own level
 equiv-top:
-	SYNTH="$(SYNTH)" THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_JOB) --top ctp_top \
-		--netlist $(EQUIV_TOP_NETLIST) --folder $(EQUIV_BUILD)/top --box ctp_tile \
-		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib" -- $(TOP_RTL)
+	SYNTH="$(SYNTH)" THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_JOB) --top $(TOP_NAME) \
+		--netlist $(EQUIV_TOP_NETLIST) --folder $(EQUIV_BUILD)/top --box $(TILE_NAME) \
+		--libs "$(EQUIV_CELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib" -- $(EQUIV_DEFINES) $(TOP_RTL)
 	cd $$(readlink -f $(EQUIV_BUILD)/top) && $(EQUIV_RUN) job.yaml
 
 # Show the proof failing on a copy of the tile with one NAND turned into a NOR

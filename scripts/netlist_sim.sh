@@ -53,7 +53,12 @@ for file in "$top_netlist" "$tile_netlist"; do
 done
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
+defines=()
+for define in ${RTL_DEFINES:-}; do
+  defines+=("+define+$define")
+done
 printf '%s\n' \
+  "${defines[@]}" \
   "$(readlink -f "$top_netlist")" \
   "$(readlink -f "$tile_netlist")" \
   "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
