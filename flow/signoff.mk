@@ -3,48 +3,54 @@
 HANDOFF ?= $(BUILD)/handoff
 
 HANDOFF_TOP_BUILD = $(TOP_BUILD)
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/ctp_top
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/$(TOP_NAME)
 HANDOFF_TOP_VIEWS = top-gds top-views
 
-.PHONY: signoff signoff-tile signoff-top signoff-own check-topmetal2 check-topmetal2-cases handoff
+.PHONY: signoff signoff-product signoff-tile signoff-top signoff-own signoff-own-product check-topmetal2 \
+	check-topmetal2-cases handoff handoff-product
 
-# Rebuild both levels to GDS and judge them, then the own checks and the hand-off
-signoff: signoff-tile signoff-top signoff-own handoff-checks
+# Rebuild both products to GDS and judge each level, then the own checks, their bad cases and the hand-off
+signoff:
+	$(MAKE) PRODUCT=full signoff-product signoff-own
+	$(MAKE) PRODUCT=e2 signoff-product
+	$(MAKE) handoff handoff-cases handoff-sdc-cases
+
+# Both levels of PRODUCT to GDS, the sign-off command on each, the own checks and the hand-off SDC check
+signoff-product: signoff-tile signoff-top signoff-own-product handoff-sdc-check
 
 # SIGNOFF_FLAGS = --release applies the release bars
 SIGNOFF_FLAGS ?=
 
 signoff-tile: tile-gds tile-views
-	$(SIGNOFF) run $(ROOT)/signoff/ctp_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(ROOT)/signoff/$(TILE_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile top-gds
-	$(SIGNOFF) run $(ROOT)/signoff/ctp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(ROOT)/signoff/$(TOP_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Targets of the specification that the sign-off command does not measure
-signoff-own: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency top-flat-timing \
-	top-flat-timing-late-scan-en four-state-broken equiv equiv-tile-broken unit-tests unit-tests-mutants \
+# Targets of the specification that the sign-off command does not measure, on the layouts of PRODUCT
+signoff-own-product: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency \
+	top-flat-timing equiv
+
+# The bad cases of those checks, the unit testbenches and the mutant proofs, which need one product only
+signoff-own: top-flat-timing-late-scan-en four-state-broken equiv-tile-broken unit-tests unit-tests-mutants \
 	mutant-proofs mutant-proofs-broken scan-order-cases
 
-# The hand-off views with their manifest and constraints, and their bad cases
-.PHONY: handoff-checks
-handoff-checks: handoff-cases handoff-sdc-check handoff-sdc-cases
-
 check-topmetal2: tile-gds top-gds
-	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/ctp_tile/final.gds
+	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(TILE_BUILD)/final.gds
 	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(TOP_BUILD)/final.gds
 
 # Show the keep-out check failing on a strap drawn into a copy of the tile
 check-topmetal2-cases: tile-gds
 	@mkdir -p $(BUILD)/check_topmetal2
-	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/topmetal2/add_strap.py $(BUILD)/ctp_tile/final.gds $(BUILD)/check_topmetal2/strap.gds
+	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/topmetal2/add_strap.py $(TILE_BUILD)/final.gds $(BUILD)/check_topmetal2/strap.gds
 	! $(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(BUILD)/check_topmetal2/strap.gds
 
 # Hand-off SDC files: the committed SDC with its port budgets written against the reference pin that the sign-off's
 # sdc.tcl resolves on the final layout, so that they load without sdc.tcl. The sign-off runs give the parasitics.
 HANDOFF_SDC ?= $(BUILD)/handoff_sdc
-HANDOFF_TILE_RUN ?= $(BUILD)/signoff/ctp_tile
+HANDOFF_TILE_RUN ?= $(BUILD)/signoff/$(TILE_NAME)
 HANDOFF_SDC_THREADS = 4
-HANDOFF_SDC_FILES = $(foreach level,ctp_tile ctp_top,$(foreach mode,func shift,$(HANDOFF_SDC)/$(level)_$(mode).sdc))
+HANDOFF_SDC_FILES = $(foreach level,$(TILE_NAME) $(TOP_NAME),$(foreach mode,func shift,$(HANDOFF_SDC)/$(level)_$(mode).sdc))
 HANDOFF_SDC_SCRIPTS = $(ROOT)/scripts/handoff_sdc $(ROOT)/scripts/handoff_sdc.tcl $(ROOT)/flow/common/kit.tcl
 HANDOFF_SDC_WRITE = THREADS=$(HANDOFF_SDC_THREADS) $(ROOT)/scripts/handoff_sdc
 HANDOFF_SDC_CHECK = THREADS=$(HANDOFF_SDC_THREADS) $(ROOT)/scripts/handoff_sdc_check
@@ -53,22 +59,22 @@ HANDOFF_SDC_CHECK = THREADS=$(HANDOFF_SDC_THREADS) $(ROOT)/scripts/handoff_sdc_c
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-$(HANDOFF_SDC)/ctp_tile_%.sdc: $(ROOT)/constraints/ctp_tile_%.sdc $(TILE_BUILD)/final.v $(HANDOFF_TILE_RUN)/report.json \
+$(HANDOFF_SDC)/$(TILE_NAME)_%.sdc: $(ROOT)/constraints/$(TILE_NAME)_%.sdc $(TILE_BUILD)/final.v $(HANDOFF_TILE_RUN)/report.json \
 		$(HANDOFF_SDC_SCRIPTS)
-	$(HANDOFF_SDC_WRITE) --level ctp_tile --netlist $(TILE_BUILD)/final.v --spef-dir $(HANDOFF_TILE_RUN)/parasitics \
+	$(HANDOFF_SDC_WRITE) --level $(TILE_NAME) --netlist $(TILE_BUILD)/final.v --spef-dir $(HANDOFF_TILE_RUN)/parasitics \
 		--sdc $< --macros $(TILE_SRAM) --out $@
 
-$(HANDOFF_SDC)/ctp_top_%.sdc: $(ROOT)/constraints/ctp_top_%.sdc $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_RUN)/report.json \
-		$(TILE_VIEWS)/ctp_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/ctp_tile_$(corner).lib) $(HANDOFF_SDC_SCRIPTS)
-	$(HANDOFF_SDC_WRITE) --level ctp_top --netlist $(HANDOFF_TOP_BUILD)/final.v --spef-dir $(HANDOFF_TOP_RUN)/parasitics \
-		--sdc $< --macros $(TOP_SRAM) --block ctp_tile=$(TILE_VIEWS) --out $@
+$(HANDOFF_SDC)/$(TOP_NAME)_%.sdc: $(ROOT)/constraints/$(TOP_NAME)_%.sdc $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_RUN)/report.json \
+		$(TILE_VIEWS)/$(TILE_NAME).lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/$(TILE_NAME)_$(corner).lib) $(HANDOFF_SDC_SCRIPTS)
+	$(HANDOFF_SDC_WRITE) --level $(TOP_NAME) --netlist $(HANDOFF_TOP_BUILD)/final.v --spef-dir $(HANDOFF_TOP_RUN)/parasitics \
+		--sdc $< --macros $(TOP_SRAM) --block $(TILE_NAME)=$(TILE_VIEWS) --out $@
 
 # Time every level, mode and corner in a fresh session on the hand-off folder alone, against the sign-off runs
-handoff-sdc-check: handoff
-	$(HANDOFF_SDC_CHECK) --level ctp_tile --folder $(HANDOFF)/ctp_tile --report $(HANDOFF_TILE_RUN)/report.json \
-		--macros $(TILE_SRAM) --logs $(HANDOFF_SDC)/check
-	$(HANDOFF_SDC_CHECK) --level ctp_top --folder $(HANDOFF)/ctp_top --report $(HANDOFF_TOP_RUN)/report.json \
-		--macros $(TOP_SRAM) --block ctp_tile=$(HANDOFF)/ctp_tile --logs $(HANDOFF_SDC)/check
+handoff-sdc-check: handoff-product
+	$(HANDOFF_SDC_CHECK) --level $(TILE_NAME) --folder $(HANDOFF)/$(TILE_NAME) --report $(HANDOFF_TILE_RUN)/report.json \
+		--macros $(TILE_SRAM) --logs $(HANDOFF_SDC)/check_$(TILE_NAME)
+	$(HANDOFF_SDC_CHECK) --level $(TOP_NAME) --folder $(HANDOFF)/$(TOP_NAME) --report $(HANDOFF_TOP_RUN)/report.json \
+		--macros $(TOP_SRAM) --block $(TILE_NAME)=$(HANDOFF)/$(TILE_NAME) --logs $(HANDOFF_SDC)/check_$(TOP_NAME)
 
 # Show the check failing on the committed tile SDC, which sources sdc.tcl, and on a hand-off SDC whose reference
 # is a register that sees clk 80 ps after the mean at fast
@@ -104,9 +110,10 @@ handoff-sdc-cases: handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SPEF = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff: tile-gds tile-views $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_FILES)
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)
-	@for entry in ctp_tile=$(HANDOFF_TILE_RUN)=$(BUILD)/ctp_tile ctp_top=$(HANDOFF_TOP_RUN)=$(HANDOFF_TOP_BUILD); do \
+# Hand-off views of both levels of PRODUCT, each in a folder of its name
+handoff-product: tile-gds tile-views $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_FILES)
+	@rm -rf $(HANDOFF)/$(TILE_NAME) $(HANDOFF)/$(TOP_NAME)
+	@for entry in $(TILE_NAME)=$(HANDOFF_TILE_RUN)=$(TILE_BUILD) $(TOP_NAME)=$(HANDOFF_TOP_RUN)=$(HANDOFF_TOP_BUILD); do \
 		level=$${entry%%=*}; rest=$${entry#*=}; run=$${rest%%=*}; build=$${rest#*=}; out=$(HANDOFF)/$$level; \
 		mkdir -p $$out; \
 		cp $$build/final.gds $$out/$$level.gds; \
@@ -120,12 +127,16 @@ handoff: tile-gds tile-views $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC_FILES)
 			cp $$spef $$out/$${level}_$$corner.spef; \
 		done; \
 	done
-	@$(ROOT)/scripts/scan_order --netlist $(BUILD)/ctp_tile/final.v > $(HANDOFF)/ctp_tile/ctp_tile_scan_chains.txt
-	@$(ROOT)/scripts/scan_order --netlist $(HANDOFF_TOP_BUILD)/final.v --block ctp_tile=$(BUILD)/ctp_tile/final.v \
-		> $(HANDOFF)/ctp_top/ctp_top_scan_chains.txt
+	@$(ROOT)/scripts/scan_order --netlist $(TILE_BUILD)/final.v > $(HANDOFF)/$(TILE_NAME)/$(TILE_NAME)_scan_chains.txt
+	@$(ROOT)/scripts/scan_order --netlist $(HANDOFF_TOP_BUILD)/final.v --block $(TILE_NAME)=$(TILE_BUILD)/final.v \
+		> $(HANDOFF)/$(TOP_NAME)/$(TOP_NAME)_scan_chains.txt
+
+# Hand-off views of both products, with one manifest
+handoff:
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)
+	@$(foreach product,$(PRODUCTS),$(MAKE) --no-print-directory PRODUCT=$(product) handoff-product &&) true
 	@$(ROOT)/scripts/handoff_manifest $(HANDOFF) \
-		ctp_tile=$(HANDOFF_TILE_RUN)/report.json=$(BUILD)/ctp_tile/final.def \
-		ctp_top=$(HANDOFF_TOP_RUN)/report.json=$(HANDOFF_TOP_BUILD)/final.def
+		$(foreach level,ctp_tile ctp_top ctp_e2_tile ctp_e2_top,$(level)=$(BUILD)/signoff/$(level)/report.json=$(BUILD)/$(level)/final.def)
 	@ls -R $(HANDOFF)
 
 # Show the manifest refusing a layout that the sign-off run did not judge (the tile's routed layout before its ECO)

@@ -34,23 +34,27 @@ signoff_step() {
   [ "${rc}" -eq 0 ] && [[ "${verdict}" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 }
 
+levels="ctp_tile ctp_top ctp_e2_tile ctp_e2_top"
+
 # Check the sources and the testbench
-for level in ctp_tile ctp_top; do
+for level in ${levels}; do
   step "${level}-function" signoff_step "${level}-function" signoff/${level}.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_${level}_function
 done
 
-# Build both levels at full size through detailed routing
-step flow make ci-flow
+# Build both levels of each product at full size through detailed routing
+for product in full e2; do
+  step "flow-${product}" make PRODUCT=${product} ci-flow
+done
 
 # Judge the routed layouts: constraints, macros, supplies, routes, router rules and slack
-for level in ctp_tile ctp_top; do
+for level in ${levels}; do
   step "${level}-layout" signoff_step "${level}-layout" signoff/${level}.toml \
     --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci_${level}_layout
 done
 
 # Check constraints and taps on the placed layouts
-for level in ctp_tile ctp_top; do
+for level in ${levels}; do
   step "${level}-early" signoff_step "${level}-early" signoff/${level}.toml \
     --early build/${level}/placed.def --out build/signoff/ci_${level}_early
 done
@@ -81,10 +85,14 @@ own_step() {
 }
 
 # Hold the placed layouts to the floorplan and scan targets
-step floorplan own_step floorplan make -k check-floorplan
+for product in full e2; do
+  step "floorplan-${product}" own_step "floorplan-${product}" make -k PRODUCT=${product} check-floorplan
+done
 
 # Prove the last netlists equal to the RTL
-step equivalence make equiv
+for product in full e2; do
+  step "equivalence-${product}" make PRODUCT=${product} equiv
+done
 
 # The unit testbenches, and the proof that the one surviving mutant without a test is equivalent
 step unit-tests make unit-tests
