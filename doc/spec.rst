@@ -1497,6 +1497,212 @@ longest tile wire in this floorplan runs from the feeder valley of SRAM pair
 2/3 to the middle of a southern tile's pin edge, and is about 1.2 mm long.
 
 
+Release 4.0: two-engine derivative
+==================================
+
+Release 4.0 adds a second product, ctp_e2, built from the same RTL with two
+fit engines per tile. It suits a chip that accepts a 16-sample slide and wants
+the smaller die. Its levels are ctp_e2_tile and ctp_e2_top, and every view,
+configuration and build folder carries those names, so that no view of the
+derivative can be taken for the full block's. The full block stays the first
+product and is built and signed off from the same commit.
+
+Product
+-------
+
+You build the derivative with two defines. CTP_E2 names the levels, and
+CTP_ENGINES_PER_TILE=2 sets ENGINES_PER_TILE (see Sizing parameter). The top
+instantiates its tile with no parameter override, as for the full block. In
+make, PRODUCT=e2 selects the derivative's names, defines and folders, and
+PRODUCT=full (the default) the full block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Full block
+     - Derivative
+   * - Engines (per tile)
+     - 16 (4)
+     - 8 (2)
+   * - Frame, slots per engine
+     - 512 cycles, 8
+     - 1,024 cycles, 16
+   * - SRAMs
+     - 20 (16 x 256x48, 4 x 256x64)
+     - 12 (8 x 256x48, 4 x 256x64)
+   * - Fit records per 1,000 cycles
+     - 250.0
+     - 125.0
+
+Function, ports, south-edge pin order, clock, modes, uncertainties, OCV, port
+budgets at the top, layers, IR drop and summary latency are the full block's.
+The differences at the ports are given in *ulexite-ctp interface*.
+
+Synthesis
+---------
+
+Both levels were synthesized at 6.000 ns before the outline was drawn
+(make PRODUCT=e2 tile-synth top-synth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - Cell area without macros (um2)
+   * - ctp_e2_tile
+     - 13,053
+     - 2,516
+     - 55
+     - 226,251
+   * - ctp_e2_top
+     - 36,823
+     - 10,473
+     - 365
+     - 771,293
+   * - ctp_tile (release 3.0)
+     - 25,789
+     - 4,782
+     - 105
+     - 439,576
+   * - ctp_top (release 3.0)
+     - 38,314
+     - 10,728
+     - 365
+     - 792,591
+
+The derivative's tile holds a little over half of the full tile's logic, and
+its top about 97% of the full top's, because the sample SRAMs, feeders, cell
+map and cluster network do not depend on the engine count.
+
+Outline
+-------
+
+The outline follows the full block's rules. The tile starts at 68%
+utilization, the channels are 5 rows (18.90 um), the die is a rectangle near
+1.6:1 with its long side south, and the spine is at least a sample SRAM and
+its two 145 um corridors wide. The tile's height is chosen so that the die
+comes out near 1.6:1, and its width then follows from the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Tile height
+     - 222 rows of 3.78 um, 220 of them in the core: 839.16 um
+   * - Logic, and its growth to scan flops
+     - 226,290 + 36,520 um2
+   * - Logic region at 68%
+     - 386,486 um2
+   * - SRAM column (one facing pair) with halos, less the valley rows
+     - 160,475 um2
+   * - Width from the logic
+     - 668.16 um
+   * - Tile width
+     - 727.68 um
+   * - Tile area
+     - 0.611 mm2 (limit 0.66 mm2)
+
+At 668.16 um the rows east of each SRAM held a VDD strap and no VSS strap, so
+the grid generator added a short VSS strap there. The tile's straps are its
+supply pins and must be symmetric about its centre line for the mirrored
+tiles, so the width is the next one on the core's 0.96 um grid that puts a
+strap of each supply in those rows. The utilization at the start falls to
+63.6%.
+
+The full top's spine carries its netlist's logic (792,591 um2) at 35% of its
+area, and its placed and repaired cells at 49%. A spine of 1074.48 um, the
+least that the SRAM and its corridors need, would give the derivative's logic
+(771,293 um2) 45% of its area, so the floorplan widens a spine where the
+logic would take more than 37% of it. The full block's spine is unchanged by
+that rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value (um)
+   * - Die height
+     - 2 x 839.16 + 18.90
+     - 1697.22
+   * - Spine, at least
+     - max(1074.48, 771,293 / 0.37 / 1697.22)
+     - 1228.52
+   * - West edge of the east tiles
+     - ceil((727.68 + 2 x 18.90 + 1228.52) / 100) x 100
+     - 2000.00
+   * - Die width
+     - 2000.00 + 727.68, rounded up to the 0.48 um site
+     - 2727.84
+   * - Spine
+     - 746.88 to 1980.96
+     - 1234.08 wide, corridors 225.12 and 224.48
+
+The die is 4.630 mm2 (limit 4.7 mm2) at 1.607:1.
+
+Floorplan
+---------
+
+The tile keeps the full tile's arrangement with one facing pair. Engine 0's
+SRAM lies at the bottom of the west edge (MX) and engine 1's at the top (R0),
+both with their pins toward the valley between them, where the engines sit.
+The pins are on the east edge in the full tile's groups and order, centred on
+the tile's height. The top places the four tiles in the die's corners with
+their pin edges toward the spine, the sample SRAM stack at the north end of
+the spine with the full top's valleys (136.08 um), and the hub, feeders, cell
+map and cluster network in the spine below and beside it. The 305 south pins
+keep the hub's order and spread over the spine at a pitch of 3.36 um (2.88 um
+in the full block), from x = 813.12 um.
+
+SRAM clocks
+-----------
+
+Each SRAM is clocked ahead of its read flops as in the full block, with the
+same targets, and the flow holds each lead to a window on the routed layout
+(see SRAM clocks under Release 3.0). The tile's leads on the first placed
+tree were 0.69 and 0.76 ns.
+
+Tile port budgets
+-----------------
+
+The tile keeps the full tile's port shares (see Tile port budgets at 6.000
+ns), since the ports, the feeders and the record merge are the same RTL. The
+derivative's flat paths across the tiles' edges are timed at slow and fast
+with both levels' final layouts, and each share is held only where they
+support it.
+
+Power grid and feed points
+--------------------------
+
+The tile's TopMetal1 straps are 4 um wide every 100 um per net, VDD on the
+tile's centre line (x = 363.84 um) and VSS half a pitch away, so VDD lies at
+x = 63.84 + 100k um and VSS at x = 13.84 + 100k um in both the tile and the
+die. The chip's TopMetal2 grid of the full block (VDD at y = 100 + 200k um,
+VSS 100 um above) gives 27 x 8 = 216 VDD and 28 x 8 = 224 VSS feed points,
+which scripts/feed_points writes from the top's grid.
+
+Scan and spares
+---------------
+
+The tile has four chains of 629 flops, and each of the top's 16 chains passes
+one tile chain and 655 of the top's flops, 1,284 in all. Spares are about 1% at
+each level: the tile has 137 cells and 46 ties in 13 groups (1.07%), with a
+group at each engine's control.
+
+Power estimate
+--------------
+
+Release 3.0's tile takes 14.90 mW and its top's own cells 19.29 mW (78.89 mW
+with four tiles). The derivative's tile holds 51% of the full tile's cells
+and its top 96% of the full top's, which gives about 7.5 mW per tile and
+18.5 mW for the top's own cells, 48.5 mW in all. The limits are 9.0 and 56.0
+mW.
+
 Release 3.0: 166.7 MHz
 ======================
 
