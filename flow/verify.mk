@@ -18,17 +18,18 @@ VERIFY_NETLISTS = --top-netlist $(VERIFY_TOP_NETLIST) --tile-netlist $(VERIFY_TI
 
 .PHONY: bench bench-simulator netlist-sim four-state four-state-broken summary-latency equiv equiv-tile equiv-top equiv-tile-broken
 
-# Every testbench run on the RTL, and the workload at 2 engines per tile (finding R3)
+# Every testbench run on the RTL of PRODUCT, and with the full block the derivative's workload (finding R3)
 bench:
-	JOBS=$(THREADS) $(ROOT)/tb/run.sh
+	PRODUCT=$(PRODUCT) JOBS=$(THREADS) $(ROOT)/tb/run.sh
 
-# Every testbench run on the RTL in the simulator, at each seed
+# Every testbench run on the RTL of PRODUCT in the simulator, at each seed
 # Two runs at a time, because one run of the simulator keeps about two cores busy.
 SEEDS ?= 1 2
 SIM_JOBS ?= 2
+BENCH_SIMULATOR_BUILD = $(VERIFY_BUILD)/bench_simulator$(if $(filter-out full,$(PRODUCT)),_$(PRODUCT))
 
 bench-simulator:
-	SEEDS="$(SEEDS)" JOBS=$(SIM_JOBS) BUILD_DIR=$(VERIFY_BUILD)/bench_simulator $(ROOT)/scripts/sim_all_runs
+	PRODUCT=$(PRODUCT) SEEDS="$(SEEDS)" JOBS=$(SIM_JOBS) BUILD_DIR=$(BENCH_SIMULATOR_BUILD) $(ROOT)/scripts/sim_all_runs
 
 # Every testbench run on the netlists, in four states from unknown
 netlist-sim:

@@ -25,3 +25,13 @@ bench_sources() {
 tool_variable() {
   make -s -f "$tools_mk" --eval "print-variable: ; @echo \$($1)" print-variable
 }
+
+# Set top and defines to the top level's name and the RTL defines of a product (full or e2),
+# as the make include of the products gives them
+product_settings() {
+  local product_mk=$1
+  local product=$2
+  top=$(make -s -f "$product_mk" PRODUCT="$product" --eval 'print-top: ; @echo $(TOP_NAME)' print-top)
+  read -r -a defines <<< "$(make -s -f "$product_mk" PRODUCT="$product" \
+    --eval 'print-defines: ; @echo $(RTL_DEFINES)' print-defines)"
+}

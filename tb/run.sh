@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BUILD_DIR:-$root/build/tb}
+product=${PRODUCT:-full}
 seed=${SEED:-1}
 jobs=${JOBS:-8}
 period=6.0
@@ -13,12 +13,32 @@ if [[ $# -gt 0 ]]; then
   tests=("$@")
 fi
 
-# Collect the sources in compile order
+# Take the product's top and RTL defines from the make include of the products
+# A patched copy of the sources has no flow/, so PRODUCT_MK can name the checkout's.
 source "$root/scripts/bench_sources.sh"
+product_mk=${PRODUCT_MK:-$root/flow/product.mk}
+if [[ ! -f $product_mk ]]; then
+  echo "run.sh: FAIL, $product_mk does not exist (set PRODUCT_MK)"
+  exit 1
+fi
+product_settings "$product_mk" "$product"
+product_top=$top
+define_options=()
+for define in "${defines[@]}"; do
+  define_options+=("+define+$define")
+done
+if [[ $product == full ]]; then
+  build=${BUILD_DIR:-$root/build/tb}
+else
+  build=${BUILD_DIR:-$root/build/tb_$product}
+fi
+echo "testbench of $product_top (PRODUCT=$product${defines[*]:+, defines ${defines[*]}}) at seed $seed in $build"
+
+# Collect the sources in compile order
 bench_sources "$root"
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
-printf '%s\n' +define+FUNCTIONAL "${sources[@]}" > "$build/sources.f"
+printf '%s\n' +define+FUNCTIONAL "${define_options[@]}" "${sources[@]}" > "$build/sources.f"
 
 # Build one variant of the bench with Verilator
 build_bench() {
@@ -58,8 +78,17 @@ run_test() {
   results+=("$(printf '%-34s %6.1f s  %s' "$label" "$seconds" "$verdict")")
 }
 
-build_bench verilator
-build_bench two_engines +define+CTP_ENGINES_PER_TILE=2
+build_bench verilator "${define_options[@]}"
+
+# Build the two-engine derivative beside the full block, for its workload (finding R3)
+if [[ $product == full ]]; then
+  product_settings "$product_mk" e2
+  e2_options=()
+  for define in "${defines[@]}"; do
+    e2_options+=("+define+$define")
+  done
+  build_bench e2 "${e2_options[@]}"
+fi
 
 total_start=$(date +%s.%N)
 for test in "${tests[@]}"; do
@@ -67,8 +96,10 @@ for test in "${tests[@]}"; do
     "$build/verilator/ctp_tb" "+test=$test" "+seed=$seed" "+period_ns=$period"
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
-run_test "two_engines test=workload" "$build/two_engines_workload.log" \
-  "$build/two_engines/ctp_tb" +test=workload "+seed=$seed" "+period_ns=$period"
+if [[ $product == full ]]; then
+  run_test "e2 test=workload" "$build/e2_workload.log" \
+    "$build/e2/ctp_tb" +test=workload "+seed=$seed" "+period_ns=$period"
+fi
 
 # Workload and run stop in four states, and the reset test from a random start state.
 # The random start takes options of the simulator's own, so it runs only where the make
@@ -77,7 +108,10 @@ run_test "two_engines test=workload" "$build/two_engines_workload.log" \
 tools_mk=${TOOLS_MK:-$root/tools/tools.mk}
 if [[ -f $tools_mk ]]; then
   simulator=$(tool_variable SIM_RUN)
+
+  # The make include names the full block's top as the part that starts at random.
   random_start=$(tool_variable SIM_RANDOM_START)
+  random_start=${random_start//ctp_top/$product_top}
   mkdir -p "$build/simulator"
   for test in workload runstop; do
     run_test "simulator test=$test" "$build/simulator/$test.log" \
