@@ -538,3 +538,198 @@ match the plan and fit (scan_in 3.864 + 1.303 + 0.3 = 5.47 ns against
 one flop, the power estimate is sound (at equal activity r30-c draws within
 2.2% of release 2.1's layouts), and spares are 1.11% and 1.09% of the logic
 cells.
+
+
+Release 4.0: two-engine derivative
+==================================
+
+Rows E1 to E7 are the findings of the review of the release 4.0 plan
+(*ulexite-ctp specification*, section Release 4.0: two-engine derivative),
+each a case worked through the plan, the RTL built with CTP_E2 and
+CTP_ENGINES_PER_TILE=2 and the first routed layouts of ctp_e2_tile and
+ctp_e2_top, whose final DEF files have SHA-256 digests beginning f3e29ce3 and
+dce3c29a. Timing figures were taken on those layouts and their extracted
+parasitics with the derivative's constraints, at slow for setup and fast for
+hold, and the top was timed through the tile's timing views. The testbench
+ran at two engines per tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The pin script derives the pitch of the south pins from the spine's
+       width, which gives 3.36 um from x = 813.12 um in the derivative and
+       2.88 um from x = 1161.60 um in the full block. The hub joins each pin
+       edge to edge with a Metal2 shape at the pin's x (*ulexite-ctp
+       integration notes*, section Pins and abutment), so a hub edge drawn
+       for one product cannot abut the other. With sum_valid aligned, every
+       later slot is 0.48 um further off, and scan_out[15] in slot 328 lies
+       157.44 um from its place in the full block's pattern. The plan names
+       no pitch agreed with the hub, and *ulexite-ctp pin order* gives only
+       the full block's pitch and positions.
+     - high
+     - Place the derivative's pins at the full block's pitch of 2.88 um with
+       the same gaps of 8 pitches, which take 944.64 um of the 1234.08 um
+       spine, so that one hub edge serves both products at a fixed offset,
+       or take the pitch and positions from the hub's own pin map. Give the
+       derivative's pins a table of their own in *ulexite-ctp pin order*.
+     - ``make check-floorplan`` with PRODUCT=e2, holding every pin's x to
+       the derivative's table, and the pin lines of the top's floorplan log
+   * - E2
+     - A chip team that integrates ctp_e2_top finds only the full block's
+       figures. The integration notes give 20 SRAMs, 33 VDD straps at
+       x = 33.76 + 100k um, 330 and 320 feed points, 1,866 shift cycles and a
+       clock insertion delay of 2.71 ns at slow. The derivative has 12 SRAMs,
+       27 VDD straps at x = 63.84 + 100k um and 28 VSS straps at
+       x = 13.84 + 100k um, 216 and 224 feed points and 1,284 shift cycles,
+       and its insertion delay is not given. *ulexite-ctp interface*,
+       section Tile ports, names ctp_tile only. Neither document says that
+       a frame's summary now leaves 1,145 cycles (6.87 us) after the frame's
+       last sample word, against 665 cycles (3.99 us) in the full block,
+       which the trigger's latency budget must allow.
+     - medium
+     - Give the derivative its own figures in the integration notes, the pin
+       order and the interface's tile ports, taken from its sign-off runs
+       (insertion delay and skew, IR drop, chain lengths), and state the
+       time from a frame's last sample word to its summary for both products
+       in the interface.
+     - reading of the documents against the derivative's sign-off runs,
+       ``make handoff`` with PRODUCT=e2
+   * - E3
+     - The plan says that the flow holds each SRAM's routed lead to a window
+       and refers to section SRAM clocks under Release 3.0, which defines no
+       window. That section chooses the lead on the placed tree, the flow of
+       this commit only prints the routed lead, and no window is given
+       anywhere in the plan. On the first layouts the tile's routed leads
+       were 0.816 and 0.818 ns, and three of the top's four lay outside 0.5
+       to 0.7 ns. A step after routing that moves or resizes each SRAM's
+       clock buffer brought them to 0.726 and 0.752 ns in the tile and 0.522
+       to 0.640 ns at the top. In doing so it turned engine 0's buffer from
+       sg13g2_buf_8 into sg13g2_buf_4 on a net of 0.089 pF, so A_CLK of that
+       SRAM sees 0.229 ns of slew at slow and 0.14 ns at typ, against 90 ps
+       for the largest clock slew of release 3.0's tile and the sign-off's
+       limit of 150 ps at typ.
+     - medium
+     - State each level's window and its reason in the plan (the tile's 0.6
+       to 0.8 ns keeps at least 0.37 ns on the read, the top's 0.5 to 0.7
+       ns), add the step that holds the routed lead to the flow with a limit
+       on the slew at A_CLK, and let the step fail when a lead or a slew lies
+       outside.
+     - the flow's lead check on the final layout of each level, which fails
+       outside the window, clocks check of the derivative's sign-off runs
+   * - E4
+     - The locked limits give the derivative's outline as ceilings of 0.66
+       and 4.7 mm2, where the full block's limits hold its frozen outline
+       (1,097,600 and 6,781,500 um2). A tile up to 786 um wide, or a top
+       grown by 70,255 um2, would still pass sign-off while the hub edge and
+       the chip floorplan moved. The top's ceiling was set for a spine of
+       1074.48 um and keeps only 1.5% over the built die. The planned sizes
+       of 28,000 and 60,000 cells let the size check pass a tile of up to
+       42,000 cells, so even a tile built at four engines (25,789 cells)
+       passes it.
+     - medium
+     - At RTL freeze, give die_area the derivative's frozen outlines (610,700
+       and 4,629,800 um2, rounded up as the full block's are) and give the
+       planned cells the derivative's own sizes (about 13,000 and 37,000), so
+       that the size check bounds the tile at about 19,500 cells.
+     - lock, goals and size checks of the derivative's sign-off runs
+   * - E5
+     - The plan widens the tile from 668.16 um to 727.68 um as the next width
+       on the 0.96 um grid that puts a strap of each supply in the rows east
+       of each SRAM, but 716.16 um already does. A floorplan and grid of the
+       synthesized tile at that width draws VDD at x = 658.08 um and VSS at
+       x = 708.08 um beside the SRAMs, at full height and symmetric about
+       the centre line (8.08 and 708.08, 58.08 and 658.08). That tile is
+       9,667 um2 smaller and gives a die of 2716.32 x 1697.22 um (4.610 mm2,
+       1.600:1). The plan's starting utilization of 63.6% is the placed and
+       repaired figure (277,567 um2 in 436,617 um2 of rows). The synthesized
+       logic with its scan growth fills 60.2% at the start, below the 68% of
+       the specification, and the plan gives no reason for that beyond the
+       strap rule. The spine rule's value of 1228.52 um comes from the
+       floorplan's 771,477 um2, not from the 771,293 um2 in the rule, which
+       gives 1228.23 um.
+     - low
+     - Take 716.16 um, or state the rule that excludes it. Give the starting
+       utilization as 60.2% (61.5% at 716.16 um) with its reason, and quote
+       the spine rule with the logic figure that the floorplan uses.
+     - tile floorplan and grid logs (strap positions, check_power_grid on VDD
+       and VSS), the top's floorplan log, ``make check-floorplan``
+   * - E6
+     - At two engines the bins test never gives the last slot of a frame
+       (cell 127, tile 3, engine 1, slot 15, S = 1036) a fit with two bin
+       moves. Its case index (k + 3 x engine, plus 8 in frame 3, mod 12)
+       gives that slot case 0 (one move) and case 8 (none), while at four
+       engines the last slot (cell 127, S = 556) gets case 4, three
+       iterations. The case holds in the RTL, because ctp_fit_result emits
+       the record at S+96 whatever the iteration count, but no run at two
+       engines shows it.
+     - low
+     - Offset the case index so that the last slot of frames 1 and 3 gets
+       cases 4 and 5 at either engine count.
+     - +test=bins at two engines per tile
+   * - E7
+     - Some figures of the plan differ from its runs. Chains 0 to 8 of the
+       top hold 655 top flops and chains 9 to 15 hold 654 (1,284 and 1,283
+       flops with the tile part), not 655 on all 16. The tree step logs the
+       tile's leads on the first placed tree as 0.727 and 0.790 ns, not 0.69
+       and 0.76 ns. The floorplan paragraph places the hub in the spine,
+       though the hub abuts the south edge outside the block. Section Sizing
+       parameter still calls two engines not used and ends with
+       ENGINES_PER_TILE = 4, although release 4.0 builds it as a product.
+     - low
+     - Take the figures from the logs of the layouts that are signed off,
+       and let the sizing parameter name both products.
+     - reading of the specification against the floorplan, place and tree
+       logs
+
+The other cases held. A fit with two bin moves in the last slot of a frame
+(S = LAST_SLOT_START = 1036) reads its third iteration in cycles 1084 to 1099
+and ends its slot in cycle 1099, and the engine's next slot starts at 1100.
+Its record reaches the tile port at 1132 and the map at 1134
+(LAST_MAP_WRITE), two cycles before the snapshot at 1136 (SNAPSHOT_CYCLE,
+frame cycle 112 of frame f+2), and sum_valid follows at 1141. The testbench at
+two engines per tile gives a summary latency of 5 cycles and 125.0 fits per
+1000 cycles, and its thirteen runs pass at seeds 1 and 3. A configuration
+word for engine 8 to 15 decodes with engine_exists low, so a write lands on
+no engine and counts nothing, a read is rejected in ERR_READ and a broadcast
+write reaches all eight engines, as *ulexite-ctp interface*, section Request
+outcomes, states, and the workload run checks each of them. A coefficient
+access while the engines run is rejected in ERR_COEF_BUSY, and the engines
+turn idle 914 cycles after the last record of the last fitted frame. A window
+read whose cell's next word arrives in the same cycle goes to another ring
+slot. The window of frame f reads slots 2f and 2f+1 (mod 4) during frame f+1,
+whose words go to slots 2f+2 and 2f+3, and its last read (cycle 1019) and last
+flag sample (cycle 1004) end before slot 2f is cleared at 1024. The two writes
+of each word take at most 8 of the 14 read positions of a window, so the four
+reads always fit.
+
+On the layouts the slowest coefficient read keeps +0.489 ns at slow (engine 0,
+lead 0.726 ns) and the slowest sample read +0.41 ns (SRAMs 0 and 1, leads
+0.544 and 0.522 ns). SRAM address hold keeps +0.15 ns in the tile and
++0.11 ns at the top at fast, and the SRAM inputs keep at least +3.66 ns
+(tile) and +0.96 ns (top) of setup. Through the tile's timing views the top's
+paths into and out of the tiles keep +0.73 ns (scan_in), +2.80 ns (rst_n),
++3.02 ns (win), +3.34 ns (cfg) and +3.57 ns (rec) at slow and at least
++0.22 ns of hold at fast, and in the tile's own run every port path keeps at
+least +0.53 ns. The tightest, scan_in, reaches the tile pin about 4.0 ns
+after the tile's mean register clock, so its share of 4.40 ns keeps the
+0.3 ns margin of the rule with about 0.06 ns to spare. The tile's four chains
+hold 629 flops each and the longest top chain 1,284, which shifts in 51.4 us
+at 40 ns, and shift mode keeps +21.08 ns (top) and +22.52 ns (tile) of setup
+and +0.108 and +0.083 ns of hold. The power estimate holds. With release
+3.0's breakdown scaled part by part (registers and tree by the register
+count, the coefficient SRAMs by two of four, the logic by cells), the tile
+comes to about 7.7 mW against its limit of 9.0 mW. The top's own cells stay
+under 18.5 mW, because sample reads, records, map writes and summaries come
+half as often per cycle, which gives about 49 mW against 56.0 mW. The
+outline tables match the floorplan logs apart from E5, the top routes with no
+router violation, and spares are 1.07% of the logic cells at both levels. Not
+run for this review were a sign-off run of either level, flat timing on both
+netlists, static IR drop, the scan shift simulation and the netlist runs of
+the testbench.
