@@ -94,7 +94,7 @@ equiv-tile-broken:
 	fi; \
 	tail -3 run.log | cut -c1-300; echo "equiv: the broken copy was not proved equal, as it must not be"
 
-# The unit testbenches on the RTL, each in Verilator and in the simulator
+# The unit testbenches on the RTL, each in Verilator and in the simulator, at 4 and 2 engines per tile
 UNIT = $(ROOT)/tests/unit
 UNIT_BUILD ?= $(BUILD)/unit
 
@@ -102,9 +102,12 @@ UNIT_BUILD ?= $(BUILD)/unit
 
 unit-tests:
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/ingest $(UNIT)/run_ingest.sh
+	SIM_RUN="$(SIM_RUN)" ENGINES=2 BUILD_DIR=$(UNIT_BUILD)/ingest_e2 $(UNIT)/run_ingest.sh
 	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/back $(UNIT)/run_back.sh
+	SIM_RUN="$(SIM_RUN)" ENGINES=2 BUILD=$(UNIT_BUILD)/back $(UNIT)/run_back.sh
 	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
-	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh
+	SIM_RUN="$(SIM_RUN)" ENGINES=2 BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
+	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh --simulator
 
 # The five unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
 unit-tests-mutants:

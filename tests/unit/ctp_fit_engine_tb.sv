@@ -2,6 +2,13 @@
 
 `timescale 1ns / 1ps
 
+// The two-engine derivative names its tile apart
+`ifdef CTP_E2
+`define CTP_TILE ctp_e2_tile
+`else
+`define CTP_TILE ctp_tile
+`endif
+
 module ctp_fit_engine_tb;
   import ctp_pkg::*;
 
@@ -30,7 +37,7 @@ module ctp_fit_engine_tb;
   logic        rec_valid;
   logic [63:0] rec_data;
 
-  ctp_tile dut (.*);
+  `CTP_TILE dut (.*);
 
   always #5 clk = ~clk;
 

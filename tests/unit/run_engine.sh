@@ -11,10 +11,21 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 mkdir -p "$BUILD"
+BUILD=$(cd "$BUILD" && pwd)
 
-# Waive the kit models' own style warnings and the shared package's constants
+# At two engines the tile is the derivative's, under its own name
+TILE=ctp_tile
+DEFINES=(-DFUNCTIONAL -DCTP_ENGINES_PER_TILE="$ENGINES")
+if [[ $ENGINES == 2 ]]; then
+  TILE=ctp_e2_tile
+  DEFINES+=(-DCTP_E2)
+fi
+
+# Waive the kit models' own style warnings, the shared package's constants and the derivative's
+# tile name in ctp_tile.sv
 cat > "$BUILD/waivers.vlt" <<'VLT'
 `verilator_config
+lint_off -rule DECLFILENAME -file "*/ctp_tile.sv" -match "*ctp_e2_tile*"
 lint_off -rule DECLFILENAME -file "*/libs.ref/*"
 lint_off -rule BLKSEQ -file "*/libs.ref/*"
 lint_off -rule UNUSEDSIGNAL -file "*/libs.ref/*"
@@ -44,16 +55,34 @@ $CELLS/sg13g2_udp.v
 LIST
 
 # Lint the tile
-echo "lint: ctp_tile at $ENGINES engines"
-verilator --lint-only -Wall -DFUNCTIONAL -DCTP_ENGINES_PER_TILE="$ENGINES" \
-  --timescale 1ns/1ps --top-module ctp_tile "$BUILD/waivers.vlt" -f "$BUILD/files.f"
+echo "lint: $TILE at $ENGINES engines"
+verilator --lint-only -Wall "${DEFINES[@]}" \
+  --timescale 1ns/1ps --top-module "$TILE" "$BUILD/waivers.vlt" -f "$BUILD/files.f"
 
-# Build and run the bench
-echo "build: bench at $ENGINES engines"
-verilator --binary --timing -DFUNCTIONAL -DCTP_ENGINES_PER_TILE="$ENGINES" \
-  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module ctp_fit_engine_tb --Mdir "$BUILD/obj_$ENGINES" -o bench \
-  "$BUILD/waivers.vlt" -f "$BUILD/files.f" "$ROOT/tests/unit/ctp_fit_engine_tb.sv" > "$BUILD/build_$ENGINES.log"
+# Build and run the bench in Verilator, unless ONLY_SIMULATOR=1 asks for the four-state run alone
+if [[ ${ONLY_SIMULATOR:-0} != 1 ]]; then
+  echo "build: bench at $ENGINES engines"
+  verilator --binary --timing "${DEFINES[@]}" \
+    --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ctp_fit_engine_tb --Mdir "$BUILD/obj_$ENGINES" -o bench \
+    "$BUILD/waivers.vlt" -f "$BUILD/files.f" "$ROOT/tests/unit/ctp_fit_engine_tb.sv" > "$BUILD/build_$ENGINES.log"
 
-echo "run: seed $SEED"
-"$BUILD/obj_$ENGINES/bench" +seed="$SEED" "$@" | tee "$BUILD/run_$ENGINES.log"
+  echo "run: seed $SEED"
+  "$BUILD/obj_$ENGINES/bench" +seed="$SEED" "$@" | tee "$BUILD/run_$ENGINES.log"
+  grep -q "^PASS tile bench" "$BUILD/run_$ENGINES.log"
+elif [[ -z ${SIM_RUN:-} ]]; then
+  echo "ERROR: ONLY_SIMULATOR=1 without SIM_RUN runs nothing"
+  exit 1
+fi
+
+# Run again in the four-state simulator when the make include names one
+if [[ -n ${SIM_RUN:-} ]]; then
+  echo "run: seed $SEED in the four-state simulator"
+  printf '+define+%s\n' "${DEFINES[@]#-D}" > "$BUILD/simulator_$ENGINES.f"
+  cat "$BUILD/files.f" >> "$BUILD/simulator_$ENGINES.f"
+  echo "$ROOT/tests/unit/ctp_fit_engine_tb.sv" >> "$BUILD/simulator_$ENGINES.f"
+  mkdir -p "$BUILD/simulator_$ENGINES"
+  (cd "$BUILD/simulator_$ENGINES" && $SIM_RUN --timescale 1ns/1ps -f "$BUILD/simulator_$ENGINES.f" \
+    --top ctp_fit_engine_tb --seed "$SEED" +seed="$SEED" "$@") | tee "$BUILD/simulator_run_$ENGINES.log"
+  grep -q "^PASS tile bench" "$BUILD/simulator_run_$ENGINES.log"
+fi

@@ -13,7 +13,7 @@ run_verilator() {
   local engines=$1
   local folder=$build/verilator_$engines
   echo "model self-test: building with Verilator at $engines engines per tile"
-  verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     +define+CTP_ENGINES_PER_TILE="$engines" --top-module ctp_model_selftest \
     -Mdir "$folder" "${sources[@]}" > "$folder.log" 2>&1 || { tail -20 "$folder.log"; exit 1; }
   echo "model self-test: running at $engines engines per tile"
