@@ -73,9 +73,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Its height sets the top near 1.6:1 around a spine sized for the top's cells (specification, Two-engine derivative).
 # Its first netlist at the starting utilization gave 668.16 um of width, which left the rows east of each SRAM
 # with a VDD strap alone, so the grid generator added a VSS strap there and the pins lost their symmetry. The width
-# is the next on the core's grid that puts a strap of each supply in those rows. Both are fixed.
+# is the least on the core's grid above it that puts a strap of each supply in those rows. Both are fixed.
 if {$tile_name eq "ctp_e2_tile"} {
     set tile_height 839.16
-    set tile_width 727.68
+    set tile_width 716.16
     set sram_count 2
 }

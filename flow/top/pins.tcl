@@ -42,8 +42,12 @@ if {[llength $ordered] != [llength $all_ports]} {
 set group_gap 8
 set track 0.48
 set slots [expr {[llength $ordered] - 1 + $group_gap * ([llength $pin_order] - 1)}]
+# Keep the full block's pitch in both products, so that the hub's connector fits either
 set pin_margin 20.0
-set pin_pitch [expr {floor(($spine_width - 2 * $pin_margin) / $slots / $track) * $track}]
+set pin_pitch 2.88
+if {$slots * $pin_pitch > $spine_width - 2 * $pin_margin} {
+  error "pins: [llength $ordered] ports at $pin_pitch um do not fit the spine"
+}
 set first_pin [expr {round(($spine_left + ($spine_width - $slots * $pin_pitch) / 2) / $track) * $track}]
 puts [format "pins: %d ports at a pitch of %.2f um from x = %.2f um" [llength $ordered] $pin_pitch $first_pin]
 
