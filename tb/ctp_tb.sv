@@ -1497,6 +1497,8 @@ module ctp_tb;
     int three_family1;
     int newer;
     int skipped;
+    int last_case;
+    int shift [2];
     int extreme_frames [2];
     ctp_frame frame;
 
@@ -1527,7 +1529,15 @@ module ctp_tb;
       endcase
     end
 
-    // frames 1 and 3 give each engine 2 * CELLS_PER_ENGINE cases in all, so every engine sees every case
+    // Frames 1 and 3 give each engine every case. With fewer slots than cases frame 3 goes on
+    // where frame 1 stopped. Otherwise each frame holds every case, and the shifts give the
+    // frame's last slot (cell 127) three iterations, in family 0 and then in family 1.
+    last_case = CELLS_PER_ENGINE - 1 + 3 * (ENGINES - 1);
+    shift[0] = ((4 - last_case) % FIT_CASES + FIT_CASES) % FIT_CASES;
+    shift[1] = ((5 - last_case) % FIT_CASES + FIT_CASES) % FIT_CASES;
+    if (CELLS_PER_ENGINE < FIT_CASES) begin
+      shift[1] = shift[0] + CELLS_PER_ENGINE;
+    end
     for (int f = 1; f <= 3; f += 2) begin
       newer = window_period(0, f);
       for (int g = 0; g < TILES; g++) begin
@@ -1535,7 +1545,7 @@ module ctp_tb;
           for (int k = 0; k < CELLS_PER_ENGINE; k++) begin
             int engine;
             engine = ENGINES_PER_TILE * g + e;
-            directed_case((k + 3 * engine + (f == 3 ? 8 : 0)) % FIT_CASES, three_family0,
+            directed_case((k + 3 * engine + shift[f / 2]) % FIT_CASES, three_family0,
                           three_family1, window, family);
             set_window(CELLS_PER_TILE * g + CELLS_PER_ENGINE * e + k, newer, window, family);
           end
@@ -1593,6 +1603,17 @@ module ctp_tb;
     wait_frame(11, SNAPSHOT_CYCLE - FRAME_CYCLES + SUMMARY_LATENCY + 8);
 
     // the aimed cases came out as meant
+    for (int f = 1; f <= 3; f += 2) begin
+      frame = find_frame(f);
+      if (frame != null && (f == 1 || CELLS_PER_ENGINE >= FIT_CASES)) begin
+        foreach (frame.records[i]) begin
+          if (frame.records[i].fit.cell_number == CELLS - 1) begin
+            intend(frame.records[i].fit.iterations == 3,
+                   $sformatf("three iterations in the last slot of frame %0d", f));
+          end
+        end
+      end
+    end
     frame = find_frame(3);
     if (frame != null) begin
       foreach (frame.records[i]) begin
