@@ -128,12 +128,35 @@ $(TILE_PARASITICS)/%_slow.spef $(TILE_PARASITICS)/%_typ.spef $(TILE_PARASITICS)/
 		env PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$< EXTRACT_LEFS="$(TILE_LEFS)" EXTRACT_OUT=$(TILE_PARASITICS)/$* \
 		$(OPENROAD) -threads $(THREADS) $(ROOT)/flow/common/extract.tcl
 
+# The SRAM clock leads are held to their window first, each pass extracted as above
+TILE_ECO_EXTRACT = ECO_EXTRACT="$(OPENROAD) -threads $(THREADS) $(ROOT)/flow/common/extract.tcl" EXTRACT_LEFS="$(TILE_LEFS)"
 $(TILE_FINAL) &: $(TILE_BUILD)/routed.odb $(foreach corner,slow typ fast,$(TILE_PARASITICS)/routed_$(corner).spef) \
-		$(TILE_SDC) $(TILE_ECO) $(TILE_TIMING) $(TILE_COMMON)
+		$(TILE_SDC) $(TILE_ECO) $(TILE_TIMING) $(TILE_COMMON) $(ROOT)/flow/common/extract.tcl
 	@$(STAGE) --name tile-eco --stamp $(TILE_BUILD)/final.def.stamp --log $(TILE_BUILD)/eco.log \
 		--inputs "$^" --outputs "$(TILE_FINAL)" -- \
-		env $(TILE_ENV) ECO_STEP=repair ECO_SPEF=$(TILE_PARASITICS)/routed $(PNR) $(ROOT)/flow/tile/eco.tcl
-	@cat $(TILE_BUILD)/reports/eco_changes.txt
+		env $(TILE_ENV) ECO_STEP=repair ECO_SPEF=$(TILE_PARASITICS)/routed $(TILE_ECO_EXTRACT) $(PNR) $(ROOT)/flow/tile/eco.tcl
+	@cat $(TILE_BUILD)/reports/sram_leads.txt $(TILE_BUILD)/reports/eco_changes.txt
+
+# SRAM clock leads of the final tile against their window, and the same check on a window of 0.20 to 0.25 ns,
+# below every lead that the window of the settings admits, which must fail
+TILE_LEADS = env $(TILE_ENV) ECO_STEP=leads ECO_DB=$(TILE_BUILD)/final.odb ECO_SPEF=$(TILE_PARASITICS)/final SRAM_LEAD_WINDOW=
+TILE_LEADS_INPUTS = $(TILE_FINAL) $(foreach corner,slow typ fast,$(TILE_PARASITICS)/final_$(corner).spef)
+.PHONY: tile-sram-leads tile-sram-leads-broken
+tile-eco tile-sram-leads: $(TILE_BUILD)/reports/sram_leads_final.txt
+$(TILE_BUILD)/reports/sram_leads_final.txt: $(TILE_LEADS_INPUTS) $(TILE_ECO) $(TILE_TIMING) $(TILE_COMMON)
+	@$(STAGE) --name tile-sram-leads --stamp $@.stamp --log $(TILE_BUILD)/sram_leads.log --inputs "$^" --outputs "$@" -- \
+		$(TILE_LEADS) ECO_LEADS=$@ $(PNR) $(ROOT)/flow/tile/eco.tcl || { rm -f $@; exit 1; }
+	@grep "^sram lead: " $(TILE_BUILD)/sram_leads.log
+
+tile-sram-leads-broken: $(TILE_LEADS_INPUTS)
+	@if $(TILE_LEADS) ECO_LEADS=$(TILE_BUILD)/reports/sram_leads_broken.txt SRAM_LEAD_WINDOW="0.20 0.25" \
+			$(PNR) $(ROOT)/flow/tile/eco.tcl > $(TILE_BUILD)/sram_leads_broken.log 2>&1; then \
+		grep "^sram lead: " $(TILE_BUILD)/sram_leads_broken.log; \
+		echo "sram lead: passed on a window that no lead meets, so the check is FAILED"; exit 1; \
+	fi; \
+	grep "^sram lead: " $(TILE_BUILD)/sram_leads_broken.log; \
+	grep -q "^sram lead: FAIL" $(TILE_BUILD)/sram_leads_broken.log; \
+	echo "sram lead: failed on the narrowed window as it must"
 
 # Timing of one layout (routed or final) in one mode, on its parasitics
 TILE_ECO_REPORTS = $(foreach db,routed final,$(foreach mode,func shift,$(TILE_BUILD)/reports/eco_$(db)_$(mode).txt))

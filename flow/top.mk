@@ -90,7 +90,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(ROOT)
 	@grep "^place: \\|^spares: " $(TOP_BUILD)/place.log
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/cts.tcl $(ROOT)/flow/top/cts_lift.tcl \
-		$(ROOT)/flow/common/sram_clock.tcl $(TOP_COMMON)
+		$(ROOT)/flow/common/sram_clock.tcl $(ROOT)/flow/top/settings.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-cts --stamp $@.stamp --log $(TOP_BUILD)/cts.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/cts.def" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/cts.tcl
@@ -157,12 +157,15 @@ TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 TOP_GDS_LAYOUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(TOP_TILE_GDS)
 $(eval $(call top_layout_views,$(TOP_BUILD)))
 
+# The SRAM clock leads are held to their window first, each pass extracted as above
+TOP_ECO_SCRIPTS = $(ROOT)/flow/common/sram_clock.tcl $(ROOT)/flow/top/settings.tcl
+TOP_ECO_EXTRACT = ECO_EXTRACT="$(OPENROAD) -threads $(THREADS) $(ROOT)/flow/common/extract.tcl" EXTRACT_LEFS="$(TOP_LEFS)"
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/routed.odb $(foreach corner,slow typ fast,$(TOP_PARASITICS)/routed_$(corner).spef) \
-		$(TOP_SDC) $(TOP_ECO) $(TOP_COMMON)
+		$(TOP_SDC) $(TOP_ECO) $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(ROOT)/flow/common/extract.tcl
 	@$(STAGE) --name top-eco --stamp $@.stamp --log $(TOP_BUILD)/eco.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/eco.def" -- \
-		env $(TOP_ENV) ECO_STEP=repair ECO_SPEF=$(TOP_PARASITICS)/routed $(PNR) $(ROOT)/flow/top/eco.tcl
-	@cat $(TOP_BUILD)/reports/eco_changes.txt
+		env $(TOP_ENV) ECO_STEP=repair ECO_SPEF=$(TOP_PARASITICS)/routed $(TOP_ECO_EXTRACT) $(PNR) $(ROOT)/flow/top/eco.tcl
+	@cat $(TOP_BUILD)/reports/sram_leads.txt $(TOP_BUILD)/reports/eco_changes.txt
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.odb $(ROOT)/flow/top/final.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-final --stamp $@.stamp --log $(TOP_BUILD)/final.log \
@@ -183,6 +186,27 @@ $(TOP_ECO_REPORTS): $(TOP_BUILD)/reports/eco_%.txt: $(TOP_BUILD)/final.def $(TOP
 $(TOP_BUILD)/reports/eco_table.txt: $(TOP_ECO_REPORTS) $(TOP_BUILD)/eco.odb $(ROOT)/scripts/eco_table
 	@$(ROOT)/scripts/eco_table $(TOP_BUILD)/reports > $@
 	@cat $@
+
+# SRAM clock leads of the final top against their window, and the same check on a window of 0.20 to 0.25 ns, below
+# every lead that the window of the settings admits, which must fail
+TOP_LEADS = env $(TOP_ENV) ECO_STEP=leads ECO_DB=$(TOP_BUILD)/final.odb ECO_SPEF=$(TOP_PARASITICS)/final SRAM_LEAD_WINDOW=
+TOP_LEADS_INPUTS = $(TOP_BUILD)/final.def $(foreach corner,slow typ fast,$(TOP_PARASITICS)/final_$(corner).spef)
+.PHONY: top-sram-leads top-sram-leads-broken
+top-eco top-sram-leads: $(TOP_BUILD)/reports/sram_leads_final.txt
+$(TOP_BUILD)/reports/sram_leads_final.txt: $(TOP_LEADS_INPUTS) $(TOP_ECO) $(TOP_ECO_SCRIPTS) $(TOP_COMMON)
+	@$(STAGE) --name top-sram-leads --stamp $@.stamp --log $(TOP_BUILD)/sram_leads.log --inputs "$^" --outputs "$@" -- \
+		$(TOP_LEADS) ECO_LEADS=$@ $(PNR) $(ROOT)/flow/top/eco.tcl || { rm -f $@; exit 1; }
+	@grep "^sram lead: " $(TOP_BUILD)/sram_leads.log
+
+top-sram-leads-broken: $(TOP_LEADS_INPUTS)
+	@if $(TOP_LEADS) ECO_LEADS=$(TOP_BUILD)/reports/sram_leads_broken.txt SRAM_LEAD_WINDOW="0.20 0.25" \
+			$(PNR) $(ROOT)/flow/top/eco.tcl > $(TOP_BUILD)/sram_leads_broken.log 2>&1; then \
+		grep "^sram lead: " $(TOP_BUILD)/sram_leads_broken.log; \
+		echo "sram lead: passed on a window that no lead meets, so the check is FAILED"; exit 1; \
+	fi; \
+	grep "^sram lead: " $(TOP_BUILD)/sram_leads_broken.log; \
+	grep -q "^sram lead: FAIL" $(TOP_BUILD)/sram_leads_broken.log; \
+	echo "sram lead: failed on the narrowed window as it must"
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
 	@$(STAGE) --name top-picture --stamp $@.stamp --log $(TOP_BUILD)/picture.log \

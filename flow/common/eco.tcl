@@ -63,26 +63,30 @@ proc eco_snapshot {} {
   return [list $cells $nets]
 }
 
-# Repair setup and hold to the margins, legalize only new and resized cells, and route the nets that changed
-# in detail. Returns a dict of counts.
-proc eco_repair {setup_margin hold_margin fill_cells bottom_layer top_layer drc_report} {
+# Note the cells and nets and take out the fill, before a change that eco_finish routes. Returns what eco_finish
+# needs.
+proc eco_begin {} {
   set block [ord::get_db_block]
   lassign [eco_snapshot] cells_before nets_before
-
   set had_fill [expr {[llength [lmap inst [$block getInsts] { expr {[string match sg13g2_fill* [[$inst getMaster] getName]] ? 1 : [continue]} }]] > 0}]
   if {$had_fill} { remove_fillers }
-
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  list $cells_before $nets_before $had_fill
+}
 
-  # Hold every unchanged cell in place while the new and resized ones are legalized
+# Legalize only the new, resized and moved cells, route the nets that changed since eco_begin in detail, and fill
+# again. Returns a dict of counts.
+proc eco_finish {begun fill_cells bottom_layer top_layer drc_report} {
+  set block [ord::get_db_block]
+  lassign $begun cells_before nets_before had_fill
+
+  # Hold every unchanged cell in place while the others are legalized
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    if {[dict get $cells_before $name] ne [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -146,6 +150,94 @@ proc eco_repair {setup_margin hold_margin fill_cells bottom_layer top_layer drc_
   close $report
 
   return [dict create added $added resized $resized moved $moved removed $removed nets [dict size $touched] violations $violations]
+}
+
+# Repair setup and hold to the margins and route what changed. Returns a dict of counts.
+proc eco_repair {setup_margin hold_margin fill_cells bottom_layer top_layer drc_report} {
+  set begun [eco_begin]
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  eco_finish $begun $fill_cells $bottom_layer $top_layer $drc_report
+}
+
+# Extract the layout as the sign-off does, with the command in ECO_EXTRACT, into PREFIX_CORNER.spef, and time it
+# on the result
+proc eco_extract {prefix} {
+  file mkdir [file dirname $prefix]
+  write_def $prefix.def
+  exec env EXTRACT_DEF=$prefix.def EXTRACT_OUT=$prefix {*}$::env(ECO_EXTRACT) > $prefix.log 2>@1
+  eco_read_parasitics $prefix
+  puts "eco: extracted $prefix.def"
+}
+
+# Lead of every SRAM of a master over its read flops, and the slew at its clock pin, name by name
+proc eco_sram_leads {master} {
+  set leads [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { dict set leads [$inst getName] [list [sram_lead $inst] [pin_slew $inst A_CLK]] }
+  }
+  if {![dict size $leads]} { error "eco: no SRAM of $master in [[ord::get_db_block] getName]" }
+  lsort -stride 2 -index 0 $leads
+}
+
+# SRAMs whose lead lies outside a window
+proc eco_leads_outside {leads window} {
+  lassign $window lowest highest
+  dict keys [dict filter $leads script {name entry} { expr {[lindex $entry 0] < $lowest || [lindex $entry 0] > $highest} }]
+}
+
+# Lead window of the level, from its settings, or from SRAM_LEAD_WINDOW where a check names one
+proc eco_lead_window {window} {
+  if {[info exists ::env(SRAM_LEAD_WINDOW)] && $::env(SRAM_LEAD_WINDOW) ne ""} { return $::env(SRAM_LEAD_WINDOW) }
+  return $window
+}
+
+# Print each SRAM's lead and clock slew against the window and write them to a report, with the leads before the
+# step where given. Returns the count outside the window.
+proc eco_check_leads {leads window report {before {}}} {
+  lassign $window lowest highest
+  set outside [eco_leads_outside $leads $window]
+  set out [open $report w]
+  puts $out [format "%-40s %7s %7s %7s %7s %7s  %s" sram lowest highest before lead slew verdict]
+  dict for {name entry} $leads {
+    lassign $entry lead slew
+    set earlier -
+    if {[dict exists $before $name]} { set earlier [format %.3f [lindex [dict get $before $name] 0]] }
+    set line [format "%-40s %7.3f %7.3f %7s %7.3f %7.3f  %s" $name $lowest $highest $earlier $lead $slew \
+      [expr {$name in $outside ? "OUTSIDE" : "inside"}]]
+    puts $out $line
+    puts "sram lead: $line"
+  }
+  close $out
+  puts "sram lead: [expr {[dict size $leads] - [llength $outside]}] of [dict size $leads] SRAM clock leads within $lowest to $highest ns"
+  llength $outside
+}
+
+# Bring every SRAM clock lead into its window on the routed tree. Each pass times the leads on the parasitics in
+# use, moves the buffer of each SRAM outside the window to a new tap or size, routes the changed nets and extracts
+# the layout again, into PREFIX_PASS_CORNER.spef. Returns the leads before and after.
+proc eco_hold_sram_leads {master window max_slew masters passes prefix fill_cells bottom_layer top_layer drc_report} {
+  set first [eco_sram_leads $master]
+  set leads $first
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set outside [eco_leads_outside $leads $window]
+    if {![llength $outside]} break
+    puts "sram lead: pass $pass, [llength $outside] SRAMs outside [join $window { to }] ns"
+
+    # Time the clocks of those SRAMs before any moves, then move their buffers
+    set block [ord::get_db_block]
+    set timings [lmap name $outside { sram_tap_timing [$block findInst $name] 3 12 }]
+    set begun [eco_begin]
+    foreach name $outside timing $timings {
+      retap_sram_clock [$block findInst $name] $timing $window $max_slew $masters
+    }
+
+    # Route the changed nets and time the leads on their extraction
+    eco_finish $begun $fill_cells $bottom_layer $top_layer $drc_report
+    eco_extract ${prefix}_$pass
+    set leads [eco_sram_leads $master]
+  }
+  list $first $leads
 }
 
 proc eco_write_changes {path changes} {

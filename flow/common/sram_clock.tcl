@@ -27,6 +27,11 @@ proc read_register_arrival {sram} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# Lead of an SRAM's clock over its read flops, on the parasitics in use
+proc sram_lead {sram} {
+  expr {[read_register_arrival $sram] - [pin_arrival $sram A_CLK]}
+}
+
 # Nets of the same polarity above an SRAM's leaf on its branch, lowest first
 proc branch_taps {sram} {
   set leaf [[$sram findITerm A_CLK] getNet]
@@ -89,7 +94,7 @@ proc advance_sram_clocks {master target minimum buffer} {
     foreach tap $taps {
       move_tap $new_buffer $tap
       estimate_parasitics -placement
-      set lead [expr {[read_register_arrival $sram] - [pin_arrival $sram A_CLK]}]
+      set lead [sram_lead $sram]
       lappend tried [list $tap $lead]
       if {$lead >= $target} break
     }
@@ -122,4 +127,119 @@ proc advance_sram_clocks {master target minimum buffer} {
   }
   puts "sram clock: $count SRAM clock pins moved to early taps"
   estimate_parasitics -placement
+}
+
+proc pin_slew {inst pin} {
+  set name [string map {[ \\[ ] \\]} [$inst getName]]/$pin
+  return [get_property [get_pins $name] slew_max_rise]
+}
+
+# Arrival at the driver of a tree net, or nothing for a net that a port drives
+proc tap_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  pin_arrival [$driver getInst] [[$driver getMTerm] getName]
+}
+
+# The buffer that drives an SRAM's clock pin and nothing else
+proc sram_clock_driver {sram} {
+  set net [[$sram findITerm A_CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [tree_cell_input [$driver getInst]] eq "" || [llength [$net getITerms]] != 2} {
+    error "sram clock: [$sram getName] has no clock buffer of its own"
+  }
+  return [$driver getInst]
+}
+
+# Nets of the same polarity below a tap, down to depth tree cells. Other SRAMs' buffers are passed over, so that no
+# SRAM is clocked from another's pin net.
+proc lower_taps {tap depth} {
+  set taps {}
+  set front [list [list $tap 0]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net inversions
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match sram_clock_* [$cell getName]] || [tree_cell_input $cell] eq ""} continue
+        set output [[$cell getFirstOutput] getNet]
+        if {$output eq "NULL"} continue
+        set parity [expr {($inversions + [string match sg13g2_inv_* [[$cell getMaster] getName]]) % 2}]
+        if {!$parity} { lappend taps $output }
+        lappend next [list $output $parity]
+      }
+    }
+    set front $next
+  }
+  return $taps
+}
+
+# Distance from a net's driver to an SRAM's clock pin, in database units
+proc tap_distance {net sram} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
+  expr {abs($x - $pin_x) + abs($y - $pin_y)}
+}
+
+# Time an SRAM's clock on the parasitics in use, for retap_sram_clock: the read flops, the stage from the tap's
+# driver to the pin, the pin's slew, and the arrival at each tap above and below, the lower ones nearest the SRAM
+# first and count at most
+proc sram_tap_timing {sram depth count} {
+  set tap [[[sram_clock_driver $sram] findITerm A] getNet]
+  set tap_time [tap_arrival $tap]
+  if {$tap_time eq ""} { error "sram clock: the tap of [$sram getName] has no driving cell" }
+  set lower [lsort -integer -index 0 [lmap net [lower_taps $tap $depth] { list [tap_distance $net $sram] $net }]]
+  set taps [dict create]
+  foreach net [concat [branch_taps $sram] [lmap entry [lrange $lower 0 [expr {$count - 1}]] { lindex $entry 1 }]] {
+    set arrival [tap_arrival $net]
+    if {$arrival ne ""} { dict set taps $net $arrival }
+  }
+  dict create flops [read_register_arrival $sram] stage [expr {[pin_arrival $sram A_CLK] - $tap_time}] \
+    slew [pin_slew $sram A_CLK] taps $taps
+}
+
+# Move an SRAM's clock buffer to the tap and size whose lead lies in the window nearest its middle, with the pin's
+# slew within max_slew. The read flops and the tree above each tap keep the arrivals of sram_tap_timing, while the
+# new stage from the tap to the pin is timed on placement estimates, scaled by what the present stage takes on the
+# parasitics of sram_tap_timing against the estimates. Returns the choice with its expected lead and slew.
+proc retap_sram_clock {sram timing window max_slew masters} {
+  lassign $window lowest highest
+  set middle [expr {($lowest + $highest) / 2.0}]
+  set buffer [sram_clock_driver $sram]
+  set tap [[$buffer findITerm A] getNet]
+  set master [[$buffer getMaster] getName]
+  set location [$buffer getLocation]
+
+  # Time every tap and size on placement estimates
+  estimate_parasitics -placement
+  set scale [expr {[dict get $timing stage] / ([pin_arrival $sram A_CLK] - [tap_arrival $tap])}]
+  set slew_scale [expr {[dict get $timing slew] / [pin_slew $sram A_CLK]}]
+  set choices {}
+  dict for {net arrival} [dict get $timing taps] {
+    move_tap $buffer $net
+    foreach size $masters {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set lead [expr {[dict get $timing flops] - $arrival - $scale * ([pin_arrival $sram A_CLK] - [tap_arrival $net])}]
+      lappend choices [list $net $size $lead [expr {$slew_scale * [pin_slew $sram A_CLK]}]]
+    }
+  }
+
+  # Keep the choice nearest the middle, inside the window and within the slew where there is one, next inside the
+  # window, and else the nearest, from which the next pass starts
+  set ranked [lsort -real -index 0 [lmap choice $choices {
+    lassign $choice net size lead slew
+    set outside [expr {$lead < $lowest || $lead > $highest}]
+    list [expr {20.0 * $outside + 10.0 * (!$outside && $slew > $max_slew) + abs($lead - $middle)}] {*}$choice
+  }]]
+  lassign [lindex $ranked 0] rank net size lead slew
+  move_tap $buffer $net
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  if {$net eq $tap} {
+    $buffer setLocation {*}$location
+  }
+  puts [format "sram clock: %s from %s (%s), lead %.3f ns and slew %.3f ns expected, %d choices timed (was %s, %s)" \
+    [$sram getName] [$net getName] $size $lead $slew [llength $choices] [$tap getName] $master]
+  list $net $size $lead $slew
 }

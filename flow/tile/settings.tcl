@@ -50,6 +50,10 @@ set cts_max_slew 0.15
 # Its address, data and control had over 3 ns of setup slack.
 set sram_clock_target 0.7
 set sram_clock_minimum 0.6
+# On release 3.0's sign-off the read slack was the lead less 0.18 to 0.23 ns and the inputs' setup 3.5 ns or more
+# less the lead. The routed lead is held to 0.6 to 0.8 ns, which keeps at least 0.37 ns on the read. Setup sets no
+# upper bound here, so the window ends 0.1 ns above the target.
+set sram_lead_window {0.6 0.8}
 set sram_clock_buffer sg13g2_buf_8
 
 # Timing repair

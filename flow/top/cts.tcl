@@ -27,10 +27,10 @@ if {[setting TOP_CTS_LIFT 0]} {
   source [file dirname [info script]]/cts_lift.tcl
 }
 
-# Clock the SRAMs about 0.4 ns ahead of their read flops. With a balanced tree their read missed by 0.05 ns at slow
-# and their write data and read enable kept 0.70 ns of setup, so this lead leaves both about the same slack.
+# Clock the SRAMs ahead of their read flops, by the lead of the settings
+source [file dirname [info script]]/settings.tcl
 source $::env(ROOT)/flow/common/sram_clock.tcl
-advance_sram_clocks $sram 0.4 0.3 sg13g2_buf_8
+advance_sram_clocks $sram $sram_clock_target $sram_clock_minimum $sram_clock_buffer
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
