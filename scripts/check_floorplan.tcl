@@ -3,6 +3,7 @@
 set root $::env(ROOT)
 set level $::env(CHECK_LEVEL)
 set def $::env(CHECK_DEF)
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "placed"}]
 set failed 0
 
 # Print one verdict and count the failures
@@ -46,8 +47,9 @@ read_def $def
 set db [ord::get_db]
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne "ctp_$level"} {
-    verdict read 0 "$def does not hold ctp_$level"
+set design [expr {$level eq "tile" ? $tile_name : $top_name}]
+if {$block eq "NULL" || [$block getName] ne $design} {
+    verdict read 0 "$def does not hold $design"
     exit 1
 }
 set die [$block getDieArea]
@@ -714,8 +716,34 @@ proc spare_checks {prefix kinds units radius} {
     }
 }
 
+# Final layout: every cell must drive something, apart from the spares, ties, fill, tap and antenna cells, the
+# SRAMs and the tiles, which are left out of the cells above or have no load by design
+if {$layout eq "final"} {
+    check "$level unloaded cells" {
+        set unloaded {}
+        foreach inst $cells {
+            set master [$inst getMaster]
+            if {[string match spare_* [$inst getName]] || [string match sg13g2_tie* [$master getName]]
+                || [$master getType] in {CORE_ANTENNACELL CORE_WELLTAP ENDCAP} || [string match sg13g2_decap* [$master getName]]} continue
+            set outputs [signal_pins $inst OUTPUT]
+            set loads 0
+            foreach iterm $outputs {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                incr loads [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? [continue] : $bterm} }]]
+                incr loads [llength [lmap load [$net getITerms] { expr {[$load getInst] ne $inst && [$load isInputSignal] ? $load : [continue]} }]]
+            }
+            if {[llength $outputs] && !$loads} {
+                lappend unloaded [$inst getName]
+                puts "check: [$inst getName] ([$master getName]) drives nothing"
+            }
+        }
+        list [expr {![llength $unloaded]}] "[llength $unloaded] cells whose outputs drive nothing[expr {[llength $unloaded] ? " ([join $unloaded {, }])" : ""}]"
+    }
+}
+
 # Tile
-if {$level eq "tile"} {
+if {$layout eq "placed" && $level eq "tile"} {
     set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "$root/flow/tile/settings.tcl"}]
     puts "check: settings from $settings"
     source $settings
@@ -835,7 +863,7 @@ if {$level eq "tile"} {
 }
 
 # Top
-if {$level eq "top"} {
+if {$layout eq "placed" && $level eq "top"} {
     set flow_dir [expr {[info exists ::env(CHECK_FLOW_DIR)] ? $::env(CHECK_FLOW_DIR) : "$root/flow/top"}]
     set spine_left [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] xMin }]]
     set spine_right [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] xMax }]]
@@ -996,7 +1024,7 @@ if {$level eq "top"} {
 
 # Verdict
 if {$failed} {
-    puts "check: ctp_$level failed $failed checks"
+    puts "check: $design $layout failed $failed checks"
     exit 1
 }
-puts "check: ctp_$level passed every check"
+puts "check: $design $layout passed every check"

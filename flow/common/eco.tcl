@@ -152,12 +152,63 @@ proc eco_finish {begun fill_cells bottom_layer top_layer drc_report} {
   return [dict create added $added resized $resized moved $moved removed $removed nets [dict size $touched] violations $violations]
 }
 
-# Repair setup and hold to the margins and route what changed. Returns a dict of counts.
+# Repair setup and hold to the margins, take out the cells left without loads, and route what changed. Returns a
+# dict of counts.
 proc eco_repair {setup_margin hold_margin fill_cells bottom_layer top_layer drc_report} {
   set begun [eco_begin]
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  eco_finish $begun $fill_cells $bottom_layer $top_layer $drc_report
+  set unloaded [remove_unloaded_cells]
+  set changes [eco_finish $begun $fill_cells $bottom_layer $top_layer $drc_report]
+  dict set changes unloaded [llength $unloaded]
+  return $changes
+}
+
+# A cell that may go once its outputs drive nothing: no spare, tie, fill, tap, antenna cell or macro
+proc eco_removable {inst} {
+  set master [$inst getMaster]
+  expr {![eco_is_physical $master] && ![string match spare_* [$inst getName]] && ![string match sg13g2_tie* [$master getName]]}
+}
+
+proc eco_outputs {inst} {
+  lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }
+}
+
+# Whether an output of a cell reaches an input pin or a port
+proc eco_drives_something {inst} {
+  foreach iterm [eco_outputs $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst && [$load isInputSignal]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Take out every cell whose outputs drive nothing, with the nets left without pins, and repeat, since a removed
+# cell can leave its driver without loads. Returns the names, which the log lists.
+proc remove_unloaded_cells {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while 1 {
+    set unloaded [lmap inst [$block getInsts] {
+      expr {[eco_removable $inst] && [llength [eco_outputs $inst]] && ![eco_drives_something $inst] ? $inst : [continue]}
+    }]
+    if {![llength $unloaded]} break
+    foreach inst $unloaded {
+      set nets [lmap iterm [eco_outputs $inst] { expr {[$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+      puts "eco: removed [$inst getName] ([[$inst getMaster] getName]), whose outputs drive nothing"
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+      }
+    }
+  }
+  puts "eco: [llength $removed] cells without loads removed"
+  return $removed
 }
 
 # Extract the layout as the sign-off does, with the command in ECO_EXTRACT, into PREFIX_CORNER.spef, and time it

@@ -59,7 +59,7 @@ if {[eco_check_leads $leads $sram_lead_window $reports/sram_leads.txt $routed_le
     exit 1
 }
 
-# Repair timing
+# Repair timing and take out cells without loads
 set changes [eco_repair $setup_margin $hold_margin $fill_cells $bottom_layer $top_layer $reports/eco_drc.rpt]
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 dict set changes antennas $antennas

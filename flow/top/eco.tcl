@@ -52,7 +52,8 @@ if {[eco_check_leads $leads $sram_lead_window $out/reports/sram_leads.txt $route
   exit 1
 }
 
-# Repair with scan_en free, so that the shift paths keep their hold repair, as in the earlier stages
+# Repair with scan_en free, so that the shift paths keep their hold repair, as in the earlier stages. Cells left
+# without loads are taken out.
 unset_case_analysis [get_ports scan_en]
 set changes [eco_repair 0.05 0.05 {} Metal2 Metal5 $out/eco_drc.rpt]
 set_case_analysis 0 [get_ports scan_en]

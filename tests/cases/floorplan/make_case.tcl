@@ -6,7 +6,7 @@ set case $::env(CASE)
 set out $::env(CASE_DIR)
 file mkdir $out
 
-# Read the placed design
+# Read the placed or final design
 source $root/flow/common/kit.tcl
 read_kit_lefs
 if {$level eq "top"} {
@@ -292,6 +292,18 @@ switch $case {
         $input connect [[$tie findITerm L_LO] getNet]
         puts "case: [$spare getName]/[[$input getMTerm] getName] moved from [$old getName] to [$tie getName]"
     }
+    final_unloaded_buffer {
+        # Hang a buffer without loads on the first net that a cell drives
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} break
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] extra_unloaded_buffer]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect [odb::dbNet_create $block extra_unloaded_net]
+        $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "case: extra_unloaded_buffer hung on [$net getName]"
+    }
     spare_missing {
         odb::dbInst_destroy [$block findInst spare_mux2_3]
         puts "case: spare_mux2_3 removed"
@@ -324,5 +336,6 @@ switch $case {
     }
 }
 
-write_def $out/placed.def
-puts "case: wrote $out/placed.def"
+set written $out/[file tail $::env(CASE_DEF)]
+write_def $written
+puts "case: wrote $written"

@@ -4,7 +4,7 @@
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 : "${OPENROAD:?}" "${ROOT:?}" "${CHECK_BUILD:?}" "${TILE_DEF:?}" "${TOP_DEF:?}" "${TILE_SRAM:?}" "${TOP_SRAM:?}" "${TILE_LEF:?}"
-: "${TILE_SPARES:?}" "${TOP_SPARES:?}" "${TILE_CHAINS:?}" "${TOP_CHAINS:?}"
+: "${TILE_SPARES:?}" "${TOP_SPARES:?}" "${TILE_CHAINS:?}" "${TOP_CHAINS:?}" "${TILE_FINAL_DEF:?}" "${TOP_FINAL_DEF:?}"
 missed=0
 count=0
 
@@ -36,6 +36,13 @@ while read -r level case check; do
             continue
             ;;
     esac
+
+    # Cases named final_* start from the final layout and take its check
+    layout=placed
+    if [[ "$case" == final_* ]]; then
+        layout=final
+        source_def=$([ "$level" = tile ] && echo "$TILE_FINAL_DEF" || echo "$TOP_FINAL_DEF")
+    fi
     if ! env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CASE_LEVEL="$check_level" CASE="$case" \
             CASE_DEF="$source_def" CASE_DIR="$dir" $OPENROAD "$here/make_case.tcl" > "$dir/make.log" 2>&1; then
         echo "MISSED $level $case: the bad input was not written, see $dir/make.log"
@@ -47,7 +54,8 @@ while read -r level case check; do
     settings=()
     [ -f "$dir/settings.tcl" ] && settings+=(CHECK_SETTINGS="$dir/settings.tcl")
     [ -d "$dir/flow" ] && settings+=(CHECK_FLOW_DIR="$dir/flow")
-    env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CHECK_LEVEL="$check_level" CHECK_DEF="$dir/placed.def" \
+    env ROOT="$ROOT" MACROS="$macro" TILE_LEF="$TILE_LEF" CHECK_LEVEL="$check_level" CHECK_LAYOUT="$layout" \
+        CHECK_DEF="$dir/$(basename "$source_def")" \
         CHECK_SPARES="$spares" CHECK_CHAINS="$chains" "${settings[@]}" $OPENROAD "$ROOT/scripts/check_floorplan.tcl" > "$dir/check.log" 2>&1
     status=$?
 
