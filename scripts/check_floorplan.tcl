@@ -134,10 +134,11 @@ proc pin_side {inst} {
 }
 
 # Check that the SRAMs, south to north, form facing pairs with the orientations that give it
-proc facing_pairs {} {
+proc facing_pairs {count} {
     set sides [lmap inst $::srams { pin_side $inst }]
     set orients [lmap inst $::srams { $inst getOrient }]
-    set pass [expr {[llength $::srams] == 4 && $sides eq {north south north south} && $orients eq {MX R0 MX R0}}]
+    set pass [expr {[llength $::srams] == $count && $sides eq [lrepeat [expr {$count / 2}] north south]
+        && $orients eq [lrepeat [expr {$count / 2}] MX R0]}]
     list $pass "south to north [join $orients /], pins facing [join $sides /]"
 }
 
@@ -767,8 +768,9 @@ if {$layout eq "placed" && $level eq "tile"} {
                 {*}$found_core {*}$expected_core]
     }
 
-    # The lower bound is the starting utilization less 0.5% for rounding the core to whole sites.
-    # The upper bound is the placement density, which global placement refuses to go below.
+    # The lower bound is the starting utilization less 0.5% for rounding the core to whole sites, or the level's
+    # own where its settings widen the outline past the logic's need. The upper bound is the placement density,
+    # which global placement refuses to go below.
     check "tile row utilization" {
         set row_area 0.0
         foreach row $rows {
@@ -777,7 +779,7 @@ if {$layout eq "placed" && $level eq "tile"} {
         }
         set cell_area [area_of $cells]
         set use [expr {100.0 * $cell_area / $row_area}]
-        set lowest [expr {100.0 * $logic_utilization - 0.5}]
+        set lowest [expr {[info exists least_utilization] ? 100.0 * $least_utilization : 100.0 * $logic_utilization - 0.5}]
         set highest [expr {100.0 * $place_density}]
         set core_use [expr {100.0 * ($cell_area + [area_of $srams]) / ([um [$core dx]] * [um [$core dy]])}]
         list [expr {$use >= $lowest && $use <= $highest}] \
@@ -787,12 +789,12 @@ if {$layout eq "placed" && $level eq "tile"} {
 
     check "tile SRAM column" {
         set xs [lsort -unique [lmap inst $srams { [$inst getBBox] xMin }]]
-        set pass [expr {[llength $srams] == 4 && [llength $xs] == 1 && $xs == [$core xMin]}]
+        set pass [expr {[llength $srams] == $sram_count && [llength $xs] == 1 && $xs == [$core xMin]}]
         list $pass [format "%d SRAMs at x = %s um, core edge at %.2f um" [llength $srams] \
             [join [lmap x $xs { format %.2f [um $x] }] {, }] [um [$core xMin]]]
     }
 
-    check "tile SRAM pairs" { facing_pairs }
+    check "tile SRAM pairs" { facing_pairs $sram_count }
 
     check "tile SRAM keep-out" {
         set inside {}
@@ -855,7 +857,7 @@ if {$layout eq "placed" && $level eq "tile"} {
 
     # Spares: each engine's control and the configuration path are the units likely to change
     set units {}
-    for {set engine 0} {$engine < 4} {incr engine} {
+    for {set engine 0} {$engine < $sram_count} {incr engine} {
         lappend units "g_engine\[$engine\].u_engine.u_control" [list [format {g_engine\[%d\].u_engine.u_control.} $engine]] 2
     }
     lappend units configuration {cfg_ write_data answer_} 3
@@ -924,7 +926,7 @@ if {$layout eq "placed" && $level eq "top"} {
                 [llength $srams] [um [[[lindex $srams 0] getBBox] yMin]] [um $middle] [llength $outside]]
     }
 
-    check "top SRAM pairs" { facing_pairs }
+    check "top SRAM pairs" { facing_pairs 4 }
 
     # The floorplan plans a corridor of at least 145 um from each side of the SRAM stack to the spine's edge, which
     # the routes past the pairs needed.

@@ -82,4 +82,6 @@ if {$tile_name eq "ctp_e2_tile"} {
     set tile_height 839.16
     set tile_width 716.16
     set sram_count 2
+    # The logic that fills 68% of the rows at 668.16 um fills 61.6% of them at this width
+    set least_utilization 0.611
 }

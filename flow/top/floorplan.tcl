@@ -1,6 +1,7 @@
 # ctp_top floorplan
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/settings.tcl
 set out $::env(TOP_BUILD)
 
 read_verilog $::env(TOP_NETLIST)
@@ -53,10 +54,8 @@ puts "floorplan: tile straps $::strap_width um wide at a pitch of $pitch um"
 # Die from the tiles, the spine and the strap pitch
 set channel [expr {5 * $row_height}]
 
-# The routes past the SRAM pairs overflowed corridors of 134 um, so each corridor is planned at 145 um and
-# comes out wider once the east tiles are set on the strap pitch.
-set corridor 145.0
-set spine_least [expr {$sram_width + 2 * $corridor}]
+# The corridors come out wider than planned once the east tiles are set on the strap pitch
+set spine_least [expr {$sram_width + 2 * $sram_corridor}]
 
 # Widen the spine where the netlist's logic would take more than 37% of it. The full block's spine holds its
 # netlist's logic at 35% of its area, and its cells after placement and repair at 49%.

@@ -1,6 +1,7 @@
 # ctp_top placement
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/settings.tcl
 set out $::env(TOP_BUILD)
 
 read_db $out/pdn.odb
@@ -65,15 +66,16 @@ set spare_units {
 }
 set spare_netlist $::env(TOP_NETLIST)
 
-# Keep the corridors beside the SRAM stack free of spares, because they carry the routes past the pairs
+# Keep the planned corridors beside the SRAM stack free of spares, because they carry the routes past the pairs
 set stack [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $sram} continue; $inst getBBox }]
 set stack_west [tcl::mathfunc::min {*}[lmap box $stack { $box xMin }]]
 set stack_east [tcl::mathfunc::max {*}[lmap box $stack { $box xMax }]]
 set stack_south [tcl::mathfunc::min {*}[lmap box $stack { $box yMin }]]
+set corridor_width [ord::microns_to_dbu $sram_corridor]
 set die [$block getDieArea]
 set spare_keepout [list \
-  [list [$die xMin] $stack_south $stack_west [$die yMax]] \
-  [list $stack_east $stack_south [$die xMax] [$die yMax]]]
+  [list [expr {$stack_west - $corridor_width}] $stack_south $stack_west [$die yMax]] \
+  [list $stack_east $stack_south [expr {$stack_east + $corridor_width}] [$die yMax]]]
 source $::env(ROOT)/flow/common/spares.tcl
 
 # Repair slew, load and fanout, scan enable included

@@ -1,4 +1,9 @@
-# ctp_top settings
+# Top settings
+
+# Floorplan
+# The routes past the SRAM pairs overflowed corridors of 134 um, so each corridor beside the stack is planned at
+# 145 um at least.
+set sram_corridor 145.0
 
 # Clock tree
 # The tree step clocks each SRAM about 0.4 ns ahead of its read flops on the placed tree, at least 0.3 ns. With a
