@@ -715,3 +715,106 @@ cell numbers from the tags and needs no index of its own.
 
 The budgets of the tile ports are derived in *ulexite-ctp specification*,
 section Tile port budgets.
+
+
+Two-engine derivative (ctp_e2)
+==============================
+
+ctp_e2_top and its tile ctp_e2_tile are built from the same RTL with two fit
+engines per tile instead of four (*ulexite-ctp specification*, section
+Release 4.0: two-engine derivative). Their ports, pin order, packets,
+registers, record and summary formats and the ordering rules are those of
+ctp_top and ctp_tile given above. This section lists only what differs.
+
+Frames and schedule
+-------------------
+
+Each engine fits 16 cells, so a frame lasts 1,024 cycles, which is two word
+periods, and the window of frame f is made of word periods 2f and 2f+1
+(*ulexite-ctp specification*, section Windows). Every frame still gives 128
+fit records and one summary, which is 125.0 fit records per 1,000 cycles
+against 250.0. The rules of section Frame schedule of the specification
+apply with these values of the package constants. The offsets count from
+cycle 0 of frame f+1 for fit frame f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - Constant
+     - Rule
+     - ctp_top
+     - ctp_e2_top
+   * - CELLS_PER_ENGINE
+     - 32 / ENGINES_PER_TILE
+     - 8
+     - 16
+   * - FRAME_CYCLES
+     - 64 * CELLS_PER_ENGINE
+     - 512
+     - 1,024
+   * - PERIODS_PER_FRAME
+     - FRAME_CYCLES / 512
+     - 1
+     - 2
+   * - LAST_SLOT_START
+     - 48 + 64 (CELLS_PER_ENGINE - 1) + 16 (ENGINES_PER_TILE - 1) + 12
+     - 556
+     - 1,036
+   * - First map write and copy
+     - 48 + 98
+     - 146
+     - 146
+   * - LAST_MAP_WRITE
+     - LAST_SLOT_START + 98
+     - 654
+     - 1,134
+   * - SNAPSHOT_CYCLE
+     - LAST_MAP_WRITE + 2
+     - 656
+     - 1,136
+   * - sum_valid at the port
+     - SNAPSHOT_CYCLE + 5
+     - 661
+     - 1,141
+
+In ctp_e2_top the snapshot falls in frame cycle 112 of frame f+2 and sum_valid
+in frame cycle 117, so a frame's summary leaves 1,145 cycles after the last
+sample word of the frame (6.87 us at 6.000 ns), against 665 cycles (3.99 us)
+in ctp_top. The summary latency is 5 cycles in both. STATUS bits 23:8 and the
+frame number of the summary count 1,024-cycle frames. The run bit is still
+sampled at each frame boundary, so the engines turn idle at the second
+boundary after run is cleared, up to 2,048 cycles later.
+
+Engine numbers
+--------------
+
+The engine field of a configuration word (bits 7:4) numbers the engines 0 to
+7. Engine n is engine n mod 2 of tile n / 2, so tile g serves engines 2g and
+2g+1. A broadcast coefficient write reaches all eight engines, whatever the
+engine field holds, and a broadcast read is rejected as in ctp_top. Register
+accesses ignore the engine field.
+
+Engines 8 to 15 do not exist. The decoder compares the whole field with the
+number of engines before it selects a tile, so a word for one of them reaches
+no tile and never lands on engine n mod 8. The rows of section Request
+outcomes decide it in their order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient access to engine 8 to 15
+     - Outcome
+   * - write or read while the engines are not idle
+     - rejected, ERR_COEF_BUSY, as for any engine
+   * - read
+     - rejected, ERR_READ, no answer and no read outstanding
+   * - write, broadcast clear
+     - no effect on any engine, no error counted
+   * - write, broadcast set
+     - written into all eight engines
+
+At the tile ports of ctp_e2_tile, cfg_engine and win_engine take only the
+values 0 and 1. The feeders keep the window schedule of four engines per tile
+and leave the positions of engines 2 and 3 empty, so each engine still
+receives one window per 64-cycle slot.
