@@ -131,3 +131,15 @@ timing-study-broken: $(STUDY_BUILD)/6.000/tile/func_slow_setup.txt $(STUDY_GROUP
 		grep "^timing_groups: " $(STUDY_BROKEN)/$$name.log | head -1; \
 	done; \
 	echo "study: the grouping refused all four bad lists as it must"
+
+# Tile port budgets of PRODUCT from the flat paths of its sign-off runs at slow, by the study's rule
+PORT_BUDGETS = $(BUILD)/port_budgets/$(PRODUCT)
+.PHONY: tile-port-budgets
+tile-port-budgets:
+	@mkdir -p $(PORT_BUDGETS)
+	env $(STUDY_ENV) $(NAMES_ENV) MACROS="$(TOP_SRAM) $(TILE_SRAM)" FLAT_TOP_RUN=$(BUILD)/signoff/$(TOP_NAME) \
+		FLAT_TILE_RUN=$(BUILD)/signoff/$(TILE_NAME) STUDY_LEVEL=flat STUDY_MODE=func STUDY_CORNER=slow \
+		STUDY_SDC=$(ROOT)/constraints/$(TOP_NAME)_func.sdc STUDY_OUT=$(PORT_BUDGETS)/func_slow \
+		$(PNR) $(STUDY_SCRIPT) > $(PORT_BUDGETS)/func_slow.log 2>&1 || { tail -5 $(PORT_BUDGETS)/func_slow.log; exit 1; }
+	@grep "^study: " $(PORT_BUDGETS)/func_slow.log
+	@column -t -s "$$(printf '\t')" $(PORT_BUDGETS)/func_slow_ports.txt

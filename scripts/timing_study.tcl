@@ -20,7 +20,7 @@ if {$level eq "flat"} {
   foreach macro $macros { read_liberty $sram_dir/lib/${macro}_$memories.lib }
   read_verilog $::env(FLAT_TILE_RUN)/layout/final.v
   read_verilog $::env(FLAT_TOP_RUN)/layout/final.v
-  link_design -hier ctp_top
+  link_design -hier $top_name
   read_spef $::env(FLAT_TOP_RUN)/parasitics/$parasitics.spef
   foreach tile {u_tile_0 u_tile_1 u_tile_2 u_tile_3} {
     read_spef -path $tile $::env(FLAT_TILE_RUN)/parasitics/$parasitics.spef
@@ -29,7 +29,7 @@ if {$level eq "flat"} {
   read_db $::env(STUDY_DB)
   read_kit_libs $corner
   if {$level eq "top"} {
-    read_liberty [file dirname $::env(TILE_LIB)]/ctp_tile_$corner.lib
+    read_liberty [file dirname $::env(TILE_LIB)]/${tile_name}_$corner.lib
   }
   read_spef $::env(STUDY_SPEF)
 }
