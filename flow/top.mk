@@ -261,13 +261,14 @@ top-scan-sim: $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v
 top-scan-sim-broken: $(TOP_BUILD)/final.v $(TILE_BUILD)/final.v
 	@$(SCAN_SIM_ENV) $(TOP_SCAN_SIM) --work $(TOP_BUILD)/scan_sim_broken --break --expect fail
 
-# The routed clock tree at slow on the sign-off's parasitics: levels, arrivals and chains to chosen sinks
+# The routed clock tree at slow on the sign-off's parasitics: levels, arrivals, skew by kind and chains to chosen sinks
 $(TOP_BUILD)/reports/clock_tree.txt: $(TOP_BUILD)/routed.odb $(TOP_PARASITICS)/routed_slow.spef $(ROOT)/scripts/clock_tree.tcl \
-		$(TOP_COMMON)
+		$(ROOT)/scripts/capture_pins.tcl $(TOP_COMMON)
 	@$(STAGE) --name top-clock-tree --stamp $@.stamp --log $(TOP_BUILD)/clock_tree.log --inputs "$^" --outputs "$@" -- \
 		env $(TOP_ENV) TREE_DB=$< TREE_CORNER=slow TREE_SPEF=$(TOP_PARASITICS)/routed_slow.spef TREE_SDC=$(TOP_SDC) \
 		TREE_TILE_LIB=$(TOP_TILE_LIB) TREE_OUT=$@ $(PNR) $(ROOT)/scripts/clock_tree.tcl
 	@sed -n '/^tile:/,/^chain/p' $@ | grep -v "^chain\|^  "
+	@sed -n '/^skew at/,/^  latest:/p' $@
 
 top-clock-tree: $(TOP_BUILD)/reports/clock_tree.txt
 
