@@ -1,8 +1,9 @@
 # ctp_top clock tree variant: feed late gated branches one level higher
 #
 # A clock gate whose registers land 0.05 ns or more after the mean register arrival, on estimated wires, is moved
-# to the input net of the tree cell that drives it, in up to three rounds. runs/closure.rst shows that it widens
-# the spread after routing, so the flow leaves it off.
+# up its branch to the nearest net of the clock's polarity above its driver, in up to three rounds. It widens the
+# spread after routing (run records *Closure: flow timing against sign-off, the ECO stage and the top's clock tree*
+# and *Clock skew of the top*), so the flow leaves it off.
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -33,7 +34,10 @@ foreach round {1 2 3} {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL"} continue
-    lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+
+    # Leave out registers without a clock, such as the spare flops
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} { lappend arrivals $arrival }
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set lifted 0
@@ -46,8 +50,15 @@ foreach round {1 2 3} {
     set driver [driver_of [$input getNet]]
     if {$late < $mean + 0.05} continue
     if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+
+    # Go up across an even number of inverters, so that the gate keeps the clock's polarity
     set above [[$driver findITerm A] getNet]
-    if {$above eq "NULL" || [driver_of $above] eq ""} continue
+    set inverted [string match sg13g2_inv_* [[$driver getMaster] getName]]
+    while {$inverted && $above ne "NULL" && [set upper [driver_of $above]] ne "" && [string match clkbuf* [$upper getName]]} {
+      set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$upper getMaster] getName]]}]
+      set above [[$upper findITerm A] getNet]
+    }
+    if {$inverted || $above eq "NULL" || [driver_of $above] eq ""} continue
     $input disconnect
     $input connect $above
     incr lifted
