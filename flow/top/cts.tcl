@@ -16,8 +16,8 @@ set block [ord::get_db_block]
 # clock pins count with the insertion delay that their timing views give. Only the root gets wide spacing,
 # because the spaced lower levels overflowed the corridors beside the SRAM stack.
 estimate_parasitics -placement
-# TOP_CTS_SKEW, TOP_CTS_DIAMETER and TOP_CTS_LIFT give the variants that runs/closure.rst compares
-# (make top-tree-variants).
+# TOP_CTS_SKEW, TOP_CTS_DIAMETER and TOP_CTS_LIFT give the variants that the run record *Closure: flow timing against
+# sign-off, the ECO stage and the top's clock tree* compares (make top-tree-variants).
 proc setting {name default} { expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default} }
 set cts_args [list -sink_clustering_size 8 {*}[cts_bound_options [setting TOP_CTS_SKEW 0.25] 0] -apply_ndr root_only]
 if {[setting TOP_CTS_DIAMETER ""] ne ""} { lappend cts_args -sink_clustering_max_diameter $::env(TOP_CTS_DIAMETER) }
@@ -85,6 +85,107 @@ foreach tile [$block getInsts] {
 }
 global_connect
 puts "cts: $diodes diodes at the tiles' pins"
+
+# Balance the tree on trial global routes. The placement estimate takes the wires past the SRAM stack straight, but
+# the router takes them round the SRAMs and through the crowded corridors beside them, which left the branch over the
+# stack 0.2 ns late after routing. The route step routes afresh from the placement.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Find the tree cells above each register; branches that reach a tile clock pin stay as built
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]
+      && ![get_property [get_cells [$inst getName]] is_clock_gate]} { return "" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return ""
+}
+set register_paths {}
+set tile_branches {}
+set front [list [list [[$block findBTerm clk] getNet] {}]]
+while {[llength $front]} {
+  set next {}
+  foreach entry $front {
+    lassign $entry net path
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set output [tree_output $inst]
+      if {$output ne ""} {
+        lappend next [list $output [concat $path [list [$inst getName]]]]
+      } elseif {[$master getName] eq $::tile_name} {
+        lappend tile_branches {*}$path
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend register_paths [list "[$inst getName]/[[$iterm getMTerm] getName]" $path]
+      }
+    }
+  }
+  set front $next
+}
+
+# Late register arrivals at the slow corner: their skew and mean, the branch of the latest register, and the mean
+# arrival below each tree cell
+proc register_spread {} {
+  set times {}
+  set latest {}
+  set sums [dict create]
+  set counts [dict create]
+  foreach entry $::register_paths {
+    lassign $entry pin path
+    set time [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e20} continue
+    lappend times $time
+    if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $path] }
+    foreach cell $path {
+      dict set sums $cell [expr {[dict exists $sums $cell] ? [dict get $sums $cell] + $time : $time}]
+      dict incr counts $cell
+    }
+  }
+  set below [dict map {cell sum} $sums { expr {$sum / [dict get $counts $cell]} }]
+  list [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $latest 1] $below
+}
+
+# The next size of a buffer or inverter, or "" at the largest
+proc larger_size {master} {
+  if {![regexp {^(sg13g2_(buf|inv))_([0-9]+)$} $master -> family kind size]} { return "" }
+  set larger [[ord::get_db] findMaster ${family}_[expr {2 * $size}]]
+  expr {$larger eq "NULL" ? "" : [$larger getName]}
+}
+
+# Make the highest cell of the latest register's branch whose registers come after the mean one size larger, and keep
+# the size only where it narrows the skew by more than 2 ps
+lassign [register_spread] skew mean branch below
+puts [format "cts: late register skew %.3f ns on trial global routes" $skew]
+set refused {}
+set resized 0
+while {1} {
+  set chosen ""
+  foreach cell $branch {
+    set master [[[$block findInst $cell] getMaster] getName]
+    if {[dict get $below $cell] <= $mean || $cell in $tile_branches || [list $cell $master] in $refused} continue
+    set larger [larger_size $master]
+    if {$larger ne ""} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq ""} break
+  replace_cell [get_cells $chosen] $larger
+  lassign [register_spread] new_skew new_mean new_branch new_below
+  if {$new_skew < $skew - 0.002} {
+    puts [format "cts: %s from %s to %s, late register skew %.3f to %.3f ns" $chosen $master $larger $skew $new_skew]
+    lassign [list $new_skew $new_mean $new_branch $new_below] skew mean branch below
+    incr resized
+  } else {
+    replace_cell [get_cells $chosen] $master
+    lappend refused [list $chosen $master]
+  }
+}
+puts [format "cts: %d tree cells made larger, late register skew %.3f ns on trial global routes" $resized $skew]
 
 # Legalize
 detailed_placement
