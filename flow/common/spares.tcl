@@ -114,6 +114,19 @@ foreach {region prefixes groups} $spare_units {
     puts "spares: $groups groups at $region, among [llength $members] of its cells"
 }
 
+# Place the groups at points that the level names, such as corridors that the grid would miss
+if {![info exists spare_points]} {
+    set spare_points {}
+}
+foreach {region point} $spare_points {
+    if {[row_at {*}$point] eq "NULL"} { error "spares: the point of $region lies on no row open to spares" }
+    add_spare_group $spare_grid_group {*}$point $region
+    incr unit_cells [llength $spare_grid_group]
+}
+if {[llength $spare_points]} {
+    puts "spares: [expr {[llength $spare_points] / 2}] groups at named points"
+}
+
 # Spread the other groups on a grid over the rows, narrowing the pitch until enough of its points fall on a row.
 # Every such point gets a group, so the count can end a group or two above the target.
 set grid_groups [expr {max(0, int(ceil(double($spare_target - $unit_cells) / [llength $spare_grid_group])))}]

@@ -76,6 +76,22 @@ set die [$block getDieArea]
 set spare_keepout [list \
   [list [expr {$stack_west - $corridor_width}] $stack_south $stack_west [$die yMax]] \
   [list $stack_east $stack_south [expr {$stack_east + $corridor_width}] [$die yMax]]]
+
+# Give each corridor's part beyond the planned width two groups beside the stack where a group fits in it, since
+# the grid's columns can miss a part that narrow
+set spine_rows [lmap row [$block getRows] { $row getBBox }]
+set spine_west [tcl::mathfunc::min {*}[lmap box $spine_rows { $box xMin }]]
+set spine_east [tcl::mathfunc::max {*}[lmap box $spine_rows { $box xMax }]]
+set group_width [ord::microns_to_dbu 60.0]
+set spare_points {}
+foreach {side low high} [list west $spine_west [expr {$stack_west - $corridor_width}] \
+    east [expr {$stack_east + $corridor_width}] $spine_east] {
+  if {$high - $low < $group_width} continue
+  foreach share {0.25 0.75} {
+    set y [expr {round($stack_south + $share * ([$die yMax] - $stack_south))}]
+    lappend spare_points corridor_$side [list [expr {($low + $high) / 2}] $y]
+  }
+}
 source $::env(ROOT)/flow/common/spares.tcl
 
 # Repair slew, load and fanout, scan enable included
