@@ -109,7 +109,7 @@ unit-tests:
 	SIM_RUN="$(SIM_RUN)" ENGINES=2 BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh --simulator
 
-# The five unit checks that kill the top-level bench's survivors, each on its mutant, which must fail it
+# The unit checks that kill the top-level bench's survivors of both products, each on its mutant, which must fail it
 unit-tests-mutants:
 	$(UNIT)/run_mutant.sh $(UNIT)/run_ingest.sh ctp_unpacker.sv $(UNIT)/mutants/unpacker_slot2_reset.sed \
 		$(UNIT_BUILD)/mutant_unpacker
@@ -121,3 +121,11 @@ unit-tests-mutants:
 		$(UNIT_BUILD)/mutant_fit_read
 	$(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_dot_product.sv $(UNIT)/mutants/dot_decide_reset.sed \
 		$(UNIT_BUILD)/mutant_dot_decide
+	ENGINES=2 $(UNIT)/run_mutant.sh $(UNIT)/run_ingest.sh ctp_feeder.sv $(UNIT)/mutants/feeder_window_used.sed \
+		$(UNIT_BUILD)/mutant_feeder_window
+	$(UNIT)/run_mutant.sh $(UNIT)/run_back.sh ctp_cell_map.sv $(UNIT)/mutants/cell_map_ring_clock.sed \
+		$(UNIT_BUILD)/mutant_ring_clock
+	ENGINES=2 $(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_fit_control.sv $(UNIT)/mutants/fit_read_idle.sed \
+		$(UNIT_BUILD)/mutant_fit_read_idle
+	ENGINES=2 $(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_fit_control.sv $(UNIT)/mutants/fit_read_start.sed \
+		$(UNIT_BUILD)/mutant_fit_read_start
