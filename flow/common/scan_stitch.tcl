@@ -60,7 +60,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {[[$driver getMaster] getName] eq "sg13g2_tielo"} {
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $held
+            set held NULL
         }
+    }
+
+    # Rename a tie net that still holds other loads, since a netlist writer would join it to the port by its name
+    if {$held ne "NULL" && [$held getName] eq [$out getName]} {
+        $held rename "scan_out_${chain}_tie"
     }
     puts "scan: chain $chain scan_in\[$chain\] -> [llength $members] flops -> scan_out\[$chain\]"
     puts $chain_list "$chain [llength $members]"

@@ -90,7 +90,13 @@ proc drive_port {name net} {
     if {[string match "sg13g2_tie*" [[$tie getMaster] getName]]} {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $held
+      set held NULL
     }
+  }
+
+  # Rename a tie net that still holds other loads, since a netlist writer would join it to the port by its name
+  if {$held ne "NULL" && [$held getName] eq $name} {
+    $held rename "[string map {[ _ ] {}} $name]_tie"
   }
 }
 
