@@ -33,7 +33,7 @@ signoff-own-product: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim 
 
 # The bad cases of those checks, the unit testbenches and the mutant proofs, which need one product only
 signoff-own: top-flat-timing-late-scan-en four-state-broken equiv-tile-broken unit-tests unit-tests-mutants \
-	mutant-proofs mutant-proofs-broken scan-order-cases
+	mutant-proofs mutant-proofs-broken scan-order-cases check-floorplan-cases tile-sram-leads-broken top-sram-leads-broken
 
 check-topmetal2: tile-gds top-gds
 	$(KLAYOUT_PYTHON) $(ROOT)/scripts/check_topmetal2.py $(TILE_BUILD)/final.gds
