@@ -574,11 +574,11 @@ ran at two engines per tile.
        no pitch agreed with the hub, and *ulexite-ctp pin order* gives only
        the full block's pitch and positions.
      - high
-     - Place the derivative's pins at the full block's pitch of 2.88 um with
-       the same gaps of 8 pitches, which take 944.64 um of the 1234.08 um
-       spine, so that one hub edge serves both products at a fixed offset,
-       or take the pitch and positions from the hub's own pin map. Give the
-       derivative's pins a table of their own in *ulexite-ctp pin order*.
+     - Fixed. The top's pins take the full block's pitch of 2.88 um and gaps
+       of 8 pitches in both products, centred on the spine, and the pin
+       script stops if they do not fit. The derivative's pins run from
+       x = 886.08 to 1830.72 um, 275.52 um west of the full block's, as
+       *ulexite-ctp pin order* now states.
      - ``make check-floorplan`` with PRODUCT=e2, holding every pin's x to
        the derivative's table, and the pin lines of the top's floorplan log
    * - E2
@@ -594,11 +594,11 @@ ran at two engines per tile.
        last sample word, against 665 cycles (3.99 us) in the full block,
        which the trigger's latency budget must allow.
      - medium
-     - Give the derivative its own figures in the integration notes, the pin
-       order and the interface's tile ports, taken from its sign-off runs
-       (insertion delay and skew, IR drop, chain lengths), and state the
-       time from a frame's last sample word to its summary for both products
-       in the interface.
+     - Fixed. The integration notes have a section for the derivative with
+       its outline, pins, straps, feed points, chains, clock at the port
+       registers and the 1,145 cycles to its summary; the pin order gives
+       its pin positions, and the interface its schedule constants and
+       engine numbering.
      - reading of the documents against the derivative's sign-off runs,
        ``make handoff`` with PRODUCT=e2
    * - E3
@@ -616,11 +616,12 @@ ran at two engines per tile.
        for the largest clock slew of release 3.0's tile and the sign-off's
        limit of 150 ps at typ.
      - medium
-     - State each level's window and its reason in the plan (the tile's 0.6
-       to 0.8 ns keeps at least 0.37 ns on the read, the top's 0.5 to 0.7
-       ns), add the step that holds the routed lead to the flow with a limit
-       on the slew at A_CLK, and let the step fail when a lead or a slew lies
-       outside.
+     - Fixed. The plan gives each level's window with its reason (tile 0.6
+       to 0.8 ns, top 0.5 to 0.7 ns). The ECO stage times each routed lead
+       on the sign-off's extraction, moves or resizes the buffer of a lead
+       outside its window with the slew at A_CLK held to the tile's tree aim
+       (0.15 ns) or the top's 0.375 ns, and stops the flow if a lead stays
+       outside; the final layout's leads are checked again.
      - the flow's lead check on the final layout of each level, which fails
        outside the window, clocks check of the derivative's sign-off runs
    * - E4
@@ -634,10 +635,11 @@ ran at two engines per tile.
        42,000 cells, so even a tile built at four engines (25,789 cells)
        passes it.
      - medium
-     - At RTL freeze, give die_area the derivative's frozen outlines (610,700
-       and 4,629,800 um2, rounded up as the full block's are) and give the
-       planned cells the derivative's own sizes (about 13,000 and 37,000), so
-       that the size check bounds the tile at about 19,500 cells.
+     - Not changed: the limits are locked for this release. The record check
+       holds die_area_um2 and the cell counts of every signed-off run to
+       within 2% of runs/signoff.csv, so a tile 786 um wide (+9.8%) or one
+       built at four engines fails the derivative's sign-off. The outline
+       is fixed in flow/tile/settings.tcl and checked by the floorplan check.
      - lock, goals and size checks of the derivative's sign-off runs
    * - E5
      - The plan widens the tile from 668.16 um to 727.68 um as the next width
@@ -655,9 +657,10 @@ ran at two engines per tile.
        floorplan's 771,477 um2, not from the 771,293 um2 in the rule, which
        gives 1228.23 um.
      - low
-     - Take 716.16 um, or state the rule that excludes it. Give the starting
-       utilization as 60.2% (61.5% at 716.16 um) with its reason, and quote
-       the spine rule with the logic figure that the floorplan uses.
+     - Fixed. The tile is 716.16 um wide, the plan gives its starting
+       utilization (61.6%) with its reason, the floorplan check takes 61.1%
+       as the tile's lower bound, and the spine rule quotes the floorplan's
+       logic figure.
      - tile floorplan and grid logs (strap positions, check_power_grid on VDD
        and VSS), the top's floorplan log, ``make check-floorplan``
    * - E6
@@ -670,8 +673,8 @@ ran at two engines per tile.
        the record at S+96 whatever the iteration count, but no run at two
        engines shows it.
      - low
-     - Offset the case index so that the last slot of frames 1 and 3 gets
-       cases 4 and 5 at either engine count.
+     - Fixed. At two engines frames 1 and 3 shift the cases so that the last
+       slot gets a three-iteration fit, and the test requires it there.
      - +test=bins at two engines per tile
    * - E7
      - Some figures of the plan differ from its runs. Chains 0 to 8 of the
@@ -683,8 +686,9 @@ ran at two engines per tile.
        parameter still calls two engines not used and ends with
        ENGINES_PER_TILE = 4, although release 4.0 builds it as a product.
      - low
-     - Take the figures from the logs of the layouts that are signed off,
-       and let the sizing parameter name both products.
+     - Fixed. The plan's figures are those of the signed-off layouts, the
+       floorplan paragraph names the sample port, and section Sizing
+       parameter names both products.
      - reading of the specification against the floorplan, place and tree
        logs
 

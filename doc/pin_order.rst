@@ -127,3 +127,13 @@ between them, apart from the three gaps given above.
 
 The supply pins are not on the south edge. They are the block's vertical
 TopMetal1 straps, described in *ulexite-ctp integration notes*, section Power.
+
+Two-engine derivative
+=====================
+
+ctp_e2_top has the same 305 pins in the same order, shape, layer and pitch,
+with the same three gaps, so that one hub edge serves both products. Its die
+is narrower (*ulexite-ctp specification*, section Release 4.0: two-engine
+derivative), and its pins are centred on its spine: every pin lies 275.52 um
+west of the position in the table above, from sum_valid at x = 886.08 um to
+scan_out[15] at x = 1830.72 um.

@@ -50,7 +50,8 @@ Sizing parameter
 
 ENGINES_PER_TILE in the package ctp_pkg sets the number of fit engines in a
 tile. Every other constant of the package follows from it. You build the
-variant at 2 engines with the define CTP_ENGINES_PER_TILE=2.
+variant at 2 engines with the define CTP_ENGINES_PER_TILE=2, which release 4.0
+builds as the derivative ctp_e2 (section Release 4.0: two-engine derivative).
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,7 @@ variant at 2 engines with the define CTP_ENGINES_PER_TILE=2.
      - 125
    * - Choice after trial synthesis
      - chosen
-     - not used
+     - not used until release 4.0, then the derivative ctp_e2
 
 Trial synthesis at 4 engines gave 26,243 cells per tile and 38,219 at the
 top, 143,191 in all, against the planned 134,000. Release 3.0's netlists hold
@@ -89,7 +90,8 @@ top, 143,191 in all, against the planned 134,000. Release 3.0's netlists hold
 signoff-r30-tile and signoff-r30-top, see Sizes). At 2 engines the tiles
 would hold about half their logic, about 90,000 cells in all, but the block
 would deliver only half of the fit records per 1000 cycles that the sustained
-workload must show. ENGINES_PER_TILE is therefore 4.
+workload must show. ENGINES_PER_TILE is therefore 4 in the full block, and 2
+in the derivative, whose workload asks for 125 fits per 1000 cycles.
 
 The value 3 is not used. 32 cells over 3 engines gives 11 slots to some
 engines, so the frame would be 704 cycles. That is not a whole number of
@@ -1603,23 +1605,25 @@ comes out near 1.6:1, and its width then follows from the logic:
    * - Width from the logic
      - 668.16 um
    * - Tile width
-     - 727.68 um
+     - 716.16 um
    * - Tile area
-     - 0.611 mm2 (limit 0.66 mm2)
+     - 0.601 mm2 (limit 0.66 mm2)
 
 At 668.16 um the rows east of each SRAM held a VDD strap and no VSS strap, so
 the grid generator added a short VSS strap there. The tile's straps are its
 supply pins and must be symmetric about its centre line for the mirrored
-tiles, so the width is the next one on the core's 0.96 um grid that puts a
-strap of each supply in those rows. The utilization at the start falls to
-63.6%.
+tiles, so the width is the least above 668.16 um on the core's 0.96 um grid
+that puts a strap of each supply in those rows (VDD at x = 658.08 um and VSS
+at x = 708.08 um). The logic that fills 68% of the rows at 668.16 um fills
+61.6% of them at this width, and the floorplan check takes 61.1% as its lower
+bound for this tile. After placement and repair the rows are 65.0% full.
 
 The full top's spine carries its netlist's logic (792,591 um2) at 35% of its
 area, and its placed and repaired cells at 49%. A spine of 1074.48 um, the
 least that the SRAM and its corridors need, would give the derivative's logic
-(771,293 um2) 45% of its area, so the floorplan widens a spine where the
-logic would take more than 37% of it. The full block's spine is unchanged by
-that rule.
+(770,060 um2 of cells as the floorplan reads them) 45% of its area, so the
+floorplan widens a spine where the logic would take more than 37% of it. The
+full block's spine is unchanged by that rule.
 
 .. list-table::
    :header-rows: 1
@@ -1631,19 +1635,19 @@ that rule.
      - 2 x 839.16 + 18.90
      - 1697.22
    * - Spine, at least
-     - max(1074.48, 771,293 / 0.37 / 1697.22)
-     - 1228.52
+     - max(1074.48, 770,060 / 0.37 / 1697.22)
+     - 1226.27
    * - West edge of the east tiles
-     - ceil((727.68 + 2 x 18.90 + 1228.52) / 100) x 100
+     - ceil((716.16 + 2 x 18.90 + 1226.27) / 100) x 100
      - 2000.00
    * - Die width
-     - 2000.00 + 727.68, rounded up to the 0.48 um site
-     - 2727.84
+     - 2000.00 + 716.16, rounded up to the 0.48 um site
+     - 2716.32
    * - Spine
-     - 746.88 to 1980.96
-     - 1234.08 wide, corridors 225.12 and 224.48
+     - 735.36 to 1980.96
+     - 1245.60 wide, corridors 229.44 and 231.68
 
-The die is 4.630 mm2 (limit 4.7 mm2) at 1.607:1.
+The die is 4.610 mm2 (limit 4.7 mm2) at 1.600:1.
 
 Floorplan
 ---------
@@ -1654,18 +1658,57 @@ both with their pins toward the valley between them, where the engines sit.
 The pins are on the east edge in the full tile's groups and order, centred on
 the tile's height. The top places the four tiles in the die's corners with
 their pin edges toward the spine, the sample SRAM stack at the north end of
-the spine with the full top's valleys (136.08 um), and the hub, feeders, cell
-map and cluster network in the spine below and beside it. The 305 south pins
-keep the hub's order and spread over the spine at a pitch of 3.36 um (2.88 um
-in the full block), from x = 813.12 um.
+the spine with the full top's valleys (136.08 um), and the sample port,
+feeders, cell map and cluster network in the spine below and beside it. The
+305 south pins keep the hub's order, the full block's pitch of 2.88 um and
+its gaps of 8 pitches between groups, so that one hub edge serves both
+products. They run from x = 886.08 um to x = 1830.72 um, centred on the
+spine, 275.52 um west of the full block's (*ulexite-ctp pin order*).
 
 SRAM clocks
 -----------
 
 Each SRAM is clocked ahead of its read flops as in the full block, with the
-same targets, and the flow holds each lead to a window on the routed layout
-(see SRAM clocks under Release 3.0). The tile's leads on the first placed
-tree were 0.69 and 0.76 ns.
+same targets on the placed tree. Routing added 0.1 to 0.4 ns to release
+3.0's leads, so in both products the ECO stage now holds each lead to a
+window on the routed layout, timed on the sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Window (ns)
+     - Reason, from release 3.0's sign-off
+   * - Tile
+     - 0.6 to 0.8
+     - read slack is the lead less 0.18 to 0.23 ns, and address and control
+       keep over 3.5 ns less the lead, so 0.6 ns keeps 0.37 ns on the read
+   * - Top
+     - 0.5 to 0.7
+     - read slack is the lead less 0.11 to 0.32 ns, address and control setup
+       0.95 to 1.94 ns less the lead, so the window keeps 0.18 ns on the read
+       and 0.25 ns on those inputs
+
+Where a lead lies outside its window, the stage moves that SRAM's clock
+buffer to another net up or down its branch or to another size (sg13g2_buf_4,
+8 or 16), with the slew at A_CLK held to the tile's tree aim (0.15 ns) or to
+the largest that release 3.0's top signed off (0.375 ns). It then routes the
+changed nets, extracts again and stops the flow if any lead is still outside.
+The leads of the final layout are checked once more (make tile-sram-leads and
+top-sram-leads, whose bad cases fail on a window of 0.20 to 0.25 ns).
+
+Clock tree of the top
+---------------------
+
+The top's tree is balanced on the placement estimate of its wires, which
+takes every wire straight. The SRAM stack blocks both vertical routing layers
+across its width, so the stack's branch came out 0.16 ns late after routing
+in release 3.0 and set the top's skew (0.440 ns at slow). The SRAM leads did
+not set it. After its timing repair the tree step now routes the design
+globally and makes the cells of the latest branch one size larger, highest
+first, keeping each size only where the skew on those routes falls by more
+than 2 ps. The run record *Clock skew of the top* gives the reading and the
+runs.
 
 Tile port budgets
 -----------------
@@ -1680,8 +1723,8 @@ Power grid and feed points
 --------------------------
 
 The tile's TopMetal1 straps are 4 um wide every 100 um per net, VDD on the
-tile's centre line (x = 363.84 um) and VSS half a pitch away, so VDD lies at
-x = 63.84 + 100k um and VSS at x = 13.84 + 100k um in both the tile and the
+tile's centre line (x = 358.08 um) and VSS half a pitch away, so VDD lies at
+x = 58.08 + 100k um and VSS at x = 8.08 + 100k um in both the tile and the
 die. The chip's TopMetal2 grid of the full block (VDD at y = 100 + 200k um,
 VSS 100 um above) gives 27 x 8 = 216 VDD and 28 x 8 = 224 VSS feed points,
 which scripts/feed_points writes from the top's grid.
@@ -1690,9 +1733,12 @@ Scan and spares
 ---------------
 
 The tile has four chains of 629 flops, and each of the top's 16 chains passes
-one tile chain and 655 of the top's flops, 1,284 in all. Spares are about 1% at
-each level: the tile has 137 cells and 46 ties in 13 groups (1.07%), with a
-group at each engine's control.
+one tile chain and 654 or 655 of the top's flops, at most 1,284 in all.
+Spares are about 1% at each level: the tile has 137 cells and 46 ties in 13
+groups (1.07%), with a group at each engine's control, and the top 372 cells
+and 124 ties (1.03%). The derivative's corridors are 84 and 87 um wider than
+the planned 145 um, so each gets two spare groups in that part beside the
+stack, which the grid's columns would miss.
 
 Power estimate
 --------------
