@@ -97,23 +97,23 @@ plus their internal insertion delay.
      - Insertion delay from clk to the port registers (mean)
      - Skew at the port registers
    * - slow_1p08V_125C
-     - 2.71 ns
-     - 0.246 ns
+     - 2.47 ns
+     - 0.183 ns
    * - typ_1p20V_25C
-     - 1.76 ns
-     - 0.156 ns
+     - 1.60 ns
+     - 0.135 ns
    * - fast_1p32V_m40C
-     - 1.20 ns
-     - 0.094 ns
+     - 1.10 ns
+     - 0.103 ns
 
-These figures come from release 3.0's top sign-off run signoff-r30-top.
-Release 2.0 gave 2.64, 1.69 and 1.14 ns of insertion delay with 0.187, 0.133
-and 0.106 ns of skew (signoff-r2-top), and release 2.1 kept them. The mean
-arrival of release 3.0 is 0.06 to 0.07 ns later at every corner. Its skew
-rose at the slow and typical corners and fell at the fast corner, and the
-latest port register is now a read flop of sample SRAM 2
-(u_ingest.g_tile[2].u_sram.read_data[52], 2.957 ns at slow) in place of
-u_out_fifo.fit_valid.
+These figures come from release 4.0's top sign-off run signoff-r40-top.
+Release 3.0 gave 2.71, 1.76 and 1.20 ns of insertion delay with 0.246, 0.156
+and 0.094 ns of skew (signoff-r30-top). The top's tree is now balanced on
+trial global routes (*ulexite-ctp specification*, section Clock tree of the
+top), which made its register skew at slow 0.350 ns in place of 0.440 ns and
+the port registers' mean 0.1 to 0.24 ns earlier. The latest port register
+is a read flop of sample SRAM 2 (u_ingest.g_tile[2].u_sram.read_data[51],
+2.65 ns at slow).
 
 The port budgets in *ulexite-ctp interface* count from this mean arrival, so
 the hub's registers that talk to the block should see clk at about the same
@@ -150,11 +150,11 @@ the SRAMs are disabled and the clock gates are open.
 The order of every chain, flop by flop from scan_in, is in
 ctp_top_scan_chains.txt of ``make handoff`` (chain, position, instance and
 polarity, position 0 next to scan_in), for your ATPG and pattern translation.
-No chain inverts its data. A shift through all 16 chains of release 3.0's
+No chain inverts its data. A shift through all 16 chains of release 4.0's
 final netlists returned every pattern after 1,866 shift cycles on each chain
-(``make top-scan-sim`` on r30-e). Flat timing at the shift rate gives scan_en
-13.86 ns of setup at slow and 0.147 ns of hold at fast to all 30,719 scan mux
-selects (run flat-r30).
+(``make top-scan-sim``). Flat timing at the shift rate gives scan_en
+14.01 ns of setup at slow and 0.130 ns of hold at fast to all 30,719 scan mux
+selects (run flat-r40).
 
 
 Test pins of the SRAMs
@@ -236,9 +236,9 @@ rule on the chip's own straps over the block.
 The block's static IR budget, its share per level, and the drop and power
 of each release's sign-off runs are given in *ulexite-ctp specification*,
 section Power grid. Both budgets assume that the block is fed at these
-crossings, and the top's run was fed only there. In release 3.0's runs
-(signoff-r30-tile and signoff-r30-top) the tile drops 0.049% and the top
-0.534%, 0.58% together. The chip's own drop up to the feed points adds to the
+crossings, and the top's run was fed only there. In release 4.0's runs
+(signoff-r40-tile and signoff-r40-top) the tile drops 0.042% and the top
+0.486%, 0.53% together. The chip's own drop up to the feed points adds to the
 block's, and you budget it with the chip.
 
 
@@ -550,3 +550,59 @@ be left without loads once its spares are used. On release 2.1's top, where
 the veto ECO had taken 22 of release 2.0's spares (18 gates and 4 flops), the
 check counted 350 free spares, 0.84% of the logic cells. Release 3.0 is a new
 spin and uses no spare.
+
+
+The two-engine derivative
+=========================
+
+ctp_e2_top is the block with two fit engines per tile: four instances of
+ctp_e2_tile and 12 SRAMs (four 256x64 sample SRAMs at the top, two 256x48
+coefficient SRAMs in each tile). Its ports, modes, port budgets and
+function are the full block's, apart from the engine count, the 1,024-cycle
+frame and 125 fits per 1,000 cycles, which *ulexite-ctp interface* gives. A
+frame's summary leaves 1,145 cycles after the frame's last sample word, against
+665 in the full block, so your trigger latency budget must allow for that.
+Everything in the sections above holds for it, with the figures below in
+place of the full block's. Its hand-off views carry its own names
+(ctp_e2_top.gds, ctp_e2_tile.lef and so on) in their own folders of
+``make handoff``, so that no view of one product can be taken for the
+other's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ctp_e2_top
+     - ctp_top
+   * - Die
+     - 2716.32 x 1697.22 um (4.610 mm2)
+     - 3267.84 x 2075.22 um (6.781 mm2)
+   * - Tile
+     - 716.16 x 839.16 um
+     - 1067.52 x 1028.16 um
+   * - Signal pins
+     - 305 on the south edge, x = 886.08 to 1830.72 um
+     - 305 on the south edge, x = 1161.60 to 2106.24 um
+   * - VDD straps (TopMetal1)
+     - x = 58.08 + 100k um, 27 straps
+     - x = 33.76 + 100k um, 33 straps
+   * - VSS straps (TopMetal1)
+     - x = 8.08 + 100k um, 28 straps
+     - x = 83.76 + 100k um, 32 straps
+   * - Feed points under the recommended TopMetal2 grid
+     - 216 VDD and 224 VSS
+     - 330 VDD and 320 VSS
+   * - Scan chains
+     - 16, at most 1,284 shift cycles
+     - 16, 1,866 shift cycles
+   * - Insertion delay to the port registers, mean (skew), slow / typ / fast
+     - 2.10 (0.217) / 1.36 (0.170) / 0.94 (0.141) ns
+     - 2.47 (0.183) / 1.60 (0.135) / 1.10 (0.103) ns
+   * - Static IR drop of the top's own grid, workload at typ
+     - 0.347% (tile 0.032%)
+     - 0.486% (tile 0.042%)
+
+The derivative's figures come from its sign-off runs signoff-r40-e2-top and
+signoff-r40-e2-tile, and the full block's from signoff-r40-top and
+signoff-r40-tile. Balance clk for ctp_e2_top with its own insertion delay, as
+section Clock says for the full block.

@@ -2043,3 +2043,111 @@ The whole top grew by 13.5%, since four tiles of 14.90 mW make up 76% of it.
 The tile keeps 23% of its goal in hand and the top 25%. The method and what
 it leaves out are those of section Release 1.1, and the estimate of the
 SRAMs from their access counts was not repeated.
+
+
+Release 4.0
+-----------
+
+Release 4.0 signs off the full block again and adds the two-engine
+derivative, both on the same testbench workload of 4,146 cycles at 6.000 ns.
+The tables come from ``make power-breakdown`` on the sign-off runs
+signoff-r40-tile, signoff-r40-top, signoff-r40-e2-tile and
+signoff-r40-e2-top (build/power/NAME.txt). The full block draws 14.97 mW per
+tile and 78.69 mW in all (release 3.0: 14.90 and 78.89 mW); the derivative
+8.22 and 47.17 mW against its limits of 9.0 and 56.0 mW.
+
+.. list-table:: Workload power of the tiles by unit, mW, summed over the engines
+   :header-rows: 1
+
+   * - Unit
+     - ctp_tile (4 engines)
+     - ctp_e2_tile (2 engines)
+   * - Multipliers
+     - 4.005
+     - 2.346
+   * - Dot product accumulators
+     - 1.864
+     - 1.106
+   * - Bin decision
+     - 0.499
+     - 0.297
+   * - Fit control
+     - 0.618
+     - 0.323
+   * - Window buffer
+     - 1.368
+     - 0.516
+   * - Divider
+     - 0.336
+     - 0.175
+   * - Fit result
+     - 0.559
+     - 0.305
+   * - Coefficient SRAMs
+     - 2.663
+     - 1.545
+   * - SRAM wrappers
+     - 0.864
+     - 0.460
+   * - Port and merge registers
+     - 0.528
+     - 0.307
+   * - Shared within an engine
+     - 0.294
+     - 0.199
+   * - Shared across the tile (clock root and gates)
+     - 1.369
+     - 0.642
+   * - Total
+     - 14.966
+     - 8.221
+
+.. list-table:: Workload power of the tops' own cells by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - ctp_top
+     - ctp_e2_top
+   * - Sample port
+     - 2.326
+     - 2.012
+   * - Unpacker
+     - 0.907
+     - 0.697
+   * - Sample SRAMs
+     - 3.997
+     - 2.401
+   * - Sample SRAM wrappers
+     - 1.721
+     - 1.535
+   * - Feeders
+     - 2.275
+     - 1.527
+   * - Cell map with its mask
+     - 1.584
+     - 1.215
+   * - Output FIFO
+     - 1.196
+     - 0.844
+   * - Record merge
+     - 0.571
+     - 0.354
+   * - Configuration registers
+     - 0.385
+     - 0.236
+   * - Timer, cluster network, summary, reset
+     - 0.380
+     - 0.343
+   * - Shared (clock root and gates)
+     - 3.488
+     - 3.124
+   * - Total
+     - 18.828
+     - 14.287
+
+The derivative's engines draw a little more each than the full block's
+(1.17 against 1.00 mW for the multipliers of one engine), and its tile keeps
+about half of the full tile's shared clock root. At the top the sample SRAMs
+are read for half as many windows per cycle, and the feeders, output FIFO
+and record merge carry half the windows and records. The sign-off's power
+has no glitch power, as in earlier releases.

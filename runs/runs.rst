@@ -853,6 +853,132 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,103,886
      - `Release 3.0 <release_3.0.rst>`__
+   * - syn-e2-tile
+     - ctp_e2_tile
+     - synthesis at two engines per tile, 13,053 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 226,251
+     - `Two-engine derivative <derivative_4.0.rst>`__
+   * - syn-e2-top
+     - ctp_e2_top
+     - synthesis on the first tile views, 36,823 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 771,293
+     - `Two-engine derivative <derivative_4.0.rst>`__
+   * - e2-a
+     - ctp_e2_tile
+     - final layout at 668.16 x 839.16 um; the top's floorplan refused its
+       asymmetric VSS straps
+     - +0.457
+     - 0
+     - +0.096 (fast)
+     - 0
+     - n/a
+     - n/a
+     - `Two-engine derivative <derivative_4.0.rst>`__
+   * - e2-b
+     - both
+     - final layouts, tile 727.68 um wide, top 2727.84 x 1697.22 um
+     - tile +0.489, top +0.146
+     - 0
+     - tile +0.083, top +0.108 (fast)
+     - top 44 at global route, 0 after detailed routing
+     - 0 (tile sign-off, failed on the record alone)
+     - tile 285,659
+     - `Two-engine derivative <derivative_4.0.rst>`__
+   * - e2-c
+     - both
+     - final layouts, tile 716.16 um wide, pins at 2.88 um, SRAM lead
+       window, top 2716.32 x 1697.22 um
+     - tile +0.349, top +0.103
+     - 0
+     - tile +0.078, top +0.102 (fast)
+     - top 21 at global route, 0 after detailed routing
+     - n/a
+     - n/a
+     - `Two-engine derivative <derivative_4.0.rst>`__
+   * - e2-d
+     - ctp_e2_top
+     - spares in the wide corridors, tree balanced on trial global routes
+     - +0.170
+     - 0
+     - +0.098 (fast)
+     - 26 at global route, 0 after detailed routing
+     - n/a
+     - n/a
+     - `Two-engine derivative <derivative_4.0.rst>`__
+   * - signoff-r40-tile
+     - ctp_tile
+     - whole sign-off of the full tile with ``--record``, SIGNOFF PASS
+     - +0.375
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 552,305
+     - `Release 4.0 <release_4.0.rst>`__
+   * - signoff-r40-top
+     - ctp_top
+     - whole sign-off of the full top with ``--record`` on
+       signoff-r40-tile, SIGNOFF PASS
+     - +0.152
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0
+     - 1,098,349
+     - `Release 4.0 <release_4.0.rst>`__
+   * - flat-r40
+     - both
+     - flat timing of signoff-r40-top with its four tiles, both modes, slow
+       and fast, every check met
+     - +0.152
+     - 0
+     - +0.079 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Release 4.0 <release_4.0.rst>`__
+   * - signoff-r40-e2-tile
+     - ctp_e2_tile
+     - whole sign-off of e2-e's tile with ``--record``, SIGNOFF PASS
+     - +0.348
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 285,850
+     - `Two-engine derivative <derivative_4.0.rst>`__
+   * - signoff-r40-e2-top
+     - ctp_e2_top
+     - whole sign-off of e2-e's top with ``--record`` on signoff-r40-e2-tile,
+       SIGNOFF PASS
+     - +0.170
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 1,076,519
+     - `Two-engine derivative <derivative_4.0.rst>`__
+   * - flat-r40-e2
+     - both
+     - flat timing of signoff-r40-e2-top with its four tiles, both modes,
+       slow and fast, every check met
+     - +0.170
+     - 0
+     - +0.078 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Two-engine derivative <derivative_4.0.rst>`__
 
 
 The layout pictures ctp_top_release_3.0.png and ctp_tile_release_3.0.png are
