@@ -966,7 +966,7 @@ named in the last column gives the cause, the fix and the report lines.
      - +0.098 (fast)
      - 0
      - 0
-     - 1,076,519
+     - 1,076,484
      - `Two-engine derivative <derivative_4.0.rst>`__
    * - flat-r40-e2
      - both
