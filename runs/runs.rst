@@ -981,6 +981,13 @@ named in the last column gives the cause, the fix and the report lines.
      - `Two-engine derivative <derivative_4.0.rst>`__
 
 
+The layout pictures ctp_top_release_4.0.png, ctp_tile_release_4.0.png,
+ctp_e2_top_release_4.0.png and ctp_e2_tile_release_4.0.png are copies of
+final.png of the four levels that signoff-r40-* judged (the full block's as
+rebuilt after the tie-net rename, with the same layout). The excerpts
+signoff_ctp_tile.txt, signoff_ctp_top.txt, signoff_ctp_e2_tile.txt and
+signoff_ctp_e2_top.txt are written by scripts/signoff_excerpt.py from those
+runs.
 The layout pictures ctp_top_release_3.0.png and ctp_tile_release_3.0.png are
 copies of final.png of both levels of r30-e, as signoff-r30-tile and
 signoff-r30-top judged them. The layout pictures ctp_top_release_2.1.png and ctp_top_veto_nets.png
