@@ -1714,10 +1714,52 @@ Tile port budgets
 -----------------
 
 The tile keeps the full tile's port shares (see Tile port budgets at 6.000
-ns), since the ports, the feeders and the record merge are the same RTL. The
-derivative's flat paths across the tiles' edges are timed at slow and fast
-with both levels' final layouts, and each share is held only where they
-support it.
+ns), since the ports, the feeders and the record merge are the same RTL.
+``make PRODUCT=e2 tile-port-budgets`` split the derivative's flat paths at
+slow (signoff-r40-e2-top with signoff-r40-e2-tile) by the same rule, and
+every share lies in the range that they leave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Outside, worst (ns)
+     - Inside, worst (ns)
+     - Range for the share (ns)
+     - Share (ns)
+   * - win
+     - 1.771
+     - 1.027
+     - 2.071 to 4.773
+     - 3.65
+   * - cfg
+     - 0.943
+     - 1.004
+     - 1.243 to 4.796
+     - 2.90
+   * - rst_n
+     - 2.302
+     - 0.889
+     - 2.602 to 4.911
+     - 4.15
+   * - scan_in
+     - 4.020
+     - 1.190
+     - 4.320 to 4.610
+     - 4.40
+   * - rec
+     - 1.559
+     - 1.124
+     - 1.859 to 4.676
+     - 3.00
+   * - scan_out
+     - 1.566
+     - 1.650
+     - 1.866 to 4.150
+     - 2.95
+
+scan_in keeps the least room, 0.08 ns above the outside part and its 0.3 ns
+margin, as in the full block.
 
 Power grid and feed points
 --------------------------
