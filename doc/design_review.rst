@@ -467,9 +467,10 @@ r30-c and release 3.0's constraints, at slow for setup and fast for hold.
        read missed by only 0.05 ns and whose write data and read enable kept
        0.70 ns with a balanced tree. No delay cells were added, because the
        placed leads came out at 0.75 to 0.81 ns in the tile and 0.36 to 0.50
-       ns at the top. The flow prints each lead and the taps it tried, but
-       does not stop outside a window. The leads after routing are read in
-       the run record *Closure at 6.000 ns*.
+       ns at the top. In release 3.0 the flow printed each lead and the taps
+       it tried, but did not stop outside a window. Release 4.0 holds each
+       routed lead to a window in the ECO stage and stops outside it (row
+       E3).
      - clock reading of the release 3.0 sign-off layouts in *Closure at
        6.000 ns*, slack check of ``make signoff-top``
    * - T3
