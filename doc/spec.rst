@@ -621,7 +621,11 @@ SRAM's inputs that much less (section Release 3.0: 166.7 MHz, SRAM clocks).
      - 90 ps
      - 64 ps
 
-The figures are those of release 3.0. The latency at the placed tree comes
+The figures are those of release 3.0. Release 4.0 balances the top's tree on
+trial global routes, which gives the full top 2.467 ns of mean latency and
+0.350 ns of skew at slow and the derivative's top 2.100 and 0.345 ns
+(signoff-r40-top and signoff-r40-e2-top, section Clock tree of the top under
+Release 4.0). The latency at the placed tree comes
 from the clock tree stage of each level in run r30-e, before the SRAM clocks
 were moved. The tree buffers and levels come from reading the routed trees of
 r30-e, with ``make top-clock-tree`` at the top and the same script on the
