@@ -2416,3 +2416,10 @@ VETO_QUIET in it (section Release 3.0: 166.7 MHz), in the same outlines. A
 figure of this document that names a run r30 or a sign-off run of release 3.0
 comes from it. Other figures are those of the release that their table or
 paragraph names.
+
+Release 4.0 adds the two-engine derivative ctp_e2 as a second product with its
+own outline (section Release 4.0: two-engine derivative) and signs off the
+full block again from the same commit, in release 3.0's outlines, with the
+SRAM lead window, the removal of cells without loads and the top tree's
+balance on trial global routes. A figure that names a run r40 or e2 comes
+from it. Release 3.0 rebuilds from its commit 58e8704.
