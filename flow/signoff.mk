@@ -145,10 +145,12 @@ handoff-cases: handoff
 	! $(ROOT)/scripts/handoff_manifest $(HANDOFF) \
 		ctp_tile=$(BUILD)/signoff/ctp_tile/report.json=$(BUILD)/ctp_tile/routed.def
 
-# Show the scan order failing on a copy of the tile's netlist whose scan_out[0] is cut from its chain
+# Show the scan order failing on a copy of the tile's netlist whose scan_out[0] is cut from its chain, where an
+# assign or the output buffer drives it
 .PHONY: scan-order-cases
 scan-order-cases: tile-gds
 	@mkdir -p $(BUILD)/scan_order_cases
-	sed 's/^\(\s*assign scan_out\[0\] = \).*;/\11'"'"'b0;/' $(BUILD)/ctp_tile/final.v > $(BUILD)/scan_order_cases/ctp_tile.v
+	sed -e 's/^\(\s*assign scan_out\[0\] = \).*;/\11'"'"'b0;/' -e 's/\.X(scan_out\[0\]));/.X(scan_out_0_cut));/' \
+		$(BUILD)/ctp_tile/final.v > $(BUILD)/scan_order_cases/ctp_tile.v
 	! cmp -s $(BUILD)/ctp_tile/final.v $(BUILD)/scan_order_cases/ctp_tile.v
 	! $(ROOT)/scripts/scan_order --netlist $(BUILD)/scan_order_cases/ctp_tile.v > /dev/null
