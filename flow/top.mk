@@ -70,7 +70,7 @@ $(TOP_MODULES)/modules.txt: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF
 		env $(TOP_SYNTH_ENV) SYNTH_NETLIST=$(TOP_MODULES)/$(TOP_NAME).v SYNTH_REPORTS=$(TOP_MODULES) SYNTH_BY_MODULE=1 \
 		$(SYNTH) $(SYNTH_SCRIPT)
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ROOT)/flow/top/floorplan.tcl \
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ROOT)/flow/top/floorplan.tcl $(ROOT)/flow/top/settings.tcl \
 		$(ROOT)/flow/top/pins.tcl $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/common/scan_twins.tcl \
 		$(TOP_COMMON)
 	@$(STAGE) --name top-floorplan --stamp $@.stamp --log $(TOP_BUILD)/floorplan.log \
@@ -82,7 +82,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(ROOT)/flow/top/pdn.tcl $(TOP_
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/pdn.def" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/pdn.tcl
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(ROOT)/flow/top/scan.tcl \
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(ROOT)/flow/top/settings.tcl $(ROOT)/flow/top/scan.tcl \
 		$(ROOT)/flow/common/scan_twins.tcl $(ROOT)/flow/common/spares.tcl $(TOP_NETLIST) $(TOP_TILE_CHAINS) $(TOP_COMMON)
 	@$(STAGE) --name top-place --stamp $@.stamp --log $(TOP_BUILD)/place.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/placed.odb" -- \
