@@ -979,6 +979,62 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Two-engine derivative <derivative_4.0.rst>`__
+   * - release-r40a
+     - ctp_tile, ctp_top
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+       800566c: SIGNOFF PASS at both levels of the full block, then the
+       scan order's bad case failed to build its bad netlist and the run
+       stopped before the derivative
+     - +0.375, +0.152
+     - 0
+     - +0.105, +0.097 (fast)
+     - 0
+     - 0
+     - 552,305, 1,098,349
+     - `Release 4.0 <release_4.0.rst>`__
+   * - release-r40-tile
+     - ctp_tile
+     - ``signoff run --release`` on a clean clone of release 4.0's commit
+       f775c14 beside the locked files, SIGNOFF PASS
+     - +0.375
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 552,305
+     - `Release 4.0 <release_4.0.rst>`__
+   * - release-r40-top
+     - ctp_top
+     - ``signoff run --release`` on the same clone, SIGNOFF PASS, lock,
+       goals and record included
+     - +0.152
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0
+     - 1,098,349
+     - `Release 4.0 <release_4.0.rst>`__
+   * - release-r40-e2-tile
+     - ctp_e2_tile
+     - ``signoff run --release`` on the same clone, SIGNOFF PASS
+     - +0.348
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 285,850
+     - `Release 4.0 <release_4.0.rst>`__
+   * - release-r40-e2-top
+     - ctp_e2_top
+     - ``signoff run --release`` on the same clone, SIGNOFF PASS, lock,
+       goals and record included
+     - +0.170
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 1,076,484
+     - `Release 4.0 <release_4.0.rst>`__
 
 
 The layout pictures ctp_top_release_4.0.png, ctp_tile_release_4.0.png,
