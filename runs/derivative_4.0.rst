@@ -118,7 +118,9 @@ Global routing of the derivative's top left 21 to 26 edges over capacity,
 most of them in the corridors beside the SRAM pairs, where the tiles' north
 pins enter the spine beside the stack. Detailed routing cleared them with no
 violation in every run, so the corridors were not widened again, against
-the rule of starting detailed routing only without overflow.
+the rule of starting detailed routing only without overflow. Section
+*Global route overflow of the derivative's top* below reads where they lie
+and records the attempts made after the release.
 
 At 668.16 um the rows east of each SRAM (x 611.28 to 663.36 um) held one VDD
 strap (x = 634.08 um) and no VSS strap, so the grid generator added a VSS
@@ -212,3 +214,141 @@ power*, section Release 4.0.
 The plan's estimate was 7.5 mW per tile and 48.5 mW in all. The tile came
 out 10% above it, because the multipliers of each engine draw 1.17 mW
 against 1.00 mW in the full tile, and the top 3% below it.
+
+Global route overflow of the derivative's top
+---------------------------------------------
+
+Read after the release on e2-e's top (commit 96c4a82, the layout of release
+4.0). Its global route leaves 24 gcell edges over the adjusted capacity, by
+26 tracks, before and after the hold repair; the router reports free tracks
+on every one of them (no edge over the real capacity). Its congestion
+report lists 22 places, all at the mouths of the lower valley, between
+sample SRAMs 2 and 3: 11 horizontal in the gcell columns at the stack's west
+edge (x 950 to 965 um) and east edge (x 1742 to 1757 um), y 1058 to 1181
+um, and 11 vertical in the east corridor at SRAM 3's pin edge (x 1750 to
+1836 um, y 1051 to 1066 um). Two things meet there. The valley holds, beside 700 cells of
+the feeders of tiles 2 and 3, 354 cells of the hub (record merge, cell map,
+output FIFO, cluster network), 575 rebuffers, 128 hold buffers and 929
+gates that synthesis left without a module name, and the hub's wires leave
+through the mouths; and the spine's TopMetal1 straps
+stand 6.7 um (VDD, x 958.08 um) and 8.8 um (VDD, x 1758.08 um) from the
+stack's edges, and the via stacks that join each strap to the rails of
+every row close more than half of the tracks of their gcell column.
+
+Each attempt below was a scratch edit of the top's floorplan, placement or
+global route script on 96c4a82, run with ``make PRODUCT=e2 top-route`` at 8
+threads in a worktree of its own and judged at global route; none was
+committed. Edges and tracks are over the adjusted capacity, first after
+the first global route and then after the hold repair; slack is the route
+step's own at slow on the global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Edges / tracks
+     - Setup (ns)
+   * - ovf-0
+     - none (release 4.0's top, rebuilt)
+     - 24 / 26, 24 / 26
+     - +0.057
+   * - ovf-1
+     - global route with 50 congestion rounds and no early end
+     - 24 / 26, 24 / 26: the router stops once every edge left has free
+       tracks
+     - +0.057
+   * - ovf-2
+     - routability-driven global placement
+     - the same placement and routes as ovf-0
+     - +0.057
+   * - ovf-3
+     - placement blockages at 50% density over each valley mouth (100 um
+       out and 40 um in from the stack's edges)
+     - 53 / 68, 58 / 69: none beside the pairs, the rest just below the
+       stack
+     - -0.178
+   * - ovf-4
+     - valleys of 40 rows (151.20 um) in place of 36
+     - 198 / 246, 217 / 268
+     - -0.033
+   * - ovf-5 to ovf-11
+     - the stack moved from the centre by whole gcells, -21.6 to +28.8 um
+     - see below: 2 / 2 to 68 / 70
+     - -0.472 to +0.290
+   * - ovf-12
+     - the full block's top with the stack moved until both edges stand
+       two gcells from every strap (-21.6 um; 16.96 um from 4.64 um)
+     - 0, 0 (release 4.0: 0, 0)
+     - +0.249 (release 4.0: +0.252)
+   * - ovf-13
+     - ovf-5's stack with each SRAM's pin edge on a gcell edge
+     - 28 / 29, 28 / 30
+     - +0.187
+   * - ovf-14
+     - placement blockages at 45% density over both valleys
+     - 151 / 196, 170 / 210
+     - -1.912
+
+The stack moves of ovf-5 to ovf-11, with the least distance between a stack
+edge and a strap's centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Move (um)
+     - Least distance (um)
+     - Edges / tracks after the hold repair
+     - Setup (ns)
+   * - -21.6 (ovf-5)
+     - 14.88
+     - 5 / 5
+     - -0.122
+   * - -14.4 (ovf-6)
+     - 7.68
+     - 15 / 15
+     - +0.044
+   * - -7.2 (ovf-7)
+     - 0.48
+     - 14 / 14
+     - +0.146
+   * - 0 (ovf-0)
+     - 6.72
+     - 24 / 26
+     - +0.057
+   * - +7.2 (ovf-8)
+     - 1.60
+     - 39 / 47
+     - -0.367
+   * - +14.4 (ovf-9)
+     - 5.60
+     - 68 / 70
+     - -0.472
+   * - +21.6 (ovf-10)
+     - 12.80
+     - 31 / 31
+     - -0.110
+   * - +28.8 (ovf-11)
+     - 14.48
+     - 2 / 2 (two vertical edges in the spine's logic at y 734 um)
+     - +0.290
+
+The two places with the straps at least 14.4 um from both edges gave the
+fewest edges, but neither gave none, and a gcell's move changed the
+overflow by up to 29 edges and the slack by up to 0.42 ns, so the placer's
+draw counts as much as the straps. The full block's top routes clean with a
+strap 4.64 um from its stack's west edge, where its spine holds its logic
+at 58% against the derivative's 62%. Blockages that keep cells out of the
+mouths or valleys move the overflow under the stack and cost the SRAM
+paths their slack. No change was taken: both products keep release 4.0's
+layouts, and the derivative's top goes on to detailed routing with these
+edges over the adjusted capacity, which the router clears with 0
+violations.
+
+The full tile's global route (release 4.0) also ends 8 gcell edges over
+the adjusted capacity by 8 tracks after its hold repair (9 by 9 before),
+each with free tracks, at the east ends of the pin edges of its second and
+third coefficient SRAMs (x 576 to 626 um), beside the VSS strap at x 583.76
+um; its detailed routing ends with 0
+violations. The derivative's tile and the full top end their global routes
+with none.

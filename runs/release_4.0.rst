@@ -112,3 +112,9 @@ the early checks of all four levels, the floorplan checks and equivalence of
 both products, the unit testbenches and the mutant proofs. The same CI on
 commit 800566c, whose layouts are the same, passed in 36.0 minutes, and on
 commit 4a34059 in 34 minutes.
+
+The CI run of the submission of commit 96c4a82 stopped after 343 s: the
+machine's disk was full (no space left on the device) while the full tile's
+detailed routing wrote its database, because build folders of earlier
+releases filled it. Those folders were removed, and .ci/run on a clean
+clone of 96c4a82 with an empty HOME then passed every step in 28.4 minutes.

@@ -1035,6 +1035,20 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,076,484
      - `Release 4.0 <release_4.0.rst>`__
+   * - ovf-0 to ovf-14
+     - ctp_e2_top (ovf-12 ctp_top)
+     - global route of scratch edits on 96c4a82 against the derivative top's
+       overflow: more congestion rounds, routability-driven placement,
+       blockages over the valley mouths and valleys, wider valleys, the
+       stack moved by whole gcells, pin edges on gcell edges; none taken
+     - -1.912 to +0.290 (global routes)
+     - n/a
+     - n/a
+     - 2 to 217 edges over the adjusted capacity (release 4.0: 24); full
+       top 0
+     - n/a
+     - n/a
+     - `Two-engine derivative <derivative_4.0.rst>`__
 
 
 The layout pictures ctp_top_release_4.0.png, ctp_tile_release_4.0.png,
