@@ -236,8 +236,8 @@ stack's edges, and the via stacks that join each strap to the rails of
 every row close more than half of the tracks of their gcell column.
 
 Each attempt below was a scratch edit of the top's floorplan, placement or
-global route script on 96c4a82, run with ``make PRODUCT=e2 top-route`` at 8
-threads in a worktree of its own and judged at global route; none was
+global route script on 96c4a82, run with ``make PRODUCT=e2 top-route``
+(ovf-12: ``make top-route``) at 8 threads in a worktree of its own and judged at global route; none was
 committed. Edges and tracks are over the adjusted capacity, first after
 the first global route and then after the hold repair; slack is the route
 step's own at slow on the global routes.
@@ -289,6 +289,22 @@ step's own at slow on the global routes.
      - placement blockages at 45% density over both valleys
      - 151 / 196, 170 / 210
      - -1.912
+   * - ovf-15
+     - release 4.0's settings with the placer's random seeds 2 and 3 (seed
+       1 gives ovf-0)
+     - after the hold repair 4 / 4 and 23 / 25
+     - +0.089, +0.181
+   * - ovf-16
+     - no rail via stacks (544 vias with their landing pads) at the straps
+       within 25 um of a stack edge, in the valleys' rows; seeds 1, 2, 3
+     - after the hold repair 15 / 16, 6 / 6, 14 / 15; the horizontal
+       edges beside the pairs fell from 12 to 1, 1 to 0, 0 to 0
+     - +0.105, -0.102, +0.230
+   * - ovf-17
+     - as ovf-16 within 60 um of a stack edge and 20 um past each valley
+       (1,824 vias); seeds 1, 2, 3
+     - after the hold repair 15 / 16, 4 / 4, 10 / 12
+     - -0.155, +0.072, +0.261
 
 The stack moves of ovf-5 to ovf-11, with the least distance between a stack
 edge and a strap's centre:
@@ -336,7 +352,12 @@ edge and a strap's centre:
 The two places with the straps at least 14.4 um from both edges gave the
 fewest edges, but neither gave none, and a gcell's move changed the
 overflow by up to 29 edges and the slack by up to 0.42 ns, so the placer's
-draw counts as much as the straps. The full block's top routes clean with a
+draw counts as much as the straps. Over three draws of the placer (ovf-0,
+ovf-15), release 4.0's settings left 4 to 26 tracks; taking the rail via
+stacks off the straps at the valleys' mouths (ovf-16, ovf-17, whose grids
+passed the connectivity check) cleared the horizontal edges there, as the
+reading above expects, but left the vertical ones in the east corridor and
+others elsewhere, 4 to 16 tracks. The full block's top routes clean with a
 strap 4.64 um from its stack's west edge, where its spine holds its logic
 at 58% against the derivative's 62%. Blockages that keep cells out of the
 mouths or valleys move the overflow under the stack and cost the SRAM

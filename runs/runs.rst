@@ -1035,12 +1035,13 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,076,484
      - `Release 4.0 <release_4.0.rst>`__
-   * - ovf-0 to ovf-14
+   * - ovf-0 to ovf-17
      - ctp_e2_top (ovf-12 ctp_top)
      - global route of scratch edits on 96c4a82 against the derivative top's
        overflow: more congestion rounds, routability-driven placement,
        blockages over the valley mouths and valleys, wider valleys, the
-       stack moved by whole gcells, pin edges on gcell edges; none taken
+       stack moved by whole gcells, pin edges on gcell edges, placer seeds,
+       no rail via stacks at the valleys' mouths; none taken
      - -1.912 to +0.290 (global routes)
      - n/a
      - n/a
