@@ -233,18 +233,27 @@ decides it, and a rejected request counts exactly one error counter.
    * - Request
      - Condition
      - Outcome
+   * - BIST start (BIST_CONTROL write with bit 0 set)
+     - engines not idle, or a test runs
+     - rejected, no effect, ERR_BIST
    * - coefficient write or read
-     - engines not idle
+     - engines not idle, or a test runs
      - rejected, no effect, ERR_COEF_BUSY, no busy bit set
+   * - read of BIST_COEF_n
+     - engines not idle
+     - rejected, ERR_COEF_BUSY
    * - read of either target
      - broadcast set
      - rejected, ERR_READ
    * - read of either target
      - a read is outstanding
      - rejected, ERR_READ
-   * - coefficient read
+   * - coefficient read, or read of BIST_COEF_n
      - the engine does not exist
      - rejected, ERR_READ
+   * - read of BIST_COEF_n
+     - none
+     - answered by engine n's tile with the SRAM's BIST status word
    * - register read
      - none
      - answered with the register value, zero-extended to 48 bits
@@ -308,11 +317,28 @@ Registers
      - RW
      - 0
      - bit i of CELL_MASK_k masks cell 48k + i, read back from the shadow
-   * - 0x10 to 0x16
+   * - 0x0E
+     - BIST_CONTROL
+     - RW
+     - 0
+     - write bit 0 set to start a test of every SRAM, read the top's BIST
+       summary (see Memory BIST)
+   * - 0x10 to 0x17
      - error counters
      - RW1C
      - 0
      - 16 bits each, see below
+   * - 0x20 to 0x2F
+     - BIST_COEF_0 to BIST_COEF_15
+     - RO
+     - 0
+     - BIST status word of the coefficient SRAM of engine 0 to 15, kept and
+       answered by its tile
+   * - 0x30 to 0x33
+     - BIST_SAMPLE_0 to BIST_SAMPLE_3
+     - RO
+     - 0
+     - BIST status word of sample SRAM 0 to 3
 
 Unused bits read 0, bits 47:2 of CONTROL and bits 47:32 of CELL_MASK_2
 among them. Threshold, cell mask and VETO_QUIET writes reach the active set
@@ -335,7 +361,8 @@ smp_cell and in the cell field of the fit record.
 
 Note that the cell mask registers exist from release 1.1. In release 1.0 the
 addresses 0x0B to 0x0D lie outside the map. VETO_QUIET exists from release
-2.1. In earlier releases bit 1 of CONTROL is not stored and reads 0, and the
+2.1. BIST_CONTROL, ERR_BIST and the BIST status words exist from release
+5.0, and read 0 in earlier releases. In earlier releases bit 1 of CONTROL is not stored and reads 0, and the
 veto is always the OR of the pair flags.
 
 .. list-table::
@@ -390,6 +417,9 @@ the data.
    * - 0x16
      - ERR_FIFO_DROP
      - fit records dropped at the full FIFO
+   * - 0x17
+     - ERR_BIST
+     - rejected BIST starts (engines not idle, or a test runs)
 
 
 Output records
@@ -518,6 +548,197 @@ sum_valid high and holds its value between pulses. Reset sets it to 0. No
 summary is sent for a frame that was not fitted or whose bank is incomplete.
 
 
+Memory BIST
+===========
+
+Every SRAM of the block can be tested at speed through its macro's BIST port
+with a March C- test. One write of BIST_CONTROL starts the test of all 20
+SRAMs together (12 in ctp_e2_top), and register reads return the result of
+each SRAM. The test runs at the functional clock in mode func and needs no
+pin of its own. It reaches the array and the macro's BIST port, but not the
+macro's functional pins, which are checked by the procedure in *ulexite-ctp
+integration notes*, section Production test of the SRAMs.
+
+Algorithm
+---------
+
+Each SRAM runs the six elements of March C- over its 256 words, first with the
+solid background and then with the checkerboard background, with the bit mask
+all ones. In the table, 0 stands for the background word D(a) of address a and
+1 for its complement. Upward elements run from address 0 to 255, downward
+elements from 255 to 0, and element 0 and element 5 run upward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each address
+     - Cycles
+   * - 0
+     - up
+     - write 0
+     - 256
+   * - 1
+     - up
+     - read 0, write 1
+     - 512
+   * - 2
+     - up
+     - read 1, write 0
+     - 512
+   * - 3
+     - down
+     - read 0, write 1
+     - 512
+   * - 4
+     - down
+     - read 1, write 0
+     - 512
+   * - 5
+     - up
+     - read 0
+     - 256
+
+One operation takes one cycle, so a background takes 2,560 cycles and the
+test 5,120 access cycles. Bit i of D(a) is 0 for the solid background, and
+(i + a) mod 2 for the checkerboard background (0xAAAAAAAAAAAA at even and
+0x555555555555 at odd addresses of a 48-bit SRAM). Every read is compared
+with its expected word in all bits. A miscompare marks the SRAM failed, and
+the first miscompare of each SRAM in test order is recorded with its
+background, element and address. The test always runs to its end.
+
+After a test, word a of every SRAM holds the checkerboard word D(a), also in
+a failing SRAM as far as its faults allow.
+
+Start and duration
+------------------
+
+Let t be the cycle in which the word that writes BIST_CONTROL with bit 0 set
+is presented at the port. When the start is accepted (see Request outcomes),
+the status words of all SRAMs are cleared to running and the test runs in
+cycles t+2 to t+5,130. The top's controller and the four tiles' controllers
+run the same sequence, the tiles two cycles behind the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Sample SRAMs (top)
+     - Coefficient SRAMs (tiles)
+   * - functional accesses blocked from
+     - t+2
+     - t+4
+   * - first BIST access
+     - t+4
+     - t+6
+   * - last BIST access
+     - t+5,123
+     - t+5,125
+   * - done set in the status word
+     - t+5,128
+     - t+5,130
+
+A status read presented in cycle r returns the status of one of the cycles
+r+1 to r+8. A read presented in cycle t+5,118 or earlier therefore reads done
+0 for every SRAM, and one presented in cycle t+5,130 or later reads done 1.
+
+Status words
+------------
+
+BIST_SAMPLE_k and BIST_COEF_n each return the status word of one SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - done, a test has ended since the last start
+   * - 1
+     - fail, a read of this SRAM has miscompared
+   * - 2
+     - running
+   * - 5:3
+     - element of the first miscompare, 0 to 5
+   * - 6
+     - background of the first miscompare, 0 solid, 1 checkerboard
+   * - 7
+     - 0
+   * - 15:8
+     - address of the first miscompare
+   * - 47:16
+     - 0
+
+Bits 6:3 and 15:8 are 0 while fail is 0. A passing SRAM therefore reads
+0x000001 after the test, and 0x000004 while it runs. Reset clears every
+status word to 0, which reads as no test since reset.
+
+A read of BIST_CONTROL returns the top's summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of BIST_CONTROL
+     - Meaning
+   * - 0
+     - running, the top's controller is in a test
+   * - 1
+     - done, the top's test has ended since the last start
+   * - 5:2
+     - fail of sample SRAM 0 to 3
+
+The fail flags of the coefficient SRAMs are kept only in their tiles and are
+read through BIST_COEF_n. The top holds no copy of them.
+
+Cases during and after a test
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Start while the engines are not idle (run set, or fits in flight)
+     - Rejected, no effect, ERR_BIST. The fits go on.
+   * - Second start during a test
+     - Rejected, ERR_BIST. The running test goes on and its status stands.
+   * - Coefficient write or read during a test
+     - Rejected, ERR_COEF_BUSY.
+   * - Status read during a test
+     - Answered. done is 0, running 1, and fail and the first miscompare
+       show what the test has found so far.
+   * - Sample word during a test
+     - Checked and counted by the sample port as usual (alignment, spacing,
+       duplicate, type), but not written into its SRAM. All arrival bits are
+       cleared when the test starts, and none is set before the test ends.
+   * - Run set during a test
+     - The run bit is written, but a frame boundary at which a test runs
+       counts as one with run clear, so no fit starts while a test runs.
+   * - Register write other than a start during a test
+     - Written as usual.
+   * - Reset in mid-test
+     - The test stops. At every SRAM the BIST memory enable falls first and
+       the BIST select one cycle later, within the minimum reset length.
+       The status words read 0, and the SRAM contents are undefined until a
+       new test ends or the words are written again.
+   * - scan_en raised in mid-test
+     - Both BIST enables of every SRAM fall at once with scan_en. The SRAM
+       contents and all status words are undefined until a reset and a new
+       test.
+
+After a test you must reload every coefficient word of every engine (256
+words, for example by broadcast writes) before you set run, because the
+coefficient SRAMs hold the checkerboard words. The cell map, thresholds,
+cell mask, error counters and frame counter are not touched by the test.
+A window is complete again only when both of its word periods have
+delivered their words after the test ended. At 4 engines per tile, the
+first frame in which every window can be complete again is therefore the
+second frame whose first cycle comes after cycle t+5,130. At 2 engines it is
+the first such frame.
+
+
 Reset at the ports
 ==================
 
@@ -598,6 +819,10 @@ These are the cases where requests meet on one address or resource.
        copy's cycle. An update that writes several registers is used whole
        only if each of its writes is presented 8 or more cycles before the
        copy, or in the copy's cycle or later.
+   * - BIST start against coefficient accesses and fits
+     - The start is accepted only while the engines are idle, and no
+       coefficient access or fit starts while a test runs. Section Memory
+       BIST gives the cases.
    * - Run bit against a frame boundary
      - Fit frame f is fitted when run was set in cycle 0 of frame f+1. A write
        of CONTROL presented 8 or more cycles before that cycle counts, one
@@ -713,6 +938,14 @@ accepted, so they arrive only while the engines are idle. A read is answered
 on rec_data as a read-back answer with the request's tag. The tile takes its
 cell numbers from the tags and needs no index of its own.
 
+A cfg transfer with cfg_write low and cfg_broadcast high is a BIST command,
+because the top never sends a broadcast read. With cfg_addr[0] set it starts
+the tile's test and is not answered. With cfg_addr[0] clear it reads the BIST
+status word of engine cfg_engine's SRAM, which the tile answers on rec_data in
+the cycle in which a coefficient read would be answered, with the request's
+tag. The top sends the start to all tiles in one cycle, two cycles after its
+own controller starts, and sends status reads only while the engines are idle.
+
 The budgets of the tile ports are derived in *ulexite-ctp specification*,
 section Tile port budgets.
 
@@ -813,6 +1046,9 @@ outcomes decide it in their order:
      - no effect on any engine, no error counted
    * - write, broadcast set
      - written into all eight engines
+
+A read of BIST_COEF_8 to BIST_COEF_15 is rejected with ERR_READ in the same
+way, and BIST_CONTROL starts the test of the 12 SRAMs that exist.
 
 At the tile ports of ctp_e2_tile, cfg_engine and win_engine take only the
 values 0 and 1. The feeders keep the window schedule of four engines per tile
