@@ -23,10 +23,10 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
 
-# outline fixed at RTL freeze: 1067.52 x 1028.16 um
+# outline at most 1.13 mm2: release 4.0's 1067.52 x 1028.16 um with room for the memory BIST at 68% utilization; fixed again at RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 1097600
+max = 1130000
 
 # workload power at typ and 166.7 MHz, 15% below release 1.1's 22.7 mW at 150 MHz
 [[goal]]

@@ -76,10 +76,10 @@ min = 250.0
 figure = "bench_summary_latency_cycles"
 max = 6
 
-# outline fixed at RTL freeze: 3267.84 x 2075.22 um
+# outline under 7 mm2, fixed again at RTL freeze (release 4.0: 3267.84 x 2075.22 um)
 [[goal]]
 figure = "die_area_um2"
-max = 6781500
+max = 7000000
 
 # workload power at typ and 166.7 MHz with each tile at its own run's figure, 15% below release 1.1's 123.2 mW at 150 MHz
 [[goal]]
