@@ -157,21 +157,49 @@ final netlists returned every pattern after 1,866 shift cycles on each chain
 selects (run flat-r40).
 
 
-Test pins of the SRAMs
-======================
+Production test of the SRAMs
+============================
 
 The block holds 20 SRAMs: 16 RM_IHPSG13_1P_256x48_c2_bm_bist, four in each
-tile, and four RM_IHPSG13_1P_256x64_c2_bm_bist at the top. Their BIST ports are
-tied off in the RTL and are not pins of the block: A_BIST_EN, A_BIST_CLK,
-A_BIST_MEN, A_BIST_WEN and A_BIST_REN to 0, A_BIST_ADDR, A_BIST_DIN and
-A_BIST_BM to all zeros. A_DLY is tied to 1, as the macros' datasheet asks, and
-the normal port's bit mask A_BM to all ones. The block therefore has no memory
-BIST. You test the coefficient SRAMs through the configuration port, which
-writes and reads back every word (*ulexite-ctp interface*, sections
-Configuration and Read-back answer), and the sample SRAMs through the sample
-path, whose words return in the fit records. While scan_en is high, every
-SRAM's A_MEN is held low, so shift and capture never touch the arrays, and the
-SRAMs' read registers are in the scan chains.
+tile, and four RM_IHPSG13_1P_256x64_c2_bm_bist at the top (12 in ctp_e2_top).
+From release 5.0 each is tested at speed by the block's own March C- BIST
+through the macro's BIST port, and its functional pins by the configuration
+and fit paths. No pin of the block serves the test. A_DLY is tied to 1, as the
+macros' datasheet asks, and both bit masks to all ones.
+
+Run the test in mode func at the functional clock, with scan_en low:
+
+#. Reset the block for at least the minimum length and leave run clear.
+#. Write BIST_CONTROL with bit 0 set (a register write, *ulexite-ctp
+   interface*, section Configuration). The test of every SRAM starts two
+   cycles later.
+#. Wait at least 5,130 cycles from the cycle in which you presented the word.
+   Sample words may arrive meanwhile. They are checked but not stored.
+#. Read BIST_SAMPLE_0 to 3 and BIST_COEF_0 to 15 (0 to 7 in ctp_e2_top),
+   one read outstanding at a time. Each answer returns on the fit stream as
+   a read-back answer with your tag.
+#. Expect 0x000001 in every status word and 0 in ERR_BIST. A word with bit 1
+   set names a failing SRAM, with the background (bit 6), element (bits 5:3)
+   and address (bits 15:8) of its first miscompare.
+#. Check the functional pins. For every engine, write a word W at
+   coefficient address 0 and its complement at addresses 1, 2, 4 to 128,
+   read all nine back, then repeat with W and its complement swapped
+   (W = 0x5A5A5A5A5A5A is a good choice). Every read must return what was
+   written.
+#. Reload all 256 coefficient words of every engine (broadcast writes do it
+   in 256 packets), because the test leaves the checkerboard words in them.
+#. Send samples and set run. Compare the fit records and summaries of a
+   known-answer pattern, in which every cell, ring slot and half-word carries
+   its own sample values, with those of the model, from the first frame
+   whose windows are complete again (*ulexite-ctp interface*, section Memory
+   BIST). This checks the sample SRAMs' functional pins.
+
+The test takes 5,130 cycles, 30.8 us at 6.000 ns, and the pin checks and
+reload about 400 configuration packets. A reset in mid-test stops it and
+clears the status. A scan_en rise in mid-test leaves the contents and status
+undefined until a reset and a new test. While scan_en is high every SRAM's
+A_MEN and both BIST enables are held low, so shift and capture never touch
+the arrays, and the SRAMs' read registers are in the scan chains.
 
 
 Antenna protection at the block's inputs

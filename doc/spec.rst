@@ -1503,6 +1503,176 @@ longest tile wire in this floorplan runs from the feeder valley of SRAM pair
 2/3 to the middle of a southern tile's pin edge, and is about 1.2 mm long.
 
 
+Release 5.0: memory BIST
+========================
+
+Release 5.0 adds an at-speed memory BIST of every SRAM to both products, on a
+new spin of all four levels at 6.000 ns. The test, its registers and the cases
+that can meet it are given in *ulexite-ctp interface*, section Memory BIST.
+This section gives the structure, the budgets and the outlines.
+
+Controllers
+-----------
+
+One controller, ctp_sram_bist, serves the SRAMs of each tile (four in
+ctp_tile, two in ctp_e2_tile) and one serves the four sample SRAMs of the top.
+A controller holds the test's step (background, element, address and the
+read or write half of a step), the entry and exit sequence, and for each of
+its SRAMs the fail flag and the background, element and address of the first
+miscompare. The tile's controller sits beside the tile's configuration
+registers, and the top's beside the sample SRAM stack. Every controller's
+flops lie behind clock gates that open only while a test runs, at its start
+and in reset, so an idle controller draws leakage only.
+
+Each SRAM wrapper holds its own data generator and comparator beside the
+macro's pins. The controller sends the address, the BIST memory enable,
+write and read, the BIST select, the block of functional accesses, and two
+class bits that give the value of the word's even and odd bits, from which
+the wrapper builds A_BIST_DIN. For a compare, the wrapper checks the
+functional capture register of A_DOUT against the two class bits, with an
+AND and a NOR tree per class in place of 48 or 64 XOR gates, and returns one
+fail bit. No second 48- or 64-bit register is added and no wide bus leaves
+the wrapper. Only the address, a few control bits and the fail bits travel,
+and each tile's status stays in the tile, where its BIST command on the cfg
+port reads it (*ulexite-ctp interface*, section Tile ports).
+
+The controller runs each step in a fixed order. It blocks the functional
+accesses of its SRAMs one cycle before it raises the BIST select, and raises
+the BIST memory enable one cycle after the select. On every exit, a reset
+included, the memory enable falls first, the select one cycle later and the
+block one cycle after that. Under the synchronous reset the select flop
+therefore loads the memory enable's old value, and the block flop the
+select's, instead of clearing at once. Four cycles of reset at the pin
+(section Reset) take all three to 0 in that order in the top and in every
+tile. scan_en forces both BIST enables low at once in the wrapper, which is
+the one exception. The contents and status are then undefined until a reset
+and a new test.
+
+A simulation assertion in each wrapper checks this rule at the macro's pins
+in every run: A_BIST_EN changes only in a cycle in which A_MEN and A_BIST_MEN
+are low before and after the change, unless scan_en is or was high.
+
+Macro clock
+-----------
+
+A_BIST_EN switches the macro's clock from A_CLK to A_BIST_CLK and has no
+timing arc. A_BIST_CLK is tied to the net of A_CLK, so the switch changes no
+clock edge and the BIST inputs are timed to the same early clock as the
+functional inputs (section SRAM clocks of releases 3.0 and 4.0). Every tap
+and lead step of the flow moves both pins together, and the lead checks read
+both. A_DOUT is timed from A_CLK only, and its capture register is the same
+in both modes.
+
+An A_BIST_EN edge launched by a controller flop reaches the macro after the
+flop's clock-to-output and the wire, which is after the macro's own edge (the
+lead is 0.5 to 0.8 ns) and well before the next one. Because A_MEN and A_BIST_MEN are low in the
+cycles around the change and both clock pins carry the same edge, the macro
+sees no access while its clock source changes.
+
+The BIST inputs are launched by controller flops in the tile's centre or
+beside the top's stack and reach every SRAM within the cycle. Their setup is
+the period less the lead, the macro's setup and the wire, and the top's
+worst case, the far SRAM of the stack with the top's 0.7 ns lead, keeps over
+3 ns at slow. Their hold at fast gains the lead on top of the flop's own
+delay.
+
+Functional pins
+---------------
+
+The BIST multiplexer lies inside the macro in front of the array, so the test
+reaches the array and the BIST port only. Scan cannot observe the functional
+pins either, because they end at the macro. Each functional pin therefore has
+a functional check, given as a procedure in *ulexite-ctp integration notes*,
+section Production test of the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - SRAMs
+     - Pins
+     - Check
+   * - coefficient
+     - A_ADDR[7:0]
+     - write word W to address 0 and its complement to address 2^k, for
+       k = 0 to 7, then read all nine back, and repeat with the words
+       swapped; a stuck address bit makes two of them one word
+   * - coefficient
+     - A_DIN[47:0], A_MEN, A_WEN, A_REN
+     - the same reads, since W and its complement set every data bit both
+       ways; a stuck enable loses a write or a read
+   * - sample
+     - A_ADDR[7:0], A_DIN[63:0], A_MEN, A_WEN, A_REN
+     - known-answer fits, where every cell, ring slot and half-word carries
+       its own samples, so that a stuck address bit aliases two of them and a
+       stuck data bit changes a sample; the fit records and summaries are
+       compared with the model's
+
+Data bits 15:12 of each 16-bit lane of a sample word are written but never
+read by the feeders, so a stuck A_DIN bit there has no effect on a fit, and
+no functional check can see it. The BIST still tests those bits of the array.
+
+Area budgets
+------------
+
+The BIST must fit the outlines that the limits allow, at the full block's
+rules. A full tile keeps its width at the starting utilization of 68% while
+its logic and scan growth stay under 509,723 um2, and the rows of a tile up
+to 1087.72 um wide, the widest that keeps the east tiles at 2200 um, hold
+about 14,700 um2 more. The derivative's top keeps its east tiles at 2000 um
+while its spine logic stays under 782,474 um2 (a spine of 1246.04 um at 37%),
+which leaves about 12,400 um2 over release 4.0's 770,060 um2. The derivative's
+tile has room to spare, since its width was set by its straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Estimate (um2, scan flops at 63.5 um2)
+   * - controller, step and sequence
+     - 18
+     - 1,900
+   * - compare delay and tag pipeline
+     - 30
+     - 2,300
+   * - status per SRAM (fail, background, element, address)
+     - 13 each
+     - 900 each
+   * - generator and comparator per SRAM
+     - 1
+     - 500 (48 bits) to 650 (64 bits)
+   * - full tile or full top with four SRAMs
+     - 100
+     - about 9,800 to 10,400
+   * - derivative tile with two SRAMs
+     - 74
+     - about 7,000
+
+These are estimates. The synthesis record of this release counts the BIST
+apart at every level, and the outlines below are derived from it.
+
+Outline
+-------
+
+The outlines are derived again from this release's synthesis with the rules
+of sections Tile outline and Release 4.0 Outline, and release 4.0's outline is
+kept at every level where those rules still hold. The synthesis record
+gives the figures.
+
+Scan, spares and power
+----------------------
+
+The controllers' flops join the chains, which are balanced again at both
+levels. Spares stay at about 1% of each level's cells. With no test running,
+a controller's clock gates are closed and its outputs still, so the workload
+power rises only by the controllers' leakage and the gates' own clock pins,
+well under 1% of each level. During a test every SRAM is accessed in every
+cycle, which is about twice a workload's SRAM activity. The test is not a
+workload and has no power goal, and the sign-off's IR drop is taken at the
+workload's activity.
+
+
 Release 4.0: two-engine derivative
 ==================================
 
