@@ -39,6 +39,7 @@ TILE_COMMON = $(ROOT)/flow/common/kit.tcl $(PNR_TCL) $(ROOT)/flow/tile/settings.
 TILE_TIMING = $(ROOT)/flow/tile/timing.tcl $(ROOT)/flow/common/sram_clock.tcl
 TILE_CORNERS = slow typ fast
 TILE_FINAL = $(TILE_BUILD)/final.def $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.v
+TILE_CHAINS = $(TILE_BUILD)/reports/scan_chains.txt
 
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-grid tile-place tile-cts tile-groute tile-route tile-eco tile-gds \
 	tile-views tile-picture tile-layout-picture tile-scan-sim tile-scan-sim-broken clean-tile
@@ -82,10 +83,11 @@ $(TILE_BUILD)/grid.odb: $(TILE_BUILD)/scan.odb $(ROOT)/flow/tile/grid.tcl $(TILE
 		--inputs "$^" --outputs "$@" -- \
 		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/grid.tcl
 
-$(TILE_BUILD)/placed.def: $(TILE_BUILD)/grid.odb $(TILE_SDC) $(ROOT)/flow/tile/place.tcl \
+# Placement, with the scan chains stitched and their lengths listed for the top
+$(TILE_BUILD)/placed.def $(TILE_CHAINS) &: $(TILE_BUILD)/grid.odb $(TILE_SDC) $(ROOT)/flow/tile/place.tcl \
 		$(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/spares.tcl $(TILE_NETLIST) $(TILE_COMMON)
-	@$(STAGE) --name tile-place --stamp $@.stamp --log $(TILE_BUILD)/place.log \
-		--inputs "$^" --outputs "$@ $(TILE_BUILD)/placed.odb" -- \
+	@$(STAGE) --name tile-place --stamp $(TILE_BUILD)/placed.def.stamp --log $(TILE_BUILD)/place.log \
+		--inputs "$^" --outputs "$(TILE_BUILD)/placed.def $(TILE_BUILD)/placed.odb $(TILE_CHAINS)" -- \
 		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/place.tcl
 	@cat $(TILE_BUILD)/reports/placed_summary.txt
 
@@ -208,7 +210,7 @@ $(TILE_BUILD)/final.png: $(TILE_BUILD)/final.gds $(ROOT)/flow/tile/picture.py
 # Scan shift through every chain of the final netlist, and the same test on a copy with one chain broken
 SCAN_SIM_ENV = SIM_RUN="$(SIM_RUN) $(SIM_NO_SPECIFY) $(SIM_THREADS)" CELL_MODELS=$(CELL_MODELS) SRAM_MODELS=$(SRAM_MODELS)
 SCAN_SIM_DEFINES = $(foreach define,$(RTL_DEFINES),--define $(define))
-TILE_SCAN_SIM = $(ROOT)/scripts/scan_shift $(SCAN_SIM_DEFINES) --netlist $(TILE_BUILD)/final.v --chains $(TILE_BUILD)/reports/scan_chains.txt \
+TILE_SCAN_SIM = $(ROOT)/scripts/scan_shift $(SCAN_SIM_DEFINES) --netlist $(TILE_BUILD)/final.v --chains $(TILE_CHAINS) \
 	--bench $(ROOT)/tests/scan/ctp_tile_scan_tb.v
 
 tile-scan-sim: $(TILE_BUILD)/final.v

@@ -6,7 +6,7 @@ TOP_TILE_LEF ?= $(TILE_VIEWS)/$(TILE_NAME).lef
 TOP_TILE_LIB ?= $(TILE_VIEWS)/$(TILE_NAME)_slow.lib
 TOP_TILE_FAST_LIB ?= $(TILE_VIEWS)/$(TILE_NAME)_fast.lib
 TOP_TILE_GDS ?= $(TILE_BUILD)/final.gds
-TOP_TILE_CHAINS ?= $(TILE_BUILD)/reports/scan_chains.txt
+TOP_TILE_CHAINS ?= $(TILE_CHAINS)
 TOP_VIEWS = $(TOP_BUILD)/views
 
 # Sources, package first; the tile stays in the list and is a black box by name
@@ -251,7 +251,7 @@ top-flat-timing-late-scan-en:
 
 # Scan shift through every chain of the final netlist with the tiles' netlist, and the same test with one chain broken
 TOP_SCAN_SIM = $(ROOT)/scripts/scan_shift $(SCAN_SIM_DEFINES) --netlist $(TOP_BUILD)/final.v --chains $(TOP_BUILD)/place.log \
-	--macro $(TILE_BUILD)/final.v --macro-chains $(TILE_BUILD)/reports/scan_chains.txt \
+	--macro $(TILE_BUILD)/final.v --macro-chains $(TILE_CHAINS) \
 	--bench $(ROOT)/tests/scan/ctp_top_scan_tb.v
 
 .PHONY: top-scan-sim top-scan-sim-broken
