@@ -27,6 +27,13 @@ signoff-tile: tile-gds tile-views
 signoff-top: signoff-tile top-gds
 	$(SIGNOFF) run $(ROOT)/signoff/$(TOP_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# A level's sign-off run, where the hand-off asks for one that is missing
+$(BUILD)/signoff/$(TILE_NAME)/report.json:
+	$(MAKE) --no-print-directory signoff-tile
+
+$(BUILD)/signoff/$(TOP_NAME)/report.json:
+	$(MAKE) --no-print-directory signoff-top
+
 # Targets of the specification that the sign-off command does not measure, on the layouts of PRODUCT
 signoff-own-product: check-floorplan check-topmetal2 tile-scan-sim top-scan-sim four-state summary-latency \
 	top-flat-timing equiv

@@ -102,9 +102,9 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(ROOT)/flow/top/route.tcl $(TOP_C
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/route.tcl
 	@grep "^route: " $(TOP_BUILD)/route.log
 
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/groute.odb $(ROOT)/flow/top/droute.tcl $(TOP_COMMON)
-	@$(STAGE) --name top-droute --stamp $@.stamp --log $(TOP_BUILD)/droute.log \
-		--inputs "$^" --outputs "$@ $(TOP_BUILD)/routed.def" -- \
+$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def &: $(TOP_BUILD)/groute.odb $(ROOT)/flow/top/droute.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-droute --stamp $(TOP_BUILD)/routed.odb.stamp --log $(TOP_BUILD)/droute.log \
+		--inputs "$^" --outputs "$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/droute.tcl
 	@grep "^droute: " $(TOP_BUILD)/droute.log
 
@@ -167,9 +167,9 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/routed.odb $(foreach corner,slow typ fast,$(T
 		env $(TOP_ENV) ECO_STEP=repair ECO_SPEF=$(TOP_PARASITICS)/routed $(TOP_ECO_EXTRACT) $(PNR) $(ROOT)/flow/top/eco.tcl
 	@cat $(TOP_BUILD)/reports/sram_leads.txt $(TOP_BUILD)/reports/eco_changes.txt
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.odb $(ROOT)/flow/top/final.tcl $(TOP_COMMON)
-	@$(STAGE) --name top-final --stamp $@.stamp --log $(TOP_BUILD)/final.log \
-		--inputs "$^" --outputs "$@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v" -- \
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/eco.odb $(ROOT)/flow/top/final.tcl $(TOP_COMMON)
+	@$(STAGE) --name top-final --stamp $(TOP_BUILD)/final.def.stamp --log $(TOP_BUILD)/final.log \
+		--inputs "$^" --outputs "$(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/final.tcl
 	@grep "^final: " $(TOP_BUILD)/final.log
 
