@@ -85,7 +85,8 @@ $(TILE_BUILD)/grid.odb: $(TILE_BUILD)/scan.odb $(ROOT)/flow/tile/grid.tcl $(TILE
 
 # Placement, with the scan chains stitched and their lengths listed for the top
 $(TILE_BUILD)/placed.def $(TILE_CHAINS) &: $(TILE_BUILD)/grid.odb $(TILE_SDC) $(ROOT)/flow/tile/place.tcl \
-		$(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/spares.tcl $(TILE_NETLIST) $(TILE_COMMON)
+		$(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/scan_port.tcl $(ROOT)/flow/common/spares.tcl \
+		$(TILE_NETLIST) $(TILE_COMMON)
 	@$(STAGE) --name tile-place --stamp $(TILE_BUILD)/placed.def.stamp --log $(TILE_BUILD)/place.log \
 		--inputs "$^" --outputs "$(TILE_BUILD)/placed.def $(TILE_BUILD)/placed.odb $(TILE_CHAINS)" -- \
 		env $(TILE_ENV) $(PNR) $(ROOT)/flow/tile/place.tcl

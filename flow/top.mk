@@ -83,7 +83,8 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(ROOT)/flow/top/pdn.tcl $(TOP_
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/pdn.tcl
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/pdn.odb $(ROOT)/flow/top/place.tcl $(ROOT)/flow/top/settings.tcl $(ROOT)/flow/top/scan.tcl \
-		$(ROOT)/flow/common/scan_twins.tcl $(ROOT)/flow/common/spares.tcl $(TOP_NETLIST) $(TOP_TILE_CHAINS) $(TOP_COMMON)
+		$(ROOT)/flow/common/scan_twins.tcl $(ROOT)/flow/common/scan_port.tcl $(ROOT)/flow/common/spares.tcl $(TOP_NETLIST) \
+		$(TOP_TILE_CHAINS) $(TOP_COMMON)
 	@$(STAGE) --name top-place --stamp $@.stamp --log $(TOP_BUILD)/place.log \
 		--inputs "$^" --outputs "$@ $(TOP_BUILD)/placed.odb" -- \
 		env $(TOP_ENV) $(PNR) $(ROOT)/flow/top/place.tcl

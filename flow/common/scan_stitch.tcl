@@ -1,6 +1,7 @@
 # Scan chain stitching by location
 
 source $::env(ROOT)/flow/common/scan_twins.tcl
+source $::env(ROOT)/flow/common/scan_port.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set chains [expr {[info exists scan_chains] ? $scan_chains : 4}]
@@ -50,24 +51,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [[$inst findITerm Q] getNet]
     }
 
-    # Drive the scan output from the last flop, dropping the tie that held it low
-    set out [$block findBTerm "scan_out\[$chain\]"]
-    set held [$out getNet]
-    $out disconnect
-    $out connect $previous
-    if {$held ne "NULL" && [llength [$held getITerms]] == 1 && ![llength [$held getBTerms]]} {
-        set driver [[lindex [$held getITerms] 0] getInst]
-        if {[[$driver getMaster] getName] eq "sg13g2_tielo"} {
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $held
-            set held NULL
-        }
-    }
-
-    # Rename a tie net that still holds other loads, since a netlist writer would join it to the port by its name
-    if {$held ne "NULL" && [$held getName] eq [$out getName]} {
-        $held rename "scan_out_${chain}_tie"
-    }
+    # Drive the scan output from the last flop
+    drive_scan_out "scan_out\[$chain\]" $previous 0
     puts "scan: chain $chain scan_in\[$chain\] -> [llength $members] flops -> scan_out\[$chain\]"
     puts $chain_list "$chain [llength $members]"
 }

@@ -1,6 +1,7 @@
 # ctp_top scan chains
 
 source $::env(ROOT)/flow/common/scan_twins.tcl
+source $::env(ROOT)/flow/common/scan_port.tcl
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_twins]
 set tile_chains 4
@@ -65,41 +66,6 @@ proc pin_net {iterm name} {
   return $net
 }
 
-# Drive an output port from a net, through the port buffer where there is one, and drop the tie that held it low
-proc drive_port {name net} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  set held [$bterm getNet]
-  set driver "NULL"
-  if {$held ne "NULL"} {
-    foreach iterm [$held getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-  }
-  if {$driver ne "NULL" && [string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
-    set input [$driver findITerm A]
-    set held [$input getNet]
-    $input disconnect
-    $input connect $net
-  } else {
-    $bterm disconnect
-    $bterm connect $net
-  }
-  if {$held ne "NULL" && [llength [$held getITerms]] == 1 && ![llength [$held getBTerms]]} {
-    set tie [[lindex [$held getITerms] 0] getInst]
-    if {[string match "sg13g2_tie*" [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $held
-      set held NULL
-    }
-  }
-
-  # Rename a tie net that still holds other loads, since a netlist writer would join it to the port by its name
-  if {$held ne "NULL" && [$held getName] eq $name} {
-    $held rename "[string map {[ _ ] {}} $name]_tie"
-  }
-}
-
 # Stitch chain 4t+j through chain j of tile t and then a serpentine over bands of rows of tile t's quarter
 set band [ord::microns_to_dbu 15.12]
 for {set tile 0} {$tile < 4} {incr tile} {
@@ -125,7 +91,7 @@ for {set tile 0} {$tile < 4} {incr tile} {
       $scd connect $previous
       set previous [[$inst findITerm Q] getNet]
     }
-    drive_port "scan_out\[$chain\]" $previous
+    drive_scan_out "scan_out\[$chain\]" $previous 1
     puts "scan: chain $chain scan_in\[$chain\] -> u_tile_$tile scan_in\[$j\] -> [llength $members] flops -> scan_out\[$chain\]"
   }
 }
