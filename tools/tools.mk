@@ -2,6 +2,11 @@
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
+# Level names of the product, where this file is read alone
+ifndef TOP_NAME
+include $(ROOT)/flow/product.mk
+endif
+
 # Threads for one job, pinned: layout runs repeat exactly only at a fixed thread count
 THREADS ?= 8
 
@@ -22,7 +27,7 @@ OPENROAD ?= openroad -exit -no_init -no_splash
 SIM ?= poppy
 SIM_RUN ?= $(SIM) sim
 SIM_VERILATE ?= $(SIM) verilate
-SIM_RANDOM_START ?= --two-state=random:1 --two-state-module ctp_top
+SIM_RANDOM_START ?= --two-state=random:1 --two-state-module $(TOP_NAME)
 SIM_NO_SPECIFY ?= -nospecify
 SIM_THREADS ?= --threads 4
 
