@@ -1,8 +1,8 @@
 # ulexite-ctp build
 
 ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
-include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/product.mk
+include $(ROOT)/tools/tools.mk
 
 # Kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
