@@ -738,3 +738,342 @@ router violation, and spares are 1.07% of the logic cells at both levels. Not
 run for this review were a sign-off run of either level, flat timing on both
 netlists, static IR drop, the scan shift simulation and the netlist runs of
 the testbench.
+
+
+Release 5.0: memory BIST
+========================
+
+Rows M1 to M13 are the findings of the review of the release 5.0 plan, worked
+through *ulexite-ctp specification*, section Release 5.0: memory BIST, with
+the sections that it refers to, *ulexite-ctp interface*, section Memory BIST,
+with its rows under Registers, Request outcomes, Ordering, Tile ports and
+Two-engine derivative, *ulexite-ctp integration notes*, section Production
+test of the SRAMs, the release 4.0 records and the Liberty, abstract and
+Verilog models of both SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan gives the full tile about 14,700 um2 of rows at 68% for the
+       BIST, up to a width of 1087.72 um. That figure is the room of a
+       1088.64 um tile, the first width that moves the east tiles to 2300 um
+       (die 7.03 mm2). On the 0.96 um core grid the widest tile that keeps
+       them at 2200 um is 1087.68 um with 13,991 um2, and its spine (1106.88
+       to 2180.64 um on the site grid) is 1073.76 um wide, under the
+       1074.48 um of section Die. With the stack on the 7.2 um gcell grid and
+       145 um corridors on both sides, the widest tile is 1080.96 um (spine
+       from 1100.16 um, stack at x = 1245.60 um, corridors 145.44 and
+       150.56 um), which holds 9,327 um2 more. The tile's logic with its scan
+       growth is already 508,987 um2 (439,576 um2 and 4,782 flops at release
+       1.0's 14.5 um2 each), so the BIST may take 10,063 um2. The estimate of
+       9,800 um2 leaves out the tile's command decode and status answer path
+       and keeps about 260 um2. Any growth also moves what the top derives
+       from the spine. The pin script centres the 305 south pins on it, so a
+       tile of 1068.48 um moves every pin 0.48 um and one of 1080.96 um
+       6.72 um off the positions of *ulexite-ctp pin order* that the hub
+       abuts, and from 1069.44 um the stack rounds to x = 1245.60 um.
+     - high
+     - Derive the tile's room from the top's rules (at most 1080.96 um wide,
+       logic with scan growth under 519,050 um2) and count every tile part of
+       the BIST in the estimate. Make the tile's part smaller, for example by
+       recording the failing read's 13-bit step number, decoded to
+       background, element and address when read, in place of the 30-flop
+       tag pipeline. Set the full block's south pins at the positions of the
+       pin order and the stack at a stated x, instead of deriving both from
+       the spine.
+     - the synthesis record's BIST count of ctp_tile against 519,050 um2
+       before the outline is drawn, ``make check-floorplan`` on the new top
+       (corridors, pins against the pin order)
+   * - M2
+     - The BIST adds about 17 nets to each valley (eight address bits, three
+       enables, the select, the block and two class bits shared by the pair,
+       and a fail bit from each SRAM), and the plan counts no tracks for them.
+       The macros' BIST pins lie in the middle of their pin edge (x 283 to
+       314 um of 596.48 um), so each bus runs halfway into its valley. In the
+       full tile the buses leave the controller at the pin edge and enter
+       valleys 0 and 1 at the east ends of the pin edges of SRAMs 1 and 2
+       (x 576 to 626 um), where release 4.0's global route already ends
+       8 edges over the adjusted capacity. In the derivative's top they
+       enter the lower valley through its mouths, where 22 of the 24 edges
+       that stay over the adjusted capacity lie (run record *Two-engine
+       derivative*, section Global route overflow of the derivative's top). At the full top, the stack
+       that M1 moves to x = 1245.60 um has its east edge 3.68 um from the
+       VDD strap at x = 2033.76 um. The same move of the derivative's stack
+       (ovf-8, 1.60 um from a strap) gave 39 edges over and -0.367 ns.
+     - medium
+     - Run a trial global route of each level with the BIST nets before RTL
+       freeze, and hold the edges over the adjusted capacity at the valley
+       mouths to release 4.0's (tile 8, full top 0, derivative top 24). Let
+       one shared bus enter each valley by the mouth on the controller's
+       side, and choose the stack's x with a trial route rather than by
+       rounding.
+     - global route of each level in a trial run with the BIST, its
+       congestion report at the valley mouths
+   * - M3
+     - Section Request outcomes of *ulexite-ctp interface* calls the engines
+       idle when run was clear at the last two frame boundaries, but section
+       Memory BIST counts a start with run set as one while the engines are
+       not idle. With run written in cycle x and a start presented in x+20,
+       300 cycles before the next boundary, the first accepts the start and
+       the second rejects it with ERR_BIST. An accepted start can also meet
+       a boundary B in its own decode cycle, because the test counts as
+       running only from t+2. Presented in t = B-1 with run set, it passes a
+       check that still sees the two earlier boundaries, run_active is
+       sampled as 1 at B, and the fit's window reads (from B+16) and
+       coefficient reads (from B+48) fall in the blocked cycles. The fits of
+       blocked reads then leave records and a summary (B+661) during the
+       test.
+     - medium
+     - Accept a start only with run clear and the engines idle, and count a
+       boundary as one with run clear from the cycle in which a start is
+       accepted. State the one rule in both sections.
+     - testbench runs of a start with run set before any boundary (ERR_BIST)
+       and of a start one cycle before a boundary with run set (no record or
+       summary until the test ends)
+   * - M4
+     - A coefficient read presented in t-1 and a start presented in t are
+       both accepted, and the interface gives no outcome for the pair. If
+       the read takes the start's path one cycle ahead, it reaches its
+       tile's cfg pin register in t+2 and is done only if the tile takes a
+       single register from there to A_MEN, because the tile blocks its
+       SRAMs from t+4. The plan does not state that depth. One more stage
+       puts the read in t+4, where it is blocked, and the answer, sent in
+       its fixed cycle, carries the capture register's last word. A
+       coefficient write presented in t-1 is lost the same way, which the
+       test then overwrites.
+     - medium
+     - State that every coefficient access presented before the start word
+       is done before the tiles' first blocked cycle, and that such a read
+       is answered with the SRAM's old word. Hold the tile's path from its
+       cfg pin register to A_MEN to one register, or delay the tiles' block
+       by the difference.
+     - a testbench run with a coefficient read of each tile in t-1 and the
+       start in t, the answer compared with the word written before
+   * - M5
+     - Sample words during a test are checked as usual, the duplicate check
+       included, but no arrival bit is set before the test ends, and the
+       arrival bit is the only record per cell and period that the plan
+       keeps. A word of cell 5 at period cycle 8 during a test and its repeat
+       at cycle 100 must give ERR_DUPLICATE, which the arrival bits cannot
+       give. If the test ends at cycle 200 of that period, a third word of
+       cell 5 at cycle 300 must be dropped (the first wins), but it finds its
+       arrival bit clear, is stored and makes its windows complete.
+     - medium
+     - Set the arrival bits during a test as usual while the writes are
+       blocked, and clear all of them in the first cycle of the first period
+       that starts after the test ends, from which words are stored again.
+       The duplicate check then works unchanged, and the frames that section
+       Memory BIST gives stay the first complete ones.
+     - a testbench run with a repeated cell word during a test and a third
+       after it ends (ERR_DUPLICATE for both, that cell's windows of the
+       period incomplete)
+   * - M6
+     - The plan claims a check for every functional pin. The macros' model
+       does nothing when A_MEN is high without a write or a read, and a
+       write with A_REN high only updates the output latch (write-through),
+       which no capture follows. A_MEN and A_REN stuck at 1 therefore escape
+       every check on both macros, as A_BM stuck at 1 does, though the table
+       says that a stuck enable loses a write or a read. The table leaves
+       out A_BM (48 and 64 pins). For the sample SRAMs the known-answer fit
+       asks only for distinct values per cell, slot and half-word. Distinct
+       values that are all even in a lane hide A_DIN and A_BM stuck at 0 on
+       that lane's bit 0. One code step of a sample moves A by a_i, which for
+       a coefficient under 1.0 (1024) moves the energy by less than one step,
+       so a stuck low bit need not change any record. The coefficient
+       procedure holds. It catches every stuck A_ADDR, A_DIN and A_BM bit,
+       A_MEN, A_WEN and A_REN stuck at 0 and A_WEN stuck at 1, with address 0
+       written first or last.
+     - medium
+     - List the pins that no check can see, with the model's reason why they
+       do no harm (A_MEN, A_REN and A_BM stuck at 1, and bits 15:12 of each
+       sample lane in A_DIN and A_BM). Derive the known-answer pattern by
+       fault simulation on the model, so that every other stuck pin of a
+       sample SRAM, both ways, changes at least one record or summary, and
+       state that rule.
+     - a run of the model with each sample SRAM pin forced to 0 and to 1
+       against the known-answer pattern, and a testbench run of the
+       coefficient procedure with each coefficient SRAM pin forced
+   * - M7
+     - The production test says that shift and capture never touch the
+       arrays, because scan_en holds A_MEN and both BIST enables low.
+       Capture runs with scan_en low, so the loaded state drives the SRAMs.
+       A pattern that loads the top's controller with select, memory enable
+       and write set raises A_BIST_EN and A_BIST_MEN when scan_en falls, at
+       an untimed point of the cycle, and the capture edge writes the BIST
+       word. An engine loaded with sram_write set writes a coefficient word
+       through A_MEN in the same way. A scan test after the BIST and the
+       reload therefore alters coefficients, and the known-answer fits then
+       fail good parts.
+     - medium
+     - State that a scan capture can write every SRAM through either port,
+       and order the production test so that the scan test runs before the
+       BIST, the pin checks and the reload, or these are repeated after it.
+     - the scan shift simulation with one capture in which the top's
+       controller is loaded running, showing the write at a macro, and a
+       reading of the integration notes
+   * - M8
+     - The plan puts the test's SRAM activity at about twice the workload's.
+       The workload reads a coefficient SRAM in 0.32 of the cycles (20.5
+       words per 64-cycle slot) and accesses a sample SRAM in 0.38 (four
+       reads per window, two writes per word), against every cycle in the
+       test, half of them writes. With the typical Liberty's energies (48.4
+       and 37.8 pJ per write and read of the 256x48 macro, 63.4 and 49.6 pJ
+       of the 256x64 one) the SRAMs draw about 7.2 and 9.4 mW each at
+       166.7 MHz, 153 mW for all 20 (95 mW for the derivative's 12), against
+       78.69 mW for the whole block on the workload (signoff-r40-top).
+       Scaled with the power, the top's static drop of 0.486% becomes about
+       1.3%, near its share of 1.5%. The test is the at-speed check of every
+       SRAM, and no run measures the drop that it runs under.
+     - medium
+     - Give the test's access rate and power in the plan, and run the static
+       IR drop of each level once with the test's activity from a simulator
+       run of the test, against the same shares.
+     - static IR runs of ctp_tile, ctp_top and both derivative levels on the
+       test's activity, recorded beside the workload's
+   * - M9
+     - Section Tile ports has the top send the start two cycles after its own
+       controller starts. With the top blocking from t+2 that is the cfg
+       port in t+4, the tile's pin register in t+5 and a block from t+6 at
+       the earliest, against t+4 in the cycle table, which needs the start
+       on the port in t+2. A status read presented in t+2, which a test
+       allows, would then be due in the same port cycle as the start. A tile
+       learns of the start in t+3 and shows running from t+4, but a read
+       presented in t+2 may return the status of t+3 (cycles r+1 to r+8),
+       when the tile still shows the last test's done, so the row Status
+       read during a test fails for it. The same row promises done 0 up to
+       t+5,130, where the window rule gives it only up to t+5,118. For a
+       tile alone, no cycle of its test is given from its cfg transfer.
+     - low
+     - Send the start on the cfg port in t+2, the cycle in which the top's
+       controller starts. Apply the row to reads presented from t+3 to
+       t+5,118, and give the tile's cycles from the cycle c of the transfer
+       at its port (block c+2, first access c+4, last access c+5,123, done
+       c+5,128).
+     - testbench runs with status reads of a tile presented in t+2, t+3 and
+       t+5,118 to t+5,130, and the tile's own bench with a start on its cfg
+       port
+   * - M10
+     - BIST_CONTROL is listed as RW with reset 0, but a read returns the
+       summary. After a write of 0x000002 (bit 0 clear), section Ordering
+       (write then read of one register) gives a read of 0x000002 and
+       section Memory BIST gives 0. A write with bit 0 clear has no stated
+       outcome, and during a test the row for a register write other than a
+       start says that it is written as usual. The counter table still
+       describes ERR_COEF_BUSY as coefficient accesses while the engines are
+       not idle and ERR_READ without BIST_COEF_n, though both now count
+       rejected status reads and ERR_COEF_BUSY also counts accesses during a
+       test.
+     - low
+     - Give BIST_CONTROL as a write of bit 0 that starts a test and a read of
+       the summary, where the other bits and a write with bit 0 clear change
+       nothing and count nothing. Leave it out of the write-then-read row and
+       add the new causes to both counters.
+     - a testbench run that writes BIST_CONTROL with bit 0 clear, reads it
+       back and reads both counters after rejected status reads
+   * - M11
+     - The derivative's spine must lie on the 0.48 um site grid inside
+       channels of 18.90 um, which gives 735.36 to 1980.96 um, 1245.60 um
+       wide, not 1246.04 um. The logic that 37% of it holds is 782,201 um2,
+       12,141 um2 over 770,060 um2, not 782,474 and 12,414 um2. Between the
+       two figures the rule asks for a spine that east tiles at 2000 um
+       cannot give, and at 2100 um the die is 4.78 mm2 against the limit of
+       4.7 mm2. The top's estimate also leaves out ERR_BIST (16 flops with
+       their saturating increment, about 1,200 um2), the read-back of
+       registers 0x0E and 0x30 to 0x33 and the forwarding of 0x20 to 0x2F,
+       and it counts scan flops (63.5 um2) where the floorplan reads the
+       synthesized cells before scan.
+     - low
+     - Use 782,201 and 12,141 um2, count the top's registers and counter in
+       the estimate, and compare the two in the floorplan's unit.
+     - the synthesis record's count of ctp_e2_top and the logic and spine
+       lines of its floorplan log
+   * - M12
+     - Some statements of the plan disagree or leave a part out. The flops of
+       the area table add to 104 for four SRAMs (18 + 30 + 4 x 13 + 4 x 1)
+       and 76 for two, not 100 and 74, though the areas add up. Section Macro
+       clock launches the BIST inputs in the tile's centre (x = 533.76,
+       y = 514.08 um), which is the 20 um gap between the backs of SRAMs 1
+       and 2, while section Controllers puts the controller beside the
+       configuration registers at the pin edge, about 0.7 mm east of the
+       macros' BIST pins. The production test counts about 400 packets for
+       the pin checks and the reload, but the full block needs 562 (18
+       broadcast writes, 288 reads and 256 reload writes), or 832 with the
+       writes made per engine, and only the derivative comes near 400 (418).
+       The gate table still loads u_sram.read_data on read_q alone, so BIST
+       reads left out of that enable would be compared against the last
+       functional word.
+     - low
+     - Correct the counts, place each controller in one stated spot and time
+       the BIST inputs from there, and add the BIST read to the enables of
+       the capture gates of both wrappers.
+     - reading of the specification and the integration notes against the
+       synthesis record and the floorplan
+   * - M13
+     - The wrappers' assertion excuses a change of A_BIST_EN whenever
+       scan_en is or was high, which within a run never ends. A run that
+       raises scan_en in mid-test, resets and starts a second test then
+       checks nothing of the second test's entry and exit, which is the case
+       that the exit order under reset is meant for.
+     - low
+     - Excuse a change only from scan_en's rise to the end of the next
+       reset.
+     - a testbench run with scan_en raised in mid-test, a reset of 4 cycles
+       and a second test cut by a reset, and a mutant that swaps the order
+       of the select and memory enable flops, which the assertion must catch
+
+The other cases held. The algorithm table gives 2 x (256 + 4 x 512 + 256) =
+5,120 access cycles, which are t+4 to t+5,123 at the top and t+6 to t+5,125
+in the tiles. A fault in word 255 of the last SRAM in element 5 of the
+checkerboard background is read in t+5,123 at the top, captured at the end
+of t+5,124, compared at the end of t+5,125 and recorded with element 5,
+background 1 and address 255 at the end of t+5,126, a cycle before done, if
+each of these steps takes one cycle, and the tiles keep the same margin two
+cycles later. Two SRAMs that fail in one
+read each keep their own fail flag and first miscompare, because comparator
+and status are per SRAM and the tag is common to SRAMs that run in lockstep.
+The reads presented in t+5,118 and t+5,130 follow from the window of cycles
+r+1 to r+8, one cycle inside the tightest bounds (t+5,119 and t+5,129). With
+rst_n low for the minimum 4 cycles from L, stage 1 is low in L+1 to L+4,
+stage 2 in L+2 to L+5, and stage 3 and each tile's port register in L+3 to
+L+6. The memory enable falls at the edge that ends L+3, the select at the end
+of L+4 and the block at the end of L+5, in the top and in every tile alike,
+from any step of a test, from the entry cycles t+2 and t+3 (one select pulse
+with both enables low) and from a start still on its way to the tiles, whose
+pin register the same reset clears. A_BIST_EN reaches a macro its lead (0.5
+to 0.8 ns) plus the flop's delay and up to about 1.1 mm of wire after the
+macro's own edge, about 1.5 to 2.5 ns at slow and about 1 ns at fast. That
+lies in the clock's high half, so a clock select in the macro that is not
+glitch-free can cut a short pulse, but with A_MEN and A_BIST_MEN low on both
+sides of the change the macro makes no access. No timing check covers that
+path, since the pin has no arc. The BIST inputs need 0.32 to 0.46 ns of setup
+at slow at small slews (A_BIST_MEN, 0.97 ns at the table's largest) and keep
+about 3 ns after the lead, the wire and the uncertainty at both levels. Their
+hold, up to 1.08 ns at slow and 0.42 ns at fast (A_BIST_DIN), is covered by
+the lead, the flop and the wire from the controller. Both clock pins of a
+macro lie 1.5 um apart, so the lead checks read one arrival for both, and
+A_DLY serves both ports, so the at-speed test also covers it. For a test that
+ends in cycle 5,230, windows are complete again in frame 12 at four engines
+and frame 6 at two, as section Memory BIST states. The start clears all
+arrival bits and each ring slot is cleared again at least twice during the
+test, so a word accepted in t or t+1, whose second half the block at t+2
+cuts, leaves no stale bit. A status read of BIST_COEF_n is sent only while
+the engines are idle, two boundaries after run was last set, when the last
+record (frame cycle 654, or 1134 at two engines) has left, so it never meets
+a record in the tile's merge. The BIST command (cfg_write low, cfg_broadcast
+high) collides with no transfer that the top sends, because the top rejects
+broadcast reads and no other register access reaches a tile. In the
+derivative, reads of BIST_COEF_8 to 15 meet the same rows as reads of engines
+8 to 15, and its tile keeps about 27,000 um2 of rows at 68% for a part of
+about 7,000 um2. The full top's logic with the BIST fills about 36% of a
+spine narrowed by M1. With the controllers idle, the comparator trees still
+follow every functional read of the capture registers, about 0.2 mW in the
+block by estimate, so the rise stays well under 1%. Nothing was run for this
+review. The figures are those of the plan, the release 4.0 records and the
+macros' models, and the arithmetic above.
