@@ -194,12 +194,16 @@ Run the test in mode func at the functional clock, with scan_en low:
    whose windows are complete again (*ulexite-ctp interface*, section Memory
    BIST). This checks the sample SRAMs' functional pins.
 
-The test takes 5,130 cycles, 30.8 us at 6.000 ns, and the pin checks and
-reload about 400 configuration packets. A reset in mid-test stops it and
+The test takes 5,130 cycles, 30.8 us at 6.000 ns. The pin checks of 16
+engines take 288 writes and 288 reads (144 and 144 in ctp_e2_top), and the
+reload 256 broadcast writes, each read waiting for its answer. A reset in mid-test stops it and
 clears the status. A scan_en rise in mid-test leaves the contents and status
 undefined until a reset and a new test. While scan_en is high every SRAM's
-A_MEN and both BIST enables are held low, so shift and capture never touch
-the arrays, and the SRAMs' read registers are in the scan chains.
+A_MEN and both BIST enables are held low, so shift never touches the arrays,
+and the SRAMs' read registers are in the scan chains. A capture cycle runs
+with scan_en low from the loaded state, which can start accesses to the
+SRAMs, also BIST accesses. Run the scan test before the SRAM test, or run
+the SRAM test and the reload again after it.
 
 
 Antenna protection at the block's inputs

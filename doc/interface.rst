@@ -234,7 +234,7 @@ decides it, and a rejected request counts exactly one error counter.
      - Condition
      - Outcome
    * - BIST start (BIST_CONTROL write with bit 0 set)
-     - engines not idle, or a test runs
+     - run set, engines not idle, or a test runs
      - rejected, no effect, ERR_BIST
    * - coefficient write or read
      - engines not idle, or a test runs
@@ -319,10 +319,11 @@ Registers
      - bit i of CELL_MASK_k masks cell 48k + i, read back from the shadow
    * - 0x0E
      - BIST_CONTROL
-     - RW
+     - W start, R summary
      - 0
-     - write bit 0 set to start a test of every SRAM, read the top's BIST
-       summary (see Memory BIST)
+     - a write with bit 0 set starts a test of every SRAM, one with bit 0
+       clear has no effect; a read returns the top's BIST summary, not the
+       written value (see Memory BIST)
    * - 0x10 to 0x17
      - error counters
      - RW1C
@@ -409,17 +410,18 @@ the data.
      - type 3 words once aligned
    * - 0x14
      - ERR_COEF_BUSY
-     - coefficient accesses while the engines are not idle
+     - coefficient accesses while the engines are not idle or a test runs,
+       and reads of BIST_COEF_n while the engines are not idle
    * - 0x15
      - ERR_READ
      - rejected reads (broadcast, while a read is outstanding, or of an
-       engine that does not exist)
+       engine that does not exist, BIST_COEF_n included)
    * - 0x16
      - ERR_FIFO_DROP
      - fit records dropped at the full FIFO
    * - 0x17
      - ERR_BIST
-     - rejected BIST starts (engines not idle, or a test runs)
+     - rejected BIST starts (run set, engines not idle, or a test runs)
 
 
 Output records
@@ -700,19 +702,28 @@ Cases during and after a test
 
    * - Case
      - Outcome
-   * - Start while the engines are not idle (run set, or fits in flight)
+   * - Start while run is set or the engines are not idle (fits in flight)
      - Rejected, no effect, ERR_BIST. The fits go on.
+   * - Coefficient access or BIST_COEF_n read accepted before a start
+     - Completed and answered as usual, because it reaches its tile ahead
+       of the start and its SRAM access ends before the tile blocks
+       functional accesses.
    * - Second start during a test
      - Rejected, ERR_BIST. The running test goes on and its status stands.
    * - Coefficient write or read during a test
      - Rejected, ERR_COEF_BUSY.
    * - Status read during a test
-     - Answered. done is 0, running 1, and fail and the first miscompare
-       show what the test has found so far.
+     - Answered. A read presented up to cycle t+5,118 returns done 0 and
+       running 1, and fail and the first miscompare show what the test has
+       found so far.
    * - Sample word during a test
      - Checked and counted by the sample port as usual (alignment, spacing,
-       duplicate, type), but not written into its SRAM. All arrival bits are
-       cleared when the test starts, and none is set before the test ends.
+       type), but not written into its SRAM. All arrival bits are cleared
+       when the test starts, and none is set before the test ends. The
+       duplicate check reads the arrival bits, so a second word of a cell in
+       one period is not counted as a duplicate when the first came during
+       the test, and the first word of the cell that arrives after the test
+       is stored.
    * - Run set during a test
      - The run bit is written, but a frame boundary at which a test runs
        counts as one with run clear, so no fit starts while a test runs.
@@ -830,7 +841,8 @@ These are the cases where requests meet on one address or resource.
        is allowed. A frame already being fitted always finishes.
    * - Write then read of one register or coefficient word
      - The read returns the written value, because packets take effect in
-       order.
+       order. BIST_CONTROL is the exception, since its read returns the
+       top's BIST summary.
    * - Error event against a clearing write in one cycle
      - The order is free. The counter ends at 0 or 1.
 
@@ -943,8 +955,11 @@ because the top never sends a broadcast read. With cfg_addr[0] set it starts
 the tile's test and is not answered. With cfg_addr[0] clear it reads the BIST
 status word of engine cfg_engine's SRAM, which the tile answers on rec_data in
 the cycle in which a coefficient read would be answered, with the request's
-tag. The top sends the start to all tiles in one cycle, two cycles after its
-own controller starts, and sends status reads only while the engines are idle.
+tag. The top sends the start to all tiles in one cycle, and a tile blocks
+its functional accesses two cycles after the top does (section Memory BIST).
+Commands reach a tile in the order of their configuration words, so a status
+read presented after the start returns the new test's status. The top sends
+status reads only while the engines are idle.
 
 The budgets of the tile ports are derived in *ulexite-ctp specification*,
 section Tile port budgets.

@@ -1520,7 +1520,7 @@ A controller holds the test's step (background, element, address and the
 read or write half of a step), the entry and exit sequence, and for each of
 its SRAMs the fail flag and the background, element and address of the first
 miscompare. The tile's controller sits beside the tile's configuration
-registers, and the top's beside the sample SRAM stack. Every controller's
+registers at its pin edge, and the top's beside the sample SRAM stack. Every controller's
 flops lie behind clock gates that open only while a test runs, at its start
 and in reset, so an idle controller draws leakage only.
 
@@ -1598,9 +1598,10 @@ section Production test of the SRAMs.
        k = 0 to 7, then read all nine back, and repeat with the words
        swapped; a stuck address bit makes two of them one word
    * - coefficient
-     - A_DIN[47:0], A_MEN, A_WEN, A_REN
+     - A_DIN[47:0], A_BM[47:0], A_MEN, A_WEN, A_REN
      - the same reads, since W and its complement set every data bit both
-       ways; a stuck enable loses a write or a read
+       ways; a data or mask bit stuck at 0, or an enable stuck at 0, loses a
+       write or a read
    * - sample
      - A_ADDR[7:0], A_DIN[63:0], A_MEN, A_WEN, A_REN
      - known-answer fits, where every cell, ring slot and half-word carries
@@ -1608,9 +1609,16 @@ section Production test of the SRAMs.
        stuck data bit changes a sample; the fit records and summaries are
        compared with the model's
 
+Some stuck pins change no result and no check can see them. A_MEN or A_REN
+stuck at 1 makes the macro enable itself or read through on a write, but the
+capture register loads only after a read, so nothing reaches a fit or an
+answer. A_BM is tied to all ones, so a mask bit stuck at 1 changes nothing.
 Data bits 15:12 of each 16-bit lane of a sample word are written but never
-read by the feeders, so a stuck A_DIN bit there has no effect on a fit, and
-no functional check can see it. The BIST still tests those bits of the array.
+read by the feeders, so a stuck A_DIN bit there has no effect on a fit. The
+BIST still tests those bits of the array. The known-answer pattern must set
+each of the 12 sample bits both ways in every cell, ring slot and half-word,
+and the records compared must carry the pedestal field, whose 12 bits follow
+the samples without the energy's rounding.
 
 Area budgets
 ------------
@@ -1621,7 +1629,9 @@ its logic and scan growth stay under 509,723 um2, and the rows of a tile up
 to 1087.72 um wide, the widest that keeps the east tiles at 2200 um, hold
 about 14,700 um2 more. The derivative's top keeps its east tiles at 2000 um
 while its spine logic stays under 782,474 um2 (a spine of 1246.04 um at 37%),
-which leaves about 12,400 um2 over release 4.0's 770,060 um2. The derivative's
+which leaves about 12,400 um2 over release 4.0's 770,060 um2. On the site
+grid the spine is 1245.60 um, which lowers the bound to 782,201 um2 and the
+room to 12,141 um2. The derivative's
 tile has room to spare, since its width was set by its straps.
 
 .. list-table::
@@ -1667,8 +1677,11 @@ The controllers' flops join the chains, which are balanced again at both
 levels. Spares stay at about 1% of each level's cells. With no test running,
 a controller's clock gates are closed and its outputs still, so the workload
 power rises only by the controllers' leakage and the gates' own clock pins,
-well under 1% of each level. During a test every SRAM is accessed in every
-cycle, which is about twice a workload's SRAM activity. The test is not a
+well under 1% of each level. The comparator trees still toggle on every
+functional read, about 0.2 mW in the block. During a test every SRAM is
+accessed in every cycle, about three times a workload's coefficient SRAM
+activity and 2.7 times its sample SRAM activity, near 150 mW of SRAM power
+in the full block. The static IR drop during a test is not measured. The test is not a
 workload and has no power goal, and the sign-off's IR drop is taken at the
 workload's activity.
 
