@@ -1617,8 +1617,7 @@ Data bits 15:12 of each 16-bit lane of a sample word are written but never
 read by the feeders, so a stuck A_DIN bit there has no effect on a fit. The
 BIST still tests those bits of the array. The known-answer pattern must set
 each of the 12 sample bits both ways in every cell, ring slot and half-word,
-and the records compared must carry the pedestal field, whose 12 bits follow
-the samples without the energy's rounding.
+with coefficients for which a change of one sample bit changes a record.
 
 Area budgets
 ------------
