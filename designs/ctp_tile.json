@@ -9,6 +9,7 @@
     "rtl/ctp_fit_engine.sv",
     "rtl/ctp_fit_result.sv",
     "rtl/ctp_multiplier.sv",
+    "rtl/ctp_sram_bist.sv",
     "rtl/ctp_sram_coef.sv",
     "rtl/ctp_tile.sv",
     "rtl/ctp_time_divider.sv",

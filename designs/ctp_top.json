@@ -20,6 +20,7 @@
     "rtl/ctp_record_merge.sv",
     "rtl/ctp_reset_pipe.sv",
     "rtl/ctp_sample_port.sv",
+    "rtl/ctp_sram_bist.sv",
     "rtl/ctp_sram_coef.sv",
     "rtl/ctp_sram_sample.sv",
     "rtl/ctp_summary.sv",

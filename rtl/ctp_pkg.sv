@@ -62,6 +62,7 @@ package ctp_pkg;
   localparam logic [7:0] REG_PAIR_THRESHOLD = 8'h09;
   localparam logic [7:0] REG_STATUS = 8'h0A;
   localparam logic [7:0] REG_CELL_MASK = 8'h0B;
+  localparam logic [7:0] REG_BIST_CONTROL = 8'h0E;
   localparam logic [7:0] REG_ERR_ALIGN = 8'h10;
   localparam logic [7:0] REG_ERR_SPACING = 8'h11;
   localparam logic [7:0] REG_ERR_DUPLICATE = 8'h12;
@@ -69,6 +70,9 @@ package ctp_pkg;
   localparam logic [7:0] REG_ERR_COEF_BUSY = 8'h14;
   localparam logic [7:0] REG_ERR_READ = 8'h15;
   localparam logic [7:0] REG_ERR_FIFO_DROP = 8'h16;
+  localparam logic [7:0] REG_ERR_BIST = 8'h17;
+  localparam logic [7:0] REG_BIST_COEF = 8'h20;
+  localparam logic [7:0] REG_BIST_SAMPLE = 8'h30;
 
   localparam int RING_THRESHOLD_BITS = 18;
   localparam int PAIR_THRESHOLD_BITS = 20;
@@ -77,5 +81,12 @@ package ctp_pkg;
   localparam int ERR_BITS = 16;
   localparam int MASK_REGS = 3;
   localparam int MASK_REG_BITS = 48;
+
+  // memory BIST
+  localparam int SRAM_WORDS = 256;
+  localparam int MARCH_ELEMENTS = 6;
+  localparam int MARCH_OPERATIONS = 10;
+  localparam int MARCH_CYCLES = 2 * MARCH_OPERATIONS * SRAM_WORDS;
+  localparam int BIST_STATUS_BITS = 16;
 
 endpackage
