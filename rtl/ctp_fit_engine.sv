@@ -17,7 +17,20 @@ module ctp_fit_engine
   input  logic [3*COEF_BITS-1:0]   coef_write_data,
   output logic [3*COEF_BITS-1:0]   coef_read_data,
   output logic                     record_valid,
-  output logic [63:0]              record
+  output logic [63:0]              record,
+
+  input  logic                     bist_block,
+  input  logic                     bist_select,
+  input  logic                     bist_memory_enable,
+  input  logic                     bist_write,
+  input  logic                     bist_read,
+  input  logic [7:0]               bist_address,
+  input  logic                     bist_data_even,
+  input  logic                     bist_data_odd,
+  input  logic                     bist_compare,
+  input  logic                     bist_expect_even,
+  input  logic                     bist_expect_odd,
+  output logic                     bist_fail
 );
 
   logic                       staged_complete;
@@ -94,7 +107,19 @@ module ctp_fit_engine
     .write(sram_write),
     .address(sram_address),
     .write_data(coef_write_data),
-    .read_data(coef_read_data)
+    .read_data(coef_read_data),
+    .bist_block(bist_block),
+    .bist_select(bist_select),
+    .bist_memory_enable(bist_memory_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data_even(bist_data_even),
+    .bist_data_odd(bist_data_odd),
+    .bist_compare(bist_compare),
+    .bist_expect_even(bist_expect_even),
+    .bist_expect_odd(bist_expect_odd),
+    .bist_fail(bist_fail)
   );
 
   ctp_dot_product u_dot_product (

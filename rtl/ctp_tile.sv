@@ -55,10 +55,33 @@ module ctp_tile
   logic [COEF_WORD_BITS-1:0] write_data;
   logic                      write_data_clk;
   logic [2:0]                answer_pipe;
+  logic                      answer_request;
   logic                      answer_clk;
+  logic                      answer_status;
   logic [1:0]                answer_engine;
   logic [7:0]                answer_tag;
   logic [COEF_WORD_BITS-1:0] answer_data;
+
+  logic                      bist_command;
+  logic                      bist_start;
+  logic                      bist_block;
+  logic                      bist_select;
+  logic                      bist_memory_enable;
+  logic                      bist_write;
+  logic                      bist_read;
+  logic [7:0]                bist_address;
+  logic                      bist_data_even;
+  logic                      bist_data_odd;
+  logic                      bist_compare;
+  logic                      bist_expect_even;
+  logic                      bist_expect_odd;
+  logic [ENGINES_PER_TILE-1:0] bist_fail;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                      bist_running;
+  logic                      bist_done;
+  logic [ENGINES_PER_TILE-1:0] bist_failed;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [ENGINES_PER_TILE*BIST_STATUS_BITS-1:0] bist_status;
 
   logic [ENGINES_PER_TILE-1:0] record_valid;
   logic [63:0]                 record [ENGINES_PER_TILE];
@@ -141,13 +164,44 @@ module ctp_tile
     write_data <= cfg_data_q;
   end
 
+  // BIST commands
+  // The top sends no broadcast read, so a read with broadcast set is a BIST
+  // command: cfg_addr[0] set starts the test, clear reads a status word.
+  assign bist_command = cfg_valid_q & ~cfg_write_q & cfg_broadcast_q;
+  assign bist_start = bist_command & cfg_addr_q[0];
+
+  ctp_sram_bist #(
+    .SRAMS(ENGINES_PER_TILE)
+  ) u_bist (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .start(bist_start),
+    .block(bist_block),
+    .select(bist_select),
+    .memory_enable(bist_memory_enable),
+    .write(bist_write),
+    .read(bist_read),
+    .address(bist_address),
+    .data_even(bist_data_even),
+    .data_odd(bist_data_odd),
+    .compare(bist_compare),
+    .expect_even(bist_expect_even),
+    .expect_odd(bist_expect_odd),
+    .fail(bist_fail),
+    .running(bist_running),
+    .done(bist_done),
+    .failed(bist_failed),
+    .status(bist_status)
+  );
+
   // Engines
   for (genvar e = 0; e < ENGINES_PER_TILE; e++) begin : g_engine
     logic window_select;
     logic coef_select;
 
     assign window_select = win_valid_q && win_engine_q == 2'(e);
-    assign coef_select = cfg_valid_q && (cfg_broadcast_q || cfg_engine_q == 2'(e));
+    assign coef_select = cfg_valid_q && !bist_command && (cfg_broadcast_q || cfg_engine_q == 2'(e));
 
     ctp_fit_engine u_engine (
       .clk(clk),
@@ -164,30 +218,46 @@ module ctp_tile
       .coef_write_data(write_data),
       .coef_read_data(coef_read_data[e]),
       .record_valid(record_valid[e]),
-      .record(record[e])
+      .record(record[e]),
+      .bist_block(bist_block),
+      .bist_select(bist_select),
+      .bist_memory_enable(bist_memory_enable),
+      .bist_write(bist_write),
+      .bist_read(bist_read),
+      .bist_address(bist_address),
+      .bist_data_even(bist_data_even),
+      .bist_data_odd(bist_data_odd),
+      .bist_compare(bist_compare),
+      .bist_expect_even(bist_expect_even),
+      .bist_expect_odd(bist_expect_odd),
+      .bist_fail(bist_fail[e])
     );
   end
 
   // Follow a coefficient read to its capture flop
   // Read at the port in cycle t, macro access in t+2, capture flop valid in
   // t+4 and rec_valid at the port in t+5. One read is outstanding at most, so
-  // its engine and tag are held in one register.
+  // its engine and tag are held in one register. A BIST status read takes
+  // the same path and its word is chosen in the answer cycle.
+  assign answer_request = cfg_valid_q & ~cfg_write_q & ~bist_start;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       answer_pipe <= '0;
     end else begin
-      answer_pipe <= {answer_pipe[1:0], cfg_valid_q && !cfg_write_q};
+      answer_pipe <= {answer_pipe[1:0], answer_request};
     end
   end
 
   ctp_clock_gate u_answer_gate (
     .clk(clk),
-    .enable(cfg_valid_q && !cfg_write_q),
+    .enable(answer_request),
     .scan_en(scan_en),
     .gated_clk(answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
+    answer_status <= cfg_broadcast_q;
     answer_engine <= cfg_engine_q;
     answer_tag <= cfg_tag_q;
   end
@@ -196,7 +266,11 @@ module ctp_tile
     answer_data = '0;
     for (int e = 0; e < ENGINES_PER_TILE; e++) begin
       if (answer_engine == 2'(e)) begin
-        answer_data = coef_read_data[e];
+        if (answer_status) begin
+          answer_data = COEF_WORD_BITS'(bist_status[e*BIST_STATUS_BITS +: BIST_STATUS_BITS]);
+        end else begin
+          answer_data = coef_read_data[e];
+        end
       end
     end
   end
