@@ -23,8 +23,13 @@ module ctp_cfg_regs
   input  logic [RINGS*RING_THRESHOLD_BITS-1:0]  ring_shadow,
   input  logic [PAIR_THRESHOLD_BITS-1:0]        pair_shadow,
   input  logic [CELLS-1:0]                      mask_shadow,
+  input  logic                                  bist_running,
+  input  logic                                  bist_done,
+  input  logic [TILES-1:0]                      bist_failed,
+  input  logic [TILES*BIST_STATUS_BITS-1:0]     bist_status,
 
   output logic                                  run,
+  output logic                                  bist_start,
   output logic                                  veto_quiet,
   output logic                                  threshold_write,
   output logic [3:0]                            threshold_index,
@@ -45,10 +50,10 @@ module ctp_cfg_regs
   output logic [TILES*8-1:0]                    tile_cfg_tag
 );
 
-  localparam int ERRORS = 7;
+  localparam int ERRORS = 8;
   localparam logic [7:0] ERROR_ADDR [ERRORS] = '{
     REG_ERR_ALIGN, REG_ERR_SPACING, REG_ERR_DUPLICATE, REG_ERR_TYPE,
-    REG_ERR_COEF_BUSY, REG_ERR_READ, REG_ERR_FIFO_DROP
+    REG_ERR_COEF_BUSY, REG_ERR_READ, REG_ERR_FIFO_DROP, REG_ERR_BIST
   };
   localparam int LOCAL_BITS = $clog2(ENGINES_PER_TILE);
 
@@ -84,32 +89,59 @@ module ctp_cfg_regs
   assign word_local = 2'(word_engine & 4'(ENGINES_PER_TILE - 1));
   assign engine_exists = 32'(word_engine) < ENGINES;
 
+  // Engine of a BIST_COEF_n read, taken from the register address
+  logic [3:0] status_engine;
+  logic [1:0] status_tile;
+  logic [1:0] status_local;
+  logic       status_engine_exists;
+
+  assign status_engine = word_addr[3:0];
+  assign status_tile = 2'(status_engine >> LOCAL_BITS);
+  assign status_local = 2'(status_engine & 4'(ENGINES_PER_TILE - 1));
+  assign status_engine_exists = 32'(status_engine) < ENGINES;
+
   // Accept or reject
   logic read_busy;
   logic register_access;
   logic coef_access;
+  logic coef_allowed;
+  logic status_request;
   logic coef_busy;
   logic read_request;
   logic read_reject;
   logic read_accept;
   logic register_write;
   logic register_read;
+  logic status_read;
   logic coef_write;
   logic coef_read;
+  logic start_request;
+  logic start_reject;
 
   assign register_access = cfg_word_valid & ~word_coef;
   assign coef_access = cfg_word_valid & word_coef;
-  assign coef_busy = coef_access & ~engines_idle;
+  assign coef_allowed = engines_idle & ~bist_running;
+  assign status_request = register_access & ~word_write & (word_addr[7:4] == REG_BIST_COEF[7:4]);
+  assign coef_busy = (coef_access & ~coef_allowed) | (status_request & ~engines_idle);
   assign read_request = cfg_word_valid & ~word_write & ~coef_busy;
 
   // A read of an engine that does not exist (2 engines per tile) would
   // never be answered and would hold read_busy, so it is rejected.
-  assign read_reject = read_request & (word_broadcast | read_busy | (word_coef & ~engine_exists));
+  assign read_reject = read_request & (word_broadcast | read_busy | (word_coef & ~engine_exists)
+                                       | (status_request & ~status_engine_exists));
   assign read_accept = read_request & ~read_reject;
   assign register_write = register_access & word_write;
-  assign register_read = register_access & read_accept;
-  assign coef_write = coef_access & engines_idle & word_write & (word_broadcast | engine_exists);
+  assign register_read = register_access & read_accept & ~status_request;
+  assign status_read = status_request & read_accept;
+  assign coef_write = coef_access & coef_allowed & word_write & (word_broadcast | engine_exists);
   assign coef_read = coef_access & read_accept;
+
+  // Start a memory test
+  // bist_running covers the tiles' two cycles of lag, so a second start or
+  // a coefficient access cannot reach a tile that is still in its test.
+  assign start_request = register_write & (word_addr == REG_BIST_CONTROL) & word_data[0];
+  assign start_reject = start_request & ~coef_allowed;
+  assign bist_start = start_request & coef_allowed;
 
   // Control register
   always_ff @(posedge clk) begin
@@ -144,7 +176,8 @@ module ctp_cfg_regs
   logic [ERR_BITS-1:0] error_count [ERRORS];
 
   // Bit order follows ERROR_ADDR
-  assign error_event = {fifo_drop, read_reject, coef_busy, err_type, err_duplicate, err_spacing, err_align};
+  assign error_event = {start_reject, fifo_drop, read_reject, coef_busy, err_type, err_duplicate, err_spacing,
+                        err_align};
 
   always_comb begin
     for (int i = 0; i < ERRORS; i++) begin
@@ -208,6 +241,14 @@ module ctp_cfg_regs
         read_value = 48'(error_count[i]);
       end
     end
+    if (word_addr == REG_BIST_CONTROL) begin
+      read_value = 48'({bist_failed, bist_done, bist_running});
+    end
+    for (int sram = 0; sram < TILES; sram++) begin
+      if (word_addr == REG_BIST_SAMPLE + 8'(sram)) begin
+        read_value = 48'(bist_status[sram*BIST_STATUS_BITS +: BIST_STATUS_BITS]);
+      end
+    end
   end
 
   // Register answer, loaded into the answer register of the FIFO
@@ -226,12 +267,20 @@ module ctp_cfg_regs
   end
 
   // Tile configuration ports
+  // A BIST command is a read with broadcast set, which the tile tells from
+  // a coefficient access: address bit 0 set starts the tile's test, and clear
+  // reads the status word of the engine's SRAM.
+  logic             bist_command;
   logic [TILES-1:0] tile_select;
+
+  assign bist_command = bist_start | status_read;
 
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
       tile_select[tile] = (coef_write && (word_broadcast || word_tile == 2'(tile)))
-                          || (coef_read && word_tile == 2'(tile));
+                          || (coef_read && word_tile == 2'(tile))
+                          || (status_read && status_tile == 2'(tile))
+                          || bist_start;
     end
   end
 
@@ -268,10 +317,10 @@ module ctp_cfg_regs
         data_q <= '0;
         tag_q <= '0;
       end else begin
-        write_q <= word_write;
-        broadcast_q <= word_broadcast;
-        engine_q <= word_local;
-        addr_q <= word_addr;
+        write_q <= word_write & ~bist_command;
+        broadcast_q <= word_broadcast | bist_command;
+        engine_q <= status_read ? status_local : word_local;
+        addr_q <= bist_command ? {7'd0, bist_start} : word_addr;
         data_q <= word_data;
         tag_q <= word_tag;
       end
