@@ -7,6 +7,7 @@ module ctp_frame_timer
   input  logic        rst_n,
   input  logic        start,
   input  logic        run,
+  input  logic        test_running,
   output logic        running,
   output logic        aligned,
   output logic        frame_start,
@@ -57,11 +58,12 @@ module ctp_frame_timer
 
   // Sample run at each frame boundary
   // The first sof is skipped, because no frame before frame 0 exists to fit.
+  // A boundary during a memory test counts as one with run clear.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_history <= 2'b00;
     end else if (running && cycle == '0) begin
-      run_history <= {run_history[0], run};
+      run_history <= {run_history[0], run & ~test_running};
     end
   end
 

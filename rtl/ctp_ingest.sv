@@ -14,6 +14,7 @@ module ctp_ingest
   input  logic [127:0] smp_data,
 
   input  logic         run,
+  input  logic         bist_start,
 
   output logic         cfg_word_valid,
   output logic [71:0]  cfg_word,
@@ -28,6 +29,11 @@ module ctp_ingest
   output logic [10:0]  frame_cycle,
   output logic [15:0]  frame_number,
   output logic         engines_idle,
+
+  output logic                                bist_running,
+  output logic                                bist_done,
+  output logic [TILES-1:0]                    bist_failed,
+  output logic [TILES*BIST_STATUS_BITS-1:0]   bist_status,
 
   output logic [3:0]   win_valid,
   output logic [7:0]   win_engine,
@@ -58,6 +64,19 @@ module ctp_ingest
   logic [TILES-1:0]       write_enable;
   logic [7:0]             write_addr;
   logic [63:0]            write_data;
+
+  logic                   bist_block;
+  logic                   bist_select;
+  logic                   bist_memory_enable;
+  logic                   bist_write;
+  logic                   bist_read;
+  logic [7:0]             bist_address;
+  logic                   bist_data_even;
+  logic                   bist_data_odd;
+  logic                   bist_compare;
+  logic                   bist_expect_even;
+  logic                   bist_expect_odd;
+  logic [TILES-1:0]       bist_fail;
 
   // Pin registers and word rules
   // frame_cycle lags the pins by exactly one cycle: it reads c in the cycle
@@ -96,6 +115,7 @@ module ctp_ingest
     .rst_n(rst_n),
     .start(start),
     .run(run),
+    .test_running(bist_running),
     .running(running),
     .aligned(aligned),
     .frame_start(frame_start),
@@ -114,6 +134,8 @@ module ctp_ingest
     .scan_en(scan_en),
     .clear(period_start),
     .clear_slot(period_slot),
+    .test_start(bist_start),
+    .test_running(bist_running),
     .lookup_cell(lookup_cell),
     .lookup_slot(lookup_slot),
     .lookup_seen(lookup_seen),
@@ -127,6 +149,32 @@ module ctp_ingest
     .write_enable(write_enable),
     .write_addr(write_addr),
     .write_data(write_data)
+  );
+
+  // Memory BIST of the sample SRAMs
+  ctp_sram_bist #(
+    .SRAMS(TILES)
+  ) u_bist (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(bist_start),
+    .block(bist_block),
+    .select(bist_select),
+    .memory_enable(bist_memory_enable),
+    .write(bist_write),
+    .read(bist_read),
+    .address(bist_address),
+    .data_even(bist_data_even),
+    .data_odd(bist_data_odd),
+    .compare(bist_compare),
+    .expect_even(bist_expect_even),
+    .expect_odd(bist_expect_odd),
+    .fail(bist_fail),
+    .running(bist_running),
+    .done(bist_done),
+    .failed(bist_failed),
+    .status(bist_status)
   );
 
   // One sample SRAM and feeder per tile
@@ -179,7 +227,19 @@ module ctp_ingest
       .write(sram_write),
       .addr(sram_addr),
       .write_data(sram_write_data),
-      .read_data(sram_read_data)
+      .read_data(sram_read_data),
+      .bist_block(bist_block),
+      .bist_select(bist_select),
+      .bist_memory_enable(bist_memory_enable),
+      .bist_write(bist_write),
+      .bist_read(bist_read),
+      .bist_address(bist_address),
+      .bist_data_even(bist_data_even),
+      .bist_data_odd(bist_data_odd),
+      .bist_compare(bist_compare),
+      .bist_expect_even(bist_expect_even),
+      .bist_expect_odd(bist_expect_odd),
+      .bist_fail(bist_fail[g])
     );
   end
 

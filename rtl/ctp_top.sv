@@ -65,6 +65,11 @@ module ctp_top
   logic [7:0]    win_index;
   logic [3:0]    win_tag;
   logic [255:0]  win_data;
+  logic          bist_start;
+  logic          bist_running;
+  logic          bist_done;
+  logic [TILES-1:0] bist_failed;
+  logic [TILES*BIST_STATUS_BITS-1:0] bist_status;
 
   ctp_ingest u_ingest (
     .clk(clk),
@@ -76,6 +81,7 @@ module ctp_top
     .smp_cell(smp_cell),
     .smp_data(smp_data),
     .run(run),
+    .bist_start(bist_start),
     .cfg_word_valid(cfg_word_valid),
     .cfg_word(cfg_word),
     .err_align(err_align),
@@ -87,6 +93,10 @@ module ctp_top
     .frame_cycle(frame_cycle),
     .frame_number(frame_number),
     .engines_idle(engines_idle),
+    .bist_running(bist_running),
+    .bist_done(bist_done),
+    .bist_failed(bist_failed),
+    .bist_status(bist_status),
     .win_valid(win_valid),
     .win_engine(win_engine),
     .win_index(win_index),
@@ -135,7 +145,12 @@ module ctp_top
     .ring_shadow(ring_shadow),
     .pair_shadow(pair_shadow),
     .mask_shadow(mask_shadow),
+    .bist_running(bist_running),
+    .bist_done(bist_done),
+    .bist_failed(bist_failed),
+    .bist_status(bist_status),
     .run(run),
+    .bist_start(bist_start),
     .veto_quiet(veto_quiet),
     .threshold_write(threshold_write),
     .threshold_index(threshold_index),

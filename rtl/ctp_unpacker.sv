@@ -9,6 +9,8 @@ module ctp_unpacker
 
   input  logic                   clear,
   input  logic [1:0]             clear_slot,
+  input  logic                   test_start,
+  input  logic                   test_running,
 
   input  logic [6:0]             lookup_cell,
   input  logic [1:0]             lookup_slot,
@@ -28,6 +30,7 @@ module ctp_unpacker
   output logic [63:0]            write_data
 );
 
+  logic             store;
   logic [CELLS-1:0] cell_hit;
   logic [3:0]       slot_set;
   logic [3:0]       slot_clear;
@@ -38,17 +41,22 @@ module ctp_unpacker
   logic [6:0]       write_cell;
   logic [1:0]       write_slot;
 
+  // Drop accepted words during a memory test
+  // A test start clears every arrival bit and none is set while the test
+  // runs, so no window uses a period that the test overwrote.
+  assign store = accept & ~test_running;
+
   // Decode the accepted cell
   always_comb begin
     for (int c = 0; c < CELLS; c++) begin
-      cell_hit[c] = accept && accept_cell == 7'(c);
+      cell_hit[c] = store && accept_cell == 7'(c);
     end
   end
 
   // Arrival and family bits, one clock gate per ring slot
   for (genvar s = 0; s < 4; s++) begin : g_slot
-    assign slot_set[s] = accept && accept_slot == 2'(s);
-    assign slot_clear[s] = clear && clear_slot == 2'(s);
+    assign slot_set[s] = store && accept_slot == 2'(s);
+    assign slot_clear[s] = test_start || (clear && clear_slot == 2'(s));
 
     ctp_clock_gate u_gate (
       .clk(clk),
@@ -90,13 +98,13 @@ module ctp_unpacker
       write_first <= 1'b0;
       write_second <= 1'b0;
     end else begin
-      write_first <= accept;
+      write_first <= store & ~test_start;
       write_second <= write_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (store) begin
       write_cell <= accept_cell;
       write_slot <= accept_slot;
     end
