@@ -29,7 +29,8 @@ package ctp_model_pkg;
     CFG_WRITE,
     CFG_READ,
     CFG_COEF_BUSY,
-    CFG_READ_REJECTED
+    CFG_READ_REJECTED,
+    CFG_BIST_REJECTED
   } cfg_outcome_e;
 
   typedef struct {
@@ -108,7 +109,7 @@ package ctp_model_pkg;
   localparam int PEDESTAL_MAX = (1 << PEDESTAL_BITS) - 1;
   localparam int Q_MAX = 255;
   localparam int ERR_MAX = (1 << ERR_BITS) - 1;
-  localparam int ERR_COUNTERS = 7;
+  localparam int ERR_COUNTERS = 8;
   localparam int RING_THRESHOLD_RESET = (1 << RING_THRESHOLD_BITS) - 1;
   localparam int PAIR_THRESHOLD_RESET = (1 << PAIR_THRESHOLD_BITS) - 1;
   localparam int SECTORS = 32;
@@ -127,6 +128,21 @@ package ctp_model_pkg;
   // VETO_QUIET, bit 1 of CONTROL from release 2.1, and the largest cluster count it still vetoes
   localparam int VETO_QUIET_BIT = 1;
   localparam int QUIET_COUNT_MAX = 2;
+
+  // memory BIST registers, from release 5.0
+  localparam int BIST_CONTROL_ADDRESS = 8'h0E;
+  localparam int ERR_BIST_ADDRESS = 8'h17;
+  localparam int BIST_COEF_ADDRESS = 8'h20;
+  localparam int BIST_COEF_WORDS = 16;
+  localparam int BIST_SAMPLE_ADDRESS = 8'h30;
+  localparam int SAMPLE_SRAMS = 4;
+  localparam logic [47:0] BIST_RUNNING = 48'h4;
+  localparam logic [47:0] BIST_PASSED = 48'h1;
+
+  // Cycles after the start word: the sample SRAMs show done from BIST_SAMPLE_DONE, the
+  // coefficient SRAMs from BIST_END, which is also the last cycle of the test.
+  localparam int BIST_SAMPLE_DONE = 5128;
+  localparam int BIST_END = 5130;
 
   // A register write presented in cycle t takes effect somewhere in t+1 to t+8.
   // Accesses that close to an edge they depend on are reported as notes,
@@ -215,6 +231,11 @@ package ctp_model_pkg;
       word[31:16] = 16'(b);
       word[47:32] = 16'(p);
       return word;
+    endfunction
+
+    // checkerboard background word of a coefficient SRAM address
+    static function coef_word_t checkerboard(int address);
+      return (address % 2 == 1) ? 48'h5555_5555_5555 : 48'hAAAA_AAAA_AAAA;
     endfunction
 
     // fixed-point helpers
@@ -548,6 +569,10 @@ package ctp_model_pkg;
     return ctp_calc::fit_cell(window, complete, family, coefficients);
   endfunction
 
+  function automatic coef_word_t checkerboard(int address);
+    return ctp_calc::checkerboard(address);
+  endfunction
+
   function automatic summary_t cluster(bit hit [CELLS], int energy [CELLS],
                                        int pair_threshold, int frame, bit veto_quiet = 0);
     return ctp_calc::cluster(hit, energy, pair_threshold, frame, veto_quiet);
@@ -656,6 +681,11 @@ package ctp_model_pkg;
     summary_expect_t sum_schedule [$];
     logic [63:0]     sum_hold;
 
+    // memory BIST, with the cycle of the accepted start and of the last status read
+    bit     bist_started;
+    longint bist_start;
+    longint status_read_cycle;
+
     function new();
       for (int e = 0; e < ENGINES; e++) begin
         for (int a = 0; a < 256; a++) begin
@@ -682,6 +712,11 @@ package ctp_model_pkg;
 
     // reset
     function void reset_assert(longint cycle);
+      if (bist_runs(cycle)) begin
+        forget_coefficients();
+      end
+      bist_started = 0;
+      status_read_cycle = -1000;
       flushed_fits = fits;
       flushed_answers = answers;
       flushed_summaries = sum_schedule;
@@ -823,6 +858,87 @@ package ctp_model_pkg;
       end
     endfunction
 
+    // A test runs for every request presented after its start word up to its last cycle.
+    function bit bist_runs(longint cycle);
+      return bist_started && cycle > bist_start && cycle <= bist_start + BIST_END;
+    endfunction
+
+    function bit near_bist_end(longint cycle);
+      longint distance;
+      if (!bist_started) begin
+        return 0;
+      end
+      distance = cycle - bist_start - BIST_END;
+      return distance > -GUARD_CYCLES && distance < GUARD_CYCLES;
+    endfunction
+
+    // A status read returns one of the next 8 cycles, so it is decided only well clear of the
+    // cycles in which done is set.
+    function logic [47:0] bist_status(longint cycle);
+      if (!bist_started) begin
+        return '0;
+      end
+      if (cycle + GUARD_CYCLES >= bist_start + BIST_SAMPLE_DONE && cycle + 1 < bist_start + BIST_END) begin
+        note(cycle, "BIST status read next to the end of a test");
+      end
+      return (cycle + 1 >= bist_start + BIST_END) ? BIST_PASSED : BIST_RUNNING;
+    endfunction
+
+    function logic [47:0] bist_summary(longint cycle);
+      logic [47:0] value;
+      value = '0;
+      if (bist_started) begin
+        value = (bist_status(cycle) == BIST_PASSED) ? 48'h2 : 48'h1;
+      end
+      return value;
+    endfunction
+
+    function void forget_coefficients();
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int a = 0; a < 256; a++) begin
+          coef[e][a] = 'x;
+        end
+      end
+    endfunction
+
+    // scan_en in mid-test leaves the SRAMs undefined until a reset and a new test
+    function void scan_shift(longint cycle);
+      if (bist_runs(cycle)) begin
+        forget_coefficients();
+      end
+    endfunction
+
+    // A start clears the arrival bits, and the test leaves the checkerboard in every coefficient SRAM.
+    function cfg_outcome_e bist_request(longint cycle);
+      if (near_phase(cycle, 0) && (run || !engines_idle(cycle))) begin
+        note(cycle, "BIST start next to a frame boundary");
+      end
+      if (near_bist_end(cycle)) begin
+        note(cycle, "BIST start next to the end of a test");
+      end
+      if (!engines_idle(cycle) || bist_runs(cycle)) begin
+        count_error(cycle, ERR_BIST_ADDRESS);
+        return CFG_BIST_REJECTED;
+      end
+      if (cycle - status_read_cycle < GUARD_CYCLES) begin
+        note(cycle, "BIST start right after a status read");
+      end
+      bist_started = 1;
+      bist_start = cycle;
+      for (int c = 0; c < CELLS; c++) begin
+        for (int s = 0; s < RING_SLOTS; s++) begin
+          arrival[c][s] = 0;
+          family_bit[c][s] = 0;
+        end
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int a = 0; a < 256; a++) begin
+          coef[e][a] = ctp_calc::checkerboard(a);
+        end
+      end
+      return CFG_WRITE;
+    endfunction
+
     // time
     function void advance(longint cycle);
       if (!is_aligned) begin
@@ -884,10 +1000,16 @@ package ctp_model_pkg;
         return;
       end
       fit_frame = frame - 1;
-      run_active[fit_frame] = run;
+
+      // A boundary inside a test counts as one with run clear.
+      if (run && (near_bist_end(cycle) || (bist_started && cycle - bist_start < GUARD_CYCLES
+                                             && bist_start - cycle < GUARD_CYCLES))) begin
+        note(cycle, "frame boundary with run set next to the start or end of a test");
+      end
+      run_active[fit_frame] = run && !bist_runs(cycle);
       item = new();
       item.number = fit_frame;
-      item.fitted = run;
+      item.fitted = run_active[fit_frame];
       item.start_cycle = cycle;
       item.bank = fit_frame % 2;
       item.complete = 0;
@@ -899,7 +1021,7 @@ package ctp_model_pkg;
       bank_frame[item.bank] = fit_frame;
       bank_complete_cycle[item.bank] = -1;
       open_frames[fit_frame] = item;
-      if (run) begin
+      if (item.fitted) begin
         schedule(cycle + FIRST_MAP_WRITE, EVENT_FIRST_RECORD, fit_frame);
       end else begin
         frames.push_back(item);
@@ -1132,11 +1254,19 @@ package ctp_model_pkg;
                                logic [127:0] data);
       int slot;
       slot = int'(((cycle - align_cycle) / PERIOD_CYCLES) % RING_SLOTS);
+      have_last_sample = 1;
+      last_sample_cycle = cycle;
+
+      // keep words of a test out of the ring
+      if (near_bist_end(cycle)) begin
+        note(cycle, "sample word next to the end of a test");
+      end
+      if (bist_runs(cycle)) begin
+        return;
+      end
       ring_data[cell_number][slot] = data;
       arrival[cell_number][slot] = 1;
       family_bit[cell_number][slot] = kind[0];
-      have_last_sample = 1;
-      last_sample_cycle = cycle;
     endfunction
 
     // configuration decoder
@@ -1156,12 +1286,20 @@ package ctp_model_pkg;
       tag = data[23:16];
       value = data[71:24];
 
+      // BIST start
+      if (!coefficient_target && write && address == BIST_CONTROL_ADDRESS && value[0]) begin
+        return bist_request(cycle);
+      end
+
       // coefficient accesses
       if (coefficient_target) begin
-        if (near_phase(cycle, 0)) begin
+        if (near_phase(cycle, 0) && (run || !engines_idle(cycle))) begin
           note(cycle, "coefficient access next to a frame boundary");
         end
-        if (!engines_idle(cycle)) begin
+        if (near_bist_end(cycle)) begin
+          note(cycle, "coefficient access next to the end of a test");
+        end
+        if (!engines_idle(cycle) || bist_runs(cycle)) begin
           count_error(cycle, REG_ERR_COEF_BUSY);
           return CFG_COEF_BUSY;
         end
@@ -1187,13 +1325,35 @@ package ctp_model_pkg;
         return CFG_WRITE;
       end
 
+      // status reads of the coefficient SRAMs, which the tiles answer
+      if (address >= BIST_COEF_ADDRESS && address < BIST_COEF_ADDRESS + BIST_COEF_WORDS) begin
+        if (near_phase(cycle, 0) && (run || !engines_idle(cycle))) begin
+          note(cycle, "BIST_COEF read next to a frame boundary");
+        end
+        if (!engines_idle(cycle)) begin
+          count_error(cycle, REG_ERR_COEF_BUSY);
+          return CFG_COEF_BUSY;
+        end
+        if (broadcast || read_pending || address - BIST_COEF_ADDRESS >= ENGINES) begin
+          count_error(cycle, REG_ERR_READ);
+          return CFG_READ_REJECTED;
+        end
+        status_read_cycle = cycle;
+        queue_answer(cycle, tag, bist_status(cycle));
+        return CFG_READ;
+      end
+
       // register reads
       if (broadcast || read_pending) begin
         count_error(cycle, REG_ERR_READ);
         return CFG_READ_REJECTED;
       end
       queue_answer(cycle, tag, register_value(address, cycle));
-      if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
+      if (address == BIST_CONTROL_ADDRESS
+          || (address >= BIST_SAMPLE_ADDRESS && address < BIST_SAMPLE_ADDRESS + SAMPLE_SRAMS)) begin
+        status_read_cycle = cycle;
+      end
+      if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
         int index;
         index = address - REG_ERR_ALIGN;
         error_read_cycle[index] = cycle;
@@ -1253,7 +1413,7 @@ package ctp_model_pkg;
         for (int i = 0; i < CELL_MASK_WORD_BITS && first + i < CELLS; i++) begin
           mask_shadow[first + i] = value[i];
         end
-      end else if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
+      end else if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
         int index;
         index = address - REG_ERR_ALIGN;
         if (cycle - error_event_cycle[index] < GUARD_CYCLES) begin
@@ -1288,8 +1448,12 @@ package ctp_model_pkg;
         value[2] = bank_complete(0, cycle);
         value[3] = bank_complete(1, cycle);
         value[23:8] = (frame < 0) ? 16'd0 : 16'(frame);
-      end else if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
+      end else if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
         value = 48'(errors[address - REG_ERR_ALIGN]);
+      end else if (address == BIST_CONTROL_ADDRESS) begin
+        value = bist_summary(cycle);
+      end else if (address >= BIST_SAMPLE_ADDRESS && address < BIST_SAMPLE_ADDRESS + SAMPLE_SRAMS) begin
+        value = bist_status(cycle);
       end
       return value;
     endfunction

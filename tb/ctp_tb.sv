@@ -37,7 +37,7 @@ module ctp_tb;
     logic [63:0] data;
     longint      due;
     longint      origin;
-    bit          coefficient;
+    int          source;
   } stream_item_t;
 
   typedef struct {
@@ -64,6 +64,7 @@ module ctp_tb;
   logic         scan_en;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
+  bit           scan_pin;
 
   `CTP_TOP dut (
     .clk(clk),
@@ -119,6 +120,11 @@ module ctp_tb;
   bit           stream_family [CELLS][PLAN_PERIODS];
   int unsigned  random_state;
 
+  // answer sources, each with its own delay
+  localparam int FROM_REGISTER = 0;
+  localparam int FROM_COEFFICIENT = 1;
+  localparam int FROM_TILE_STATUS = 2;
+
   // fit_ready pattern
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -132,7 +138,7 @@ module ctp_tb;
 
   // word outcomes seen by the model
   int     outcome_count [9];
-  int     config_count [5];
+  int     config_count [6];
   int     align_error_count;
   int     tag_counter;
   int     notes_allowed;
@@ -144,7 +150,7 @@ module ctp_tb;
   fit_sample_t  fit_history [16];
   stream_item_t record_wait [$];
   stream_item_t answer_wait [$];
-  bit           answer_kind [$];
+  int           answer_source [$];
   stream_item_t fifo_items [$];
   bit           out_valid;
   stream_item_t out_item;
@@ -153,16 +159,20 @@ module ctp_tb;
   logic [63:0]  held_data;
   bit           fit_calibrated;
   int           fit_delay;
-  bit           answer_calibrated [2];
-  int           answer_delay [2];
+  bit           answer_calibrated [3];
+  int           answer_delay [3];
   int           drops;
   longint       last_drop_cycle;
   int           answers_seen;
   logic [47:0]  last_answer_value;
   logic [7:0]   last_answer_tag;
+  logic [47:0]  answer_by_tag [int];
   int           records_seen;
   longint       record_delivery [$];
   int           fifo_peak;
+
+  // scan_en raised in mid-test leaves the outputs unchecked until the next reset
+  bit           scan_hold;
 
   // summaries seen at the port
   summary_expect_t summaries_seen [$];
@@ -461,6 +471,7 @@ module ctp_tb;
     smp_cell = word.cell_number;
     smp_data = word.data;
     rst_n = reset_pin;
+    scan_en = scan_pin;
     fit_ready = next_ready();
   end
 
@@ -497,9 +508,12 @@ module ctp_tb;
     coefficient = data[2];
     address = int'(data[15:8]);
     if (coefficient) begin
-      return !near(at, 0, QUIET_GUARD, 2);
+      return !near(at, 0, QUIET_GUARD, 2) && !near_test_end(at);
     end
     if (write) begin
+      if (address == BIST_CONTROL_ADDRESS && data[24]) begin
+        return !near(at, 0, QUIET_GUARD, 2) && !near_test_end(at);
+      end
       if (address == REG_CONTROL) begin
         return !near(at, 0, QUIET_GUARD, 2)
                && (data[24 + VETO_QUIET_BIT] == veto_held || !near(at, FIRST_MAP_WRITE, QUIET_GUARD, 2));
@@ -508,19 +522,51 @@ module ctp_tb;
           || (address >= CELL_MASK_ADDRESS && address < CELL_MASK_ADDRESS + CELL_MASK_WORDS)) begin
         return !near(at, FIRST_MAP_WRITE, QUIET_GUARD, 2);
       end
-      if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
+      if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
         return !error_recent(at, address);
       end
       return 1;
+    end
+    if (is_bist_coef(address)) begin
+      return !near(at, 0, QUIET_GUARD, 2) && !status_open(at);
+    end
+    if (address == BIST_CONTROL_ADDRESS || is_bist_sample(address)) begin
+      return !status_open(at);
     end
     if (address == REG_STATUS) begin
       return !near(at, 0, QUIET_GUARD, QUIET_GUARD)
              && !near(at, LAST_MAP_WRITE, QUIET_GUARD, QUIET_GUARD);
     end
-    if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
+    if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
       return !error_recent(at, address);
     end
     return 1;
+  endfunction
+
+  function automatic bit is_bist_coef(int address);
+    return address >= BIST_COEF_ADDRESS && address < BIST_COEF_ADDRESS + BIST_COEF_WORDS;
+  endfunction
+
+  function automatic bit is_bist_sample(int address);
+    return address >= BIST_SAMPLE_ADDRESS && address < BIST_SAMPLE_ADDRESS + SAMPLE_SRAMS;
+  endfunction
+
+  // Requests that a test still running would reject
+  function automatic bit near_test_end(longint at);
+    longint last;
+    if (!model.bist_started) begin
+      return 0;
+    end
+    last = model.bist_start + BIST_END;
+    return at > last - QUIET_GUARD && at < last + QUIET_GUARD;
+  endfunction
+
+  // Status reads that could see done either way
+  function automatic bit status_open(longint at);
+    if (!model.bist_started) begin
+      return 0;
+    end
+    return at + GUARD_CYCLES + 2 >= model.bist_start + BIST_SAMPLE_DONE && at <= model.bist_start + BIST_END + 2;
   endfunction
 
   function automatic bit error_recent(longint at, int address);
@@ -538,7 +584,7 @@ module ctp_tb;
   function automatic void stream_flush();
     record_wait.delete();
     answer_wait.delete();
-    answer_kind.delete();
+    answer_source.delete();
     fifo_items.delete();
     out_valid = 0;
     answer_pending = 0;
@@ -554,7 +600,7 @@ module ctp_tb;
       item.data = record.data;
       item.origin = record.map_cycle;
       item.due = fit_calibrated ? record.map_cycle + fit_delay - 2 : -1;
-      item.coefficient = 0;
+      item.source = FROM_REGISTER;
       record_wait.push_back(item);
     end
     while (model.answers.size() > 0) begin
@@ -564,9 +610,8 @@ module ctp_tb;
       item.answer = 1;
       item.data = answer.data;
       item.origin = answer.request_cycle;
-      item.coefficient = answer_kind.size() > 0 ? answer_kind.pop_front() : 1'b0;
-      item.due = answer_calibrated[item.coefficient]
-                 ? answer.request_cycle + answer_delay[item.coefficient] - 2 : -1;
+      item.source = answer_source.size() > 0 ? answer_source.pop_front() : FROM_REGISTER;
+      item.due = answer_calibrated[item.source] ? answer.request_cycle + answer_delay[item.source] - 2 : -1;
       answer_wait.push_back(item);
     end
   endfunction
@@ -576,6 +621,7 @@ module ctp_tb;
       answers_seen++;
       last_answer_value = item.data[47:0];
       last_answer_tag = item.data[55:48];
+      answer_by_tag[int'(item.data[55:48])] = item.data[47:0];
     end else begin
       records_seen++;
       record_delivery.push_back(at);
@@ -603,19 +649,16 @@ module ctp_tb;
         record_wait[i].due = record_wait[i].origin + fit_delay - 2;
       end
     end else if (sample.data[63:62] == REC_ANSWER && answer_wait.size() > 0
-                 && !answer_calibrated[answer_wait[0].coefficient]
+                 && !answer_calibrated[answer_wait[0].source]
                  && answer_wait[0].data == sample.data) begin
       int kind;
-      kind = answer_wait[0].coefficient;
+      string names [3];
+      names = '{"register", "coefficient", "BIST_COEF"};
+      kind = answer_wait[0].source;
       answer_delay[kind] = int'(at - answer_wait[0].origin);
       answer_calibrated[kind] = 1;
-      if (kind) begin
-        $display("cycle %0d: coefficient read answers reach the port %0d cycles after the request", at,
-                 answer_delay[kind]);
-      end else begin
-        $display("cycle %0d: register read answers reach the port %0d cycles after the request", at,
-                 answer_delay[kind]);
-      end
+      $display("cycle %0d: %s read answers reach the port %0d cycles after the request", at, names[kind],
+               answer_delay[kind]);
       if (answer_delay[kind] < 2 || answer_delay[kind] > 64) begin
         fail($sformatf("answer delay %0d cycles is out of range", answer_delay[kind]));
       end
@@ -672,7 +715,7 @@ module ctp_tb;
         record_arrives = 1;
       end
     end
-    if (!answer_pending && answer_wait.size() > 0 && answer_calibrated[answer_wait[0].coefficient]
+    if (!answer_pending && answer_wait.size() > 0 && answer_calibrated[answer_wait[0].source]
         && answer_wait[0].due <= at) begin
       answer_item = answer_wait.pop_front();
       answer_pending = 1;
@@ -737,6 +780,7 @@ module ctp_tb;
       unchecked_until = cycle + 3;
       sample.reset_edge = 1;
       veto_held = 0;
+      scan_hold = 0;
     end
     if (rst_n && !last_rst_n) begin
       model.reset_release(cycle);
@@ -757,7 +801,13 @@ module ctp_tb;
       end
     end
     if (result.configuration == CFG_READ) begin
-      answer_kind.push_back(smp_data[2]);
+      if (smp_data[2]) begin
+        answer_source.push_back(FROM_COEFFICIENT);
+      end else if (is_bist_coef(int'(smp_data[15:8]))) begin
+        answer_source.push_back(FROM_TILE_STATUS);
+      end else begin
+        answer_source.push_back(FROM_REGISTER);
+      end
     end
     if (result.configuration == CFG_WRITE && !smp_data[2] && smp_data[15:8] == REG_CONTROL) begin
       veto_held = smp_data[24 + VETO_QUIET_BIT];
@@ -771,7 +821,7 @@ module ctp_tb;
                sum_data[14:0]);
       expected_sum = sum_data;
     end
-    if (cycle > unchecked_until) begin
+    if (cycle > unchecked_until && !scan_hold) begin
       if (sum_valid !== expected_valid) begin
         fail($sformatf("sum_valid %0b, expected %0b (%s)", sum_valid, expected_valid,
                        describe_summary(expected_valid ? expected_sum : sum_data)));
@@ -780,7 +830,7 @@ module ctp_tb;
                        describe_summary(expected_sum)));
       end
     end
-    if (cycle > unchecked_until && sum_valid === 1'b1) begin
+    if (cycle > unchecked_until && !scan_hold && sum_valid === 1'b1) begin
       while (model.summaries.size() > 0 && model.summaries[0].cycle < cycle) begin
         void'(model.summaries.pop_front());
       end
@@ -795,7 +845,7 @@ module ctp_tb;
     end
 
     // unknown controls after reset, which only four states can show
-    if (cycle > unchecked_until) begin
+    if (cycle > unchecked_until && !scan_hold) begin
       if ($isunknown(sum_valid) || (sum_valid === 1'b1 && $isunknown(sum_data))) begin
         fail($sformatf("unknown summary output: sum_valid %b sum_data %h", sum_valid, sum_data));
       end
@@ -809,7 +859,7 @@ module ctp_tb;
     sample.valid = fit_valid;
     sample.data = fit_data;
     sample.ready = fit_ready;
-    sample.checked = cycle > unchecked_until;
+    sample.checked = cycle > unchecked_until && !scan_hold;
     fit_history[cycle % 16] = sample;
     if (cycle >= PORT_LAG) begin
       stream_cycle(cycle - PORT_LAG);
@@ -958,10 +1008,10 @@ module ctp_tb;
 
   // Read every error counter, each compared with the model and with these values.
   task automatic expect_errors(int align, int spacing, int duplicate, int kind, int coef_busy,
-                               int read, int fifo_drop);
-    int expected [7];
-    expected = '{align, spacing, duplicate, kind, coef_busy, read, fifo_drop};
-    for (int i = 0; i < 7; i++) begin
+                               int read, int fifo_drop, int bist = -1);
+    int expected [8];
+    expected = '{align, spacing, duplicate, kind, coef_busy, read, fifo_drop, bist};
+    for (int i = 0; i < 8; i++) begin
       if (expected[i] >= 0) begin
         expect_register(REG_ERR_ALIGN + i, 48'(expected[i]), $sformatf("error counter %0d", i));
       end
@@ -1133,9 +1183,10 @@ module ctp_tb;
     int ring [RINGS];
     int pair;
     logic [47:0] pattern [4];
-    int unmapped [5];
+    int unmapped [6];
     int addresses [4];
     logic [47:0] value;
+    int seen;
 
     say("register reset values");
     reset_block(8);
@@ -1145,10 +1196,26 @@ module ctp_tb;
     end
     expect_register(REG_PAIR_THRESHOLD, 48'hFFFFF, "PAIR_THRESHOLD");
     expect_register(REG_STATUS, 48'h2, "STATUS");
-    expect_errors(0, 0, 0, 0, 0, 0, 0);
-    unmapped = '{8'h0E, 8'h0F, 8'h17, 8'h80, 8'hFF};
+    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+    unmapped = '{8'h0F, 8'h18, 8'h1F, 8'h34, 8'h80, 8'hFF};
     foreach (unmapped[i]) begin
       expect_register(unmapped[i], 48'h0, "unmapped address");
+    end
+
+    say("BIST registers after reset");
+    expect_bist(48'h0, 48'h0, "after reset");
+    if (ENGINES < BIST_COEF_WORDS) begin
+      say($sformatf("BIST_COEF reads of the missing engines %0d to 15", ENGINES));
+      seen = answers_seen;
+      for (int e = ENGINES; e < BIST_COEF_WORDS; e++) begin
+        send_config(config_packet(0, 0, 0, random_next() % 16, BIST_COEF_ADDRESS + e, next_tag(), '0));
+      end
+      wait_config_sent();
+      wait_cycles(30);
+      check(answers_seen == seen, "a BIST_COEF read of a missing engine was answered");
+      expect_errors(0, 0, 0, 0, 0, BIST_COEF_WORDS - ENGINES, 0, 0);
+      write_register(REG_ERR_READ, 48'h0);
+      wait_config_sent();
     end
 
     say("register write and read back");
@@ -1168,13 +1235,21 @@ module ctp_tb;
     end
     write_register(REG_CONTROL, 48'h0);
 
-    // read-only and unmapped registers ignore writes
+    // read-only and unmapped registers ignore writes, and BIST_CONTROL starts nothing without bit 0
     write_register(REG_STATUS, 48'hFFFF_FFFF_FFFF);
-    write_register(8'h0E, 48'hFFFF_FFFF_FFFF);
-    write_register(8'h17, 48'hFFFF_FFFF_FFFF);
+    write_register(8'h0F, 48'hFFFF_FFFF_FFFF);
+    write_register(8'h3F, 48'hFFFF_FFFF_FFFF);
+    write_register(BIST_CONTROL_ADDRESS, 48'hFFFF_FFFF_FFFE);
+    write_register(BIST_COEF_ADDRESS, 48'hFFFF_FFFF_FFFF);
+    write_register(BIST_SAMPLE_ADDRESS + SAMPLE_SRAMS - 1, 48'hFFFF_FFFF_FFFF);
+    write_register(ERR_BIST_ADDRESS, 48'hFFFF_FFFF_FFFF);
     expect_register(REG_STATUS, 48'h2, "STATUS after a write");
-    expect_register(8'h0E, 48'h0, "unmapped address after a write");
-    expect_register(8'h17, 48'h0, "unmapped address after a write");
+    expect_register(8'h0F, 48'h0, "unmapped address after a write");
+    expect_register(8'h3F, 48'h0, "unmapped address after a write");
+    expect_register(BIST_CONTROL_ADDRESS, 48'h0, "BIST_CONTROL after a write with bit 0 clear");
+    expect_register(BIST_COEF_ADDRESS, 48'h0, "BIST_COEF_0 after a write");
+    expect_register(BIST_SAMPLE_ADDRESS + SAMPLE_SRAMS - 1, 48'h0, "BIST_SAMPLE_3 after a write");
+    expect_register(ERR_BIST_ADDRESS, 48'h0, "ERR_BIST after a write");
 
     say("error counter clear on write");
     send_config(config_packet(0, 1, 0, 0, REG_CONTROL, next_tag(), '0));
@@ -1239,6 +1314,7 @@ module ctp_tb;
     read_register(REG_STATUS, value);
     check(value[0] == 1 && value[1] == 0, "STATUS does not show aligned and busy engines");
     check(value[23:8] == 16'd3, $sformatf("STATUS frame %0d, expected 3", value[23:8]));
+    bist_while_fitting();
     wait_frame(3, 200);
     read_register(REG_STATUS, value);
     set_run(0);
@@ -1246,6 +1322,7 @@ module ctp_tb;
     read_register(REG_STATUS, value);
     check(value[1] == 1, "STATUS does not show idle engines two frames after run was cleared");
     expect_errors(0, 0, 0, 0, 0, 0, 0);
+    bist_clean_test(ring, pair);
   endtask
 
   task automatic test_errors();
@@ -2021,6 +2098,7 @@ module ctp_tb;
     wait_frame(3, SNAPSHOT_CYCLE - FRAME_CYCLES + SUMMARY_LATENCY + 8);
     check(summary_index(1) >= 0, "no summary after the last reset");
     expect_errors(0, 0, 0, 0, 0, 0, 0);
+    bist_reset_cases();
   endtask
 
   task automatic test_align();
@@ -2955,6 +3033,304 @@ module ctp_tb;
     intend(model.notes == notes_allowed, "the model noted the one write next to a copy");
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Memory BIST
+
+  // Status word n: the coefficient SRAMs of engines 0 to ENGINES - 1, then the sample SRAMs.
+  function automatic int status_address(int index);
+    if (index < ENGINES) begin
+      return BIST_COEF_ADDRESS + index;
+    end
+    return BIST_SAMPLE_ADDRESS + index - ENGINES;
+  endfunction
+
+  function automatic string status_name(int index);
+    if (index < ENGINES) begin
+      return $sformatf("BIST_COEF_%0d", index);
+    end
+    return $sformatf("BIST_SAMPLE_%0d", index - ENGINES);
+  endfunction
+
+  // Read BIST_CONTROL and the status word of every SRAM of the build.
+  task automatic expect_bist(logic [47:0] control, logic [47:0] status, string when);
+    expect_register(BIST_CONTROL_ADDRESS, control, $sformatf("BIST_CONTROL %s", when));
+    for (int n = 0; n < ENGINES + SAMPLE_SRAMS; n++) begin
+      expect_register(status_address(n), status, $sformatf("%s %s", status_name(n), when));
+    end
+  endtask
+
+  // Read back checkerboard words, at every listed address or at one address per engine.
+  task automatic expect_checkerboard(bit every_address);
+    int addresses [5];
+    addresses = '{0, 1, 2, 128, 255};
+    say(every_address ? "checkerboard words at 5 addresses of every engine"
+                      : "a checkerboard word of every engine");
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int n = 0; n < 5; n++) begin
+        if (every_address || n == (e + seed) % 5) begin
+          expect_coefficient(e, addresses[n], checkerboard(addresses[n]));
+        end
+      end
+    end
+  endtask
+
+  function automatic longint hub_phase(longint at);
+    return ((at - hub_origin) % 4 + 4) % 4;
+  endfunction
+
+  // Present a start in an exact cycle between the hub's words. A test meant to run to its end
+  // gets the hub's words next to its last cycle dropped, because the interface leaves open
+  // whether they are stored. For the reads at the done edge the start takes an odd phase, so
+  // that they also fall between words.
+  task automatic start_bist(longint at, bit to_end, bit edge_reads, string what, output longint start);
+    if (hub_running) begin
+      while (hub_phase(at) == 0 || (edge_reads && hub_phase(at) == 2)) begin
+        at++;
+      end
+    end
+    place_word(at, config_packet(1, 0, 0, random_next() % 16, BIST_CONTROL_ADDRESS, next_tag(), 48'h1));
+    if (to_end && hub_running) begin
+      for (longint c = at + BIST_END - QUIET_GUARD; c <= at + BIST_END + QUIET_GUARD; c++) begin
+        if (c >= hub_origin && hub_phase(c) == 0 && !overrides.exists(c)) begin
+          overrides[c] = idle_word();
+        end
+      end
+    end
+    wait_until(at + 1);
+    intend(model.bist_started && model.bist_start == at, $sformatf("%s accepted", what));
+    say($sformatf("%s presented in cycle %0d, last test cycle %0d", what, at, at + BIST_END));
+    start = at;
+  endtask
+
+  // Reads presented 12 cycles before the last test cycle and in that cycle: the first of a
+  // sample SRAM, which shows done first, the second of a coefficient SRAM, which shows it last.
+  task automatic expect_done_edge(longint start, int sample_index, int engine);
+    longint at [2];
+    int address [2];
+    int tags [2];
+    logic [47:0] expected [2];
+    int waited;
+    wait_config_sent();
+    at = '{start + BIST_END - 12, start + BIST_END};
+    address = '{BIST_SAMPLE_ADDRESS + sample_index, BIST_COEF_ADDRESS + engine};
+    expected = '{BIST_RUNNING, BIST_PASSED};
+    intend(cycle < at[0] - 8, "no read outstanding at the done edge");
+    say($sformatf("BIST_SAMPLE_%0d read in cycle %0d, BIST_COEF_%0d read in cycle %0d", sample_index, at[0],
+                  engine, at[1]));
+    for (int i = 0; i < 2; i++) begin
+      tags[i] = next_tag();
+      answer_by_tag.delete(tags[i]);
+      place_word(at[i], config_packet(0, 0, 0, random_next() % 16, address[i], tags[i], '0));
+    end
+    wait_until(at[1]);
+    waited = 0;
+    while (!(answer_by_tag.exists(tags[0]) && answer_by_tag.exists(tags[1])) && waited < READ_TIMEOUT) begin
+      @(tick);
+      waited++;
+    end
+    for (int i = 0; i < 2; i++) begin
+      check(answer_by_tag.exists(tags[i]) && answer_by_tag[tags[i]] === expected[i],
+            $sformatf("status read of 0x%02h in cycle %0d: %s, expected 0x%0h", address[i], at[i],
+                      answer_by_tag.exists(tags[i]) ? $sformatf("0x%0h", answer_by_tag[tags[i]]) : "no answer",
+                      expected[i]));
+    end
+  endtask
+
+  // A start and a BIST_COEF read while the engines fit are both rejected, and the fits go on.
+  task automatic bist_while_fitting();
+    int engine;
+    int seen;
+    int rejected;
+    say("BIST start and BIST_COEF read while the engines fit");
+    engine = random_range(0, ENGINES - 1);
+    seen = answers_seen;
+    rejected = config_count[int'(CFG_BIST_REJECTED)];
+    write_register(BIST_CONTROL_ADDRESS, 48'h1);
+    send_config(config_packet(0, 0, 0, random_next() % 16, BIST_COEF_ADDRESS + engine, next_tag(), '0));
+    wait_config_sent();
+    wait_cycles(20);
+    check(answers_seen == seen, "a BIST_COEF read was answered while the engines fit");
+    intend(config_count[int'(CFG_BIST_REJECTED)] == rejected + 1 && !model.bist_started, "start while fitting");
+    expect_register(ERR_BIST_ADDRESS, 48'h1, "ERR_BIST after a start while fitting");
+    expect_register(REG_ERR_COEF_BUSY, 48'h1, "ERR_COEF_BUSY after a BIST_COEF read while fitting");
+    write_register(ERR_BIST_ADDRESS, 48'(random_next()));
+    write_register(REG_ERR_COEF_BUSY, 48'(random_next()));
+    wait_config_sent();
+  endtask
+
+  // A clean test with the block aligned, the cases during it, the fits with the checkerboard
+  // words that it leaves, and a workload after the coefficients are loaded again.
+  task automatic bist_clean_test(int ring [RINGS], int pair);
+    longint start;
+    longint last;
+    longint at;
+    int frame_after;
+    int first_complete;
+    int reload_frame;
+    int engine;
+    int seen;
+    int rejected;
+    int flagged;
+    logic [47:0] value;
+    ctp_frame frame;
+
+    say("memory BIST with the block aligned and the engines idle");
+    plan_workload(hub_period_at(cycle) + 2, PLAN_PERIODS - 1);
+
+    // Start 20 cycles into a frame. The test then ends 30 cycles into a frame at both engine
+    // counts, far from the boundaries at which run is sampled.
+    start_bist(frame_start(model.frame_at(cycle) + 1) + 20, 1, 1, "test", start);
+    last = start + BIST_END;
+    frame_after = model.frame_at(last) + 1;
+    first_complete = frame_after + (ENGINES_PER_TILE == 4 ? 1 : 0);
+    wait_until(start + 16);
+    expect_bist(48'h1, BIST_RUNNING, "while the test runs");
+
+    say("second start, coefficient write and read during the test");
+    engine = random_range(0, ENGINES - 1);
+    seen = answers_seen;
+    rejected = config_count[int'(CFG_BIST_REJECTED)];
+    write_register(BIST_CONTROL_ADDRESS, 48'h1);
+    write_coefficient(engine, 8'h21, 48'h0F0F_0F0F_0F0F);
+    send_config(config_packet(0, 0, 1, engine, 8'h21, next_tag(), '0));
+    wait_config_sent();
+    wait_cycles(30);
+    check(answers_seen == seen, "a coefficient read was answered during the test");
+    intend(config_count[int'(CFG_BIST_REJECTED)] == rejected + 1 && model.bist_start == start,
+           "second start rejected");
+
+    say("register write, sample word errors and run set during the test");
+    write_register(REG_RING_THRESHOLD + 4, 48'(ring[4] + 1));
+    expect_register(REG_RING_THRESHOLD + 4, 48'(ring[4] + 1), "RING_THRESHOLD 4 written during the test");
+    write_register(REG_RING_THRESHOLD + 4, 48'(ring[4]));
+    wait_config_sent();
+    at = hub_cycle(hub_period_at(cycle) + 1, 40);
+    place_word(at + 2, sample_packet(slot_cell(hub_period_at(at), 60), hub_period_at(at), 0));
+    place_word(at + 9, sample_packet(slot_cell(hub_period_at(at), 70), hub_period_at(at), 0));
+    overrides[at + 9].kind = TYPE_RESERVED;
+    wait_frame(model.frame_at(cycle) + 1, 100);
+    set_run(1);
+    expect_register(REG_CONTROL, 48'h1, "CONTROL with run set during the test");
+    wait_frame(model.frame_at(cycle) + 1, 60);
+    read_register(REG_STATUS, value);
+    check(value[1] == 1 && value[3:2] == 2'b00,
+          $sformatf("STATUS 0x%0h during the test with run set, expected idle engines and no complete bank", value));
+    intend(outcome_count[int'(WORD_SPACING)] == 1 && outcome_count[int'(WORD_TYPE)] == 1,
+           "a spacing error and a type 3 word during the test");
+    expect_errors(0, 1, 0, 1, 2, 0, 0, 1);
+    for (int i = 0; i < ERR_COUNTERS; i++) begin
+      write_register(REG_ERR_ALIGN + i, 48'h0);
+    end
+    wait_config_sent();
+
+    // Run stays set, so the first two frames after the test are fitted with the checkerboard words.
+    expect_done_edge(start, seed % SAMPLE_SRAMS, (5 * seed + 3) % ENGINES);
+    say("status of the top after the test");
+    expect_register(BIST_CONTROL_ADDRESS, 48'h2, "BIST_CONTROL after the test");
+    for (int k = 0; k < SAMPLE_SRAMS; k++) begin
+      expect_register(BIST_SAMPLE_ADDRESS + k, BIST_PASSED, $sformatf("BIST_SAMPLE_%0d after the test", k));
+    end
+    wait_frame(frame_after + 1, 100);
+    say($sformatf("frames %0d and %0d fitted with the checkerboard words", frame_after - 1, frame_after));
+    set_run(0);
+
+    // the engines are idle again from the second boundary with run clear
+    wait_frame(frame_after + 3, 40);
+    for (int e = 0; e < ENGINES; e++) begin
+      expect_register(BIST_COEF_ADDRESS + e, BIST_PASSED, $sformatf("BIST_COEF_%0d after the test", e));
+    end
+    expect_checkerboard(0);
+
+    say("coefficients loaded again, then run set");
+    load_coefficients(pulse_table);
+    set_run(1);
+    reload_frame = model.frame_at(cycle);
+    wait_frame(reload_frame + 4, SNAPSHOT_CYCLE - FRAME_CYCLES + SUMMARY_LATENCY + 8);
+
+    // windows complete again as the interface states, the partial frame as the model says
+    for (int f = first_complete - 2; f <= reload_frame + 2; f++) begin
+      frame = find_frame(f);
+      if (frame == null || !frame.fitted) begin
+        check(f < frame_after - 1 || (f > frame_after && f < reload_frame),
+              $sformatf("frame %0d not fitted", f));
+        continue;
+      end
+      flagged = 0;
+      foreach (frame.records[i]) begin
+        flagged += frame.records[i].fit.flag_window ? 1 : 0;
+      end
+      say($sformatf("frame %0d: %0d of %0d windows incomplete", f, flagged, frame.records.size()));
+      if (f >= first_complete) begin
+        check(flagged == 0, $sformatf("frame %0d has %0d incomplete windows", f, flagged));
+      end else if (f == first_complete - 1) begin
+        intend(flagged > 0 && flagged < CELLS, $sformatf("frame %0d partly complete", f));
+      end else begin
+        check(flagged == CELLS, $sformatf("frame %0d has %0d complete windows", f, CELLS - flagged));
+      end
+      if (f >= reload_frame) begin
+        check(summary_index(f) >= 0, $sformatf("no summary for frame %0d", f));
+      end
+    end
+    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // A reset in mid-test, a new test, scan_en raised in mid-test, and a reset and a test after it
+  task automatic bist_reset_cases();
+    longint start;
+    longint released;
+    int seen;
+    int tag;
+    int engine;
+
+    say("memory BIST: a test started in the first accepting cycle, then a reset in mid-test");
+    reset_between_words(released);
+    start_bist(released + 2, 0, 0, "test", start);
+    wait_until(start + 600);
+    engine = random_range(0, ENGINES - 1);
+    expect_register(BIST_CONTROL_ADDRESS, 48'h1, "BIST_CONTROL while the test runs");
+    expect_register(BIST_COEF_ADDRESS + engine, BIST_RUNNING, $sformatf("BIST_COEF_%0d while the test runs", engine));
+    expect_register(BIST_SAMPLE_ADDRESS + seed % SAMPLE_SRAMS, BIST_RUNNING, "BIST_SAMPLE while the test runs");
+    wait_until(start + 1500);
+    reset_between_words(released);
+    engine = random_range(0, ENGINES - 1);
+    seen = answers_seen;
+    tag = next_tag();
+    place_word(released + 2, config_packet(0, 0, 0, random_next() % 16, BIST_COEF_ADDRESS + engine, tag, '0));
+    expect_answer(seen, tag, 48'h0, $sformatf("BIST_COEF_%0d read in the first accepting cycle", engine));
+    expect_bist(48'h0, 48'h0, "after a reset in mid-test");
+    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+
+    say("memory BIST: a new test after the reset");
+    start_bist(cycle + 20, 1, 1, "new test", start);
+    wait_until(start + 16);
+    expect_bist(48'h1, BIST_RUNNING, "while the new test runs");
+    expect_done_edge(start, (seed + 1) % SAMPLE_SRAMS, (7 * seed + 1) % ENGINES);
+    expect_bist(48'h2, BIST_PASSED, "after the new test");
+    expect_checkerboard(1);
+    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+
+    // Scan shift forces the clock gates open, so nothing is checked from the rise of scan_en to
+    // the reset after it.
+    say("memory BIST: scan_en raised in mid-test");
+    start_bist(cycle + 20, 0, 0, "test", start);
+    wait_until(start + 800);
+    scan_hold = 1;
+    model.scan_shift(cycle);
+    scan_pin = 1;
+    wait_cycles(4);
+    scan_pin = 0;
+    wait_cycles(2);
+    reset_between_words(released);
+    start_bist(released + 2, 1, 0, "test after scan_en and a reset", start);
+    wait_until(start + 16);
+    expect_register(BIST_CONTROL_ADDRESS, 48'h1, "BIST_CONTROL while the test runs");
+    wait_until(start + BIST_END + 4);
+    expect_bist(48'h2, BIST_PASSED, "after the test that follows scan_en");
+    expect_checkerboard(0);
+    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -2978,6 +3354,7 @@ module ctp_tb;
     smp_data = '0;
     fit_ready = 1;
     scan_en = 0;
+    scan_pin = 0;
     scan_in = '0;
 
     // bench state
@@ -3010,8 +3387,9 @@ module ctp_tb;
     stream_flush();
     fit_calibrated = 0;
     fit_delay = 0;
-    answer_calibrated = '{0, 0};
-    answer_delay = '{0, 0};
+    answer_calibrated = '{0, 0, 0};
+    answer_delay = '{0, 0, 0};
+    scan_hold = 0;
     drops = 0;
     last_drop_cycle = -1000;
     answers_seen = 0;
@@ -3027,7 +3405,7 @@ module ctp_tb;
 
     // Watchdogs grow with the frame. The flood of type 3 words in the errors test does not.
     if (test_name == "config") begin
-      watchdog_cycles = 14000 * PERIODS_PER_FRAME;
+      watchdog_cycles = 14000 * PERIODS_PER_FRAME + BIST_END + 8000 + 8 * FRAME_CYCLES;
     end
     if (test_name == "errors") begin
       watchdog_cycles = 66000 + 9000 * PERIODS_PER_FRAME;
@@ -3036,7 +3414,7 @@ module ctp_tb;
       watchdog_cycles = 20000 * PERIODS_PER_FRAME;
     end
     if (test_name == "reset") begin
-      watchdog_cycles = 11000 * PERIODS_PER_FRAME;
+      watchdog_cycles = 11000 * PERIODS_PER_FRAME + 2 * BIST_END + 9000;
     end
     if (test_name == "mask") begin
       watchdog_cycles = 12000 * PERIODS_PER_FRAME;
