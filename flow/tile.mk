@@ -11,6 +11,7 @@ TILE_RTL = $(addprefix $(ROOT)/rtl/, \
 	ctp_fit_engine.sv \
 	ctp_window_buffer.sv \
 	ctp_sram_coef.sv \
+	ctp_sram_bist.sv \
 	ctp_dot_product.sv \
 	ctp_multiplier.sv \
 	ctp_bin_decision.sv \
