@@ -98,9 +98,9 @@ equiv-tile-broken:
 UNIT = $(ROOT)/tests/unit
 UNIT_BUILD ?= $(BUILD)/unit
 
-.PHONY: unit-tests unit-tests-mutants
+.PHONY: unit-tests unit-tests-mutants bist-faults
 
-unit-tests:
+unit-tests: bist-faults
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/ingest $(UNIT)/run_ingest.sh
 	SIM_RUN="$(SIM_RUN)" ENGINES=2 BUILD_DIR=$(UNIT_BUILD)/ingest_e2 $(UNIT)/run_ingest.sh
 	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/back $(UNIT)/run_back.sh
@@ -108,6 +108,13 @@ unit-tests:
 	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
 	SIM_RUN="$(SIM_RUN)" ENGINES=2 BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh --simulator
+
+# The memory BIST on SRAM models with planted faults, and the SRAMs' functional pin checks, on the top of
+# both products, each in Verilator and in the simulator; every case must give its own expected result
+bist-faults:
+	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/bist_model $(UNIT)/run_bist_model.sh
+	SIM_RUN="$(SIM_RUN)" PRODUCT=full BUILD_DIR=$(UNIT_BUILD)/bist_full $(UNIT)/run_bist_top.sh
+	SIM_RUN="$(SIM_RUN)" PRODUCT=e2 BUILD_DIR=$(UNIT_BUILD)/bist_e2 $(UNIT)/run_bist_top.sh
 
 # The unit checks that kill the top-level bench's survivors of both products, each on its mutant, which must fail it
 unit-tests-mutants:
