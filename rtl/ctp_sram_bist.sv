@@ -29,14 +29,63 @@ module ctp_sram_bist
   output logic [SRAMS*BIST_STATUS_BITS-1:0]  status
 );
 
-  localparam logic [2:0] LAST_ELEMENT = 3'(MARCH_ELEMENTS - 1);
+  localparam int STEP_BITS = $clog2(MARCH_CYCLES + 3);
+  localparam int BLOCKS = MARCH_CYCLES / 2 / SRAM_WORDS;
 
-  logic       test_clk;
-  logic       finished;
-  logic       last_cycle;
-  logic       background;
-  logic [2:0] element;
-  logic       phase;
+  // Decode a step of the test
+  // A step is one access, numbered from 0. Each background takes ten blocks
+  // of 256 steps: element 0, two blocks for each of elements 1 to 4 with a
+  // read and a write of every word, and element 5. Polarity 1 stands for
+  // the complement of the background word.
+  function automatic logic step_background(input logic [STEP_BITS-1:0] number);
+    return number >= STEP_BITS'(MARCH_CYCLES / 2);
+  endfunction
+
+  function automatic logic [4:0] step_block(input logic [STEP_BITS-1:0] number);
+    return 5'(number[STEP_BITS-1:8] - (step_background(number) ? 5'(BLOCKS) : 5'd0));
+  endfunction
+
+  function automatic logic [2:0] step_element(input logic [STEP_BITS-1:0] number);
+    return 3'((step_block(number) + 5'd1) >> 1);
+  endfunction
+
+  function automatic logic step_single(input logic [STEP_BITS-1:0] number);
+    return step_block(number) == 5'd0 || step_block(number) == 5'(BLOCKS - 1);
+  endfunction
+
+  // Elements 3 and 4 run downward and the others upward
+  function automatic logic step_downward(input logic [STEP_BITS-1:0] number);
+    return step_element(number) == 3'd3 || step_element(number) == 3'd4;
+  endfunction
+
+  // A two-operation element starts on an odd block, so its word is half the
+  // step number with bit 8 inverted
+  function automatic logic [7:0] step_address(input logic [STEP_BITS-1:0] number);
+    if (step_single(number)) begin
+      return number[7:0];
+    end
+    return {~number[8], number[7:1]} ^ {8{step_downward(number)}};
+  endfunction
+
+  function automatic logic step_write(input logic [STEP_BITS-1:0] number);
+    return step_single(number) ? step_block(number) == 5'd0 : number[0];
+  endfunction
+
+  // Elements 2 and 4 read the complement and write the background
+  function automatic logic step_polarity(input logic [STEP_BITS-1:0] number);
+    return !step_single(number) && (number[0] ^ (step_element(number) == 3'd2 || step_element(number) == 3'd4));
+  endfunction
+
+  logic                 test_clk;
+  logic [STEP_BITS-1:0] step;
+  logic                 polarity;
+  logic                 odd_word;
+  logic [STEP_BITS-1:0] compare_step;
+  logic                 finished;
+  logic                 last_cycle;
+  logic                 compare_next;
+  logic                 expect_even_next;
+  logic                 expect_odd_next;
 
   // Clock the controller only around a test
   ctp_clock_gate u_gate (
@@ -46,84 +95,40 @@ module ctp_sram_bist
     .gated_clk(test_clk)
   );
 
-  // Decode the current step
-  // Elements 1 to 4 read and then write each word, elements 3 and 4 run
-  // downward, and elements 2 and 4 hand over to an element of the other
-  // direction, which starts on the same word.
-  logic two_operations;
-  logic downward;
-  logic word_done;
-  logic element_done;
-  logic last_step;
-
-  assign two_operations = element != 3'd0 && element != LAST_ELEMENT;
-  assign downward = element == 3'd3 || element == 3'd4;
-  assign word_done = !two_operations || phase;
-  assign element_done = word_done && address == (downward ? 8'h00 : 8'hFF);
-  assign last_step = element_done && element == LAST_ELEMENT && background;
-
-  // Find the next step
-  logic       next_background;
-  logic [2:0] next_element;
-  logic [7:0] next_address;
-  logic       next_phase;
-  logic       next_write;
-  logic       next_polarity;
-
-  always_comb begin
-    next_background = background;
-    next_element = element;
-    next_address = address;
-    next_phase = 1'b0;
-    if (!word_done) begin
-      next_phase = 1'b1;
-    end else begin
-      if (element_done) begin
-        next_element = element == LAST_ELEMENT ? 3'd0 : element + 3'd1;
-        next_background = background | (element == LAST_ELEMENT);
-      end
-      if (!(element_done && (element == 3'd2 || element == 3'd4))) begin
-        next_address = downward ? address - 8'd1 : address + 8'd1;
-      end
+  // Count the steps
+  // step is the next access, which the access registers load while the
+  // current one runs. The count goes on for the two cycles after the last
+  // access, so that it stays three ahead of every read until its compare.
+  always_ff @(posedge test_clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (start) begin
+      step <= STEP_BITS'(1);
+    end else if (memory_enable || compare_next) begin
+      step <= step + 1'b1;
     end
   end
 
-  // Polarity 1 stands for the complement of the background word
-  assign next_write = next_element == 3'd0 || next_phase;
-  assign next_polarity = next_phase ^ (next_element == 3'd2 || next_element == 3'd4);
+  assign finished = step >= STEP_BITS'(MARCH_CYCLES);
 
-  // Step state and the access at the macro pins
+  // Register the access at the macro pins
+  // The test starts with a write of the background to word 0.
+  assign polarity = step_polarity(step);
+  assign odd_word = step_single(step) ? step[0] : step[1] ^ step_downward(step);
+
   always_ff @(posedge test_clk) begin
-    if (!rst_n) begin
-      background <= 1'b0;
-      element <= 3'd0;
+    if (start) begin
       address <= 8'h00;
-      phase <= 1'b0;
-      write <= 1'b0;
-      read <= 1'b0;
-      data_even <= 1'b0;
-      data_odd <= 1'b0;
-    end else if (start) begin
-      background <= 1'b0;
-      element <= 3'd0;
-      address <= 8'h00;
-      phase <= 1'b0;
       write <= 1'b1;
       read <= 1'b0;
       data_even <= 1'b0;
       data_odd <= 1'b0;
-    end else if (memory_enable && last_step) begin
-      write <= 1'b0;
-      read <= 1'b0;
-    end else if (memory_enable) begin
-      background <= next_background;
-      element <= next_element;
-      address <= next_address;
-      phase <= next_phase;
-      write <= next_write;
-      read <= !next_write;
-      data_even <= next_polarity ^ (next_background & next_address[0]);
-      data_odd <= next_polarity ^ (next_background & !next_address[0]);
+    end else if (memory_enable && !finished) begin
+      address <= step_address(step);
+      write <= step_write(step);
+      read <= !step_write(step);
+      data_even <= polarity ^ (step_background(step) & odd_word);
+      data_odd <= polarity ^ (step_background(step) & !odd_word);
     end
   end
 
@@ -139,30 +144,24 @@ module ctp_sram_bist
       memory_enable <= 1'b0;
       select <= memory_enable;
       block <= select;
-      finished <= 1'b0;
       last_cycle <= 1'b0;
       running <= 1'b0;
-      done <= 1'b0;
     end else begin
-      memory_enable <= select && !finished && !(memory_enable && last_step);
+      memory_enable <= select && !finished;
       select <= memory_enable || (block && running && !finished);
       block <= start || select || (running && !finished);
-      finished <= !start && (finished || (memory_enable && last_step));
       last_cycle <= finished && running && !block && !last_cycle;
       running <= start || (running && !last_cycle);
-      done <= !start && (done || last_cycle);
     end
   end
+
+  // Show done once the count has passed the last step and running has
+  // fallen. Reset and a start clear the count.
+  assign done = finished && !running;
 
   // Follow each read to its compare cycle
   // The macro gives the word in the cycle after the read and the wrapper's
   // capture flop holds it one cycle later, which is the compare cycle.
-  logic        compare_next;
-  logic        expect_even_next;
-  logic        expect_odd_next;
-  logic [11:0] read_tag_next;
-  logic [11:0] read_tag;
-
   always_ff @(posedge test_clk) begin
     if (!rst_n) begin
       compare_next <= 1'b0;
@@ -176,13 +175,14 @@ module ctp_sram_bist
   always_ff @(posedge test_clk) begin
     expect_even_next <= data_even;
     expect_odd_next <= data_odd;
-    read_tag_next <= {background, element, address};
     expect_even <= expect_even_next;
     expect_odd <= expect_odd_next;
-    read_tag <= read_tag_next;
   end
 
   // Record the first miscompare of each SRAM
+  // The step count is three ahead of the compared read.
+  assign compare_step = step - STEP_BITS'(3);
+
   for (genvar k = 0; k < SRAMS; k++) begin : g_status
     logic       status_clk;
     logic       fail_seen;
@@ -205,7 +205,9 @@ module ctp_sram_bist
         fail_address <= 8'h00;
       end else begin
         fail_seen <= 1'b1;
-        {fail_background, fail_element, fail_address} <= read_tag;
+        fail_background <= step_background(compare_step);
+        fail_element <= step_element(compare_step);
+        fail_address <= step_address(compare_step);
       end
     end
 
