@@ -138,10 +138,15 @@ module ctp_cfg_regs
 
   // Start a memory test
   // bist_running covers the tiles' two cycles of lag, so a second start or
-  // a coefficient access cannot reach a tile that is still in its test.
+  // a coefficient access cannot reach a tile that is still in its test. With
+  // run clear at the start, a frame boundary in the start's own cycle also
+  // counts as one with run clear.
+  logic start_allowed;
+
   assign start_request = register_write & (word_addr == REG_BIST_CONTROL) & word_data[0];
-  assign start_reject = start_request & ~coef_allowed;
-  assign bist_start = start_request & coef_allowed;
+  assign start_allowed = coef_allowed & ~run;
+  assign start_reject = start_request & ~start_allowed;
+  assign bist_start = start_request & start_allowed;
 
   // Control register
   always_ff @(posedge clk) begin
