@@ -32,6 +32,16 @@ proc sram_lead {sram} {
   expr {[read_register_arrival $sram] - [pin_arrival $sram A_CLK]}
 }
 
+# Lead of an SRAM's BIST clock pin over its read flops, and whether the pin shares A_CLK's net. The lead is empty
+# where no clock reaches the pin.
+proc sram_bist_clock {sram} {
+  set net [[$sram findITerm A_BIST_CLK] getNet]
+  set shared [expr {$net ne "NULL" && $net eq [[$sram findITerm A_CLK] getNet]}]
+  set arrival [pin_arrival $sram A_BIST_CLK]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} { return [list "" $shared] }
+  list [expr {[read_register_arrival $sram] - $arrival}] $shared
+}
+
 # Nets of the same polarity above an SRAM's leaf on its branch, lowest first
 proc branch_taps {sram} {
   set leaf [[$sram findITerm A_CLK] getNet]
@@ -50,6 +60,29 @@ proc branch_taps {sram} {
   return $taps
 }
 
+# Take each SRAM's A_BIST_CLK off the clock net that it shares with A_CLK while the tree is built, since the tree
+# builder gave the BIST clock pins of an SRAM pair a leaf buffer of their own. Returns the SRAMs whose pin was taken.
+proc detach_bist_clocks {master} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set pin [$inst findITerm A_BIST_CLK]
+    if {[$pin getNet] eq "NULL" || [$pin getNet] ne [[$inst findITerm A_CLK] getNet]} continue
+    $pin disconnect
+    lappend detached $inst
+  }
+  puts "sram clock: [llength $detached] BIST clock pins kept out of the tree"
+  return $detached
+}
+
+# Join each detached A_BIST_CLK to the leaf of its A_CLK
+proc attach_bist_clocks {srams} {
+  foreach sram $srams {
+    [$sram findITerm A_BIST_CLK] connect [[$sram findITerm A_CLK] getNet]
+  }
+  puts "sram clock: [llength $srams] BIST clock pins joined to the leaves of their A_CLK"
+}
+
 # Drive the new buffer from a tap, placed beside the tap's driver so that the long wire to the SRAM hangs on the
 # buffer's own net and not on the tree's
 proc move_tap {buffer tap} {
@@ -65,12 +98,14 @@ proc move_tap {buffer tap} {
 # Take each SRAM's clock pin off its leaf and drive it from a new buffer on a net higher up the same branch. Of the
 # taps whose lead over the read data's capture flops is at least minimum ns, the one nearest target is kept, as the
 # placed tree times it with the buffer in place. The read path then starts that much earlier, which the address,
-# data and control setup of the SRAM can give up. Leaves left without loads are taken out.
+# data and control setup of the SRAM can give up. A_BIST_CLK goes along where it shares the leaf, because the macro
+# clocks from it during a test and must see the same edge. Leaves left without loads are taken out.
 proc advance_sram_clocks {master target minimum buffer} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $buffer]
   estimate_parasitics -placement
   set count 0
+  set bist_count 0
   set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]} }]
   foreach sram $srams {
     set clock_pin [$sram findITerm A_CLK]
@@ -88,6 +123,14 @@ proc advance_sram_clocks {master target minimum buffer} {
     $clock_pin disconnect
     $clock_pin connect $new_net
     $new_buffer setPlacementStatus PLACED
+    set bist_pin [$sram findITerm A_BIST_CLK]
+    if {[$bist_pin getNet] eq $leaf} {
+      $bist_pin disconnect
+      $bist_pin connect $new_net
+      incr bist_count
+    } else {
+      puts "sram clock: A_BIST_CLK of [$sram getName] is not on the leaf of its A_CLK and stays where it is"
+    }
 
     # Time each tap from the leaf up, until one leads by the target
     set tried {}
@@ -125,7 +168,7 @@ proc advance_sram_clocks {master target minimum buffer} {
       set net $up
     }
   }
-  puts "sram clock: $count SRAM clock pins moved to early taps"
+  puts "sram clock: $count SRAM clock pins moved to early taps, $bist_count BIST clock pins with them"
   estimate_parasitics -placement
 }
 
@@ -141,11 +184,18 @@ proc tap_arrival {net} {
   pin_arrival [$driver getInst] [[$driver getMTerm] getName]
 }
 
-# The buffer that drives an SRAM's clock pin and nothing else
+# The buffer that drives an SRAM's clock pins and nothing else
 proc sram_clock_driver {sram} {
   set net [[$sram findITerm A_CLK] getNet]
   set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-  if {$driver eq "NULL" || [tree_cell_input [$driver getInst]] eq "" || [llength [$net getITerms]] != 2} {
+  set others {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[$iterm getInst] ne $sram || [[$iterm getMTerm] getName] ni {A_CLK A_BIST_CLK}} { lappend others $iterm }
+    }
+  }
+  if {$driver eq "NULL" || [tree_cell_input [$driver getInst]] eq "" || [llength $others]} {
     error "sram clock: [$sram getName] has no clock buffer of its own"
   }
   return [$driver getInst]

@@ -15,9 +15,12 @@ source $rc_script
 set_dont_use $layout_dont_use
 set_routing_layers -signal $routing_layers
 
-# Build the tree within the kit's fanout limit of 8, keeping every clock gate as it is
+# Build the tree within the kit's fanout limit of 8, keeping every clock gate as it is. The SRAMs' BIST clock
+# pins stay out of it and join their A_CLK.
+set bist_clocks [detach_bist_clocks $sram_master]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
     {*}[cts_bound_options $cts_max_skew 1] {*}[cts_slew_options $cts_max_slew]
+attach_bist_clocks $bist_clocks
 report_clock_skew -digits 3 > $reports/cts_skew.txt
 puts "cts: [string trim [read_report $reports/cts_skew.txt]]"
 

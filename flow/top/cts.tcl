@@ -21,7 +21,12 @@ estimate_parasitics -placement
 proc setting {name default} { expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default} }
 set cts_args [list -sink_clustering_size 8 {*}[cts_bound_options [setting TOP_CTS_SKEW 0.25] 0] -apply_ndr root_only]
 if {[setting TOP_CTS_DIAMETER ""] ne ""} { lappend cts_args -sink_clustering_max_diameter $::env(TOP_CTS_DIAMETER) }
+
+# Keep the SRAMs' BIST clock pins out of the tree, then join them to their A_CLK
+source $::env(ROOT)/flow/common/sram_clock.tcl
+set bist_clocks [detach_bist_clocks $sram]
 clock_tree_synthesis {*}$cts_args
+attach_bist_clocks $bist_clocks
 puts "cts: clock tree built"
 if {[setting TOP_CTS_LIFT 0]} {
   source [file dirname [info script]]/cts_lift.tcl
@@ -29,7 +34,6 @@ if {[setting TOP_CTS_LIFT 0]} {
 
 # Clock the SRAMs ahead of their read flops, by the lead of the settings
 source [file dirname [info script]]/settings.tcl
-source $::env(ROOT)/flow/common/sram_clock.tcl
 advance_sram_clocks $sram $sram_clock_target $sram_clock_minimum $sram_clock_buffer
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
