@@ -141,8 +141,9 @@ $(TILE_FINAL) &: $(TILE_BUILD)/routed.odb $(foreach corner,slow typ fast,$(TILE_
 		env $(TILE_ENV) ECO_STEP=repair ECO_SPEF=$(TILE_PARASITICS)/routed $(TILE_ECO_EXTRACT) $(PNR) $(ROOT)/flow/tile/eco.tcl
 	@cat $(TILE_BUILD)/reports/sram_leads.txt $(TILE_BUILD)/reports/eco_changes.txt
 
-# SRAM clock leads of the final tile against their window, and the same check on a window of 0.20 to 0.25 ns,
-# below every lead that the window of the settings admits, which must fail
+# SRAM clock leads of the final tile against their window, with both clock pins of each SRAM on one net. The same
+# check must fail on a window of 0.20 to 0.25 ns, below every lead that the window of the settings admits, and on a
+# copy whose first SRAM has its BIST clock pin on the clock port's net.
 TILE_LEADS = env $(TILE_ENV) ECO_STEP=leads ECO_DB=$(TILE_BUILD)/final.odb ECO_SPEF=$(TILE_PARASITICS)/final SRAM_LEAD_WINDOW=
 TILE_LEADS_INPUTS = $(TILE_FINAL) $(foreach corner,slow typ fast,$(TILE_PARASITICS)/final_$(corner).spef)
 .PHONY: tile-sram-leads tile-sram-leads-broken
@@ -161,6 +162,21 @@ tile-sram-leads-broken: $(TILE_LEADS_INPUTS)
 	grep "^sram lead: " $(TILE_BUILD)/sram_leads_broken.log; \
 	grep -q "^sram lead: FAIL" $(TILE_BUILD)/sram_leads_broken.log; \
 	echo "sram lead: failed on the narrowed window as it must"
+	@mkdir -p $(TILE_BUILD)/sram_leads_cases
+	@env $(TILE_ENV) CASE_DB=$(TILE_BUILD)/final.odb CASE_OUT=$(TILE_BUILD)/sram_leads_cases/bist_apart.odb \
+		$(PNR) $(ROOT)/tests/cases/leads/bist_clock_apart.tcl > $(TILE_BUILD)/sram_leads_cases/bist_apart_case.log 2>&1 \
+		|| { tail -5 $(TILE_BUILD)/sram_leads_cases/bist_apart_case.log; exit 1; }
+	@grep "^case: " $(TILE_BUILD)/sram_leads_cases/bist_apart_case.log
+	@if $(TILE_LEADS) ECO_DB=$(TILE_BUILD)/sram_leads_cases/bist_apart.odb ECO_LEADS=$(TILE_BUILD)/sram_leads_cases/bist_apart.txt \
+			$(PNR) $(ROOT)/flow/tile/eco.tcl > $(TILE_BUILD)/sram_leads_cases/bist_apart.log 2>&1; then \
+		grep "^sram lead: " $(TILE_BUILD)/sram_leads_cases/bist_apart.log; \
+		echo "sram lead: passed with a BIST clock pin apart from A_CLK, so the check is FAILED"; exit 1; \
+	fi; \
+	grep "^sram lead: " $(TILE_BUILD)/sram_leads_cases/bist_apart.log; \
+	grep -q "^sram lead: FAIL" $(TILE_BUILD)/sram_leads_cases/bist_apart.log; \
+	grep -q "A_BIST_CLK off the net of A_CLK" $(TILE_BUILD)/sram_leads_cases/bist_apart.log; \
+	grep -q "A_BIST_CLK outside" $(TILE_BUILD)/sram_leads_cases/bist_apart.log; \
+	echo "sram lead: failed on the BIST clock pin apart from A_CLK and outside the window as it must"
 
 # Timing of one layout (routed or final) in one mode, on its parasitics
 TILE_ECO_REPORTS = $(foreach db,routed final,$(foreach mode,func shift,$(TILE_BUILD)/reports/eco_$(db)_$(mode).txt))

@@ -188,8 +188,9 @@ $(TOP_BUILD)/reports/eco_table.txt: $(TOP_ECO_REPORTS) $(TOP_BUILD)/eco.odb $(RO
 	@$(ROOT)/scripts/eco_table $(TOP_BUILD)/reports > $@
 	@cat $@
 
-# SRAM clock leads of the final top against their window, and the same check on a window of 0.20 to 0.25 ns, below
-# every lead that the window of the settings admits, which must fail
+# SRAM clock leads of the final top against their window, with both clock pins of each SRAM on one net. The same
+# check must fail on a window of 0.20 to 0.25 ns, below every lead that the window of the settings admits, and on a
+# copy whose first SRAM has its BIST clock pin on the clock port's net.
 TOP_LEADS = env $(TOP_ENV) ECO_STEP=leads ECO_DB=$(TOP_BUILD)/final.odb ECO_SPEF=$(TOP_PARASITICS)/final SRAM_LEAD_WINDOW=
 TOP_LEADS_INPUTS = $(TOP_BUILD)/final.def $(foreach corner,slow typ fast,$(TOP_PARASITICS)/final_$(corner).spef)
 .PHONY: top-sram-leads top-sram-leads-broken
@@ -208,6 +209,21 @@ top-sram-leads-broken: $(TOP_LEADS_INPUTS)
 	grep "^sram lead: " $(TOP_BUILD)/sram_leads_broken.log; \
 	grep -q "^sram lead: FAIL" $(TOP_BUILD)/sram_leads_broken.log; \
 	echo "sram lead: failed on the narrowed window as it must"
+	@mkdir -p $(TOP_BUILD)/sram_leads_cases
+	@env $(TOP_ENV) CASE_DB=$(TOP_BUILD)/final.odb CASE_OUT=$(TOP_BUILD)/sram_leads_cases/bist_apart.odb \
+		$(PNR) $(ROOT)/tests/cases/leads/bist_clock_apart.tcl > $(TOP_BUILD)/sram_leads_cases/bist_apart_case.log 2>&1 \
+		|| { tail -5 $(TOP_BUILD)/sram_leads_cases/bist_apart_case.log; exit 1; }
+	@grep "^case: " $(TOP_BUILD)/sram_leads_cases/bist_apart_case.log
+	@if $(TOP_LEADS) ECO_DB=$(TOP_BUILD)/sram_leads_cases/bist_apart.odb ECO_LEADS=$(TOP_BUILD)/sram_leads_cases/bist_apart.txt \
+			$(PNR) $(ROOT)/flow/top/eco.tcl > $(TOP_BUILD)/sram_leads_cases/bist_apart.log 2>&1; then \
+		grep "^sram lead: " $(TOP_BUILD)/sram_leads_cases/bist_apart.log; \
+		echo "sram lead: passed with a BIST clock pin apart from A_CLK, so the check is FAILED"; exit 1; \
+	fi; \
+	grep "^sram lead: " $(TOP_BUILD)/sram_leads_cases/bist_apart.log; \
+	grep -q "^sram lead: FAIL" $(TOP_BUILD)/sram_leads_cases/bist_apart.log; \
+	grep -q "A_BIST_CLK off the net of A_CLK" $(TOP_BUILD)/sram_leads_cases/bist_apart.log; \
+	grep -q "A_BIST_CLK outside" $(TOP_BUILD)/sram_leads_cases/bist_apart.log; \
+	echo "sram lead: failed on the BIST clock pin apart from A_CLK and outside the window as it must"
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(ROOT)/flow/top/picture.tcl $(TOP_TILE_LEF)
 	@$(STAGE) --name top-picture --stamp $@.stamp --log $(TOP_BUILD)/picture.log \

@@ -221,20 +221,36 @@ proc eco_extract {prefix} {
   puts "eco: extracted $prefix.def"
 }
 
-# Lead of every SRAM of a master over its read flops, and the slew at its clock pin, name by name
+# Lead of every SRAM of a master over its read flops and the slew at its clock pin, then the lead of its BIST clock
+# pin and whether that pin shares A_CLK's net, name by name
 proc eco_sram_leads {master} {
   set leads [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master} { dict set leads [$inst getName] [list [sram_lead $inst] [pin_slew $inst A_CLK]] }
+    if {[[$inst getMaster] getName] ne $master} continue
+    dict set leads [$inst getName] [list [sram_lead $inst] [pin_slew $inst A_CLK] {*}[sram_bist_clock $inst]]
   }
   if {![dict size $leads]} { error "eco: no SRAM of $master in [[ord::get_db_block] getName]" }
   lsort -stride 2 -index 0 $leads
 }
 
-# SRAMs whose lead lies outside a window
-proc eco_leads_outside {leads window} {
+# What keeps an SRAM's clock pins out of a window, as a list of reasons
+proc eco_lead_faults {entry window} {
   lassign $window lowest highest
-  dict keys [dict filter $leads script {name entry} { expr {[lindex $entry 0] < $lowest || [lindex $entry 0] > $highest} }]
+  lassign $entry lead slew bist_lead shared
+  set faults {}
+  if {$lead < $lowest || $lead > $highest} { lappend faults "A_CLK outside" }
+  if {!$shared} { lappend faults "A_BIST_CLK off the net of A_CLK" }
+  if {$bist_lead eq ""} {
+    lappend faults "no clock at A_BIST_CLK"
+  } elseif {$bist_lead < $lowest || $bist_lead > $highest} {
+    lappend faults "A_BIST_CLK outside"
+  }
+  return $faults
+}
+
+# SRAMs whose clock pins lie outside a window or apart
+proc eco_leads_outside {leads window} {
+  dict keys [dict filter $leads script {name entry} { llength [eco_lead_faults $entry $window] }]
 }
 
 # Lead window of the level, from its settings, or from SRAM_LEAD_WINDOW where a check names one
@@ -243,24 +259,29 @@ proc eco_lead_window {window} {
   return $window
 }
 
-# Print each SRAM's lead and clock slew against the window and write them to a report, with the leads before the
-# step where given. Returns the count outside the window.
+# Print the lead and clock slew of each SRAM and the lead of its BIST clock pin against the window, and write them
+# to a report, with the leads before the step where given. Returns the count of SRAMs outside the window or with
+# their clock pins apart.
 proc eco_check_leads {leads window report {before {}}} {
   lassign $window lowest highest
   set outside [eco_leads_outside $leads $window]
   set out [open $report w]
-  puts $out [format "%-40s %7s %7s %7s %7s %7s  %s" sram lowest highest before lead slew verdict]
+  puts $out [format "%-40s %7s %7s %7s %7s %7s %9s %7s  %s" sram lowest highest before lead slew bist_lead bist_net verdict]
   dict for {name entry} $leads {
-    lassign $entry lead slew
+    lassign $entry lead slew bist_lead shared
     set earlier -
     if {[dict exists $before $name]} { set earlier [format %.3f [lindex [dict get $before $name] 0]] }
-    set line [format "%-40s %7.3f %7.3f %7s %7.3f %7.3f  %s" $name $lowest $highest $earlier $lead $slew \
-      [expr {$name in $outside ? "OUTSIDE" : "inside"}]]
+    set bist -
+    if {$bist_lead ne ""} { set bist [format %.3f $bist_lead] }
+    set faults [eco_lead_faults $entry $window]
+    set line [format "%-40s %7.3f %7.3f %7s %7.3f %7.3f %9s %7s  %s" $name $lowest $highest $earlier $lead $slew $bist \
+      [expr {$shared ? "shared" : "apart"}] [expr {[llength $faults] ? "OUTSIDE ([join $faults {, }])" : "inside"}]]
     puts $out $line
     puts "sram lead: $line"
   }
   close $out
-  puts "sram lead: [expr {[dict size $leads] - [llength $outside]}] of [dict size $leads] SRAM clock leads within $lowest to $highest ns"
+  puts "sram lead: [expr {[dict size $leads] - [llength $outside]}] of [dict size $leads] SRAMs with both clock leads within\
+    $lowest to $highest ns on one net"
   llength $outside
 }
 
@@ -271,7 +292,10 @@ proc eco_hold_sram_leads {master window max_slew masters passes prefix fill_cell
   set first [eco_sram_leads $master]
   set leads $first
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set outside [eco_leads_outside $leads $window]
+    # A BIST clock pin apart from A_CLK is no matter of taps, so the check after the step reports it
+    set outside [dict keys [dict filter $leads script {name entry} {
+      expr {[lindex $entry 3] && [llength [eco_lead_faults $entry $window]]}
+    }]]
     if {![llength $outside]} break
     puts "sram lead: pass $pass, [llength $outside] SRAMs outside [join $window { to }] ns"
 
