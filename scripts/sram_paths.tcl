@@ -77,13 +77,16 @@ proc class_pins {name pattern} {
   return $pins
 }
 set classes {
-  address {A_ADDR*}
-  control {A_MEN A_WEN A_REN A_BM*}
-  data    {A_DIN*}
+  address      {A_ADDR*}
+  control      {A_MEN A_WEN A_REN A_BM*}
+  data         {A_DIN*}
+  bist_address {A_BIST_ADDR*}
+  bist_control {A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_BM*}
+  bist_data    {A_BIST_DIN*}
 }
 
 # Table header
-set columns {sram a_clk read_flops lead_mean lead_least least_flop read_setup read_pin}
+set columns {sram a_clk read_flops lead_mean lead_least least_flop a_bist_clk bist_lead_mean read_setup read_pin}
 foreach check {setup hold} {
   foreach class [dict keys $classes] { lappend columns ${class}_$check ${class}_${check}_pin }
 }
@@ -106,6 +109,17 @@ foreach cell [lsort -dictionary [lmap sram $srams { get_full_name $sram }]] {
   set row [list $cell [format %.3f $clock] [llength $flops] [format %.3f [expr {$mean - $clock}]] \
     [format %.3f [expr {$earliest - $clock}]] $earliest_pin]
 
+  # The BIST clock pin, which must share the net of A_CLK and so its lead
+  set nets [lmap pin {A_CLK A_BIST_CLK} {
+    set net [get_nets -quiet -of_objects [get_pins $cell/$pin]]
+    expr {[llength $net] ? [get_full_name $net] : ""}
+  }]
+  if {[lindex $nets 1] eq "" || [lindex $nets 0] ne [lindex $nets 1]} {
+    fail "A_BIST_CLK of $cell is on net '[lindex $nets 1]', not on '[lindex $nets 0]' of its A_CLK"
+  }
+  set bist_clock [late_arrival [get_pins $cell/A_BIST_CLK]]
+  lappend row [format %.3f $bist_clock] [format %.3f [expr {$mean - $bist_clock}]]
+
   # Read into the flops at slow
   lappend row {*}[worst $cell max slow read -from $outputs]
 
@@ -119,7 +133,7 @@ foreach cell [lsort -dictionary [lmap sram $srams { get_full_name $sram }]] {
   # Read hold at fast, into the same flops
   lappend row {*}[worst $cell min fast read -from $outputs -to [get_cells -of_objects $flops]]
   lappend rows [join $row \t]
-  puts "sram_paths: $cell lead [lindex $row 3] ns, read [lindex $row 6] ns ([lindex $row 7])"
+  puts "sram_paths: $cell lead [lindex $row 3] ns, BIST clock lead [lindex $row 7] ns, read [lindex $row 8] ns ([lindex $row 9])"
 }
 
 # Write the table once every figure is there
