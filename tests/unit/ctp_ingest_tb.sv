@@ -68,6 +68,7 @@ module ctp_ingest_tb;
     .smp_cell(smp_cell),
     .smp_data(smp_data),
     .run(run),
+    .bist_start(1'b0),
     .cfg_word_valid(cfg_word_valid),
     .cfg_word(cfg_word),
     .err_align(err_align),

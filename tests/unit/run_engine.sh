@@ -39,6 +39,7 @@ cat > "$BUILD/files.f" <<LIST
 $RTL/ctp_pkg.sv
 $RTL/ctp_clock_gate.sv
 $RTL/ctp_sram_coef.sv
+$RTL/ctp_sram_bist.sv
 $RTL/ctp_window_buffer.sv
 $RTL/ctp_multiplier.sv
 $RTL/ctp_dot_product.sv

@@ -21,6 +21,7 @@ $rtl/ctp_frame_timer.sv
 $rtl/ctp_sample_port.sv
 $rtl/ctp_unpacker.sv
 $rtl/ctp_sram_sample.sv
+$rtl/ctp_sram_bist.sv
 $rtl/ctp_feeder.sv
 $rtl/ctp_ingest.sv
 $root/tests/unit/ctp_ingest_tb.sv
