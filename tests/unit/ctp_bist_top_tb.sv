@@ -869,6 +869,11 @@ module ctp_bist_top_tb;
     sample_pin_case("pins_sample_addr0_1", 3, PIN_ADDR, 0, 1'b1, 1);
     sample_pin_case("pins_sample_din5_1", 2, PIN_DIN, 5, 1'b1, 1);
     sample_pin_case("pins_sample_wen_0", 0, PIN_WEN, 0, 1'b0, 1);
+    sample_pin_case("pins_sample_wen_1", 1, PIN_WEN, 0, 1'b1, 1);
+    sample_pin_case("pins_sample_ren_0", 2, PIN_REN, 0, 1'b0, 1);
+    sample_pin_case("pins_sample_men_1_unseen", 3, PIN_MEN, 0, 1'b1, 0);
+
+    // No feeder reads data bits 15:12 of a lane
     sample_pin_case("pins_sample_din13_0_unseen", 2, PIN_DIN, 13, 1'b0, 0);
   endtask
 
