@@ -178,7 +178,7 @@ Run the test in mode func at the functional clock, with scan_en low:
 #. Read BIST_SAMPLE_0 to 3 and BIST_COEF_0 to 15 (0 to 7 in ctp_e2_top),
    one read outstanding at a time. Each answer returns on the fit stream as
    a read-back answer with your tag.
-#. Expect 0x000001 in every status word and 0 in ERR_BIST. A word with bit 1
+#. Expect 0x000001 in every status word and no new count in ERR_COEF_BUSY. A word with bit 1
    set names a failing SRAM, with the background (bit 6), element (bits 5:3)
    and address (bits 15:8) of its first miscompare.
 #. Check the functional pins. For every engine, write a word W at

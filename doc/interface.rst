@@ -235,7 +235,7 @@ decides it, and a rejected request counts exactly one error counter.
      - Outcome
    * - BIST start (BIST_CONTROL write with bit 0 set)
      - run set, engines not idle, or a test runs
-     - rejected, no effect, ERR_BIST
+     - rejected, no effect, ERR_COEF_BUSY
    * - coefficient write or read
      - engines not idle, or a test runs
      - rejected, no effect, ERR_COEF_BUSY, no busy bit set
@@ -324,7 +324,7 @@ Registers
      - a write with bit 0 set starts a test of every SRAM, one with bit 0
        clear has no effect; a read returns the top's BIST summary, not the
        written value (see Memory BIST)
-   * - 0x10 to 0x17
+   * - 0x10 to 0x16
      - error counters
      - RW1C
      - 0
@@ -362,8 +362,8 @@ smp_cell and in the cell field of the fit record.
 
 Note that the cell mask registers exist from release 1.1. In release 1.0 the
 addresses 0x0B to 0x0D lie outside the map. VETO_QUIET exists from release
-2.1. BIST_CONTROL, ERR_BIST and the BIST status words exist from release
-5.0, and read 0 in earlier releases. In earlier releases bit 1 of CONTROL is not stored and reads 0, and the
+2.1. BIST_CONTROL and the BIST status words exist from release 5.0, and read 0
+in earlier releases. In earlier releases bit 1 of CONTROL is not stored and reads 0, and the
 veto is always the OR of the pair flags.
 
 .. list-table::
@@ -411,7 +411,9 @@ the data.
    * - 0x14
      - ERR_COEF_BUSY
      - coefficient accesses while the engines are not idle or a test runs,
-       and reads of BIST_COEF_n while the engines are not idle
+       reads of BIST_COEF_n while the engines are not idle, and refused BIST
+       starts (run set, engines not idle, or a test runs), because a test
+       writes every coefficient SRAM
    * - 0x15
      - ERR_READ
      - rejected reads (broadcast, while a read is outstanding, or of an
@@ -419,9 +421,6 @@ the data.
    * - 0x16
      - ERR_FIFO_DROP
      - fit records dropped at the full FIFO
-   * - 0x17
-     - ERR_BIST
-     - rejected BIST starts (run set, engines not idle, or a test runs)
 
 
 Output records
@@ -703,13 +702,14 @@ Cases during and after a test
    * - Case
      - Outcome
    * - Start while run is set or the engines are not idle (fits in flight)
-     - Rejected, no effect, ERR_BIST. The fits go on.
+     - Rejected, no effect, ERR_COEF_BUSY. The fits go on.
    * - Coefficient access or BIST_COEF_n read accepted before a start
      - Completed and answered as usual, because it reaches its tile ahead
        of the start and its SRAM access ends before the tile blocks
        functional accesses.
    * - Second start during a test
-     - Rejected, ERR_BIST. The running test goes on and its status stands.
+     - Rejected, ERR_COEF_BUSY. The running test goes on and its status
+       stands.
    * - Coefficient write or read during a test
      - Rejected, ERR_COEF_BUSY.
    * - Status read during a test

@@ -50,10 +50,10 @@ module ctp_cfg_regs
   output logic [TILES*8-1:0]                    tile_cfg_tag
 );
 
-  localparam int ERRORS = 8;
+  localparam int ERRORS = 7;
   localparam logic [7:0] ERROR_ADDR [ERRORS] = '{
     REG_ERR_ALIGN, REG_ERR_SPACING, REG_ERR_DUPLICATE, REG_ERR_TYPE,
-    REG_ERR_COEF_BUSY, REG_ERR_READ, REG_ERR_FIFO_DROP, REG_ERR_BIST
+    REG_ERR_COEF_BUSY, REG_ERR_READ, REG_ERR_FIFO_DROP
   };
   localparam int LOCAL_BITS = $clog2(ENGINES_PER_TILE);
 
@@ -181,7 +181,9 @@ module ctp_cfg_regs
   logic [ERR_BITS-1:0] error_count [ERRORS];
 
   // Bit order follows ERROR_ADDR
-  assign error_event = {start_reject, fifo_drop, read_reject, coef_busy, err_type, err_duplicate, err_spacing,
+  // A refused start counts with the refused coefficient accesses, since a
+  // test writes every coefficient SRAM
+  assign error_event = {fifo_drop, read_reject, coef_busy | start_reject, err_type, err_duplicate, err_spacing,
                         err_align};
 
   always_comb begin

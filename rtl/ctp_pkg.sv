@@ -70,7 +70,6 @@ package ctp_pkg;
   localparam logic [7:0] REG_ERR_COEF_BUSY = 8'h14;
   localparam logic [7:0] REG_ERR_READ = 8'h15;
   localparam logic [7:0] REG_ERR_FIFO_DROP = 8'h16;
-  localparam logic [7:0] REG_ERR_BIST = 8'h17;
   localparam logic [7:0] REG_BIST_COEF = 8'h20;
   localparam logic [7:0] REG_BIST_SAMPLE = 8'h30;
 
