@@ -109,7 +109,7 @@ package ctp_model_pkg;
   localparam int PEDESTAL_MAX = (1 << PEDESTAL_BITS) - 1;
   localparam int Q_MAX = 255;
   localparam int ERR_MAX = (1 << ERR_BITS) - 1;
-  localparam int ERR_COUNTERS = 8;
+  localparam int ERR_COUNTERS = 7;
   localparam int RING_THRESHOLD_RESET = (1 << RING_THRESHOLD_BITS) - 1;
   localparam int PAIR_THRESHOLD_RESET = (1 << PAIR_THRESHOLD_BITS) - 1;
   localparam int SECTORS = 32;
@@ -131,7 +131,6 @@ package ctp_model_pkg;
 
   // memory BIST registers, from release 5.0
   localparam int BIST_CONTROL_ADDRESS = 8'h0E;
-  localparam int ERR_BIST_ADDRESS = 8'h17;
   localparam int BIST_COEF_ADDRESS = 8'h20;
   localparam int BIST_COEF_WORDS = 16;
   localparam int BIST_SAMPLE_ADDRESS = 8'h30;
@@ -908,7 +907,9 @@ package ctp_model_pkg;
       end
     endfunction
 
-    // A start clears the arrival bits, and the test leaves the checkerboard in every coefficient SRAM.
+    // A start with run set is rejected even while the engines are still idle, and a rejected start
+    // counts with the rejected coefficient accesses. An accepted start clears the arrival bits, and
+    // the test leaves the checkerboard in every coefficient SRAM.
     function cfg_outcome_e bist_request(longint cycle);
       if (near_phase(cycle, 0) && (run || !engines_idle(cycle))) begin
         note(cycle, "BIST start next to a frame boundary");
@@ -916,8 +917,8 @@ package ctp_model_pkg;
       if (near_bist_end(cycle)) begin
         note(cycle, "BIST start next to the end of a test");
       end
-      if (!engines_idle(cycle) || bist_runs(cycle)) begin
-        count_error(cycle, ERR_BIST_ADDRESS);
+      if (run || !engines_idle(cycle) || bist_runs(cycle)) begin
+        count_error(cycle, REG_ERR_COEF_BUSY);
         return CFG_BIST_REJECTED;
       end
       if (cycle - status_read_cycle < GUARD_CYCLES) begin
@@ -1353,7 +1354,7 @@ package ctp_model_pkg;
           || (address >= BIST_SAMPLE_ADDRESS && address < BIST_SAMPLE_ADDRESS + SAMPLE_SRAMS)) begin
         status_read_cycle = cycle;
       end
-      if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
+      if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
         int index;
         index = address - REG_ERR_ALIGN;
         error_read_cycle[index] = cycle;
@@ -1413,7 +1414,7 @@ package ctp_model_pkg;
         for (int i = 0; i < CELL_MASK_WORD_BITS && first + i < CELLS; i++) begin
           mask_shadow[first + i] = value[i];
         end
-      end else if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
+      end else if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
         int index;
         index = address - REG_ERR_ALIGN;
         if (cycle - error_event_cycle[index] < GUARD_CYCLES) begin
@@ -1448,7 +1449,7 @@ package ctp_model_pkg;
         value[2] = bank_complete(0, cycle);
         value[3] = bank_complete(1, cycle);
         value[23:8] = (frame < 0) ? 16'd0 : 16'(frame);
-      end else if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
+      end else if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
         value = 48'(errors[address - REG_ERR_ALIGN]);
       end else if (address == BIST_CONTROL_ADDRESS) begin
         value = bist_summary(cycle);

@@ -167,6 +167,7 @@ module ctp_tb;
   logic [47:0]  last_answer_value;
   logic [7:0]   last_answer_tag;
   logic [47:0]  answer_by_tag [int];
+  logic [63:0]  either_answer [int];
   int           records_seen;
   longint       record_delivery [$];
   int           fifo_peak;
@@ -522,7 +523,7 @@ module ctp_tb;
           || (address >= CELL_MASK_ADDRESS && address < CELL_MASK_ADDRESS + CELL_MASK_WORDS)) begin
         return !near(at, FIRST_MAP_WRITE, QUIET_GUARD, 2);
       end
-      if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
+      if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
         return !error_recent(at, address);
       end
       return 1;
@@ -537,7 +538,7 @@ module ctp_tb;
       return !near(at, 0, QUIET_GUARD, QUIET_GUARD)
              && !near(at, LAST_MAP_WRITE, QUIET_GUARD, QUIET_GUARD);
     end
-    if (address >= REG_ERR_ALIGN && address <= ERR_BIST_ADDRESS) begin
+    if (address >= REG_ERR_ALIGN && address <= REG_ERR_FIFO_DROP) begin
       return !error_recent(at, address);
     end
     return 1;
@@ -696,8 +697,16 @@ module ctp_tb;
                          describe(sample.data)));
         end
       end else if (out_valid && sample.data !== out_item.data) begin
-        fail($sformatf("fit stream cycle %0d: expected %s, seen %s", at, describe(out_item.data),
-                       describe(sample.data)));
+        if (out_item.answer && either_answer.exists(int'(out_item.data[55:48]))
+            && sample.data === either_answer[int'(out_item.data[55:48])]) begin
+          $display("cycle %0d: %s takes the other value that the interface allows", at, describe(sample.data));
+          either_answer.delete(int'(out_item.data[55:48]));
+          out_item.data = sample.data;
+          held_data = sample.data;
+        end else begin
+          fail($sformatf("fit stream cycle %0d: expected %s, seen %s", at, describe(out_item.data),
+                         describe(sample.data)));
+        end
       end else if (!out_valid && sample.data !== held_data) begin
         fail($sformatf("fit stream cycle %0d: fit_data 0x%016h while idle, expected it held at 0x%016h",
                        at, sample.data, held_data));
@@ -1008,10 +1017,10 @@ module ctp_tb;
 
   // Read every error counter, each compared with the model and with these values.
   task automatic expect_errors(int align, int spacing, int duplicate, int kind, int coef_busy,
-                               int read, int fifo_drop, int bist = -1);
-    int expected [8];
-    expected = '{align, spacing, duplicate, kind, coef_busy, read, fifo_drop, bist};
-    for (int i = 0; i < 8; i++) begin
+                               int read, int fifo_drop);
+    int expected [7];
+    expected = '{align, spacing, duplicate, kind, coef_busy, read, fifo_drop};
+    for (int i = 0; i < 7; i++) begin
       if (expected[i] >= 0) begin
         expect_register(REG_ERR_ALIGN + i, 48'(expected[i]), $sformatf("error counter %0d", i));
       end
@@ -1196,8 +1205,8 @@ module ctp_tb;
     end
     expect_register(REG_PAIR_THRESHOLD, 48'hFFFFF, "PAIR_THRESHOLD");
     expect_register(REG_STATUS, 48'h2, "STATUS");
-    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
-    unmapped = '{8'h0F, 8'h18, 8'h1F, 8'h34, 8'h80, 8'hFF};
+    expect_errors(0, 0, 0, 0, 0, 0, 0);
+    unmapped = '{8'h0F, 8'h17, 8'h1F, 8'h34, 8'h80, 8'hFF};
     foreach (unmapped[i]) begin
       expect_register(unmapped[i], 48'h0, "unmapped address");
     end
@@ -1213,7 +1222,7 @@ module ctp_tb;
       wait_config_sent();
       wait_cycles(30);
       check(answers_seen == seen, "a BIST_COEF read of a missing engine was answered");
-      expect_errors(0, 0, 0, 0, 0, BIST_COEF_WORDS - ENGINES, 0, 0);
+      expect_errors(0, 0, 0, 0, 0, BIST_COEF_WORDS - ENGINES, 0);
       write_register(REG_ERR_READ, 48'h0);
       wait_config_sent();
     end
@@ -1238,18 +1247,18 @@ module ctp_tb;
     // read-only and unmapped registers ignore writes, and BIST_CONTROL starts nothing without bit 0
     write_register(REG_STATUS, 48'hFFFF_FFFF_FFFF);
     write_register(8'h0F, 48'hFFFF_FFFF_FFFF);
+    write_register(8'h17, 48'hFFFF_FFFF_FFFF);
     write_register(8'h3F, 48'hFFFF_FFFF_FFFF);
     write_register(BIST_CONTROL_ADDRESS, 48'hFFFF_FFFF_FFFE);
     write_register(BIST_COEF_ADDRESS, 48'hFFFF_FFFF_FFFF);
     write_register(BIST_SAMPLE_ADDRESS + SAMPLE_SRAMS - 1, 48'hFFFF_FFFF_FFFF);
-    write_register(ERR_BIST_ADDRESS, 48'hFFFF_FFFF_FFFF);
     expect_register(REG_STATUS, 48'h2, "STATUS after a write");
     expect_register(8'h0F, 48'h0, "unmapped address after a write");
+    expect_register(8'h17, 48'h0, "unmapped address after a write");
     expect_register(8'h3F, 48'h0, "unmapped address after a write");
     expect_register(BIST_CONTROL_ADDRESS, 48'h0, "BIST_CONTROL after a write with bit 0 clear");
     expect_register(BIST_COEF_ADDRESS, 48'h0, "BIST_COEF_0 after a write");
     expect_register(BIST_SAMPLE_ADDRESS + SAMPLE_SRAMS - 1, 48'h0, "BIST_SAMPLE_3 after a write");
-    expect_register(ERR_BIST_ADDRESS, 48'h0, "ERR_BIST after a write");
 
     say("error counter clear on write");
     send_config(config_packet(0, 1, 0, 0, REG_CONTROL, next_tag(), '0));
@@ -3079,16 +3088,21 @@ module ctp_tb;
     return ((at - hub_origin) % 4 + 4) % 4;
   endfunction
 
-  // Present a start in an exact cycle between the hub's words. A test meant to run to its end
-  // gets the hub's words next to its last cycle dropped, because the interface leaves open
-  // whether they are stored. For the reads at the done edge the start takes an odd phase, so
-  // that they also fall between words.
-  task automatic start_bist(longint at, bit to_end, bit edge_reads, string what, output longint start);
+  // First cycle from at that lies between the hub's words. For the reads at the done edge the
+  // start takes an odd phase, so that they also fall between words.
+  function automatic longint bist_cycle(longint at, bit edge_reads);
     if (hub_running) begin
       while (hub_phase(at) == 0 || (edge_reads && hub_phase(at) == 2)) begin
         at++;
       end
     end
+    return at;
+  endfunction
+
+  // Present a start in an exact cycle. A test meant to run to its end gets the hub's words next
+  // to its last cycle dropped, because the interface leaves open whether they are stored.
+  task automatic start_bist(longint at, bit to_end, bit edge_reads, string what, output longint start);
+    at = bist_cycle(at, edge_reads);
     place_word(at, config_packet(1, 0, 0, random_next() % 16, BIST_CONTROL_ADDRESS, next_tag(), 48'h1));
     if (to_end && hub_running) begin
       for (longint c = at + BIST_END - QUIET_GUARD; c <= at + BIST_END + QUIET_GUARD; c++) begin
@@ -3152,12 +3166,12 @@ module ctp_tb;
     wait_cycles(20);
     check(answers_seen == seen, "a BIST_COEF read was answered while the engines fit");
     intend(config_count[int'(CFG_BIST_REJECTED)] == rejected + 1 && !model.bist_started, "start while fitting");
-    expect_register(ERR_BIST_ADDRESS, 48'h1, "ERR_BIST after a start while fitting");
-    expect_register(REG_ERR_COEF_BUSY, 48'h1, "ERR_COEF_BUSY after a BIST_COEF read while fitting");
-    write_register(ERR_BIST_ADDRESS, 48'(random_next()));
+    expect_register(REG_ERR_COEF_BUSY, 48'h2, "ERR_COEF_BUSY after a start and a BIST_COEF read while fitting");
     write_register(REG_ERR_COEF_BUSY, 48'(random_next()));
     wait_config_sent();
   endtask
+
+  localparam int SECOND_STARTS = 130;
 
   // A clean test with the block aligned, the cases during it, the fits with the checkerboard
   // words that it leaves, and a workload after the coefficients are loaded again.
@@ -3172,33 +3186,58 @@ module ctp_tb;
     int seen;
     int rejected;
     int flagged;
+    int tag;
     logic [47:0] value;
     ctp_frame frame;
 
-    say("memory BIST with the block aligned and the engines idle");
+    say("BIST start with run set while the engines are still idle");
     plan_workload(hub_period_at(cycle) + 2, PLAN_PERIODS - 1);
+    wait_frame(model.frame_at(cycle) + 1, 100);
+    rejected = config_count[int'(CFG_BIST_REJECTED)];
+    set_run(1);
+    write_register(BIST_CONTROL_ADDRESS, 48'h1);
+    read_register(REG_STATUS, value);
+    set_run(0);
+    intend(value[1] == 1 && config_count[int'(CFG_BIST_REJECTED)] == rejected + 1,
+           "start rejected with run set and the engines idle");
+    expect_register(REG_ERR_COEF_BUSY, 48'h1, "ERR_COEF_BUSY after a start with run set");
+    write_register(REG_ERR_COEF_BUSY, 48'h0);
+    wait_config_sent();
 
     // Start 20 cycles into a frame. The test then ends 30 cycles into a frame at both engine
-    // counts, far from the boundaries at which run is sampled.
-    start_bist(frame_start(model.frame_at(cycle) + 1) + 20, 1, 1, "test", start);
+    // counts, far from the boundaries at which run is sampled. A coefficient write and read
+    // just ahead of the start complete as usual.
+    say("memory BIST with the block aligned and the engines idle");
+    engine = random_range(0, ENGINES - 1);
+    at = bist_cycle(frame_start(model.frame_at(cycle) + 1) + 20, 1);
+    tag = next_tag();
+    answer_by_tag.delete(tag);
+    place_word(at - 4, config_packet(1, 0, 1, engine, 8'h5A, next_tag(), 48'h3C3C_A5A5_0FF0));
+    place_word(at - 2, config_packet(0, 0, 1, engine, 8'h5A, tag, '0));
+    start_bist(at, 1, 1, "test", start);
     last = start + BIST_END;
     frame_after = model.frame_at(last) + 1;
     first_complete = frame_after + (ENGINES_PER_TILE == 4 ? 1 : 0);
     wait_until(start + 16);
+    check(answer_by_tag.exists(tag) && answer_by_tag[tag] === 48'h3C3C_A5A5_0FF0,
+          "coefficient read in the cycle before the start not answered with the word written ahead of it");
     expect_bist(48'h1, BIST_RUNNING, "while the test runs");
 
-    say("second start, coefficient write and read during the test");
+    // Repeat the second start until ERR_COEF_BUSY passes 128, so that its upper bits count too.
+    say($sformatf("%0d more starts, coefficient write and read during the test", SECOND_STARTS));
     engine = random_range(0, ENGINES - 1);
     seen = answers_seen;
     rejected = config_count[int'(CFG_BIST_REJECTED)];
-    write_register(BIST_CONTROL_ADDRESS, 48'h1);
+    for (int n = 0; n < SECOND_STARTS; n++) begin
+      write_register(BIST_CONTROL_ADDRESS, 48'h1);
+    end
     write_coefficient(engine, 8'h21, 48'h0F0F_0F0F_0F0F);
     send_config(config_packet(0, 0, 1, engine, 8'h21, next_tag(), '0));
     wait_config_sent();
     wait_cycles(30);
     check(answers_seen == seen, "a coefficient read was answered during the test");
-    intend(config_count[int'(CFG_BIST_REJECTED)] == rejected + 1 && model.bist_start == start,
-           "second start rejected");
+    intend(config_count[int'(CFG_BIST_REJECTED)] == rejected + SECOND_STARTS && model.bist_start == start,
+           "second starts rejected");
 
     say("register write, sample word errors and run set during the test");
     write_register(REG_RING_THRESHOLD + 4, 48'(ring[4] + 1));
@@ -3218,7 +3257,7 @@ module ctp_tb;
           $sformatf("STATUS 0x%0h during the test with run set, expected idle engines and no complete bank", value));
     intend(outcome_count[int'(WORD_SPACING)] == 1 && outcome_count[int'(WORD_TYPE)] == 1,
            "a spacing error and a type 3 word during the test");
-    expect_errors(0, 1, 0, 1, 2, 0, 0, 1);
+    expect_errors(0, 1, 0, 1, SECOND_STARTS + 2, 0, 0);
     for (int i = 0; i < ERR_COUNTERS; i++) begin
       write_register(REG_ERR_ALIGN + i, 48'h0);
     end
@@ -3241,6 +3280,7 @@ module ctp_tb;
       expect_register(BIST_COEF_ADDRESS + e, BIST_PASSED, $sformatf("BIST_COEF_%0d after the test", e));
     end
     expect_checkerboard(0);
+    expect_coefficient(engine, 8'h5A, checkerboard(8'h5A));
 
     say("coefficients loaded again, then run set");
     load_coefficients(pulse_table);
@@ -3272,12 +3312,13 @@ module ctp_tb;
         check(summary_index(f) >= 0, $sformatf("no summary for frame %0d", f));
       end
     end
-    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+    expect_errors(0, 0, 0, 0, 0, 0, 0);
   endtask
 
   // A reset in mid-test, a new test, scan_en raised in mid-test, and a reset and a test after it
   task automatic bist_reset_cases();
     longint start;
+    longint at;
     longint released;
     int seen;
     int tag;
@@ -3299,16 +3340,29 @@ module ctp_tb;
     place_word(released + 2, config_packet(0, 0, 0, random_next() % 16, BIST_COEF_ADDRESS + engine, tag, '0));
     expect_answer(seen, tag, 48'h0, $sformatf("BIST_COEF_%0d read in the first accepting cycle", engine));
     expect_bist(48'h0, 48'h0, "after a reset in mid-test");
-    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+    expect_errors(0, 0, 0, 0, 0, 0, 0);
 
-    say("memory BIST: a new test after the reset");
-    start_bist(cycle + 20, 1, 1, "new test", start);
-    wait_until(start + 16);
+    say("memory BIST: a new test after the reset, a BIST_COEF read just ahead of it");
+    at = bist_cycle(cycle + 20, 1);
+    engine = random_range(0, ENGINES - 1);
+    seen = answers_seen;
+    tag = next_tag();
+
+    // The read returns the status of one of its next 8 cycles, which the start changes.
+    place_word(at - 2, config_packet(0, 0, 0, random_next() % 16, BIST_COEF_ADDRESS + engine, tag, '0));
+    either_answer[tag] = pack_answer(8'(tag), BIST_RUNNING);
+    notes_allowed++;
+    start_bist(at, 1, 1, "new test", start);
+    wait_cycles(60);
+    check(answers_seen == seen + 1 && last_answer_tag == 8'(tag)
+          && (last_answer_value === 48'h0 || last_answer_value === BIST_RUNNING),
+          $sformatf("BIST_COEF_%0d read in the cycle before the start: %0d answers, value 0x%0h", engine,
+                    answers_seen - seen, last_answer_value));
     expect_bist(48'h1, BIST_RUNNING, "while the new test runs");
     expect_done_edge(start, (seed + 1) % SAMPLE_SRAMS, (7 * seed + 1) % ENGINES);
     expect_bist(48'h2, BIST_PASSED, "after the new test");
     expect_checkerboard(1);
-    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+    expect_errors(0, 0, 0, 0, 0, 0, 0);
 
     // Scan shift forces the clock gates open, so nothing is checked from the rise of scan_en to
     // the reset after it.
@@ -3328,7 +3382,7 @@ module ctp_tb;
     wait_until(start + BIST_END + 4);
     expect_bist(48'h2, BIST_PASSED, "after the test that follows scan_en");
     expect_checkerboard(0);
-    expect_errors(0, 0, 0, 0, 0, 0, 0, 0);
+    expect_errors(0, 0, 0, 0, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------------------
