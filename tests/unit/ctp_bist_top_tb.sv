@@ -162,7 +162,7 @@ module ctp_bist_top_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // SRAMs by index: coefficient SRAMs of engines 0 to ENGINES-1, then sample SRAMs
+  // SRAMs by index, the coefficient SRAMs of engines 0 to ENGINES-1 and then the sample SRAMs
 
   function automatic string sram_name(int index);
     if (index < ENGINES) begin
@@ -283,7 +283,7 @@ module ctp_bist_top_tb;
     return word;
   endfunction
 
-  // Known-answer samples: every cell, ring slot and half-word has its own values
+  // Known-answer samples, with values of their own in every cell, ring slot and half-word
   function automatic logic [127:0] sample_data(int cell_index, int period);
     logic [127:0] data;
     int pedestal;
@@ -531,7 +531,7 @@ module ctp_bist_top_tb;
     timed[start] = config_packet(1, 0, 0, random_next() % 16, BIST_CONTROL, 8'(random_next()), 48'h1);
     say($sformatf("test started by the word in cycle %0d", start));
 
-    // Middle of the test: running, with what the first background has found
+    // Read in mid-test, running with what the first background has found
     read_register(sram_register(watched), start + MIDDLE_READ, value);
     if (expected[watched].background == 0) begin
       if (value !== status_word(0, 1, expected[watched])) begin
@@ -555,9 +555,9 @@ module ctp_bist_top_tb;
                            sample_fails | 48'h1));
     end
 
-    // Late reads that must see the test running: the watched SRAM, and a sample
-    // SRAM in the last cycle that the interface gives, because an answer from a
-    // tile takes longer than the 12 cycles to the first done read
+    // Late reads that must see the test running
+    // The read in the last such cycle goes to a sample SRAM, because a tile's
+    // answer takes 12 cycles to the port and the next read waits for it.
     read_register(sram_register(watched), start + LATE_READ, value);
     if (value !== status_word(0, 1, expected[watched]) && value !== status_word(0, 1, none)) begin
       case_error($sformatf("%s at t+%0d reads %s, expected running with %s", sram_name(watched),
@@ -631,7 +631,7 @@ module ctp_bist_top_tb;
 
     content_addresses = '{0, 1, 2, 254, 255};
 
-    // No fault: every SRAM passes, and the coefficient SRAMs keep the checkerboard
+    // Pass every SRAM without faults and leave the checkerboard in the coefficient SRAMs
     all_pass(expected);
     march_case("march_good", expected, coef_sram(ENGINES - 1));
     begin_case("march_good_contents");
@@ -651,14 +651,14 @@ module ctp_bist_top_tb;
     end
     end_case("march_good_contents", "coefficient words hold the checkerboard after the test");
 
-    // Stuck-at 1 in a coefficient SRAM: first read of 0 at its address
+    // Stuck-at 1 in a coefficient SRAM, first seen by a read of 0
     stuck_engine = ENGINES / 2 + 2;
     all_pass(expected);
     stuck_cell(sram_where(coef_sram(stuck_engine)), 8'h5A, 17, 1'b1);
     expected[coef_sram(stuck_engine)] = failing(0, 1, 8'h5A);
     march_case("march_coef_stuck1", expected, coef_sram(stuck_engine));
 
-    // Stuck-at 0 in a sample SRAM: first read of 1 at its address
+    // Stuck-at 0 in a sample SRAM, first seen by a read of 1
     all_pass(expected);
     stuck_cell(sram_where(sample_sram(3)), 8'hC3, 50, 1'b0);
     expected[sample_sram(3)] = failing(0, 2, 8'hC3);
@@ -704,8 +704,8 @@ module ctp_bist_top_tb;
   // ---------------------------------------------------------------------------
   // Functional pin checks
 
-  // Coefficient pins: W at address 0, its complement at each power of two,
-  // read all nine back, then the same with the words swapped
+  // Check the coefficient pins with W at address 0 and its complement at each
+  // power of two, read all nine back, then again with the words swapped
   task automatic check_coefficient_pins(int engine, output int mismatches);
     logic [47:0] word;
     mismatches = 0;
@@ -733,7 +733,7 @@ module ctp_bist_top_tb;
     end
   endtask
 
-  // Sample pins: fit records and summaries of known-answer samples against the model
+  // Check the sample pins by the fit records and summaries of known-answer samples
   task automatic check_sample_pins(output int mismatches, output int records);
     coef_table_t table_words;
     int ring [RINGS];
@@ -835,7 +835,7 @@ module ctp_bist_top_tb;
   task automatic pins_suite();
     int mismatches;
 
-    // Good models: every engine passes the coefficient check
+    // Pass every engine on good models
     begin_case("pins_coef_good");
     reset_block();
     bist_passes_all();

@@ -4,6 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
+model=${MODEL_DIR:-$root/model}
 product=${PRODUCT:-full}
 suites=${SUITES:-march pins}
 build=${BUILD_DIR:-$root/build/faults/top_$product}
@@ -28,7 +29,7 @@ echo "BIST unit testbench of $top (PRODUCT=$product${defines[*]:+, defines ${def
   echo "$root/tests/unit/sram_fault_model.sv"
   echo "$cells/sg13g2_udp.v"
   echo "$cells/sg13g2_stdcell.v"
-  echo "$root/model/ctp_model_pkg.sv"
+  echo "$model/ctp_model_pkg.sv"
   echo "$root/tests/unit/ctp_bist_top_tb.sv"
 } > "$build/files.f"
 
