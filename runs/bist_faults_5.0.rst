@@ -42,7 +42,8 @@ of the full block and of the derivative with the fault models, in two suites
 configuration words as *ulexite-ctp interface*, section Configuration gives
 them. The target is part of ``make unit-tests``.
 
-The runs below are on the RTL and model of commit af25a43.
+The runs below are on the RTL and model of commit 17d3576, where a refused
+start counts ERR_COEF_BUSY. Commit af25a43 gave the same case results.
 
 Test cases
 ----------
@@ -56,7 +57,7 @@ with bit 0 set in cycle t. It then reads, one read at a time:
 - BIST_CONTROL at t+3,000, with running and the sample SRAMs failed by then
 - the watched SRAM at t+5,100 and a sample SRAM at t+5,118, both running
 - the watched SRAM at t+5,130, done and with its final word
-- every status word, BIST_CONTROL, ERR_BIST and ERR_READ
+- every status word, BIST_CONTROL, ERR_COEF_BUSY and ERR_READ
 
 A status answer from a tile reaches the port 12 cycles after its read, and the
 bench sends the next read only after it has seen the answer. The reads at
@@ -281,10 +282,10 @@ the last-element case is needed beside the stuck-at cases.
 Run times
 ---------
 
-``make bist-faults`` took 10.2 minutes on a machine shared with other runs
+``make bist-faults`` took 8.4 minutes on a machine shared with other runs
 (load about 10 on 15 cores), most of it the two Verilator builds of the top
-(323 s and 237 s with 4 jobs). In Verilator the march suite simulates 38,000
-cycles of the full block in 2.6 s and the pins suite 156,000 cycles in 9.1 s.
+(173 s and 273 s with 4 jobs). In Verilator the march suite simulates 38,000
+cycles of the full block in 1.6 s and the pins suite 156,000 cycles in 8.8 s.
 
 Not run
 -------

@@ -17,7 +17,7 @@ module ctp_bist_top_tb;
 
   // Registers and test cycles of the memory BIST
   localparam logic [7:0] BIST_CONTROL = 8'h0E;
-  localparam logic [7:0] ERR_BIST = 8'h17;
+  localparam logic [7:0] ERR_COEF_BUSY = 8'h14;
   localparam logic [7:0] ERR_READ = 8'h15;
   localparam logic [7:0] BIST_COEF = 8'h20;
   localparam logic [7:0] BIST_SAMPLE = 8'h30;
@@ -597,7 +597,7 @@ module ctp_bist_top_tb;
       end
     end
     expect_register(BIST_CONTROL, sample_fails | 48'h2, "BIST_CONTROL after the test");
-    expect_register(ERR_BIST, '0, "ERR_BIST");
+    expect_register(ERR_COEF_BUSY, '0, "ERR_COEF_BUSY");
     expect_register(ERR_READ, '0, "ERR_READ");
   endtask
 
