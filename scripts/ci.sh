@@ -13,8 +13,8 @@ levels="ctp_tile ctp_top ctp_e2_tile ctp_e2_top"
 # layout comes out the same at a given thread count whatever runs beside it, and the flow's layouts were the same at
 # 4 and at 8 threads.
 flow_threads=8
-function_cores=5
-layout_cores=6
+function_cores=6
+layout_cores=4
 early_cores=4
 
 # Run one step with its output in a log of its own, and print the log once the step ends. Steps of other lanes
@@ -78,11 +78,6 @@ function_lane() {
   done
 }
 
-# The unit testbenches, and the proof that the one surviving mutant without a test is equivalent
-unit_lane() {
-  step unit-tests make unit-tests
-  step mutant-proofs make mutant-proofs
-}
 
 # Judge a level's routed layout (constraints, macros, supplies, routes, router rules and slack), then check
 # constraints and taps on its placed layout
@@ -109,8 +104,9 @@ product_lane() {
   step "equivalence-${product}" make PRODUCT=${product} THREADS=${early_cores} equiv
 }
 
-# Run the lanes side by side: each product's flow with its checks, the function checks in two lanes, and the unit
-# testbenches. Arguments name some of the lanes (full, e2, function, unit) for a partial run.
+# Run the lanes side by side: each product's flow with its checks, the function checks in two lanes, the second
+# ending with the proof that the one surviving mutant without a test is equivalent, and the unit testbenches.
+# Arguments name some of the lanes (full, e2, function, unit) for a partial run.
 lanes=${*:-full e2 function unit}
 start=$(date +%s)
 for lane in ${lanes}; do
@@ -119,9 +115,9 @@ for lane in ${lanes}; do
     e2) product_lane e2 ctp_e2_tile ctp_e2_top & ;;
     function)
       function_lane ctp_top ctp_e2_tile &
-      function_lane ctp_e2_top ctp_tile &
+      { function_lane ctp_e2_top ctp_tile; step mutant-proofs make mutant-proofs; } &
       ;;
-    unit) unit_lane & ;;
+    unit) step unit-tests make unit-tests & ;;
     *) echo "ci: no lane ${lane}"; exit 2 ;;
   esac
 done
@@ -133,7 +129,7 @@ status=0
 for name in $(for level in ${levels}; do echo ${level}-function; done) flow-full-tile flow-full-top flow-e2-tile flow-e2-top \
     $(for level in ${levels}; do echo ${level}-layout; done) $(for level in ${levels}; do echo ${level}-early; done) \
     floorplan-full floorplan-e2 equivalence-full equivalence-e2 unit-tests mutant-proofs; do
-  lane=$(case ${name} in *-function) echo function ;; unit-tests|mutant-proofs) echo unit ;; *e2*) echo e2 ;; *) echo full ;; esac)
+  lane=$(case ${name} in *-function|mutant-proofs) echo function ;; unit-tests) echo unit ;; *e2*) echo e2 ;; *) echo full ;; esac)
   [[ " ${lanes} " == *" ${lane} "* ]] || continue
   if [ -f "${logs}/${name}.verdict" ]; then
     cat "${logs}/${name}.verdict"
