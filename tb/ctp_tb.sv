@@ -3220,7 +3220,7 @@ module ctp_tb;
     first_complete = frame_after + (ENGINES_PER_TILE == 4 ? 1 : 0);
     wait_until(start + 16);
     check(answer_by_tag.exists(tag) && answer_by_tag[tag] === 48'h3C3C_A5A5_0FF0,
-          "coefficient read in the cycle before the start not answered with the word written ahead of it");
+          "coefficient read 2 cycles before the start not answered with the word written ahead of it");
     expect_bist(48'h1, BIST_RUNNING, "while the test runs");
 
     // Repeat the second start until ERR_COEF_BUSY passes 128, so that its upper bits count too.
@@ -3356,7 +3356,7 @@ module ctp_tb;
     wait_cycles(60);
     check(answers_seen == seen + 1 && last_answer_tag == 8'(tag)
           && (last_answer_value === 48'h0 || last_answer_value === BIST_RUNNING),
-          $sformatf("BIST_COEF_%0d read in the cycle before the start: %0d answers, value 0x%0h", engine,
+          $sformatf("BIST_COEF_%0d read 2 cycles before the start: %0d answers, value 0x%0h", engine,
                     answers_seen - seen, last_answer_value));
     expect_bist(48'h1, BIST_RUNNING, "while the new test runs");
     expect_done_edge(start, (seed + 1) % SAMPLE_SRAMS, (7 * seed + 1) % ENGINES);
