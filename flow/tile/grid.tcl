@@ -41,7 +41,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer -starts_with
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
     -spacing [expr {$half - $strap_width}] -offset $offset -starts_with $starts_with -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+# One cut per rail and strap. Ten cuts across the strap's width gave each via stack Metal2 to Metal4 pads as wide as the
+# strap, which closed eight vertical tracks of both layers at every rail.
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns 1
 
 # SRAM grid: Metal5 straps across the SRAMs' Metal4 supply pins, up to the TopMetal1 straps
 define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
@@ -50,6 +52,41 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers [list Metal5 $strap_layer]
 
 pdngen
+
+# Take the rail vias off the straps near the pin-side corners of the SRAM column, where the routes from the SRAM pins
+# and those along the column meet. The rails there keep their other straps.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+set reach [expr {round($sram_corner_clear * $dbu)}]
+set margin [expr {round(2.0 * $dbu)}]
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && ([$sbox getDX] > $dbu || [$sbox getDY] > $dbu)} continue
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            set near 0
+            foreach inst $srams {
+                set box [$inst getBBox]
+                if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+                        && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+                    set near 0
+                    break
+                }
+                set pin_y [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+                if {abs($x - [$box xMax]) <= $reach && abs($y - $pin_y) <= $reach} { set near 1 }
+            }
+            if {!$near} continue
+            odb::dbSBox_destroy $sbox
+            incr removed
+        }
+    }
+}
+puts "grid: $removed rail via shapes taken off the straps at the SRAM corners"
 
 # Check each supply net of the grid alone
 file mkdir $build/reports

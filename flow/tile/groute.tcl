@@ -20,7 +20,7 @@ set_routing_layers -signal $routing_layers
 dict for {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/groute_congestion_first.rpt -allow_congestion -verbose
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
@@ -47,4 +47,5 @@ close $summary
 
 write_db $build/groute.odb
 write_def $build/groute.def
+write_guides $build/groute.guide
 puts "groute: done"

@@ -1,10 +1,11 @@
 # Tile settings
 
 # Floorplan
-# The outline was sized from release 1.0's netlist at the starting utilization (an empty tile_width does that) and
-# frozen with it. Release 2.0's netlist, with its clock gates and spares, would size it 0.96 um wider.
-set tile_height 1028.16
-set tile_width 1067.52
+# The outline is sized from release 5.0's netlist with the memory BIST at the starting utilization (an empty
+# tile_width does that) and frozen with it. At 270 rows it came out 1084.80 um wide, which leaves no place for the
+# top's SRAM stack on the router's gcells with both corridors at 145 um, so the tile takes two more rows.
+set tile_height 1035.72
+set tile_width 1077.12
 set logic_utilization 0.68
 set core_margin {4.8 3.78}
 set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -24,6 +25,8 @@ set strap_width 4.0
 set strap_pitch 100.0
 set sram_strap_width 2.0
 set sram_strap_pitch 10.0
+# The straps within this distance of an SRAM's pin-side corner carry no rail vias
+set sram_corner_clear 50.0
 
 # Scan
 set scan_chains 4

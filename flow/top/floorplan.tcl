@@ -115,29 +115,52 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# Stack the sample SRAMs at the north end of the spine
-set valley [expr {36 * $row_height}]
-set back_gap [expr {2 * $row_height}]
+# Stack the sample SRAMs at the north end of the spine with every pin edge on an edge of the global router's gcells,
+# so that the gcell row along it is whole. The backs of the middle pair then lie one gcell and 0.04 um apart.
+lassign [lmap count $sram_valley_gcells { expr {$count * $gcell} }] upper_valley lower_valley
+set edge0 [expr {floor(($die_height - $sram_height) / $gcell) * $gcell}]
+set edge1 [expr {$edge0 - $upper_valley}]
+set edge2 [expr {floor(($edge1 - 2 * $sram_height - $gcell) / $gcell) * $gcell}]
+set edge3 [expr {$edge2 - $lower_valley}]
+set sram_rows [list $edge0 R0 [expr {$edge1 - $sram_height}] MX $edge2 R0 [expr {$edge3 - $sram_height}] MX]
 
-# Start the stack on an edge of the global router's 7.2 um gcells, since a gcell that an SRAM edge splits counts as
-# partly blocked and overflowed at the pairs' corners
-set gcell 7.2
-set sram_x [expr {round(($spine_left + ($spine_width - $sram_width) / 2) / $gcell) * $gcell}]
-set top_row [expr {floor($die_height / $row_height) * $row_height}]
-set sram_rows [list \
-  [expr {$top_row - $sram_height}] R0 \
-  [expr {$top_row - 2 * $sram_height - $valley}] MX \
-  [expr {$top_row - 3 * $sram_height - $valley - $back_gap}] R0 \
-  [expr {$top_row - 4 * $sram_height - 2 * $valley - $back_gap}] MX]
+# Find how far a point lies from the nearest TopMetal1 strap of the die
+set strap_centres [lmap x [concat $vdd_straps $vss_straps] { um $x }]
+proc strap_distance {x} {
+  set least $::pitch
+  foreach centre $::strap_centres {
+    set offset [expr {fmod(abs($x - $centre), $::pitch)}]
+    set least [expr {min($least, $offset, $::pitch - $offset)}]
+  }
+  return $least
+}
+
+# Start the stack on a gcell edge as near the spine's centre as keeps both corridors at their planned width and both
+# stack edges the strap clearance from every strap. Where no place does both (the full block), the stack is centred.
+set centred [expr {round(($spine_left + ($spine_width - $sram_width) / 2) / $gcell) * $gcell}]
+set sram_x $centred
+set best ""
+for {set step -40} {$step <= 40} {incr step} {
+  set x [expr {$centred + $step * $gcell}]
+  if {$x - $spine_left < $sram_corridor || $spine_right - $x - $sram_width < $sram_corridor} continue
+  if {[strap_distance $x] < $strap_clearance || [strap_distance [expr {$x + $sram_width}]] < $strap_clearance} continue
+  if {$best eq "" || abs($step) < $best} {
+    set best [expr {abs($step)}]
+    set sram_x $x
+  }
+}
+puts [format "floorplan: stack at x = %.2f um, its edges %.2f and %.2f um from the nearest straps" $sram_x \
+  [strap_distance $sram_x] [strap_distance [expr {$sram_x + $sram_width}]]]
+
+# Place the SRAMs, south edge first
 set srams [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} continue
   $inst getName
 }]]
 foreach name $srams {y orient} $sram_rows {
-  set y [expr {floor($y / $row_height) * $row_height}]
   place_macro -macro_name $name -location [list $sram_x $y] -orientation $orient -exact
 }
-puts [format "floorplan: SRAM valleys %.2f um, corridors %.2f and %.2f um" $valley \
+puts [format "floorplan: SRAM valleys %.2f and %.2f um, corridors %.2f and %.2f um" $upper_valley $lower_valley \
   [expr {$sram_x - $spine_left}] [expr {$spine_right - $sram_x - $sram_width}]]
 
 # Report macro places
@@ -151,6 +174,39 @@ foreach inst [$block getInsts] {
 
 # Clear the rows around the SRAMs, 30 um at their ends, so that the routes that hug the stack have tracks free of pins
 cut_rows -halo_width_x 30.0 -halo_width_y $row_height
+
+# Clear two rows along each pin edge, as far as the rows at the ends, for the escapes from the SRAM pins. A pin edge
+# on a row edge would otherwise keep one.
+set band [ord::microns_to_dbu [expr {2 * $row_height}]]
+set reach [ord::microns_to_dbu 30.0]
+set site_dbu [$site getWidth]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  set pin_y [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+  set west_end [expr {[$box xMin] - $reach}]
+  set east_end [expr {[$box xMax] + $reach}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $pin_y - $band || [$row_box yMin] >= $pin_y + $band} continue
+    if {[$row_box xMax] <= $west_end || [$row_box xMin] >= $east_end} continue
+    set name [$row getName]
+    set row_y [lindex [$row getOrigin] 1]
+    set row_orient [$row getOrient]
+    set row_west [$row_box xMin]
+    set row_east [$row_box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($west_end - $row_west) / $site_dbu}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_west $row_y $row_orient HORIZONTAL $west_sites $site_dbu
+    }
+    set east_start [expr {$row_west + (($east_end - $row_west + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    set east_sites [expr {($row_east - $east_start) / $site_dbu}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $row_y $row_orient HORIZONTAL $east_sites $site_dbu
+    }
+  }
+}
 
 # Pins
 source [file dirname [info script]]/pins.tcl

@@ -98,6 +98,72 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Join the rails beside the SRAM stack, in its valleys and up to 50 um below it to TopMetal1 only at straps more than
+# 100 um from the stack. Each rail via stack closes a track of every routing layer, and the routes out of the valleys
+# and down the corridors need all of them there. A rail that would lose all of its vias keeps the one farthest out.
+set stack [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $sram} continue; $inst getBBox }]
+set stack_west [tcl::mathfunc::min {*}[lmap box $stack { $box xMin }]]
+set stack_east [tcl::mathfunc::max {*}[lmap box $stack { $box xMax }]]
+set zone_south [expr {[tcl::mathfunc::min {*}[lmap box $stack { $box yMin }]] - [ord::microns_to_dbu 50.0]}]
+set clearance [ord::microns_to_dbu 100.0]
+set margin [ord::microns_to_dbu 2.0]
+proc over_sram {x y} {
+  foreach box $::stack {
+    if {$x >= [$box xMin] - $::margin && $x <= [$box xMax] + $::margin
+        && $y >= [$box yMin] - $::margin && $y <= [$box yMax] + $::margin} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed 0
+foreach net {VDD VSS} {
+
+  # Collect the rails and the via shapes in the zone
+  set rails [dict create]
+  set shapes {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal1" && [$sbox getDX] > [$sbox getDY]} {
+        dict lappend rails [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [list [$sbox xMin] [$sbox xMax]]
+        continue
+      }
+      if {![$sbox isVia] && ([$sbox getDX] > 1000 || [$sbox getDY] > 1000)} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {$y < $zone_south || [over_sram $x $y]} continue
+      lappend shapes [list $x $y $sbox]
+    }
+  }
+
+  # Group the shapes by the rail that they stand on
+  set stacks [dict create]
+  foreach shape $shapes {
+    lassign $shape x y sbox
+    set span {}
+    if {[dict exists $rails $y]} {
+      foreach piece [dict get $rails $y] {
+        if {$x >= [lindex $piece 0] && $x <= [lindex $piece 1]} { set span $piece }
+      }
+    }
+    set distance [expr {$x < $stack_west ? $stack_west - $x : $x > $stack_east ? $x - $stack_east : 0}]
+    dict lappend stacks [list $y $span] [list $distance $x $sbox]
+  }
+
+  # Remove those within the clearance
+  dict for {rail vias} $stacks {
+    set farthest [lindex [lsort -integer -index 0 $vias] end]
+    set kept [expr {[lindex $farthest 0] > $clearance ? "" : [lindex $farthest 1]}]
+    foreach via $vias {
+      lassign $via distance x sbox
+      if {$distance > $clearance || $x == $kept} continue
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+}
+puts "pdn: $removed rail via shapes taken off the straps beside the SRAM stack"
+
 # Keep the supply pins on TopMetal1, where the chip feeds them, and drop those of the channel straps
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach net {VDD VSS} {

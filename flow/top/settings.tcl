@@ -4,6 +4,19 @@
 # The routes past the SRAM pairs overflowed corridors of 134 um, so each corridor beside the stack is planned at
 # 145 um at least.
 set sram_corridor 145.0
+# The valleys between the pairs' pin edges, upper and lower, in the global router's 7.2 um gcells. The full block's
+# 19 (136.80 um) are about the 36 rows planned before the pin edges went onto the gcells. The derivative's hub logic
+# sends 1.6 times as many wires out of the lower valley as out of the upper, up to 525 across a mouth of 19 gcells of
+# 27 to 28 tracks, so its lower valley takes two gcells of the upper one.
+set gcell 7.2
+set sram_valley_gcells {19 19}
+if {$top_name eq "ctp_e2_top"} {
+  set sram_valley_gcells {17 21}
+}
+# The rail vias of a TopMetal1 strap closed four of the 28 horizontal tracks of each gcell at the derivative's valley
+# mouths, where the strap stood 6.72 and 8.80 um from the stack's edges. The stack's edges keep two gcells from every
+# strap where the corridors leave room.
+set strap_clearance [expr {2 * $gcell}]
 
 # Clock tree
 # The tree step clocks each SRAM about 0.4 ns ahead of its read flops on the placed tree, at least 0.3 ns. With a
