@@ -1526,10 +1526,11 @@ and in reset, so an idle controller draws leakage only.
 
 Each SRAM wrapper holds its own data generator and comparator beside the
 macro's pins. The controller sends the address, the BIST memory enable,
-write and read, the BIST select, the block of functional accesses, and two
-class bits that give the value of the word's even and odd bits, from which
-the wrapper builds A_BIST_DIN. For a compare, the wrapper checks the
-functional capture register of A_DOUT against the two class bits, with an
+write and read, the BIST select, the block of functional accesses, and four
+class bits that give the value of the word's even and odd bits, two for the
+write and two, delayed to the compare, for the read. The wrapper builds
+A_BIST_DIN from the first two. For a compare, it checks the functional
+capture register of A_DOUT against the other two, with an
 AND and a NOR tree per class in place of 48 or 64 XOR gates, and returns one
 fail bit. No second 48- or 64-bit register is added and no wide bus leaves
 the wrapper. Only the address, a few control bits and the fail bits travel,
@@ -1623,51 +1624,123 @@ Area budgets
 ------------
 
 The BIST must fit the outlines that the limits allow, at the full block's
-rules. A full tile keeps its width at the starting utilization of 68% while
-its logic and scan growth stay under 509,723 um2, and the rows of a tile up
-to 1087.72 um wide, the widest that keeps the east tiles at 2200 um, hold
-about 14,700 um2 more. The derivative's top keeps its east tiles at 2000 um
-while its spine logic stays under 782,474 um2 (a spine of 1246.04 um at 37%),
-which leaves about 12,400 um2 over release 4.0's 770,060 um2. On the site
-grid the spine is 1245.60 um, which lowers the bound to 782,201 um2 and the
-room to 12,141 um2. The derivative's
+rules. A full tile of 270 rows keeps its width at the starting utilization
+of 68% while its logic and scan growth stay under 509,723 um2. A tile up to
+1087.72 um wide keeps the east tiles at 2200 um, and its rows hold about
+14,700 um2 more. The spine must also keep both corridors of the SRAM stack
+at 145 um with the stack on the global router's 7.2 um gcells, which holds
+only up to a tile width of 1080.96 um and leaves about 10,000 um2. The
+derivative's top keeps its east tiles at 2000 um while its spine logic
+stays under 782,201 um2 (a spine of 1245.60 um on the site grid at 37%),
+which leaves 12,141 um2 over release 4.0's 770,060 um2. The derivative's
 tile has room to spare, since its width was set by its straps.
+
+Synthesis gives these parts (flops counted at the scan flop's 63.5 um2):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Flops
-     - Estimate (um2, scan flops at 63.5 um2)
-   * - controller, step and sequence
-     - 18
-     - 1,900
-   * - compare delay and tag pipeline
-     - 30
-     - 2,300
-   * - status per SRAM (fail, background, element, address)
-     - 13 each
-     - 900 each
-   * - generator and comparator per SRAM
-     - 1
-     - 500 (48 bits) to 650 (64 bits)
-   * - full tile or full top with four SRAMs
-     - 100
-     - about 9,800 to 10,400
-   * - derivative tile with two SRAMs
-     - 74
-     - about 7,000
+     - Area (um2)
+   * - controller with four SRAMs (tile of ctp_tile, and each top)
+     - 88
+     - 7,857
+   * - controller with two SRAMs (tile of ctp_e2_tile)
+     - 62
+     - 6,094
+   * - generator and comparator of a coefficient SRAM
+     - 0
+     - 428
+   * - generator and comparator of a sample SRAM
+     - 0
+     - 528
 
-These are estimates. The synthesis record of this release counts the BIST
-apart at every level, and the outlines below are derived from it.
+With the command decode and the status answer, the BIST adds about 9,900
+um2 to the full tile and 7,100 um2 to the derivative's tile, and about
+11,000 um2 to each top with the register decode. The controller counts its
+steps with one 13-bit count and decodes the background, element and address
+of a failing read from the count three steps back, so it needs no pipeline
+of tags. A counter of refused starts of its own would have added about
+1,500 um2 at the top, which the derivative's spine could not hold, so a
+refused start counts in ERR_COEF_BUSY.
 
 Outline
 -------
 
 The outlines are derived again from this release's synthesis with the rules
-of sections Tile outline and Release 4.0 Outline, and release 4.0's outline is
-kept at every level where those rules still hold. The synthesis record
-gives the figures.
+of sections Tile outline and Release 4.0 Outline. Release 4.0's outline is
+kept wherever those rules still hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic after synthesis (um2)
+     - Flops
+     - Clock gates
+     - BIST (um2, scan flops counted)
+   * - ctp_tile
+     - 450,439
+     - 4,871
+     - 110
+     - about 9,900
+   * - ctp_e2_tile
+     - 233,339
+     - 2,579
+     - 58
+     - about 7,100
+   * - ctp_e2_top (spine logic as the floorplan reads it)
+     - 780,762
+     - 
+     - 
+     - about 11,000
+
+The full tile's logic and its growth to scan flops (450,526 + 70,704 um2 as
+the floorplan reads them) need a logic region of 766,515 um2 at 68%. At
+release 4.0's height of 270 rows that makes the tile 1084.80 um wide. The
+west edge of the east tiles stays at 2200 um, but the spine between the
+channels is then 1076.64 um, and no position of the SRAM stack on the
+global router's 7.2 um gcells leaves both corridors at 145 um (148.80 and
+143.36 um, or 141.60 and 150.56 um). At 271 rows the SRAM valleys keep their
+rows, the column grows, and the tile is 1082.88 um wide with the same
+result. At 272 rows the valleys take one row each and the tile is 1077.12
+um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value (um)
+   * - Tile height
+     - 272 rows in the core and one row above and below
+     - 1035.72
+   * - Tile width
+     - ceil((766,515 + 330,119) / 1028.16 / 0.96) x 0.96 + 2 x 4.80
+     - 1077.12
+   * - West edge of the east tiles
+     - ceil((1077.12 + 2 x 18.90 + 1074.48) / 100) x 100
+     - 2200.00
+   * - Die
+     - 2200.00 + 1077.12 on the 0.48 um site, by 2 x 1035.72 + 18.90
+     - 3277.44 x 2090.34
+   * - Spine
+     - 1096.32 to 2180.64
+     - 1084.32 wide
+   * - SRAM stack
+     - x = 1245.60 on the gcell grid
+     - corridors 149.28 and 150.56
+
+The tile is 1.116 mm2 (ceiling 1.13 mm2) and the die 6.851 mm2 (under 7
+mm2) at 1.568:1. The south pins move with the spine's centre, 4.80 um east
+of release 4.0's (*ulexite-ctp pin order*).
+
+The derivative's tile keeps 716.16 x 839.16 um. Its logic with the BIST
+would fill 68% of the rows at about 682 um, under the width that its straps
+set. Its top keeps 2716.32 x 1697.22 um, because its spine logic (780,762
+um2) needs a spine of 1243.31 um at 37%, under the 1245.60 um that the east
+tiles at 2000 um leave.
 
 Scan, spares and power
 ----------------------
