@@ -15,9 +15,12 @@ deep, which touches the south edge and is centred at y = 0.50 um. The pins are
 placed on a pitch of 2.88 um. Between the summary and the fit records, between
 the fit records and the samples and between the samples and the clock there are
 8 empty pitches, so the first pin of the next group lies 25.92 um east of the
-last pin of the group before it. All pins lie between x = 1161.60 um and
-x = 2106.24 um, inside the spine's south edge (*ulexite-ctp specification*,
-section Die).
+last pin of the group before it. All pins lie between x = 1166.40 um and
+x = 2111.04 um, inside the spine's south edge (*ulexite-ctp specification*,
+section Die). From release 5.0 they lie 4.80 um east of release 4.0's
+positions, because the wider tile moves the spine and the pins are centred
+on it (*ulexite-ctp specification*, section Release 5.0: memory BIST). The
+order, pitch and gaps are unchanged, so the hub's edge moves with the block.
 
 The position is the x coordinate of the pin centre, in um from the die's west
 edge, as the top's floorplan placed it and the routed layout keeps it. For a
@@ -34,91 +37,91 @@ range it gives the first and the last pin.
    * - 1
      - sum_valid
      - summary
-     - 1161.60
+     - 1166.40
    * - 2 to 65
      - sum_data[0] to sum_data[63]
      - summary
-     - 1164.48 to 1345.92
+     - 1169.28 to 1350.72
    * - 66
      - fit_valid
      - fit records
-     - 1371.84
+     - 1376.64
    * - 67
      - fit_ready
      - fit records
-     - 1374.72
+     - 1379.52
    * - 68 to 131
      - fit_data[0] to fit_data[63]
      - fit records
-     - 1377.60 to 1559.04
+     - 1382.40 to 1563.84
    * - 132
      - smp_valid
      - samples
-     - 1584.96
+     - 1589.76
    * - 133
      - smp_sof
      - samples
-     - 1587.84
+     - 1592.64
    * - 134 to 135
      - smp_type[0] to smp_type[1]
      - samples
-     - 1590.72 to 1593.60
+     - 1595.52 to 1598.40
    * - 136 to 142
      - smp_cell[0] to smp_cell[6]
      - samples
-     - 1596.48 to 1613.76
+     - 1601.28 to 1618.56
    * - 143 to 158
      - smp_data[0] to smp_data[15]
      - samples, lane 0
-     - 1616.64 to 1659.84
+     - 1621.44 to 1664.64
    * - 159 to 174
      - smp_data[16] to smp_data[31]
      - samples, lane 1
-     - 1662.72 to 1705.92
+     - 1667.52 to 1710.72
    * - 175 to 190
      - smp_data[32] to smp_data[47]
      - samples, lane 2
-     - 1708.80 to 1752.00
+     - 1713.60 to 1756.80
    * - 191 to 206
      - smp_data[48] to smp_data[63]
      - samples, lane 3
-     - 1754.88 to 1798.08
+     - 1759.68 to 1802.88
    * - 207 to 222
      - smp_data[64] to smp_data[79]
      - samples, lane 4
-     - 1800.96 to 1844.16
+     - 1805.76 to 1848.96
    * - 223 to 238
      - smp_data[80] to smp_data[95]
      - samples, lane 5
-     - 1847.04 to 1890.24
+     - 1851.84 to 1895.04
    * - 239 to 254
      - smp_data[96] to smp_data[111]
      - samples, lane 6
-     - 1893.12 to 1936.32
+     - 1897.92 to 1941.12
    * - 255 to 270
      - smp_data[112] to smp_data[127]
      - samples, lane 7
-     - 1939.20 to 1982.40
+     - 1944.00 to 1987.20
    * - 271
      - clk
      - clock
-     - 2008.32
+     - 2013.12
    * - 272
      - rst_n
      - reset
-     - 2011.20
+     - 2016.00
    * - 273
      - scan_en
      - scan
-     - 2014.08
+     - 2018.88
    * - 274 to 289
      - scan_in[0] to scan_in[15]
      - scan
-     - 2016.96 to 2060.16
+     - 2021.76 to 2064.96
    * - 290 to 305
      - scan_out[0] to scan_out[15]
      - scan
-     - 2063.04 to 2106.24
+     - 2067.84 to 2111.04
 
 The pins within a range are placed in ascending bit order toward the east, so
 smp_data[0] is the westmost pin of lane 0 and smp_data[127] the eastmost of
@@ -134,6 +137,7 @@ Two-engine derivative
 ctp_e2_top has the same 305 pins in the same order, shape, layer and pitch,
 with the same three gaps, so that one hub edge serves both products. Its die
 is narrower (*ulexite-ctp specification*, section Release 4.0: two-engine
-derivative), and its pins are centred on its spine: every pin lies 275.52 um
+derivative), and its pins are centred on its spine: every pin lies 280.32 um
 west of the position in the table above, from sum_valid at x = 886.08 um to
-scan_out[15] at x = 1830.72 um.
+scan_out[15] at x = 1830.72 um. These positions are release 4.0's, since the
+derivative keeps its outline.
