@@ -788,6 +788,15 @@ Verilog models of both SRAM macros.
        tag pipeline. Set the full block's south pins at the positions of the
        pin order and the stack at a stated x, instead of deriving both from
        the spine.
+
+       Done: the controller records the failing read's 13-bit step count and
+       decodes it when read, and a refused start counts in ERR_COEF_BUSY.
+       Synthesis puts the tile's BIST at about 9,900 um2 and its logic with
+       scan growth at 521,230 um2, over the 519,050 um2 that 270 rows allow, so
+       the full tile was derived again at 272 rows and 1077.12 um. The east
+       tiles stay at 2200 um and the stack at x = 1245.60 um with corridors of
+       149.28 and 150.56 um. The pins stay centred on the spine and lie 4.80 um
+       east of release 4.0's, as *ulexite-ctp pin order* now gives them.
      - the synthesis record's BIST count of ctp_tile against 519,050 um2
        before the outline is drawn, ``make check-floorplan`` on the new top
        (corridors, pins against the pin order)
@@ -814,6 +823,12 @@ Verilog models of both SRAM macros.
        one shared bus enter each valley by the mouth on the controller's
        side, and choose the stack's x with a trial route rather than by
        rounding.
+
+       Done: each level was routed globally with the BIST before the layouts
+       were taken, with release 4.0's scripts and with stacks and straps
+       planned together. The full top and the derivative's tile end with 0
+       edges over, the full tile and the derivative's top with 4 each, which
+       stay open.
      - global route of each level in a trial run with the BIST, its
        congestion report at the valley mouths
    * - M3
@@ -834,6 +849,9 @@ Verilog models of both SRAM macros.
      - Accept a start only with run clear and the engines idle, and count a
        boundary as one with run clear from the cycle in which a start is
        accepted. State the one rule in both sections.
+
+       Done as proposed. A start is refused with run set, and the frame timer
+       counts a boundary during a test as one with run clear.
      - testbench runs of a start with run set before any boundary (ERR_BIST)
        and of a start one cycle before a boundary with run set (no record or
        summary until the test ends)
@@ -854,6 +872,9 @@ Verilog models of both SRAM macros.
        is answered with the SRAM's old word. Hold the tile's path from its
        cfg pin register to A_MEN to one register, or delay the tiles' block
        by the difference.
+
+       Done: the interface states that a coefficient access or status read
+       accepted before a start is completed and answered as usual.
      - a testbench run with a coefficient read of each tile in t-1 and the
        start in t, the answer compared with the word written before
    * - M5
@@ -871,6 +892,10 @@ Verilog models of both SRAM macros.
        that starts after the test ends, from which words are stored again.
        The duplicate check then works unchanged, and the frames that section
        Memory BIST gives stay the first complete ones.
+
+       Done: the interface states that a repeated word whose first copy came
+       during the test is not counted, and the first word after the test is
+       stored. The model follows that rule.
      - a testbench run with a repeated cell word during a test and a third
        after it ends (ERR_DUPLICATE for both, that cell's windows of the
        period incomplete)
@@ -897,6 +922,11 @@ Verilog models of both SRAM macros.
        fault simulation on the model, so that every other stuck pin of a
        sample SRAM, both ways, changes at least one record or summary, and
        state that rule.
+
+       Done: the specification lists A_BM, the stuck-at-1 enables and the
+       unread sample bits that no check can see, and gives the known-answer
+       pattern's rule. The planted-fault unit testbench shows each check
+       failing on stuck pins.
      - a run of the model with each sample SRAM pin forced to 0 and to 1
        against the known-answer pattern, and a testbench run of the
        coefficient procedure with each coefficient SRAM pin forced
@@ -915,6 +945,10 @@ Verilog models of both SRAM macros.
      - State that a scan capture can write every SRAM through either port,
        and order the production test so that the scan test runs before the
        BIST, the pin checks and the reload, or these are repeated after it.
+
+       Done: the integration notes state that a capture cycle can access the
+       SRAMs and that the scan test runs before the SRAM test, or the SRAM test
+       and reload are repeated after it.
      - the scan shift simulation with one capture in which the top's
        controller is loaded running, showing the write at a macro, and a
        reading of the integration notes
@@ -935,6 +969,10 @@ Verilog models of both SRAM macros.
      - Give the test's access rate and power in the plan, and run the static
        IR drop of each level once with the test's activity from a simulator
        run of the test, against the same shares.
+
+       Done: the specification gives the test's SRAM activity as about three
+       times the workload's. The IR drop during a test is not measured, which
+       stays open.
      - static IR runs of ctp_tile, ctp_top and both derivative levels on the
        test's activity, recorded beside the workload's
    * - M9
@@ -956,6 +994,10 @@ Verilog models of both SRAM macros.
        t+5,118, and give the tile's cycles from the cycle c of the transfer
        at its port (block c+2, first access c+4, last access c+5,123, done
        c+5,128).
+
+       Done: the tile's command order and block cycle are stated in the
+       interface's Tile ports, and the row of a status read during a test is
+       bounded to cycle t+5,118.
      - testbench runs with status reads of a tile presented in t+2, t+3 and
        t+5,118 to t+5,130, and the tile's own bench with a start on its cfg
        port
@@ -975,6 +1017,10 @@ Verilog models of both SRAM macros.
        the summary, where the other bits and a write with bit 0 clear change
        nothing and count nothing. Leave it out of the write-then-read row and
        add the new causes to both counters.
+
+       Done: BIST_CONTROL is write to start and read for the summary, a write
+       with bit 0 clear has no effect, the ordering row names the exception,
+       and the counters' causes are updated.
      - a testbench run that writes BIST_CONTROL with bit 0 clear, reads it
        back and reads both counters after rejected status reads
    * - M11
@@ -992,6 +1038,10 @@ Verilog models of both SRAM macros.
      - low
      - Use 782,201 and 12,141 um2, count the top's registers and counter in
        the estimate, and compare the two in the floorplan's unit.
+
+       Done: the specification uses 782,201 and 12,141 um2. With the BIST the
+       derivative's spine logic reads 780,762 um2, which needs 1243.31 um of
+       spine, so its east tiles stay at 2000 um.
      - the synthesis record's count of ctp_e2_top and the logic and spine
        lines of its floorplan log
    * - M12
@@ -1013,6 +1063,10 @@ Verilog models of both SRAM macros.
      - Correct the counts, place each controller in one stated spot and time
        the BIST inputs from there, and add the BIST read to the enables of
        the capture gates of both wrappers.
+
+       Done: the estimates are replaced by the synthesized parts, the tile's
+       controller lies at its pin edge, the packet counts are given, and the
+       capture gate also opens after a BIST read.
      - reading of the specification and the integration notes against the
        synthesis record and the floorplan
    * - M13
@@ -1024,6 +1078,10 @@ Verilog models of both SRAM macros.
      - low
      - Excuse a change only from scan_en's rise to the end of the next
        reset.
+
+       Done: the assertion excuses a change only where scan_en is high in the
+       cycle before or after it, and checks from the first reset of at least 3
+       cycles on.
      - a testbench run with scan_en raised in mid-test, a reset of 4 cycles
        and a second test cut by a reset, and a mutant that swaps the order
        of the select and memory enable flops, which the assertion must catch
