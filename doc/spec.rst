@@ -2678,3 +2678,9 @@ full block again from the same commit, in release 3.0's outlines, with the
 SRAM lead window, the removal of cells without loads and the top tree's
 balance on trial global routes. A figure that names a run r40 or e2 comes
 from it. Release 3.0 rebuilds from its commit 58e8704.
+
+Release 5.0 adds the memory BIST of every SRAM to both products and spins
+all four levels again from the same RTL (section Release 5.0: memory BIST).
+The full tile takes 272 rows and 1077.12 um, so the full block's die and
+south pins move, and the derivative keeps its outlines. A figure that names
+a run r50 comes from it. Release 4.0 rebuilds from its commit f775c14.
