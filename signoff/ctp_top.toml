@@ -46,30 +46,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL declares the ports and ties scan_out low"
 
-# Feed points where the chip's TopMetal2 straps cross the top's TopMetal1 straps. TopMetal2 runs east to west at a
-# pitch of 200 um for each net, VDD at y = 100 + 200k um and VSS 100 um above each VDD strap.
+# Feed points where the chip's TopMetal2 straps cross the top's TopMetal1 straps, written by scripts/feed_points from
+# the top's grid. TopMetal2 runs east to west at a pitch of 200 um for each net, VDD at y = 100 + 200k um and VSS
+# 100 um above each VDD strap.
 [power]
 sources.VDD = [
-  ["TopMetal1", 33.76, 100.0], ["TopMetal1", 133.76, 100.0], ["TopMetal1", 233.76, 100.0], ["TopMetal1", 333.76, 100.0], ["TopMetal1", 433.76, 100.0], ["TopMetal1", 533.76, 100.0], ["TopMetal1", 633.76, 100.0], ["TopMetal1", 733.76, 100.0], ["TopMetal1", 833.76, 100.0], ["TopMetal1", 933.76, 100.0], ["TopMetal1", 1033.76, 100.0], ["TopMetal1", 1133.76, 100.0], ["TopMetal1", 1233.76, 100.0], ["TopMetal1", 1333.76, 100.0], ["TopMetal1", 1433.76, 100.0], ["TopMetal1", 1533.76, 100.0], ["TopMetal1", 1633.76, 100.0], ["TopMetal1", 1733.76, 100.0], ["TopMetal1", 1833.76, 100.0], ["TopMetal1", 1933.76, 100.0], ["TopMetal1", 2033.76, 100.0], ["TopMetal1", 2133.76, 100.0], ["TopMetal1", 2233.76, 100.0], ["TopMetal1", 2333.76, 100.0], ["TopMetal1", 2433.76, 100.0], ["TopMetal1", 2533.76, 100.0], ["TopMetal1", 2633.76, 100.0], ["TopMetal1", 2733.76, 100.0], ["TopMetal1", 2833.76, 100.0], ["TopMetal1", 2933.76, 100.0], ["TopMetal1", 3033.76, 100.0], ["TopMetal1", 3133.76, 100.0], ["TopMetal1", 3233.76, 100.0],
-  ["TopMetal1", 33.76, 300.0], ["TopMetal1", 133.76, 300.0], ["TopMetal1", 233.76, 300.0], ["TopMetal1", 333.76, 300.0], ["TopMetal1", 433.76, 300.0], ["TopMetal1", 533.76, 300.0], ["TopMetal1", 633.76, 300.0], ["TopMetal1", 733.76, 300.0], ["TopMetal1", 833.76, 300.0], ["TopMetal1", 933.76, 300.0], ["TopMetal1", 1033.76, 300.0], ["TopMetal1", 1133.76, 300.0], ["TopMetal1", 1233.76, 300.0], ["TopMetal1", 1333.76, 300.0], ["TopMetal1", 1433.76, 300.0], ["TopMetal1", 1533.76, 300.0], ["TopMetal1", 1633.76, 300.0], ["TopMetal1", 1733.76, 300.0], ["TopMetal1", 1833.76, 300.0], ["TopMetal1", 1933.76, 300.0], ["TopMetal1", 2033.76, 300.0], ["TopMetal1", 2133.76, 300.0], ["TopMetal1", 2233.76, 300.0], ["TopMetal1", 2333.76, 300.0], ["TopMetal1", 2433.76, 300.0], ["TopMetal1", 2533.76, 300.0], ["TopMetal1", 2633.76, 300.0], ["TopMetal1", 2733.76, 300.0], ["TopMetal1", 2833.76, 300.0], ["TopMetal1", 2933.76, 300.0], ["TopMetal1", 3033.76, 300.0], ["TopMetal1", 3133.76, 300.0], ["TopMetal1", 3233.76, 300.0],
-  ["TopMetal1", 33.76, 500.0], ["TopMetal1", 133.76, 500.0], ["TopMetal1", 233.76, 500.0], ["TopMetal1", 333.76, 500.0], ["TopMetal1", 433.76, 500.0], ["TopMetal1", 533.76, 500.0], ["TopMetal1", 633.76, 500.0], ["TopMetal1", 733.76, 500.0], ["TopMetal1", 833.76, 500.0], ["TopMetal1", 933.76, 500.0], ["TopMetal1", 1033.76, 500.0], ["TopMetal1", 1133.76, 500.0], ["TopMetal1", 1233.76, 500.0], ["TopMetal1", 1333.76, 500.0], ["TopMetal1", 1433.76, 500.0], ["TopMetal1", 1533.76, 500.0], ["TopMetal1", 1633.76, 500.0], ["TopMetal1", 1733.76, 500.0], ["TopMetal1", 1833.76, 500.0], ["TopMetal1", 1933.76, 500.0], ["TopMetal1", 2033.76, 500.0], ["TopMetal1", 2133.76, 500.0], ["TopMetal1", 2233.76, 500.0], ["TopMetal1", 2333.76, 500.0], ["TopMetal1", 2433.76, 500.0], ["TopMetal1", 2533.76, 500.0], ["TopMetal1", 2633.76, 500.0], ["TopMetal1", 2733.76, 500.0], ["TopMetal1", 2833.76, 500.0], ["TopMetal1", 2933.76, 500.0], ["TopMetal1", 3033.76, 500.0], ["TopMetal1", 3133.76, 500.0], ["TopMetal1", 3233.76, 500.0],
-  ["TopMetal1", 33.76, 700.0], ["TopMetal1", 133.76, 700.0], ["TopMetal1", 233.76, 700.0], ["TopMetal1", 333.76, 700.0], ["TopMetal1", 433.76, 700.0], ["TopMetal1", 533.76, 700.0], ["TopMetal1", 633.76, 700.0], ["TopMetal1", 733.76, 700.0], ["TopMetal1", 833.76, 700.0], ["TopMetal1", 933.76, 700.0], ["TopMetal1", 1033.76, 700.0], ["TopMetal1", 1133.76, 700.0], ["TopMetal1", 1233.76, 700.0], ["TopMetal1", 1333.76, 700.0], ["TopMetal1", 1433.76, 700.0], ["TopMetal1", 1533.76, 700.0], ["TopMetal1", 1633.76, 700.0], ["TopMetal1", 1733.76, 700.0], ["TopMetal1", 1833.76, 700.0], ["TopMetal1", 1933.76, 700.0], ["TopMetal1", 2033.76, 700.0], ["TopMetal1", 2133.76, 700.0], ["TopMetal1", 2233.76, 700.0], ["TopMetal1", 2333.76, 700.0], ["TopMetal1", 2433.76, 700.0], ["TopMetal1", 2533.76, 700.0], ["TopMetal1", 2633.76, 700.0], ["TopMetal1", 2733.76, 700.0], ["TopMetal1", 2833.76, 700.0], ["TopMetal1", 2933.76, 700.0], ["TopMetal1", 3033.76, 700.0], ["TopMetal1", 3133.76, 700.0], ["TopMetal1", 3233.76, 700.0],
-  ["TopMetal1", 33.76, 900.0], ["TopMetal1", 133.76, 900.0], ["TopMetal1", 233.76, 900.0], ["TopMetal1", 333.76, 900.0], ["TopMetal1", 433.76, 900.0], ["TopMetal1", 533.76, 900.0], ["TopMetal1", 633.76, 900.0], ["TopMetal1", 733.76, 900.0], ["TopMetal1", 833.76, 900.0], ["TopMetal1", 933.76, 900.0], ["TopMetal1", 1033.76, 900.0], ["TopMetal1", 1133.76, 900.0], ["TopMetal1", 1233.76, 900.0], ["TopMetal1", 1333.76, 900.0], ["TopMetal1", 1433.76, 900.0], ["TopMetal1", 1533.76, 900.0], ["TopMetal1", 1633.76, 900.0], ["TopMetal1", 1733.76, 900.0], ["TopMetal1", 1833.76, 900.0], ["TopMetal1", 1933.76, 900.0], ["TopMetal1", 2033.76, 900.0], ["TopMetal1", 2133.76, 900.0], ["TopMetal1", 2233.76, 900.0], ["TopMetal1", 2333.76, 900.0], ["TopMetal1", 2433.76, 900.0], ["TopMetal1", 2533.76, 900.0], ["TopMetal1", 2633.76, 900.0], ["TopMetal1", 2733.76, 900.0], ["TopMetal1", 2833.76, 900.0], ["TopMetal1", 2933.76, 900.0], ["TopMetal1", 3033.76, 900.0], ["TopMetal1", 3133.76, 900.0], ["TopMetal1", 3233.76, 900.0],
-  ["TopMetal1", 33.76, 1100.0], ["TopMetal1", 133.76, 1100.0], ["TopMetal1", 233.76, 1100.0], ["TopMetal1", 333.76, 1100.0], ["TopMetal1", 433.76, 1100.0], ["TopMetal1", 533.76, 1100.0], ["TopMetal1", 633.76, 1100.0], ["TopMetal1", 733.76, 1100.0], ["TopMetal1", 833.76, 1100.0], ["TopMetal1", 933.76, 1100.0], ["TopMetal1", 1033.76, 1100.0], ["TopMetal1", 1133.76, 1100.0], ["TopMetal1", 1233.76, 1100.0], ["TopMetal1", 1333.76, 1100.0], ["TopMetal1", 1433.76, 1100.0], ["TopMetal1", 1533.76, 1100.0], ["TopMetal1", 1633.76, 1100.0], ["TopMetal1", 1733.76, 1100.0], ["TopMetal1", 1833.76, 1100.0], ["TopMetal1", 1933.76, 1100.0], ["TopMetal1", 2033.76, 1100.0], ["TopMetal1", 2133.76, 1100.0], ["TopMetal1", 2233.76, 1100.0], ["TopMetal1", 2333.76, 1100.0], ["TopMetal1", 2433.76, 1100.0], ["TopMetal1", 2533.76, 1100.0], ["TopMetal1", 2633.76, 1100.0], ["TopMetal1", 2733.76, 1100.0], ["TopMetal1", 2833.76, 1100.0], ["TopMetal1", 2933.76, 1100.0], ["TopMetal1", 3033.76, 1100.0], ["TopMetal1", 3133.76, 1100.0], ["TopMetal1", 3233.76, 1100.0],
-  ["TopMetal1", 33.76, 1300.0], ["TopMetal1", 133.76, 1300.0], ["TopMetal1", 233.76, 1300.0], ["TopMetal1", 333.76, 1300.0], ["TopMetal1", 433.76, 1300.0], ["TopMetal1", 533.76, 1300.0], ["TopMetal1", 633.76, 1300.0], ["TopMetal1", 733.76, 1300.0], ["TopMetal1", 833.76, 1300.0], ["TopMetal1", 933.76, 1300.0], ["TopMetal1", 1033.76, 1300.0], ["TopMetal1", 1133.76, 1300.0], ["TopMetal1", 1233.76, 1300.0], ["TopMetal1", 1333.76, 1300.0], ["TopMetal1", 1433.76, 1300.0], ["TopMetal1", 1533.76, 1300.0], ["TopMetal1", 1633.76, 1300.0], ["TopMetal1", 1733.76, 1300.0], ["TopMetal1", 1833.76, 1300.0], ["TopMetal1", 1933.76, 1300.0], ["TopMetal1", 2033.76, 1300.0], ["TopMetal1", 2133.76, 1300.0], ["TopMetal1", 2233.76, 1300.0], ["TopMetal1", 2333.76, 1300.0], ["TopMetal1", 2433.76, 1300.0], ["TopMetal1", 2533.76, 1300.0], ["TopMetal1", 2633.76, 1300.0], ["TopMetal1", 2733.76, 1300.0], ["TopMetal1", 2833.76, 1300.0], ["TopMetal1", 2933.76, 1300.0], ["TopMetal1", 3033.76, 1300.0], ["TopMetal1", 3133.76, 1300.0], ["TopMetal1", 3233.76, 1300.0],
-  ["TopMetal1", 33.76, 1500.0], ["TopMetal1", 133.76, 1500.0], ["TopMetal1", 233.76, 1500.0], ["TopMetal1", 333.76, 1500.0], ["TopMetal1", 433.76, 1500.0], ["TopMetal1", 533.76, 1500.0], ["TopMetal1", 633.76, 1500.0], ["TopMetal1", 733.76, 1500.0], ["TopMetal1", 833.76, 1500.0], ["TopMetal1", 933.76, 1500.0], ["TopMetal1", 1033.76, 1500.0], ["TopMetal1", 1133.76, 1500.0], ["TopMetal1", 1233.76, 1500.0], ["TopMetal1", 1333.76, 1500.0], ["TopMetal1", 1433.76, 1500.0], ["TopMetal1", 1533.76, 1500.0], ["TopMetal1", 1633.76, 1500.0], ["TopMetal1", 1733.76, 1500.0], ["TopMetal1", 1833.76, 1500.0], ["TopMetal1", 1933.76, 1500.0], ["TopMetal1", 2033.76, 1500.0], ["TopMetal1", 2133.76, 1500.0], ["TopMetal1", 2233.76, 1500.0], ["TopMetal1", 2333.76, 1500.0], ["TopMetal1", 2433.76, 1500.0], ["TopMetal1", 2533.76, 1500.0], ["TopMetal1", 2633.76, 1500.0], ["TopMetal1", 2733.76, 1500.0], ["TopMetal1", 2833.76, 1500.0], ["TopMetal1", 2933.76, 1500.0], ["TopMetal1", 3033.76, 1500.0], ["TopMetal1", 3133.76, 1500.0], ["TopMetal1", 3233.76, 1500.0],
-  ["TopMetal1", 33.76, 1700.0], ["TopMetal1", 133.76, 1700.0], ["TopMetal1", 233.76, 1700.0], ["TopMetal1", 333.76, 1700.0], ["TopMetal1", 433.76, 1700.0], ["TopMetal1", 533.76, 1700.0], ["TopMetal1", 633.76, 1700.0], ["TopMetal1", 733.76, 1700.0], ["TopMetal1", 833.76, 1700.0], ["TopMetal1", 933.76, 1700.0], ["TopMetal1", 1033.76, 1700.0], ["TopMetal1", 1133.76, 1700.0], ["TopMetal1", 1233.76, 1700.0], ["TopMetal1", 1333.76, 1700.0], ["TopMetal1", 1433.76, 1700.0], ["TopMetal1", 1533.76, 1700.0], ["TopMetal1", 1633.76, 1700.0], ["TopMetal1", 1733.76, 1700.0], ["TopMetal1", 1833.76, 1700.0], ["TopMetal1", 1933.76, 1700.0], ["TopMetal1", 2033.76, 1700.0], ["TopMetal1", 2133.76, 1700.0], ["TopMetal1", 2233.76, 1700.0], ["TopMetal1", 2333.76, 1700.0], ["TopMetal1", 2433.76, 1700.0], ["TopMetal1", 2533.76, 1700.0], ["TopMetal1", 2633.76, 1700.0], ["TopMetal1", 2733.76, 1700.0], ["TopMetal1", 2833.76, 1700.0], ["TopMetal1", 2933.76, 1700.0], ["TopMetal1", 3033.76, 1700.0], ["TopMetal1", 3133.76, 1700.0], ["TopMetal1", 3233.76, 1700.0],
-  ["TopMetal1", 33.76, 1900.0], ["TopMetal1", 133.76, 1900.0], ["TopMetal1", 233.76, 1900.0], ["TopMetal1", 333.76, 1900.0], ["TopMetal1", 433.76, 1900.0], ["TopMetal1", 533.76, 1900.0], ["TopMetal1", 633.76, 1900.0], ["TopMetal1", 733.76, 1900.0], ["TopMetal1", 833.76, 1900.0], ["TopMetal1", 933.76, 1900.0], ["TopMetal1", 1033.76, 1900.0], ["TopMetal1", 1133.76, 1900.0], ["TopMetal1", 1233.76, 1900.0], ["TopMetal1", 1333.76, 1900.0], ["TopMetal1", 1433.76, 1900.0], ["TopMetal1", 1533.76, 1900.0], ["TopMetal1", 1633.76, 1900.0], ["TopMetal1", 1733.76, 1900.0], ["TopMetal1", 1833.76, 1900.0], ["TopMetal1", 1933.76, 1900.0], ["TopMetal1", 2033.76, 1900.0], ["TopMetal1", 2133.76, 1900.0], ["TopMetal1", 2233.76, 1900.0], ["TopMetal1", 2333.76, 1900.0], ["TopMetal1", 2433.76, 1900.0], ["TopMetal1", 2533.76, 1900.0], ["TopMetal1", 2633.76, 1900.0], ["TopMetal1", 2733.76, 1900.0], ["TopMetal1", 2833.76, 1900.0], ["TopMetal1", 2933.76, 1900.0], ["TopMetal1", 3033.76, 1900.0], ["TopMetal1", 3133.76, 1900.0], ["TopMetal1", 3233.76, 1900.0],
+  ["TopMetal1", 38.56, 100.0], ["TopMetal1", 138.56, 100.0], ["TopMetal1", 238.56, 100.0], ["TopMetal1", 338.56, 100.0], ["TopMetal1", 438.56, 100.0], ["TopMetal1", 538.56, 100.0], ["TopMetal1", 638.56, 100.0], ["TopMetal1", 738.56, 100.0], ["TopMetal1", 838.56, 100.0], ["TopMetal1", 938.56, 100.0], ["TopMetal1", 1038.56, 100.0], ["TopMetal1", 1138.56, 100.0], ["TopMetal1", 1238.56, 100.0], ["TopMetal1", 1338.56, 100.0], ["TopMetal1", 1438.56, 100.0], ["TopMetal1", 1538.56, 100.0], ["TopMetal1", 1638.56, 100.0], ["TopMetal1", 1738.56, 100.0], ["TopMetal1", 1838.56, 100.0], ["TopMetal1", 1938.56, 100.0], ["TopMetal1", 2038.56, 100.0], ["TopMetal1", 2138.56, 100.0], ["TopMetal1", 2238.56, 100.0], ["TopMetal1", 2338.56, 100.0], ["TopMetal1", 2438.56, 100.0], ["TopMetal1", 2538.56, 100.0], ["TopMetal1", 2638.56, 100.0], ["TopMetal1", 2738.56, 100.0], ["TopMetal1", 2838.56, 100.0], ["TopMetal1", 2938.56, 100.0], ["TopMetal1", 3038.56, 100.0], ["TopMetal1", 3138.56, 100.0], ["TopMetal1", 3238.56, 100.0],
+  ["TopMetal1", 38.56, 300.0], ["TopMetal1", 138.56, 300.0], ["TopMetal1", 238.56, 300.0], ["TopMetal1", 338.56, 300.0], ["TopMetal1", 438.56, 300.0], ["TopMetal1", 538.56, 300.0], ["TopMetal1", 638.56, 300.0], ["TopMetal1", 738.56, 300.0], ["TopMetal1", 838.56, 300.0], ["TopMetal1", 938.56, 300.0], ["TopMetal1", 1038.56, 300.0], ["TopMetal1", 1138.56, 300.0], ["TopMetal1", 1238.56, 300.0], ["TopMetal1", 1338.56, 300.0], ["TopMetal1", 1438.56, 300.0], ["TopMetal1", 1538.56, 300.0], ["TopMetal1", 1638.56, 300.0], ["TopMetal1", 1738.56, 300.0], ["TopMetal1", 1838.56, 300.0], ["TopMetal1", 1938.56, 300.0], ["TopMetal1", 2038.56, 300.0], ["TopMetal1", 2138.56, 300.0], ["TopMetal1", 2238.56, 300.0], ["TopMetal1", 2338.56, 300.0], ["TopMetal1", 2438.56, 300.0], ["TopMetal1", 2538.56, 300.0], ["TopMetal1", 2638.56, 300.0], ["TopMetal1", 2738.56, 300.0], ["TopMetal1", 2838.56, 300.0], ["TopMetal1", 2938.56, 300.0], ["TopMetal1", 3038.56, 300.0], ["TopMetal1", 3138.56, 300.0], ["TopMetal1", 3238.56, 300.0],
+  ["TopMetal1", 38.56, 500.0], ["TopMetal1", 138.56, 500.0], ["TopMetal1", 238.56, 500.0], ["TopMetal1", 338.56, 500.0], ["TopMetal1", 438.56, 500.0], ["TopMetal1", 538.56, 500.0], ["TopMetal1", 638.56, 500.0], ["TopMetal1", 738.56, 500.0], ["TopMetal1", 838.56, 500.0], ["TopMetal1", 938.56, 500.0], ["TopMetal1", 1038.56, 500.0], ["TopMetal1", 1138.56, 500.0], ["TopMetal1", 1238.56, 500.0], ["TopMetal1", 1338.56, 500.0], ["TopMetal1", 1438.56, 500.0], ["TopMetal1", 1538.56, 500.0], ["TopMetal1", 1638.56, 500.0], ["TopMetal1", 1738.56, 500.0], ["TopMetal1", 1838.56, 500.0], ["TopMetal1", 1938.56, 500.0], ["TopMetal1", 2038.56, 500.0], ["TopMetal1", 2138.56, 500.0], ["TopMetal1", 2238.56, 500.0], ["TopMetal1", 2338.56, 500.0], ["TopMetal1", 2438.56, 500.0], ["TopMetal1", 2538.56, 500.0], ["TopMetal1", 2638.56, 500.0], ["TopMetal1", 2738.56, 500.0], ["TopMetal1", 2838.56, 500.0], ["TopMetal1", 2938.56, 500.0], ["TopMetal1", 3038.56, 500.0], ["TopMetal1", 3138.56, 500.0], ["TopMetal1", 3238.56, 500.0],
+  ["TopMetal1", 38.56, 700.0], ["TopMetal1", 138.56, 700.0], ["TopMetal1", 238.56, 700.0], ["TopMetal1", 338.56, 700.0], ["TopMetal1", 438.56, 700.0], ["TopMetal1", 538.56, 700.0], ["TopMetal1", 638.56, 700.0], ["TopMetal1", 738.56, 700.0], ["TopMetal1", 838.56, 700.0], ["TopMetal1", 938.56, 700.0], ["TopMetal1", 1038.56, 700.0], ["TopMetal1", 1138.56, 700.0], ["TopMetal1", 1238.56, 700.0], ["TopMetal1", 1338.56, 700.0], ["TopMetal1", 1438.56, 700.0], ["TopMetal1", 1538.56, 700.0], ["TopMetal1", 1638.56, 700.0], ["TopMetal1", 1738.56, 700.0], ["TopMetal1", 1838.56, 700.0], ["TopMetal1", 1938.56, 700.0], ["TopMetal1", 2038.56, 700.0], ["TopMetal1", 2138.56, 700.0], ["TopMetal1", 2238.56, 700.0], ["TopMetal1", 2338.56, 700.0], ["TopMetal1", 2438.56, 700.0], ["TopMetal1", 2538.56, 700.0], ["TopMetal1", 2638.56, 700.0], ["TopMetal1", 2738.56, 700.0], ["TopMetal1", 2838.56, 700.0], ["TopMetal1", 2938.56, 700.0], ["TopMetal1", 3038.56, 700.0], ["TopMetal1", 3138.56, 700.0], ["TopMetal1", 3238.56, 700.0],
+  ["TopMetal1", 38.56, 900.0], ["TopMetal1", 138.56, 900.0], ["TopMetal1", 238.56, 900.0], ["TopMetal1", 338.56, 900.0], ["TopMetal1", 438.56, 900.0], ["TopMetal1", 538.56, 900.0], ["TopMetal1", 638.56, 900.0], ["TopMetal1", 738.56, 900.0], ["TopMetal1", 838.56, 900.0], ["TopMetal1", 938.56, 900.0], ["TopMetal1", 1038.56, 900.0], ["TopMetal1", 1138.56, 900.0], ["TopMetal1", 1238.56, 900.0], ["TopMetal1", 1338.56, 900.0], ["TopMetal1", 1438.56, 900.0], ["TopMetal1", 1538.56, 900.0], ["TopMetal1", 1638.56, 900.0], ["TopMetal1", 1738.56, 900.0], ["TopMetal1", 1838.56, 900.0], ["TopMetal1", 1938.56, 900.0], ["TopMetal1", 2038.56, 900.0], ["TopMetal1", 2138.56, 900.0], ["TopMetal1", 2238.56, 900.0], ["TopMetal1", 2338.56, 900.0], ["TopMetal1", 2438.56, 900.0], ["TopMetal1", 2538.56, 900.0], ["TopMetal1", 2638.56, 900.0], ["TopMetal1", 2738.56, 900.0], ["TopMetal1", 2838.56, 900.0], ["TopMetal1", 2938.56, 900.0], ["TopMetal1", 3038.56, 900.0], ["TopMetal1", 3138.56, 900.0], ["TopMetal1", 3238.56, 900.0],
+  ["TopMetal1", 38.56, 1100.0], ["TopMetal1", 138.56, 1100.0], ["TopMetal1", 238.56, 1100.0], ["TopMetal1", 338.56, 1100.0], ["TopMetal1", 438.56, 1100.0], ["TopMetal1", 538.56, 1100.0], ["TopMetal1", 638.56, 1100.0], ["TopMetal1", 738.56, 1100.0], ["TopMetal1", 838.56, 1100.0], ["TopMetal1", 938.56, 1100.0], ["TopMetal1", 1038.56, 1100.0], ["TopMetal1", 1138.56, 1100.0], ["TopMetal1", 1238.56, 1100.0], ["TopMetal1", 1338.56, 1100.0], ["TopMetal1", 1438.56, 1100.0], ["TopMetal1", 1538.56, 1100.0], ["TopMetal1", 1638.56, 1100.0], ["TopMetal1", 1738.56, 1100.0], ["TopMetal1", 1838.56, 1100.0], ["TopMetal1", 1938.56, 1100.0], ["TopMetal1", 2038.56, 1100.0], ["TopMetal1", 2138.56, 1100.0], ["TopMetal1", 2238.56, 1100.0], ["TopMetal1", 2338.56, 1100.0], ["TopMetal1", 2438.56, 1100.0], ["TopMetal1", 2538.56, 1100.0], ["TopMetal1", 2638.56, 1100.0], ["TopMetal1", 2738.56, 1100.0], ["TopMetal1", 2838.56, 1100.0], ["TopMetal1", 2938.56, 1100.0], ["TopMetal1", 3038.56, 1100.0], ["TopMetal1", 3138.56, 1100.0], ["TopMetal1", 3238.56, 1100.0],
+  ["TopMetal1", 38.56, 1300.0], ["TopMetal1", 138.56, 1300.0], ["TopMetal1", 238.56, 1300.0], ["TopMetal1", 338.56, 1300.0], ["TopMetal1", 438.56, 1300.0], ["TopMetal1", 538.56, 1300.0], ["TopMetal1", 638.56, 1300.0], ["TopMetal1", 738.56, 1300.0], ["TopMetal1", 838.56, 1300.0], ["TopMetal1", 938.56, 1300.0], ["TopMetal1", 1038.56, 1300.0], ["TopMetal1", 1138.56, 1300.0], ["TopMetal1", 1238.56, 1300.0], ["TopMetal1", 1338.56, 1300.0], ["TopMetal1", 1438.56, 1300.0], ["TopMetal1", 1538.56, 1300.0], ["TopMetal1", 1638.56, 1300.0], ["TopMetal1", 1738.56, 1300.0], ["TopMetal1", 1838.56, 1300.0], ["TopMetal1", 1938.56, 1300.0], ["TopMetal1", 2038.56, 1300.0], ["TopMetal1", 2138.56, 1300.0], ["TopMetal1", 2238.56, 1300.0], ["TopMetal1", 2338.56, 1300.0], ["TopMetal1", 2438.56, 1300.0], ["TopMetal1", 2538.56, 1300.0], ["TopMetal1", 2638.56, 1300.0], ["TopMetal1", 2738.56, 1300.0], ["TopMetal1", 2838.56, 1300.0], ["TopMetal1", 2938.56, 1300.0], ["TopMetal1", 3038.56, 1300.0], ["TopMetal1", 3138.56, 1300.0], ["TopMetal1", 3238.56, 1300.0],
+  ["TopMetal1", 38.56, 1500.0], ["TopMetal1", 138.56, 1500.0], ["TopMetal1", 238.56, 1500.0], ["TopMetal1", 338.56, 1500.0], ["TopMetal1", 438.56, 1500.0], ["TopMetal1", 538.56, 1500.0], ["TopMetal1", 638.56, 1500.0], ["TopMetal1", 738.56, 1500.0], ["TopMetal1", 838.56, 1500.0], ["TopMetal1", 938.56, 1500.0], ["TopMetal1", 1038.56, 1500.0], ["TopMetal1", 1138.56, 1500.0], ["TopMetal1", 1238.56, 1500.0], ["TopMetal1", 1338.56, 1500.0], ["TopMetal1", 1438.56, 1500.0], ["TopMetal1", 1538.56, 1500.0], ["TopMetal1", 1638.56, 1500.0], ["TopMetal1", 1738.56, 1500.0], ["TopMetal1", 1838.56, 1500.0], ["TopMetal1", 1938.56, 1500.0], ["TopMetal1", 2038.56, 1500.0], ["TopMetal1", 2138.56, 1500.0], ["TopMetal1", 2238.56, 1500.0], ["TopMetal1", 2338.56, 1500.0], ["TopMetal1", 2438.56, 1500.0], ["TopMetal1", 2538.56, 1500.0], ["TopMetal1", 2638.56, 1500.0], ["TopMetal1", 2738.56, 1500.0], ["TopMetal1", 2838.56, 1500.0], ["TopMetal1", 2938.56, 1500.0], ["TopMetal1", 3038.56, 1500.0], ["TopMetal1", 3138.56, 1500.0], ["TopMetal1", 3238.56, 1500.0],
+  ["TopMetal1", 38.56, 1700.0], ["TopMetal1", 138.56, 1700.0], ["TopMetal1", 238.56, 1700.0], ["TopMetal1", 338.56, 1700.0], ["TopMetal1", 438.56, 1700.0], ["TopMetal1", 538.56, 1700.0], ["TopMetal1", 638.56, 1700.0], ["TopMetal1", 738.56, 1700.0], ["TopMetal1", 838.56, 1700.0], ["TopMetal1", 938.56, 1700.0], ["TopMetal1", 1038.56, 1700.0], ["TopMetal1", 1138.56, 1700.0], ["TopMetal1", 1238.56, 1700.0], ["TopMetal1", 1338.56, 1700.0], ["TopMetal1", 1438.56, 1700.0], ["TopMetal1", 1538.56, 1700.0], ["TopMetal1", 1638.56, 1700.0], ["TopMetal1", 1738.56, 1700.0], ["TopMetal1", 1838.56, 1700.0], ["TopMetal1", 1938.56, 1700.0], ["TopMetal1", 2038.56, 1700.0], ["TopMetal1", 2138.56, 1700.0], ["TopMetal1", 2238.56, 1700.0], ["TopMetal1", 2338.56, 1700.0], ["TopMetal1", 2438.56, 1700.0], ["TopMetal1", 2538.56, 1700.0], ["TopMetal1", 2638.56, 1700.0], ["TopMetal1", 2738.56, 1700.0], ["TopMetal1", 2838.56, 1700.0], ["TopMetal1", 2938.56, 1700.0], ["TopMetal1", 3038.56, 1700.0], ["TopMetal1", 3138.56, 1700.0], ["TopMetal1", 3238.56, 1700.0],
+  ["TopMetal1", 38.56, 1900.0], ["TopMetal1", 138.56, 1900.0], ["TopMetal1", 238.56, 1900.0], ["TopMetal1", 338.56, 1900.0], ["TopMetal1", 438.56, 1900.0], ["TopMetal1", 538.56, 1900.0], ["TopMetal1", 638.56, 1900.0], ["TopMetal1", 738.56, 1900.0], ["TopMetal1", 838.56, 1900.0], ["TopMetal1", 938.56, 1900.0], ["TopMetal1", 1038.56, 1900.0], ["TopMetal1", 1138.56, 1900.0], ["TopMetal1", 1238.56, 1900.0], ["TopMetal1", 1338.56, 1900.0], ["TopMetal1", 1438.56, 1900.0], ["TopMetal1", 1538.56, 1900.0], ["TopMetal1", 1638.56, 1900.0], ["TopMetal1", 1738.56, 1900.0], ["TopMetal1", 1838.56, 1900.0], ["TopMetal1", 1938.56, 1900.0], ["TopMetal1", 2038.56, 1900.0], ["TopMetal1", 2138.56, 1900.0], ["TopMetal1", 2238.56, 1900.0], ["TopMetal1", 2338.56, 1900.0], ["TopMetal1", 2438.56, 1900.0], ["TopMetal1", 2538.56, 1900.0], ["TopMetal1", 2638.56, 1900.0], ["TopMetal1", 2738.56, 1900.0], ["TopMetal1", 2838.56, 1900.0], ["TopMetal1", 2938.56, 1900.0], ["TopMetal1", 3038.56, 1900.0], ["TopMetal1", 3138.56, 1900.0], ["TopMetal1", 3238.56, 1900.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 83.76, 200.0], ["TopMetal1", 183.76, 200.0], ["TopMetal1", 283.76, 200.0], ["TopMetal1", 383.76, 200.0], ["TopMetal1", 483.76, 200.0], ["TopMetal1", 583.76, 200.0], ["TopMetal1", 683.76, 200.0], ["TopMetal1", 783.76, 200.0], ["TopMetal1", 883.76, 200.0], ["TopMetal1", 983.76, 200.0], ["TopMetal1", 1083.76, 200.0], ["TopMetal1", 1183.76, 200.0], ["TopMetal1", 1283.76, 200.0], ["TopMetal1", 1383.76, 200.0], ["TopMetal1", 1483.76, 200.0], ["TopMetal1", 1583.76, 200.0], ["TopMetal1", 1683.76, 200.0], ["TopMetal1", 1783.76, 200.0], ["TopMetal1", 1883.76, 200.0], ["TopMetal1", 1983.76, 200.0], ["TopMetal1", 2083.76, 200.0], ["TopMetal1", 2183.76, 200.0], ["TopMetal1", 2283.76, 200.0], ["TopMetal1", 2383.76, 200.0], ["TopMetal1", 2483.76, 200.0], ["TopMetal1", 2583.76, 200.0], ["TopMetal1", 2683.76, 200.0], ["TopMetal1", 2783.76, 200.0], ["TopMetal1", 2883.76, 200.0], ["TopMetal1", 2983.76, 200.0], ["TopMetal1", 3083.76, 200.0], ["TopMetal1", 3183.76, 200.0],
-  ["TopMetal1", 83.76, 400.0], ["TopMetal1", 183.76, 400.0], ["TopMetal1", 283.76, 400.0], ["TopMetal1", 383.76, 400.0], ["TopMetal1", 483.76, 400.0], ["TopMetal1", 583.76, 400.0], ["TopMetal1", 683.76, 400.0], ["TopMetal1", 783.76, 400.0], ["TopMetal1", 883.76, 400.0], ["TopMetal1", 983.76, 400.0], ["TopMetal1", 1083.76, 400.0], ["TopMetal1", 1183.76, 400.0], ["TopMetal1", 1283.76, 400.0], ["TopMetal1", 1383.76, 400.0], ["TopMetal1", 1483.76, 400.0], ["TopMetal1", 1583.76, 400.0], ["TopMetal1", 1683.76, 400.0], ["TopMetal1", 1783.76, 400.0], ["TopMetal1", 1883.76, 400.0], ["TopMetal1", 1983.76, 400.0], ["TopMetal1", 2083.76, 400.0], ["TopMetal1", 2183.76, 400.0], ["TopMetal1", 2283.76, 400.0], ["TopMetal1", 2383.76, 400.0], ["TopMetal1", 2483.76, 400.0], ["TopMetal1", 2583.76, 400.0], ["TopMetal1", 2683.76, 400.0], ["TopMetal1", 2783.76, 400.0], ["TopMetal1", 2883.76, 400.0], ["TopMetal1", 2983.76, 400.0], ["TopMetal1", 3083.76, 400.0], ["TopMetal1", 3183.76, 400.0],
-  ["TopMetal1", 83.76, 600.0], ["TopMetal1", 183.76, 600.0], ["TopMetal1", 283.76, 600.0], ["TopMetal1", 383.76, 600.0], ["TopMetal1", 483.76, 600.0], ["TopMetal1", 583.76, 600.0], ["TopMetal1", 683.76, 600.0], ["TopMetal1", 783.76, 600.0], ["TopMetal1", 883.76, 600.0], ["TopMetal1", 983.76, 600.0], ["TopMetal1", 1083.76, 600.0], ["TopMetal1", 1183.76, 600.0], ["TopMetal1", 1283.76, 600.0], ["TopMetal1", 1383.76, 600.0], ["TopMetal1", 1483.76, 600.0], ["TopMetal1", 1583.76, 600.0], ["TopMetal1", 1683.76, 600.0], ["TopMetal1", 1783.76, 600.0], ["TopMetal1", 1883.76, 600.0], ["TopMetal1", 1983.76, 600.0], ["TopMetal1", 2083.76, 600.0], ["TopMetal1", 2183.76, 600.0], ["TopMetal1", 2283.76, 600.0], ["TopMetal1", 2383.76, 600.0], ["TopMetal1", 2483.76, 600.0], ["TopMetal1", 2583.76, 600.0], ["TopMetal1", 2683.76, 600.0], ["TopMetal1", 2783.76, 600.0], ["TopMetal1", 2883.76, 600.0], ["TopMetal1", 2983.76, 600.0], ["TopMetal1", 3083.76, 600.0], ["TopMetal1", 3183.76, 600.0],
-  ["TopMetal1", 83.76, 800.0], ["TopMetal1", 183.76, 800.0], ["TopMetal1", 283.76, 800.0], ["TopMetal1", 383.76, 800.0], ["TopMetal1", 483.76, 800.0], ["TopMetal1", 583.76, 800.0], ["TopMetal1", 683.76, 800.0], ["TopMetal1", 783.76, 800.0], ["TopMetal1", 883.76, 800.0], ["TopMetal1", 983.76, 800.0], ["TopMetal1", 1083.76, 800.0], ["TopMetal1", 1183.76, 800.0], ["TopMetal1", 1283.76, 800.0], ["TopMetal1", 1383.76, 800.0], ["TopMetal1", 1483.76, 800.0], ["TopMetal1", 1583.76, 800.0], ["TopMetal1", 1683.76, 800.0], ["TopMetal1", 1783.76, 800.0], ["TopMetal1", 1883.76, 800.0], ["TopMetal1", 1983.76, 800.0], ["TopMetal1", 2083.76, 800.0], ["TopMetal1", 2183.76, 800.0], ["TopMetal1", 2283.76, 800.0], ["TopMetal1", 2383.76, 800.0], ["TopMetal1", 2483.76, 800.0], ["TopMetal1", 2583.76, 800.0], ["TopMetal1", 2683.76, 800.0], ["TopMetal1", 2783.76, 800.0], ["TopMetal1", 2883.76, 800.0], ["TopMetal1", 2983.76, 800.0], ["TopMetal1", 3083.76, 800.0], ["TopMetal1", 3183.76, 800.0],
-  ["TopMetal1", 83.76, 1000.0], ["TopMetal1", 183.76, 1000.0], ["TopMetal1", 283.76, 1000.0], ["TopMetal1", 383.76, 1000.0], ["TopMetal1", 483.76, 1000.0], ["TopMetal1", 583.76, 1000.0], ["TopMetal1", 683.76, 1000.0], ["TopMetal1", 783.76, 1000.0], ["TopMetal1", 883.76, 1000.0], ["TopMetal1", 983.76, 1000.0], ["TopMetal1", 1083.76, 1000.0], ["TopMetal1", 1183.76, 1000.0], ["TopMetal1", 1283.76, 1000.0], ["TopMetal1", 1383.76, 1000.0], ["TopMetal1", 1483.76, 1000.0], ["TopMetal1", 1583.76, 1000.0], ["TopMetal1", 1683.76, 1000.0], ["TopMetal1", 1783.76, 1000.0], ["TopMetal1", 1883.76, 1000.0], ["TopMetal1", 1983.76, 1000.0], ["TopMetal1", 2083.76, 1000.0], ["TopMetal1", 2183.76, 1000.0], ["TopMetal1", 2283.76, 1000.0], ["TopMetal1", 2383.76, 1000.0], ["TopMetal1", 2483.76, 1000.0], ["TopMetal1", 2583.76, 1000.0], ["TopMetal1", 2683.76, 1000.0], ["TopMetal1", 2783.76, 1000.0], ["TopMetal1", 2883.76, 1000.0], ["TopMetal1", 2983.76, 1000.0], ["TopMetal1", 3083.76, 1000.0], ["TopMetal1", 3183.76, 1000.0],
-  ["TopMetal1", 83.76, 1200.0], ["TopMetal1", 183.76, 1200.0], ["TopMetal1", 283.76, 1200.0], ["TopMetal1", 383.76, 1200.0], ["TopMetal1", 483.76, 1200.0], ["TopMetal1", 583.76, 1200.0], ["TopMetal1", 683.76, 1200.0], ["TopMetal1", 783.76, 1200.0], ["TopMetal1", 883.76, 1200.0], ["TopMetal1", 983.76, 1200.0], ["TopMetal1", 1083.76, 1200.0], ["TopMetal1", 1183.76, 1200.0], ["TopMetal1", 1283.76, 1200.0], ["TopMetal1", 1383.76, 1200.0], ["TopMetal1", 1483.76, 1200.0], ["TopMetal1", 1583.76, 1200.0], ["TopMetal1", 1683.76, 1200.0], ["TopMetal1", 1783.76, 1200.0], ["TopMetal1", 1883.76, 1200.0], ["TopMetal1", 1983.76, 1200.0], ["TopMetal1", 2083.76, 1200.0], ["TopMetal1", 2183.76, 1200.0], ["TopMetal1", 2283.76, 1200.0], ["TopMetal1", 2383.76, 1200.0], ["TopMetal1", 2483.76, 1200.0], ["TopMetal1", 2583.76, 1200.0], ["TopMetal1", 2683.76, 1200.0], ["TopMetal1", 2783.76, 1200.0], ["TopMetal1", 2883.76, 1200.0], ["TopMetal1", 2983.76, 1200.0], ["TopMetal1", 3083.76, 1200.0], ["TopMetal1", 3183.76, 1200.0],
-  ["TopMetal1", 83.76, 1400.0], ["TopMetal1", 183.76, 1400.0], ["TopMetal1", 283.76, 1400.0], ["TopMetal1", 383.76, 1400.0], ["TopMetal1", 483.76, 1400.0], ["TopMetal1", 583.76, 1400.0], ["TopMetal1", 683.76, 1400.0], ["TopMetal1", 783.76, 1400.0], ["TopMetal1", 883.76, 1400.0], ["TopMetal1", 983.76, 1400.0], ["TopMetal1", 1083.76, 1400.0], ["TopMetal1", 1183.76, 1400.0], ["TopMetal1", 1283.76, 1400.0], ["TopMetal1", 1383.76, 1400.0], ["TopMetal1", 1483.76, 1400.0], ["TopMetal1", 1583.76, 1400.0], ["TopMetal1", 1683.76, 1400.0], ["TopMetal1", 1783.76, 1400.0], ["TopMetal1", 1883.76, 1400.0], ["TopMetal1", 1983.76, 1400.0], ["TopMetal1", 2083.76, 1400.0], ["TopMetal1", 2183.76, 1400.0], ["TopMetal1", 2283.76, 1400.0], ["TopMetal1", 2383.76, 1400.0], ["TopMetal1", 2483.76, 1400.0], ["TopMetal1", 2583.76, 1400.0], ["TopMetal1", 2683.76, 1400.0], ["TopMetal1", 2783.76, 1400.0], ["TopMetal1", 2883.76, 1400.0], ["TopMetal1", 2983.76, 1400.0], ["TopMetal1", 3083.76, 1400.0], ["TopMetal1", 3183.76, 1400.0],
-  ["TopMetal1", 83.76, 1600.0], ["TopMetal1", 183.76, 1600.0], ["TopMetal1", 283.76, 1600.0], ["TopMetal1", 383.76, 1600.0], ["TopMetal1", 483.76, 1600.0], ["TopMetal1", 583.76, 1600.0], ["TopMetal1", 683.76, 1600.0], ["TopMetal1", 783.76, 1600.0], ["TopMetal1", 883.76, 1600.0], ["TopMetal1", 983.76, 1600.0], ["TopMetal1", 1083.76, 1600.0], ["TopMetal1", 1183.76, 1600.0], ["TopMetal1", 1283.76, 1600.0], ["TopMetal1", 1383.76, 1600.0], ["TopMetal1", 1483.76, 1600.0], ["TopMetal1", 1583.76, 1600.0], ["TopMetal1", 1683.76, 1600.0], ["TopMetal1", 1783.76, 1600.0], ["TopMetal1", 1883.76, 1600.0], ["TopMetal1", 1983.76, 1600.0], ["TopMetal1", 2083.76, 1600.0], ["TopMetal1", 2183.76, 1600.0], ["TopMetal1", 2283.76, 1600.0], ["TopMetal1", 2383.76, 1600.0], ["TopMetal1", 2483.76, 1600.0], ["TopMetal1", 2583.76, 1600.0], ["TopMetal1", 2683.76, 1600.0], ["TopMetal1", 2783.76, 1600.0], ["TopMetal1", 2883.76, 1600.0], ["TopMetal1", 2983.76, 1600.0], ["TopMetal1", 3083.76, 1600.0], ["TopMetal1", 3183.76, 1600.0],
-  ["TopMetal1", 83.76, 1800.0], ["TopMetal1", 183.76, 1800.0], ["TopMetal1", 283.76, 1800.0], ["TopMetal1", 383.76, 1800.0], ["TopMetal1", 483.76, 1800.0], ["TopMetal1", 583.76, 1800.0], ["TopMetal1", 683.76, 1800.0], ["TopMetal1", 783.76, 1800.0], ["TopMetal1", 883.76, 1800.0], ["TopMetal1", 983.76, 1800.0], ["TopMetal1", 1083.76, 1800.0], ["TopMetal1", 1183.76, 1800.0], ["TopMetal1", 1283.76, 1800.0], ["TopMetal1", 1383.76, 1800.0], ["TopMetal1", 1483.76, 1800.0], ["TopMetal1", 1583.76, 1800.0], ["TopMetal1", 1683.76, 1800.0], ["TopMetal1", 1783.76, 1800.0], ["TopMetal1", 1883.76, 1800.0], ["TopMetal1", 1983.76, 1800.0], ["TopMetal1", 2083.76, 1800.0], ["TopMetal1", 2183.76, 1800.0], ["TopMetal1", 2283.76, 1800.0], ["TopMetal1", 2383.76, 1800.0], ["TopMetal1", 2483.76, 1800.0], ["TopMetal1", 2583.76, 1800.0], ["TopMetal1", 2683.76, 1800.0], ["TopMetal1", 2783.76, 1800.0], ["TopMetal1", 2883.76, 1800.0], ["TopMetal1", 2983.76, 1800.0], ["TopMetal1", 3083.76, 1800.0], ["TopMetal1", 3183.76, 1800.0],
-  ["TopMetal1", 83.76, 2000.0], ["TopMetal1", 183.76, 2000.0], ["TopMetal1", 283.76, 2000.0], ["TopMetal1", 383.76, 2000.0], ["TopMetal1", 483.76, 2000.0], ["TopMetal1", 583.76, 2000.0], ["TopMetal1", 683.76, 2000.0], ["TopMetal1", 783.76, 2000.0], ["TopMetal1", 883.76, 2000.0], ["TopMetal1", 983.76, 2000.0], ["TopMetal1", 1083.76, 2000.0], ["TopMetal1", 1183.76, 2000.0], ["TopMetal1", 1283.76, 2000.0], ["TopMetal1", 1383.76, 2000.0], ["TopMetal1", 1483.76, 2000.0], ["TopMetal1", 1583.76, 2000.0], ["TopMetal1", 1683.76, 2000.0], ["TopMetal1", 1783.76, 2000.0], ["TopMetal1", 1883.76, 2000.0], ["TopMetal1", 1983.76, 2000.0], ["TopMetal1", 2083.76, 2000.0], ["TopMetal1", 2183.76, 2000.0], ["TopMetal1", 2283.76, 2000.0], ["TopMetal1", 2383.76, 2000.0], ["TopMetal1", 2483.76, 2000.0], ["TopMetal1", 2583.76, 2000.0], ["TopMetal1", 2683.76, 2000.0], ["TopMetal1", 2783.76, 2000.0], ["TopMetal1", 2883.76, 2000.0], ["TopMetal1", 2983.76, 2000.0], ["TopMetal1", 3083.76, 2000.0], ["TopMetal1", 3183.76, 2000.0],
+  ["TopMetal1", 88.56, 200.0], ["TopMetal1", 188.56, 200.0], ["TopMetal1", 288.56, 200.0], ["TopMetal1", 388.56, 200.0], ["TopMetal1", 488.56, 200.0], ["TopMetal1", 588.56, 200.0], ["TopMetal1", 688.56, 200.0], ["TopMetal1", 788.56, 200.0], ["TopMetal1", 888.56, 200.0], ["TopMetal1", 988.56, 200.0], ["TopMetal1", 1088.56, 200.0], ["TopMetal1", 1188.56, 200.0], ["TopMetal1", 1288.56, 200.0], ["TopMetal1", 1388.56, 200.0], ["TopMetal1", 1488.56, 200.0], ["TopMetal1", 1588.56, 200.0], ["TopMetal1", 1688.56, 200.0], ["TopMetal1", 1788.56, 200.0], ["TopMetal1", 1888.56, 200.0], ["TopMetal1", 1988.56, 200.0], ["TopMetal1", 2088.56, 200.0], ["TopMetal1", 2188.56, 200.0], ["TopMetal1", 2288.56, 200.0], ["TopMetal1", 2388.56, 200.0], ["TopMetal1", 2488.56, 200.0], ["TopMetal1", 2588.56, 200.0], ["TopMetal1", 2688.56, 200.0], ["TopMetal1", 2788.56, 200.0], ["TopMetal1", 2888.56, 200.0], ["TopMetal1", 2988.56, 200.0], ["TopMetal1", 3088.56, 200.0], ["TopMetal1", 3188.56, 200.0],
+  ["TopMetal1", 88.56, 400.0], ["TopMetal1", 188.56, 400.0], ["TopMetal1", 288.56, 400.0], ["TopMetal1", 388.56, 400.0], ["TopMetal1", 488.56, 400.0], ["TopMetal1", 588.56, 400.0], ["TopMetal1", 688.56, 400.0], ["TopMetal1", 788.56, 400.0], ["TopMetal1", 888.56, 400.0], ["TopMetal1", 988.56, 400.0], ["TopMetal1", 1088.56, 400.0], ["TopMetal1", 1188.56, 400.0], ["TopMetal1", 1288.56, 400.0], ["TopMetal1", 1388.56, 400.0], ["TopMetal1", 1488.56, 400.0], ["TopMetal1", 1588.56, 400.0], ["TopMetal1", 1688.56, 400.0], ["TopMetal1", 1788.56, 400.0], ["TopMetal1", 1888.56, 400.0], ["TopMetal1", 1988.56, 400.0], ["TopMetal1", 2088.56, 400.0], ["TopMetal1", 2188.56, 400.0], ["TopMetal1", 2288.56, 400.0], ["TopMetal1", 2388.56, 400.0], ["TopMetal1", 2488.56, 400.0], ["TopMetal1", 2588.56, 400.0], ["TopMetal1", 2688.56, 400.0], ["TopMetal1", 2788.56, 400.0], ["TopMetal1", 2888.56, 400.0], ["TopMetal1", 2988.56, 400.0], ["TopMetal1", 3088.56, 400.0], ["TopMetal1", 3188.56, 400.0],
+  ["TopMetal1", 88.56, 600.0], ["TopMetal1", 188.56, 600.0], ["TopMetal1", 288.56, 600.0], ["TopMetal1", 388.56, 600.0], ["TopMetal1", 488.56, 600.0], ["TopMetal1", 588.56, 600.0], ["TopMetal1", 688.56, 600.0], ["TopMetal1", 788.56, 600.0], ["TopMetal1", 888.56, 600.0], ["TopMetal1", 988.56, 600.0], ["TopMetal1", 1088.56, 600.0], ["TopMetal1", 1188.56, 600.0], ["TopMetal1", 1288.56, 600.0], ["TopMetal1", 1388.56, 600.0], ["TopMetal1", 1488.56, 600.0], ["TopMetal1", 1588.56, 600.0], ["TopMetal1", 1688.56, 600.0], ["TopMetal1", 1788.56, 600.0], ["TopMetal1", 1888.56, 600.0], ["TopMetal1", 1988.56, 600.0], ["TopMetal1", 2088.56, 600.0], ["TopMetal1", 2188.56, 600.0], ["TopMetal1", 2288.56, 600.0], ["TopMetal1", 2388.56, 600.0], ["TopMetal1", 2488.56, 600.0], ["TopMetal1", 2588.56, 600.0], ["TopMetal1", 2688.56, 600.0], ["TopMetal1", 2788.56, 600.0], ["TopMetal1", 2888.56, 600.0], ["TopMetal1", 2988.56, 600.0], ["TopMetal1", 3088.56, 600.0], ["TopMetal1", 3188.56, 600.0],
+  ["TopMetal1", 88.56, 800.0], ["TopMetal1", 188.56, 800.0], ["TopMetal1", 288.56, 800.0], ["TopMetal1", 388.56, 800.0], ["TopMetal1", 488.56, 800.0], ["TopMetal1", 588.56, 800.0], ["TopMetal1", 688.56, 800.0], ["TopMetal1", 788.56, 800.0], ["TopMetal1", 888.56, 800.0], ["TopMetal1", 988.56, 800.0], ["TopMetal1", 1088.56, 800.0], ["TopMetal1", 1188.56, 800.0], ["TopMetal1", 1288.56, 800.0], ["TopMetal1", 1388.56, 800.0], ["TopMetal1", 1488.56, 800.0], ["TopMetal1", 1588.56, 800.0], ["TopMetal1", 1688.56, 800.0], ["TopMetal1", 1788.56, 800.0], ["TopMetal1", 1888.56, 800.0], ["TopMetal1", 1988.56, 800.0], ["TopMetal1", 2088.56, 800.0], ["TopMetal1", 2188.56, 800.0], ["TopMetal1", 2288.56, 800.0], ["TopMetal1", 2388.56, 800.0], ["TopMetal1", 2488.56, 800.0], ["TopMetal1", 2588.56, 800.0], ["TopMetal1", 2688.56, 800.0], ["TopMetal1", 2788.56, 800.0], ["TopMetal1", 2888.56, 800.0], ["TopMetal1", 2988.56, 800.0], ["TopMetal1", 3088.56, 800.0], ["TopMetal1", 3188.56, 800.0],
+  ["TopMetal1", 88.56, 1000.0], ["TopMetal1", 188.56, 1000.0], ["TopMetal1", 288.56, 1000.0], ["TopMetal1", 388.56, 1000.0], ["TopMetal1", 488.56, 1000.0], ["TopMetal1", 588.56, 1000.0], ["TopMetal1", 688.56, 1000.0], ["TopMetal1", 788.56, 1000.0], ["TopMetal1", 888.56, 1000.0], ["TopMetal1", 988.56, 1000.0], ["TopMetal1", 1088.56, 1000.0], ["TopMetal1", 1188.56, 1000.0], ["TopMetal1", 1288.56, 1000.0], ["TopMetal1", 1388.56, 1000.0], ["TopMetal1", 1488.56, 1000.0], ["TopMetal1", 1588.56, 1000.0], ["TopMetal1", 1688.56, 1000.0], ["TopMetal1", 1788.56, 1000.0], ["TopMetal1", 1888.56, 1000.0], ["TopMetal1", 1988.56, 1000.0], ["TopMetal1", 2088.56, 1000.0], ["TopMetal1", 2188.56, 1000.0], ["TopMetal1", 2288.56, 1000.0], ["TopMetal1", 2388.56, 1000.0], ["TopMetal1", 2488.56, 1000.0], ["TopMetal1", 2588.56, 1000.0], ["TopMetal1", 2688.56, 1000.0], ["TopMetal1", 2788.56, 1000.0], ["TopMetal1", 2888.56, 1000.0], ["TopMetal1", 2988.56, 1000.0], ["TopMetal1", 3088.56, 1000.0], ["TopMetal1", 3188.56, 1000.0],
+  ["TopMetal1", 88.56, 1200.0], ["TopMetal1", 188.56, 1200.0], ["TopMetal1", 288.56, 1200.0], ["TopMetal1", 388.56, 1200.0], ["TopMetal1", 488.56, 1200.0], ["TopMetal1", 588.56, 1200.0], ["TopMetal1", 688.56, 1200.0], ["TopMetal1", 788.56, 1200.0], ["TopMetal1", 888.56, 1200.0], ["TopMetal1", 988.56, 1200.0], ["TopMetal1", 1088.56, 1200.0], ["TopMetal1", 1188.56, 1200.0], ["TopMetal1", 1288.56, 1200.0], ["TopMetal1", 1388.56, 1200.0], ["TopMetal1", 1488.56, 1200.0], ["TopMetal1", 1588.56, 1200.0], ["TopMetal1", 1688.56, 1200.0], ["TopMetal1", 1788.56, 1200.0], ["TopMetal1", 1888.56, 1200.0], ["TopMetal1", 1988.56, 1200.0], ["TopMetal1", 2088.56, 1200.0], ["TopMetal1", 2188.56, 1200.0], ["TopMetal1", 2288.56, 1200.0], ["TopMetal1", 2388.56, 1200.0], ["TopMetal1", 2488.56, 1200.0], ["TopMetal1", 2588.56, 1200.0], ["TopMetal1", 2688.56, 1200.0], ["TopMetal1", 2788.56, 1200.0], ["TopMetal1", 2888.56, 1200.0], ["TopMetal1", 2988.56, 1200.0], ["TopMetal1", 3088.56, 1200.0], ["TopMetal1", 3188.56, 1200.0],
+  ["TopMetal1", 88.56, 1400.0], ["TopMetal1", 188.56, 1400.0], ["TopMetal1", 288.56, 1400.0], ["TopMetal1", 388.56, 1400.0], ["TopMetal1", 488.56, 1400.0], ["TopMetal1", 588.56, 1400.0], ["TopMetal1", 688.56, 1400.0], ["TopMetal1", 788.56, 1400.0], ["TopMetal1", 888.56, 1400.0], ["TopMetal1", 988.56, 1400.0], ["TopMetal1", 1088.56, 1400.0], ["TopMetal1", 1188.56, 1400.0], ["TopMetal1", 1288.56, 1400.0], ["TopMetal1", 1388.56, 1400.0], ["TopMetal1", 1488.56, 1400.0], ["TopMetal1", 1588.56, 1400.0], ["TopMetal1", 1688.56, 1400.0], ["TopMetal1", 1788.56, 1400.0], ["TopMetal1", 1888.56, 1400.0], ["TopMetal1", 1988.56, 1400.0], ["TopMetal1", 2088.56, 1400.0], ["TopMetal1", 2188.56, 1400.0], ["TopMetal1", 2288.56, 1400.0], ["TopMetal1", 2388.56, 1400.0], ["TopMetal1", 2488.56, 1400.0], ["TopMetal1", 2588.56, 1400.0], ["TopMetal1", 2688.56, 1400.0], ["TopMetal1", 2788.56, 1400.0], ["TopMetal1", 2888.56, 1400.0], ["TopMetal1", 2988.56, 1400.0], ["TopMetal1", 3088.56, 1400.0], ["TopMetal1", 3188.56, 1400.0],
+  ["TopMetal1", 88.56, 1600.0], ["TopMetal1", 188.56, 1600.0], ["TopMetal1", 288.56, 1600.0], ["TopMetal1", 388.56, 1600.0], ["TopMetal1", 488.56, 1600.0], ["TopMetal1", 588.56, 1600.0], ["TopMetal1", 688.56, 1600.0], ["TopMetal1", 788.56, 1600.0], ["TopMetal1", 888.56, 1600.0], ["TopMetal1", 988.56, 1600.0], ["TopMetal1", 1088.56, 1600.0], ["TopMetal1", 1188.56, 1600.0], ["TopMetal1", 1288.56, 1600.0], ["TopMetal1", 1388.56, 1600.0], ["TopMetal1", 1488.56, 1600.0], ["TopMetal1", 1588.56, 1600.0], ["TopMetal1", 1688.56, 1600.0], ["TopMetal1", 1788.56, 1600.0], ["TopMetal1", 1888.56, 1600.0], ["TopMetal1", 1988.56, 1600.0], ["TopMetal1", 2088.56, 1600.0], ["TopMetal1", 2188.56, 1600.0], ["TopMetal1", 2288.56, 1600.0], ["TopMetal1", 2388.56, 1600.0], ["TopMetal1", 2488.56, 1600.0], ["TopMetal1", 2588.56, 1600.0], ["TopMetal1", 2688.56, 1600.0], ["TopMetal1", 2788.56, 1600.0], ["TopMetal1", 2888.56, 1600.0], ["TopMetal1", 2988.56, 1600.0], ["TopMetal1", 3088.56, 1600.0], ["TopMetal1", 3188.56, 1600.0],
+  ["TopMetal1", 88.56, 1800.0], ["TopMetal1", 188.56, 1800.0], ["TopMetal1", 288.56, 1800.0], ["TopMetal1", 388.56, 1800.0], ["TopMetal1", 488.56, 1800.0], ["TopMetal1", 588.56, 1800.0], ["TopMetal1", 688.56, 1800.0], ["TopMetal1", 788.56, 1800.0], ["TopMetal1", 888.56, 1800.0], ["TopMetal1", 988.56, 1800.0], ["TopMetal1", 1088.56, 1800.0], ["TopMetal1", 1188.56, 1800.0], ["TopMetal1", 1288.56, 1800.0], ["TopMetal1", 1388.56, 1800.0], ["TopMetal1", 1488.56, 1800.0], ["TopMetal1", 1588.56, 1800.0], ["TopMetal1", 1688.56, 1800.0], ["TopMetal1", 1788.56, 1800.0], ["TopMetal1", 1888.56, 1800.0], ["TopMetal1", 1988.56, 1800.0], ["TopMetal1", 2088.56, 1800.0], ["TopMetal1", 2188.56, 1800.0], ["TopMetal1", 2288.56, 1800.0], ["TopMetal1", 2388.56, 1800.0], ["TopMetal1", 2488.56, 1800.0], ["TopMetal1", 2588.56, 1800.0], ["TopMetal1", 2688.56, 1800.0], ["TopMetal1", 2788.56, 1800.0], ["TopMetal1", 2888.56, 1800.0], ["TopMetal1", 2988.56, 1800.0], ["TopMetal1", 3088.56, 1800.0], ["TopMetal1", 3188.56, 1800.0],
+  ["TopMetal1", 88.56, 2000.0], ["TopMetal1", 188.56, 2000.0], ["TopMetal1", 288.56, 2000.0], ["TopMetal1", 388.56, 2000.0], ["TopMetal1", 488.56, 2000.0], ["TopMetal1", 588.56, 2000.0], ["TopMetal1", 688.56, 2000.0], ["TopMetal1", 788.56, 2000.0], ["TopMetal1", 888.56, 2000.0], ["TopMetal1", 988.56, 2000.0], ["TopMetal1", 1088.56, 2000.0], ["TopMetal1", 1188.56, 2000.0], ["TopMetal1", 1288.56, 2000.0], ["TopMetal1", 1388.56, 2000.0], ["TopMetal1", 1488.56, 2000.0], ["TopMetal1", 1588.56, 2000.0], ["TopMetal1", 1688.56, 2000.0], ["TopMetal1", 1788.56, 2000.0], ["TopMetal1", 1888.56, 2000.0], ["TopMetal1", 1988.56, 2000.0], ["TopMetal1", 2088.56, 2000.0], ["TopMetal1", 2188.56, 2000.0], ["TopMetal1", 2288.56, 2000.0], ["TopMetal1", 2388.56, 2000.0], ["TopMetal1", 2488.56, 2000.0], ["TopMetal1", 2588.56, 2000.0], ["TopMetal1", 2688.56, 2000.0], ["TopMetal1", 2788.56, 2000.0], ["TopMetal1", 2888.56, 2000.0], ["TopMetal1", 2988.56, 2000.0], ["TopMetal1", 3088.56, 2000.0], ["TopMetal1", 3188.56, 2000.0],
 ]
