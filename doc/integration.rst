@@ -233,8 +233,8 @@ Power
 
 The block's supply pins are its vertical TopMetal1 straps over the whole die.
 They are 4.0 um wide, and each net repeats every 100 um. VDD straps are
-centred on x = 33.76 + 100k um (33 straps) and VSS straps on
-x = 83.76 + 100k um (32 straps), and each runs the full height of the block.
+centred on x = 38.56 + 100k um (33 straps) and VSS straps on
+x = 88.56 + 100k um (32 straps), and each runs the full height of the block.
 TopMetal2 belongs to the chip, and the block has no shape on it.
 
 You feed the block where the chip's horizontal TopMetal2 straps cross its
@@ -281,6 +281,12 @@ Every signal pin of the block is a Metal2 shape on its south edge (y = 0),
 inside the spine's edge. No pin lies on another edge. The count, shape, pitch,
 order and position of the pins are given in *ulexite-ctp pin order*. The
 supplies are the TopMetal1 straps (section Power).
+
+Release 5.0 makes the full block's die 3277.44 x 2090.34 um (release 4.0:
+3267.84 x 2075.22 um), because its tile takes the memory BIST. Every pin of
+ctp_top lies 4.80 um east of its release 4.0 position, in the same order and
+pitch, and its supply straps 4.80 um east as well. The derivative's die, pins
+and straps are unchanged.
 
 The hub abuts the south edge. Its pins meet the block's edge to edge: a
 Metal2 shape of the hub's, as wide as the block's pin, at the x of that pin
@@ -608,19 +614,19 @@ other's.
      - ctp_top
    * - Die
      - 2716.32 x 1697.22 um (4.610 mm2)
-     - 3267.84 x 2075.22 um (6.781 mm2)
+     - 3277.44 x 2090.34 um (6.851 mm2)
    * - Tile
      - 716.16 x 839.16 um
-     - 1067.52 x 1028.16 um
+     - 1077.12 x 1035.72 um
    * - Signal pins
      - 305 on the south edge, x = 886.08 to 1830.72 um
-     - 305 on the south edge, x = 1161.60 to 2106.24 um
+     - 305 on the south edge, x = 1166.40 to 2111.04 um
    * - VDD straps (TopMetal1)
      - x = 58.08 + 100k um, 27 straps
-     - x = 33.76 + 100k um, 33 straps
+     - x = 38.56 + 100k um, 33 straps
    * - VSS straps (TopMetal1)
      - x = 8.08 + 100k um, 28 straps
-     - x = 83.76 + 100k um, 32 straps
+     - x = 88.56 + 100k um, 32 straps
    * - Feed points under the recommended TopMetal2 grid
      - 216 VDD and 224 VSS
      - 330 VDD and 320 VSS
