@@ -1570,12 +1570,13 @@ lead is 0.5 to 0.8 ns) and well before the next one. Because A_MEN and A_BIST_ME
 cycles around the change and both clock pins carry the same edge, the macro
 sees no access while its clock source changes.
 
-The BIST inputs are launched by controller flops in the tile's centre or
+The BIST inputs are launched by controller flops at the tile's pin edge or
 beside the top's stack and reach every SRAM within the cycle. Their setup is
-the period less the lead, the macro's setup and the wire, and the top's
-worst case, the far SRAM of the stack with the top's 0.7 ns lead, keeps over
-3 ns at slow. Their hold at fast gains the lead on top of the flop's own
-delay.
+the period less the lead, the macro's setup and the wire. On the routed
+layouts of this release (``make sram-paths``) the least BIST setup slack at
+slow is 1.23 ns in the full tile (A_BIST_MEN), 1.73 ns in the full top, 3.48
+ns in the derivative's tile and 2.15 ns in its top. Their hold at fast gains
+the lead on top of the flop's own delay and keeps at least 0.095 ns.
 
 Functional pins
 ---------------
