@@ -252,6 +252,18 @@ module ctp_bist_model_tb;
     write_word(8'hFF, '1);
     repeat (50) @(negedge clk);
     expect_word(8'hFF, ~48'h1, "retention past the limit");
+
+    $display("coupling: clearing bit 20 of word 0xB4 also clears it in word 0x2D");
+    clear();
+    write_word(8'h2D, '1);
+    write_word(8'hB4, '1);
+    coupling(WHERE, 8'hB4, 8'h2D, 20, 1'b0);
+    write_word(8'hB4, '0);
+    expect_word(8'h2D, ~(48'h1 << 20), "coupling, aggressor bit cleared");
+    expect_word(8'hB4, '0, "coupling, aggressor word");
+    write_word(8'h2D, '1);
+    write_word(8'hB4, '0);
+    expect_word(8'h2D, '1, "coupling, aggressor bit already clear");
     clear();
   endtask
 
@@ -293,6 +305,16 @@ module ctp_bist_model_tb;
     write_word(8'h08, 48'h8);
     stuck_pin(WHERE, PIN_REN, 0, 1'b0);
     expect_word(8'h08, 48'h7, "A_REN stuck, functional port");
+
+    $display("pins: A_REN stuck at 1");
+    clear();
+    write_word(8'h0B, 48'hB);
+    expect_word(8'h0B, 48'hB, "before A_REN sticks");
+    stuck_pin(WHERE, PIN_REN, 0, 1'b1);
+    write_word(8'h0C, 48'hC);
+    if (fault_dout !== 48'hC) begin
+      fail($sformatf("A_REN stuck at 1: A_DOUT 0x%012h after a write of 0xC, which must read through", fault_dout));
+    end
 
     $display("pins: A_MEN stuck at 0");
     clear();

@@ -9,6 +9,7 @@ package sram_fault_pkg;
     FAULT_TRANSITION,
     FAULT_DECODER,
     FAULT_RETENTION,
+    FAULT_COUPLING,
     FAULT_STUCK_PIN
   } fault_kind_e;
 
@@ -104,6 +105,18 @@ package sram_fault_pkg;
     add(fault);
   endfunction
 
+  // A write that changes bit bit_index of word address to value also sets that bit of
+  // word other to value.
+  function automatic void coupling(string where, int address, int other, int bit_index, bit value);
+    fault_t fault;
+    fault = blank(where, FAULT_COUPLING);
+    fault.address = address;
+    fault.other = other;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    add(fault);
+  endfunction
+
   // A functional pin in front of the BIST multiplexer is stuck at value.
   function automatic void stuck_pin(string where, pin_e pin, int bit_index, bit value);
     fault_t fault;
@@ -143,6 +156,9 @@ package sram_fault_pkg;
       FAULT_RETENTION:
         return $sformatf("%s word 0x%02h bit %0d falls to %0d after %0d cycles", fault.where,
                          fault.address, fault.bit_index, fault.value, fault.cycles);
+      FAULT_COUPLING:
+        return $sformatf("%s word 0x%02h bit %0d changing to %0d also sets it in word 0x%02h",
+                         fault.where, fault.address, fault.bit_index, fault.value, fault.other);
       default:
         return $sformatf("%s pin %s stuck at %0d", fault.where, pin_name(fault), fault.value);
     endcase
@@ -339,6 +355,14 @@ module sram_fault_core #(
     end
     memory[word] = value;
     last_write[word] = edges;
+
+    // Couple the change into the victim words
+    foreach (own[i]) begin
+      if (own[i].kind == FAULT_COUPLING && own[i].address == word
+          && old[own[i].bit_index] !== own[i].value && value[own[i].bit_index] === own[i].value) begin
+        memory[own[i].other][own[i].bit_index] = own[i].value;
+      end
+    end
   endfunction
 
   // Array access
