@@ -699,6 +699,39 @@ module ctp_bist_top_tb;
     expected[coef_sram(pair_engine)] = failing(0, 2, 8'h9C);
     expected[sample_sram(2)] = failing(0, 3, 8'h41);
     march_case("march_two_srams", expected, sample_sram(2));
+
+    // Address 0x22 also writes word 0x62, which element 1 then reads as 1
+    // Only a read shows this fault, because a write that reads through returns
+    // the word it wrote to both.
+    other_engine = 1;
+    all_pass(expected);
+    decoder(sram_where(coef_sram(other_engine)), 8'h22, 8'h62, 1'b0);
+    expected[coef_sram(other_engine)] = failing(0, 1, 8'h62);
+    march_case("march_tile0_decoder", expected, coef_sram(other_engine));
+
+    // Stuck-at 1 in an even bit, which only a compare with even bits of 0 can see
+    other_engine = 3 * ENGINES_PER_TILE;
+    all_pass(expected);
+    stuck_cell(sram_where(coef_sram(other_engine)), 8'h3C, 30, 1'b1);
+    expected[coef_sram(other_engine)] = failing(0, 1, 8'h3C);
+    march_case("march_even_bit", expected, coef_sram(other_engine));
+
+    // A bit of word 0xE7 that cannot rise, seen by the read of 1 in element 2
+    other_engine = ENGINES_PER_TILE + 1;
+    all_pass(expected);
+    transition(sram_where(coef_sram(other_engine)), 8'hE7, 9, 1'b1);
+    expected[coef_sram(other_engine)] = failing(0, 2, 8'hE7);
+    march_case("march_tile1_rise", expected, coef_sram(other_engine));
+
+    // Clearing bit 20 of word 0xB4 also clears it in word 0x2D
+    // Only element 4 clears 0xB4 before it reads 0x2D, because it is the
+    // downward element that writes 0. The miscompare's address must be
+    // reported as counted down.
+    other_engine = 2 * ENGINES_PER_TILE - 1;
+    all_pass(expected);
+    coupling(sram_where(coef_sram(other_engine)), 8'hB4, 8'h2D, 20, 1'b0);
+    expected[coef_sram(other_engine)] = failing(0, 4, 8'h2D);
+    march_case("march_element4_coupling", expected, coef_sram(other_engine));
   endtask
 
   // ---------------------------------------------------------------------------

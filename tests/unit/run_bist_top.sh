@@ -33,6 +33,14 @@ echo "BIST unit testbench of $top (PRODUCT=$product${defines[*]:+, defines ${def
   echo "$root/tests/unit/ctp_bist_top_tb.sv"
 } > "$build/files.f"
 
+# Compile the model without optimisation when FAST_BUILD=1
+# That build takes about a fifth of the time and runs the march suite about
+# ten times slower, which suits a single run of that suite.
+compile=()
+if [[ ${FAST_BUILD:-0} == 1 ]]; then
+  compile=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+fi
+
 # Build and run every suite in Verilator, unless ONLY_SIMULATOR=1 asks for the four-state runs alone
 status=0
 if [[ ${ONLY_SIMULATOR:-0} != 1 ]]; then
@@ -40,7 +48,7 @@ if [[ ${ONLY_SIMULATOR:-0} != 1 ]]; then
   start=$SECONDS
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --timescale 1ns/1ps --top-module ctp_bist_top_tb --Mdir "$build/verilator" -o ctp_bist_top_tb \
-    -f "$build/files.f" > "$build/verilator_build.log" 2>&1 || { tail -40 "$build/verilator_build.log"; exit 1; }
+    "${compile[@]}" -f "$build/files.f" > "$build/verilator_build.log" 2>&1 || { tail -40 "$build/verilator_build.log"; exit 1; }
   echo "built in $((SECONDS - start)) s"
   for suite in $suites; do
     echo "running suite $suite in Verilator"
