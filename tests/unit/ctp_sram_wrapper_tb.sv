@@ -4,6 +4,10 @@
 
 module ctp_sram_wrapper_tb;
 
+`ifdef SRAM_FAULTS
+  import sram_fault_pkg::*;
+`endif
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
@@ -234,7 +238,88 @@ module ctp_sram_wrapper_tb;
       end else begin
         $display("FAIL sram wrapper bench: %0d errors", errors);
       end
-    end else begin
+    end else if (test_case == "block") begin
+      // Functional accesses in the cycles with the block and without the select
+      // The macro takes its functional pins there, so only the block keeps
+      // these accesses off the array and the capture flop.
+      $display("sram wrapper bench: functional accesses in the block's own cycles");
+      functional_check(8'd9, 64'h0F1E_2D3C_4B5A_6978);
+      block = 1'b1;
+      write = 1'b1;
+      address = 8'd9;
+      write_data = 64'hFFFF_0000_FFFF_0000;
+      step();
+      write = 1'b0;
+      select = 1'b1;
+      step();
+      bist_store(8'd0, 1'b1, 1'b0);
+      bist_load_compare(8'd0, 1'b1, 1'b0, 1'b0);
+
+      // Leave with a write and then a read in the cycle after the select falls
+      memory_enable = 1'b0;
+      bist_write = 1'b0;
+      bist_read = 1'b0;
+      step();
+      select = 1'b0;
+      write = 1'b1;
+      address = 8'd9;
+      step();
+      write = 1'b0;
+      read = 1'b1;
+      step();
+      read = 1'b0;
+      block = 1'b0;
+      step();
+      step();
+      check(coef_read_data == {24{2'b01}}, $sformatf("coefficient capture after a blocked read holds %h", coef_read_data));
+      check(sample_read_data == {32{2'b01}}, $sformatf("sample capture after a blocked read holds %h", sample_read_data));
+
+      // The word written before the test is still there
+      read = 1'b1;
+      address = 8'd9;
+      step();
+      read = 1'b0;
+      step();
+      check(coef_read_data == 48'h2D3C_4B5A_6978, $sformatf("coefficient word 9 reads %h after blocked writes", coef_read_data));
+      check(sample_read_data == 64'h0F1E_2D3C_4B5A_6978, $sformatf("sample word 9 reads %h after blocked writes", sample_read_data));
+      if (errors == 0) begin
+        $display("PASS sram wrapper bench");
+      end else begin
+        $display("FAIL sram wrapper bench: %0d errors", errors);
+      end
+`ifdef SRAM_FAULTS
+    end else if (test_case == "capture") begin
+      // Hold the last read word in the capture flop
+      // With A_REN stuck at 1 each write reads through at the macro, and the
+      // flop must still load only after a read.
+      $display("sram wrapper bench: the capture flop with A_REN stuck at 1");
+      stuck_pin("u_coef.", PIN_REN, 0, 1'b1);
+      stuck_pin("u_sample.", PIN_REN, 0, 1'b1);
+      step();
+      functional_check(8'd3, 64'h3333_CCCC_5555_AAAA);
+      write = 1'b1;
+      address = 8'd4;
+      write_data = 64'h4444_BBBB_6666_9999;
+      step();
+      write = 1'b0;
+      repeat (3) begin
+        step();
+        check(coef_read_data == 48'hCCCC_5555_AAAA, $sformatf("coefficient capture holds %h after a write", coef_read_data));
+        check(sample_read_data == 64'h3333_CCCC_5555_AAAA, $sformatf("sample capture holds %h after a write", sample_read_data));
+      end
+      read = 1'b1;
+      step();
+      read = 1'b0;
+      step();
+      check(coef_read_data == 48'hBBBB_6666_9999, $sformatf("coefficient word 4 reads %h", coef_read_data));
+      check(sample_read_data == 64'h4444_BBBB_6666_9999, $sformatf("sample word 4 reads %h", sample_read_data));
+      if (errors == 0) begin
+        $display("PASS sram wrapper bench");
+      end else begin
+        $display("FAIL sram wrapper bench: %0d errors", errors);
+      end
+`endif
+    end else if (test_case == "fall" || test_case == "rise") begin
       // Bad sequences, each of which the wrapper's check must stop
       coef_on = wrapper == "coef";
       sample_on = wrapper == "sample";
@@ -258,6 +343,8 @@ module ctp_sram_wrapper_tb;
         step();
       end
       $display("FAIL sram wrapper bench: the bad sequence %s was not stopped", test_case);
+    end else begin
+      $display("FAIL sram wrapper bench: no case %s in this build", test_case);
     end
     $finish;
   end

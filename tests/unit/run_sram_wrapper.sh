@@ -33,18 +33,29 @@ $CELLS/sg13g2_stdcell.v
 $CELLS/sg13g2_udp.v
 LIST
 
-# The good sequence passes, and each bad one must stop on the wrapper's check
-CASES=("good coef" "fall coef" "fall sample" "rise coef" "rise sample")
+# The same wrapper sources on the SRAM models with planted faults
+{
+  echo "$RTL/ctp_clock_gate.sv"
+  echo "$RTL/ctp_sram_coef.sv"
+  echo "$RTL/ctp_sram_sample.sv"
+  echo "$ROOT/tests/unit/sram_fault_model.sv"
+  echo "$CELLS/sg13g2_stdcell.v"
+  echo "$CELLS/sg13g2_udp.v"
+} > "$BUILD/faults.f"
+
+# The good sequences pass, and each bad one must stop on the wrapper's check
+CASES=("good coef" "block coef" "fall coef" "fall sample" "rise coef" "rise sample")
+FAULT_CASES=("capture coef")
 failed=0
 
 # Judge one run from its exit code and log
 judge() {
   local name=$1 wrapper=$2 code=$3 log=$4
-  if [[ $name == good ]]; then
+  if [[ $name == good || $name == block || $name == capture ]]; then
     if [[ $code == 0 ]] && grep -q "^PASS sram wrapper bench" "$log"; then
       echo "  $name: passed, as it must"
     else
-      echo "  $name: FAILED (exit $code)"
+      echo "  $name: FAILED (exit $code): $(grep -m1 -E 'ERROR|Error|FAIL' "$log")"
       failed=1
     fi
   else
@@ -80,6 +91,21 @@ if [[ ${ONLY_SIMULATOR:-0} != 1 ]]; then
     grep -E "sram wrapper bench|A_BIST_EN|SRAM clock|ERROR" "$log" | sed 's/^/    /' || true
     judge "$name" "$wrapper" "$code" "$log"
   done
+
+  echo "build: wrapper bench on the fault models"
+  verilator --binary --timing --assert -DSRAM_FAULTS --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ctp_sram_wrapper_tb --Mdir "$BUILD/obj_faults" -o bench \
+    -f "$BUILD/faults.f" "$ROOT/tests/unit/ctp_sram_wrapper_tb.sv" > "$BUILD/build_faults.log" 2>&1 \
+    || { tail -40 "$BUILD/build_faults.log"; exit 1; }
+  for entry in "${FAULT_CASES[@]}"; do
+    read -r name wrapper <<< "$entry"
+    log=$BUILD/verilator_${name}_$wrapper.log
+    echo "run: $name in $wrapper"
+    code=0
+    "$BUILD/obj_faults/bench" +case="$name" +wrapper="$wrapper" > "$log" 2>&1 || code=$?
+    grep -E "sram wrapper bench|A_BIST_EN|SRAM clock|ERROR" "$log" | sed 's/^/    /' || true
+    judge "$name" "$wrapper" "$code" "$log"
+  done
 elif [[ -z ${SIM_RUN:-} ]]; then
   echo "ERROR: ONLY_SIMULATOR=1 without SIM_RUN runs nothing"
   exit 1
@@ -97,6 +123,20 @@ if [[ -n ${SIM_RUN:-} ]]; then
     echo "run: $name in $wrapper in the four-state simulator"
     code=0
     (cd "$BUILD/simulator" && $SIM_RUN --timescale 1ns/1ps -f "$BUILD/simulator.f" \
+      --top ctp_sram_wrapper_tb +case="$name" +wrapper="$wrapper") > "$log" 2>&1 || code=$?
+    grep -E "sram wrapper bench|A_BIST_EN|SRAM clock|ERROR" "$log" | sed 's/^/    /' || true
+    judge "$name" "$wrapper" "$code" "$log"
+  done
+
+  echo "+define+SRAM_FAULTS" > "$BUILD/simulator_faults.f"
+  cat "$BUILD/faults.f" >> "$BUILD/simulator_faults.f"
+  echo "$ROOT/tests/unit/ctp_sram_wrapper_tb.sv" >> "$BUILD/simulator_faults.f"
+  for entry in "${FAULT_CASES[@]}"; do
+    read -r name wrapper <<< "$entry"
+    log=$BUILD/simulator_${name}_$wrapper.log
+    echo "run: $name in $wrapper in the four-state simulator"
+    code=0
+    (cd "$BUILD/simulator" && $SIM_RUN --timescale 1ns/1ps -f "$BUILD/simulator_faults.f" \
       --top ctp_sram_wrapper_tb +case="$name" +wrapper="$wrapper") > "$log" 2>&1 || code=$?
     grep -E "sram wrapper bench|A_BIST_EN|SRAM clock|ERROR" "$log" | sed 's/^/    /' || true
     judge "$name" "$wrapper" "$code" "$log"
