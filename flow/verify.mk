@@ -108,6 +108,7 @@ unit-tests: bist-faults
 	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
 	SIM_RUN="$(SIM_RUN)" ENGINES=2 BUILD=$(UNIT_BUILD)/engine $(UNIT)/run_engine.sh
 	SIM_RUN="$(SIM_RUN)" BUILD_DIR=$(UNIT_BUILD)/model $(UNIT)/run_model_selftest.sh --simulator
+	SIM_RUN="$(SIM_RUN)" BUILD=$(UNIT_BUILD)/sram_wrapper $(UNIT)/run_sram_wrapper.sh
 
 # The memory BIST on SRAM models with planted faults, and the SRAMs' functional pin checks, on the top of
 # both products, each in Verilator and in the simulator; every case must give its own expected result
@@ -136,3 +137,27 @@ unit-tests-mutants:
 		$(UNIT_BUILD)/mutant_fit_read_idle
 	ENGINES=2 $(UNIT)/run_mutant.sh $(UNIT)/run_engine.sh ctp_fit_control.sv $(UNIT)/mutants/fit_read_start.sed \
 		$(UNIT_BUILD)/mutant_fit_read_start
+# The memory BIST's survivors on the march suite of the product where each survived, with the model compiled
+# for a short build, and the wrapper's on the wrapper testbench
+	PRODUCT=full FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_bist.sv \
+		$(UNIT)/mutants/bist_read_inverted_tile0.sed $(UNIT_BUILD)/mutant_bist_read_full
+	PRODUCT=e2 FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_bist.sv \
+		$(UNIT)/mutants/bist_read_inverted_tile0.sed $(UNIT_BUILD)/mutant_bist_read_e2
+	PRODUCT=full FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_bist.sv \
+		$(UNIT)/mutants/bist_single_read.sed $(UNIT_BUILD)/mutant_bist_single_full
+	PRODUCT=e2 FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_bist.sv \
+		$(UNIT)/mutants/bist_single_read.sed $(UNIT_BUILD)/mutant_bist_single_e2
+	PRODUCT=full FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_bist.sv \
+		$(UNIT)/mutants/bist_status3_element4.sed $(UNIT_BUILD)/mutant_bist_status3
+	PRODUCT=full FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_bist.sv \
+		$(UNIT)/mutants/bist_status2_cleared.sed $(UNIT_BUILD)/mutant_bist_status2
+	PRODUCT=full FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_coef.sv \
+		$(UNIT)/mutants/coef_even_zeros_pass.sed $(UNIT_BUILD)/mutant_coef_even_full
+	PRODUCT=e2 FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_coef.sv \
+		$(UNIT)/mutants/coef_even_zeros_pass.sed $(UNIT_BUILD)/mutant_coef_even_e2
+	PRODUCT=e2 FAST_BUILD=1 SUITES=march $(UNIT)/run_mutant.sh $(UNIT)/run_bist_top.sh ctp_sram_coef.sv \
+		$(UNIT)/mutants/coef_fail_never.sed $(UNIT_BUILD)/mutant_coef_fail_e2
+	$(UNIT)/run_mutant.sh $(UNIT)/run_sram_wrapper.sh ctp_sram_coef.sv $(UNIT)/mutants/coef_capture_every_cycle.sed \
+		$(UNIT_BUILD)/mutant_coef_capture
+	$(UNIT)/run_mutant.sh $(UNIT)/run_sram_wrapper.sh ctp_sram_coef.sv $(UNIT)/mutants/coef_block_ignored.sed \
+		$(UNIT_BUILD)/mutant_coef_block

@@ -23,4 +23,6 @@ if RTL_DIR=$out/rtl BUILD=$out/build BUILD_DIR=$out/build "$bench" > "$out/bench
   echo "$name: $(basename "$bench") passed on the mutant, which it must not"
   exit 1
 fi
-echo "$name: $(basename "$bench") fails as it must: $(grep -m1 -E 'ERROR|Error|FAIL' "$out/bench.log" | cut -c1-160)"
+# Name the failed case where the bench names one, since a bench may also print the stops that it expects
+reason=$(grep -m1 -E 'FAILED|CHECK FAIL' "$out/bench.log" || grep -m1 -E 'ERROR|Error|FAIL' "$out/bench.log" || true)
+echo "$name: $(basename "$bench") fails as it must: $(echo "$reason" | sed 's/^ *//' | cut -c1-200)"
