@@ -258,12 +258,13 @@ ERR_COEF_BUSY past 128, and that counter was then removed from the RTL.
 
 These survivors lie in the BIST logic. Except for the last two, each shows
 only when an SRAM holds a fault, because the testbench sees a fault-free
-macro that writes through a write with its read enable high. They are left
-to the unit testbenches with planted SRAM faults:
+macro that writes through a write with its read enable high. Each is
+answered by the unit testbench with planted SRAM faults or by the SRAM
+wrapper testbench, in the case named below (section Survivor tests):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 20 45 35
 
    * - Level and number
      - Mutant
@@ -271,49 +272,227 @@ to the unit testbenches with planted SRAM faults:
    * - ctp_top 94, ctp_e2_top 94
      - rtl/ctp_sram_bist.sv:126: the value after 'end else if (memory_enable
        && !finished) begin' inverted, in the logic of u_tile_0.u_bist.read
-     - faults in tile 0's SRAMs
+     - bist_read_inverted_tile0.sed, case march_tile0_decoder
    * - ctp_tile 103, ctp_e2_tile 101
      - rtl/ctp_sram_bist.sv:53: 'step_block(number) == 5'd0' inverted in
        'step_block(number) == 5'd0 || step_block(number) == 5'(BLOCKS - 1)',
        in the logic of u_bist.read
-     - faults in any element
+     - bist_single_read.sed, case march_coef_stuck1 first
    * - ctp_top 110, ctp_e2_top 102
      - rtl/ctp_sram_coef.sv:104: '~|even_bits' stuck at 0 in '~|even_bits',
        in the logic of u_tile_3.g_engine[0].u_engine.u_sram.even_match
-     - a fault in an even bit of engine 12 (engine 6 in the derivative)
+     - coef_even_zeros_pass.sed, case march_even_bit
    * - ctp_e2_top 21
      - rtl/ctp_sram_coef.sv:106: 'even_match & odd_match' stuck at 1, in
        the logic of u_tile_1.g_engine[1].u_engine.u_sram.bist_fail
-     - a fault in engine 3's SRAM
+     - coef_fail_never.sed, case march_tile1_rise
    * - ctp_tile 25
      - rtl/ctp_sram_bist.sv:49: bit 3 of 'step_block(number) + 5'd1'
        inverted, in the logic of u_bist.g_status[3].fail_address
-     - the first miscompare address of engine 3
+     - bist_status3_element4.sed, case march_element4_coupling
    * - ctp_tile 107
      - rtl/ctp_sram_bist.sv:201: '!rst_n' stuck at 1, in the logic of
        u_bist.g_status[2].fail_address
-     - a failing test on engine 2, then a passing one
+     - bist_status2_cleared.sed, case march_coef_stuck1
    * - ctp_top 19
      - rtl/ctp_sram_coef.sv:73: u_tile_0.g_engine[2].u_engine.u_sram.read
        stuck at 1 in 'read & ~bist_block', in the logic of
        u_tile_0.g_engine[2].u_engine.u_sram.read_q
-     - none at the ports, since the capture flop then reloads a macro output
-       that only a read changes
+     - coef_capture_every_cycle.sed, wrapper case capture
    * - ctp_e2_top 108
      - rtl/ctp_sram_coef.sv:38: u_tile_0.g_engine[0].u_engine.u_sram.bist_block
        stuck at 0 in '~bist_block', in the logic of
        u_tile_0.g_engine[0].u_engine.u_sram.memory_enable
-     - none at the ports, since the top rejects every coefficient access
-       during a test and no fit starts in one
+     - coef_block_ignored.sed, wrapper case block
 
 The other survivors lie outside the BIST. Most are of the kinds that the
 mutant files of ``make unit-tests-mutants`` already answer: ctp_top 25 (the
 arrival bits of ring slot 2 at reset), ctp_top 30 and ctp_e2_top 29 (a cell
 map clock gate inverted), ctp_tile 91, ctp_e2_tile 29 and 90 (an engine's
 coefficient read enable), ctp_tile 110 (the decide pipeline's reset) and
-ctp_e2_top 98 (the feeder window of tile 3). No mutant file covers ctp_top
-90 and ctp_e2_top 90 (sums_valid's reset in engine 0 of tile 2) or ctp_tile
-90 (count[2] of engine 2's fit control).
+ctp_e2_top 98 (the feeder window of tile 3). ctp_top 90 and ctp_e2_top 90
+(sums_valid's reset in engine 0 of tile 2, ctp_dot_product.sv line 58) and
+ctp_tile 90 (count[2] of engine 2's fit control inverted, ctp_fit_control.sv
+line 80) are the survivors of release 2.0 with the same text. They are
+answered by the proofs of ``make mutant-proofs`` on
+tests/formal/mutants/sums_valid_reset.sed and fit_count_inverted.sed, which
+fail on the RTL of release 5.0 (section Survivor tests).
+
+Survivor tests
+--------------
+
+Each survivor of the BIST is written as a mutant file under
+tests/unit/mutants, and ``make unit-tests-mutants`` applies it with
+tests/unit/run_mutant.sh to a copy of the RTL and requires the named unit
+testbench to fail on it. A mutant of the sign-off acts in one instance. Where
+that instance lies in the top, the file adds a flag that is set only in the
+instance whose hierarchical name in simulation ends with the instance's name,
+so that only a check that reaches that instance can fail. The tile's
+survivors act in the controllers of all four tiles, as a tile built with the
+mutant would, and not in the top's controller of the sample SRAMs. The two
+survivors of ctp_sram_coef act in the wrapper testbench's one coefficient
+wrapper.
+
+Two mutants act otherwise than their text reads, and the files follow the
+mutated netlists of the sign-off. In ctp_top 110 and ctp_e2_top 102 the OR
+under the NOR is set to 0, so the NOR gives 1 and every compare whose even
+bits must be 0 passes. A NOR stuck at 0 would fail every such compare, which
+the top-level testbench does catch. In ctp_top 94 the output of the
+if-else-if is inverted. Tile 0's read register therefore loads the written
+flag during the accesses, and it toggles in the other cycles of the test
+clock, where the memory enable is low. Every compare then follows a write
+that reads through, and only the faults that a write shows are seen.
+
+The BIST unit testbench has four new cases in its march suite, which run at
+both products. The SRAM models take a coupling fault for the last of them.
+Element 4 is the only downward element that writes 0, so it clears word 0xB4
+before it reads word 0x2D, while element 2 runs upward and reads 0x2D before
+it clears 0xB4. No other fault kind of the models is seen first by element 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Case
+     - Fault
+     - First miscompare
+   * - march_tile0_decoder
+     - address 0x22 also writes word 0x62, engine 1 (tile 0)
+     - background 0, element 1, 0x62
+   * - march_even_bit
+     - bit 30 of word 0x3C stuck at 1, engine 12 (engine 6 in the
+       derivative), tile 3's engine 0
+     - background 0, element 1, 0x3C
+   * - march_tile1_rise
+     - bit 9 of word 0xE7 cannot rise, engine 5 (engine 3), tile 1's
+       engine 1
+     - background 0, element 2, 0xE7
+   * - march_element4_coupling
+     - a write that clears bit 20 of word 0xB4 also clears it in word 0x2D,
+       engine 7 (engine 3), tile 1's last engine
+     - background 0, element 4, 0x2D
+
+The wrapper testbench has two new cases. Case block makes a functional write
+in the cycle in which the block is set and the select is not yet, and a
+write and then a read in the two cycles after the select falls, with the
+block still set. The macro takes its
+functional pins in those cycles, so only the block keeps the accesses off the
+array. The case then reads the word back. Case capture runs on the SRAM
+models with planted faults, with A_REN stuck at 1 in both macros, so that a
+write reads through at the macro. It checks the rule of *ulexite-ctp
+specification*, section Functional pins, that the capture register loads
+only after a read. At the ports of the block neither wrapper survivor shows.
+The capture flop that loads in every cycle reloads a macro output that only
+a read changes, and the engine and the answer path take each word in the
+one cycle after the edge that captures it. Functional accesses during a test are rejected by
+the top, and no fit starts in one. ``make unit-tests`` now runs the wrapper
+testbench as well.
+
+``make unit-tests-mutants`` passed on commit 45c3d97 in 16.4 minutes, with
+the 11 new mutants in Verilator. The BIST mutants run the march suite only,
+built without C++ optimisation (FAST_BUILD=1, 46 s against 231 s for the
+full top). Each failed first in the case below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Mutant file
+     - Product
+     - First failure
+   * - bist_read_inverted_tile0
+     - both
+     - march_tile0_decoder: BIST_COEF_1 at t+2600 reads 0x000004 (no fail),
+       expected 0x00620e. No other case fails.
+   * - bist_single_read
+     - both
+     - march_coef_stuck1: BIST_COEF_10 (BIST_COEF_6) reads element 0,
+       expected element 1 at 0x5A, seen at the write of element 0 that
+       reads through. march_two_srams, march_even_bit and march_tile1_rise
+       fail too.
+   * - bist_status3_element4
+     - full
+     - march_element4_coupling: BIST_COEF_7 reads 0x00d226 (address 0xD2),
+       expected 0x002d26
+   * - bist_status2_cleared
+     - full
+     - march_coef_stuck1: BIST_COEF_10 reads 0x000004, expected 0x005a0e
+   * - coef_even_zeros_pass
+     - both
+     - march_even_bit: BIST_COEF_12 (BIST_COEF_6) reads 0x000004, expected
+       0x003c0e
+   * - coef_fail_never
+     - e2
+     - march_tile1_rise: BIST_COEF_3 reads 0x000004, expected 0x00e716.
+       march_element4_coupling, on the same SRAM in the derivative, fails
+       too.
+   * - coef_capture_every_cycle
+     - wrapper
+     - capture: coefficient capture holds bbbb66669999 after a write
+   * - coef_block_ignored
+     - wrapper
+     - block: the wrapper's assertion stops the run at the select's rise,
+       one cycle after the blocked write reached A_MEN
+
+``make unit-tests`` passed on the same commit in 12.9 minutes. The BIST unit
+testbench passed 12 march cases and 21 pin cases at both products in
+Verilator and in the simulator, and the wrapper testbench passed its three
+good cases and stopped its four bad sequences in both. The model check of
+the SRAM models now also checks the coupling fault and A_REN stuck at 1. Its
+new checks failed on three broken copies of the models, one that couples on
+a write without a change, one without the coupling and one that loses the
+stuck read enable:
+
+.. code-block:: text
+
+   ERROR cycle 20654: coupling, aggressor bit already clear: word 0x2d reads 0xffffffefffff, expected 0xffffffffffff
+   ERROR cycle 20646: coupling, aggressor bit cleared: word 0x2d reads 0xffffffffffff, expected 0xffffffefffff
+   ERROR cycle 20702: A_REN stuck at 1: A_DOUT 0x00000000000b after a write of 0xC, which must read through
+
+The proofs that answer ctp_top 90, ctp_e2_top 90 and ctp_tile 90 do not
+hold on the RTL of release 5.0. ``make mutant-proofs`` fails in the base case
+at step 0 on every job:
+
+.. code-block:: text
+
+   fit_address_idle: FAIL after 1 s, so the proof is FAILED
+   failed assertion fit_engine_miter.macro_enable_same at fit_engine_miter.sv:212.5-212.61
+
+The miter in tests/formal/fit_engine_miter.sv leaves the fit engine's new
+BIST inputs unconnected, so each copy gets a free bist_block of its own and
+the two macros' A_MEN differ. ``make mutant-proofs-broken`` then passes for
+the wrong reason, since fit_address_burst ends in the same step 0
+counterexample instead of the one at step 10. With the BIST inputs tied to 0
+in both copies, in a copy of the miter under build/survivors, every job gave
+the result of its record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job and mutant
+     - Unchanged miter
+     - BIST inputs tied to 0
+   * - fit_engine, fit_address_idle
+     - FAIL, step 0
+     - PASS by k-induction at depth 12, 8 s
+   * - fit_count, fit_count_inverted (ctp_tile 90)
+     - FAIL, step 0
+     - PASS, 18 s
+   * - fit_reset, sums_valid_reset (ctp_top 90, ctp_e2_top 90)
+     - FAIL, step 0
+     - PASS, 13 s
+   * - fit_engine, fit_address_burst
+     - counterexample at step 0 (macro_enable_same)
+     - counterexample at step 10
+   * - fit_count, fit_count_start
+     - not run
+     - counterexample at step 9
+   * - fit_reset_short, sums_valid_reset
+     - not run
+     - counterexample at step 2
+
+The miter itself is not changed here, so these two answers stay open until it
+connects the BIST inputs.
 
 Not run
 -------
@@ -321,5 +500,7 @@ Not run
 The testbench did not run on the synthesized or routed netlists, so the
 sign-off's gatesim check and ``make netlist-sim`` are open for release 5.0.
 The mutants were drawn once at each level with the sign-off's default seed.
-The unit testbenches under tests/unit, and ``make unit-tests-mutants``, were
-not run here.
+The sign-off's mutants check runs the top-level testbench alone and was not
+run again, so its report still lists every survivor above. The new mutants
+ran in Verilator only, and the mutant runs use the BIST unit testbench's
+march suite, not its pin suite.
