@@ -29,7 +29,7 @@ module fit_engine_miter
     first <= 1'b0;
   end
 
-  // Both copies in functional mode on the same inputs
+  // Both copies in functional mode on the same inputs, with the BIST idle
   ctp_fit_engine gold (
     .clk(clk),
     .rst_n(rst_n),
@@ -44,6 +44,18 @@ module fit_engine_miter
     .coef_address(coef_address),
     .coef_write_data(coef_write_data),
     .coef_read_data(gold_read_data),
+    .bist_block(1'b0),
+    .bist_select(1'b0),
+    .bist_memory_enable(1'b0),
+    .bist_write(1'b0),
+    .bist_read(1'b0),
+    .bist_address(8'h00),
+    .bist_data_even(1'b0),
+    .bist_data_odd(1'b0),
+    .bist_compare(1'b0),
+    .bist_expect_even(1'b0),
+    .bist_expect_odd(1'b0),
+    .bist_fail(),
     .record_valid(gold_record_valid),
     .record(gold_record)
   );
@@ -62,6 +74,18 @@ module fit_engine_miter
     .coef_address(coef_address),
     .coef_write_data(coef_write_data),
     .coef_read_data(gate_read_data),
+    .bist_block(1'b0),
+    .bist_select(1'b0),
+    .bist_memory_enable(1'b0),
+    .bist_write(1'b0),
+    .bist_read(1'b0),
+    .bist_address(8'h00),
+    .bist_data_even(1'b0),
+    .bist_data_odd(1'b0),
+    .bist_compare(1'b0),
+    .bist_expect_even(1'b0),
+    .bist_expect_odd(1'b0),
+    .bist_fail(),
     .record_valid(gate_record_valid),
     .record(gate_record)
   );
