@@ -98,17 +98,17 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Join the rails beside the SRAM stack, in its valleys and up to 50 um below it to TopMetal1 only at straps more than
-# 100 um from the stack. Each rail via stack closes a track of every routing layer, and the routes out of the valleys
-# and down the corridors need all of them there. A rail that would lose all of its vias keeps the one farthest out.
-# The rails under the stack's width keep their vias, since the routes there run down the corridors, and without those
-# vias the derivative's VSS dropped 1.52% under SRAM 3.
+# Join the rails beside the SRAM stack, and up to 50 um below it, to TopMetal1 only at straps more than 20 um from the
+# stack's west and east edges. Each rail via stack closes a track of every routing layer, and the routes out of the
+# valleys and down the corridors need all of them at the stack's edges. The rails in the valleys and under the stack
+# keep their vias, and so do the straps farther out, since with the vias of every strap within 100 um of the stack
+# removed the top's VSS dropped 5.6% in the west corridor and the valleys' rails 2.5%.
 set stack [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $sram} continue; $inst getBBox }]
 set stack_west [tcl::mathfunc::min {*}[lmap box $stack { $box xMin }]]
 set stack_east [tcl::mathfunc::max {*}[lmap box $stack { $box xMax }]]
 set stack_south [tcl::mathfunc::min {*}[lmap box $stack { $box yMin }]]
 set zone_south [expr {$stack_south - [ord::microns_to_dbu 50.0]}]
-set clearance [ord::microns_to_dbu 100.0]
+set clearance [ord::microns_to_dbu 20.0]
 set margin [ord::microns_to_dbu 2.0]
 proc over_sram {x y} {
   foreach box $::stack {
@@ -135,7 +135,7 @@ foreach net {VDD VSS} {
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
       set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
       if {$y < $zone_south || [over_sram $x $y]} continue
-      if {$y < $stack_south && $x >= $stack_west && $x <= $stack_east} continue
+      if {$x >= $stack_west && $x <= $stack_east} continue
       lappend shapes [list $x $y $sbox]
     }
   }
