@@ -186,6 +186,33 @@ east edge at 1727.68 um splits a gcell, since the stack is 108.96 gcells
 wide), one at its west mouth and one in the hub logic below the stack, each
 one track over.
 
+B's top grid failed the sign-off's static IR drop. With the rail vias of
+every strap within 100 um of the stack and in its valleys removed, the
+derivative's VSS dropped 1.52% under SRAM 3 and, once the rails under the
+stack kept theirs, 1.50% in the upper valley, and the full top's VSS 5.57%
+in the west corridor and VDD 2.47% in the upper valley (limit 1.5%). The
+grid that was taken (commit e7f1443) removes the rail vias only on straps
+within 20 um of the stack's west and east edges, and the rails in the
+valleys and under the stack keep theirs. Both tops then pass the IR check,
+and the global routes end as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ctp_tile
+     - ctp_e2_tile
+     - ctp_top
+     - ctp_e2_top
+   * - release 5.0 (B with the grid of commit e7f1443)
+     - 4
+     - 0
+     - 0
+     - 12, ECO WNS +0.062
+
 The full tile and the derivative's top therefore start detailed routing
-with 4 edges over the adjusted capacity each, against the flow's rule, and
-detailed routing clears them with 0 violations. This stays open.
+with 4 and 12 edges over the adjusted capacity, each with one track over
+and free tracks, against the flow's rule, and detailed routing clears them
+with 0 violations. The derivative's top's figure is the price of its IR
+drop, since the grid that gave 4 edges failed the IR check. This stays
+open.
