@@ -1574,9 +1574,10 @@ The BIST inputs are launched by controller flops at the tile's pin edge or
 beside the top's stack and reach every SRAM within the cycle. Their setup is
 the period less the lead, the macro's setup and the wire. On the routed
 layouts of this release (``make sram-paths``) the least BIST setup slack at
-slow is 1.23 ns in the full tile (A_BIST_MEN), 1.73 ns in the full top, 3.48
-ns in the derivative's tile and 2.15 ns in its top. Their hold at fast gains
-the lead on top of the flop's own delay and keeps at least 0.095 ns.
+slow is 1.400 ns in the full tile (A_BIST_MEN), 2.156 ns in the full top,
+3.520 ns in the derivative's tile and 1.536 ns in its top. Their hold at
+fast gains the lead on top of the flop's own delay and keeps at least 0.122
+ns.
 
 Functional pins
 ---------------
