@@ -1050,6 +1050,106 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Two-engine derivative <derivative_4.0.rst>`__
+   * - syn-r50-a
+     - all four levels
+     - synthesis with the BIST and ERR_BIST (commit 78c26df)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - derivative top 782,365, over its spine bound
+     - `Memory BIST: synthesis and floorplan <bist_5.0.rst>`__
+   * - syn-r50
+     - all four levels
+     - synthesis of commit 5311c03, refused starts counted in ERR_COEF_BUSY
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 450,439 / 801,412 / 233,339 / 781,188
+     - `Memory BIST: synthesis and floorplan <bist_5.0.rst>`__
+   * - ovf-r50-a
+     - all four levels
+     - global route with release 4.0's floorplan and grid scripts, full tile at 272 rows
+     - +0.348 (tile, global routes)
+     - n/a
+     - n/a
+     - tile 5, e2 tile 1, top 19, e2 top 8
+     - n/a
+     - n/a
+     - `Memory BIST: synthesis and floorplan <bist_5.0.rst>`__
+   * - ovf-r50-b
+     - all four levels
+     - ECO, stacks and straps planned together (commit 36cffaa)
+     - +0.240 / +0.491 / -0.062 / +0.002 (global routes)
+     - n/a
+     - n/a
+     - tile 4, e2 tile 0, top 0, e2 top 4
+     - 0
+     - n/a
+     - `Memory BIST: synthesis and floorplan <bist_5.0.rst>`__
+   * - ovf-r50-c
+     - ctp_tile, ctp_e2_tile
+     - global route, SRAM column's east edge on a gcell edge (4 threads); not taken
+     - +0.345 / +0.385 (global routes)
+     - n/a
+     - n/a
+     - tile 8, e2 tile 0
+     - n/a
+     - n/a
+     - `Memory BIST: synthesis and floorplan <bist_5.0.rst>`__
+   * - ir-r50-a
+     - ctp_top, ctp_e2_top
+     - sign-off with ovf-r50-b's top grid; IR check failed (full top VSS 5.57%, VDD 2.47%; derivative VSS 1.52% and 1.50%)
+     - +0.095 / +0.062
+     - 0
+     - +0.098 / +0.100 (fast)
+     - 0 / 4 to 5
+     - 0
+     - n/a
+     - `Memory BIST: synthesis and floorplan <bist_5.0.rst>`__
+   * - signoff-r50-tile
+     - ctp_tile
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.067
+     - 0
+     - +0.092 (fast)
+     - 4
+     - 0
+     - 560,597
+     - `Release 5.0 <release_5.0.rst>`__
+   * - signoff-r50-top
+     - ctp_top
+     - whole sign-off with ``--record`` on signoff-r50-tile, SIGNOFF PASS (grid of commit e7f1443)
+     - +0.095
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 1,103,525
+     - `Release 5.0 <release_5.0.rst>`__
+   * - signoff-r50-e2-tile
+     - ctp_e2_tile
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.437
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 295,172
+     - `Release 5.0 <release_5.0.rst>`__
+   * - signoff-r50-e2-top
+     - ctp_e2_top
+     - whole sign-off with ``--record`` on signoff-r50-e2-tile, SIGNOFF PASS
+     - +0.062
+     - 0
+     - +0.100 (fast)
+     - 12
+     - 0
+     - 1,075,074
+     - `Release 5.0 <release_5.0.rst>`__
 
 
 The layout pictures ctp_top_release_4.0.png, ctp_tile_release_4.0.png,

@@ -1,0 +1,150 @@
+Release 5.0
+===========
+
+Release 5.0 is commit RELCOMMIT. It adds the memory BIST of every SRAM to
+both products and spins all four levels again at 6.000 ns (`Memory BIST:
+synthesis and floorplan <bist_5.0.rst>`__, `Memory BIST against planted SRAM
+faults <bist_faults_5.0.rst>`__, `Function verification of the memory BIST
+<verification_5.0.rst>`__). The figures come from the sign-off runs
+signoff-r50-tile, signoff-r50-top, signoff-r50-e2-tile and signoff-r50-e2-top,
+made with ``--record`` in the working checkout at commit 893b20e, and from
+the project's scripts on the same layouts.
+
+Release 5.0 against release 4.0
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Full block, 4.0
+     - Full block, 5.0
+     - Derivative, 4.0
+     - Derivative, 5.0
+   * - Synthesized cells, tile / top
+     - 25,789 / 38,314
+     - 26,638 / 38,813
+     - 13,053 / 36,865
+     - 13,568 / 37,595
+   * - Synthesized flops, tile / top
+     - 4,782 / 10,728
+     - 4,871 / 10,816
+     - 2,516 / 10,473
+     - 2,579 / 10,561
+   * - BIST after synthesis, tile / top (um2, flops at the scan flop's area)
+     - none
+     - 9,569 / 9,969, 88 flops and 5 clock gates each
+     - none
+     - 6,950 / 9,969, 62 and 88 flops
+   * - BIST cells in the final layout, tile / top
+     - none
+     - 529 / 564
+     - none
+     - 393 / 594
+   * - Die, tile / top (mm2)
+     - 1.098 / 6.781
+     - 1.116 / 6.851
+     - 0.601 / 4.610
+     - 0.601 / 4.610
+   * - Standard cell area, tile / top (um2)
+     - 552,305 / 1,098,350
+     - 560,597 / 1,103,525
+     - 285,850 / 1,076,480
+     - 295,172 / 1,075,074
+   * - Tile rows after placement
+     - not recorded
+     - 71.4%
+     - 65.0%
+     - 66.8%
+   * - Setup at slow, tile / top (WNS; TNS 0 at every level)
+     - +0.375 / +0.152 ns
+     - +0.067 / +0.095 ns
+     - +0.348 / +0.170 ns
+     - +0.437 / +0.062 ns
+   * - Hold at fast, tile / top
+     - +0.105 / +0.097 ns
+     - +0.092 / +0.098 ns
+     - +0.078 / +0.098 ns
+     - +0.099 / +0.100 ns
+   * - Top clock, mean insertion and skew of the registers at slow
+     - skew 0.350 ns
+     - 2.694 ns, 0.304 ns
+     - skew 0.345 ns
+     - 2.340 ns, 0.300 ns
+   * - Global route, edges over the adjusted capacity, tile / top
+     - 8 / 0
+     - 4 / 0
+     - 0 / 24
+     - 0 / 12
+   * - Workload power, tile / top with its tiles
+     - 14.97 / 78.69 mW
+     - 14.64 / 77.29 mW
+     - 8.22 / 47.17 mW
+     - 8.40 / 48.30 mW
+   * - Static IR drop, tile / top
+     - 0.042% / 0.486%
+     - 0.203% / 0.814%
+     - 0.032% / 0.347%
+     - 0.173% / 0.324%
+   * - Longest scan chain of the top
+     - 1,866
+     - 1,895
+     - 1,284
+     - 1,306
+
+The BIST's area after synthesis is the controller's (7,857 um2 with four
+SRAMs, 6,094 with two) and the wrappers' generators and comparators (428
+um2 for a coefficient SRAM, 528 for a sample SRAM). The BIST cells of the
+final layout are those whose instance names hold bist, as the power
+breakdown groups them. The tile's setup slack fell because the answer
+register's valid now also selects the BIST status word on the way to
+rec_data. The IR drops rose with the tiles' rail vias of one cut and the
+top's vias removed beside the stack, and stay under the 1.5% of each level.
+
+Power by unit
+-------------
+
+``make power-breakdown`` on the four record runs shows the BIST as a unit
+of its own. With no test running its clock gates are closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - BIST cells
+     - BIST registers
+     - BIST power (mW)
+     - Share
+   * - ctp_tile
+     - 529
+     - 88
+     - 0.022
+     - 0.2%
+   * - ctp_top (own cells)
+     - 564
+     - 88
+     - 0.028
+     - 0.1%
+   * - ctp_e2_tile
+     - 393
+     - 62
+     - 0.013
+     - 0.2%
+   * - ctp_e2_top (own cells)
+     - 594
+     - 88
+     - 0.022
+     - 0.2%
+
+SRAM clocks and BIST inputs
+---------------------------
+
+Every SRAM's A_BIST_CLK shares the net of its A_CLK with the same lead. On
+the final layouts the leads are 0.676 to 0.754 ns in the full tile and
+0.733 to 0.734 ns in the derivative's tile (window 0.6 to 0.8 ns), and 0.524
+to 0.587 ns and 0.501 to 0.559 ns at the tops (window 0.5 to 0.7 ns). The
+least setup slack of a BIST input at slow is 1.400 ns (full tile), 2.156 ns
+(full top), 3.520 ns (derivative's tile) and 1.536 ns (derivative's top),
+and the least hold slack at fast 0.122 ns (``make sram-paths``).
+
+RELEASESECTION
