@@ -1535,7 +1535,9 @@ AND and a NOR tree per class in place of 48 or 64 XOR gates, and returns one
 fail bit. No second 48- or 64-bit register is added and no wide bus leaves
 the wrapper. Only the address, a few control bits and the fail bits travel,
 and each tile's status stays in the tile, where its BIST command on the cfg
-port reads it (*ulexite-ctp interface*, section Tile ports).
+port reads it (*ulexite-ctp interface*, section Tile ports). No tile port is
+added, so the tile port budgets of section Tile port budgets at 6.000 ns
+stand.
 
 The controller runs each step in a fixed order. It blocks the functional
 accesses of its SRAMs one cycle before it raises the BIST select, and raises
