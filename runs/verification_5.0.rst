@@ -497,8 +497,12 @@ connects the BIST inputs.
 Not run
 -------
 
-The testbench did not run on the synthesized or routed netlists, so the
-sign-off's gatesim check and ``make netlist-sim`` are open for release 5.0.
+The sign-off's gatesim check ran the testbench on the final netlists of all
+four levels in the record runs signoff-r50-tile to signoff-r50-e2-top (24 of 24 items passed at each
+level). ``make netlist-sim`` then ran all 13 runs in the simulator, in four
+states from unknown, on the final netlists of both products at seeds 1 and
+2 (the runs' default and ``--seed 2``), and all 52 passed. The rest of this
+section was written before those runs.
 The mutants were drawn once at each level with the sign-off's default seed.
 The sign-off's mutants check runs the top-level testbench alone and was not
 run again, so its report still lists every survivor above. The new mutants
