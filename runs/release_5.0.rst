@@ -1,7 +1,7 @@
 Release 5.0
 ===========
 
-Release 5.0 is commit RELCOMMIT. It adds the memory BIST of every SRAM to
+Release 5.0 is commit 893b20e. It adds the memory BIST of every SRAM to
 both products and spins all four levels again at 6.000 ns (`Memory BIST:
 synthesis and floorplan <bist_5.0.rst>`__, `Memory BIST against planted SRAM
 faults <bist_faults_5.0.rst>`__, `Function verification of the memory BIST
@@ -147,4 +147,68 @@ least setup slack of a BIST input at slow is 1.400 ns (full tile), 2.156 ns
 (full top), 3.520 ns (derivative's tile) and 1.536 ns (derivative's top),
 and the least hold slack at fast 0.122 ns (``make sram-paths``).
 
-RELEASESECTION
+Clean clone
+-----------
+
+A fresh clone of commit 893b20e beside the project's checkout, so that the
+locked files apply, with an empty build folder and an empty HOME, ran
+``make signoff SIGNOFF_FLAGS=--release`` in 112 minutes, with CI on another
+clone of the same commit beside it for its first 20 minutes (runs
+release-r50-tile, release-r50-top, release-r50-e2-tile and
+release-r50-e2-top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup slow / hold fast (ns)
+     - Power (mW)
+     - IR drop
+   * - ctp_tile
+     - SIGNOFF PASS, 30 passed, release true
+     - +0.067 / +0.092
+     - 14.64
+     - 0.203%
+   * - ctp_top
+     - SIGNOFF PASS, 31 passed, release true
+     - +0.095 / +0.098
+     - 77.29
+     - 0.814%
+   * - ctp_e2_tile
+     - SIGNOFF PASS, 30 passed, release true
+     - +0.437 / +0.099
+     - 8.40
+     - 0.173%
+   * - ctp_e2_top
+     - SIGNOFF PASS, 31 passed, release true
+     - +0.062 / +0.100
+     - 48.30
+     - 0.324%
+
+The lock, goals and record checks passed at every level, and the figures
+equal the record runs' to the last digit. The final DEFs are the same as in
+the working build: SHA-256 2be2f00f... (ctp_tile), 69914779... (ctp_top),
+480e5cac... (ctp_e2_tile) and e458dec2... (ctp_e2_top). Every project check
+ended as it must for both products: flat timing in both modes at slow and
+fast (full block +0.067 ns setup, +0.022 ns hold at fast; derivative +0.062
+and +0.065 ns), summary latency 5 on the final netlists, scan shift through
+all 4 and 16 chains, the four-state run, equivalence of every level with
+the RTL, the floorplan, scan and spare check with its 36 of 36 bad cases,
+TopMetal2, the SRAM lead checks and their bad cases, the hand-off SDC check
+and its bad cases, the unit testbenches with the BIST's planted faults, the
+unit checks of every mutant survivor and the mutant proofs with their bad
+cases. The run ended with ``make handoff``: 48 files in four folders named
+after the levels and a manifest naming the commit and the four release
+runs.
+
+CI (``.ci/run`` on a clean clone of 893b20e with an empty HOME) passed every
+step in 19.6 minutes, its five lanes side by side at fixed thread counts,
+while the release run shared the machine. The unit lane, with the BIST's
+fault cases, took 1,174 s and set that time.
+
+The flat hold slack at fast of the full block, +0.022 ns, is the thinnest
+margin of the release. It is not on a path across the tiles' edges, which
+keep +0.190 ns, and the levels' own sign-off runs give +0.092 and +0.098 ns
+inside them; the path was not traced further. The tile's setup slack
+of +0.067 ns is discussed above.
