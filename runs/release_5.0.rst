@@ -205,7 +205,8 @@ runs.
 CI (``.ci/run`` on a clean clone of 893b20e with an empty HOME) passed every
 step in 19.6 minutes, its five lanes side by side at fixed thread counts,
 while the release run shared the machine. The unit lane, with the BIST's
-fault cases, took 1,174 s and set that time.
+fault cases, took 1,174 s and set that time. On commit 3ec5f95, whose changes since
+893b20e are documents and records, CI passed again in 17.3 minutes.
 
 The flat hold slack at fast of the full block, +0.022 ns, is the thinnest
 margin of the release. It is not on a path across the tiles' edges, which
