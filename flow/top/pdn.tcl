@@ -109,16 +109,6 @@ set stack_east [tcl::mathfunc::max {*}[lmap box $stack { $box xMax }]]
 set stack_south [tcl::mathfunc::min {*}[lmap box $stack { $box yMin }]]
 set zone_south [expr {$stack_south - [ord::microns_to_dbu 50.0]}]
 set clearance [ord::microns_to_dbu 20.0]
-set margin [ord::microns_to_dbu 2.0]
-proc over_sram {x y} {
-  foreach box $::stack {
-    if {$x >= [$box xMin] - $::margin && $x <= [$box xMax] + $::margin
-        && $y >= [$box yMin] - $::margin && $y <= [$box yMax] + $::margin} {
-      return 1
-    }
-  }
-  return 0
-}
 set removed 0
 foreach net {VDD VSS} {
 
@@ -134,8 +124,7 @@ foreach net {VDD VSS} {
       if {![$sbox isVia] && ([$sbox getDX] > 1000 || [$sbox getDY] > 1000)} continue
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
       set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      if {$y < $zone_south || [over_sram $x $y]} continue
-      if {$x >= $stack_west && $x <= $stack_east} continue
+      if {$y < $zone_south || ($x >= $stack_west && $x <= $stack_east)} continue
       lappend shapes [list $x $y $sbox]
     }
   }
