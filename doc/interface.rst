@@ -218,8 +218,12 @@ after reset, also before the first smp_sof.
 
 The coefficient word format is given in *ulexite-ctp specification*, section
 Fit engine. A register write presented in cycle t takes effect in one of the
-cycles t+1 to t+8. Packets take effect in the order they arrive, and the delay
-of an answer is not fixed.
+cycles t+1 to t+8. A register read presented in cycle r returns the value of
+one of the cycles r to r+8, with every STATUS field from the same cycle and
+bit 1 as a coefficient access presented in that cycle finds it. A read
+presented 8 or more cycles after a sample word sees the error that the word
+counts. Packets take effect in the order they arrive, and the delay of an
+answer is not fixed.
 
 Request outcomes
 ----------------
@@ -274,7 +278,10 @@ decides it, and a rejected request counts exactly one error counter.
      - written at the same address into all engines of all tiles
 
 The engines are idle when the run bit was clear at the last two frame
-boundaries, and also before the first smp_sof. STATUS bit 1 shows it.
+boundaries, and also before the first smp_sof, and in frame 0, because the
+aligning word's cycle is not a frame boundary. A word presented in the cycle
+of a frame boundary meets the idle state before that boundary. STATUS bit 1
+shows it.
 A register address outside the map reads 0, and a write to it does nothing.
 
 One read may be outstanding. The read-busy bit is set when a read is accepted
@@ -380,7 +387,7 @@ veto is always the OR of the pair flags.
    * - 3
      - bank 1 complete
    * - 23:8
-     - number of the current frame, low 16 bits
+     - number of the current frame, low 16 bits, 0 before the first smp_sof
 
 Frames are numbered from the frame of the first smp_sof, which is frame 0.
 
@@ -708,25 +715,30 @@ Cases during and after a test
        of the start and its SRAM access ends before the tile blocks
        functional accesses.
    * - Second start during a test
-     - Rejected, ERR_COEF_BUSY. The running test goes on and its status
-       stands.
+     - Rejected, ERR_COEF_BUSY, when presented in cycles t+1 to t+5,126.
+       The running test goes on and its status stands. A start presented
+       from t+5,127 on is handled as outside a test.
    * - Coefficient write or read during a test
-     - Rejected, ERR_COEF_BUSY.
+     - Rejected, ERR_COEF_BUSY, when presented in cycles t+1 to t+5,126.
+       One presented from t+5,127 on is handled as usual, so a write
+       presented in t+5,127 is written.
    * - Status read during a test
      - Answered. A read presented up to cycle t+5,118 returns done 0 and
        running 1, and fail and the first miscompare show what the test has
        found so far.
    * - Sample word during a test
-     - Checked and counted by the sample port as usual (alignment, spacing,
-       type), but not written into its SRAM. All arrival bits are cleared
-       when the test starts, and none is set before the test ends. The
-       duplicate check reads the arrival bits, so a second word of a cell in
-       one period is not counted as a duplicate when the first came during
-       the test, and the first word of the cell that arrives after the test
-       is stored.
+     - A word presented in cycles t+1 to t+5,125 is checked and counted by
+       the sample port as usual (alignment, spacing, type), but not written
+       into its SRAM. All arrival bits are cleared when the test starts, and
+       none is set by such a word. The duplicate check reads the arrival
+       bits, so a second word of a cell in one period is not counted as a
+       duplicate when the first came during the test. A word presented from
+       t+5,126 on is stored, and a later word of the same cell in that
+       period counts ERR_DUPLICATE.
    * - Run set during a test
-     - The run bit is written, but a frame boundary at which a test runs
-       counts as one with run clear, so no fit starts while a test runs.
+     - The run bit is written, but a frame boundary in cycles t+1 to
+       t+5,126 counts as one with run clear, so no fit starts while a test
+       runs. From t+5,127 on the run bit counts as written.
    * - Register write other than a start during a test
      - Written as usual.
    * - Reset in mid-test
@@ -772,7 +784,8 @@ length given in *ulexite-ctp specification*, section Reset.
      - configuration words are accepted, sample words are dropped until the
        next aligning smp_sof
 
-No record or summary that started before the reset leaves after R. The
+No record or summary that started before the reset leaves after R. A
+coefficient write presented before L is written. The
 registers return to their reset values and the error counters to 0. This
 includes both copies of the cell mask, which are then 0, so no cell is masked
 until a mask is written again. The reset pipeline behind these cycles is
