@@ -1751,8 +1751,8 @@ Scan, spares and power
 
 The controllers' flops join the chains, which are balanced again at both
 levels. The full tile's four chains hold 1,217 and 1,218 flops and each of
-the full top's 16 chains 675 to 677 of its own, 1,895 in all at most; the
-derivative's hold 644 and 645, and 659 to 661, 1,306 at most. Spares stay at
+the full top's 16 chains 675 to 677 of its own, 1,894 in all at most; the
+derivative's hold 644 and 645, and 659 to 661, 1,305 at most. Spares stay at
 about 1% of each level's cells (1.08%, 1.07%, 1.03% and 1.01% of ctp_tile,
 ctp_top, ctp_e2_tile and ctp_e2_top). The workload takes 14.64 and 77.29 mW
 in the full tile and top, and 8.40 and 48.30 mW in the derivative's

@@ -88,9 +88,9 @@ Release 5.0 against release 4.0
      - 0.173% / 0.324%
    * - Longest scan chain of the top
      - 1,866
-     - 1,895
+     - 1,894
      - 1,284
-     - 1,306
+     - 1,305
 
 The BIST's area after synthesis is the controller's (7,857 um2 with four
 SRAMs, 6,094 with two) and the wrappers' generators and comparators (428
@@ -213,3 +213,36 @@ margin of the release. It is not on a path across the tiles' edges, which
 keep +0.190 ns, and the levels' own sign-off runs give +0.092 and +0.098 ns
 inside them; the path was not traced further. The tile's setup slack
 of +0.067 ns is discussed above.
+
+Scan enable and chain lengths
+-----------------------------
+
+The release run's logs of the flat timing and the scan shift were not kept,
+so the scan_en slack and the chain lengths of the release layouts were
+measured again on a rebuild. An empty build folder at commit 293ee07, whose
+sources differ from 893b20e's only in documents, records and a grid script
+that writes the same grid, gave the same four final DEFs (SHA-256 2be2f00f...,
+69914779..., 480e5cac... and e458dec2...). The sign-off command passed all
+four levels again, with the figures of the record runs and the record check
+met (rebuild-r50-tile, rebuild-r50-top, rebuild-r50-e2-tile and
+rebuild-r50-e2-top). On these runs, ``make top-flat-timing`` gave flat-r50
+and flat-r50-e2, and ``make top-scan-sim`` gave scan-r50 and scan-r50-e2:
+
+.. code-block:: text
+
+   flat-r50:    flat: shift slow from scan_en to the scan mux selects (31188 SCE pins) setup 14.800 ns, hold 0.352 ns
+   flat-r50:    flat: shift fast from scan_en to the scan mux selects (31188 SCE pins) setup 20.344 ns, hold 0.089 ns
+   flat-r50:    flat: func fast setup WNS 1.949 ns, TNS 0.000 ns, hold WNS 0.022 ns
+   flat-r50-e2: flat: shift slow from scan_en to the scan mux selects (21538 SCE pins) setup 16.027 ns, hold 0.351 ns
+   flat-r50-e2: flat: shift fast from scan_en to the scan mux selects (21538 SCE pins) setup 20.685 ns, hold 0.100 ns
+   flat-r50-e2: flat: func fast setup WNS 2.080 ns, TNS 0.000 ns, hold WNS 0.065 ns
+   scan-r50:    scan_shift: 16 chains of 1893 1894 flops from /work/main/build/ctp_top/place.log
+   scan-r50-e2: scan_shift: 16 chains of 1304 1305 flops from /work/main/build/ctp_e2_top/place.log
+
+The flat setup and hold figures equal those of the release run. The
+longest chains hold 1,894 flops in the full block (tile chain 0, 1 or 2 of
+1,218 flops with 676 top flops, or tile chain 3 of 1,217 with 677) and
+1,305 in the derivative. Every chain returned its pattern after as many
+shift cycles as it holds flops. The figures of 1,895 and 1,306 given
+earlier for the longest chains were the sum of the longest tile chain and
+the longest top segment, which never share a chain.

@@ -1150,6 +1150,42 @@ named in the last column gives the cause, the fix and the report lines.
      - 0
      - 1,075,074
      - `Release 5.0 <release_5.0.rst>`__
+   * - rebuild-r50-\*
+     - all four
+     - release 5.0 rebuilt from an empty build folder at commit 293ee07, the
+       same four final DEFs, whole sign-off of each level, SIGNOFF PASS with
+       the record runs' figures
+     - +0.067, +0.095, +0.437, +0.062
+     - 0
+     - +0.092, +0.098, +0.099, +0.100 (fast)
+     - 4, 0, 0, 12
+     - 0
+     - as signoff-r50-\*
+     - `Release 5.0 <release_5.0.rst>`__
+   * - flat-r50
+     - both
+     - flat timing of rebuild-r50-top with its four tiles, both modes, slow
+       and fast, every check met; scan_en +14.800 ns setup at slow, +0.089
+       ns hold at fast
+     - +0.067
+     - 0
+     - +0.022 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Release 5.0 <release_5.0.rst>`__
+   * - flat-r50-e2
+     - both
+     - flat timing of rebuild-r50-e2-top with its four tiles, both modes,
+       slow and fast, every check met; scan_en +16.027 ns setup at slow,
+       +0.100 ns hold at fast
+     - +0.062
+     - 0
+     - +0.065 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - `Release 5.0 <release_5.0.rst>`__
 
 
 The layout pictures ctp_top_release_4.0.png, ctp_tile_release_4.0.png,
