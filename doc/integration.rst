@@ -97,23 +97,19 @@ plus their internal insertion delay.
      - Insertion delay from clk to the port registers (mean)
      - Skew at the port registers
    * - slow_1p08V_125C
-     - 2.47 ns
-     - 0.183 ns
+     - 2.695 ns
+     - 0.115 ns
    * - typ_1p20V_25C
-     - 1.60 ns
-     - 0.135 ns
+     - 1.741 ns
+     - 0.098 ns
    * - fast_1p32V_m40C
-     - 1.10 ns
-     - 0.103 ns
+     - 1.200 ns
+     - 0.097 ns
 
-These figures come from release 4.0's top sign-off run signoff-r40-top.
-Release 3.0 gave 2.71, 1.76 and 1.20 ns of insertion delay with 0.246, 0.156
-and 0.094 ns of skew (signoff-r30-top). The top's tree is now balanced on
-trial global routes (*ulexite-ctp specification*, section Clock tree of the
-top), which made its register skew at slow 0.350 ns in place of 0.440 ns and
-the port registers' mean 0.1 to 0.24 ns earlier. The latest port register
-is a read flop of sample SRAM 2 (u_ingest.g_tile[2].u_sram.read_data[51],
-2.65 ns at slow).
+These figures come from release 5.0's top sign-off run signoff-r50-top. The
+top's tree is balanced on trial global routes (*ulexite-ctp specification*,
+section Clock tree of the top). The latest port register is a read flop of
+sample SRAM 2 (u_ingest.g_tile[2].u_sram.read_data[20], 2.81 ns at slow).
 
 The port budgets in *ulexite-ctp interface* count from this mean arrival, so
 the hub's registers that talk to the block should see clk at about the same
@@ -138,8 +134,9 @@ Scan
 
 Scan is full and mux-based, with 16 chains from scan_in[15:0] to
 scan_out[15:0]. Chain 4t+j runs through chain j of tile t and then through a
-segment of top flops. The length of every chain and the shift cycles of a
-full load are given in *ulexite-ctp specification*, section Scan.
+segment of top flops. The chains are cut and balanced as *ulexite-ctp
+specification*, section Scan, describes. In release 5.0 they hold 1,893 and
+1,894 flops, so a full load takes 1,894 shift cycles.
 
 You shift with scan_en high and clk at the shift rate, and you capture with
 scan_en low. After scan_en changes, leave at least one shift period before the
@@ -150,11 +147,11 @@ the SRAMs are disabled and the clock gates are open.
 The order of every chain, flop by flop from scan_in, is in
 ctp_top_scan_chains.txt of ``make handoff`` (chain, position, instance and
 polarity, position 0 next to scan_in), for your ATPG and pattern translation.
-No chain inverts its data. A shift through all 16 chains of release 4.0's
-final netlists returned every pattern after 1,866 shift cycles on each chain
-(``make top-scan-sim``). Flat timing at the shift rate gives scan_en
-14.01 ns of setup at slow and 0.130 ns of hold at fast to all 30,719 scan mux
-selects (run flat-r40).
+No chain inverts its data. A shift through all 16 chains of release 5.0's
+final netlists returned every pattern after as many shift cycles as the
+chain holds flops (``make top-scan-sim``, run scan-r50). Flat timing at the
+shift rate gives scan_en 14.800 ns of setup at slow and 0.089 ns of hold at
+fast to all 31,188 scan mux selects (run flat-r50).
 
 
 Production test of the SRAMs
@@ -265,13 +262,12 @@ that holds for power straps and rings too. Any width up to 95 um at this pitch
 keeps that spacing. Because the block has no TopMetal2, you must check the
 rule on the chip's own straps over the block.
 
-The block's static IR budget, its share per level, and the drop and power
-of each release's sign-off runs are given in *ulexite-ctp specification*,
-section Power grid. Both budgets assume that the block is fed at these
-crossings, and the top's run was fed only there. In release 4.0's runs
-(signoff-r40-tile and signoff-r40-top) the tile drops 0.042% and the top
-0.486%, 0.53% together. The chip's own drop up to the feed points adds to the
-block's, and you budget it with the chip.
+The block's static IR budget and its share per level are given in
+*ulexite-ctp specification*, section Power grid. Both budgets assume that the
+block is fed at these crossings, and the top's run was fed only there. In
+release 5.0's runs (signoff-r50-tile and signoff-r50-top) the tile drops
+0.203% and the top 0.814%, 1.02% together. The chip's own drop up to the feed
+points adds to the block's, and you budget it with the chip.
 
 
 Pins and abutment
@@ -631,16 +627,20 @@ other's.
      - 216 VDD and 224 VSS
      - 330 VDD and 320 VSS
    * - Scan chains
-     - 16, at most 1,284 shift cycles
-     - 16, 1,866 shift cycles
+     - 16 of 1,304 and 1,305 flops, 1,305 shift cycles
+     - 16 of 1,893 and 1,894 flops, 1,894 shift cycles
+   * - scan_en at the shift rate, setup at slow / hold at fast
+     - 16.027 / 0.100 ns to 21,538 scan mux selects
+     - 14.800 / 0.089 ns to 31,188 scan mux selects
    * - Insertion delay to the port registers, mean (skew), slow / typ / fast
-     - 2.10 (0.217) / 1.36 (0.170) / 0.94 (0.141) ns
-     - 2.47 (0.183) / 1.60 (0.135) / 1.10 (0.103) ns
+     - 2.339 (0.137) / 1.501 (0.120) / 1.025 (0.104) ns
+     - 2.695 (0.115) / 1.741 (0.098) / 1.200 (0.097) ns
    * - Static IR drop of the top's own grid, workload at typ
-     - 0.347% (tile 0.032%)
-     - 0.486% (tile 0.042%)
+     - 0.324% (tile 0.173%)
+     - 0.814% (tile 0.203%)
 
-The derivative's figures come from its sign-off runs signoff-r40-e2-top and
-signoff-r40-e2-tile, and the full block's from signoff-r40-top and
-signoff-r40-tile. Balance clk for ctp_e2_top with its own insertion delay, as
-section Clock says for the full block.
+The derivative's figures come from its sign-off runs signoff-r50-e2-top and
+signoff-r50-e2-tile, its scan shift scan-r50-e2 and its flat timing
+flat-r50-e2, and the full block's from signoff-r50-top, signoff-r50-tile,
+scan-r50 and flat-r50. Balance clk for ctp_e2_top with its own insertion
+delay, as section Clock says for the full block.
