@@ -134,9 +134,8 @@ Scan
 
 Scan is full and mux-based, with 16 chains from scan_in[15:0] to
 scan_out[15:0]. Chain 4t+j runs through chain j of tile t and then through a
-segment of top flops. The chains are cut and balanced as *ulexite-ctp
-specification*, section Scan, describes. In release 5.0 they hold 1,893 and
-1,894 flops, so a full load takes 1,894 shift cycles.
+segment of top flops. In release 5.0 the chains hold 1,893 and 1,894 flops,
+so a full load takes 1,894 shift cycles.
 
 You shift with scan_en high and clk at the shift rate, and you capture with
 scan_en low. After scan_en changes, leave at least one shift period before the
@@ -171,7 +170,8 @@ Run the test in mode func at the functional clock, with scan_en low:
    interface*, section Configuration). The test of every SRAM starts two
    cycles later.
 #. Wait at least 5,130 cycles from the cycle in which you presented the word.
-   Sample words may arrive meanwhile. They are checked but not stored.
+   Sample words may arrive meanwhile. *ulexite-ctp interface*, section
+   Memory BIST, gives which of them are stored.
 #. Read BIST_SAMPLE_0 to 3 and BIST_COEF_0 to 15 (0 to 7 in ctp_e2_top),
    one read outstanding at a time. Each answer returns on the fit stream as
    a read-back answer with your tag.

@@ -219,10 +219,10 @@ after reset, also before the first smp_sof.
 The coefficient word format is given in *ulexite-ctp specification*, section
 Fit engine. A register write presented in cycle t takes effect in one of the
 cycles t+1 to t+8. A register read presented in cycle r returns the value of
-one of the cycles r to r+8, with every STATUS field from the same cycle and
-bit 1 as a coefficient access presented in that cycle finds it. A read
-presented 8 or more cycles after a sample word sees the error that the word
-counts. Packets take effect in the order they arrive, and the delay of an
+one of the cycles r to r+8. All STATUS fields come from that cycle, and bit 1
+is the idle state that a coefficient access presented in that cycle meets. A
+read presented 8 or more cycles after a sample word sees the error that the
+word counts. Packets take effect in the order they arrive, and the delay of an
 answer is not fixed.
 
 Request outcomes
@@ -238,7 +238,8 @@ decides it, and a rejected request counts exactly one error counter.
      - Condition
      - Outcome
    * - BIST start (BIST_CONTROL write with bit 0 set)
-     - run set, engines not idle, or a test runs
+     - run set, engines not idle, or a test runs (cycles in section Memory
+       BIST, Cases during and after a test)
      - rejected, no effect, ERR_COEF_BUSY
    * - coefficient write or read
      - engines not idle, or a test runs
@@ -277,11 +278,10 @@ decides it, and a rejected request counts exactly one error counter.
      - broadcast set
      - written at the same address into all engines of all tiles
 
-The engines are idle when the run bit was clear at the last two frame
-boundaries, and also before the first smp_sof, and in frame 0, because the
-aligning word's cycle is not a frame boundary. A word presented in the cycle
-of a frame boundary meets the idle state before that boundary. STATUS bit 1
-shows it.
+The engines are idle before the first smp_sof, in frame 0 (the aligning
+word's cycle is not a frame boundary), and when the run bit was clear at the
+last two frame boundaries. STATUS bit 1 shows this state. A word presented in
+the cycle of a frame boundary meets the idle state before that boundary.
 A register address outside the map reads 0, and a write to it does nothing.
 
 One read may be outstanding. The read-busy bit is set when a read is accepted
@@ -785,7 +785,8 @@ length given in *ulexite-ctp specification*, section Reset.
        next aligning smp_sof
 
 No record or summary that started before the reset leaves after R. A
-coefficient write presented before L is written. The
+coefficient write presented before L is written, unless it is rejected
+(section Request outcomes). The
 registers return to their reset values and the error counters to 0. This
 includes both copies of the cell mask, which are then 0, so no cell is masked
 until a mask is written again. The reset pipeline behind these cycles is

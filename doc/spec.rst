@@ -521,8 +521,8 @@ registers it at the pin (stage 1) and passes it through two more registers
 once at its port, so the logic in a tile sees the timing of stage 3.
 
 Let R be the first cycle in which rst_n is high again at the pin. The sample
-port ignores every word presented before cycle R+2 and accepts words from
-cycle R+2 on. A configuration read presented in cycle R+2 is answered.
+port ignores the words presented in reset up to cycle R+1 and accepts words
+from cycle R+2 on. A configuration read presented in cycle R+2 is answered.
 
 You must hold rst_n low for at least 4 consecutive cycles, which is the depth
 of the reset pipeline plus one. Only then are the pin and all three stages low
@@ -540,9 +540,9 @@ the sample and coefficient SRAMs are kept. Old samples are never used,
 because the arrival bits are cleared. The coefficients are not cleared, so you
 load them once after power-up.
 
-A reset in mid-traffic drops everything in flight. No record or summary that
-started before the reset leaves after it, and the block then waits for smp_sof
-again.
+A reset in mid-traffic drops the samples, fits, records and summaries in
+flight. No record or summary that started before the reset leaves after it,
+and the block then waits for smp_sof again.
 
 
 Clocking, modes and test
@@ -1752,7 +1752,8 @@ Scan, spares and power
 The controllers' flops join the chains, which are balanced again at both
 levels. The full tile's four chains hold 1,217 and 1,218 flops and each of
 the full top's 16 chains 675 to 677 of its own, 1,894 in all at most; the
-derivative's hold 644 and 645, and 659 to 661, 1,305 at most. Spares stay at
+derivative's hold 644 and 645, and 659 to 661, 1,305 at most (runs scan-r50
+and scan-r50-e2). Spares stay at
 about 1% of each level's cells (1.08%, 1.07%, 1.03% and 1.01% of ctp_tile,
 ctp_top, ctp_e2_tile and ctp_e2_top). The workload takes 14.64 and 77.29 mW
 in the full tile and top, and 8.40 and 48.30 mW in the derivative's

@@ -217,9 +217,9 @@ of +0.067 ns is discussed above.
 Scan enable and chain lengths
 -----------------------------
 
-The release run's logs of the flat timing and the scan shift were not kept,
-so the scan_en slack and the chain lengths of the release layouts were
-measured again on a rebuild. An empty build folder at commit 293ee07, whose
+The release record kept no scan_en slack or chain lengths from the release
+run's flat timing and scan shift, and their logs went with the build folder,
+so both were measured again on a rebuild. An empty build folder at commit 293ee07, whose
 sources differ from 893b20e's only in documents, records and a grid script
 that writes the same grid, gave the same four final DEFs (SHA-256 2be2f00f...,
 69914779..., 480e5cac... and e458dec2...). The sign-off command passed all

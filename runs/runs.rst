@@ -1186,6 +1186,18 @@ named in the last column gives the cause, the fix and the report lines.
      - n/a
      - n/a
      - `Release 5.0 <release_5.0.rst>`__
+   * - scan-r50, scan-r50-e2
+     - ctp_top, ctp_e2_top
+     - scan shift through the 16 chains of rebuild-r50-top's and
+       rebuild-r50-e2-top's final netlists with their tiles, every pattern
+       returned; chains of 1,893 and 1,894 flops, and of 1,304 and 1,305
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Release 5.0 <release_5.0.rst>`__
 
 
 The layout pictures ctp_top_release_4.0.png, ctp_tile_release_4.0.png,
