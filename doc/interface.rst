@@ -756,10 +756,10 @@ words, for example by broadcast writes) before you set run, because the
 coefficient SRAMs hold the checkerboard words. The cell map, thresholds,
 cell mask, error counters and frame counter are not touched by the test.
 A window is complete again only when both of its word periods have
-delivered their words after the test ended. At 4 engines per tile, the
+delivered their words in cycle t+5,126 or later. At 4 engines per tile, the
 first frame in which every window can be complete again is therefore the
-second frame whose first cycle comes after cycle t+5,130. At 2 engines it is
-the first such frame.
+second frame whose sample words all come in cycle t+5,126 or later. At 2
+engines it is the first such frame.
 
 
 Reset at the ports
